@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed before design work started, by reading the
+requirements and the plan and working concrete cases through it. A second
+reading of the plan added two cases (S1 and S2). Each row gives the failing
+case, its severity, the fix, and the test or run that covers it. A row stays
+open until that test or run has passed on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 18 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - R1
+     - The bank-side registers added a stage that the pipeline table did not
+       count, so one pass took 9 to 10 cycles and left 1 to 2 for waits.
+     - high
+     - Arbitration in cycle 2 on label bits [2:0]; the crossbar drives the
+       macro pins from the registered grant in cycle 3; the result flops
+       load straight from the action stage when egress is empty. One pass
+       is 8 cycles, each recirculation 6 more.
+     - Bench run ``directed``: 8 and 14 cycles uncontended; the latency
+       figures of every run with ``res_ready`` high.
+     - open
+   * - R2
+     - Three or more requests on one bank (a table write, two
+       recirculations and a new lane) made the last wait 3 to 5 cycles;
+       in-order lanes inherited the losses ahead; with every label on one
+       bank latency grew without bound.
+     - high
+     - Per bank: table access, then recirculation, then new requests,
+       oldest first in each class. A losing request leaves the lane for a
+       retry register. Admission knows each waiting request's bank and
+       lowers ``prs_ready`` before a backlog can break a bound. Egress is
+       earliest deadline first. The worst case is derived per
+       ``RECIRC_LANES`` value in the specification.
+     - Bench runs with every label on one bank, one label back to back,
+       context bursts and four-way collisions with a table write, at
+       ``RECIRC_LANES`` 1, 2 and 3.
+     - open
+   * - R3
+     - A recirculated descriptor read context 37 one cycle after an APB
+       write to entry 37 was posted, and used the old label space.
+     - high
+     - The recirculation path compares its context number with a posted
+       context table write and holds on a match; the write is served
+       first.
+     - Recirculation to context N in each cycle around an APB write to N;
+       an assertion in the RTL.
+     - open
+   * - R4
+     - A new request lost arbitration while the next descriptor's label
+       space entry was only on the macro output, so the held descriptor
+       used another interface's space.
+     - high
+     - Every table read's data is registered in the cycle after its read,
+       before any point that can stall.
+     - A lost arbitration with a different ``iface`` directly behind, and
+       a lost recirculation with a different context behind.
+     - open
+   * - R5
+     - A core reset in mid-APB-read cleared the acknowledge and response
+       after the APB side had caught the acknowledge, so the read returned
+       0 with no error; a write reported as an error was executed later.
+     - high
+     - The core side of the crossing is reset from ``presetn``
+       synchronized into ``clk``. While the core is in reset it answers
+       each request with an error bit in the held response.
+     - Core reset in each cycle of a read and a write crossing; an access
+       in the first cycle after the core reset ends.
+     - open
+   * - R6
+     - Base 2000, limit 1000, label 500 passed the range check and the
+       index wrapped into another space; label counts 5 to 7 and a context
+       entry on the bottom label were unhandled.
+     - medium
+     - Exception on a row carry past 2047, on a label count of 0 or above
+       4, and when no label is left for the next pass.
+     - One directed case each.
+     - open
+   * - R7
+     - With ``scan_en`` held at 1, gated registers went untimed in shift
+       and got no hold repair; a register behind a closed gate kept its
+       random start value through a synchronous reset.
+     - medium
+     - The flow's constraints leave ``scan_en`` free; only the sign-off
+       ``shift`` mode sets it. The clock gate wrapper ORs the synchronized
+       reset into the enable.
+     - Sign-off in ``shift`` at FF; the random-start reset run and the
+       four-state reset simulation.
+     - open
+   * - R8
+     - The outline left out macro halos, so 48% came out near 63%; the
+       refit strip was taken as 8 um where the free area gives about 10.
+     - high
+     - Core = macros + halos + cells / 0.48; the strip is derived from the
+       free area; the east logic column is about 16 um.
+     - The utilization script on both outlines: 48% and 55%, each within
+       one point.
+     - open
+   * - R9
+     - The first logic band (about 28 um deep) held the lanes at 84%
+       density in the base and 110% in the narrow outline.
+     - high
+     - A band about 40 um deep; each pair's crossbar slice, return muxes
+       and SEC-DED at the foot of its channel; densities stated for both
+       outlines.
+     - Placement density and congestion maps of both outlines, committed
+       with the run records.
+     - open
+   * - R10
+     - Hold at every fakeram pin needs 63 ps at FF, and a bank clock
+       offset built at SS shrinks at FF: about -14 ps before OCV.
+     - medium
+     - 63 ps budgeted; the crossbar delay counts; the bank clock branch
+       arrives no later than the launching registers; hold buffers in the
+       channels, counted in the cell budget.
+     - FF hold report on every bank pin after the clock tree.
+     - open
+   * - R11
+     - 293 parser pins did not fit 25 um of west edge on M4 alone.
+     - medium
+     - West pins on M4 and M6 beside the 40 um band, above it on M6 if
+       needed, with the wire counted in the 284 ps budget.
+     - The floorplan check script: pin sides, layers and the refit's pin
+       rules.
+     - open
+   * - S1
+     - Every first label names context 0, two descriptors a cycle. All
+       second passes need one context table half, which serves one read a
+       cycle, so with admission watching only bank backlog the last of 14
+       to 24 admitted descriptors took 21 to 26 cycles against 20.
+     - high
+     - Admission charges every further pass that a stack allows, on the
+       context table and on that pass's bank, until the final action is
+       known.
+     - Bench run with context bursts on all lanes, at ``RECIRC_LANES`` 1,
+       2 and 3; the throughput figure at each value.
+     - open
+   * - S2
+     - For the stack A, B, C, a swap of A to X in one pass and a context
+       entry for A followed by a swap of B to X gave the same result
+       (swap, one label X), so the receiver could not tell whether to
+       remove one entry or two.
+     - medium
+     - The result's op field gives the number of stack entries removed,
+       which is the number of passes; the push count tells pop, swap and
+       push apart.
+     - Directed case with both stacks; the reference model checks
+       ``res_op``.
+     - open

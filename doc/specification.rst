@@ -1,0 +1,163 @@
+Sanglier-LFIB specification
+===========================
+
+Sanglier-LFIB is the MPLS label lookup engine of one packet pipe of the
+carrier edge router. It takes two descriptors per cycle from the header
+parser, looks up each top label in a 16K-entry label table held in eight
+SRAM banks, applies the entry's action (pop, swap, push or a further lookup in
+a context's label space) and hands two results per cycle to the next-hop
+block. The chip carries eight of these engines. The block is one flat level,
+``lfib``, closed in ASAP7 at 889 ps (1.125 GHz) at SS, 0.63 V, 100 C, and then
+refitted into a narrower outline with the same RTL, function and constraints.
+
+What the ports do, the entry formats, the exception causes, the register map
+and the reset behaviour are given in *Sanglier-LFIB interface*. The pipeline,
+its arbitration and admission, and the derivation of the worst-case waits are
+given in *Sanglier-LFIB pipeline*. The APB crossing, the register block and
+the reset lengths are given in *Sanglier-LFIB APB crossing and resets*. This
+document gives the targets, the memories, the clocking, the timing budget,
+the floorplan and the verification and sign-off plan.
+
+Targets
+-------
+
+=================================== ===============================================
+Item                                Target
+=================================== ===============================================
+Core clock ``clk``                  889 ps at SS 0.63 V 100 C, 5% OCV; hold also at
+                                    FF; uncertainty 27 ps setup, 8 ps hold
+APB clock ``pclk``                  10 ns, asynchronous to ``clk``
+Modes                               ``func``; ``shift`` (scan shift, both clocks at
+                                    10 ns)
+Parser ports (west)                 input and output delay 578 ps
+Result ports (east)                 input and output delay 400 ps
+APB ports (south)                   5 ns each way
+Vt mix                              SLVT at most 35% of cells, LVT unrestricted
+Outline                             a rectangle a little wider than tall, 48%
+                                    starting utilization; narrow outline 55%
+Routing                             signals on M1 to M7
+Static IR drop                      3% per rail, label banks at 4 mW each, the
+                                    smaller macros at 1.5 mW each
+Latency (``res_ready`` high)        11 cycles for one pass, 9 more per further pass
+Throughput                          1.5 descriptors per cycle with labels even over
+                                    the banks and a quarter of descriptors on a
+                                    second pass
+=================================== ===============================================
+
+The limits that sign-off compares stand in the sign-off limits file of the
+level. The outline joins them once the RTL is frozen.
+
+Memories
+--------
+
+Every macro sits behind a wrapper module, so that the RTL names only the
+wrapper.
+
+============== ==================== ===== ====================================== =====================
+Table          Macro                Count Use                                    Wrapper
+============== ==================== ===== ====================================== =====================
+Label table    ``fakeram7_2048x39`` 8     16K entries of 32 data bits and 7      ``lfib_label_bank``
+                                          check bits; bank = index bits [2:0]
+Label space    ``fakeram7_256x32``  2     256 entries by ``iface``; one copy     ``lfib_space_ram``
+                                          for each new-descriptor lane
+Context table  ``fakeram_256x64``   2     512 entries split by the context       ``lfib_context_ram``
+                                          number's low bit
+============== ==================== ===== ====================================== =====================
+
+The macro area by the LEF outlines is 8 x 20.33 x 166.6 + 2 x 8.36 x 42 +
+2 x 16.72 x 42 = 29,202 um\ :sup:`2`. The label banks are 166.6 um tall with
+every pin on one long edge: read data in the lower 68 um, write data from 70
+to 138 um, address, enables and clock from 140 to 165 um.
+
+The kit's macro views are typical only, so the constraints derate them by
+10% and every figure that rests on them is an estimate. A bank read takes
+218 ps from the clock, 240 ps with the derate; setup and hold at every macro
+input are 50 ps, 55 ps with the derate.
+
+Each label entry is stored with a (39,32) SEC-DED code of the Hsiao kind. The
+check bit ``j`` of a word is the parity of the data bits whose column holds
+bit ``j``. The column of data bit ``i`` is the ``i``-th 7-bit value with three
+bits set, in increasing order, and the column of check bit ``j`` has only bit
+``j`` set. A syndrome equal to a column names the bit in error. A nonzero
+syndrome that matches no column is uncorrectable.
+
+Clocks and resets
+-----------------
+
+``clk`` and ``pclk`` are asynchronous to each other. APB transfers cross into
+the ``clk`` domain and back by a request and acknowledge handshake through
+two-flop synchronizers, with address and data held stable while the request
+is up. No other signal crosses. The constraints bound each crossing with
+``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``; no clock
+groups are used.
+
+Both resets are synchronous, because the kit's scan flip-flops have no
+asynchronous reset. Each raw reset passes a two-flop synchronizer first.
+A core reset alone clears the lanes and queues and holds ``prs_ready`` and
+``res_valid`` low. The core side of the APB crossing is reset from ``presetn``
+synchronized into ``clk``, so that a core reset cannot lose an access that the
+APB side has already seen acknowledged.
+
+Clock gates are ``ICGx1`` cells behind the wrapper ``lfib_clock_gate``. The
+wrapper drives the gate's test enable from ``scan_en`` and ORs the
+synchronized reset into the enable, so that a register behind a closed gate
+still resets.
+
+Timing budget
+-------------
+
+================================ ===================================================
+Path                             Budget
+================================ ===================================================
+``prs_*`` input to capture flop  889 - 578 - 27 = 284 ps, less OCV and setup; the
+                                 pins land directly in flip-flops
+``prs_ready`` flop to pin        284 ps likewise
+``res_*`` both ways              889 - 400 - 27 = 462 ps; ``res_ready`` lands in a
+                                 skid register, not in a wide select
+Crossbar (cycle 3)               registered grant and row, the crossbar mux and
+                                 about 250 um of wire up the channel, plus 55 ps of
+                                 macro setup, in about 530 ps after uncertainty
+                                 and derates
+Bank read (cycle 4)              240 ps of access, the wire down to the logic band
+                                 and the return mux, in about 500 ps
+Bank inputs, hold                55 + 8 = 63 ps at FF on every macro input pin;
+                                 the crossbar's own delay counts, the bank clock
+                                 branch arrives no later than the registers that
+                                 launch into it, and hold buffers in the channels
+                                 make up the rest
+APB ports                        5 ns of the 10 ns period each way
+Crossings                        one ``clk`` period of delay, ignoring clock
+                                 latency
+================================ ===================================================
+
+Port budgets count from the mean clock arrival at the registers, so the
+constraints take their reference from the built clock tree.
+
+Verification
+------------
+
+The reference model (the package ``lfib_model``) computes each descriptor's
+result from the table images and the rules of *Sanglier-LFIB interface*. The
+self-checking testbench ``lfib_tb`` programs every table entry that it looks
+up through APB, because the SRAMs start random, drives the parser and result
+interfaces, and compares every result with the model by slot tag. Its runs
+and what each covers are listed in the testbench section of the README.
+
+Every run that holds ``res_ready`` high prints ``FIGURE first_pass_latency``
+(the largest latency of a one-pass descriptor) and ``FIGURE recirc_latency``
+(the largest (latency - 11) / (passes - 1) over multi-pass descriptors). The
+workload run drives both parser lanes in every cycle with labels even over the
+banks and a quarter of descriptors taking a second pass, and prints
+``FIGURE desc_per_cycle`` over its measured window. The project's own scripts
+repeat the workload at ``RECIRC_LANES`` 1 and 3.
+
+Sign-off
+--------
+
+The level is signed off by the installed ``signoff`` command in both modes,
+at SS and FF and at TT for power, for each outline. The design is flat, so the
+command's timing is the flat timing of the block. The project's own short
+scripts cover what the command does not measure: utilization over the free
+area, the Vt mix, skew and insertion delay, a scan shift simulation through
+every chain, a four-state reset simulation, and the pin and outline rules of
+the refit.
