@@ -101,4 +101,74 @@ package lfib_pkg;
     return {secded_check(data), data};
   endfunction
 
+  // Core sizes
+  localparam int CREDITS = 24;
+  localparam int CREDIT_BITS = 5;
+  localparam int STAMP_BITS = 6;
+  localparam int PAGE_BITS = 7;
+  localparam int LEFT_BITS = 4;
+  localparam int HALF_DEPTH = 4;
+  localparam int LABEL_BITS = 20;
+
+  // One pass of a descriptor: the entry looked up now and those left for
+  // later passes
+  typedef struct packed {
+    logic [SLOT_BITS-1:0] slot;
+    logic [CREDIT_BITS-1:0] credit;
+    logic [STAMP_BITS-1:0] stamp;
+    logic [1:0] pass;
+    logic [2:0] count;
+    logic [2:0] cause;
+    lse_t lse;
+    lse_t [1:0] later;
+  } pass_t;
+
+  // A pass with the page of its space, as it moves from the bank to action
+  typedef struct packed {
+    pass_t desc;
+    logic [PAGE_BITS-1:0] page;
+  } carried_t;
+
+  // A pass with its space resolved, as it asks for its bank
+  typedef struct packed {
+    carried_t carried;
+    logic [ROW_BITS-1:0] row;
+  } lookup_t;
+
+  // A pass waiting for its context entry
+  typedef struct packed {
+    pass_t desc;
+    logic [CONTEXT_BITS-1:0] number;
+  } recirc_t;
+
+  // A finished descriptor as egress holds it; lse carries TTL - 1
+  typedef struct packed {
+    logic [SLOT_BITS-1:0] slot;
+    logic exception;
+    logic [2:0] op;
+    logic [1:0] push;
+    logic [NEXT_HOP_BITS-1:0] next_hop;
+    logic [LABEL_BITS-1:0] label;
+    lse_t lse;
+  } result_t;
+
+  // Stamp a was taken before stamp b; stamps in flight span less than half
+  // the counter
+  function automatic logic stamp_older(input logic [STAMP_BITS-1:0] a, input logic [STAMP_BITS-1:0] b);
+    logic [STAMP_BITS-1:0] difference;
+    difference = b - a;
+    return (difference != '0) && !difference[STAMP_BITS-1];
+  endfunction
+
+  // Read word of the one selected bank
+  function automatic logic [CODE_BITS-1:0] bank_word(input logic [BANKS-1:0] select,
+                                                     input logic [BANKS-1:0][CODE_BITS-1:0] rdata);
+    logic [CODE_BITS-1:0] word;
+    word = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      word = word | (select[b] ? rdata[b] : '0);
+    end
+    return word;
+  endfunction
+
 endpackage

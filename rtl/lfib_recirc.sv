@@ -1,0 +1,249 @@
+// Recirculation queue and context table. Each context half has one port and a
+// queue of passes waiting for it, in arrival order. In every cycle a half's
+// port serves the table access first, then a recirculation lane that reads
+// its entry again, then the queue head, or a pass straight from the action
+// registers when the queue is empty. A pass whose context number matches a
+// posted context write waits until the write is done.
+module lfib_recirc
+  import lfib_pkg::*;
+#(
+  parameter int LANES = 4,
+  parameter int RECIRC_LANES = 2
+) (
+  input  logic                                     clk,
+  input  logic                                     reset,
+  input  logic                                     scan_en,
+
+  input  logic [LANES-1:0]                         in_valid,
+  input  recirc_t [LANES-1:0]                      in_rec,
+
+  input  logic [RECIRC_LANES-1:0]                  may_stay,
+  input  logic [RECIRC_LANES-1:0][CONTEXT_BITS-1:0] fresh_key,
+  output logic [RECIRC_LANES-1:0]                  load,
+  output pass_t [RECIRC_LANES-1:0]                 load_desc,
+  output logic [RECIRC_LANES-1:0][CONTEXT_BITS-1:0] load_key,
+  output logic [RECIRC_LANES-1:0]                  reread_done,
+  output logic [RECIRC_LANES-1:0][DATA_BITS-1:0]   table_word,
+  output logic [RECIRC_LANES-1:0]                  table_valid,
+  output logic [1:0][63:0]                         context_rdata,
+  output logic [1:0]                               dispatched,
+
+  input  logic                                     table_access,
+  input  logic                                     table_write,
+  input  logic [CONTEXT_BITS-1:0]                  table_index,
+  input  logic [63:0]                              table_wdata,
+  input  logic                                     write_pending,
+  input  logic [CONTEXT_BITS-1:0]                  pending_index
+);
+
+  localparam int POINTER_BITS = $clog2(HALF_DEPTH);
+
+  logic [1:0] want;
+  logic [1:0] go;
+  recirc_t [1:0] candidate;
+  logic [1:0] from_queue;
+  logic [1:0][LANES-1:0] bypass;
+  logic [1:0][RECIRC_LANES-1:0] lane_for;
+  logic [1:0][RECIRC_LANES-1:0] reread_for;
+  logic [1:0] port_free;
+  logic [RECIRC_LANES-1:0] avail;
+  logic [RECIRC_LANES-1:0] reread_req;
+
+  // A lane whose fresh pass surely leaves can take a new pass; one whose
+  // fresh pass may stay has its entry read again
+  assign avail = ~may_stay;
+  assign reread_req = may_stay;
+
+  // Lane assignment: the older of two passes takes the lowest free lane and
+  // the other pass the next free lane
+  always_comb begin
+    logic [RECIRC_LANES-1:0] first_free;
+    logic [RECIRC_LANES-1:0] second_free;
+    logic half1_first;
+    first_free = '0;
+    second_free = '0;
+    for (int r = RECIRC_LANES - 1; r >= 0; r--) begin
+      if (avail[r]) begin
+        second_free = first_free;
+        first_free = '0;
+        first_free[r] = 1'b1;
+      end
+    end
+    half1_first = want[1] & (~want[0] | stamp_older(candidate[1].desc.stamp, candidate[0].desc.stamp));
+    lane_for[0] = '0;
+    lane_for[1] = '0;
+    if (half1_first) begin
+      lane_for[1] = first_free;
+      lane_for[0] = want[0] ? second_free : '0;
+    end else if (want[0]) begin
+      lane_for[0] = first_free;
+      lane_for[1] = want[1] ? second_free : '0;
+    end
+  end
+
+  assign go[0] = lane_for[0] != '0;
+  assign go[1] = lane_for[1] != '0;
+  assign dispatched = go;
+
+  for (genvar r = 0; r < RECIRC_LANES; r++) begin : gen_dispatch
+    logic [63:0] word;
+
+    assign load[r] = lane_for[0][r] | lane_for[1][r];
+    assign load_desc[r] = lane_for[1][r] ? candidate[1].desc : candidate[0].desc;
+    assign load_key[r] = lane_for[1][r] ? candidate[1].number : candidate[0].number;
+    assign reread_done[r] = reread_for[0][r] | reread_for[1][r];
+
+    // The half that the lane's fresh pass read
+    assign word = context_rdata[fresh_key[r][0]];
+    assign table_word[r] = word[DATA_BITS-1:0];
+    assign table_valid[r] = word[CONTEXT_VALID_BIT];
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : gen_half
+    recirc_t [HALF_DEPTH-1:0] entry;
+    logic [POINTER_BITS-1:0] head;
+    logic [POINTER_BITS-1:0] tail;
+    logic [POINTER_BITS:0] count;
+    logic table_here;
+    logic [LANES-1:0] arriving;
+    logic [LANES-1:0] push;
+    logic [LANES-1:0][POINTER_BITS-1:0] place;
+    logic [POINTER_BITS:0] pushed;
+    logic pop;
+    logic enable;
+    logic [7:0] row;
+
+    assign table_here = table_access & (table_index[0] == h);
+
+    // Passes from the action registers that need this half
+    for (genvar l = 0; l < LANES; l++) begin : gen_arriving
+      assign arriving[l] = in_valid[l] & (in_rec[l].number[0] == h);
+    end
+
+    // Port: table access, then a lane that reads again, then a new pass
+    always_comb begin
+      logic found;
+      reread_for[h] = '0;
+      found = table_here;
+      for (int r = 0; r < RECIRC_LANES; r++) begin
+        if (!found && reread_req[r] && fresh_key[r][0] == h
+            && !(write_pending && fresh_key[r] == pending_index)) begin
+          reread_for[h][r] = 1'b1;
+          found = 1'b1;
+        end
+      end
+      port_free[h] = !found;
+    end
+
+    always_comb begin
+      logic found;
+      candidate[h] = entry[head];
+      from_queue[h] = count != '0;
+      bypass[h] = '0;
+      found = count != '0;
+      for (int l = 0; l < LANES; l++) begin
+        if (!found && arriving[l]) begin
+          candidate[h] = in_rec[l];
+          bypass[h][l] = 1'b1;
+          found = 1'b1;
+        end
+      end
+      want[h] = found && port_free[h] && !(write_pending && candidate[h].number == pending_index);
+    end
+
+    // Queue: every arriving pass that did not go straight to a lane
+    assign pop = go[h] & from_queue[h];
+    assign push = arriving & ~(go[h] ? bypass[h] : '0);
+
+    always_comb begin
+      logic [POINTER_BITS-1:0] next_place;
+      next_place = tail;
+      pushed = '0;
+      for (int l = 0; l < LANES; l++) begin
+        place[l] = next_place;
+        if (push[l]) begin
+          next_place = next_place + 1'b1;
+          pushed = pushed + 1'b1;
+        end
+      end
+    end
+
+    for (genvar e = 0; e < HALF_DEPTH; e++) begin : gen_entry
+      logic write;
+      recirc_t data;
+      logic entry_clk;
+
+      always_comb begin
+        write = 1'b0;
+        data = '0;
+        for (int l = 0; l < LANES; l++) begin
+          if (push[l] && place[l] == e) begin
+            write = 1'b1;
+            data = data | in_rec[l];
+          end
+        end
+      end
+
+      lfib_clock_gate u_gate (
+        .clk(clk),
+        .enable(write),
+        .reset(reset),
+        .scan_en(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      recirc_t stored;
+
+      always_ff @(posedge entry_clk) begin
+        stored <= data;
+      end
+
+      assign entry[e] = stored;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        head <= '0;
+        tail <= '0;
+        count <= '0;
+      end else begin
+        head <= head + POINTER_BITS'(pop);
+        tail <= tail + pushed[POINTER_BITS-1:0];
+        count <= count + pushed - (POINTER_BITS+1)'(pop);
+      end
+    end
+
+    // Context table half
+    always_comb begin
+      enable = table_here | (reread_for[h] != '0) | go[h];
+      if (table_here) begin
+        row = table_index[CONTEXT_BITS-1:1];
+      end else if (reread_for[h] != '0) begin
+        row = '0;
+        for (int r = 0; r < RECIRC_LANES; r++) begin
+          row = row | (reread_for[h][r] ? fresh_key[r][CONTEXT_BITS-1:1] : '0);
+        end
+      end else begin
+        row = candidate[h].number[CONTEXT_BITS-1:1];
+      end
+    end
+
+    lfib_context_ram u_context (
+      .clk(clk),
+      .enable(enable),
+      .write(table_here & table_write),
+      .row(row),
+      .wdata(table_wdata),
+      .rdata(context_rdata[h])
+    );
+
+    // The admission limit keeps the queue from overflowing
+    assert property (@(posedge clk) disable iff (reset)
+      (count + pushed - (POINTER_BITS+1)'(pop)) <= (POINTER_BITS+1)'(HALF_DEPTH));
+
+    // No context read is issued against a posted write to its entry
+    assert property (@(posedge clk) disable iff (reset)
+      !(write_pending && go[h] && candidate[h].number == pending_index));
+  end
+
+endmodule
