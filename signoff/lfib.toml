@@ -9,3 +9,13 @@ gds = "build/flow/base/final/lfib.gds"
 
 [power]
 workload = "test=workload"
+
+# the kit's SRAM macros
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram_256x64"
