@@ -1,0 +1,108 @@
+# Sanglier-LFIB build: synthesis, floorplan and placement of the lfib block
+# The tool commands stand in tools/flow.mk; see tools/README.rst.
+
+THREADS ?= 8
+RECIRC_LANES ?= 2
+OUTLINE ?= base
+BUILD := build/flow/$(OUTLINE)
+RTL_DIR ?= rtl
+RTL_FILES := $(RTL_DIR)/lfib_pkg.sv $(filter-out $(RTL_DIR)/lfib_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+CONSTRAINTS := constraints/lfib.sdc constraints/lfib_scan.sdc
+FLOW_SETUP := flow/setup.tcl flow/config.tcl $(CONSTRAINTS)
+
+# A refit passes its outline and the base's south middle, for example
+# CORE_WIDTH=219.94 CORE_HEIGHT=203.85 SOUTH_MIDDLE=115.855.
+OUTLINE_SETTINGS := $(if $(CORE_WIDTH),CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT)) \
+  $(if $(SOUTH_MIDDLE),SOUTH_MIDDLE=$(SOUTH_MIDDLE))
+
+include tools/flow.mk
+
+.PHONY: all synth floorplan place picture ci-flow ci tools-present trial-synth check-flow-checks FORCE
+.DELETE_ON_ERROR:
+
+all: place picture
+
+# Stage inputs by content
+# Each stage has a sum file of its inputs and settings, rewritten only when that content changes, so a
+# stage is redone when what it reads changes and never for a date alone.
+define inputs
+$(BUILD)/$(1).sum: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call inputs,synth,$(RTL_FILES) tools/synth.tcl tools/flow.mk $(CONSTRAINTS),RECIRC_LANES=$(RECIRC_LANES)))
+$(eval $(call inputs,floorplan,$(BUILD)/synth/lfib.v flow/floorplan.tcl $(FLOW_SETUP),$(OUTLINE_SETTINGS)))
+$(eval $(call inputs,pdn,$(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_SETUP)))
+$(eval $(call inputs,scan_swap,$(BUILD)/pdn.odb flow/scan_swap.tcl $(FLOW_SETUP)))
+$(eval $(call inputs,global_place,$(BUILD)/scan_swap.odb flow/global_place.tcl $(FLOW_SETUP)))
+$(eval $(call inputs,scan_stitch,$(BUILD)/global_place.odb flow/scan_stitch.tcl $(FLOW_SETUP)))
+$(eval $(call inputs,checks,$(BUILD)/scan_stitch.odb flow/checks.tcl $(FLOW_SETUP)))
+$(eval $(call inputs,equivalence,$(BUILD)/scan_stitch.v $(BUILD)/synth/lfib.v $(RTL_FILES) tools/flow.mk))
+$(eval $(call inputs,place,$(BUILD)/scan_stitch.odb flow/place.tcl $(FLOW_SETUP)))
+$(eval $(call inputs,picture,$(BUILD)/place.def flow/picture.tcl))
+
+# Synthesis
+synth: $(BUILD)/synth/lfib.v
+$(BUILD)/synth/lfib.v: $(BUILD)/synth.sum
+	$(call synthesize,$(BUILD)/synth,$(RECIRC_LANES))
+
+# Floorplan, power grid and scan swap
+floorplan: $(BUILD)/scan_swap.odb
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
+	$(call layout,$(BUILD),floorplan,NETLIST=$(BUILD)/synth/lfib.v $(OUTLINE_SETTINGS))
+	@cat $(BUILD)/floorplan.txt
+$(BUILD)/pdn.odb: $(BUILD)/pdn.sum
+	$(call layout,$(BUILD),pdn)
+$(BUILD)/scan_swap.odb: $(BUILD)/scan_swap.sum
+	$(call layout,$(BUILD),scan_swap)
+
+# Global placement and scan stitch
+$(BUILD)/global_place.odb: $(BUILD)/global_place.sum
+	$(call layout,$(BUILD),global_place)
+$(BUILD)/scan_stitch.odb $(BUILD)/scan_stitch.v &: $(BUILD)/scan_stitch.sum
+	$(call layout,$(BUILD),scan_stitch)
+
+# Placement with repair, and its timing
+place: $(BUILD)/place.odb
+$(BUILD)/place.odb $(BUILD)/place.def &: $(BUILD)/place.sum
+	$(call layout,$(BUILD),place)
+	@cat $(BUILD)/place_timing.txt
+
+picture: $(BUILD)/place.png
+$(BUILD)/place.png: $(BUILD)/picture.sum
+	$(call picture,$(BUILD)/place.def,$@)
+
+# CI: synthesis through global placement, the flow checks, then equivalence of the stitched netlist
+ci-flow: $(BUILD)/checks.ok $(BUILD)/equivalence.ok
+$(BUILD)/checks.ok: $(BUILD)/checks.sum
+	$(call layout,$(BUILD),checks)
+	@tail -1 $(BUILD)/checks.log
+	@touch $@
+$(BUILD)/equivalence.ok: $(BUILD)/equivalence.sum
+	$(call equivalence,$(BUILD)/equivalence,$(BUILD)/scan_stitch.v,$(BUILD)/synth)
+	@touch $@
+
+ci: ci-flow
+
+tools-present:
+	@$(tools_present)
+
+# Cell counts at each RECIRC_LANES value
+trial-synth:
+	@for lanes in 1 2 3; do \
+	  $(MAKE) --no-print-directory OUTLINE=trial-$$lanes RECIRC_LANES=$$lanes synth || exit 1; \
+	  echo "RECIRC_LANES=$$lanes: $$(cat build/flow/trial-$$lanes/synth/summary.txt)"; \
+	done
+
+# The flow checks must fail on each broken case.
+check-flow-checks: $(BUILD)/scan_stitch.odb
+	@for case in tests/cases/flow_checks/*.sdc tests/cases/flow_checks/*.tcl; do \
+	  name=$$(basename $$case); \
+	  if [ "$${case##*.}" = sdc ]; then setting="CHECK_SDC=$$case"; else setting="CHECK_EDIT=$$case"; fi; \
+	  if ( export $$setting; $(call layout,$(BUILD),checks) ) > /dev/null 2>&1; then \
+	    echo "$$name: the checks passed a broken case"; exit 1; \
+	  fi; \
+	  echo "$$name: failed as it should: $$(grep -A1 -E '^Error' $(BUILD)/checks.log | tail -1)"; \
+	done

@@ -1,0 +1,52 @@
+# lfib layout settings, by stage
+
+# Design
+set design(top) lfib
+set design(sdc) {constraints/lfib.sdc constraints/lfib_scan.sdc}
+set design(threads) 8
+
+# Floorplan
+# Utilization counts standard cells over the core that macros and their halos leave free.
+set floor(utilization) 0.48
+set floor(aspect) 1.15
+set floor(core_margin) 1.08
+set floor(halo) 1.0
+set floor(bank_channel) 7.0
+set floor(west_channel) 6.0
+set floor(east_column_min) 14.0
+set floor(band_min) 36.0
+set floor(aspect_min) 1.1
+set floor(aspect_max) 1.25
+
+# Pins
+set pins(parser_layers) {M4 M6}
+set pins(result_layers) {M4 M6}
+set pins(south_layers) {M5 M7}
+set pins(edge_margin) 2.0
+set pins(south_pitch) 0.48
+set pins(scan_pitch) 0.96
+
+# Taps
+set taps(cell) TAPCELL_ASAP7_75t_L
+set taps(distance) 25
+
+# Power grid
+set grid(rail_width) 0.018
+set grid(m5_width) 0.12
+set grid(m5_pitch) 5.4
+set grid(m6_width) 0.288
+set grid(m6_pitch) 5.4
+set grid(m7_width) 0.544
+set grid(m7_pitch) 10.8
+
+# Scan
+set scan(clk_chains) 7
+set scan(enable) scan_en
+set scan(strip) 10.8
+# The first stage of lfib_sync is its register first.
+set scan(sync_first) {\.first(\[[0-9]+\])?\$}
+
+# Placement
+set place(density) 0.62
+set place(signal_layers) M2-M7
+set place(clock_layers) M4-M7

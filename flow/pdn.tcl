@@ -1,0 +1,33 @@
+# Power grid: M1 and M2 rails, M5 and M6 straps, M7 straps as the block's supply pins
+
+source flow/setup.tcl
+open_stage $build/floorplan.odb
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# The chip's M8 grid lands on the M7 straps, so those are the pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width $grid(rail_width) -followpins
+add_pdn_stripe -grid core -layer M2 -width $grid(rail_width) -followpins
+add_pdn_stripe -grid core -layer M5 -width $grid(m5_width) -pitch $grid(m5_pitch) -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width $grid(m6_width) -pitch $grid(m6_pitch) -offset 0.5
+add_pdn_stripe -grid core -layer M7 -width $grid(m7_width) -pitch $grid(m7_pitch) -offset 1.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Vias between the M6 and M7 straps are spread to the deck's cut spacing.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# Macros
+# The core's M5 straps cross every macro's M4 supply pins, so the macro grid only adds the vias.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram.*} -halo $floor(halo)
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+write_db $build/pdn.odb
