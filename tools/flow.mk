@@ -23,7 +23,9 @@ define synthesize
 @ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) ASAP7_LEF_DIR=$(PLATFORM_DIR)/lef \
   $(GATESYN) tools/synth.tcl $(1) $(2) $(THREADS) $(RTL_FILES) > $(1)/synth.log 2>&1 \
   || { tail -20 $(1)/synth.log; exit 1; }
-@grep -E '^Note: \[FLOW-040\]' $(1)/synth.log || true
+@awk '$$3 ~ /_ASAP7_75t_/ { cells += $$1; area += $$2; if ($$3 ~ /_SL$$/) slvt += $$1 } \
+  END { printf "standard cells %d, area %.1f um2, SLVT %d (%.1f%%)\n", cells, area, slvt, 100 * slvt / cells }' \
+  $(1)/cells.rpt | tee $(1)/summary.txt
 endef
 
 # $(call layout,STAGE_DIR,STAGE[,ENVIRONMENT])
