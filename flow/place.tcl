@@ -20,5 +20,16 @@ report_tns -digits 1 >> $build/place_timing.txt
 report_worst_slack -min -digits 1 >> $build/place_timing.txt
 report_design_area >> $build/place_timing.txt
 
+# Worst ends, one line each: slack, logic levels, start and end
+set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1]
+set worst [open $build/place_worst.txt w]
+foreach end [lsort -real -index 0 [lmap end $ends {list [$end slack] $end}]] {
+  lassign $end slack path_end
+  set levels [expr {([llength [[$path_end path] pins]] - 2) / 2}]
+  puts $worst [format "%8.1f %3d %s -> %s" [expr {$slack * 1e12}] $levels \
+    [get_full_name [$path_end startpoint]] [get_full_name [$path_end endpoint]]]
+}
+close $worst
+
 write_db $build/place.odb
 write_def $build/place.def
