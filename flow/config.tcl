@@ -13,6 +13,8 @@ set floor(core_margin) 1.08
 set floor(halo) 1.0
 set floor(bank_channel) 7.0
 set floor(west_channel) 6.0
+# North to south; the label space tables sit lowest, beside the new lanes that read them.
+set floor(stack) {fakeram_256x64 fakeram7_256x32}
 set floor(east_column_min) 14.0
 set floor(band_min) 36.0
 set floor(aspect_min) 1.1
@@ -48,5 +50,6 @@ set scan(sync_first) {\.first(\[[0-9]+\])?\$}
 
 # Placement
 set place(density) 0.62
+set place(seed) 1
 set place(signal_layers) M2-M7
 set place(clock_layers) M4-M7

@@ -12,9 +12,8 @@ set row_height 0.27
 proc on_site {x} { return [expr {ceil($x / $::site_width - 1e-6) * $::site_width}] }
 
 # Macros by kind
-# Label banks west to east in index order; the small tables stack from the north edge with the label
-# space tables lowest, next to the lane heads that read them.
-set stack_order {fakeram_256x64 fakeram7_256x32}
+# Label banks west to east in index order; the small tables stack from the north edge in the order of
+# floor(stack), so the lowest sit next to the band that reads them.
 set banks {}
 set small {}
 foreach inst [$block getInsts] {
@@ -25,7 +24,7 @@ foreach inst [$block getInsts] {
   if {[$master getName] eq "fakeram7_2048x39"} {
     lappend banks [list [$inst getName] $inst]
   } else {
-    lappend small [list [lsearch $stack_order [$master getName]] [$inst getName] $inst]
+    lappend small [list [lsearch $floor(stack) [$master getName]] [$inst getName] $inst]
   }
 }
 set banks [lmap entry [lsort -dictionary -index 0 $banks] {lindex $entry 1}]
