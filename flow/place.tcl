@@ -20,6 +20,26 @@ report_tns -digits 1 >> $build/place_timing.txt
 report_worst_slack -min -digits 1 >> $build/place_timing.txt
 report_design_area >> $build/place_timing.txt
 
+# Cells and Vt share, taps and endcaps aside
+set cells 0
+set slvt 0
+set area 0.0
+set dbu [[ord::get_db_block] getDefUnits]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  incr cells
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set summary [open $build/place_timing.txt a]
+puts $summary [format "standard cells %d, area %.1f um2, SLVT %d (%.1f%%)" $cells $area $slvt [expr {100.0 * $slvt / $cells}]]
+close $summary
+
 # Worst ends, one line each: slack, logic levels, start and end
 set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1]
 set worst [open $build/place_worst.txt w]
@@ -33,3 +53,17 @@ close $worst
 
 write_db $build/place.odb
 write_def $build/place.def
+
+# Routability: a trial global route after the database is saved; every overflowing gcell edge is a marker
+# in the congestion report.
+file delete $build/place_congestion.rpt
+global_route -allow_congestion -congestion_report_file $build/place_congestion.rpt
+set markers 0
+if {[file exists $build/place_congestion.rpt]} {
+  set report [open $build/place_congestion.rpt]
+  set markers [llength [regexp -all -inline {violation type} [read $report]]]
+  close $report
+}
+set summary [open $build/place_timing.txt a]
+puts $summary "global route overflow markers $markers"
+close $summary
