@@ -16,6 +16,8 @@ set floor(west_channel) 6.0
 # North to south; the label space tables sit lowest, beside the new lanes that read them.
 set floor(stack) {fakeram_256x64 fakeram7_256x32}
 set floor(east_column_min) 14.0
+set floor(mouth_depth) 8.0
+set floor(mouth_overhang) 4.0
 set floor(band_min) 36.0
 set floor(aspect_min) 1.1
 set floor(aspect_max) 1.25

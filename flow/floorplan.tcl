@@ -166,6 +166,17 @@ foreach entry $row {
   $inst setPlacementStatus FIRM
 }
 
+# Channel mouths
+# Where each pin channel opens onto the band, wires up to the bank pins and down from the read data meet the
+# band's own; a soft blockage in the band below it keeps that spot for them and for repair buffers.
+set mouth_top [expr {$core_top - $bank_height - $halo - $row_height}]
+set mouth_bottom [expr {$mouth_top - $floor(mouth_depth)}]
+foreach {west east} $banks {
+  set west_edge [expr {[um [[$west getBBox] xMax]] - $floor(mouth_overhang)}]
+  set east_edge [expr {[um [[$east getBBox] xMin]] + $floor(mouth_overhang)}]
+  create_blockage -region [list $west_edge $mouth_bottom $east_edge $mouth_top] -soft
+}
+
 # Pins
 # Parser pins on the west edge and result pins on the east edge, both beside the logic band;
 # APB, clocks, resets and scan on the south edge, all west of the refit strip; none on the north edge.
