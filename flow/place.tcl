@@ -40,14 +40,26 @@ set summary [open $build/place_timing.txt a]
 puts $summary [format "standard cells %d, area %.1f um2, SLVT %d (%.1f%%)" $cells $area $slvt [expr {100.0 * $slvt / $cells}]]
 close $summary
 
-# Worst ends, one line each: slack, logic levels, start and end
+# Worst ends, one line each: slack, logic levels, start and end; then the same ends grouped by the
+# registers' names without their indices, worst first.
 set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1]
 set worst [open $build/place_worst.txt w]
+set groups {}
 foreach end [lsort -real -index 0 [lmap end $ends {list [$end slack] $end}]] {
   lassign $end slack path_end
   set levels [expr {([llength [[$path_end path] pins]] - 2) / 2}]
-  puts $worst [format "%8.1f %3d %s -> %s" [expr {$slack * 1e12}] $levels \
-    [get_full_name [$path_end startpoint]] [get_full_name [$path_end endpoint]]]
+  set from [get_full_name [$path_end startpoint]]
+  set to [get_full_name [$path_end endpoint]]
+  puts $worst [format "%8.1f %3d %s -> %s" [expr {$slack * 1e12}] $levels $from $to]
+  set group [regsub -all {\[[0-9]+\]|\$_[A-Z_]+} "$from -> $to" {}]
+  if {![dict exists $groups $group]} {
+    dict set groups $group [list [expr {$slack * 1e12}] $levels 0]
+  }
+  dict set groups $group [lreplace [dict get $groups $group] 2 2 [expr {[lindex [dict get $groups $group] 2] + 1}]]
+}
+puts $worst "\nGroups: worst slack, its levels, ends among these, start and end"
+dict for {group figures} $groups {
+  puts $worst [format "%8.1f %3d %4d %s" {*}$figures $group]
 }
 close $worst
 
