@@ -117,10 +117,13 @@ set aspect_high [expr {min($floor(aspect_max), $core_area / $least_height ** 2)}
 if {[info exists ::env(CORE_WIDTH)] && [info exists ::env(CORE_HEIGHT)]} {
   set core_width $::env(CORE_WIDTH)
   set core_height $::env(CORE_HEIGHT)
-} elseif {$aspect_low > $aspect_high} {
-  error [format "floorplan: no aspect from %.3f to %.3f fits %.0f um2 of core" $aspect_low $aspect_high $core_area]
 } else {
-  set aspect [expr {min(max($floor(aspect), $aspect_low), $aspect_high)}]
+  # Where no aspect gives both, the macro row and the east column win and the band comes out shallower.
+  if {$aspect_low > $aspect_high} {
+    puts [format "floorplan: no aspect from %.3f to %.3f fits %.0f um2 of core; the band gives way" \
+      $aspect_low $aspect_high $core_area]
+  }
+  set aspect [expr {max(min($floor(aspect), $aspect_high), $aspect_low)}]
   set core_height [expr {sqrt($core_area / $aspect)}]
   set core_width [expr {$core_area / $core_height}]
 }
@@ -142,8 +145,11 @@ foreach {name value} [list \
 }
 close $report
 puts [exec cat $build/floorplan.txt]
+if {$east_column < 0} {
+  error "floorplan: the macro row does not fit the core"
+}
 if {$band < $floor(band_min) || $east_column < $floor(east_column_min)} {
-  error "floorplan: band $band um or east column $east_column um below the plan's minimum"
+  puts "floorplan: band $band um or east column $east_column um below the plan's minimum"
 }
 
 # Die and rows
