@@ -33,13 +33,18 @@ proc serpentine {cells} {
   return [lmap entry [lsort -real -index 1 [lsort -integer -index 0 $keyed]] {lindex $entry 2}]
 }
 
-# A chain must not end on the first stage of a synchronizer: such a stage goes one place earlier.
+# A chain must not end on the first stage of a synchronizer: the last cell that is no such stage moves
+# to the end.
 proc settle_end {chain} {
-  set last [lindex $chain end]
-  if {[regexp $::scan(sync_first) [$last getName]] && [llength $chain] > 1} {
-    set chain [lreplace $chain end-1 end $last [lindex $chain end-1]]
+  for {set at [expr {[llength $chain] - 1}]} {$at >= 0} {incr at -1} {
+    if {![regexp $::scan(sync_first) [[lindex $chain $at] getName]]} {
+      break
+    }
   }
-  return $chain
+  if {$at < 0} {
+    error "scan stitch: a chain of synchronizer first stages alone"
+  }
+  return [concat [lreplace $chain $at $at] [list [lindex $chain $at]]]
 }
 
 proc port_net {name} {

@@ -2,9 +2,9 @@
 ==============================================
 
 The first full structure of the RTL (as of commit 267784c, all twelve macros
-and the final ports) was synthesized with the scripts of commit 33e4fb7 at the slow corner for each legal value of
-``RECIRC_LANES``, with every register kept and the scan flip-flops not yet
-swapped in. The counts are standard cells without the twelve macros.
+and the final ports) was synthesized with the scripts of commit 33e4fb7 at
+the slow corner for each legal value of ``RECIRC_LANES``, with every register
+kept and the scan flip-flops not yet swapped in. The counts are standard cells without the twelve macros.
 
 ============= =============== ============== ====== ===========================
 RECIRC_LANES  Standard cells  Cell area um2  SLVT   Registers
