@@ -158,10 +158,11 @@ The registers of the map are ``clk`` registers and are cleared by the core
 reset. STATUS is the core's ``inflight`` count and ID is the constant
 0x4C464942.
 
-The counters take up to three ECC events and two results per cycle. The events
-are registered once before they are added, because ``res_ready`` arrives late in
-the cycle and must not reach a 32-bit adder. A counter therefore moves one cycle
-after its event. EXCEPTION[k] counts a result when ``res_valid``, ``res_ready``
+The core reports the corrected and the uncorrectable errors of each cycle as
+two 3-bit counts (``ecc_fixed_events``, ``ecc_failed_events``), and up to two
+results leave per cycle. The events are registered once before they are added,
+because ``res_ready`` arrives late in the cycle and must not reach a 32-bit
+adder. A counter therefore moves one cycle after its event. EXCEPTION[k] counts a result when ``res_valid``, ``res_ready``
 and ``res_exception`` are all 1 and its ``res_op`` is ``k``. Writing CONTROL
 with bit 0 set clears every counter in the decode cycle, and events of that
 cycle are lost.

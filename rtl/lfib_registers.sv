@@ -51,12 +51,10 @@ module lfib_registers
 
   localparam int CAUSES = 7;
 
-  logic [2:0] fixed_event;
-  logic [2:0] failed_event;
+  logic [2:0] fixed_step;
+  logic [2:0] failed_step;
   logic [1:0] exception_event;
   logic [5:0] exception_op;
-  logic [1:0] fixed_step;
-  logic [1:0] failed_step;
   logic [1:0] exception_step [1:CAUSES];
   logic counters_clear;
   logic [31:0] ecc_fixed_count;
@@ -67,8 +65,8 @@ module lfib_registers
 
   // Event registers
   always_ff @(posedge clk) begin
-    fixed_event <= ecc_fixed_events;
-    failed_event <= ecc_failed_events;
+    fixed_step <= ecc_fixed_events;
+    failed_step <= ecc_failed_events;
     exception_event <= res_valid & {2{res_ready}} & res_exception;
     exception_op <= res_op;
   end
@@ -76,10 +74,10 @@ module lfib_registers
   // Counters
   assign counters_clear = register_write & (register_index == INDEX_CONTROL) & register_wdata[0];
 
-  assign fixed_step = 2'(fixed_event[0]) + 2'(fixed_event[1]) + 2'(fixed_event[2]);
-  assign failed_step = 2'(failed_event[0]) + 2'(failed_event[1]) + 2'(failed_event[2]);
-
-  lfib_event_counter u_ecc_fixed (
+  // The ECC events arrive as a count of the cycle's passes
+  lfib_event_counter #(
+    .STEP_BITS(3)
+  ) u_ecc_fixed (
     .clk(clk),
     .reset(core_reset),
     .scan_en(scan_en),
@@ -88,7 +86,9 @@ module lfib_registers
     .count(ecc_fixed_count)
   );
 
-  lfib_event_counter u_ecc_failed (
+  lfib_event_counter #(
+    .STEP_BITS(3)
+  ) u_ecc_failed (
     .clk(clk),
     .reset(core_reset),
     .scan_en(scan_en),
