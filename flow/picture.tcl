@@ -4,8 +4,8 @@ source flow/setup.tcl
 read_def $::env(PICTURE_DEF)
 
 set hidden {{{Nets/Power} false} {{Nets/Ground} false} {{Instances/Physical/*} false}}
-save_image -resolution 0.2 {*}[concat {*}[lmap option $hidden {list -display_option $option}]] \
+save_image -resolution 0.4 {*}[concat {*}[lmap option $hidden {list -display_option $option}]] \
   $::env(PICTURE_PNG)
 lappend hidden {{Heat Maps/Placement Density} true}
-save_image -resolution 0.2 {*}[concat {*}[lmap option $hidden {list -display_option $option}]] \
+save_image -resolution 0.4 {*}[concat {*}[lmap option $hidden {list -display_option $option}]] \
   [file rootname $::env(PICTURE_PNG)]_density.png
