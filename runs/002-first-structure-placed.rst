@@ -53,9 +53,20 @@ Standard cells                42,742   42,311   43,261
 Cell area (um2)               6,702.7  6,667.5  6,782.0
 ============================= ======== ======== =============
 
+Pictures
+--------
+
+``pictures/002-place.png`` shows the placed cells and ``pictures/002-density.png``
+the placement density over the macros and the band. Both are drawn by
+``make picture`` (``flow/picture.tcl``) from the placed DEF of seed 1. Cells
+fill the pin channels from top to bottom and the east column; the four dark
+spots under the channel mouths are the soft blockages.
+
 Not checked
 -----------
 
 Hold is shown with ideal clocks only (-7.9 ps, before the clock tree and hold
 repair). The band is far shallower than the plan's, so these figures say
-little about the final floorplan.
+little about the final floorplan. No congestion picture was drawn, because
+the DEF carries no global routes; the trial global route found no overflowing
+gcell edge.
