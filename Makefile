@@ -101,8 +101,8 @@ check-flow-checks: $(BUILD)/scan_stitch.odb
 	@for case in tests/cases/flow_checks/*.sdc tests/cases/flow_checks/*.tcl; do \
 	  name=$$(basename $$case); \
 	  if [ "$${case##*.}" = sdc ]; then setting="CHECK_SDC=$$case"; else setting="CHECK_EDIT=$$case"; fi; \
-	  if ( export $$setting; $(call layout,$(BUILD),checks) ) > /dev/null 2>&1; then \
+	  if ( export $$setting; STAGE_DIR=$(BUILD) $(LAYOUT_RUN) flow/checks.tcl > $(BUILD)/checks_case.log 2>&1 ); then \
 	    echo "$$name: the checks passed a broken case"; exit 1; \
 	  fi; \
-	  echo "$$name: failed as it should: $$(grep -A1 -E '^Error' $(BUILD)/checks.log | tail -1)"; \
+	  echo "$$name: failed as it should: $$(grep -A1 -E '^Error' $(BUILD)/checks_case.log | tail -1)"; \
 	done
