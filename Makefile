@@ -106,3 +106,6 @@ check-flow-checks: $(BUILD)/scan_stitch.odb
 	  fi; \
 	  echo "$$name: failed as it should: $$(grep -A1 -E '^Error' $(BUILD)/checks_case.log | tail -1)"; \
 	done
+
+# The project's own checks of utilization, Vt mix, clock tree, refit pins and scan
+include checks.mk
