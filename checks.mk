@@ -101,11 +101,15 @@ check-scan:
 CASES_DIR = build/checks/cases
 CLOCK_CASE_LAYOUT ?= $(FLOW_DIR)/place.odb
 
-# $(call must_fail,CASE,MAKE_WORDS)
+# $(call must_fail,CASE,MAKE_WORDS,CAUSE)
+# A case passes when the check fails and names the cause that the case plants.
 define must_fail
 if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(2) CHECKS_DIR=$(CASES_DIR)/$(1) \
   > $(CASES_DIR)/$(1).out 2>&1; then \
   cat $(CASES_DIR)/$(1).out; echo "$(1): the check passed a bad case"; exit 1; \
+fi; \
+if ! grep -q -E "$(3)" $(CASES_DIR)/$(1).out; then \
+  cat $(CASES_DIR)/$(1).out; echo "$(1): the check failed without naming the planted fault ($(3))"; exit 1; \
 fi; \
 echo "$(1): failed as it should"; \
 grep -E '^[a-z_]+: ' $(CASES_DIR)/$(1).out | grep -B3 -E '^[a-z_]+: FAIL' | sed 's/^/  /'
@@ -116,20 +120,21 @@ check-cases:
 	@$(call check_layout,tests/cases/utilization/short_core.tcl,$(CASES_DIR)/short_core.log,\
 	  CASE_LAYOUT=$(UTILIZATION_LAYOUT) CASE_OUTPUT=$(CASES_DIR)/short_core.def) \
 	  || { tail -5 $(CASES_DIR)/short_core.log; exit 1; }
-	@$(call must_fail,utilization_short_core,check-utilization UTILIZATION_LAYOUT=$(CASES_DIR)/short_core.def)
+	@$(call must_fail,utilization_short_core,check-utilization UTILIZATION_LAYOUT=$(CASES_DIR)/short_core.def,FAIL. 5[0-9.]*% of the free area)
 	@tclsh tests/cases/vt/slvt_flops.tcl $(VT_INPUT) $(CASES_DIR)/slvt_flops$(suffix $(VT_INPUT))
-	@$(call must_fail,vt_slvt_flops,check-vt VT_INPUT=$(CASES_DIR)/slvt_flops$(suffix $(VT_INPUT)))
-	@$(call must_fail,clock_no_tree,check-clock CLOCK_LAYOUT=$(CLOCK_CASE_LAYOUT))
+	@$(call must_fail,vt_slvt_flops,check-vt VT_INPUT=$(CASES_DIR)/slvt_flops$(suffix $(VT_INPUT)),FAIL. SLVT)
+	@$(call must_fail,clock_no_tree,check-clock CLOCK_LAYOUT=$(CLOCK_CASE_LAYOUT),no tree is built)
 	@$(call must_fail,clock_slew_limit,check-clock CLOCK_LAYOUT=$(CLOCK_CASE_LAYOUT) \
-	  CLOCK_SDC="constraints/lfib.sdc constraints/lfib_scan.sdc tests/cases/clock/slew_limit.sdc")
+	  CLOCK_SDC="constraints/lfib.sdc constraints/lfib_scan.sdc tests/cases/clock/slew_limit.sdc",over the clk limit)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-refit CHECKS_DIR=$(CASES_DIR)/refit_itself \
 	  REFIT_NARROW_DEF=$(REFIT_BASE_DEF)
 	@tclsh tests/cases/refit/make_bad_defs.tcl $(REFIT_BASE_DEF) $(CASES_DIR)/refit
-	@for case in $(CASES_DIR)/refit/*.def; do \
-	  name=refit_$$(basename $$case .def); \
-	  $(call must_fail,$$name,check-refit REFIT_NARROW_DEF=$$case) || exit 1; \
+	@for case in east_order:'leave the base.s order' north_pin:'on the narrow outline.s north edge' \
+	  south_layer:'apb_psel moved' south_outside:'reaches the narrow outline.s east edge' west_moved:'prs_lse.0. moved'; do \
+	  name=$${case%%:*}; \
+	  $(call must_fail,refit_$$name,check-refit REFIT_NARROW_DEF=$(CASES_DIR)/refit/$$name.def,$${case#*:}) || exit 1; \
 	done
 	@tclsh tests/cases/scan/skip_cell.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) $(CASES_DIR)/skip_cell.v
-	@$(call must_fail,scan_skip_cell,check-scan SCAN_NETLIST=$(CASES_DIR)/skip_cell.v)
+	@$(call must_fail,scan_skip_cell,check-scan SCAN_NETLIST=$(CASES_DIR)/skip_cell.v,chain 3 on clk.* [1-9][0-9]* wrong)
 
 .DEFAULT_GOAL := $(checks_default_goal)
