@@ -3,11 +3,7 @@
 set platform $::env(PLATFORM_DIR)
 set sram_macros {fakeram7_2048x39 fakeram7_256x32 fakeram_256x64}
 
-# Prints the check's verdict and ends the session with its status
-proc verdict {check passed figure} {
-  puts "$check: [expr {$passed ? {PASS} : {FAIL}}], $figure"
-  exit [expr {$passed ? 0 : 1}]
-}
+source scripts/verdict.tcl
 
 # A layout from a database, or from a DEF over the kit's LEF
 proc read_layout {check path} {

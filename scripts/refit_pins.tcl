@@ -3,10 +3,7 @@
 
 set check refit
 
-proc verdict {check passed figure} {
-  puts "$check: [expr {$passed ? {PASS} : {FAIL}}], $figure"
-  exit [expr {$passed ? 0 : 1}]
-}
+source scripts/verdict.tcl
 
 proc fail {message} {
   verdict refit 0 $message

@@ -1,9 +1,10 @@
 # Chain lengths and clocks for the scan shift testbench, from the stitch's chain record
 # Usage: tclsh scripts/scan_chains.tcl CHAIN_RECORD HEADER
 
+source scripts/verdict.tcl
+
 proc fail {message} {
-  puts "scan: FAIL, $message"
-  exit 1
+  verdict scan 0 $message
 }
 
 if {$argc != 2} {

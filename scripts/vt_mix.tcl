@@ -4,10 +4,7 @@
 set check vt_mix
 set limit 35.0
 
-proc verdict {check passed figure} {
-  puts "$check: [expr {$passed ? {PASS} : {FAIL}}], $figure"
-  exit [expr {$passed ? 0 : 1}]
-}
+source scripts/verdict.tcl
 
 if {$argc != 1} {
   verdict $check 0 "usage: vt_mix.tcl NETLIST_OR_DEF"
@@ -18,7 +15,7 @@ if {![file readable $path]} {
 }
 
 # Cell name of each instance
-# A netlist instance opens with its cell and name on one line, as the layout tools write it; a DEF
+# A netlist instance opens with its cell and name on one line, as the layout tools write it. A DEF
 # component line starts with a dash, its name and its cell.
 set masters {}
 set file [open $path]
