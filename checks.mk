@@ -82,10 +82,10 @@ check-scan:
 	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model > $(CHECKS_DIR)/scan/cells/$$(basename $$model .v)_$$flavour.v; \
 	  done; \
 	done
-	@{ [ -n "$(KIT_CELL_MODELS)" ] || { echo "scan: FAIL, no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }; \
+	@( [ -n "$(KIT_CELL_MODELS)" ] || { echo "scan: FAIL, no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }; \
 	  tclsh scripts/scan_chains.tcl $(SCAN_CHAINS) $(CHECKS_DIR)/scan/chains.svh || exit 1; \
 	  [ -r $(SCAN_NETLIST) ] || { echo "scan: FAIL, no netlist $(SCAN_NETLIST)"; exit 1; }; \
-	} > $(CHECKS_DIR)/scan.log 2>&1; \
+	) > $(CHECKS_DIR)/scan.log 2>&1; \
 	status=$$?; \
 	if [ $$status -eq 0 ]; then \
 	  printf '%s\n' scripts/scan_shift_tb.sv scripts/scan_macros.sv $(SCAN_NETLIST) $(CHECKS_DIR)/scan/cells/*.v \
