@@ -162,10 +162,10 @@ The core reports the corrected and the uncorrectable errors of each cycle as
 two 3-bit counts (``ecc_fixed_events``, ``ecc_failed_events``), and up to two
 results leave per cycle. The events are registered once before they are added,
 because ``res_ready`` arrives late in the cycle and must not reach a 32-bit
-adder. A counter therefore moves one cycle after its event. EXCEPTION[k] counts a result when ``res_valid``, ``res_ready``
-and ``res_exception`` are all 1 and its ``res_op`` is ``k``. Writing CONTROL
-with bit 0 set clears every counter in the decode cycle, and events of that
-cycle are lost.
+adder. A counter therefore moves one cycle after its event. EXCEPTION[k]
+counts a result when ``res_valid``, ``res_ready`` and ``res_exception`` are all
+1 and its ``res_op`` is ``k``. Writing CONTROL with bit 0 set clears every
+counter in the decode cycle, and events of that cycle are lost.
 
 Clock gates
 ~~~~~~~~~~~
@@ -254,8 +254,7 @@ The ``presetn`` minimum in ``pclk`` cycles is a real limit. A shorter pulse
 can reset the ``clk`` side, which samples it 11 times as often, while the
 ``pclk`` side misses it. The ``clk`` side then waits for the old request to
 fall and the ``pclk`` side waits for its acknowledge, so the transfer never
-ends. The ``rst_n`` minimum of 4 cycles is set by the core's pipeline, and the
-control plane needs 3 of them.
+ends. For ``rst_n`` the interface's 4 cycles cover the control plane's 3.
 
 Timing after a reset ends:
 
