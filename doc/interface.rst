@@ -261,7 +261,8 @@ Register map
 
 Addresses are byte addresses on ``apb_paddr``. Every register is 32 bits. An
 access to an address that the map does not list ends with ``PSLVERR`` and has
-no effect. A write to a read-only register ends with ``PSLVERR`` too.
+no effect. A write to a read-only register and a read of the write-only
+CONTROL register end with ``PSLVERR`` too.
 
 =================== ============ ======= ==================================================
 Address             Name         Access  Description
@@ -287,7 +288,9 @@ Address             Name         Access  Description
 A context entry is written in two transfers. A write to the lower word is held
 in a staging register and does not change the table. A write to the upper word
 writes the whole entry, the upper word with the staging register below it. A
-read of either word reads the table.
+read of either word reads the table. The staging register is cleared by
+neither reset, so after power-up the lower word must be written before the
+upper one.
 
 The check bits of a label write are computed from the data, and then the bits
 set in INJECT_DATA and INJECT_CHECK are flipped in the stored word. Both masks
@@ -310,7 +313,8 @@ Reset                     Effect
 ``rst_n`` alone           Descriptors in flight are dropped without results;
                           ``prs_ready`` and ``res_valid`` go to 0 within 4 ``clk`` cycles
                           of ``rst_n`` falling and stay there until the reset ends.
-                          Counters and injection masks clear. APB transfers keep
+                          Counters, injection masks and LABEL_CHECK clear. APB
+                          transfers keep
                           completing: each one that reaches the core while it is in
                           reset ends with ``PSLVERR`` and has no effect. A write that
                           ended without error before the reset is still performed
