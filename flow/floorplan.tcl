@@ -177,7 +177,7 @@ foreach entry $row {
 # band's own; a soft blockage in the band below it keeps that spot for them and for repair buffers.
 set mouth_top [expr {$core_top - $bank_height - $halo - $row_height}]
 set mouth_bottom [expr {$mouth_top - $floor(mouth_depth)}]
-foreach {west east} $banks {
+foreach {west east} [expr {$floor(mouth_depth) > 0 ? $banks : {}}] {
   set west_edge [expr {[um [[$west getBBox] xMax]] - $floor(mouth_overhang)}]
   set east_edge [expr {[um [[$east getBBox] xMin]] + $floor(mouth_overhang)}]
   create_blockage -region [list $west_edge $mouth_bottom $east_edge $mouth_top] -soft
