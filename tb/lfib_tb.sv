@@ -1,0 +1,2068 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of the lookup engine
+module lfib_tb;
+  import lfib_model::*;
+
+  // Register map
+  localparam logic [17:0] ADDR_SPACE = 18'h10000;
+  localparam logic [17:0] ADDR_CONTEXT = 18'h11000;
+  localparam logic [17:0] ADDR_ID = 18'h12000;
+  localparam logic [17:0] ADDR_STATUS = 18'h12004;
+  localparam logic [17:0] ADDR_INJECT_DATA = 18'h12008;
+  localparam logic [17:0] ADDR_INJECT_CHECK = 18'h1200C;
+  localparam logic [17:0] ADDR_LABEL_CHECK = 18'h12010;
+  localparam logic [17:0] ADDR_CONTROL = 18'h12014;
+  localparam logic [17:0] ADDR_ECC_FIXED = 18'h12020;
+  localparam logic [17:0] ADDR_ECC_FAILED = 18'h12024;
+  localparam logic [17:0] ADDR_EXCEPTION = 18'h12040;
+  localparam logic [31:0] ID_VALUE = 32'h4C464942;
+
+  // Table plan shared by the tests
+  localparam int IFACE_MAIN = 1;
+  localparam int IFACE_NARROW = 2;
+  localparam int IFACE_OTHER = 3;
+  localparam int IFACE_BURST = 4;
+  localparam int IFACE_SWEEP = 5;
+  localparam int MAIN_BASE = 64;
+  localparam int OTHER_BASE = 1024;
+  localparam int BURST_BASE = 1280;
+  localparam int BASE_A = 512;
+  localparam int BASE_B = 640;
+  localparam int NARROW_LIMIT = 40;
+  localparam int PAGE_MAIN = 'h05;
+  localparam int PAGE_NARROW = 'h06;
+  localparam int PAGE_OTHER = 'h07;
+  localparam int PAGE_BURST = 'h08;
+
+  // Main space labels: 16..63 actions, 64..79 contexts 2 and 3, 80..87
+  // the invalid context 4, 88..95 invalid and reserved ops. Context spaces:
+  // 16..31 actions, 32..39 context 5, whose pass-3 lookup faults.
+  localparam int MAIN_ACTION = 16;
+  localparam int MAIN_CONTEXT = 64;
+  localparam int MAIN_INVALID_CONTEXT = 80;
+  localparam int MAIN_BAD_OP = 88;
+  localparam int INNER_ACTION = 16;
+  localparam int INNER_CONTEXT = 32;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW = 2;
+  localparam int READY_TOGGLE = 3;
+
+  localparam int GEN_NONE = 0;
+  localparam int GEN_WORKLOAD = 1;
+  localparam int GEN_MIXED = 2;
+  localparam int GEN_ONE_BANK = 3;
+  localparam int GEN_ONE_LABEL = 4;
+  localparam int GEN_CONTEXT_BURST = 5;
+  localparam int GEN_DEEP_BURST = 6;
+
+  localparam int RESET_CORE = 0;
+  localparam int RESET_APB = 1;
+  localparam int RESET_BOTH = 2;
+
+  // Run settings
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real period_ns = 0.889;
+  real clk_high_ns = 0.444;
+  real clk_low_ns = 0.445;
+  real pclk_offset_ns = 3.7137;
+  int errors = 0;
+  lfib_reference model = new();
+
+  // Random numbers
+  int unsigned rng_state = 32'h2545f491;
+
+  function automatic int unsigned random_word();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 17);
+    rng_state = rng_state ^ (rng_state << 5);
+    return rng_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_word() % 32'(limit));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  function automatic real random_fraction();
+    return 0.1 + 0.8 * real'(random_below(1000)) / 1000.0;
+  endfunction
+
+  // Ports
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  logic [1:0] prs_valid = '0;
+  logic prs_ready;
+  logic [255:0] prs_lse = '0;
+  logic [5:0] prs_count = '0;
+  logic [15:0] prs_iface = '0;
+  logic [11:0] prs_slot = '0;
+  logic [1:0] res_valid;
+  logic res_ready = 1'b0;
+  logic [11:0] res_slot;
+  logic [5:0] res_op;
+  logic [3:0] res_push;
+  logic [127:0] res_lse;
+  logic [31:0] res_next_hop;
+  logic [1:0] res_exception;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [17:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  lfib dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .prs_valid(prs_valid),
+    .prs_ready(prs_ready),
+    .prs_lse(prs_lse),
+    .prs_count(prs_count),
+    .prs_iface(prs_iface),
+    .prs_slot(prs_slot),
+    .res_valid(res_valid),
+    .res_ready(res_ready),
+    .res_slot(res_slot),
+    .res_op(res_op),
+    .res_push(res_push),
+    .res_lse(res_lse),
+    .res_next_hop(res_next_hop),
+    .res_exception(res_exception),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Cycle counts
+  longint cycle = 0;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Reporting
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) begin
+      $display("ERROR at %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
+    end
+  endfunction
+
+  function automatic void stop_run(string message);
+    fail(message);
+    $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  function automatic string describe_descriptor(descriptor_t descriptor);
+    return $sformatf("iface %0d count %0d lse %h %h %h %h", descriptor.iface, descriptor.count,
+                     descriptor.lse[0], descriptor.lse[1], descriptor.lse[2], descriptor.lse[3]);
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Reset bookkeeping
+  //--------------------------------------------------------------------------
+
+  bit checks_on = 0;
+  bit apb_checks_on = 0;
+  bit core_window = 0;
+  bit core_dropped = 0;
+  bit core_rise_watch = 0;
+  longint core_fall_cycle = 0;
+  longint core_rise_cycle = 0;
+  int core_resets = 0;
+  int apb_resets = 0;
+  int presetn_low_edges = 0;
+
+  // rst_n falls between two edges; the first edge after it is edge 1
+  function automatic void core_reset_falls();
+    rst_n = 1'b0;
+    core_fall_cycle = cycle;
+    core_window = 1;
+    core_dropped = 0;
+    core_rise_watch = 0;
+    core_resets++;
+  endfunction
+
+  function automatic void core_reset_rises();
+    rst_n = 1'b1;
+    core_rise_cycle = cycle;
+  endfunction
+
+  task automatic pulse_core_reset(int cycles);
+    core_reset_falls();
+    #(period_ns * cycles);
+    core_reset_rises();
+  endtask
+
+  task automatic pulse_apb_reset(int pclk_cycles);
+    presetn = 1'b0;
+    apb_resets++;
+    #(10.0 * pclk_cycles);
+    presetn = 1'b1;
+  endtask
+
+  // Both at their minimum lengths, starting at the same instant
+  task automatic pulse_both_resets();
+    fork
+      pulse_core_reset(4);
+      pulse_apb_reset(4);
+    join
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Parser driver
+  //--------------------------------------------------------------------------
+
+  typedef struct {
+    bit [1:0] valid;
+    descriptor_t lane0;
+    descriptor_t lane1;
+    int id0;
+    int id1;
+    bit slotted;
+  } beat_t;
+
+  beat_t beat_queue[$];
+  beat_t held_beat;
+  bit beat_held = 0;
+  bit presenting = 0;
+  bit driver_on = 0;
+  bit scrambling = 0;
+  int generator = GEN_NONE;
+  int gap_percent = 0;
+  int withdraw_percent = 0;
+  int hot_bank = 0;
+  int next_id = 1;
+
+  // Scoreboard by slot tag
+  bit slot_reserved[64];
+  bit in_flight[64];
+  descriptor_t flight_descriptor[64];
+  longint flight_accepted[64];
+  int flight_id[64];
+  int in_flight_count = 0;
+  int accepted_total = 0;
+
+  // Per-descriptor record, by id
+  result_t result_of[int];
+  longint latency_of[int];
+  int passes_of[int];
+  longint accepted_of[int];
+  bit dropped_of[int];
+
+  function automatic bit allocate_slots(ref beat_t beat);
+    int needed;
+    int found[$];
+    int start;
+    if (beat.slotted) return 1;
+    needed = int'(beat.valid[0]) + int'(beat.valid[1]);
+    start = random_below(64);
+    for (int k = 0; k < 64 && found.size() < needed; k++) begin
+      int slot;
+      slot = (start + k) % 64;
+      if (!slot_reserved[slot]) found.push_back(slot);
+    end
+    if (found.size() < needed) return 0;
+    if (beat.valid[0]) begin
+      beat.lane0.slot = 6'(found.pop_front());
+      slot_reserved[beat.lane0.slot] = 1;
+    end
+    if (beat.valid[1]) begin
+      beat.lane1.slot = 6'(found.pop_front());
+      slot_reserved[beat.lane1.slot] = 1;
+    end
+    beat.slotted = 1;
+    return 1;
+  endfunction
+
+  function automatic descriptor_t lane_descriptor(int lane);
+    descriptor_t descriptor;
+    for (int e = 0; e < 4; e++) descriptor.lse[e] = prs_lse[(4 * lane + e) * 32 +: 32];
+    descriptor.count = prs_count[lane * 3 +: 3];
+    descriptor.iface = prs_iface[lane * 8 +: 8];
+    descriptor.slot = prs_slot[lane * 6 +: 6];
+    return descriptor;
+  endfunction
+
+  function automatic void accept_lane(int lane);
+    descriptor_t descriptor;
+    int id;
+    descriptor = lane_descriptor(lane);
+    id = (lane == 0) ? held_beat.id0 : held_beat.id1;
+    if (in_flight[descriptor.slot]) begin
+      fail($sformatf("bench offered slot %0d while it was in flight", descriptor.slot));
+    end
+    in_flight[descriptor.slot] = 1;
+    flight_descriptor[descriptor.slot] = descriptor;
+    flight_accepted[descriptor.slot] = cycle;
+    flight_id[descriptor.slot] = id;
+    accepted_of[id] = cycle;
+    in_flight_count++;
+    accepted_total++;
+  endfunction
+
+  function automatic descriptor_t junk_descriptor();
+    descriptor_t descriptor;
+    for (int e = 0; e < 4; e++) descriptor.lse[e] = random_word();
+    descriptor.count = 3'(random_word());
+    descriptor.iface = 8'(random_word());
+    descriptor.slot = 6'(random_word());
+    return descriptor;
+  endfunction
+
+  logic [1:0] next_valid;
+  descriptor_t next_lane0;
+  descriptor_t next_lane1;
+
+  always @(posedge clk) begin : parser_driver
+    beat_t fetched;
+    bit have_beat;
+
+    // Transfers at this edge
+    if (presenting && prs_ready === 1'b1) begin
+      if (prs_valid[0]) accept_lane(0);
+      if (prs_valid[1]) accept_lane(1);
+      presenting = 0;
+      beat_held = 0;
+    end
+
+    next_valid = 2'b00;
+    next_lane0 = junk_descriptor();
+    next_lane1 = junk_descriptor();
+    if (scrambling) begin
+      next_valid = 2'(random_word());
+    end else if (driver_on) begin
+      if (presenting && withdraw_percent > 0 && chance(withdraw_percent)) begin
+        // Withdraw the offer for a cycle, sometimes for good
+        presenting = 0;
+        if (beat_queue.size() > 0 && chance(50)) begin
+          beat_queue.push_back(held_beat);
+          held_beat = beat_queue.pop_front();
+        end
+      end else if (!presenting) begin
+        if (!beat_held) begin
+          have_beat = 0;
+          if (beat_queue.size() > 0) begin
+            fetched = beat_queue.pop_front();
+            have_beat = 1;
+          end else if (generator != GEN_NONE) begin
+            fetched = generate_beat();
+            have_beat = 1;
+          end
+          if (have_beat && fetched.valid != 2'b00) begin
+            held_beat = fetched;
+            beat_held = 1;
+          end
+        end
+        if (beat_held && !(gap_percent > 0 && chance(gap_percent))) begin
+          if (allocate_slots(held_beat)) presenting = 1;
+        end
+      end
+      if (presenting) begin
+        next_valid = held_beat.valid;
+        if (held_beat.valid[0]) next_lane0 = held_beat.lane0;
+        if (held_beat.valid[1]) next_lane1 = held_beat.lane1;
+      end
+    end
+    prs_valid <= next_valid;
+    prs_lse <= {next_lane1.lse, next_lane0.lse};
+    prs_count <= {next_lane1.count, next_lane0.count};
+    prs_iface <= {next_lane1.iface, next_lane0.iface};
+    prs_slot <= {next_lane1.slot, next_lane0.slot};
+  end
+
+  function automatic int queue_descriptor(descriptor_t descriptor);
+    beat_t beat;
+    beat.valid = 2'b01;
+    beat.lane0 = descriptor;
+    beat.lane1 = descriptor;
+    beat.id0 = next_id++;
+    beat.id1 = 0;
+    beat.slotted = 0;
+    beat_queue.push_back(beat);
+    return beat.id0;
+  endfunction
+
+  function automatic void queue_pair(descriptor_t first, descriptor_t second, output int first_id, output int second_id);
+    beat_t beat;
+    beat.valid = 2'b11;
+    beat.lane0 = first;
+    beat.lane1 = second;
+    beat.id0 = next_id++;
+    beat.id1 = next_id++;
+    beat.slotted = 0;
+    beat_queue.push_back(beat);
+    first_id = beat.id0;
+    second_id = beat.id1;
+  endfunction
+
+  // An empty beat holds the lanes idle for one cycle
+  function automatic void queue_idle(int cycles);
+    beat_t beat;
+    beat.valid = 2'b00;
+    beat.slotted = 0;
+    for (int k = 0; k < cycles; k++) beat_queue.push_back(beat);
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Result side
+  //--------------------------------------------------------------------------
+
+  int ready_mode = READY_HIGH;
+  int ready_percent = 50;
+  longint last_ready_low = -1;
+  longint last_result_cycle = 0;
+  int results_total = 0;
+
+  // Latency figures, over descriptors that saw res_ready high throughout
+  bit print_figures = 0;
+  int max_first_pass = 0;
+  real max_recirc = 0.0;
+  int one_pass_results = 0;
+  int multi_pass_results = 0;
+  longint window_start = -1;
+  longint window_end = -1;
+  int window_results = 0;
+
+  bit held_valid[2];
+  result_t held_result[2];
+  logic [5:0] held_slot[2];
+
+  always @(posedge clk) begin : ready_driver
+    case (ready_mode)
+      READY_HIGH: res_ready <= 1'b1;
+      READY_RANDOM: res_ready <= chance(ready_percent);
+      READY_LOW: res_ready <= 1'b0;
+      default: res_ready <= ~res_ready;
+    endcase
+  end
+
+  function automatic result_t port_result(int r);
+    result_t result;
+    result.exception = res_exception[r];
+    result.op = res_op[r * 3 +: 3];
+    result.push = res_push[r * 2 +: 2];
+    result.lse = res_lse[r * 64 +: 64];
+    result.next_hop = res_next_hop[r * 16 +: 16];
+    return result;
+  endfunction
+
+  function automatic void take_result(int r);
+    result_t seen;
+    int slot;
+    int id;
+    outcome_t allowed[$];
+    int matched;
+    longint latency;
+    int passes;
+    int bound;
+
+    seen = port_result(r);
+    slot = int'(res_slot[r * 6 +: 6]);
+    last_result_cycle = cycle;
+    results_total++;
+    if ($isunknown(res_slot[r * 6 +: 6]) || !in_flight[slot]) begin
+      fail($sformatf("result on port %0d for slot %0d, which has no descriptor in flight (%s)", r, slot,
+                     describe(seen)));
+      return;
+    end
+    id = flight_id[slot];
+
+    // Compare with every outcome that the table history allows
+    model.outcomes(flight_descriptor[slot], flight_accepted[slot], cycle, allowed);
+    matched = -1;
+    foreach (allowed[i]) begin
+      if (!allowed[i].predictable) begin
+        fail($sformatf("bench fault: slot %0d (%s) looks up an entry it cannot predict: %s", slot,
+                       describe_descriptor(flight_descriptor[slot]), allowed[i].reason));
+      end else if (matched < 0 && allowed[i].result === seen) begin
+        matched = i;
+      end
+    end
+    latency = cycle - flight_accepted[slot];
+    if (matched < 0) begin
+      fail($sformatf("slot %0d (%s) accepted at cycle %0d: expected %s, seen %s", slot,
+                     describe_descriptor(flight_descriptor[slot]), flight_accepted[slot],
+                     describe(allowed[0].result), describe(seen)));
+      passes = allowed[0].passes;
+    end else begin
+      passes = allowed[matched].passes;
+      model.count_result(allowed[matched]);
+    end
+
+    // Latency bound while res_ready stayed high
+    if (last_ready_low < flight_accepted[slot]) begin
+      bound = 11 + 9 * (passes - 1);
+      if (latency > bound) begin
+        fail($sformatf("slot %0d (%s): %0d passes took %0d cycles, over the bound of %0d", slot,
+                       describe_descriptor(flight_descriptor[slot]), passes, latency, bound));
+      end
+      if (passes == 1) begin
+        one_pass_results++;
+        if (latency > max_first_pass) max_first_pass = int'(latency);
+      end else begin
+        real per_pass;
+        per_pass = real'(latency - 11) / real'(passes - 1);
+        if (multi_pass_results == 0 || per_pass > max_recirc) max_recirc = per_pass;
+        multi_pass_results++;
+      end
+    end
+    if (cycle >= window_start && cycle < window_end) window_results++;
+
+    result_of[id] = seen;
+    latency_of[id] = latency;
+    passes_of[id] = passes;
+    in_flight[slot] = 0;
+    slot_reserved[slot] = 0;
+    in_flight_count--;
+  endfunction
+
+  function automatic void drop_in_flight();
+    for (int slot = 0; slot < 64; slot++) begin
+      if (in_flight[slot]) begin
+        dropped_of[flight_id[slot]] = 1;
+        in_flight[slot] = 0;
+        slot_reserved[slot] = 0;
+      end
+    end
+    in_flight_count = 0;
+    model.clear_counters(1);
+    model.inject_data = '0;
+    model.inject_check = '0;
+    label_check_known = 0;
+  endfunction
+
+  always @(posedge clk) begin : result_monitor
+    longint edge_number;
+
+    // Results transferred at this edge
+    for (int r = 0; r < 2; r++) begin
+      if (checks_on && res_ready === 1'b1 && res_valid[r] === 1'b1) take_result(r);
+    end
+
+    // An offered result stays offered, unchanged
+    for (int r = 0; r < 2; r++) begin
+      if (checks_on && held_valid[r] && !core_window) begin
+        if (res_valid[r] !== 1'b1 || port_result(r) !== held_result[r] || res_slot[r * 6 +: 6] !== held_slot[r]) begin
+          fail($sformatf("result %0d for slot %0d changed or was withdrawn before its transfer", r, held_slot[r]));
+        end
+      end
+      held_valid[r] = checks_on && !core_window && res_valid[r] === 1'b1 && res_ready !== 1'b1;
+      held_result[r] = port_result(r);
+      held_slot[r] = res_slot[r * 6 +: 6];
+    end
+
+    // Control outputs are known once reset has acted
+    if (checks_on && !core_window && ($isunknown(prs_ready) || $isunknown(res_valid))) begin
+      fail($sformatf("control output unknown: prs_ready %b res_valid %b", prs_ready, res_valid));
+    end
+
+    // From the fifth edge of a core reset to the first edge after it, nothing moves
+    if (core_window) begin
+      edge_number = cycle - core_fall_cycle + 1;
+      if (edge_number >= 5) begin
+        if (prs_ready !== 1'b0 || res_valid !== 2'b00) begin
+          fail($sformatf("core reset: prs_ready %b res_valid %b at edge %0d after rst_n fell", prs_ready,
+                         res_valid, edge_number));
+        end
+        if (!core_dropped) begin
+          drop_in_flight();
+          core_dropped = 1;
+        end
+        if (rst_n === 1'b1) begin
+          core_window = 0;
+          checks_on = 1;
+          core_rise_watch = 1;
+        end
+      end
+    end
+
+    // prs_ready rises within 8 cycles of rst_n rising
+    if (core_rise_watch) begin
+      if (prs_ready === 1'b1) begin
+        core_rise_watch = 0;
+      end else if (cycle - core_rise_cycle + 1 >= 9) begin
+        fail("prs_ready did not rise within 8 cycles of rst_n rising");
+        core_rise_watch = 0;
+      end
+    end
+
+    if (res_ready !== 1'b1) last_ready_low = cycle;
+
+    // Progress
+    if (in_flight_count == 0 || res_ready !== 1'b1 || core_window) last_result_cycle = cycle;
+    if (cycle - last_result_cycle > 3000) begin
+      stop_run($sformatf("no result for 3000 cycles with %0d descriptors in flight", in_flight_count));
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // APB requester
+  //--------------------------------------------------------------------------
+
+  event apb_setup_event;
+  bit apb_lock = 0;
+  longint apb_setup_cycle = 0;
+  longint apb_done_cycle = 0;
+  bit label_check_known = 0;
+  logic [6:0] label_check_expected = '0;
+  int presetn_recent = 0;
+
+  // Completer outputs, checked at every pclk edge once reset has acted
+  always @(posedge pclk) begin : apb_monitor
+    if (presetn !== 1'b1) begin
+      presetn_recent = 0;
+      presetn_low_edges++;
+    end else if (presetn_recent < 4) begin
+      presetn_recent++;
+    end
+    if (presetn === 1'b1 && presetn_low_edges >= 4) begin
+      apb_checks_on = 1;
+    end
+    if (apb_checks_on) begin
+      if ($isunknown(apb_pready) || $isunknown(apb_pslverr)) begin
+        fail($sformatf("control output unknown: apb_pready %b apb_pslverr %b", apb_pready, apb_pslverr));
+      end
+      if (presetn_recent >= 4 && apb_prdata !== 32'd0
+          && !(apb_psel && apb_penable && apb_pready === 1'b1 && !apb_pwrite && apb_pslverr === 1'b0)) begin
+        fail($sformatf("apb_prdata is %h outside a completing read", apb_prdata));
+      end
+    end
+  end
+
+  function automatic bit table_address(logic [17:0] address, output table_t which, output int index, output bit upper);
+    upper = 0;
+    index = 0;
+    which = TABLE_LABEL;
+    if (address < 18'h10000) begin
+      index = int'(address[15:2]);
+      return 1;
+    end
+    if (address >= ADDR_SPACE && address < ADDR_SPACE + 18'h400) begin
+      which = TABLE_SPACE;
+      index = int'(address[9:2]);
+      return 1;
+    end
+    if (address >= ADDR_CONTEXT && address < ADDR_CONTEXT + 18'h1000) begin
+      which = TABLE_CONTEXT;
+      index = int'(address[11:3]);
+      upper = address[2];
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // Whether the register map refuses an access
+  function automatic bit refused(bit write, logic [17:0] address);
+    logic [17:0] word;
+    table_t which;
+    int index;
+    bit upper;
+    word = {address[17:2], 2'b00};
+    if (table_address(word, which, index, upper)) return 0;
+    case (word)
+      ADDR_ID, ADDR_STATUS, ADDR_LABEL_CHECK, ADDR_ECC_FIXED, ADDR_ECC_FAILED: return write;
+      ADDR_INJECT_DATA, ADDR_INJECT_CHECK: return 0;
+      ADDR_CONTROL: return !write;
+      default: begin
+        if (word >= ADDR_EXCEPTION + 4 && word <= ADDR_EXCEPTION + 28) return write;
+        return 1;
+      end
+    endcase
+  endfunction
+
+  task automatic apb_access(input bit write, input logic [17:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output bit abandoned);
+    table_t which;
+    int index;
+    bit upper;
+    bit is_table;
+    bit opened;
+    int access_cycles;
+    logic [17:0] word;
+
+    rdata = '0;
+    error = 0;
+    abandoned = 0;
+    opened = 0;
+    word = {address[17:2], 2'b00};
+    wait (!apb_lock);
+    apb_lock = 1;
+    is_table = table_address(word, which, index, upper);
+
+    // Setup phase
+    @(posedge pclk);
+    if (presetn !== 1'b1) begin
+      abandoned = 1;
+      apb_lock = 0;
+      return;
+    end
+    apb_setup_cycle = cycle;
+    ->apb_setup_event;
+    #(1.0);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    if (write && is_table && (which != TABLE_CONTEXT || upper)) begin
+      logic [63:0] value;
+      value = (which == TABLE_CONTEXT) ? {wdata, model.staging} : {32'd0, wdata};
+      model.write_open(which, index, value, cycle);
+      opened = 1;
+    end
+
+    // Access phase
+    @(posedge pclk);
+    if (presetn !== 1'b1) begin
+      abandoned = 1;
+    end else begin
+      #(1.0);
+      apb_penable = 1'b1;
+      access_cycles = 0;
+      forever begin
+        @(posedge pclk);
+        access_cycles++;
+        if (presetn !== 1'b1) begin
+          abandoned = 1;
+          break;
+        end
+        if (apb_pready === 1'b1) begin
+          rdata = apb_prdata;
+          error = apb_pslverr;
+          break;
+        end
+        if (access_cycles >= 64) stop_run($sformatf("APB access to %h never ended", address));
+      end
+      if (!abandoned && access_cycles > 12) begin
+        fail($sformatf("APB access to %h took %0d pclk cycles in its access phase", address, access_cycles));
+      end
+      if (!abandoned && $isunknown(error)) begin
+        fail($sformatf("APB access to %h ended with apb_pslverr unknown", address));
+        error = 1;
+      end
+    end
+    apb_done_cycle = cycle;
+    #(1.0);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+
+    // What the model learns from the outcome
+    if (!abandoned) begin
+      if (opened) model.write_close(which, index, !error, cycle);
+      if (write && !error) begin
+        if (is_table && which == TABLE_CONTEXT && !upper) model.staging = wdata;
+        if (word == ADDR_INJECT_DATA) model.inject_data = wdata;
+        if (word == ADDR_INJECT_CHECK) model.inject_check = wdata[6:0];
+        if (word == ADDR_CONTROL && wdata[0]) model.clear_counters(in_flight_count == 0 && !driver_busy());
+      end
+      if (!write && !error && is_table && which == TABLE_LABEL) begin
+        label_check_expected = model.label_read_check(index);
+        label_check_known = 1;
+      end
+    end
+    apb_lock = 0;
+  endtask
+
+  function automatic bit driver_busy();
+    return beat_queue.size() != 0 || beat_held || presenting || generator != GEN_NONE;
+  endfunction
+
+  task automatic apb_write(logic [17:0] address, logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    bit abandoned;
+    apb_access(1, address, data, rdata, error, abandoned);
+    if (error || abandoned) fail($sformatf("APB write of %h to %h failed", data, address));
+  endtask
+
+  task automatic apb_read(logic [17:0] address, output logic [31:0] data);
+    bit error;
+    bit abandoned;
+    apb_access(0, address, '0, data, error, abandoned);
+    if (error || abandoned) fail($sformatf("APB read of %h failed", address));
+  endtask
+
+  task automatic apb_read_expect(logic [17:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: read %h from %h, expected %h", what, data & mask, address, expected & mask));
+    end
+  endtask
+
+  // The map refuses the access: PSLVERR, read data 0 and no effect
+  task automatic apb_expect_refused(bit write, logic [17:0] address, logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    bit abandoned;
+    apb_access(write, address, data, rdata, error, abandoned);
+    if (!error) fail($sformatf("APB %s at %h ended without PSLVERR", write ? "write" : "read", address));
+    if (rdata !== 32'd0) fail($sformatf("APB error at %h returned data %h", address, rdata));
+  endtask
+
+  // Expected value of a table word as a read returns it
+  function automatic logic [31:0] table_read_value(logic [17:0] address);
+    table_t which;
+    int index;
+    bit upper;
+    version_t version;
+    void'(table_address(address, which, index, upper));
+    version = model.latest(which, index);
+    if (which == TABLE_LABEL) return version.value[31:0] ^ version.inject_data;
+    if (which == TABLE_CONTEXT && upper) return version.value[63:32];
+    return version.value[31:0];
+  endfunction
+
+  task automatic read_table_expect(logic [17:0] address, string what);
+    apb_read_expect(address, table_read_value(address), '1, what);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Tables
+  //--------------------------------------------------------------------------
+
+  function automatic logic [17:0] label_address(int index);
+    return 18'(index * 4);
+  endfunction
+
+  function automatic logic [17:0] space_address(int iface);
+    return ADDR_SPACE + 18'(iface * 4);
+  endfunction
+
+  function automatic logic [17:0] context_address(int number);
+    return ADDR_CONTEXT + 18'(number * 8);
+  endfunction
+
+  task automatic write_label(int index, logic [31:0] word);
+    apb_write(label_address(index), word);
+  endtask
+
+  task automatic write_space(int iface, int base, int limit, int page);
+    apb_write(space_address(iface), space_word(base, limit, page));
+  endtask
+
+  task automatic write_context(int number, logic [63:0] word);
+    apb_write(context_address(number), word[31:0]);
+    apb_write(context_address(number) + 4, word[63:32]);
+  endtask
+
+  function automatic logic [31:0] action_word();
+    logic [2:0] op;
+    op = 3'(1 + random_below(3));
+    return label_word(op, 20'(random_word()), 9'(random_word()));
+  endfunction
+
+  // Context entry with junk in the label bits above the context number
+  function automatic logic [31:0] context_entry_word(int number);
+    logic [31:0] word;
+    word = context_label_word(number, 9'(random_word()));
+    word[28:18] = 11'(random_word());
+    return word;
+  endfunction
+
+  task automatic program_standard_tables();
+    logic [2:0] bad_ops[4] = '{3'd0, 3'd5, 3'd6, 3'd7};
+    write_space(IFACE_MAIN, MAIN_BASE, 4096, PAGE_MAIN);
+    write_space(IFACE_NARROW, MAIN_BASE, NARROW_LIMIT, PAGE_NARROW);
+    write_space(IFACE_OTHER, OTHER_BASE, 4096, PAGE_OTHER);
+    write_context(2, context_word(BASE_A, 4096, 'h0A, 1, 31'(random_word())));
+    write_context(3, context_word(BASE_B, 4096, 'h0B, 1, 31'(random_word())));
+    write_context(4, context_word(BASE_A, 4096, 'h0D, 0, 31'(random_word())));
+    write_context(5, context_word(BASE_A, 4096, 'h0C, 1, 31'(random_word())));
+    for (int label = MAIN_ACTION; label < MAIN_CONTEXT; label++) begin
+      write_label(label_index(MAIN_BASE, 20'(label)), action_word());
+    end
+    for (int k = 0; k < 16; k++) begin
+      write_label(label_index(MAIN_BASE, 20'(MAIN_CONTEXT + k)), context_entry_word(k < 8 ? 2 : 3));
+    end
+    for (int k = 0; k < 8; k++) begin
+      write_label(label_index(MAIN_BASE, 20'(MAIN_INVALID_CONTEXT + k)), context_entry_word(4));
+      write_label(label_index(MAIN_BASE, 20'(MAIN_BAD_OP + k)),
+                  label_word(bad_ops[k % 4], 20'(random_word()), 9'(random_word())));
+    end
+    for (int space = 0; space < 2; space++) begin
+      int base;
+      base = space ? BASE_B : BASE_A;
+      for (int label = INNER_ACTION; label < INNER_CONTEXT; label++) begin
+        write_label(label_index(11'(base), 20'(label)), action_word());
+      end
+      for (int label = INNER_CONTEXT; label < INNER_CONTEXT + 8; label++) begin
+        write_label(label_index(11'(base), 20'(label)), context_entry_word(5));
+      end
+    end
+    for (int label = 16; label < 24; label++) begin
+      write_label(label_index(OTHER_BASE, 20'(label)), action_word());
+    end
+  endtask
+
+  // Interface 4 names context 0 on every label, for the context bursts
+  task automatic program_burst_tables();
+    write_space(IFACE_BURST, BURST_BASE, 4096, PAGE_BURST);
+    write_context(0, context_word(BASE_A, 4096, 'h0E, 1));
+    for (int label = 16; label < 32; label++) begin
+      write_label(label_index(BURST_BASE, 20'(label)), context_entry_word(0));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Descriptors
+  //--------------------------------------------------------------------------
+
+  function automatic logic [31:0] stack_entry(int label, int ttl = -1);
+    logic [7:0] value;
+    value = (ttl < 0) ? 8'(2 + random_below(254)) : 8'(ttl);
+    return make_lse(20'(label), 3'(random_word()), 1'(random_word()), value);
+  endfunction
+
+  // Entries at and above the count hold junk, which the block must ignore
+  function automatic descriptor_t build(int iface, int count, int label0, int label1 = 0, int label2 = 0,
+                                        int ttl0 = -1, int ttl1 = -1, int ttl2 = -1);
+    descriptor_t descriptor;
+    descriptor.iface = 8'(iface);
+    descriptor.count = 3'(count);
+    descriptor.slot = '0;
+    descriptor.lse[0] = stack_entry(label0, ttl0);
+    descriptor.lse[1] = stack_entry(label1, ttl1);
+    descriptor.lse[2] = stack_entry(label2, ttl2);
+    descriptor.lse[3] = random_word();
+    for (int e = 1; e < 4; e++) begin
+      if (e >= count) descriptor.lse[e] = random_word();
+    end
+    return descriptor;
+  endfunction
+
+  function automatic int count_at_least(int passes);
+    return passes + random_below(5 - passes);
+  endfunction
+
+  function automatic descriptor_t one_pass_main();
+    return build(IFACE_MAIN, count_at_least(1), MAIN_ACTION + random_below(48));
+  endfunction
+
+  function automatic descriptor_t two_pass_main();
+    return build(IFACE_MAIN, count_at_least(2), MAIN_CONTEXT + random_below(16), INNER_ACTION + random_below(16));
+  endfunction
+
+  function automatic descriptor_t three_pass_main();
+    return build(IFACE_MAIN, count_at_least(3), MAIN_CONTEXT + random_below(16), INNER_CONTEXT + random_below(8),
+                 INNER_ACTION + random_below(16));
+  endfunction
+
+  function automatic descriptor_t workload_descriptor();
+    if (random_below(4) == 0) return two_pass_main();
+    return one_pass_main();
+  endfunction
+
+  // Every kind of result, exceptions included
+  function automatic descriptor_t mixed_descriptor();
+    int kind;
+    kind = random_below(100);
+    if (kind < 48) return one_pass_main();
+    if (kind < 66) return two_pass_main();
+    if (kind < 72) return three_pass_main();
+    if (kind < 78) return build(IFACE_OTHER, count_at_least(1), 16 + random_below(8));
+    if (kind < 82) return build(IFACE_NARROW, count_at_least(1), 16 + random_below(24));
+    if (kind < 84) return build(IFACE_NARROW, count_at_least(1), NARROW_LIMIT + random_below(24));
+    if (kind < 86) begin
+      descriptor_t descriptor;
+      descriptor = one_pass_main();
+      descriptor.count = random_below(2) ? 3'd0 : 3'(5 + random_below(3));
+      return descriptor;
+    end
+    if (kind < 88) return build(IFACE_MAIN, count_at_least(1), MAIN_ACTION + random_below(48), 0, 0, random_below(2));
+    if (kind < 90) return build(IFACE_MAIN, count_at_least(1), 4096 + random_below(1 << 19));
+    if (kind < 92) return build(IFACE_MAIN, count_at_least(1), MAIN_BAD_OP + random_below(8));
+    if (kind < 94) return build(IFACE_MAIN, count_at_least(2), MAIN_INVALID_CONTEXT + random_below(8),
+                                INNER_ACTION + random_below(16));
+    if (kind < 96) return build(IFACE_MAIN, 1, MAIN_CONTEXT + random_below(16));
+    if (kind < 97) return build(IFACE_MAIN, count_at_least(3), MAIN_CONTEXT + random_below(16),
+                                INNER_CONTEXT + random_below(8), INNER_CONTEXT + random_below(8));
+    if (kind < 98) return build(IFACE_MAIN, count_at_least(2), MAIN_CONTEXT + random_below(16),
+                                INNER_ACTION + random_below(16), 0, -1, random_below(2));
+    return build(IFACE_MAIN, count_at_least(2), MAIN_CONTEXT + random_below(16), 4096 + random_below(4096));
+  endfunction
+
+  // Labels of one bank only
+  function automatic descriptor_t one_bank_descriptor();
+    int kind;
+    kind = random_below(100);
+    if (kind < 60) return build(IFACE_MAIN, count_at_least(1), MAIN_ACTION + hot_bank + 8 * random_below(6));
+    if (kind < 90) return build(IFACE_MAIN, count_at_least(2), MAIN_CONTEXT + hot_bank + 8 * random_below(2),
+                                INNER_ACTION + hot_bank + 8 * random_below(2));
+    return build(IFACE_MAIN, count_at_least(3), MAIN_CONTEXT + hot_bank + 8 * random_below(2),
+                 INNER_CONTEXT + hot_bank, INNER_ACTION + hot_bank + 8 * random_below(2));
+  endfunction
+
+  function automatic descriptor_t generated_descriptor();
+    case (generator)
+      GEN_WORKLOAD: return workload_descriptor();
+      GEN_MIXED: return mixed_descriptor();
+      GEN_ONE_BANK: return one_bank_descriptor();
+      GEN_ONE_LABEL: return build(IFACE_MAIN, count_at_least(1), MAIN_ACTION + hot_bank);
+      GEN_CONTEXT_BURST: return build(IFACE_BURST, count_at_least(2), 16 + random_below(16), INNER_ACTION + random_below(16));
+      default: return three_pass_main();
+    endcase
+  endfunction
+
+  function automatic beat_t generate_beat();
+    beat_t beat;
+    beat.valid = 2'b11;
+    if (generator == GEN_MIXED) beat.valid = 2'(1 + random_below(3));
+    beat.lane0 = generated_descriptor();
+    beat.lane1 = generated_descriptor();
+    beat.id0 = next_id++;
+    beat.id1 = next_id++;
+    beat.slotted = 0;
+    return beat;
+  endfunction
+
+  task automatic wait_idle();
+    longint start;
+    start = cycle;
+    while (beat_queue.size() != 0 || beat_held || presenting || in_flight_count != 0) begin
+      @(posedge clk);
+      if (cycle - start > 40000) stop_run("the engine did not drain");
+    end
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic run_traffic(int kind, int cycles);
+    generator = kind;
+    repeat (cycles) @(posedge clk);
+    generator = GEN_NONE;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Checks shared by the tests
+  //--------------------------------------------------------------------------
+
+  task automatic check_counters(string where);
+    wait_idle();
+    repeat (16) @(posedge clk);
+    if (!model.counters_known) return;
+    apb_read_expect(ADDR_ECC_FIXED, 32'(model.ecc_fixed), '1, {where, ": ECC_FIXED"});
+    apb_read_expect(ADDR_ECC_FAILED, 32'(model.ecc_failed), '1, {where, ": ECC_FAILED"});
+    for (int cause = 1; cause < 8; cause++) begin
+      apb_read_expect(ADDR_EXCEPTION + 18'(4 * cause), 32'(model.exceptions[cause]), '1,
+                      $sformatf("%s: EXCEPTION[%0d]", where, cause));
+    end
+  endtask
+
+  task automatic check_idle_status(string where);
+    wait_idle();
+    repeat (16) @(posedge clk);
+    apb_read_expect(ADDR_STATUS, 32'd0, 32'h3F, {where, ": STATUS"});
+  endtask
+
+  task automatic clear_counters();
+    wait_idle();
+    apb_write(ADDR_CONTROL, 32'd1);
+    model.clear_counters(1);
+  endtask
+
+  task automatic expect_exception(int id, int cause, string what);
+    if (!result_of.exists(id)) begin
+      fail({what, ": no result"});
+    end else if (result_of[id].exception !== 1'b1 || result_of[id].op !== 3'(cause)) begin
+      fail($sformatf("%s: expected exception cause %0d, seen %s", what, cause, describe(result_of[id])));
+    end
+  endtask
+
+  task automatic expect_action(int id, int op, int push, string what);
+    if (!result_of.exists(id)) begin
+      fail({what, ": no result"});
+    end else if (result_of[id].exception !== 1'b0 || result_of[id].op !== 3'(op) || result_of[id].push !== 2'(push)) begin
+      fail($sformatf("%s: expected op %0d push %0d, seen %s", what, op, push, describe(result_of[id])));
+    end
+  endtask
+
+  task automatic expect_latency(int id, int cycles, string what);
+    if (!latency_of.exists(id)) begin
+      fail({what, ": no result"});
+    end else if (latency_of[id] != cycles) begin
+      fail($sformatf("%s: latency %0d, expected %0d uncontended", what, latency_of[id], cycles));
+    end
+  endtask
+
+  // A lone descriptor in an idle engine
+  task automatic send_alone(descriptor_t descriptor, output int id);
+    wait_idle();
+    repeat (20) @(posedge clk);
+    id = queue_descriptor(descriptor);
+    wait_idle();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Workload
+  //--------------------------------------------------------------------------
+
+  task automatic test_workload();
+    real rate;
+    program_standard_tables();
+    check_idle_status("before traffic");
+    window_start = cycle + 400;
+    window_end = window_start + 2000;
+    generator = GEN_WORKLOAD;
+    wait (cycle >= window_end);
+    generator = GEN_NONE;
+    wait_idle();
+    rate = real'(window_results) / real'(window_end - window_start);
+    $display("FIGURE desc_per_cycle %0.3f", rate);
+    if (rate < 1.5) fail($sformatf("throughput %0.3f descriptors per cycle, under 1.5", rate));
+    check_counters("after the workload");
+    check_idle_status("after the workload");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Backpressure on the result interface, with table rewrites in the background
+  //--------------------------------------------------------------------------
+
+  bit background_on = 0;
+  bit background_pause = 0;
+  int background_kind = 0;
+
+  task automatic background_apb();
+    logic [31:0] data;
+    bit error;
+    bit abandoned;
+    while (background_on) begin
+      int choice;
+      wait (presetn === 1'b1 && !background_pause);
+      choice = random_below(10);
+      if (background_kind == 1) begin
+        // Writes to rows of the hot bank that no lookup reads
+        apb_access(1, label_address((1900 + random_below(140)) * 8 + hot_bank), random_word(), data, error, abandoned);
+      end else if (background_kind == 2) begin
+        // Entries that no lookup reads, and register reads
+        if (choice < 5) apb_access(1, label_address(15000 + random_below(1000)), random_word(), data, error, abandoned);
+        else apb_access(0, ADDR_ID, '0, data, error, abandoned);
+        if (!abandoned && !error && choice >= 5 && data !== ID_VALUE) fail($sformatf("ID read %h", data));
+      end else if (choice < 4) begin
+        write_label(label_index(MAIN_BASE, 20'(MAIN_ACTION + random_below(48))), action_word());
+      end else if (choice < 6) begin
+        write_label(label_index(MAIN_BASE, 20'(MAIN_CONTEXT + random_below(16))), context_entry_word(2 + random_below(2)));
+      end else if (choice < 7) begin
+        write_context(2 + random_below(2), context_word(random_below(2) ? BASE_A : BASE_B, 4096, random_below(128), 1));
+      end else if (choice < 8) begin
+        write_space(IFACE_OTHER, OTHER_BASE, 4096, random_below(128));
+      end else begin
+        apb_read_expect(ADDR_ID, ID_VALUE, '1, "ID during traffic");
+        apb_read(ADDR_STATUS, data);
+      end
+      if (error && background_kind != 0) fail("background APB access failed");
+    end
+  endtask
+
+  task automatic test_backpressure();
+    logic [31:0] status;
+    int stalled;
+    program_standard_tables();
+
+    // Random backpressure, offers that come and go, tables rewritten
+    ready_mode = READY_RANDOM;
+    ready_percent = 55;
+    gap_percent = 15;
+    withdraw_percent = 20;
+    background_on = 1;
+    fork
+      background_apb();
+    join_none
+    run_traffic(GEN_MIXED, 2500);
+    ready_percent = 15;
+    run_traffic(GEN_MIXED, 800);
+    background_on = 0;
+
+    // Long stall: admission stops and STATUS counts what is held
+    gap_percent = 0;
+    withdraw_percent = 0;
+    ready_mode = READY_LOW;
+    generator = GEN_WORKLOAD;
+    repeat (400) @(posedge clk);
+    generator = GEN_NONE;
+    repeat (100) @(posedge clk);
+    wait (!apb_lock);
+    stalled = in_flight_count;
+    apb_read(ADDR_STATUS, status);
+    if (status[5:0] !== 6'(stalled)) begin
+      fail($sformatf("STATUS shows %0d in flight while %0d are held by backpressure", status[5:0], stalled));
+    end
+    if (stalled == 0) fail("nothing was held during the stall");
+
+    // Ready toggling every cycle, then high
+    ready_mode = READY_TOGGLE;
+    run_traffic(GEN_MIXED, 600);
+    ready_mode = READY_RANDOM;
+    ready_percent = 90;
+    withdraw_percent = 30;
+    run_traffic(GEN_MIXED, 600);
+    withdraw_percent = 0;
+    ready_mode = READY_HIGH;
+    check_counters("after backpressure");
+    check_idle_status("after backpressure");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // SEC-DED through the injection registers, and the register map
+  //--------------------------------------------------------------------------
+
+  task automatic check_register_map();
+    logic [31:0] data;
+    logic [17:0] unlisted[] = '{18'h10400, 18'h10FFC, 18'h12018, 18'h1201C, 18'h12040, 18'h12060,
+                               18'h12FFC, 18'h13000, 18'h20000, 18'h3FFFC};
+    logic [17:0] read_only[] = '{ADDR_ID, ADDR_STATUS, ADDR_LABEL_CHECK, ADDR_ECC_FIXED, ADDR_ECC_FAILED,
+                                ADDR_EXCEPTION + 4, ADDR_EXCEPTION + 12, ADDR_EXCEPTION + 28};
+    int index;
+
+    apb_read_expect(ADDR_ID, ID_VALUE, '1, "ID");
+    apb_read_expect(ADDR_ID + 3, ID_VALUE, '1, "ID with address bits [1:0] set");
+    apb_read_expect(ADDR_STATUS, 32'd0, 32'h3F, "STATUS idle");
+    apb_read_expect(ADDR_INJECT_DATA, 32'd0, '1, "INJECT_DATA after reset");
+    apb_read_expect(ADDR_INJECT_CHECK, 32'd0, 32'h7F, "INJECT_CHECK after reset");
+    foreach (unlisted[k]) begin
+      apb_expect_refused(0, unlisted[k], '0);
+      apb_expect_refused(1, unlisted[k], random_word());
+    end
+    foreach (read_only[k]) apb_expect_refused(1, read_only[k], random_word());
+    apb_read_expect(ADDR_ID, ID_VALUE, '1, "ID after a refused write");
+    check_counters("after refused writes");
+
+    // Masks read back
+    apb_write(ADDR_INJECT_DATA, 32'hA5C3_0F01);
+    apb_write(ADDR_INJECT_CHECK, 32'h55);
+    apb_read_expect(ADDR_INJECT_DATA, 32'hA5C3_0F01, '1, "INJECT_DATA");
+    apb_read_expect(ADDR_INJECT_CHECK, 32'h55, 32'h7F, "INJECT_CHECK");
+    apb_write(ADDR_INJECT_DATA, 32'd0);
+    apb_write(ADDR_INJECT_CHECK, 32'd0);
+
+    // Address bits [1:0] are ignored
+    index = label_index(MAIN_BASE, 20'd300);
+    apb_write(label_address(index) + 3, label_word(OP_SWAP, 20'h12345, 9'h1AB));
+    apb_read_expect(label_address(index) + 1, label_word(OP_SWAP, 20'h12345, 9'h1AB), '1, "LABEL at an unaligned address");
+    apb_read_expect(ADDR_LABEL_CHECK, 32'(lfib_pkg::secded_check(label_word(OP_SWAP, 20'h12345, 9'h1AB))), 32'h7F,
+                    "LABEL_CHECK of a clean entry");
+
+    // Space and context words
+    write_space(200, 1234, 5678, 'h5A);
+    read_table_expect(space_address(200), "SPACE");
+    write_context(300, context_word(111, 2222, 'h33, 1, 31'h5555_1234));
+    read_table_expect(context_address(300), "CONTEXT lower word");
+    read_table_expect(context_address(300) + 4, "CONTEXT upper word");
+    apb_write(context_address(300), space_word(7, 8, 9));
+    read_table_expect(context_address(300), "CONTEXT lower word after a staged write");
+    read_table_expect(context_address(300) + 4, "CONTEXT upper word after a staged write");
+    apb_write(context_address(300) + 4, 32'h0F0F_0F0E);
+    read_table_expect(context_address(300), "CONTEXT lower word from the staging register");
+    read_table_expect(context_address(300) + 4, "CONTEXT upper word written");
+  endtask
+
+  task automatic write_injected(int index, logic [31:0] word, logic [31:0] flip_data, logic [6:0] flip_check);
+    apb_write(ADDR_INJECT_DATA, flip_data);
+    apb_write(ADDR_INJECT_CHECK, 32'(flip_check));
+    write_label(index, word);
+    apb_read_expect(ADDR_INJECT_DATA, 32'd0, '1, "INJECT_DATA after the label write");
+    apb_read_expect(ADDR_INJECT_CHECK, 32'd0, 32'h7F, "INJECT_CHECK after the label write");
+    read_table_expect(label_address(index), "LABEL with flipped bits");
+    apb_read_expect(ADDR_LABEL_CHECK, 32'(label_check_expected), 32'h7F, "LABEL_CHECK with flipped bits");
+  endtask
+
+  task automatic test_ecc();
+    int ids[$];
+    int id;
+    int pairs[8][2] = '{'{0, 1}, '{3, 31}, '{12, 32}, '{33, 38}, '{20, 37}, '{28, 29}, '{7, 35}, '{16, 17}};
+    logic [31:0] data;
+
+    check_register_map();
+    write_space(IFACE_MAIN, MAIN_BASE, 4096, PAGE_MAIN);
+    write_context(2, context_word(BASE_A, 4096, 'h0A, 1));
+    write_label(label_index(11'(BASE_A), 20'd19), action_word());
+
+    // One flipped bit in each of the 39 stored bits
+    for (int bit_index = 0; bit_index < 39; bit_index++) begin
+      logic [31:0] flip_data;
+      logic [6:0] flip_check;
+      flip_data = (bit_index < 32) ? (32'd1 << bit_index) : 32'd0;
+      flip_check = (bit_index < 32) ? 7'd0 : (7'd1 << (bit_index - 32));
+      write_injected(label_index(MAIN_BASE, 20'(16 + bit_index)), action_word(), flip_data, flip_check);
+    end
+    for (int bit_index = 0; bit_index < 39; bit_index += 2) begin
+      int first;
+      int second;
+      if (bit_index + 1 < 39) begin
+        queue_pair(build(IFACE_MAIN, count_at_least(1), 16 + bit_index), build(IFACE_MAIN, count_at_least(1), 17 + bit_index),
+                   first, second);
+      end else begin
+        void'(queue_descriptor(build(IFACE_MAIN, count_at_least(1), 16 + bit_index)));
+      end
+    end
+    check_counters("single-bit errors");
+
+    // Corrected on the context path: a context entry and a second-pass entry
+    write_injected(label_index(MAIN_BASE, 20'd64), context_entry_word(2), 32'd1 << 12, 7'd0);
+    write_injected(label_index(BASE_A, 20'd16), action_word(), 32'd1 << 30, 7'd0);
+    write_injected(label_index(BASE_A, 20'd17), action_word(), 32'd0, 7'd1 << 4);
+    for (int k = 0; k < 4; k++) begin
+      void'(queue_descriptor(build(IFACE_MAIN, count_at_least(2), 64, 16 + (k % 2))));
+    end
+    check_counters("single-bit errors on the context path");
+
+    // Two flipped bits: uncorrectable, and found before the entry's op
+    for (int k = 0; k < 8; k++) begin
+      logic [31:0] flip_data;
+      logic [6:0] flip_check;
+      flip_data = '0;
+      flip_check = '0;
+      for (int side = 0; side < 2; side++) begin
+        if (pairs[k][side] < 32) flip_data[pairs[k][side]] = 1'b1;
+        else flip_check[pairs[k][side] - 32] = 1'b1;
+      end
+      write_injected(label_index(MAIN_BASE, 20'(80 + k)), (k == 5) ? label_word(3'd0, 20'h1, 9'h2) :
+                     (k == 6) ? context_entry_word(2) : action_word(), flip_data, flip_check);
+      ids.push_back(queue_descriptor(build(IFACE_MAIN, count_at_least(2), 80 + k, 20)));
+    end
+    write_injected(label_index(BASE_A, 20'd18), action_word(), 32'h0000_0300, 7'd0);
+    ids.push_back(queue_descriptor(build(IFACE_MAIN, count_at_least(2), 64, 18)));
+    wait_idle();
+    foreach (ids[k]) expect_exception(ids[k], CAUSE_ECC, $sformatf("double error %0d", k));
+    check_counters("double errors");
+
+    // CONTROL: bit 0 clears, other bits do not
+    apb_write(ADDR_CONTROL, 32'hFFFF_FFFE);
+    check_counters("CONTROL without bit 0");
+    clear_counters();
+    check_counters("CONTROL clear");
+
+    // A core reset clears the masks and the counters
+    void'(queue_descriptor(build(IFACE_MAIN, count_at_least(1), 16)));
+    void'(queue_descriptor(build(IFACE_MAIN, 0, 16)));
+    wait_idle();
+    apb_write(ADDR_INJECT_DATA, 32'h0000_00F0);
+    apb_write(ADDR_INJECT_CHECK, 32'h3);
+    repeat (40) @(posedge clk);
+    pulse_core_reset(4);
+    apb_read_expect(ADDR_INJECT_DATA, 32'd0, '1, "INJECT_DATA after a core reset");
+    apb_read_expect(ADDR_INJECT_CHECK, 32'd0, 32'h7F, "INJECT_CHECK after a core reset");
+    write_label(label_index(MAIN_BASE, 20'd40), action_word());
+    read_table_expect(label_address(label_index(MAIN_BASE, 20'd40)), "LABEL written after a core reset");
+    apb_read_expect(ADDR_LABEL_CHECK, 32'(label_check_expected), 32'h7F, "LABEL_CHECK after a core reset");
+    check_counters("after a core reset");
+    id = queue_descriptor(build(IFACE_MAIN, count_at_least(1), 40));
+    void'(queue_descriptor(build(IFACE_MAIN, 2, 64, 19)));
+    check_counters("lookups after a core reset");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Exception causes, their order, and the three-pass limit
+  //--------------------------------------------------------------------------
+
+  task automatic test_exceptions();
+    int id;
+    int first;
+    int second;
+    int label_a;
+    int label_b;
+    int label_x;
+    descriptor_t descriptor;
+    logic [31:0] a_entry;
+    logic [31:0] b_entry;
+
+    program_standard_tables();
+    write_space(11, 2000, 1000, 'h12);
+    write_space(12, 0, 0, 'h13);
+    write_space(13, 2047, 16, 'h14);
+    write_space(14, 1536, 4096, 'h15);
+    write_label(label_index(11'd2000, 20'd100), action_word());
+    write_label(label_index(11'd2047, 20'd7), action_word());
+    write_label(label_index(11'(BASE_A), 20'd41), label_word(3'd6, 20'h2, 9'h3));
+    clear_counters();
+
+    // Stack depth, checked before everything else
+    for (int count = 5; count < 8; count++) begin
+      send_alone(build(IFACE_MAIN, count, 16, 17, 18), id);
+      expect_exception(id, CAUSE_STACK, $sformatf("count %0d", count));
+    end
+    send_alone(build(IFACE_MAIN, 0, 16), id);
+    expect_exception(id, CAUSE_STACK, "count 0");
+    send_alone(build(IFACE_MAIN, 0, 16, 0, 0, 0), id);
+    expect_exception(id, CAUSE_STACK, "count 0 with TTL 0");
+
+    // TTL, before range and entry
+    send_alone(build(IFACE_MAIN, 1, 16, 0, 0, 0), id);
+    expect_exception(id, CAUSE_TTL, "TTL 0");
+    send_alone(build(IFACE_MAIN, 2, 17, 0, 0, 1), id);
+    expect_exception(id, CAUSE_TTL, "TTL 1");
+    send_alone(build(IFACE_MAIN, 1, 5000, 0, 0, 1), id);
+    expect_exception(id, CAUSE_TTL, "TTL 1 on a label out of range");
+    send_alone(build(IFACE_MAIN, 1, MAIN_BAD_OP, 0, 0, 0), id);
+    expect_exception(id, CAUSE_TTL, "TTL 0 on an invalid entry");
+
+    // Range and row carry
+    send_alone(build(IFACE_MAIN, 1, 4096), id);
+    expect_exception(id, CAUSE_RANGE, "label at the limit");
+    send_alone(build(IFACE_MAIN, 1, 'hFFFFF), id);
+    expect_exception(id, CAUSE_RANGE, "largest label");
+    send_alone(build(12, 1, 16), id);
+    expect_exception(id, CAUSE_RANGE, "limit 0");
+    send_alone(build(11, 1, 500), id);
+    expect_exception(id, CAUSE_RANGE, "base 2000 limit 1000 label 500");
+    send_alone(build(11, 1, 100), id);
+    if (result_of[id].exception !== 1'b0) fail("base 2000 label 100 must reach row 2012");
+    send_alone(build(13, 1, 7), id);
+    if (result_of[id].exception !== 1'b0) fail("base 2047 label 7 must reach row 2047");
+    send_alone(build(13, 1, 8), id);
+    expect_exception(id, CAUSE_RANGE, "base 2047 label 8 carries past row 2047");
+    send_alone(build(IFACE_NARROW, 1, NARROW_LIMIT - 1), id);
+    if (result_of[id].exception !== 1'b0) fail("label just under the limit");
+    send_alone(build(IFACE_NARROW, 1, NARROW_LIMIT), id);
+    expect_exception(id, CAUSE_RANGE, "label at a small limit");
+
+    // Invalid and reserved ops
+    for (int k = 0; k < 4; k++) begin
+      send_alone(build(IFACE_MAIN, 1, MAIN_BAD_OP + k), id);
+      expect_exception(id, CAUSE_ENTRY, $sformatf("entry op of label %0d", MAIN_BAD_OP + k));
+    end
+    send_alone(build(IFACE_MAIN, 2, 64, 41), id);
+    expect_exception(id, CAUSE_ENTRY, "reserved op in pass 2");
+
+    // Context entries: the three-pass limit, the bottom label, invalid contexts
+    send_alone(build(IFACE_MAIN, 3, 64, 32, 33), id);
+    expect_exception(id, CAUSE_PASSES, "context entry in pass 3, count 3");
+    send_alone(build(IFACE_MAIN, 4, 72, 35, 39), id);
+    expect_exception(id, CAUSE_PASSES, "context entry in pass 3, count 4");
+    send_alone(build(IFACE_MAIN, 1, 64), id);
+    expect_exception(id, CAUSE_STACK, "context entry on the bottom label");
+    send_alone(build(IFACE_MAIN, 2, 64, 32), id);
+    expect_exception(id, CAUSE_STACK, "context entry on the bottom label in pass 2");
+    send_alone(build(IFACE_MAIN, 2, MAIN_INVALID_CONTEXT, 20), id);
+    expect_exception(id, CAUSE_CONTEXT, "invalid context");
+    send_alone(build(IFACE_MAIN, 1, MAIN_INVALID_CONTEXT + 3), id);
+    expect_exception(id, CAUSE_STACK, "invalid context on the bottom label");
+    send_alone(build(IFACE_MAIN, 3, 65, 20, 0, -1, 1), id);
+    expect_exception(id, CAUSE_TTL, "TTL 1 in pass 2");
+    send_alone(build(IFACE_MAIN, 2, 66, 5000), id);
+    expect_exception(id, CAUSE_RANGE, "range in pass 2");
+    send_alone(build(IFACE_MAIN, 3, 67, 34, 21), id);
+    if (result_of[id].exception !== 1'b0 || result_of[id].op !== 3'd3) fail("three passes");
+    send_alone(build(IFACE_MAIN, 4, 68, 36, 22), id);
+    if (result_of[id].op !== 3'd3) fail("three passes with four labels");
+
+    // Stack A, B, C: A swapped in one pass, or A a context and B swapped in pass 2
+    label_a = 64;
+    label_b = 48;
+    label_x = 20'hABCDE;
+    write_label(label_index(11'd1536, 20'(label_a)), label_word(OP_SWAP, 20'(label_x), 9'h101));
+    write_label(label_index(11'(BASE_A), 20'(label_b)), label_word(OP_SWAP, 20'(label_x), 9'h102));
+    descriptor = build(14, 3, label_a, label_b, 99);
+    send_alone(descriptor, first);
+    descriptor.iface = IFACE_MAIN;
+    send_alone(descriptor, second);
+    expect_action(first, 1, 1, "A swapped to X in one pass");
+    expect_action(second, 2, 1, "A a context, B swapped to X in pass 2");
+    if (result_of[first].lse[0] !== {20'(label_x), descriptor.lse[0][11:0] - 12'd1}) fail("A swapped: label 0");
+    if (result_of[second].lse[0] !== {20'(label_x), descriptor.lse[1][11:0] - 12'd1}) fail("B swapped: label 0");
+
+    // Pop and push in every pass
+    write_label(label_index(MAIN_BASE, 20'd300), label_word(OP_PUSH, 20'h54321, 9'h0AA));
+    write_label(label_index(11'(BASE_A), 20'd301), label_word(OP_POP, 20'h0, 9'h0BB));
+    write_label(label_index(11'(BASE_A), 20'd302), label_word(OP_PUSH, 20'h11111, 9'h0CC));
+    send_alone(build(IFACE_MAIN, 1, 300), id);
+    expect_action(id, 1, 2, "push in pass 1");
+    send_alone(build(IFACE_MAIN, 2, 70, 301), id);
+    expect_action(id, 2, 0, "pop in pass 2");
+    send_alone(build(IFACE_MAIN, 4, 70, 302, 5), id);
+    expect_action(id, 2, 2, "push in pass 2");
+
+    // Everything at once, two per cycle
+    for (int k = 0; k < 200; k++) begin
+      queue_pair(mixed_descriptor(), mixed_descriptor(), first, second);
+    end
+    check_counters("exception counters");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Latency: uncontended passes, one bank, one label, context bursts
+  //--------------------------------------------------------------------------
+
+  task automatic check_uncontended();
+    int id;
+    int first;
+    int second;
+    for (int k = 0; k < 8; k++) begin
+      send_alone(build(IFACE_MAIN, count_at_least(1), MAIN_ACTION + k * 5), id);
+      expect_latency(id, 8, "one pass");
+    end
+    for (int k = 0; k < 4; k++) begin
+      send_alone(build(IFACE_MAIN, count_at_least(2), MAIN_CONTEXT + k * 3, INNER_ACTION + k * 5), id);
+      expect_latency(id, 14, "two passes");
+    end
+    for (int k = 0; k < 2; k++) begin
+      send_alone(build(IFACE_MAIN, count_at_least(3), MAIN_CONTEXT + 9 * k, INNER_CONTEXT + k, INNER_ACTION + 3 * k), id);
+      expect_latency(id, 20, "three passes");
+    end
+    wait_idle();
+    repeat (20) @(posedge clk);
+    queue_pair(build(IFACE_MAIN, 1, 16), build(IFACE_OTHER, 1, 17), first, second);
+    wait_idle();
+    expect_latency(first, 8, "pair on two banks, lane 0");
+    expect_latency(second, 8, "pair on two banks, lane 1");
+  endtask
+
+  task automatic test_latency();
+    program_standard_tables();
+    program_burst_tables();
+    check_uncontended();
+
+    // Every label on one bank, then one label back to back
+    hot_bank = 3;
+    run_traffic(GEN_ONE_BANK, 500);
+    wait_idle();
+    hot_bank = 6;
+    run_traffic(GEN_ONE_LABEL, 300);
+    wait_idle();
+
+    // Context bursts into an idle engine: every first label names context 0
+    for (int burst = 0; burst < 3; burst++) begin
+      run_traffic(GEN_CONTEXT_BURST, 24 + 8 * burst);
+      wait_idle();
+      repeat (30) @(posedge clk);
+    end
+    run_traffic(GEN_DEEP_BURST, 40);
+    wait_idle();
+    check_counters("latency runs");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Collisions: table writes against lookups, lost arbitration
+  //--------------------------------------------------------------------------
+
+  // Recirculation to context 6 in each cycle around a write to context 6
+  task automatic context_write_race();
+    logic [63:0] words[2];
+    int ids[$];
+    int pages[2];
+    words[0] = context_word(BASE_A, 4096, 'h31, 1);
+    words[1] = context_word(BASE_B, 2048, 'h32, 1);
+    pages[0] = 'h31;
+    pages[1] = 'h32;
+    write_context(6, words[0]);
+    write_label(label_index(MAIN_BASE, 20'd96), context_entry_word(6));
+    for (int round = 0; round < 4; round++) begin
+      int target;
+      bit seen_new;
+      longint first_new;
+      target = (round + 1) % 2;
+      wait_idle();
+      ids.delete();
+      apb_write(context_address(6), words[target][31:0]);
+      fork
+        begin
+          for (int k = 0; k < 150; k++) begin
+            if (round >= 2) begin
+              int first;
+              int second;
+              queue_pair(build(IFACE_MAIN, 2, 96, INNER_ACTION + random_below(16)),
+                         build(IFACE_MAIN, 2, 96, INNER_ACTION + random_below(16)), first, second);
+              ids.push_back(first);
+              ids.push_back(second);
+            end else begin
+              ids.push_back(queue_descriptor(build(IFACE_MAIN, 2, 96, INNER_ACTION + random_below(16))));
+            end
+          end
+        end
+        begin
+          repeat (25 + round) @(posedge clk);
+          apb_write(context_address(6) + 4, words[target][63:32]);
+        end
+      join
+      wait_idle();
+      // Once a pass has read the new entry, passes that start well after it read it too
+      seen_new = 0;
+      first_new = 0;
+      foreach (ids[k]) begin
+        int page;
+        if (!result_of.exists(ids[k])) continue;
+        page = int'(result_of[ids[k]].next_hop[15:9]);
+        if (page == pages[target]) begin
+          if (!seen_new) first_new = accepted_of[ids[k]];
+          seen_new = 1;
+        end else if (seen_new && accepted_of[ids[k]] >= first_new + 12) begin
+          fail($sformatf("context write race: descriptor accepted at cycle %0d read the old context, one accepted at %0d the new",
+                         accepted_of[ids[k]], first_new));
+        end
+      end
+      if (!seen_new) fail("context write race: no descriptor read the new context");
+    end
+  endtask
+
+  // A new request loses its bank with a different interface right behind it
+  task automatic lost_new_request();
+    int first;
+    int second;
+    for (int k = 0; k < 40; k++) begin
+      int bank;
+      bank = k % 8;
+      wait_idle();
+      repeat (12) @(posedge clk);
+      if (k % 2 == 0) begin
+        queue_pair(build(IFACE_MAIN, 1, MAIN_ACTION + bank), build(IFACE_NARROW, 1, MAIN_ACTION + 8 + bank), first, second);
+      end else begin
+        queue_pair(build(IFACE_NARROW, 1, MAIN_ACTION + 16 + bank), build(IFACE_MAIN, 1, MAIN_ACTION + bank), first, second);
+      end
+      queue_pair(build(IFACE_OTHER, 1, 16 + (bank + 1) % 8), build(IFACE_OTHER, 1, 16 + (bank + 3) % 8), first, second);
+      queue_pair(build(IFACE_MAIN, 1, MAIN_ACTION + 8 * (k % 6) + (bank + 2) % 8), build(IFACE_NARROW, 1, 20), first, second);
+    end
+    // Lost to a recirculated pass on the same bank, at each offset
+    for (int offset = 2; offset < 12; offset++) begin
+      for (int bank = 0; bank < 8; bank += 3) begin
+        wait_idle();
+        repeat (12) @(posedge clk);
+        void'(queue_descriptor(build(IFACE_MAIN, 2, MAIN_CONTEXT + (bank + 1) % 8, INNER_ACTION + bank)));
+        queue_idle(offset - 1);
+        queue_pair(build(IFACE_MAIN, 1, MAIN_ACTION + 8 + bank), build(IFACE_NARROW, 1, MAIN_ACTION + 16 + bank), first, second);
+        queue_pair(build(IFACE_OTHER, 1, 16 + (bank + 4) % 8), build(IFACE_MAIN, 1, MAIN_ACTION + (bank + 5) % 8), first, second);
+      end
+    end
+  endtask
+
+  task automatic test_collisions();
+    program_standard_tables();
+    check_uncontended();
+    lost_new_request();
+
+    // Recirculations that lose with another context behind: all second passes on one bank
+    for (int bank = 0; bank < 8; bank += 5) begin
+      wait_idle();
+      hot_bank = bank;
+      for (int k = 0; k < 40; k++) begin
+        int first;
+        int second;
+        queue_pair(build(IFACE_MAIN, 2, MAIN_CONTEXT + (2 * k) % 16, INNER_ACTION + bank + 8 * (k % 2)),
+                   build(IFACE_MAIN, 2, MAIN_CONTEXT + (2 * k + 9) % 16, INNER_ACTION + bank + 8 * ((k + 1) % 2)),
+                   first, second);
+      end
+    end
+    wait_idle();
+
+    // Four-way collisions with table writes to the same bank
+    hot_bank = 5;
+    background_kind = 1;
+    background_on = 1;
+    fork
+      background_apb();
+    join_none
+    run_traffic(GEN_ONE_BANK, 1500);
+    background_on = 0;
+    wait (!apb_lock);
+    background_kind = 0;
+    background_on = 1;
+    fork
+      background_apb();
+    join_none
+    run_traffic(GEN_WORKLOAD, 1500);
+    background_on = 0;
+    wait_idle();
+    wait (!apb_lock);
+
+    context_write_race();
+    check_counters("collisions");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Resets
+  //--------------------------------------------------------------------------
+
+  // Random pins without reset, so that the first reset starts from a random state
+  task automatic scramble(bit core, bit apb, int cycles);
+    if (core) scrambling = 1;
+    if (core) ready_mode = READY_RANDOM;
+    for (int k = 0; k < cycles; k++) begin
+      @(posedge clk);
+      if (apb && k % 11 == 0) begin
+        // Reads only, so that no table or register changes
+        #(0.1);
+        apb_psel = 1'(random_word());
+        apb_penable = 1'(random_word());
+        apb_pwrite = 1'b0;
+        apb_paddr = 18'(random_word());
+      end
+    end
+    scrambling = 0;
+    ready_mode = READY_HIGH;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    label_check_known = 0;
+  endtask
+
+  // A lookup whose result shows the target entry
+  function automatic descriptor_t target_lookup(table_t which);
+    if (which == TABLE_LABEL) return build(IFACE_MAIN, 1, 200);
+    return build(IFACE_SWEEP, 1, MAIN_ACTION + random_below(48));
+  endfunction
+
+  // Settle the model after a write whose fate a reset left open
+  function automatic void settle_write(table_t which, int index, logic [31:0] old_value, logic [31:0] new_value,
+                                       logic [31:0] seen, bit may_be_lost, string what);
+    version_t latest;
+    latest = model.latest(which, index);
+    if (model.write_pending(which, index)) begin
+      if (seen === new_value) model.write_close(which, index, 1, cycle);
+      else if (seen === old_value) model.write_close(which, index, 0, cycle);
+      else fail($sformatf("%s: read %h, neither the old %h nor the new %h", what, seen, old_value, new_value));
+    end else if (seen !== latest.value[31:0]) begin
+      if (may_be_lost && seen === old_value && latest.value[31:0] === new_value) begin
+        model.take_back_last(which, index);
+      end else begin
+        fail($sformatf("%s: read %h, expected %h", what, seen, latest.value[31:0]));
+      end
+    end
+  endfunction
+
+  // One access with a reset at a given clk cycle of its crossing; then the
+  // first access after the reset, a counter read and a lookup of the entry
+  task automatic reset_in_crossing(int kind, bit write, int offset, table_t which);
+    logic [17:0] address;
+    int index;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] rdata;
+    logic [31:0] seen;
+    bit error;
+    bit abandoned;
+    int id;
+
+    index = (which == TABLE_LABEL) ? label_index(MAIN_BASE, 20'd200) : IFACE_SWEEP;
+    address = (which == TABLE_LABEL) ? label_address(index) : space_address(index);
+    old_value = model.latest(which, index).value[31:0];
+    new_value = (which == TABLE_LABEL) ? action_word() : space_word(MAIN_BASE, 4096, random_below(128));
+
+    // An exception result, so that a stale counter would show
+    if (kind != RESET_APB) begin
+      void'(queue_descriptor(build(IFACE_MAIN, 0, 16)));
+      wait_idle();
+    end
+
+    fork
+      apb_access(write, address, new_value, rdata, error, abandoned);
+      begin
+        @(apb_setup_event);
+        repeat (offset) @(posedge clk);
+        #(random_fraction() * period_ns);
+        case (kind)
+          RESET_CORE: pulse_core_reset(4);
+          RESET_APB: pulse_apb_reset(4);
+          default: pulse_both_resets();
+        endcase
+      end
+    join
+
+    if (kind == RESET_CORE && abandoned) fail("a core reset abandoned an APB transfer");
+    if (kind == RESET_APB && error) fail($sformatf("APB reset at offset %0d: transfer ended with PSLVERR", offset));
+    if (!write && !error && !abandoned && rdata !== table_read_value(address)) begin
+      fail($sformatf("read across a reset at offset %0d returned %h, expected %h", offset, rdata, table_read_value(address)));
+    end
+
+    // First access after the reset: it must work normally
+    apb_access(0, address, '0, seen, error, abandoned);
+    if (error || abandoned) begin
+      fail($sformatf("%s reset at offset %0d: the first access after it failed", kind == RESET_CORE ? "core" :
+                     kind == RESET_APB ? "APB" : "double", offset));
+    end else if (write) begin
+      settle_write(which, index, old_value, new_value, seen, kind == RESET_BOTH,
+                   $sformatf("write with a reset at offset %0d", offset));
+    end else if (seen !== table_read_value(address)) begin
+      fail($sformatf("read after a reset at offset %0d returned %h", offset, seen));
+    end
+    if (kind != RESET_APB) begin
+      apb_read_expect(ADDR_EXCEPTION + 4, 32'(model.exceptions[1]), '1, $sformatf("EXCEPTION[1] after a reset at offset %0d", offset));
+    end
+
+    // Both copies of a space entry, or the label entry, through lookups
+    if (which == TABLE_LABEL) begin
+      id = queue_descriptor(target_lookup(which));
+    end else begin
+      int first;
+      int second;
+      queue_pair(target_lookup(which), target_lookup(which), first, second);
+    end
+    wait_idle();
+  endtask
+
+  task automatic sweep_crossing(int kind);
+    longint span;
+    logic [31:0] data;
+    write_label(label_index(MAIN_BASE, 20'd200), action_word());
+    write_space(IFACE_SWEEP, MAIN_BASE, 4096, 'h41);
+    for (int write = 0; write < 2; write++) begin
+      // Length of an undisturbed transfer, in clk cycles
+      if (write) write_label(label_index(MAIN_BASE, 20'd200), action_word());
+      else apb_read(label_address(label_index(MAIN_BASE, 20'd200)), data);
+      span = apb_done_cycle - apb_setup_cycle;
+      for (int offset = 0; offset <= span + 24; offset++) begin
+        reset_in_crossing(kind, write[0], offset, (offset % 2) ? TABLE_SPACE : TABLE_LABEL);
+      end
+    end
+  endtask
+
+  // Resets at random points of mixed traffic, each followed at once by an access
+  task automatic resets_in_traffic(int kind, int count);
+    int lengths[6] = '{4, 4, 5, 9, 30, 4};
+    for (int k = 0; k < count; k++) begin
+      logic [31:0] data;
+      generator = GEN_MIXED;
+      repeat (150 + random_below(200)) @(posedge clk);
+      background_pause = 1;
+      #(random_fraction() * period_ns);
+      case (kind)
+        RESET_CORE: pulse_core_reset(lengths[k % 6]);
+        RESET_APB: pulse_apb_reset(lengths[k % 6]);
+        default: pulse_both_resets();
+      endcase
+      wait (presetn === 1'b1 && rst_n === 1'b1);
+      read_table_expect(label_address(label_index(MAIN_BASE, 20'(MAIN_ACTION + k))), "first access after a reset");
+      background_pause = 0;
+      repeat (100) @(posedge clk);
+    end
+    generator = GEN_NONE;
+    wait_idle();
+  endtask
+
+  task automatic test_core_reset();
+    int id;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    bit error;
+    bit abandoned;
+    int index;
+
+    program_standard_tables();
+    resets_in_traffic(RESET_CORE, 6);
+    check_counters("after core resets in traffic");
+
+    // A long core reset: offers are refused and APB transfers end in PSLVERR
+    index = label_index(MAIN_BASE, 20'd21);
+    old_value = table_read_value(label_address(index));
+    generator = GEN_MIXED;
+    repeat (100) @(posedge clk);
+    fork
+      pulse_core_reset(600);
+      begin
+        repeat (30) @(posedge clk);
+        apb_access(1, label_address(index), ~old_value, data, error, abandoned);
+        if (!error) fail("write during a core reset ended without PSLVERR");
+        apb_access(0, label_address(index), '0, data, error, abandoned);
+        if (!error || data !== 32'd0) fail("read during a core reset ended without PSLVERR, or with data");
+        apb_access(0, ADDR_ID, '0, data, error, abandoned);
+        if (!error) fail("ID read during a core reset ended without PSLVERR");
+      end
+    join
+    generator = GEN_NONE;
+    read_table_expect(label_address(index), "entry written during a core reset");
+    check_counters("after a long core reset");
+
+    sweep_crossing(RESET_CORE);
+    check_counters("after the core reset sweep");
+  endtask
+
+  task automatic test_apb_reset();
+    logic [31:0] data;
+    program_standard_tables();
+
+    // Lookups go on through APB resets, with transfers in progress
+    background_kind = 2;
+    background_on = 1;
+    fork
+      background_apb();
+    join_none
+    resets_in_traffic(RESET_APB, 6);
+    background_on = 0;
+    background_pause = 0;
+    wait (!apb_lock);
+    check_counters("after APB resets in traffic");
+
+    // No transfer completes while the APB side is held in reset
+    apb_lock = 1;
+    @(posedge pclk);
+    #(2.5) presetn = 1'b0;
+    apb_resets++;
+    for (int edge_number = 1; edge_number <= 10; edge_number++) begin
+      @(posedge pclk);
+      if (edge_number >= 6 && apb_pready === 1'b1) fail("an APB transfer completed while presetn was low");
+      #(1.0);
+      if (edge_number == 3) begin
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+        apb_paddr = ADDR_ID;
+      end
+      if (edge_number == 4) apb_penable = 1'b1;
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    @(posedge pclk);
+    #(3.0) presetn = 1'b1;
+    apb_lock = 0;
+    apb_read_expect(ADDR_ID, ID_VALUE, '1, "first access after a long APB reset");
+
+    sweep_crossing(RESET_APB);
+    check_counters("after the APB reset sweep");
+  endtask
+
+  task automatic test_both_resets();
+    program_standard_tables();
+    resets_in_traffic(RESET_BOTH, 4);
+    check_counters("after double resets in traffic");
+    sweep_crossing(RESET_BOTH);
+    check_counters("after the double reset sweep");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Short run for the four-state simulation
+  //--------------------------------------------------------------------------
+
+  task automatic test_xcheck();
+    int id;
+    write_space(IFACE_MAIN, MAIN_BASE, 4096, PAGE_MAIN);
+    write_label(label_index(MAIN_BASE, 20'd16), action_word());
+    write_label(label_index(MAIN_BASE, 20'd17), context_entry_word(2));
+    write_context(2, context_word(BASE_A, 4096, 'h0A, 1));
+    write_label(label_index(11'(BASE_A), 20'd18), action_word());
+    send_alone(build(IFACE_MAIN, 1, 16), id);
+    send_alone(build(IFACE_MAIN, 2, 17, 18), id);
+    apb_read_expect(ADDR_ID, ID_VALUE, '1, "ID");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Run
+  //--------------------------------------------------------------------------
+
+  function automatic void read_settings();
+    real value;
+    int unsigned text_hash;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if ($value$plusargs("period_ns=%f", value)) period_ns = value;
+    clk_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    clk_low_ns = period_ns - clk_high_ns;
+    pclk_offset_ns = 3.7137 + 0.0731 * real'(seed % 53);
+    text_hash = 32'h811c9dc5;
+    for (int k = 0; k < test_name.len(); k++) text_hash = (text_hash ^ 32'(test_name[k])) * 32'h01000193;
+    rng_state = text_hash ^ (seed * 32'h9e3779b9);
+    if (rng_state == 0) rng_state = 1;
+  endfunction
+
+  initial begin : main
+    read_settings();
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    // A run starts with both resets at their minimum lengths, except where a
+    // reset test first scrambles the state through the ports
+    if (test_name == "both_resets" || test_name == "core_reset") rst_n = 1'b1;
+    if (test_name == "both_resets" || test_name == "apb_reset") presetn = 1'b1;
+    core_window = !rst_n;
+    fork
+      forever begin
+        #(clk_low_ns) clk = 1'b1;
+        #(clk_high_ns) clk = 1'b0;
+      end
+      begin
+        #(pclk_offset_ns);
+        forever begin
+          pclk = 1'b1;
+          #5.0;
+          pclk = 1'b0;
+          #5.0;
+        end
+      end
+      begin
+        #2000000.0;
+        stop_run("watchdog: the run took over 2 ms of simulated time");
+      end
+    join_none
+
+    if (test_name == "both_resets") begin
+      scramble(1, 1, 300);
+      pulse_both_resets();
+    end else begin
+      fork
+        if (!rst_n) begin
+          #(4.2 * period_ns);
+          core_reset_rises();
+        end else begin
+          scramble(1, 0, 200);
+          pulse_core_reset(4);
+        end
+        if (!presetn) begin
+          #(pclk_offset_ns + 33.0);
+          presetn = 1'b1;
+        end else begin
+          scramble(0, 1, 300);
+          @(posedge pclk);
+          #(1.7) pulse_apb_reset(4);
+        end
+      join
+    end
+    wait (checks_on && apb_checks_on);
+    driver_on = 1;
+    print_figures = 1;
+
+    case (test_name)
+      "workload": test_workload();
+      "backpressure": begin
+        print_figures = 0;
+        test_backpressure();
+      end
+      "ecc": test_ecc();
+      "exceptions": test_exceptions();
+      "latency": test_latency();
+      "collisions": test_collisions();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "both_resets": test_both_resets();
+      "xcheck": test_xcheck();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    generator = GEN_NONE;
+    wait_idle();
+    $display("%0d descriptors accepted, %0d results, %0d core resets, %0d APB resets", accepted_total, results_total,
+             core_resets, apb_resets);
+    if (print_figures) begin
+      $display("FIGURE first_pass_latency %0d", max_first_pass);
+      if (multi_pass_results > 0) begin
+        $display("FIGURE recirc_latency %0.2f", max_recirc);
+      end else begin
+        fail("no multi-pass descriptor finished with res_ready high");
+      end
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
