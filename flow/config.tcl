@@ -3,7 +3,6 @@
 # Design
 set design(top) lfib
 set design(sdc) {constraints/lfib.sdc constraints/lfib_scan.sdc}
-set design(threads) 8
 
 # Floorplan
 # Utilization counts standard cells over the core that macros and their halos leave free.
