@@ -56,9 +56,14 @@ module lfib
   logic [63:0] ta_wdata;
   logic ta_done;
   logic [63:0] ta_rdata;
+  logic label_want;
+  logic space_want;
+  logic context_want;
+  logic label_grant;
+  logic space_grant;
+  logic context_grant;
   logic label_issue;
-  logic space_issue;
-  logic context_issue;
+  logic table_waiting;
   logic label_write_pending;
   logic context_write_pending;
   logic [31:0] space_rdata;
@@ -85,11 +90,11 @@ module lfib
   logic [LANES-1:0] fresh_req;
   logic [LANES-1:0] fresh_lane_only;
   logic [LANES-1:0][2:0] fresh_bank;
-  logic [LANES-1:0][STAMP_BITS-1:0] fresh_stamp;
+  logic [LANES-1:0][STAMP_BITS-1:0] fresh_due;
   logic [LANES-1:0] retry_req;
   logic [LANES-1:0] retry_lane_only;
   logic [LANES-1:0][2:0] retry_bank;
-  logic [LANES-1:0][STAMP_BITS-1:0] retry_stamp;
+  logic [LANES-1:0][STAMP_BITS-1:0] retry_due;
   logic [LANES-1:0] fresh_win;
   logic [LANES-1:0] retry_win;
   logic [LANES-1:0] go;
@@ -112,7 +117,6 @@ module lfib
   logic [LANES-1:0] lane_read;
   logic [LANES-1:0][BANKS-1:0] lane_select;
   carried_t [LANES-1:0] lane_carried;
-  pass_t [LANES-1:0] lane_desc;
   logic [BANKS-1:0][CODE_BITS-1:0] bank_rdata;
   logic [LANES-1:0] return_valid;
   logic [LANES-1:0] return_read;
@@ -128,9 +132,11 @@ module lfib
   result_t [LANES-1:0] result;
   logic [LANES-1:0][LEFT_BITS-1:0] result_left;
   logic [LANES-1:0] finish;
-  pass_t [LANES-1:0] finish_desc;
   logic [LANES-1:0] recirc_valid;
   recirc_t [LANES-1:0] recirc;
+  pass_t [LANES-1:0] grant_desc;
+  pass_t [LANES-1:0] return_desc;
+  logic [LANES-1:0][2:0] return_op;
   logic [2:0] ecc_fixed_events;
   logic [2:0] ecc_failed_events;
 
@@ -183,9 +189,14 @@ module lfib
     .ta_table(ta_table),
     .ta_done(ta_done),
     .ta_rdata(ta_rdata),
+    .label_want(label_want),
+    .space_want(space_want),
+    .context_want(context_want),
+    .label_grant(label_grant),
+    .space_grant(space_grant),
+    .context_grant(context_grant),
     .label_issue(label_issue),
-    .space_issue(space_issue),
-    .context_issue(context_issue),
+    .waiting(table_waiting),
     .label_write_pending(label_write_pending),
     .context_write_pending(context_write_pending),
     .space_rdata(space_rdata),
@@ -209,7 +220,8 @@ module lfib
     .credit_ok_next(credit_ok_next),
     .credit_return(credit_return),
     .admit_ok_next(admit_ok_next),
-    .space_access(space_issue),
+    .space_want(space_want),
+    .space_grant(space_grant),
     .space_write(ta_write),
     .space_index(ta_index[IFACE_BITS-1:0]),
     .space_wdata(ta_wdata[31:0]),
@@ -232,11 +244,14 @@ module lfib
     .reset(core_reset),
     .arrive_valid(arrive_valid),
     .arrive(arrive),
-    .grant_valid(lane_valid),
-    .grant_desc(lane_desc),
+    .grant_valid(go),
+    .grant_desc(grant_desc),
+    .read_valid(return_valid),
+    .read_desc(return_desc),
+    .read_op(return_op),
     .finish(finish),
-    .finish_desc(finish_desc),
     .dispatched(dispatched),
+    .table_waiting(table_waiting),
     .admit_ok_next(admit_ok_next)
   );
 
@@ -295,18 +310,20 @@ module lfib
       .fresh_req(fresh_req[l]),
       .fresh_lane_only(fresh_lane_only[l]),
       .fresh_bank(fresh_bank[l]),
-      .fresh_stamp(fresh_stamp[l]),
+      .fresh_due(fresh_due[l]),
       .retry_req(retry_req[l]),
       .retry_lane_only(retry_lane_only[l]),
       .retry_bank(retry_bank[l]),
-      .retry_stamp(retry_stamp[l]),
+      .retry_due(retry_due[l]),
       .fresh_win(fresh_win[l]),
       .retry_win(retry_win[l]),
       .lane_lookup(lookup[l])
     );
 
     assign go[l] = fresh_win[l] | retry_win[l];
-    assign lane_desc[l] = lane_carried[l].desc;
+    assign grant_desc[l] = lookup[l].carried.desc;
+    assign return_desc[l] = return_carried[l].desc;
+    assign return_op[l] = return_code[l][31:29];
 
     lfib_return_mux u_return (
       .clk(clk),
@@ -352,7 +369,7 @@ module lfib
       .result(result[l]),
       .result_left(result_left[l]),
       .finish(finish[l]),
-      .finish_desc(finish_desc[l]),
+
       .recirc_valid(recirc_valid[l]),
       .recirc(recirc[l])
     );
@@ -361,18 +378,19 @@ module lfib
   lfib_arbiter #(
     .LANES(LANES)
   ) u_arbiter (
-    .table_req(label_issue),
+    .table_req(label_want),
     .table_bank(ta_index[2:0]),
     .fresh_req(fresh_req),
     .fresh_lane_only(fresh_lane_only),
     .fresh_bank(fresh_bank),
-    .fresh_stamp(fresh_stamp),
+    .fresh_due(fresh_due),
     .retry_req(retry_req),
     .retry_lane_only(retry_lane_only),
     .retry_bank(retry_bank),
-    .retry_stamp(retry_stamp),
+    .retry_due(retry_due),
     .fresh_win(fresh_win),
-    .retry_win(retry_win)
+    .retry_win(retry_win),
+    .table_win(label_grant)
   );
 
   lfib_crossbar #(
@@ -414,7 +432,8 @@ module lfib
     .table_valid(recirc_word_valid),
     .context_rdata(context_rdata),
     .dispatched(dispatched),
-    .table_access(context_issue),
+    .table_want(context_want),
+    .table_grant(context_grant),
     .table_write(ta_write),
     .table_index(ta_index[CONTEXT_BITS-1:0]),
     .table_wdata(ta_wdata),

@@ -20,7 +20,6 @@ module lfib_action
   output result_t                 result,
   output logic [LEFT_BITS-1:0]    result_left,
   output logic                    finish,
-  output pass_t                   finish_desc,
 
   output logic                    recirc_valid,
   output recirc_t                 recirc
@@ -100,7 +99,6 @@ module lfib_action
   assign result_valid = valid & ~to_recirc;
   assign result_credit = desc.credit;
   assign finish = result_valid;
-  assign finish_desc = desc;
 
   // Next pass
   always_comb begin

@@ -1,15 +1,22 @@
-// Admission. Each arriving descriptor charges the bank of every pass that its
-// stack allows and the context table for every pass after the first. A pass
-// gives back its bank charge when it is granted, a finished descriptor gives
-// back the charges of the passes it will not make, and a context read gives
-// back its context charge. prs_ready is allowed while every count is within
-// its limit.
+// Admission. prs_ready may rise only while four counts are within their
+// limits. A bank counts the first passes that wait for it and the passes that
+// may recirculate to it, from the cycle their read word leaves the bank. The
+// context table is charged for every later pass that a stack allows, from
+// arrival until the pass reads its context or the pass before it is known to
+// be final; a window counts the descriptors of the last four cycles that may
+// need a second pass; and a count holds the passes known to wait for a
+// context read. The op bits of the raw read word tell a final pass a cycle
+// before SEC-DED: pop, swap, push and op 7 differ from the context op in two
+// bits or more, and two flipped bits end the descriptor with an ECC exception
+// anyway. Other returns are registered and count one cycle late.
 module lfib_admission
   import lfib_pkg::*;
 #(
   parameter int LANES = 4,
-  parameter int BANK_LIMIT = 3,
-  parameter int CONTEXT_LIMIT = 6
+  parameter int BANK_LIMIT = 2,
+  parameter int CONTEXT_LIMIT = 16,
+  parameter int WINDOW_LIMIT = 6,
+  parameter int WAITING_LIMIT = 3
 ) (
   input  logic               clk,
   input  logic               reset,
@@ -18,9 +25,12 @@ module lfib_admission
   input  pass_t [1:0]        arrive,
   input  logic [LANES-1:0]   grant_valid,
   input  pass_t [LANES-1:0]  grant_desc,
+  input  logic [LANES-1:0]   read_valid,
+  input  pass_t [LANES-1:0]  read_desc,
+  input  logic [LANES-1:0][2:0] read_op,
   input  logic [LANES-1:0]   finish,
-  input  pass_t [LANES-1:0]  finish_desc,
   input  logic [1:0]         dispatched,
+  input  logic               table_waiting,
 
   output logic               admit_ok_next
 );
@@ -31,80 +41,150 @@ module lfib_admission
   logic [BANKS-1:0][COUNT_BITS-1:0] bank_next;
   logic [COUNT_BITS-1:0] context_count;
   logic [COUNT_BITS-1:0] context_next;
+  logic [LANES-1:0] early;
+  logic [LANES-1:0][1:0] later;
+  logic [LANES-1:0] early_q;
+  logic [LANES-1:0][1:0] later_q;
+  logic [LANES-1:0][1:0] late_q;
+  logic [LANES-1:0] likely;
+  logic [LANES-1:0][2:0] next_bank;
+  logic [LANES-1:0][2:0] next_bank_q;
+  logic [LANES-1:0][2:0] late_bank_q;
+  logic [1:0] dispatched_q;
+  logic [2:0][1:0] window;
+  logic [1:0] window_in;
+  logic [3:0] window_next;
+  logic [COUNT_BITS-1:0] waiting;
+  logic [COUNT_BITS-1:0] waiting_next;
 
-  // Passes that a stack allows: none for an illegal count
-  function automatic logic [1:0] passes(input logic [2:0] count);
-    if (count == 3'd0 || count > 3'd4) begin
+  // A stack of 1 to 4 entries; other counts end in pass 1 without a read
+  function automatic logic legal(input logic [2:0] count);
+    return count != 3'd0 && count <= 3'(STACK_DEPTH);
+  endfunction
+
+  // Later passes that a stack still allows after pass p
+  function automatic logic [1:0] allowed_after(input logic [2:0] count, input logic [1:0] pass);
+    if (!legal(count) || count <= {1'b0, pass}) begin
       return 2'd0;
     end
-    if (count >= 3'd3) begin
-      return 2'd3;
+    if (pass == 2'd1 && count >= 3'd3) begin
+      return 2'd2;
     end
-    return count[1:0];
+    return (pass == 2'd3) ? 2'd0 : 2'd1;
   endfunction
+
+  // A pass is final early when it holds an exception or its raw op cannot
+  // be a context entry
+  for (genvar l = 0; l < LANES; l++) begin : gen_early
+    assign early[l] = read_valid[l]
+                    & ((read_desc[l].cause != '0) || read_op[l] == OP_POP || read_op[l] == OP_SWAP
+                       || read_op[l] == OP_PUSH || read_op[l] == 3'd7);
+    assign later[l] = allowed_after(read_desc[l].count, read_desc[l].pass);
+    assign likely[l] = read_valid[l] & ~early[l] & (later[l] != 2'd0);
+    assign next_bank[l] = read_desc[l].later[0].label[2:0];
+
+  end
+
+  // Registered returns
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      early_q <= '0;
+      late_q <= '0;
+      dispatched_q <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        late_q[l] <= (finish[l] && !early_q[l]) ? later_q[l] : 2'd0;
+      end
+      early_q <= early;
+      dispatched_q <= dispatched;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    later_q <= later;
+    next_bank_q <= next_bank;
+    late_bank_q <= next_bank_q;
+  end
 
   always_comb begin
     bank_next = bank_count;
     context_next = context_count;
+    waiting_next = waiting;
 
-    // Charges of arriving descriptors
+    // Arrivals: the first pass on its bank, later passes on the context table
     for (int d = 0; d < 2; d++) begin
-      logic [1:0] allowed;
-      allowed = passes(arrive[d].count);
-      if (arrive_valid[d] && allowed >= 2'd1) begin
+      if (arrive_valid[d] && legal(arrive[d].count)) begin
         bank_next[arrive[d].lse.label[2:0]] = bank_next[arrive[d].lse.label[2:0]] + 1'b1;
-      end
-      if (arrive_valid[d] && allowed >= 2'd2) begin
-        bank_next[arrive[d].later[0].label[2:0]] = bank_next[arrive[d].later[0].label[2:0]] + 1'b1;
-        context_next = context_next + 1'b1;
-      end
-      if (arrive_valid[d] && allowed == 2'd3) begin
-        bank_next[arrive[d].later[1].label[2:0]] = bank_next[arrive[d].later[1].label[2:0]] + 1'b1;
-        context_next = context_next + 1'b1;
+        if (arrive[d].count >= 3'd2) begin
+          context_next = context_next + 1'b1;
+        end
+        if (arrive[d].count >= 3'd3) begin
+          context_next = context_next + 1'b1;
+        end
       end
     end
 
-    // Granted passes
+    // A pass that may recirculate charges the bank of its next pass from
+    // the SEC-DED cycle on; a granted pass leaves its bank
     for (int l = 0; l < LANES; l++) begin
-      if (grant_valid[l] && passes(grant_desc[l].count) != 2'd0) begin
+      if (likely[l]) begin
+        bank_next[next_bank[l]] = bank_next[next_bank[l]] + 1'b1;
+      end
+      if (grant_valid[l] && legal(grant_desc[l].count)) begin
         bank_next[grant_desc[l].lse.label[2:0]] = bank_next[grant_desc[l].lse.label[2:0]] - 1'b1;
       end
     end
 
-    // Passes a finished descriptor will not make
+    // Granted passes, passes that will not be made, context reads
     for (int l = 0; l < LANES; l++) begin
-      logic [1:0] allowed;
-      allowed = passes(finish_desc[l].count);
-      if (finish[l] && allowed > finish_desc[l].pass) begin
-        bank_next[finish_desc[l].later[0].label[2:0]] = bank_next[finish_desc[l].later[0].label[2:0]] - 1'b1;
-        context_next = context_next - 1'b1;
+      if (early[l]) begin
+        context_next = context_next - COUNT_BITS'(later[l]);
       end
-      if (finish[l] && allowed == 2'd3 && finish_desc[l].pass == 2'd1) begin
-        bank_next[finish_desc[l].later[1].label[2:0]] = bank_next[finish_desc[l].later[1].label[2:0]] - 1'b1;
-        context_next = context_next - 1'b1;
+      context_next = context_next - COUNT_BITS'(late_q[l]);
+      if (late_q[l] != 2'd0) begin
+        bank_next[late_bank_q[l]] = bank_next[late_bank_q[l]] - 1'b1;
+        waiting_next = waiting_next - 1'b1;
+      end
+      if (likely[l]) begin
+        waiting_next = waiting_next + 1'b1;
       end
     end
-
-    // Context reads
     for (int h = 0; h < 2; h++) begin
-      if (dispatched[h]) begin
+      if (dispatched_q[h]) begin
         context_next = context_next - 1'b1;
+        waiting_next = waiting_next - 1'b1;
       end
     end
+  end
+
+  // Second passes that arrived in the last four cycles
+  always_comb begin
+    window_in = '0;
+    for (int d = 0; d < 2; d++) begin
+      if (arrive_valid[d] && legal(arrive[d].count) && arrive[d].count >= 3'd2) begin
+        window_in = window_in + 1'b1;
+      end
+    end
+    window_next = 4'(window_in) + 4'(window[0]) + 4'(window[1]) + 4'(window[2]);
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       bank_count <= '0;
       context_count <= '0;
+      window <= '0;
+      waiting <= '0;
     end else begin
       bank_count <= bank_next;
       context_count <= context_next;
+      window <= {window[1:0], window_in};
+      waiting <= waiting_next;
     end
   end
 
   always_comb begin
-    admit_ok_next = context_next <= COUNT_BITS'(CONTEXT_LIMIT);
+    admit_ok_next = !table_waiting && (context_next <= COUNT_BITS'(CONTEXT_LIMIT)) && (window_next <= 4'(WINDOW_LIMIT))
+                  && (waiting_next <= COUNT_BITS'(WAITING_LIMIT));
     for (int b = 0; b < BANKS; b++) begin
       if (bank_next[b] > COUNT_BITS'(BANK_LIMIT)) begin
         admit_ok_next = 1'b0;

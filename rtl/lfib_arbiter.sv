@@ -14,14 +14,15 @@ module lfib_arbiter
   input  logic [LANES-1:0]                  fresh_req,
   input  logic [LANES-1:0]                  fresh_lane_only,
   input  logic [LANES-1:0][2:0]             fresh_bank,
-  input  logic [LANES-1:0][STAMP_BITS-1:0]  fresh_stamp,
+  input  logic [LANES-1:0][STAMP_BITS-1:0]  fresh_due,
   input  logic [LANES-1:0]                  retry_req,
   input  logic [LANES-1:0]                  retry_lane_only,
   input  logic [LANES-1:0][2:0]             retry_bank,
-  input  logic [LANES-1:0][STAMP_BITS-1:0]  retry_stamp,
+  input  logic [LANES-1:0][STAMP_BITS-1:0]  retry_due,
 
   output logic [LANES-1:0]                  fresh_win,
-  output logic [LANES-1:0]                  retry_win
+  output logic [LANES-1:0]                  retry_win,
+  output logic                              table_win
 );
 
   localparam int CANDIDATES = 2 * LANES;
@@ -30,8 +31,8 @@ module lfib_arbiter
   logic [CANDIDATES-1:0] request;
   logic [CANDIDATES-1:0] lane_only;
   logic [CANDIDATES-1:0][2:0] bank;
-  logic [CANDIDATES-1:0][STAMP_BITS-1:0] stamp;
-  logic [CANDIDATES-1:0][2:0] group;
+  logic [CANDIDATES-1:0][STAMP_BITS-1:0] due;
+  logic [CANDIDATES-1:0][1:0] group;
   logic [CANDIDATES-1:0] bank_free;
 
   for (genvar l = 0; l < LANES; l++) begin : gen_candidate
@@ -40,33 +41,42 @@ module lfib_arbiter
     assign request[l] = retry_req[l];
     assign lane_only[l] = retry_lane_only[l];
     assign bank[l] = retry_bank[l];
-    assign stamp[l] = retry_stamp[l];
-    assign group[l] = NEW_LANE ? 3'd3 : 3'd1;
+    assign due[l] = retry_due[l];
+    assign group[l] = NEW_LANE ? 2'd2 : 2'd0;
 
     assign request[LANES+l] = fresh_req[l];
     assign lane_only[LANES+l] = fresh_lane_only[l];
     assign bank[LANES+l] = fresh_bank[l];
-    assign stamp[LANES+l] = fresh_stamp[l];
-    assign group[LANES+l] = NEW_LANE ? 3'd4 : 3'd2;
+    assign due[LANES+l] = fresh_due[l];
+    assign group[LANES+l] = NEW_LANE ? 2'd3 : 2'd1;
   end
 
   // Candidate j goes earlier candidate i, then the bank of i is taken by an
   // earlier request or by the table access
   always_comb begin
     for (int i = 0; i < CANDIDATES; i++) begin
-      bank_free[i] = !(table_req && table_bank == bank[i]);
+      bank_free[i] = 1'b1;
       for (int j = 0; j < CANDIDATES; j++) begin
         logic earlier;
-        if (group[j] != group[i]) begin
+        if (due[j] != due[i]) begin
+          earlier = stamp_older(due[j], due[i]);
+        end else if (group[j] != group[i]) begin
           earlier = group[j] < group[i];
-        end else if (stamp[j] != stamp[i]) begin
-          earlier = stamp_older(stamp[j], stamp[i]);
         end else begin
           earlier = j < i;
         end
         if (j != i && request[j] && !lane_only[j] && bank[j] == bank[i] && earlier) begin
           bank_free[i] = 1'b0;
         end
+      end
+    end
+  end
+
+  always_comb begin
+    table_win = table_req;
+    for (int i = 0; i < CANDIDATES; i++) begin
+      if (request[i] && !lane_only[i] && bank[i] == table_bank) begin
+        table_win = 1'b0;
       end
     end
   end

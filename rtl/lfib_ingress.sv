@@ -29,7 +29,8 @@ module lfib_ingress
   output logic [1:0]                    credit_return,
   input  logic                          admit_ok_next,
 
-  input  logic                          space_access,
+  input  logic                          space_want,
+  output logic                          space_grant,
   input  logic                          space_write,
   input  logic [IFACE_BITS-1:0]         space_index,
   input  logic [31:0]                   space_wdata,
@@ -48,6 +49,8 @@ module lfib_ingress
 );
 
   logic [1:0] lane_ok;
+  logic [1:0] lane_reads;
+  logic space_access;
   logic ready_next;
   logic [1:0] taken;
 
@@ -150,10 +153,11 @@ module lfib_ingress
       end
     end
 
-    // The table access has the port; otherwise the fresh pass is read again
-    // when it may stay, or the head moves in
-    assign head_take = ~may_stay[d] & head_valid & ~space_access;
-    assign reread_done[d] = may_stay[d] & ~space_access;
+    // The fresh pass is read again when it may stay, or the head moves in;
+    // the table access takes the port only when neither lane reads
+    assign head_take = ~may_stay[d] & head_valid;
+    assign reread_done[d] = may_stay[d];
+    assign lane_reads[d] = head_take | reread_done[d];
     assign load[d] = head_take;
     assign space_enable = space_access | head_take | reread_done[d];
     assign space_address = space_access ? space_index : (may_stay[d] ? fresh_key[d] : load_key[d]);
@@ -195,6 +199,9 @@ module lfib_ingress
       credit_return <= {2{prs_ready}} & ~prs_valid;
     end
   end
+
+  assign space_grant = lane_reads == '0;
+  assign space_access = space_want & space_grant;
 
   assign ready_next = &lane_ok & credit_ok_next & admit_ok_next;
 

@@ -107,7 +107,7 @@ package lfib_pkg;
   localparam int STAMP_BITS = 6;
   localparam int PAGE_BITS = 7;
   localparam int LEFT_BITS = 4;
-  localparam int HALF_DEPTH = 4;
+  localparam int HALF_DEPTH = 8;
   localparam int LABEL_BITS = 20;
 
   // One pass of a descriptor: the entry looked up now and those left for

@@ -1,9 +1,9 @@
 // Recirculation queue and context table. Each context half has one port and a
 // queue of passes waiting for it, in arrival order. In every cycle a half's
-// port serves the table access first, then a recirculation lane that reads
-// its entry again, then the queue head, or a pass straight from the action
-// registers when the queue is empty. A pass whose context number matches a
-// posted context write waits until the write is done.
+// port serves a recirculation lane that reads its entry again, then the queue
+// head, or a pass straight from the action registers when the queue is empty,
+// and the table access only when no pass uses the port. A pass whose context
+// number matches a posted context write waits until the write is issued.
 module lfib_recirc
   import lfib_pkg::*;
 #(
@@ -28,7 +28,8 @@ module lfib_recirc
   output logic [1:0][63:0]                         context_rdata,
   output logic [1:0]                               dispatched,
 
-  input  logic                                     table_access,
+  input  logic                                     table_want,
+  output logic                                     table_grant,
   input  logic                                     table_write,
   input  logic [CONTEXT_BITS-1:0]                  table_index,
   input  logic [63:0]                              table_wdata,
@@ -46,6 +47,7 @@ module lfib_recirc
   logic [1:0][RECIRC_LANES-1:0] lane_for;
   logic [1:0][RECIRC_LANES-1:0] reread_for;
   logic [1:0] port_free;
+  logic [1:0] table_here;
   logic [RECIRC_LANES-1:0] avail;
   logic [RECIRC_LANES-1:0] reread_req;
 
@@ -99,12 +101,13 @@ module lfib_recirc
     assign table_valid[r] = word[CONTEXT_VALID_BIT];
   end
 
+  assign table_grant = table_here != '0;
+
   for (genvar h = 0; h < 2; h++) begin : gen_half
     recirc_t [HALF_DEPTH-1:0] entry;
     logic [POINTER_BITS-1:0] head;
     logic [POINTER_BITS-1:0] tail;
     logic [POINTER_BITS:0] count;
-    logic table_here;
     logic [LANES-1:0] arriving;
     logic [LANES-1:0] push;
     logic [LANES-1:0][POINTER_BITS-1:0] place;
@@ -113,18 +116,18 @@ module lfib_recirc
     logic enable;
     logic [7:0] row;
 
-    assign table_here = table_access & (table_index[0] == h);
+    assign table_here[h] = table_want & (table_index[0] == h) & (reread_for[h] == '0) & ~go[h];
 
     // Passes from the action registers that need this half
     for (genvar l = 0; l < LANES; l++) begin : gen_arriving
       assign arriving[l] = in_valid[l] & (in_rec[l].number[0] == h);
     end
 
-    // Port: table access, then a lane that reads again, then a new pass
+    // Port: a lane that reads again, then a new pass, then the table access
     always_comb begin
       logic found;
       reread_for[h] = '0;
-      found = table_here;
+      found = 1'b0;
       for (int r = 0; r < RECIRC_LANES; r++) begin
         if (!found && reread_req[r] && fresh_key[r][0] == h
             && !(write_pending && fresh_key[r] == pending_index)) begin
@@ -215,8 +218,8 @@ module lfib_recirc
 
     // Context table half
     always_comb begin
-      enable = table_here | (reread_for[h] != '0) | go[h];
-      if (table_here) begin
+      enable = table_here[h] | (reread_for[h] != '0) | go[h];
+      if (table_here[h]) begin
         row = table_index[CONTEXT_BITS-1:1];
       end else if (reread_for[h] != '0) begin
         row = '0;
@@ -231,7 +234,7 @@ module lfib_recirc
     lfib_context_ram u_context (
       .clk(clk),
       .enable(enable),
-      .write(table_here & table_write),
+      .write(table_here[h] & table_write),
       .row(row),
       .wdata(table_wdata),
       .rdata(context_rdata[h])

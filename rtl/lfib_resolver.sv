@@ -32,11 +32,11 @@ module lfib_resolver
   output logic                  fresh_req,
   output logic                  fresh_lane_only,
   output logic [2:0]            fresh_bank,
-  output logic [STAMP_BITS-1:0] fresh_stamp,
+  output logic [STAMP_BITS-1:0] fresh_due,
   output logic                  retry_req,
   output logic                  retry_lane_only,
   output logic [2:0]            retry_bank,
-  output logic [STAMP_BITS-1:0] retry_stamp,
+  output logic [STAMP_BITS-1:0] retry_due,
   input  logic                  fresh_win,
   input  logic                  retry_win,
 
@@ -148,16 +148,21 @@ module lfib_resolver
   assign fresh_block = label_write_pending & ({fresh.row, label[2:0]} == ta_index);
   assign retry_block = label_write_pending & ({retry.row, retry.carried.desc.lse.label[2:0]} == ta_index);
 
-  // Requests
+  // Requests, with the cycle by which the pass is due at its bank: the
+  // admission stamp plus nine cycles for every earlier pass
+  function automatic logic [STAMP_BITS-1:0] due(input logic [STAMP_BITS-1:0] stamp, input logic [1:0] pass);
+    return stamp + ((pass == 2'd3) ? STAMP_BITS'(18) : (pass == 2'd2) ? STAMP_BITS'(9) : '0);
+  endfunction
+
   assign fresh_lane_only = fresh.carried.desc.cause != '0;
   assign fresh_req = fresh_valid & fresh_loaded & (fresh_lane_only | ~fresh_block);
   assign fresh_bank = label[2:0];
-  assign fresh_stamp = fresh_desc.stamp;
+  assign fresh_due = due(fresh_desc.stamp, fresh_desc.pass);
 
   assign retry_lane_only = retry.carried.desc.cause != '0;
   assign retry_req = retry_valid & (retry_lane_only | ~retry_block);
   assign retry_bank = retry.carried.desc.lse.label[2:0];
-  assign retry_stamp = retry.carried.desc.stamp;
+  assign retry_due = due(retry.carried.desc.stamp, retry.carried.desc.pass);
 
   assign lane_lookup = retry_win ? retry : fresh;
 

@@ -1,8 +1,9 @@
 // Table access port of the core. A request from the control plane is issued
-// once, into the bank arbiter (where it always wins its bank) or onto the
-// port of the label space copies or of a context half, and ta_done follows
-// three cycles later with any read data registered. Nothing is issued while
-// the core is in reset.
+// once, in a cycle where its bank, the label space port or its context half
+// has no lookup to serve, so that a table access never delays a lookup.
+// ta_done follows three cycles later with any read data registered. While a
+// request has waited two cycles, admission stops so that the lookups drain
+// and leave it a cycle. Nothing is issued while the core is in reset.
 module lfib_table_access
   import lfib_pkg::*;
 (
@@ -16,9 +17,14 @@ module lfib_table_access
   output logic                 ta_done,
   output logic [63:0]          ta_rdata,
 
+  output logic                 label_want,
+  output logic                 space_want,
+  output logic                 context_want,
+  input  logic                 label_grant,
+  input  logic                 space_grant,
+  input  logic                 context_grant,
   output logic                 label_issue,
-  output logic                 space_issue,
-  output logic                 context_issue,
+  output logic                 waiting,
   output logic                 label_write_pending,
   output logic                 context_write_pending,
 
@@ -30,19 +36,38 @@ module lfib_table_access
 
   logic busy;
   logic issue;
+  logic want;
+  logic space_issue;
+  logic context_issue;
+  logic [1:0] age;
   logic [2:0] stage;
   logic [1:0] kind;
   logic [63:0] held;
   logic held_clk;
 
-  assign issue = ta_valid & ~busy;
-  assign label_issue = issue & (ta_table == TABLE_LABEL);
-  assign space_issue = issue & (ta_table == TABLE_SPACE);
-  assign context_issue = issue & (ta_table == TABLE_CONTEXT);
+  assign want = ta_valid & ~busy;
+  assign label_want = want & (ta_table == TABLE_LABEL);
+  assign space_want = want & (ta_table == TABLE_SPACE);
+  assign context_want = want & (ta_table == TABLE_CONTEXT);
+  assign label_issue = label_want & label_grant;
+  assign space_issue = space_want & space_grant;
+  assign context_issue = context_want & context_grant;
+  assign issue = label_issue | space_issue | context_issue | (want & (ta_table == 2'd3));
 
-  // Posted writes that recirculated reads compare against
-  assign label_write_pending = ta_valid & ta_write & (ta_table == TABLE_LABEL);
-  assign context_write_pending = ta_valid & ta_write & (ta_table == TABLE_CONTEXT);
+  // Posted writes that recirculated reads wait for, until they are issued
+  assign label_write_pending = label_want & ta_write;
+  assign context_write_pending = context_want & ta_write;
+
+  // Cycles a request has waited for its port
+  always_ff @(posedge clk) begin
+    if (reset || !want || issue) begin
+      age <= '0;
+    end else if (age != 2'd2) begin
+      age <= age + 1'b1;
+    end
+  end
+
+  assign waiting = age == 2'd2;
 
   always_ff @(posedge clk) begin
     if (reset) begin
