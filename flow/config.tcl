@@ -12,8 +12,9 @@ set floor(core_margin) 1.08
 set floor(halo) 1.0
 set floor(bank_channel) 7.0
 set floor(west_channel) 6.0
-# North to south; the label space tables sit lowest, beside the new lanes that read them.
-set floor(stack) {fakeram_256x64 fakeram7_256x32}
+# North to south; the context tables sit lowest, since their read feeds the row add, arbitration and
+# admission in the same cycle and has the least slack.
+set floor(stack) {fakeram7_256x32 fakeram_256x64}
 set floor(east_column_min) 14.0
 set floor(mouth_depth) 8.0
 set floor(mouth_overhang) 4.0
