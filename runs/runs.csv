@@ -8,3 +8,9 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 003-channel-mouths/without/seed=1,40b1c12,place,-6.2,-16.7,-7.0,0,,6661.7,42345
 003-channel-mouths/without/seed=2,40b1c12,place,-62.3,-11492.8,-7.0,0,,6663.1,42222
 003-channel-mouths/without/seed=3,40b1c12,place,-109.1,-5649.2,-7.0,0,,6726.7,43127
+004-context-tables-lowest/space-lowest/seed=1,c10907d,place,-251.2,-46019.3,-7.0,0,,7587.3,47355
+004-context-tables-lowest/space-lowest/seed=2,c10907d,place,-145.6,-25616.9,-7.0,0,,7653.6,48161
+004-context-tables-lowest/space-lowest/seed=3,c10907d,place,-154.2,-28724.6,-7.0,0,,7622.8,47669
+004-context-tables-lowest/seed=1,a67d38e,place,-33.0,-33.0,-8.0,0,,7788.5,49051
+004-context-tables-lowest/seed=2,a67d38e,place,-48.8,-125.1,-8.0,0,,7702.9,48445
+004-context-tables-lowest/seed=3,a67d38e,place,-55.6,-159.7,-8.0,0,,7828.1,49259
