@@ -61,7 +61,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=ecc",
+      "+test=exceptions",
+      "+test=latency",
+      "+test=collisions",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=both_resets",
+      "+test=xcheck"
     ]
   },
   "spec": "doc/specification.rst",
@@ -75,7 +84,8 @@
   "flow": {
     "config": "flow/config.tcl",
     "sdc": [
-      "constraints/lfib.sdc"
+      "constraints/lfib.sdc",
+      "constraints/lfib_scan.sdc"
     ]
   },
   "goal": {
