@@ -17,7 +17,7 @@ OUTLINE_SETTINGS := $(if $(CORE_WIDTH),CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CO
 
 include tools/flow.mk
 
-.PHONY: all synth floorplan place picture ci-flow ci tools-present trial-synth check-flow-checks FORCE
+.PHONY: all synth floorplan place picture ci-flow ci ci-function ci-early tools-present trial-synth check-flow-checks FORCE
 .DELETE_ON_ERROR:
 
 all: place picture
@@ -38,6 +38,7 @@ $(eval $(call inputs,pdn,$(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_SETUP)))
 $(eval $(call inputs,scan_swap,$(BUILD)/pdn.odb flow/scan_swap.tcl $(FLOW_SETUP)))
 $(eval $(call inputs,global_place,$(BUILD)/scan_swap.odb flow/global_place.tcl $(FLOW_SETUP)))
 $(eval $(call inputs,scan_stitch,$(BUILD)/global_place.odb flow/scan_stitch.tcl $(FLOW_SETUP)))
+$(eval $(call inputs,stitched_def,$(BUILD)/scan_stitch.odb flow/stitched_def.tcl $(FLOW_SETUP)))
 $(eval $(call inputs,checks,$(BUILD)/scan_stitch.odb flow/checks.tcl $(FLOW_SETUP)))
 $(eval $(call inputs,equivalence,$(BUILD)/scan_stitch.v $(BUILD)/synth/lfib.v $(RTL_FILES) tools/flow.mk))
 $(eval $(call inputs,place,$(BUILD)/scan_stitch.odb flow/place.tcl $(FLOW_SETUP)))
@@ -84,7 +85,47 @@ $(BUILD)/equivalence.ok: $(BUILD)/equivalence.sum
 	$(call equivalence,$(BUILD)/equivalence,$(BUILD)/scan_stitch.v,$(BUILD)/synth)
 	@touch $@
 
-ci: ci-flow
+# DEF of the stitched placement
+$(BUILD)/scan_stitch.def: $(BUILD)/stitched_def.sum
+	$(call layout,$(BUILD),stitched_def)
+
+# Sign-off runs in CI
+# $(call signoff_run,NAME,OPTIONS) passes on exit status 0 with a PASS, OPEN or PARTIAL verdict.
+define signoff_run
+@mkdir -p build/signoff
+@signoff run signoff/lfib.toml $(2) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
+status=$$?; \
+cat build/signoff/$(1).log; \
+[ $$status -eq 0 ] && tail -1 build/signoff/$(1).log | grep -q -E '^SIGNOFF (PASS|OPEN|PARTIAL)'
+endef
+
+CI_FUNCTION_CHECKS := lock,design,bench,mutants
+ci-function:
+	$(call signoff_run,ci-function,--only $(CI_FUNCTION_CHECKS))
+
+ci-early: $(BUILD)/scan_stitch.def
+	$(call signoff_run,ci-early,--early $(BUILD)/scan_stitch.def)
+
+# CI
+# Every step runs whatever came before, and the count of failed steps sets the exit status. The own checks
+# read the stitched placement, since CI stops before repair.
+CI_STEPS := ci-function ci-flow ci-early check-flow-checks check-utilization check-vt check-cases
+CI_SETTINGS := VT_INPUT=$(BUILD)/scan_stitch.def REFIT_BASE_DEF=$(BUILD)/scan_stitch.def \
+  CLOCK_CASE_LAYOUT=$(BUILD)/scan_stitch.odb
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step $(CI_SETTINGS); then \
+	    passed=$$((passed + 1)); result=passed; \
+	  else \
+	    failed=$$((failed + 1)); result=FAILED; \
+	  fi; \
+	  echo "== $$step $$result in $$(($$(date +%s) - start)) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 tools-present:
 	@$(tools_present)
