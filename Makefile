@@ -93,7 +93,7 @@ $(BUILD)/scan_stitch.def: $(BUILD)/stitched_def.sum
 # $(call signoff_run,NAME,OPTIONS) passes on exit status 0 with a PASS, OPEN or PARTIAL verdict.
 define signoff_run
 @mkdir -p build/signoff
-@signoff run signoff/lfib.toml $(2) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
+@signoff run signoff/lfib.toml -j $(THREADS) $(2) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
 status=$$?; \
 cat build/signoff/$(1).log; \
 [ $$status -eq 0 ] && tail -1 build/signoff/$(1).log | grep -q -E '^SIGNOFF (PASS|OPEN|PARTIAL)'
