@@ -3,60 +3,12 @@
 // Self-checking top-level testbench of the lookup engine
 module lfib_tb;
   import lfib_model::*;
-
-  // Register map
-  localparam logic [17:0] ADDR_SPACE = 18'h10000;
-  localparam logic [17:0] ADDR_CONTEXT = 18'h11000;
-  localparam logic [17:0] ADDR_ID = 18'h12000;
-  localparam logic [17:0] ADDR_STATUS = 18'h12004;
-  localparam logic [17:0] ADDR_INJECT_DATA = 18'h12008;
-  localparam logic [17:0] ADDR_INJECT_CHECK = 18'h1200C;
-  localparam logic [17:0] ADDR_LABEL_CHECK = 18'h12010;
-  localparam logic [17:0] ADDR_CONTROL = 18'h12014;
-  localparam logic [17:0] ADDR_ECC_FIXED = 18'h12020;
-  localparam logic [17:0] ADDR_ECC_FAILED = 18'h12024;
-  localparam logic [17:0] ADDR_EXCEPTION = 18'h12040;
-  localparam logic [31:0] ID_VALUE = 32'h4C464942;
-
-  // Table plan shared by the tests
-  localparam int IFACE_MAIN = 1;
-  localparam int IFACE_NARROW = 2;
-  localparam int IFACE_OTHER = 3;
-  localparam int IFACE_BURST = 4;
-  localparam int IFACE_SWEEP = 5;
-  localparam int MAIN_BASE = 64;
-  localparam int OTHER_BASE = 1024;
-  localparam int BURST_BASE = 1280;
-  localparam int BASE_A = 512;
-  localparam int BASE_B = 640;
-  localparam int NARROW_LIMIT = 40;
-  localparam int PAGE_MAIN = 'h05;
-  localparam int PAGE_NARROW = 'h06;
-  localparam int PAGE_OTHER = 'h07;
-  localparam int PAGE_BURST = 'h08;
-
-  // Main space labels: 16..63 actions, 64..79 contexts 2 and 3, 80..87
-  // the invalid context 4, 88..95 invalid and reserved ops. Context spaces:
-  // 16..31 actions, 32..39 context 5, whose pass-3 lookup faults.
-  localparam int MAIN_ACTION = 16;
-  localparam int MAIN_CONTEXT = 64;
-  localparam int MAIN_INVALID_CONTEXT = 80;
-  localparam int MAIN_BAD_OP = 88;
-  localparam int INNER_ACTION = 16;
-  localparam int INNER_CONTEXT = 32;
+  import lfib_tb_pkg::*;
 
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW = 2;
   localparam int READY_TOGGLE = 3;
-
-  localparam int GEN_NONE = 0;
-  localparam int GEN_WORKLOAD = 1;
-  localparam int GEN_MIXED = 2;
-  localparam int GEN_ONE_BANK = 3;
-  localparam int GEN_ONE_LABEL = 4;
-  localparam int GEN_CONTEXT_BURST = 5;
-  localparam int GEN_DEEP_BURST = 6;
 
   localparam int RESET_CORE = 0;
   localparam int RESET_APB = 1;
@@ -71,28 +23,7 @@ module lfib_tb;
   real pclk_offset_ns = 3.7137;
   int errors = 0;
   lfib_reference model = new();
-
-  // Random numbers
-  int unsigned rng_state = 32'h2545f491;
-
-  function automatic int unsigned random_word();
-    rng_state = rng_state ^ (rng_state << 13);
-    rng_state = rng_state ^ (rng_state >> 17);
-    rng_state = rng_state ^ (rng_state << 5);
-    return rng_state;
-  endfunction
-
-  function automatic int random_below(int limit);
-    return int'(random_word() % 32'(limit));
-  endfunction
-
-  function automatic bit chance(int percent);
-    return random_below(100) < percent;
-  endfunction
-
-  function automatic real random_fraction();
-    return 0.1 + 0.8 * real'(random_below(1000)) / 1000.0;
-  endfunction
+  stimulus stim;
 
   // Ports
   logic clk = 1'b0;
@@ -175,11 +106,6 @@ module lfib_tb;
     $finish;
   endfunction
 
-  function automatic string describe_descriptor(descriptor_t descriptor);
-    return $sformatf("iface %0d count %0d lse %h %h %h %h", descriptor.iface, descriptor.count,
-                     descriptor.lse[0], descriptor.lse[1], descriptor.lse[2], descriptor.lse[3]);
-  endfunction
-
   //--------------------------------------------------------------------------
   // Reset bookkeeping
   //--------------------------------------------------------------------------
@@ -235,16 +161,7 @@ module lfib_tb;
   // Parser driver
   //--------------------------------------------------------------------------
 
-  typedef struct {
-    bit [1:0] valid;
-    descriptor_t lane0;
-    descriptor_t lane1;
-    int id0;
-    int id1;
-    bit slotted;
-  } beat_t;
-
-  beat_t beat_queue[$];
+  offer_queue offers = new();
   beat_t held_beat;
   bit beat_held = 0;
   bit presenting = 0;
@@ -253,8 +170,6 @@ module lfib_tb;
   int generator = GEN_NONE;
   int gap_percent = 0;
   int withdraw_percent = 0;
-  int hot_bank = 0;
-  int next_id = 1;
 
   // Scoreboard by slot tag
   bit slot_reserved[64];
@@ -278,7 +193,7 @@ module lfib_tb;
     int start;
     if (beat.slotted) return 1;
     needed = int'(beat.valid[0]) + int'(beat.valid[1]);
-    start = random_below(64);
+    start = stim.below(64);
     for (int k = 0; k < 64 && found.size() < needed; k++) begin
       int slot;
       slot = (start + k) % 64;
@@ -323,15 +238,6 @@ module lfib_tb;
     accepted_total++;
   endfunction
 
-  function automatic descriptor_t junk_descriptor();
-    descriptor_t descriptor;
-    for (int e = 0; e < 4; e++) descriptor.lse[e] = random_word();
-    descriptor.count = 3'(random_word());
-    descriptor.iface = 8'(random_word());
-    descriptor.slot = 6'(random_word());
-    return descriptor;
-  endfunction
-
   logic [1:0] next_valid;
   descriptor_t next_lane0;
   descriptor_t next_lane1;
@@ -349,26 +255,27 @@ module lfib_tb;
     end
 
     next_valid = 2'b00;
-    next_lane0 = junk_descriptor();
-    next_lane1 = junk_descriptor();
+    next_lane0 = stim.junk();
+    next_lane1 = stim.junk();
     if (scrambling) begin
-      next_valid = 2'(random_word());
+      next_valid = 2'(stim.word());
     end else if (driver_on) begin
-      if (presenting && withdraw_percent > 0 && chance(withdraw_percent)) begin
+      if (presenting && withdraw_percent > 0 && stim.chance(withdraw_percent)) begin
         // Withdraw the offer for a cycle, sometimes for good
         presenting = 0;
-        if (beat_queue.size() > 0 && chance(50)) begin
-          beat_queue.push_back(held_beat);
-          held_beat = beat_queue.pop_front();
+        if (offers.size() > 0 && stim.chance(50)) begin
+          offers.push(held_beat);
+          held_beat = offers.pop();
         end
       end else if (!presenting) begin
         if (!beat_held) begin
           have_beat = 0;
-          if (beat_queue.size() > 0) begin
-            fetched = beat_queue.pop_front();
+          if (offers.size() > 0) begin
+            fetched = offers.pop();
             have_beat = 1;
           end else if (generator != GEN_NONE) begin
-            fetched = generate_beat();
+            fetched = offers.make((generator == GEN_MIXED) ? 2'(1 + stim.below(3)) : 2'b11, stim.generated(generator),
+                                  stim.generated(generator));
             have_beat = 1;
           end
           if (have_beat && fetched.valid != 2'b00) begin
@@ -376,7 +283,7 @@ module lfib_tb;
             beat_held = 1;
           end
         end
-        if (beat_held && !(gap_percent > 0 && chance(gap_percent))) begin
+        if (beat_held && !(gap_percent > 0 && stim.chance(gap_percent))) begin
           if (allocate_slots(held_beat)) presenting = 1;
         end
       end
@@ -392,39 +299,6 @@ module lfib_tb;
     prs_iface <= {next_lane1.iface, next_lane0.iface};
     prs_slot <= {next_lane1.slot, next_lane0.slot};
   end
-
-  function automatic int queue_descriptor(descriptor_t descriptor);
-    beat_t beat;
-    beat.valid = 2'b01;
-    beat.lane0 = descriptor;
-    beat.lane1 = descriptor;
-    beat.id0 = next_id++;
-    beat.id1 = 0;
-    beat.slotted = 0;
-    beat_queue.push_back(beat);
-    return beat.id0;
-  endfunction
-
-  function automatic void queue_pair(descriptor_t first, descriptor_t second, output int first_id, output int second_id);
-    beat_t beat;
-    beat.valid = 2'b11;
-    beat.lane0 = first;
-    beat.lane1 = second;
-    beat.id0 = next_id++;
-    beat.id1 = next_id++;
-    beat.slotted = 0;
-    beat_queue.push_back(beat);
-    first_id = beat.id0;
-    second_id = beat.id1;
-  endfunction
-
-  // An empty beat holds the lanes idle for one cycle
-  function automatic void queue_idle(int cycles);
-    beat_t beat;
-    beat.valid = 2'b00;
-    beat.slotted = 0;
-    for (int k = 0; k < cycles; k++) beat_queue.push_back(beat);
-  endfunction
 
   //--------------------------------------------------------------------------
   // Result side
@@ -453,7 +327,7 @@ module lfib_tb;
   always @(posedge clk) begin : ready_driver
     case (ready_mode)
       READY_HIGH: res_ready <= 1'b1;
-      READY_RANDOM: res_ready <= chance(ready_percent);
+      READY_RANDOM: res_ready <= stim.chance(ready_percent);
       READY_LOW: res_ready <= 1'b0;
       default: res_ready <= ~res_ready;
     endcase
@@ -551,7 +425,7 @@ module lfib_tb;
     model.clear_counters(1);
     model.inject_data = '0;
     model.inject_check = '0;
-    label_check_known = 0;
+    label_check_expected = '0;
   endfunction
 
   always @(posedge clk) begin : result_monitor
@@ -623,10 +497,8 @@ module lfib_tb;
   //--------------------------------------------------------------------------
 
   event apb_setup_event;
-  bit apb_lock = 0;
   longint apb_setup_cycle = 0;
   longint apb_done_cycle = 0;
-  bit label_check_known = 0;
   logic [6:0] label_check_expected = '0;
   int presetn_recent = 0;
 
@@ -652,49 +524,17 @@ module lfib_tb;
     end
   end
 
-  function automatic bit table_address(logic [17:0] address, output table_t which, output int index, output bit upper);
-    upper = 0;
-    index = 0;
-    which = TABLE_LABEL;
-    if (address < 18'h10000) begin
-      index = int'(address[15:2]);
-      return 1;
-    end
-    if (address >= ADDR_SPACE && address < ADDR_SPACE + 18'h400) begin
-      which = TABLE_SPACE;
-      index = int'(address[9:2]);
-      return 1;
-    end
-    if (address >= ADDR_CONTEXT && address < ADDR_CONTEXT + 18'h1000) begin
-      which = TABLE_CONTEXT;
-      index = int'(address[11:3]);
-      upper = address[2];
-      return 1;
-    end
-    return 0;
-  endfunction
+  // One process performs every transfer, in the order requested
+  apb_queue apb = new();
+  int apb_issued = 0;
+  int apb_started = 0;
+  int apb_completed = 0;
+  bit apb_busy = 0;
+  bit apb_hold = 0;
 
-  // Whether the register map refuses an access
-  function automatic bit refused(bit write, logic [17:0] address);
-    logic [17:0] word;
-    table_t which;
-    int index;
-    bit upper;
-    word = {address[17:2], 2'b00};
-    if (table_address(word, which, index, upper)) return 0;
-    case (word)
-      ADDR_ID, ADDR_STATUS, ADDR_LABEL_CHECK, ADDR_ECC_FIXED, ADDR_ECC_FAILED: return write;
-      ADDR_INJECT_DATA, ADDR_INJECT_CHECK: return 0;
-      ADDR_CONTROL: return !write;
-      default: begin
-        if (word >= ADDR_EXCEPTION + 4 && word <= ADDR_EXCEPTION + 28) return write;
-        return 1;
-      end
-    endcase
-  endfunction
-
-  task automatic apb_access(input bit write, input logic [17:0] address, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output bit error, output bit abandoned);
+  initial begin : apb_requester
+    apb_request_t request;
+    apb_outcome_t outcome;
     table_t which;
     int index;
     bit upper;
@@ -703,91 +543,107 @@ module lfib_tb;
     int access_cycles;
     logic [17:0] word;
 
-    rdata = '0;
-    error = 0;
-    abandoned = 0;
-    opened = 0;
-    word = {address[17:2], 2'b00};
-    wait (!apb_lock);
-    apb_lock = 1;
-    is_table = table_address(word, which, index, upper);
+    forever begin
+      wait (apb_issued > apb_started && !apb_hold);
+      request = apb.next();
+      apb_started = request.id;
+      apb_busy = 1;
+      outcome.rdata = '0;
+      outcome.error = 0;
+      outcome.abandoned = 0;
+      opened = 0;
+      word = {request.address[17:2], 2'b00};
+      is_table = register_map::table_address(word, which, index, upper);
 
-    // Setup phase
-    @(posedge pclk);
-    if (presetn !== 1'b1) begin
-      abandoned = 1;
-      apb_lock = 0;
-      return;
-    end
-    apb_setup_cycle = cycle;
-    ->apb_setup_event;
-    #(1.0);
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite = write;
-    apb_paddr = address;
-    apb_pwdata = wdata;
-    if (write && is_table && (which != TABLE_CONTEXT || upper)) begin
-      logic [63:0] value;
-      value = (which == TABLE_CONTEXT) ? {wdata, model.staging} : {32'd0, wdata};
-      model.write_open(which, index, value, cycle);
-      opened = 1;
-    end
+      // Setup phase
+      @(posedge pclk);
+      if (presetn !== 1'b1) begin
+        outcome.abandoned = 1;
+      end else begin
+        apb_setup_cycle = cycle;
+        ->apb_setup_event;
+        #(1.0);
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = request.write;
+        apb_paddr = request.address;
+        apb_pwdata = request.wdata;
+        if (request.write && is_table && (which != TABLE_CONTEXT || upper)) begin
+          model.write_open(which, index, (which == TABLE_CONTEXT) ? {request.wdata, model.staging} : {32'd0, request.wdata},
+                           cycle);
+          opened = 1;
+        end
 
-    // Access phase
-    @(posedge pclk);
-    if (presetn !== 1'b1) begin
-      abandoned = 1;
-    end else begin
-      #(1.0);
-      apb_penable = 1'b1;
-      access_cycles = 0;
-      forever begin
+        // Access phase
         @(posedge pclk);
-        access_cycles++;
         if (presetn !== 1'b1) begin
-          abandoned = 1;
-          break;
+          outcome.abandoned = 1;
+        end else begin
+          #(1.0);
+          apb_penable = 1'b1;
+          access_cycles = 0;
+          forever begin
+            @(posedge pclk);
+            access_cycles++;
+            if (presetn !== 1'b1) begin
+              outcome.abandoned = 1;
+              break;
+            end
+            if (apb_pready === 1'b1) begin
+              outcome.rdata = apb_prdata;
+              outcome.error = apb_pslverr;
+              break;
+            end
+            if (access_cycles >= 64) stop_run($sformatf("APB access to %h never ended", request.address));
+          end
+          if (!outcome.abandoned && access_cycles > 12) begin
+            fail($sformatf("APB access to %h took %0d pclk cycles in its access phase", request.address, access_cycles));
+          end
+          if (!outcome.abandoned && $isunknown(outcome.error)) begin
+            fail($sformatf("APB access to %h ended with apb_pslverr unknown", request.address));
+            outcome.error = 1;
+          end
         end
-        if (apb_pready === 1'b1) begin
-          rdata = apb_prdata;
-          error = apb_pslverr;
-          break;
-        end
-        if (access_cycles >= 64) stop_run($sformatf("APB access to %h never ended", address));
+        apb_done_cycle = cycle;
+        #(1.0);
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
       end
-      if (!abandoned && access_cycles > 12) begin
-        fail($sformatf("APB access to %h took %0d pclk cycles in its access phase", address, access_cycles));
-      end
-      if (!abandoned && $isunknown(error)) begin
-        fail($sformatf("APB access to %h ended with apb_pslverr unknown", address));
-        error = 1;
-      end
-    end
-    apb_done_cycle = cycle;
-    #(1.0);
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
 
-    // What the model learns from the outcome
-    if (!abandoned) begin
-      if (opened) model.write_close(which, index, !error, cycle);
-      if (write && !error) begin
-        if (is_table && which == TABLE_CONTEXT && !upper) model.staging = wdata;
-        if (word == ADDR_INJECT_DATA) model.inject_data = wdata;
-        if (word == ADDR_INJECT_CHECK) model.inject_check = wdata[6:0];
-        if (word == ADDR_CONTROL && wdata[0]) model.clear_counters(in_flight_count == 0 && !driver_busy());
+      // What the model learns from the outcome
+      if (!outcome.abandoned) begin
+        if (opened) model.write_close(which, index, !outcome.error, cycle);
+        if (request.write && !outcome.error) begin
+          if (is_table && which == TABLE_CONTEXT && !upper) model.staging = request.wdata;
+          if (word == ADDR_INJECT_DATA) model.inject_data = request.wdata;
+          if (word == ADDR_INJECT_CHECK) model.inject_check = request.wdata[6:0];
+          if (word == ADDR_CONTROL && request.wdata[0]) model.clear_counters(in_flight_count == 0 && !driver_busy());
+        end
+        if (!request.write && !outcome.error && is_table && which == TABLE_LABEL) begin
+          label_check_expected = model.label_read_check(index);
+        end
       end
-      if (!write && !error && is_table && which == TABLE_LABEL) begin
-        label_check_expected = model.label_read_check(index);
-        label_check_known = 1;
-      end
+      apb.finish(request.id, outcome);
+      apb_busy = 0;
+      apb_completed = request.id;
     end
-    apb_lock = 0;
+  end
+
+  task automatic apb_access(input bit write, input logic [17:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output bit abandoned);
+    int id;
+    id = apb.submit(write, address, wdata);
+    apb_issued = id;
+    wait (apb_completed >= id);
+    apb.take(id, rdata, error, abandoned);
+  endtask
+
+  task automatic wait_apb_idle();
+    wait (apb_completed == apb_issued && !apb_busy);
   endtask
 
   function automatic bit driver_busy();
-    return beat_queue.size() != 0 || beat_held || presenting || generator != GEN_NONE;
+    return offers.size() != 0 || beat_held || presenting || generator != GEN_NONE;
   endfunction
 
   task automatic apb_write(logic [17:0] address, logic [31:0] data);
@@ -825,15 +681,7 @@ module lfib_tb;
 
   // Expected value of a table word as a read returns it
   function automatic logic [31:0] table_read_value(logic [17:0] address);
-    table_t which;
-    int index;
-    bit upper;
-    version_t version;
-    void'(table_address(address, which, index, upper));
-    version = model.latest(which, index);
-    if (which == TABLE_LABEL) return version.value[31:0] ^ version.inject_data;
-    if (which == TABLE_CONTEXT && upper) return version.value[63:32];
-    return version.value[31:0];
+    return register_map::read_value(model, address);
   endfunction
 
   task automatic read_table_expect(logic [17:0] address, string what);
@@ -843,18 +691,6 @@ module lfib_tb;
   //--------------------------------------------------------------------------
   // Tables
   //--------------------------------------------------------------------------
-
-  function automatic logic [17:0] label_address(int index);
-    return 18'(index * 4);
-  endfunction
-
-  function automatic logic [17:0] space_address(int iface);
-    return ADDR_SPACE + 18'(iface * 4);
-  endfunction
-
-  function automatic logic [17:0] context_address(int number);
-    return ADDR_CONTEXT + 18'(number * 8);
-  endfunction
 
   task automatic write_label(int index, logic [31:0] word);
     apb_write(label_address(index), word);
@@ -869,52 +705,38 @@ module lfib_tb;
     apb_write(context_address(number) + 4, word[63:32]);
   endtask
 
-  function automatic logic [31:0] action_word();
-    logic [2:0] op;
-    op = 3'(1 + random_below(3));
-    return label_word(op, 20'(random_word()), 9'(random_word()));
-  endfunction
-
-  // Context entry with junk in the label bits above the context number
-  function automatic logic [31:0] context_entry_word(int number);
-    logic [31:0] word;
-    word = context_label_word(number, 9'(random_word()));
-    word[28:18] = 11'(random_word());
-    return word;
-  endfunction
-
   task automatic program_standard_tables();
     logic [2:0] bad_ops[4] = '{3'd0, 3'd5, 3'd6, 3'd7};
     write_space(IFACE_MAIN, MAIN_BASE, 4096, PAGE_MAIN);
     write_space(IFACE_NARROW, MAIN_BASE, NARROW_LIMIT, PAGE_NARROW);
     write_space(IFACE_OTHER, OTHER_BASE, 4096, PAGE_OTHER);
-    write_context(2, context_word(BASE_A, 4096, 'h0A, 1, 31'(random_word())));
-    write_context(3, context_word(BASE_B, 4096, 'h0B, 1, 31'(random_word())));
-    write_context(4, context_word(BASE_A, 4096, 'h0D, 0, 31'(random_word())));
-    write_context(5, context_word(BASE_A, 4096, 'h0C, 1, 31'(random_word())));
+    write_context(2, context_word(BASE_A, 4096, 'h0A, 1, 31'(stim.word())));
+    write_context(3, context_word(BASE_B, 4096, 'h0B, 1, 31'(stim.word())));
+    write_context(4, context_word(BASE_A, 4096, 'h0D, 0, 31'(stim.word())));
+    write_context(5, context_word(BASE_A, 4096, 'h0C, 1, 31'(stim.word())));
     for (int label = MAIN_ACTION; label < MAIN_CONTEXT; label++) begin
-      write_label(label_index(MAIN_BASE, 20'(label)), action_word());
+      write_label(label_index(MAIN_BASE, 20'(label)), stim.action_word());
     end
     for (int k = 0; k < 16; k++) begin
-      write_label(label_index(MAIN_BASE, 20'(MAIN_CONTEXT + k)), context_entry_word(k < 8 ? 2 : 3));
+      write_label(label_index(MAIN_BASE, 20'(MAIN_CONTEXT + k)), stim.context_entry_word(k < 8 ? 2 : 3));
     end
     for (int k = 0; k < 8; k++) begin
-      write_label(label_index(MAIN_BASE, 20'(MAIN_INVALID_CONTEXT + k)), context_entry_word(4));
+      write_label(label_index(MAIN_BASE, 20'(MAIN_INVALID_CONTEXT + k)), stim.context_entry_word(4));
       write_label(label_index(MAIN_BASE, 20'(MAIN_BAD_OP + k)),
-                  label_word(bad_ops[k % 4], 20'(random_word()), 9'(random_word())));
+                  label_word(bad_ops[k % 4], 20'(stim.word()), 9'(stim.word())));
     end
     for (int space = 0; space < 2; space++) begin
       int base;
       base = space ? BASE_B : BASE_A;
       for (int label = INNER_ACTION; label < INNER_CONTEXT; label++) begin
-        write_label(label_index(11'(base), 20'(label)), action_word());
+        write_label(label_index(11'(base), 20'(label)), stim.action_word());
       end
       for (int label = INNER_CONTEXT; label < INNER_CONTEXT + 8; label++) begin
-        write_label(label_index(11'(base), 20'(label)), context_entry_word(5));
+        write_label(label_index(11'(base), 20'(label)), stim.context_entry_word(5));
       end
     end
     for (int label = 16; label < 24; label++) begin
-      write_label(label_index(OTHER_BASE, 20'(label)), action_word());
+      write_label(label_index(OTHER_BASE, 20'(label)), stim.action_word());
     end
   endtask
 
@@ -923,7 +745,7 @@ module lfib_tb;
     write_space(IFACE_BURST, BURST_BASE, 4096, PAGE_BURST);
     write_context(0, context_word(BASE_A, 4096, 'h0E, 1));
     for (int label = 16; label < 32; label++) begin
-      write_label(label_index(BURST_BASE, 20'(label)), context_entry_word(0));
+      write_label(label_index(BURST_BASE, 20'(label)), stim.context_entry_word(0));
     end
   endtask
 
@@ -931,122 +753,24 @@ module lfib_tb;
   // Descriptors
   //--------------------------------------------------------------------------
 
-  function automatic logic [31:0] stack_entry(int label, int ttl = -1);
-    logic [7:0] value;
-    value = (ttl < 0) ? 8'(2 + random_below(254)) : 8'(ttl);
-    return make_lse(20'(label), 3'(random_word()), 1'(random_word()), value);
-  endfunction
+  // Idle: nothing queued, offered or in flight for four cycles
+  int idle_cycles = 0;
+  longint offer_cycles = 0;
 
-  // Entries at and above the count hold junk, which the block must ignore
-  function automatic descriptor_t build(int iface, int count, int label0, int label1 = 0, int label2 = 0,
-                                        int ttl0 = -1, int ttl1 = -1, int ttl2 = -1);
-    descriptor_t descriptor;
-    descriptor.iface = 8'(iface);
-    descriptor.count = 3'(count);
-    descriptor.slot = '0;
-    descriptor.lse[0] = stack_entry(label0, ttl0);
-    descriptor.lse[1] = stack_entry(label1, ttl1);
-    descriptor.lse[2] = stack_entry(label2, ttl2);
-    descriptor.lse[3] = random_word();
-    for (int e = 1; e < 4; e++) begin
-      if (e >= count) descriptor.lse[e] = random_word();
+  always @(posedge clk) begin : idle_monitor
+    if (offers.size() == 0 && !beat_held && !presenting && in_flight_count == 0 && generator == GEN_NONE) begin
+      idle_cycles <= idle_cycles + 1;
+    end else begin
+      idle_cycles <= 0;
     end
-    return descriptor;
-  endfunction
-
-  function automatic int count_at_least(int passes);
-    return passes + random_below(5 - passes);
-  endfunction
-
-  function automatic descriptor_t one_pass_main();
-    return build(IFACE_MAIN, count_at_least(1), MAIN_ACTION + random_below(48));
-  endfunction
-
-  function automatic descriptor_t two_pass_main();
-    return build(IFACE_MAIN, count_at_least(2), MAIN_CONTEXT + random_below(16), INNER_ACTION + random_below(16));
-  endfunction
-
-  function automatic descriptor_t three_pass_main();
-    return build(IFACE_MAIN, count_at_least(3), MAIN_CONTEXT + random_below(16), INNER_CONTEXT + random_below(8),
-                 INNER_ACTION + random_below(16));
-  endfunction
-
-  function automatic descriptor_t workload_descriptor();
-    if (random_below(4) == 0) return two_pass_main();
-    return one_pass_main();
-  endfunction
-
-  // Every kind of result, exceptions included
-  function automatic descriptor_t mixed_descriptor();
-    int kind;
-    kind = random_below(100);
-    if (kind < 48) return one_pass_main();
-    if (kind < 66) return two_pass_main();
-    if (kind < 72) return three_pass_main();
-    if (kind < 78) return build(IFACE_OTHER, count_at_least(1), 16 + random_below(8));
-    if (kind < 82) return build(IFACE_NARROW, count_at_least(1), 16 + random_below(24));
-    if (kind < 84) return build(IFACE_NARROW, count_at_least(1), NARROW_LIMIT + random_below(24));
-    if (kind < 86) begin
-      descriptor_t descriptor;
-      descriptor = one_pass_main();
-      descriptor.count = random_below(2) ? 3'd0 : 3'(5 + random_below(3));
-      return descriptor;
-    end
-    if (kind < 88) return build(IFACE_MAIN, count_at_least(1), MAIN_ACTION + random_below(48), 0, 0, random_below(2));
-    if (kind < 90) return build(IFACE_MAIN, count_at_least(1), 4096 + random_below(1 << 19));
-    if (kind < 92) return build(IFACE_MAIN, count_at_least(1), MAIN_BAD_OP + random_below(8));
-    if (kind < 94) return build(IFACE_MAIN, count_at_least(2), MAIN_INVALID_CONTEXT + random_below(8),
-                                INNER_ACTION + random_below(16));
-    if (kind < 96) return build(IFACE_MAIN, 1, MAIN_CONTEXT + random_below(16));
-    if (kind < 97) return build(IFACE_MAIN, count_at_least(3), MAIN_CONTEXT + random_below(16),
-                                INNER_CONTEXT + random_below(8), INNER_CONTEXT + random_below(8));
-    if (kind < 98) return build(IFACE_MAIN, count_at_least(2), MAIN_CONTEXT + random_below(16),
-                                INNER_ACTION + random_below(16), 0, -1, random_below(2));
-    return build(IFACE_MAIN, count_at_least(2), MAIN_CONTEXT + random_below(16), 4096 + random_below(4096));
-  endfunction
-
-  // Labels of one bank only
-  function automatic descriptor_t one_bank_descriptor();
-    int kind;
-    kind = random_below(100);
-    if (kind < 60) return build(IFACE_MAIN, count_at_least(1), MAIN_ACTION + hot_bank + 8 * random_below(6));
-    if (kind < 90) return build(IFACE_MAIN, count_at_least(2), MAIN_CONTEXT + hot_bank + 8 * random_below(2),
-                                INNER_ACTION + hot_bank + 8 * random_below(2));
-    return build(IFACE_MAIN, count_at_least(3), MAIN_CONTEXT + hot_bank + 8 * random_below(2),
-                 INNER_CONTEXT + hot_bank, INNER_ACTION + hot_bank + 8 * random_below(2));
-  endfunction
-
-  function automatic descriptor_t generated_descriptor();
-    case (generator)
-      GEN_WORKLOAD: return workload_descriptor();
-      GEN_MIXED: return mixed_descriptor();
-      GEN_ONE_BANK: return one_bank_descriptor();
-      GEN_ONE_LABEL: return build(IFACE_MAIN, count_at_least(1), MAIN_ACTION + hot_bank);
-      GEN_CONTEXT_BURST: return build(IFACE_BURST, count_at_least(2), 16 + random_below(16), INNER_ACTION + random_below(16));
-      default: return three_pass_main();
-    endcase
-  endfunction
-
-  function automatic beat_t generate_beat();
-    beat_t beat;
-    beat.valid = 2'b11;
-    if (generator == GEN_MIXED) beat.valid = 2'(1 + random_below(3));
-    beat.lane0 = generated_descriptor();
-    beat.lane1 = generated_descriptor();
-    beat.id0 = next_id++;
-    beat.id1 = next_id++;
-    beat.slotted = 0;
-    return beat;
-  endfunction
+    offer_cycles <= (presenting && prs_ready !== 1'b1) ? offer_cycles + 1 : 0;
+    if (offer_cycles > 20000) stop_run("a descriptor was offered for 20000 cycles without a transfer");
+  end
 
   task automatic wait_idle();
-    longint start;
-    start = cycle;
-    while (beat_queue.size() != 0 || beat_held || presenting || in_flight_count != 0) begin
-      @(posedge clk);
-      if (cycle - start > 40000) stop_run("the engine did not drain");
-    end
-    repeat (4) @(posedge clk);
+    longint after;
+    after = cycle + 2;
+    wait (cycle >= after && idle_cycles >= 4);
   endtask
 
   task automatic run_traffic(int kind, int cycles);
@@ -1111,7 +835,7 @@ module lfib_tb;
   task automatic send_alone(descriptor_t descriptor, output int id);
     wait_idle();
     repeat (20) @(posedge clk);
-    id = queue_descriptor(descriptor);
+    id = offers.single(descriptor);
     wait_idle();
   endtask
 
@@ -1151,23 +875,23 @@ module lfib_tb;
     while (background_on) begin
       int choice;
       wait (presetn === 1'b1 && !background_pause);
-      choice = random_below(10);
+      choice = stim.below(10);
       if (background_kind == 1) begin
         // Writes to rows of the hot bank that no lookup reads
-        apb_access(1, label_address((1900 + random_below(140)) * 8 + hot_bank), random_word(), data, error, abandoned);
+        apb_access(1, label_address((1900 + stim.below(140)) * 8 + stim.hot_bank), stim.word(), data, error, abandoned);
       end else if (background_kind == 2) begin
         // Entries that no lookup reads, and register reads
-        if (choice < 5) apb_access(1, label_address(15000 + random_below(1000)), random_word(), data, error, abandoned);
+        if (choice < 5) apb_access(1, label_address(15000 + stim.below(1000)), stim.word(), data, error, abandoned);
         else apb_access(0, ADDR_ID, '0, data, error, abandoned);
         if (!abandoned && !error && choice >= 5 && data !== ID_VALUE) fail($sformatf("ID read %h", data));
       end else if (choice < 4) begin
-        write_label(label_index(MAIN_BASE, 20'(MAIN_ACTION + random_below(48))), action_word());
+        write_label(label_index(MAIN_BASE, 20'(MAIN_ACTION + stim.below(48))), stim.action_word());
       end else if (choice < 6) begin
-        write_label(label_index(MAIN_BASE, 20'(MAIN_CONTEXT + random_below(16))), context_entry_word(2 + random_below(2)));
+        write_label(label_index(MAIN_BASE, 20'(MAIN_CONTEXT + stim.below(16))), stim.context_entry_word(2 + stim.below(2)));
       end else if (choice < 7) begin
-        write_context(2 + random_below(2), context_word(random_below(2) ? BASE_A : BASE_B, 4096, random_below(128), 1));
+        write_context(2 + stim.below(2), context_word(stim.below(2) ? BASE_A : BASE_B, 4096, stim.below(128), 1));
       end else if (choice < 8) begin
-        write_space(IFACE_OTHER, OTHER_BASE, 4096, random_below(128));
+        write_space(IFACE_OTHER, OTHER_BASE, 4096, stim.below(128));
       end else begin
         apb_read_expect(ADDR_ID, ID_VALUE, '1, "ID during traffic");
         apb_read(ADDR_STATUS, data);
@@ -1203,7 +927,7 @@ module lfib_tb;
     repeat (400) @(posedge clk);
     generator = GEN_NONE;
     repeat (100) @(posedge clk);
-    wait (!apb_lock);
+    wait_apb_idle();
     stalled = in_flight_count;
     apb_read(ADDR_STATUS, status);
     if (status[5:0] !== 6'(stalled)) begin
@@ -1243,9 +967,10 @@ module lfib_tb;
     apb_read_expect(ADDR_INJECT_CHECK, 32'd0, 32'h7F, "INJECT_CHECK after reset");
     foreach (unlisted[k]) begin
       apb_expect_refused(0, unlisted[k], '0);
-      apb_expect_refused(1, unlisted[k], random_word());
+      apb_expect_refused(1, unlisted[k], stim.word());
     end
-    foreach (read_only[k]) apb_expect_refused(1, read_only[k], random_word());
+    foreach (read_only[k]) apb_expect_refused(1, read_only[k], stim.word());
+    apb_expect_refused(0, ADDR_CONTROL, '0);
     apb_read_expect(ADDR_ID, ID_VALUE, '1, "ID after a refused write");
     check_counters("after refused writes");
 
@@ -1297,7 +1022,7 @@ module lfib_tb;
     check_register_map();
     write_space(IFACE_MAIN, MAIN_BASE, 4096, PAGE_MAIN);
     write_context(2, context_word(BASE_A, 4096, 'h0A, 1));
-    write_label(label_index(11'(BASE_A), 20'd19), action_word());
+    write_label(label_index(11'(BASE_A), 20'd19), stim.action_word());
 
     // One flipped bit in each of the 39 stored bits
     for (int bit_index = 0; bit_index < 39; bit_index++) begin
@@ -1305,26 +1030,26 @@ module lfib_tb;
       logic [6:0] flip_check;
       flip_data = (bit_index < 32) ? (32'd1 << bit_index) : 32'd0;
       flip_check = (bit_index < 32) ? 7'd0 : (7'd1 << (bit_index - 32));
-      write_injected(label_index(MAIN_BASE, 20'(16 + bit_index)), action_word(), flip_data, flip_check);
+      write_injected(label_index(MAIN_BASE, 20'(16 + bit_index)), stim.action_word(), flip_data, flip_check);
     end
     for (int bit_index = 0; bit_index < 39; bit_index += 2) begin
       int first;
       int second;
       if (bit_index + 1 < 39) begin
-        queue_pair(build(IFACE_MAIN, count_at_least(1), 16 + bit_index), build(IFACE_MAIN, count_at_least(1), 17 + bit_index),
+        offers.pair(stim.build(IFACE_MAIN, stim.count_at_least(1), 16 + bit_index), stim.build(IFACE_MAIN, stim.count_at_least(1), 17 + bit_index),
                    first, second);
       end else begin
-        void'(queue_descriptor(build(IFACE_MAIN, count_at_least(1), 16 + bit_index)));
+        void'(offers.single(stim.build(IFACE_MAIN, stim.count_at_least(1), 16 + bit_index)));
       end
     end
     check_counters("single-bit errors");
 
     // Corrected on the context path: a context entry and a second-pass entry
-    write_injected(label_index(MAIN_BASE, 20'd64), context_entry_word(2), 32'd1 << 12, 7'd0);
-    write_injected(label_index(BASE_A, 20'd16), action_word(), 32'd1 << 30, 7'd0);
-    write_injected(label_index(BASE_A, 20'd17), action_word(), 32'd0, 7'd1 << 4);
+    write_injected(label_index(MAIN_BASE, 20'd64), stim.context_entry_word(2), 32'd1 << 12, 7'd0);
+    write_injected(label_index(BASE_A, 20'd16), stim.action_word(), 32'd1 << 30, 7'd0);
+    write_injected(label_index(BASE_A, 20'd17), stim.action_word(), 32'd0, 7'd1 << 4);
     for (int k = 0; k < 4; k++) begin
-      void'(queue_descriptor(build(IFACE_MAIN, count_at_least(2), 64, 16 + (k % 2))));
+      void'(offers.single(stim.build(IFACE_MAIN, stim.count_at_least(2), 64, 16 + (k % 2))));
     end
     check_counters("single-bit errors on the context path");
 
@@ -1339,11 +1064,11 @@ module lfib_tb;
         else flip_check[pairs[k][side] - 32] = 1'b1;
       end
       write_injected(label_index(MAIN_BASE, 20'(80 + k)), (k == 5) ? label_word(3'd0, 20'h1, 9'h2) :
-                     (k == 6) ? context_entry_word(2) : action_word(), flip_data, flip_check);
-      ids.push_back(queue_descriptor(build(IFACE_MAIN, count_at_least(2), 80 + k, 20)));
+                     (k == 6) ? stim.context_entry_word(2) : stim.action_word(), flip_data, flip_check);
+      ids.push_back(offers.single(stim.build(IFACE_MAIN, stim.count_at_least(2), 80 + k, 20)));
     end
-    write_injected(label_index(BASE_A, 20'd18), action_word(), 32'h0000_0300, 7'd0);
-    ids.push_back(queue_descriptor(build(IFACE_MAIN, count_at_least(2), 64, 18)));
+    write_injected(label_index(BASE_A, 20'd18), stim.action_word(), 32'h0000_0300, 7'd0);
+    ids.push_back(offers.single(stim.build(IFACE_MAIN, stim.count_at_least(2), 64, 18)));
     wait_idle();
     foreach (ids[k]) expect_exception(ids[k], CAUSE_ECC, $sformatf("double error %0d", k));
     check_counters("double errors");
@@ -1355,8 +1080,8 @@ module lfib_tb;
     check_counters("CONTROL clear");
 
     // A core reset clears the masks and the counters
-    void'(queue_descriptor(build(IFACE_MAIN, count_at_least(1), 16)));
-    void'(queue_descriptor(build(IFACE_MAIN, 0, 16)));
+    void'(offers.single(stim.build(IFACE_MAIN, stim.count_at_least(1), 16)));
+    void'(offers.single(stim.build(IFACE_MAIN, 0, 16)));
     wait_idle();
     apb_write(ADDR_INJECT_DATA, 32'h0000_00F0);
     apb_write(ADDR_INJECT_CHECK, 32'h3);
@@ -1364,12 +1089,13 @@ module lfib_tb;
     pulse_core_reset(4);
     apb_read_expect(ADDR_INJECT_DATA, 32'd0, '1, "INJECT_DATA after a core reset");
     apb_read_expect(ADDR_INJECT_CHECK, 32'd0, 32'h7F, "INJECT_CHECK after a core reset");
-    write_label(label_index(MAIN_BASE, 20'd40), action_word());
+    apb_read_expect(ADDR_LABEL_CHECK, 32'd0, 32'h7F, "LABEL_CHECK after a core reset");
+    write_label(label_index(MAIN_BASE, 20'd40), stim.action_word());
     read_table_expect(label_address(label_index(MAIN_BASE, 20'd40)), "LABEL written after a core reset");
     apb_read_expect(ADDR_LABEL_CHECK, 32'(label_check_expected), 32'h7F, "LABEL_CHECK after a core reset");
     check_counters("after a core reset");
-    id = queue_descriptor(build(IFACE_MAIN, count_at_least(1), 40));
-    void'(queue_descriptor(build(IFACE_MAIN, 2, 64, 19)));
+    id = offers.single(stim.build(IFACE_MAIN, stim.count_at_least(1), 40));
+    void'(offers.single(stim.build(IFACE_MAIN, 2, 64, 19)));
     check_counters("lookups after a core reset");
   endtask
 
@@ -1393,79 +1119,79 @@ module lfib_tb;
     write_space(12, 0, 0, 'h13);
     write_space(13, 2047, 16, 'h14);
     write_space(14, 1536, 4096, 'h15);
-    write_label(label_index(11'd2000, 20'd100), action_word());
-    write_label(label_index(11'd2047, 20'd7), action_word());
+    write_label(label_index(11'd2000, 20'd100), stim.action_word());
+    write_label(label_index(11'd2047, 20'd7), stim.action_word());
     write_label(label_index(11'(BASE_A), 20'd41), label_word(3'd6, 20'h2, 9'h3));
     clear_counters();
 
     // Stack depth, checked before everything else
     for (int count = 5; count < 8; count++) begin
-      send_alone(build(IFACE_MAIN, count, 16, 17, 18), id);
+      send_alone(stim.build(IFACE_MAIN, count, 16, 17, 18), id);
       expect_exception(id, CAUSE_STACK, $sformatf("count %0d", count));
     end
-    send_alone(build(IFACE_MAIN, 0, 16), id);
+    send_alone(stim.build(IFACE_MAIN, 0, 16), id);
     expect_exception(id, CAUSE_STACK, "count 0");
-    send_alone(build(IFACE_MAIN, 0, 16, 0, 0, 0), id);
+    send_alone(stim.build(IFACE_MAIN, 0, 16, 0, 0, 0), id);
     expect_exception(id, CAUSE_STACK, "count 0 with TTL 0");
 
     // TTL, before range and entry
-    send_alone(build(IFACE_MAIN, 1, 16, 0, 0, 0), id);
+    send_alone(stim.build(IFACE_MAIN, 1, 16, 0, 0, 0), id);
     expect_exception(id, CAUSE_TTL, "TTL 0");
-    send_alone(build(IFACE_MAIN, 2, 17, 0, 0, 1), id);
+    send_alone(stim.build(IFACE_MAIN, 2, 17, 0, 0, 1), id);
     expect_exception(id, CAUSE_TTL, "TTL 1");
-    send_alone(build(IFACE_MAIN, 1, 5000, 0, 0, 1), id);
+    send_alone(stim.build(IFACE_MAIN, 1, 5000, 0, 0, 1), id);
     expect_exception(id, CAUSE_TTL, "TTL 1 on a label out of range");
-    send_alone(build(IFACE_MAIN, 1, MAIN_BAD_OP, 0, 0, 0), id);
+    send_alone(stim.build(IFACE_MAIN, 1, MAIN_BAD_OP, 0, 0, 0), id);
     expect_exception(id, CAUSE_TTL, "TTL 0 on an invalid entry");
 
     // Range and row carry
-    send_alone(build(IFACE_MAIN, 1, 4096), id);
+    send_alone(stim.build(IFACE_MAIN, 1, 4096), id);
     expect_exception(id, CAUSE_RANGE, "label at the limit");
-    send_alone(build(IFACE_MAIN, 1, 'hFFFFF), id);
+    send_alone(stim.build(IFACE_MAIN, 1, 'hFFFFF), id);
     expect_exception(id, CAUSE_RANGE, "largest label");
-    send_alone(build(12, 1, 16), id);
+    send_alone(stim.build(12, 1, 16), id);
     expect_exception(id, CAUSE_RANGE, "limit 0");
-    send_alone(build(11, 1, 500), id);
+    send_alone(stim.build(11, 1, 500), id);
     expect_exception(id, CAUSE_RANGE, "base 2000 limit 1000 label 500");
-    send_alone(build(11, 1, 100), id);
+    send_alone(stim.build(11, 1, 100), id);
     if (result_of[id].exception !== 1'b0) fail("base 2000 label 100 must reach row 2012");
-    send_alone(build(13, 1, 7), id);
+    send_alone(stim.build(13, 1, 7), id);
     if (result_of[id].exception !== 1'b0) fail("base 2047 label 7 must reach row 2047");
-    send_alone(build(13, 1, 8), id);
+    send_alone(stim.build(13, 1, 8), id);
     expect_exception(id, CAUSE_RANGE, "base 2047 label 8 carries past row 2047");
-    send_alone(build(IFACE_NARROW, 1, NARROW_LIMIT - 1), id);
+    send_alone(stim.build(IFACE_NARROW, 1, NARROW_LIMIT - 1), id);
     if (result_of[id].exception !== 1'b0) fail("label just under the limit");
-    send_alone(build(IFACE_NARROW, 1, NARROW_LIMIT), id);
+    send_alone(stim.build(IFACE_NARROW, 1, NARROW_LIMIT), id);
     expect_exception(id, CAUSE_RANGE, "label at a small limit");
 
     // Invalid and reserved ops
     for (int k = 0; k < 4; k++) begin
-      send_alone(build(IFACE_MAIN, 1, MAIN_BAD_OP + k), id);
+      send_alone(stim.build(IFACE_MAIN, 1, MAIN_BAD_OP + k), id);
       expect_exception(id, CAUSE_ENTRY, $sformatf("entry op of label %0d", MAIN_BAD_OP + k));
     end
-    send_alone(build(IFACE_MAIN, 2, 64, 41), id);
+    send_alone(stim.build(IFACE_MAIN, 2, 64, 41), id);
     expect_exception(id, CAUSE_ENTRY, "reserved op in pass 2");
 
     // Context entries: the three-pass limit, the bottom label, invalid contexts
-    send_alone(build(IFACE_MAIN, 3, 64, 32, 33), id);
+    send_alone(stim.build(IFACE_MAIN, 3, 64, 32, 33), id);
     expect_exception(id, CAUSE_PASSES, "context entry in pass 3, count 3");
-    send_alone(build(IFACE_MAIN, 4, 72, 35, 39), id);
+    send_alone(stim.build(IFACE_MAIN, 4, 72, 35, 39), id);
     expect_exception(id, CAUSE_PASSES, "context entry in pass 3, count 4");
-    send_alone(build(IFACE_MAIN, 1, 64), id);
+    send_alone(stim.build(IFACE_MAIN, 1, 64), id);
     expect_exception(id, CAUSE_STACK, "context entry on the bottom label");
-    send_alone(build(IFACE_MAIN, 2, 64, 32), id);
+    send_alone(stim.build(IFACE_MAIN, 2, 64, 32), id);
     expect_exception(id, CAUSE_STACK, "context entry on the bottom label in pass 2");
-    send_alone(build(IFACE_MAIN, 2, MAIN_INVALID_CONTEXT, 20), id);
+    send_alone(stim.build(IFACE_MAIN, 2, MAIN_INVALID_CONTEXT, 20), id);
     expect_exception(id, CAUSE_CONTEXT, "invalid context");
-    send_alone(build(IFACE_MAIN, 1, MAIN_INVALID_CONTEXT + 3), id);
+    send_alone(stim.build(IFACE_MAIN, 1, MAIN_INVALID_CONTEXT + 3), id);
     expect_exception(id, CAUSE_STACK, "invalid context on the bottom label");
-    send_alone(build(IFACE_MAIN, 3, 65, 20, 0, -1, 1), id);
+    send_alone(stim.build(IFACE_MAIN, 3, 65, 20, 0, -1, 1), id);
     expect_exception(id, CAUSE_TTL, "TTL 1 in pass 2");
-    send_alone(build(IFACE_MAIN, 2, 66, 5000), id);
+    send_alone(stim.build(IFACE_MAIN, 2, 66, 5000), id);
     expect_exception(id, CAUSE_RANGE, "range in pass 2");
-    send_alone(build(IFACE_MAIN, 3, 67, 34, 21), id);
+    send_alone(stim.build(IFACE_MAIN, 3, 67, 34, 21), id);
     if (result_of[id].exception !== 1'b0 || result_of[id].op !== 3'd3) fail("three passes");
-    send_alone(build(IFACE_MAIN, 4, 68, 36, 22), id);
+    send_alone(stim.build(IFACE_MAIN, 4, 68, 36, 22), id);
     if (result_of[id].op !== 3'd3) fail("three passes with four labels");
 
     // Stack A, B, C: A swapped in one pass, or A a context and B swapped in pass 2
@@ -1474,7 +1200,7 @@ module lfib_tb;
     label_x = 20'hABCDE;
     write_label(label_index(11'd1536, 20'(label_a)), label_word(OP_SWAP, 20'(label_x), 9'h101));
     write_label(label_index(11'(BASE_A), 20'(label_b)), label_word(OP_SWAP, 20'(label_x), 9'h102));
-    descriptor = build(14, 3, label_a, label_b, 99);
+    descriptor = stim.build(14, 3, label_a, label_b, 99);
     send_alone(descriptor, first);
     descriptor.iface = IFACE_MAIN;
     send_alone(descriptor, second);
@@ -1487,16 +1213,16 @@ module lfib_tb;
     write_label(label_index(MAIN_BASE, 20'd300), label_word(OP_PUSH, 20'h54321, 9'h0AA));
     write_label(label_index(11'(BASE_A), 20'd301), label_word(OP_POP, 20'h0, 9'h0BB));
     write_label(label_index(11'(BASE_A), 20'd302), label_word(OP_PUSH, 20'h11111, 9'h0CC));
-    send_alone(build(IFACE_MAIN, 1, 300), id);
+    send_alone(stim.build(IFACE_MAIN, 1, 300), id);
     expect_action(id, 1, 2, "push in pass 1");
-    send_alone(build(IFACE_MAIN, 2, 70, 301), id);
+    send_alone(stim.build(IFACE_MAIN, 2, 70, 301), id);
     expect_action(id, 2, 0, "pop in pass 2");
-    send_alone(build(IFACE_MAIN, 4, 70, 302, 5), id);
+    send_alone(stim.build(IFACE_MAIN, 4, 70, 302, 5), id);
     expect_action(id, 2, 2, "push in pass 2");
 
     // Everything at once, two per cycle
     for (int k = 0; k < 200; k++) begin
-      queue_pair(mixed_descriptor(), mixed_descriptor(), first, second);
+      offers.pair(stim.mixed(), stim.mixed(), first, second);
     end
     check_counters("exception counters");
   endtask
@@ -1510,20 +1236,20 @@ module lfib_tb;
     int first;
     int second;
     for (int k = 0; k < 8; k++) begin
-      send_alone(build(IFACE_MAIN, count_at_least(1), MAIN_ACTION + k * 5), id);
+      send_alone(stim.build(IFACE_MAIN, stim.count_at_least(1), MAIN_ACTION + k * 5), id);
       expect_latency(id, 8, "one pass");
     end
     for (int k = 0; k < 4; k++) begin
-      send_alone(build(IFACE_MAIN, count_at_least(2), MAIN_CONTEXT + k * 3, INNER_ACTION + k * 5), id);
+      send_alone(stim.build(IFACE_MAIN, stim.count_at_least(2), MAIN_CONTEXT + k * 3, INNER_ACTION + k * 5), id);
       expect_latency(id, 14, "two passes");
     end
     for (int k = 0; k < 2; k++) begin
-      send_alone(build(IFACE_MAIN, count_at_least(3), MAIN_CONTEXT + 9 * k, INNER_CONTEXT + k, INNER_ACTION + 3 * k), id);
+      send_alone(stim.build(IFACE_MAIN, stim.count_at_least(3), MAIN_CONTEXT + 9 * k, INNER_CONTEXT + k, INNER_ACTION + 3 * k), id);
       expect_latency(id, 20, "three passes");
     end
     wait_idle();
     repeat (20) @(posedge clk);
-    queue_pair(build(IFACE_MAIN, 1, 16), build(IFACE_OTHER, 1, 17), first, second);
+    offers.pair(stim.build(IFACE_MAIN, 1, 16), stim.build(IFACE_OTHER, 1, 17), first, second);
     wait_idle();
     expect_latency(first, 8, "pair on two banks, lane 0");
     expect_latency(second, 8, "pair on two banks, lane 1");
@@ -1535,10 +1261,10 @@ module lfib_tb;
     check_uncontended();
 
     // Every label on one bank, then one label back to back
-    hot_bank = 3;
+    stim.hot_bank = 3;
     run_traffic(GEN_ONE_BANK, 500);
     wait_idle();
-    hot_bank = 6;
+    stim.hot_bank = 6;
     run_traffic(GEN_ONE_LABEL, 300);
     wait_idle();
 
@@ -1567,7 +1293,7 @@ module lfib_tb;
     pages[0] = 'h31;
     pages[1] = 'h32;
     write_context(6, words[0]);
-    write_label(label_index(MAIN_BASE, 20'd96), context_entry_word(6));
+    write_label(label_index(MAIN_BASE, 20'd96), stim.context_entry_word(6));
     for (int round = 0; round < 4; round++) begin
       int target;
       bit seen_new;
@@ -1582,12 +1308,12 @@ module lfib_tb;
             if (round >= 2) begin
               int first;
               int second;
-              queue_pair(build(IFACE_MAIN, 2, 96, INNER_ACTION + random_below(16)),
-                         build(IFACE_MAIN, 2, 96, INNER_ACTION + random_below(16)), first, second);
+              offers.pair(stim.build(IFACE_MAIN, 2, 96, INNER_ACTION + stim.below(16)),
+                         stim.build(IFACE_MAIN, 2, 96, INNER_ACTION + stim.below(16)), first, second);
               ids.push_back(first);
               ids.push_back(second);
             end else begin
-              ids.push_back(queue_descriptor(build(IFACE_MAIN, 2, 96, INNER_ACTION + random_below(16))));
+              ids.push_back(offers.single(stim.build(IFACE_MAIN, 2, 96, INNER_ACTION + stim.below(16))));
             end
           end
         end
@@ -1626,22 +1352,22 @@ module lfib_tb;
       wait_idle();
       repeat (12) @(posedge clk);
       if (k % 2 == 0) begin
-        queue_pair(build(IFACE_MAIN, 1, MAIN_ACTION + bank), build(IFACE_NARROW, 1, MAIN_ACTION + 8 + bank), first, second);
+        offers.pair(stim.build(IFACE_MAIN, 1, MAIN_ACTION + bank), stim.build(IFACE_NARROW, 1, MAIN_ACTION + 8 + bank), first, second);
       end else begin
-        queue_pair(build(IFACE_NARROW, 1, MAIN_ACTION + 16 + bank), build(IFACE_MAIN, 1, MAIN_ACTION + bank), first, second);
+        offers.pair(stim.build(IFACE_NARROW, 1, MAIN_ACTION + 16 + bank), stim.build(IFACE_MAIN, 1, MAIN_ACTION + bank), first, second);
       end
-      queue_pair(build(IFACE_OTHER, 1, 16 + (bank + 1) % 8), build(IFACE_OTHER, 1, 16 + (bank + 3) % 8), first, second);
-      queue_pair(build(IFACE_MAIN, 1, MAIN_ACTION + 8 * (k % 6) + (bank + 2) % 8), build(IFACE_NARROW, 1, 20), first, second);
+      offers.pair(stim.build(IFACE_OTHER, 1, 16 + (bank + 1) % 8), stim.build(IFACE_OTHER, 1, 16 + (bank + 3) % 8), first, second);
+      offers.pair(stim.build(IFACE_MAIN, 1, MAIN_ACTION + 8 * (k % 6) + (bank + 2) % 8), stim.build(IFACE_NARROW, 1, 20), first, second);
     end
     // Lost to a recirculated pass on the same bank, at each offset
     for (int offset = 2; offset < 12; offset++) begin
       for (int bank = 0; bank < 8; bank += 3) begin
         wait_idle();
         repeat (12) @(posedge clk);
-        void'(queue_descriptor(build(IFACE_MAIN, 2, MAIN_CONTEXT + (bank + 1) % 8, INNER_ACTION + bank)));
-        queue_idle(offset - 1);
-        queue_pair(build(IFACE_MAIN, 1, MAIN_ACTION + 8 + bank), build(IFACE_NARROW, 1, MAIN_ACTION + 16 + bank), first, second);
-        queue_pair(build(IFACE_OTHER, 1, 16 + (bank + 4) % 8), build(IFACE_MAIN, 1, MAIN_ACTION + (bank + 5) % 8), first, second);
+        void'(offers.single(stim.build(IFACE_MAIN, 2, MAIN_CONTEXT + (bank + 1) % 8, INNER_ACTION + bank)));
+        offers.idle(offset - 1);
+        offers.pair(stim.build(IFACE_MAIN, 1, MAIN_ACTION + 8 + bank), stim.build(IFACE_NARROW, 1, MAIN_ACTION + 16 + bank), first, second);
+        offers.pair(stim.build(IFACE_OTHER, 1, 16 + (bank + 4) % 8), stim.build(IFACE_MAIN, 1, MAIN_ACTION + (bank + 5) % 8), first, second);
       end
     end
   endtask
@@ -1654,19 +1380,19 @@ module lfib_tb;
     // Recirculations that lose with another context behind: all second passes on one bank
     for (int bank = 0; bank < 8; bank += 5) begin
       wait_idle();
-      hot_bank = bank;
+      stim.hot_bank = bank;
       for (int k = 0; k < 40; k++) begin
         int first;
         int second;
-        queue_pair(build(IFACE_MAIN, 2, MAIN_CONTEXT + (2 * k) % 16, INNER_ACTION + bank + 8 * (k % 2)),
-                   build(IFACE_MAIN, 2, MAIN_CONTEXT + (2 * k + 9) % 16, INNER_ACTION + bank + 8 * ((k + 1) % 2)),
+        offers.pair(stim.build(IFACE_MAIN, 2, MAIN_CONTEXT + (2 * k) % 16, INNER_ACTION + bank + 8 * (k % 2)),
+                   stim.build(IFACE_MAIN, 2, MAIN_CONTEXT + (2 * k + 9) % 16, INNER_ACTION + bank + 8 * ((k + 1) % 2)),
                    first, second);
       end
     end
     wait_idle();
 
     // Four-way collisions with table writes to the same bank
-    hot_bank = 5;
+    stim.hot_bank = 5;
     background_kind = 1;
     background_on = 1;
     fork
@@ -1674,7 +1400,7 @@ module lfib_tb;
     join_none
     run_traffic(GEN_ONE_BANK, 1500);
     background_on = 0;
-    wait (!apb_lock);
+    wait_apb_idle();
     background_kind = 0;
     background_on = 1;
     fork
@@ -1683,7 +1409,7 @@ module lfib_tb;
     run_traffic(GEN_WORKLOAD, 1500);
     background_on = 0;
     wait_idle();
-    wait (!apb_lock);
+    wait_apb_idle();
 
     context_write_race();
     check_counters("collisions");
@@ -1702,23 +1428,22 @@ module lfib_tb;
       if (apb && k % 11 == 0) begin
         // Reads only, so that no table or register changes
         #(0.1);
-        apb_psel = 1'(random_word());
-        apb_penable = 1'(random_word());
+        apb_psel = 1'(stim.word());
+        apb_penable = 1'(stim.word());
         apb_pwrite = 1'b0;
-        apb_paddr = 18'(random_word());
+        apb_paddr = 18'(stim.word());
       end
     end
     scrambling = 0;
     ready_mode = READY_HIGH;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
-    label_check_known = 0;
   endtask
 
   // A lookup whose result shows the target entry
   function automatic descriptor_t target_lookup(table_t which);
-    if (which == TABLE_LABEL) return build(IFACE_MAIN, 1, 200);
-    return build(IFACE_SWEEP, 1, MAIN_ACTION + random_below(48));
+    if (which == TABLE_LABEL) return stim.build(IFACE_MAIN, 1, 200);
+    return stim.build(IFACE_SWEEP, 1, MAIN_ACTION + stim.below(48));
   endfunction
 
   // Settle the model after a write whose fate a reset left open
@@ -1755,11 +1480,11 @@ module lfib_tb;
     index = (which == TABLE_LABEL) ? label_index(MAIN_BASE, 20'd200) : IFACE_SWEEP;
     address = (which == TABLE_LABEL) ? label_address(index) : space_address(index);
     old_value = model.latest(which, index).value[31:0];
-    new_value = (which == TABLE_LABEL) ? action_word() : space_word(MAIN_BASE, 4096, random_below(128));
+    new_value = (which == TABLE_LABEL) ? stim.action_word() : space_word(MAIN_BASE, 4096, stim.below(128));
 
     // An exception result, so that a stale counter would show
     if (kind != RESET_APB) begin
-      void'(queue_descriptor(build(IFACE_MAIN, 0, 16)));
+      void'(offers.single(stim.build(IFACE_MAIN, 0, 16)));
       wait_idle();
     end
 
@@ -1768,7 +1493,7 @@ module lfib_tb;
       begin
         @(apb_setup_event);
         repeat (offset) @(posedge clk);
-        #(random_fraction() * period_ns);
+        #(stim.fraction() * period_ns);
         case (kind)
           RESET_CORE: pulse_core_reset(4);
           RESET_APB: pulse_apb_reset(4);
@@ -1800,11 +1525,11 @@ module lfib_tb;
 
     // Both copies of a space entry, or the label entry, through lookups
     if (which == TABLE_LABEL) begin
-      id = queue_descriptor(target_lookup(which));
+      id = offers.single(target_lookup(which));
     end else begin
       int first;
       int second;
-      queue_pair(target_lookup(which), target_lookup(which), first, second);
+      offers.pair(target_lookup(which), target_lookup(which), first, second);
     end
     wait_idle();
   endtask
@@ -1812,11 +1537,11 @@ module lfib_tb;
   task automatic sweep_crossing(int kind);
     longint span;
     logic [31:0] data;
-    write_label(label_index(MAIN_BASE, 20'd200), action_word());
+    write_label(label_index(MAIN_BASE, 20'd200), stim.action_word());
     write_space(IFACE_SWEEP, MAIN_BASE, 4096, 'h41);
     for (int write = 0; write < 2; write++) begin
       // Length of an undisturbed transfer, in clk cycles
-      if (write) write_label(label_index(MAIN_BASE, 20'd200), action_word());
+      if (write) write_label(label_index(MAIN_BASE, 20'd200), stim.action_word());
       else apb_read(label_address(label_index(MAIN_BASE, 20'd200)), data);
       span = apb_done_cycle - apb_setup_cycle;
       for (int offset = 0; offset <= span + 24; offset++) begin
@@ -1831,9 +1556,9 @@ module lfib_tb;
     for (int k = 0; k < count; k++) begin
       logic [31:0] data;
       generator = GEN_MIXED;
-      repeat (150 + random_below(200)) @(posedge clk);
+      repeat (150 + stim.below(200)) @(posedge clk);
       background_pause = 1;
-      #(random_fraction() * period_ns);
+      #(stim.fraction() * period_ns);
       case (kind)
         RESET_CORE: pulse_core_reset(lengths[k % 6]);
         RESET_APB: pulse_apb_reset(lengths[k % 6]);
@@ -1898,11 +1623,12 @@ module lfib_tb;
     resets_in_traffic(RESET_APB, 6);
     background_on = 0;
     background_pause = 0;
-    wait (!apb_lock);
+    wait_apb_idle();
     check_counters("after APB resets in traffic");
 
     // No transfer completes while the APB side is held in reset
-    apb_lock = 1;
+    apb_hold = 1;
+    wait_apb_idle();
     @(posedge pclk);
     #(2.5) presetn = 1'b0;
     apb_resets++;
@@ -1922,7 +1648,7 @@ module lfib_tb;
     apb_penable = 1'b0;
     @(posedge pclk);
     #(3.0) presetn = 1'b1;
-    apb_lock = 0;
+    apb_hold = 0;
     apb_read_expect(ADDR_ID, ID_VALUE, '1, "first access after a long APB reset");
 
     sweep_crossing(RESET_APB);
@@ -1944,12 +1670,12 @@ module lfib_tb;
   task automatic test_xcheck();
     int id;
     write_space(IFACE_MAIN, MAIN_BASE, 4096, PAGE_MAIN);
-    write_label(label_index(MAIN_BASE, 20'd16), action_word());
-    write_label(label_index(MAIN_BASE, 20'd17), context_entry_word(2));
+    write_label(label_index(MAIN_BASE, 20'd16), stim.action_word());
+    write_label(label_index(MAIN_BASE, 20'd17), stim.context_entry_word(2));
     write_context(2, context_word(BASE_A, 4096, 'h0A, 1));
-    write_label(label_index(11'(BASE_A), 20'd18), action_word());
-    send_alone(build(IFACE_MAIN, 1, 16), id);
-    send_alone(build(IFACE_MAIN, 2, 17, 18), id);
+    write_label(label_index(11'(BASE_A), 20'd18), stim.action_word());
+    send_alone(stim.build(IFACE_MAIN, 1, 16), id);
+    send_alone(stim.build(IFACE_MAIN, 2, 17, 18), id);
     apb_read_expect(ADDR_ID, ID_VALUE, '1, "ID");
   endtask
 
@@ -1968,8 +1694,7 @@ module lfib_tb;
     pclk_offset_ns = 3.7137 + 0.0731 * real'(seed % 53);
     text_hash = 32'h811c9dc5;
     for (int k = 0; k < test_name.len(); k++) text_hash = (text_hash ^ 32'(test_name[k])) * 32'h01000193;
-    rng_state = text_hash ^ (seed * 32'h9e3779b9);
-    if (rng_state == 0) rng_state = 1;
+    stim = new(text_hash ^ (seed * 32'h9e3779b9));
   endfunction
 
   initial begin : main
