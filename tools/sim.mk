@@ -1,0 +1,128 @@
+# Testbench runs: Verilator, as sign-off runs them, and the simulator poppy in four states.
+# Read by the root Makefile, or alone: make -f tools/sim.mk bench-verilator
+
+VERILATOR ?= verilator
+POPPY ?= poppy
+PYTHON ?= python3
+TB_BUILD ?= build/tb
+TB_THREADS ?= 3
+TB_PERIOD_NS ?= 0.889
+TB_SEED ?= 7
+LANES ?= 1 3
+KIT_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog
+
+# Sources and runs as design.json lists them
+TB_DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TB_BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+TB_MACROS := fakeram7_2048x39 fakeram7_256x32 fakeram_256x64
+TB_MACRO_FILES := $(TB_MACROS:%=$(TB_BUILD)/macros/%.v)
+TB_CELL_FILES := tb/cells/ICGx1_ASAP7_75t_L.v
+TB_RUN_LIST := $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+
+VERILATOR_FLAGS := --binary --timing -j $(TB_THREADS) --top-module lfib_tb -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-assign unique --x-initial unique
+# Random start: registers, memories and undriven variables
+VERILATOR_RUN_FLAGS := +verilator+rand+reset+2 +verilator+seed+$(TB_SEED) +verilator+quiet
+POPPY_FLAGS := --top lfib_tb --threads $(TB_THREADS) --seed $(TB_SEED)
+
+.PHONY: bench-verilator bench-sim bench-lanes bench-xstate bench-xstate-broken
+
+# Memory models
+# The kit's models OR a write into the old word, which sign-off corrects as well, so the copies store the
+# written word.
+$(TB_BUILD)/macros/%.v: $(KIT_VERILOG)/%.v
+	@mkdir -p $(@D)
+	sed 's/<= (wd_in) | (mem\[addr_in\]);/<= wd_in;/' $< > $@
+	@grep -q '<= wd_in;' $@ || { echo "$@: write line not found in $<"; rm -f $@; exit 1; }
+
+# $(call tb_report,LOG): the run's verdict and figures on one line, failing unless BENCH PASS ends it
+define tb_report
+verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(1) | tail -1); \
+figures=$$(grep '^FIGURE' $(1) | sed 's/^FIGURE //' | tr '\n' ' '); \
+echo "$${verdict:-BENCH NONE} $$(basename $(1) .log): $$figures"; \
+if [ "$$verdict" != "BENCH PASS" ] || grep -q '^BENCH FAIL\|^simulator exit' $(1); then \
+  grep -m 5 '^ERROR\|^simulator exit' $(1); exit 1; fi
+endef
+
+# $(call tb_verilate,OUT_DIR,DESIGN_FILES)
+define tb_verilate
+@mkdir -p $(1)
+$(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(1) $(2) $(TB_MACRO_FILES) $(TB_CELL_FILES) $(TB_BENCH_FILES) \
+  > $(1)/build.log 2>&1 || { tail -30 $(1)/build.log; exit 1; }
+endef
+
+# $(call tb_run_all,OUT_DIR,RUN_LIST_COMMAND): every run, then a count of failures
+define tb_run_all
+failed=0; \
+$(2) | while IFS= read -r run; do \
+  name=$$(echo "$$run" | sed 's/^+//; s/ +/,/g'); \
+  start=$$(date +%s%N); \
+  $(1)/Vlfib_tb $$run +period_ns=$(TB_PERIOD_NS) $(VERILATOR_RUN_FLAGS) > $(1)/$$name.log 2>&1; \
+  seconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+  ( $(call tb_report,$(1)/$$name.log) ) && echo "  $$seconds ms" || { echo "  $$seconds ms"; echo "$$name" >> $(1)/failed; }; \
+done; \
+if [ -s $(1)/failed ]; then echo "failed runs: $$(cat $(1)/failed | tr '\n' ' ')"; rm -f $(1)/failed; exit 1; fi
+endef
+
+# Every run in Verilator
+bench-verilator: $(TB_MACRO_FILES)
+	$(call tb_verilate,$(TB_BUILD)/verilator,$(TB_DESIGN_FILES))
+	@rm -f $(TB_BUILD)/verilator/failed
+	@$(call tb_run_all,$(TB_BUILD)/verilator,$(TB_RUN_LIST))
+
+# Every run in the simulator, in four states
+bench-sim: $(TB_MACRO_FILES)
+	@mkdir -p $(TB_BUILD)/sim
+	@printf '%s\n' $(TB_DESIGN_FILES) $(TB_MACRO_FILES) $(TB_CELL_FILES) $(TB_BENCH_FILES) > $(TB_BUILD)/sim/files.f
+	@rm -f $(TB_BUILD)/sim/failed
+	@$(TB_RUN_LIST) | while IFS= read -r run; do \
+	  name=$$(echo "$$run" | sed 's/^+//; s/ +/,/g'); \
+	  $(POPPY) sim -f $(TB_BUILD)/sim/files.f $(POPPY_FLAGS) $$run +period_ns=$(TB_PERIOD_NS) \
+	    > $(TB_BUILD)/sim/$$name.log 2>&1 || echo "simulator exit $$?" >> $(TB_BUILD)/sim/$$name.log; \
+	  ( $(call tb_report,$(TB_BUILD)/sim/$$name.log) ) || echo "$$name" >> $(TB_BUILD)/sim/failed; \
+	done; \
+	if [ -s $(TB_BUILD)/sim/failed ]; then echo "failed runs: $$(cat $(TB_BUILD)/sim/failed | tr '\n' ' ')"; exit 1; fi
+
+# Workload and contention runs with the lane parameter set here, on a copy of the top
+LANE_RUNS := printf '%s\n' +test=workload +test=latency +test=collisions
+bench-lanes: $(TB_MACRO_FILES)
+	@for lanes in $(LANES); do \
+	  dir=$(TB_BUILD)/lanes$$lanes; \
+	  mkdir -p $$dir/rtl; \
+	  sed "s/parameter int RECIRC_LANES = [0-9]*/parameter int RECIRC_LANES = $$lanes/" rtl/lfib.sv > $$dir/rtl/lfib.sv; \
+	  [ $$(grep -c "parameter int RECIRC_LANES = $$lanes" $$dir/rtl/lfib.sv) = 1 ] || { echo "RECIRC_LANES not set in $$dir/rtl/lfib.sv"; exit 1; }; \
+	  files=$$(echo "$(TB_DESIGN_FILES)" | sed "s#rtl/lfib.sv#$$dir/rtl/lfib.sv#"); \
+	  echo "RECIRC_LANES = $$lanes"; \
+	  $(MAKE) -f tools/sim.mk --no-print-directory tb-lanes-one TB_LANES_DIR=$$dir TB_LANES_FILES="$$files" || exit 1; \
+	done
+
+tb-lanes-one:
+	$(call tb_verilate,$(TB_LANES_DIR),$(TB_LANES_FILES))
+	@rm -f $(TB_LANES_DIR)/failed
+	@$(call tb_run_all,$(TB_LANES_DIR),$(LANE_RUNS))
+
+# Four-state run from X: no control output may stay unknown after reset
+XSTATE_RUN := +test=xcheck
+bench-xstate: $(TB_MACRO_FILES)
+	@mkdir -p $(TB_BUILD)/xstate
+	@printf '%s\n' $(TB_DESIGN_FILES) $(TB_MACRO_FILES) $(TB_CELL_FILES) $(TB_BENCH_FILES) > $(TB_BUILD)/xstate/files.f
+	$(POPPY) sim -f $(TB_BUILD)/xstate/files.f $(POPPY_FLAGS) $(XSTATE_RUN) +period_ns=$(TB_PERIOD_NS) \
+	  > $(TB_BUILD)/xstate/xstate.log 2>&1 || echo "simulator exit $$?" >> $(TB_BUILD)/xstate/xstate.log
+	@$(call tb_report,$(TB_BUILD)/xstate/xstate.log)
+
+# The same run on a copy of the RTL whose control output stays X must fail, for that reason
+XSTATE_BREAK := tests/cases/xstate/control_output_x.patch
+bench-xstate-broken: $(TB_MACRO_FILES)
+	@rm -rf $(TB_BUILD)/xstate_broken
+	@mkdir -p $(TB_BUILD)/xstate_broken
+	@cp -r rtl $(TB_BUILD)/xstate_broken/rtl
+	patch -s -p1 -d $(TB_BUILD)/xstate_broken < $(XSTATE_BREAK)
+	@printf '%s\n' $(TB_DESIGN_FILES:%=$(TB_BUILD)/xstate_broken/%) $(TB_MACRO_FILES) $(TB_CELL_FILES) $(TB_BENCH_FILES) \
+	  > $(TB_BUILD)/xstate_broken/files.f
+	$(POPPY) sim -f $(TB_BUILD)/xstate_broken/files.f $(POPPY_FLAGS) $(XSTATE_RUN) +period_ns=$(TB_PERIOD_NS) \
+	  > $(TB_BUILD)/xstate_broken/xstate.log 2>&1 || echo "simulator exit $$?" >> $(TB_BUILD)/xstate_broken/xstate.log
+	@if grep -q '^BENCH PASS' $(TB_BUILD)/xstate_broken/xstate.log; then \
+	  echo "the four-state run passed on the broken copy"; exit 1; fi
+	@grep -m 1 'control output unknown' $(TB_BUILD)/xstate_broken/xstate.log || \
+	  { echo "the broken copy failed, but not for an unknown control output"; tail -5 $(TB_BUILD)/xstate_broken/xstate.log; exit 1; }
+	@echo "four-state check fails on the broken copy, as it must"
