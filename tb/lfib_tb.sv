@@ -415,6 +415,9 @@ module lfib_tb;
   lfib_reference model = new();
   stimulus stim;
 
+  // LABEL_CHECK as the next read must return it
+  logic [6:0] label_check_expected = '0;
+
   // Ports
   logic clk = 1'b0;
   logic pclk = 1'b0;
@@ -500,7 +503,6 @@ module lfib_tb;
   // Reset bookkeeping
   //--------------------------------------------------------------------------
 
-  logic [6:0] label_check_expected = '0;
   bit checks_on = 0;
   bit apb_checks_on = 0;
   bit core_window = 0;
@@ -574,9 +576,7 @@ module lfib_tb;
   // Per-descriptor record, by id
   result_t result_of[int];
   longint latency_of[int];
-  int passes_of[int];
   longint accepted_of[int];
-  bit dropped_of[int];
 
   function automatic bit allocate_slots(ref beat_t beat);
     int needed;
@@ -798,7 +798,6 @@ module lfib_tb;
 
     result_of[id] = seen;
     latency_of[id] = latency;
-    passes_of[id] = passes;
     in_flight[slot] = 0;
     slot_reserved[slot] = 0;
     in_flight_count--;
@@ -807,7 +806,6 @@ module lfib_tb;
   function automatic void drop_in_flight();
     for (int slot = 0; slot < 64; slot++) begin
       if (in_flight[slot]) begin
-        dropped_of[flight_id[slot]] = 1;
         in_flight[slot] = 0;
         slot_reserved[slot] = 0;
       end
@@ -1891,6 +1889,9 @@ module lfib_tb;
         endcase
       end
     join
+    if (abandoned) sweep_abandoned++;
+    else if (error) sweep_refused++;
+    else sweep_completed++;
 
     if (kind == RESET_CORE && abandoned) fail("a core reset abandoned an APB transfer");
     if (kind == RESET_APB && error) fail($sformatf("APB reset at offset %0d: transfer ended with PSLVERR", offset));
@@ -1924,6 +1925,10 @@ module lfib_tb;
     wait_idle();
   endtask
 
+  int sweep_completed = 0;
+  int sweep_refused = 0;
+  int sweep_abandoned = 0;
+
   task automatic sweep_crossing(int kind);
     longint span;
     logic [31:0] data;
@@ -1934,9 +1939,14 @@ module lfib_tb;
       if (write) write_label(label_index(MAIN_BASE, 20'd200), stim.action_word());
       else apb_read(label_address(label_index(MAIN_BASE, 20'd200)), data);
       span = apb_done_cycle - apb_setup_cycle;
+      sweep_completed = 0;
+      sweep_refused = 0;
+      sweep_abandoned = 0;
       for (int offset = 0; offset <= span + 24; offset++) begin
         reset_in_crossing(kind, write[0], offset, (offset % 2) ? TABLE_SPACE : TABLE_LABEL);
       end
+      $display("%s sweep over %0d offsets: %0d completed, %0d with PSLVERR, %0d abandoned", write ? "write" : "read",
+               span + 25, sweep_completed, sweep_refused, sweep_abandoned);
     end
   endtask
 
