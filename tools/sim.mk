@@ -25,7 +25,7 @@ VERILATOR_FLAGS := --binary --timing -j $(TB_THREADS) --top-module lfib_tb -Wno-
 VERILATOR_RUN_FLAGS := +verilator+rand+reset+2 +verilator+seed+$(TB_SEED) +verilator+quiet
 POPPY_FLAGS := --top lfib_tb --threads $(TB_THREADS) --seed $(TB_SEED)
 
-.PHONY: bench-verilator bench-sim bench-lanes bench-xstate bench-xstate-broken
+.PHONY: bench-verilator bench-sim bench-lanes tb-lanes-one bench-xstate bench-xstate-broken
 
 # Memory models
 # The kit's models OR a write into the old word, which sign-off corrects as well, so the copies store the
@@ -86,15 +86,17 @@ bench-sim: $(TB_MACRO_FILES)
 # Workload and contention runs with the lane parameter set here, on a copy of the top
 LANE_RUNS := printf '%s\n' +test=workload +test=latency +test=collisions
 bench-lanes: $(TB_MACRO_FILES)
-	@for lanes in $(LANES); do \
+	@failed=; for lanes in $(LANES); do \
 	  dir=$(TB_BUILD)/lanes$$lanes; \
 	  mkdir -p $$dir/rtl; \
 	  sed "s/parameter int RECIRC_LANES = [0-9]*/parameter int RECIRC_LANES = $$lanes/" rtl/lfib.sv > $$dir/rtl/lfib.sv; \
 	  [ $$(grep -c "parameter int RECIRC_LANES = $$lanes" $$dir/rtl/lfib.sv) = 1 ] || { echo "RECIRC_LANES not set in $$dir/rtl/lfib.sv"; exit 1; }; \
 	  files=$$(echo "$(TB_DESIGN_FILES)" | sed "s#rtl/lfib.sv#$$dir/rtl/lfib.sv#"); \
 	  echo "RECIRC_LANES = $$lanes"; \
-	  $(MAKE) -f tools/sim.mk --no-print-directory tb-lanes-one TB_LANES_DIR=$$dir TB_LANES_FILES="$$files" || exit 1; \
-	done
+	  $(MAKE) -f tools/sim.mk --no-print-directory tb-lanes-one TB_LANES_DIR=$$dir TB_LANES_FILES="$$files" \
+	    || failed="$$failed $$lanes"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed at RECIRC_LANES =$$failed"; exit 1; fi
 
 tb-lanes-one:
 	$(call tb_verilate,$(TB_LANES_DIR),$(TB_LANES_FILES))
