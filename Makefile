@@ -17,7 +17,7 @@ OUTLINE_SETTINGS := $(if $(CORE_WIDTH),CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CO
 
 include tools/flow.mk
 
-.PHONY: all synth floorplan place picture ci-flow ci ci-function ci-early tools-present trial-synth check-flow-checks FORCE
+.PHONY: all synth floorplan place ir-drop picture ci-flow ci ci-function ci-early tools-present trial-synth check-flow-checks FORCE
 .DELETE_ON_ERROR:
 
 all: place picture
@@ -42,6 +42,7 @@ $(eval $(call inputs,stitched_def,$(BUILD)/scan_stitch.odb flow/stitched_def.tcl
 $(eval $(call inputs,checks,$(BUILD)/scan_stitch.odb flow/checks.tcl $(FLOW_SETUP)))
 $(eval $(call inputs,equivalence,$(BUILD)/scan_stitch.v $(BUILD)/synth/lfib.v $(RTL_FILES) tools/flow.mk))
 $(eval $(call inputs,place,$(BUILD)/scan_stitch.odb flow/place.tcl $(FLOW_SETUP)))
+$(eval $(call inputs,ir_drop,$(BUILD)/place.odb flow/ir_drop.tcl $(FLOW_SETUP)))
 $(eval $(call inputs,picture,$(BUILD)/place.def flow/picture.tcl))
 
 # Synthesis
@@ -70,6 +71,12 @@ place: $(BUILD)/place.odb
 $(BUILD)/place.odb $(BUILD)/place.def &: $(BUILD)/place.sum
 	$(call layout,$(BUILD),place)
 	@cat $(BUILD)/place_timing.txt
+
+# Static IR drop of the placed design at the typical corner
+ir-drop: $(BUILD)/ir_drop.txt
+$(BUILD)/ir_drop.txt: $(BUILD)/ir_drop.sum
+	$(call layout,$(BUILD),ir_drop,LIB_CORNER=TT)
+	@cat $@
 
 picture: $(BUILD)/place.png
 $(BUILD)/place.png: $(BUILD)/picture.sum

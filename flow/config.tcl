@@ -42,6 +42,13 @@ set grid(m6_width) 0.288
 set grid(m6_pitch) 5.4
 set grid(m7_width) 0.544
 set grid(m7_pitch) 10.8
+# The chip's M8 straps of each net are taken 10.8 um apart, VDD and VSS alternating, and feed the block
+# where they cross its M7 pins. The drop hardly moves with their offset at this pitch.
+set grid(feed_pitch) 10.8
+set grid(feed_offset) 2.7
+set grid(typical_volts) 0.7
+set grid(macro_mw) {fakeram7_2048x39 4.0 fakeram7_256x32 1.5 fakeram_256x64 1.5}
+set grid(drop_limit_pct) 3.0
 
 # Scan
 set scan(clk_chains) 7

@@ -12,14 +12,18 @@ foreach macro {fakeram7_2048x39 fakeram7_256x32 fakeram_256x64} {
   read_lef $platform/lef/$macro.lef
 }
 
-# Slow corner
+# Slow corner, or the typical one for the power reports
+set lib_corner SS
+if {[info exists ::env(LIB_CORNER)]} {
+  set lib_corner $::env(LIB_CORNER)
+}
 set lib_dir $platform/lib/NLDM
 foreach vt {LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${lib_corner}_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${lib_corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${lib_corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${lib_corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${lib_corner}_nldm_211120.lib.gz
 }
 foreach macro {fakeram7_2048x39 fakeram7_256x32 fakeram_256x64} {
   read_liberty $lib_dir/$macro.lib
