@@ -10,10 +10,16 @@ RTL_FILES := $(RTL_DIR)/lfib_pkg.sv $(filter-out $(RTL_DIR)/lfib_pkg.sv,$(sort $
 CONSTRAINTS := constraints/lfib.sdc constraints/lfib_scan.sdc
 FLOW_SETUP := flow/setup.tcl flow/config.tcl $(CONSTRAINTS)
 
-# A refit passes its outline and the base's south middle, for example
-# CORE_WIDTH=219.94 CORE_HEIGHT=203.85 SOUTH_MIDDLE=115.855.
-OUTLINE_SETTINGS := $(if $(CORE_WIDTH),CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT)) \
-  $(if $(SOUTH_MIDDLE),SOUTH_MIDDLE=$(SOUTH_MIDDLE))
+# The narrow outline is a refit of the base: the base's frozen netlist, its core less the refit strip,
+# and its pins. Nothing here rebuilds the base.
+ifeq ($(OUTLINE),narrow)
+REFIT_BASE := build/flow/base
+SYNTH_DIR := $(REFIT_BASE)/synth
+OUTLINE_SETTINGS := REFIT_BASE=$(REFIT_BASE)
+REFIT_INPUTS := $(REFIT_BASE)/floorplan.txt $(REFIT_BASE)/pins.txt
+else
+SYNTH_DIR := $(BUILD)/synth
+endif
 
 include tools/flow.mk
 
@@ -33,27 +39,27 @@ $(BUILD)/$(1).sum: $(2) FORCE
 endef
 
 $(eval $(call inputs,synth,$(RTL_FILES) tools/synth.tcl tools/flow.mk $(CONSTRAINTS),RECIRC_LANES=$(RECIRC_LANES)))
-$(eval $(call inputs,floorplan,$(BUILD)/synth/lfib.v flow/floorplan.tcl $(FLOW_SETUP),$(OUTLINE_SETTINGS)))
+$(eval $(call inputs,floorplan,$(SYNTH_DIR)/lfib.v $(REFIT_INPUTS) flow/floorplan.tcl $(FLOW_SETUP),$(OUTLINE_SETTINGS)))
 $(eval $(call inputs,pdn,$(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_SETUP)))
 $(eval $(call inputs,scan_swap,$(BUILD)/pdn.odb flow/scan_swap.tcl $(FLOW_SETUP)))
 $(eval $(call inputs,global_place,$(BUILD)/scan_swap.odb flow/global_place.tcl $(FLOW_SETUP)))
 $(eval $(call inputs,scan_stitch,$(BUILD)/global_place.odb flow/scan_stitch.tcl $(FLOW_SETUP)))
 $(eval $(call inputs,stitched_def,$(BUILD)/scan_stitch.odb flow/stitched_def.tcl $(FLOW_SETUP)))
 $(eval $(call inputs,checks,$(BUILD)/scan_stitch.odb flow/checks.tcl $(FLOW_SETUP)))
-$(eval $(call inputs,equivalence,$(BUILD)/scan_stitch.v $(BUILD)/synth/lfib.v $(RTL_FILES) tools/flow.mk))
+$(eval $(call inputs,equivalence,$(BUILD)/scan_stitch.v $(SYNTH_DIR)/lfib.v $(RTL_FILES) tools/flow.mk))
 $(eval $(call inputs,place,$(BUILD)/scan_stitch.odb flow/place.tcl $(FLOW_SETUP)))
 $(eval $(call inputs,ir_drop,$(BUILD)/place.odb flow/ir_drop.tcl $(FLOW_SETUP)))
 $(eval $(call inputs,picture,$(BUILD)/place.def flow/picture.tcl))
 
 # Synthesis
-synth: $(BUILD)/synth/lfib.v
+synth: $(SYNTH_DIR)/lfib.v
 $(BUILD)/synth/lfib.v: $(BUILD)/synth.sum
 	$(call synthesize,$(BUILD)/synth,$(RECIRC_LANES))
 
 # Floorplan, power grid and scan swap
 floorplan: $(BUILD)/scan_swap.odb
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
-	$(call layout,$(BUILD),floorplan,NETLIST=$(BUILD)/synth/lfib.v $(OUTLINE_SETTINGS))
+	$(call layout,$(BUILD),floorplan,NETLIST=$(SYNTH_DIR)/lfib.v $(OUTLINE_SETTINGS))
 	@cat $(BUILD)/floorplan.txt
 $(BUILD)/pdn.odb: $(BUILD)/pdn.sum
 	$(call layout,$(BUILD),pdn)
@@ -89,7 +95,7 @@ $(BUILD)/checks.ok: $(BUILD)/checks.sum
 	@tail -1 $(BUILD)/checks.log
 	@touch $@
 $(BUILD)/equivalence.ok: $(BUILD)/equivalence.sum
-	$(call equivalence,$(BUILD)/equivalence,$(BUILD)/scan_stitch.v,$(BUILD)/synth)
+	$(call equivalence,$(BUILD)/equivalence,$(BUILD)/scan_stitch.v,$(SYNTH_DIR))
 	@touch $@
 
 # DEF of the stitched placement

@@ -114,9 +114,13 @@ set least_height [expr {$bank_height + $halo + $floor(band_min)}]
 set least_width [expr {$row_end + $floor(east_column_min)}]
 set aspect_low [expr {max($floor(aspect_min), $least_width ** 2 / $core_area)}]
 set aspect_high [expr {min($floor(aspect_max), $core_area / $least_height ** 2)}]
-if {[info exists ::env(CORE_WIDTH)] && [info exists ::env(CORE_HEIGHT)]} {
-  set core_width $::env(CORE_WIDTH)
-  set core_height $::env(CORE_HEIGHT)
+if {[info exists ::env(REFIT_BASE)]} {
+  # Refit: the base's core less its strip, the same height
+  set file [open $::env(REFIT_BASE)/floorplan.txt]
+  set base [concat {*}[split [read $file] "\n"]]
+  close $file
+  set core_width [expr {[dict get $base core_width_um] - [dict get $base refit_strip_um]}]
+  set core_height [dict get $base core_height_um]
 } else {
   # Where no aspect gives both, the macro row and the east column win and the band comes out shallower.
   if {$aspect_low > $aspect_high} {
@@ -186,6 +190,8 @@ foreach {west east} [expr {$floor(mouth_depth) > 0 ? $banks : {}}] {
 # Pins
 # Parser pins on the west edge and result pins on the east edge, both beside the logic band;
 # APB, clocks, resets and scan on the south edge, all west of the refit strip; none on the north edge.
+# A refit places the base's pins instead: west and south ones where they were, east ones at the same
+# height on the new edge.
 proc bits {pattern} {
   set found {}
   foreach term [$::block getBTerms] {
@@ -221,54 +227,73 @@ proc place_edge {names edge layers from to} {
   }
 }
 
-set parser {}
-for {set lane 0} {$lane < 2} {incr lane} {
-  lappend parser "prs_valid\[$lane\]"
-  lappend parser {*}[field prs_lse 128 $lane] {*}[field prs_count 3 $lane]
-  lappend parser {*}[field prs_iface 8 $lane] {*}[field prs_slot 6 $lane]
-  if {$lane == 0} {
-    lappend parser prs_ready
+if {[info exists ::env(REFIT_BASE)]} {
+  set file [open $::env(REFIT_BASE)/pins.txt]
+  while {[gets $file line] >= 0} {
+    lassign $line name edge layer x y
+    if {$edge eq "east"} {
+      set x $die_width
+    } elseif {$x >= $margin + $core_width} {
+      error "floorplan: base pin $name lies beyond the refit's core"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+  }
+  close $file
+} else {
+  set parser {}
+  for {set lane 0} {$lane < 2} {incr lane} {
+    lappend parser "prs_valid\[$lane\]"
+    lappend parser {*}[field prs_lse 128 $lane] {*}[field prs_count 3 $lane]
+    lappend parser {*}[field prs_iface 8 $lane] {*}[field prs_slot 6 $lane]
+    if {$lane == 0} {
+      lappend parser prs_ready
+    }
+  }
+  set band_low [expr {$margin + $pins(edge_margin)}]
+  set band_high [expr {$margin + $band - $pins(edge_margin)}]
+  place_edge $parser west $pins(parser_layers) $band_low $band_high
+
+  set result {res_ready}
+  for {set lane 0} {$lane < 2} {incr lane} {
+    lappend result "res_valid\[$lane\]"
+    lappend result {*}[field res_slot 6 $lane] {*}[field res_op 3 $lane] {*}[field res_push 2 $lane]
+    lappend result {*}[field res_lse 64 $lane] {*}[field res_next_hop 16 $lane] "res_exception\[$lane\]"
+  }
+  place_edge $result east $pins(result_layers) $band_low $band_high
+
+  # South edge, west to east: APB with its clock and reset, the core clock and reset at the middle, then scan.
+  set apb [concat apb_psel apb_penable apb_pwrite [bits apb_paddr*] [bits apb_pwdata*] \
+    [bits apb_prdata*] apb_pready apb_pslverr]
+  set middle [expr {$margin + $core_width / 2}]
+  set apb_end [expr {$middle - 4 * $pins(scan_pitch)}]
+  set apb_start [expr {$apb_end - ([llength $apb] - 1) * $pins(south_pitch)}]
+  place_edge $apb south $pins(south_layers) $apb_start $apb_end
+  place_edge {pclk presetn} south $pins(south_layers) [expr {$apb_end + $pins(scan_pitch)}] \
+    [expr {$apb_end + 2 * $pins(scan_pitch)}]
+  place_edge {clk rst_n} south $pins(south_layers) $middle [expr {$middle + $pins(scan_pitch)}]
+  set scan_pins [concat scan_en [bits scan_in*] [bits scan_out*]]
+  set scan_start [expr {$middle + 3 * $pins(scan_pitch)}]
+  set scan_end [expr {$scan_start + ([llength $scan_pins] - 1) * $pins(scan_pitch)}]
+  place_edge $scan_pins south $pins(south_layers) $scan_start $scan_end
+  if {$scan_end > $margin + $core_width - $strip} {
+    error "floorplan: south pins reach into the refit strip"
   }
 }
-set band_low [expr {$margin + $pins(edge_margin)}]
-set band_high [expr {$margin + $band - $pins(edge_margin)}]
-place_edge $parser west $pins(parser_layers) $band_low $band_high
 
-set result {res_ready}
-for {set lane 0} {$lane < 2} {incr lane} {
-  lappend result "res_valid\[$lane\]"
-  lappend result {*}[field res_slot 6 $lane] {*}[field res_op 3 $lane] {*}[field res_push 2 $lane]
-  lappend result {*}[field res_lse 64 $lane] {*}[field res_next_hop 16 $lane] "res_exception\[$lane\]"
-}
-place_edge $result east $pins(result_layers) $band_low $band_high
-
-# South edge, west to east: APB with its clock and reset, the core clock and reset at the middle, then scan.
-# A refit passes the base's middle, so every south pin keeps its place.
-set apb [concat apb_psel apb_penable apb_pwrite [bits apb_paddr*] [bits apb_pwdata*] \
-  [bits apb_prdata*] apb_pready apb_pslverr]
-set middle [expr {$margin + $core_width / 2}]
-if {[info exists ::env(SOUTH_MIDDLE)]} {
-  set middle $::env(SOUTH_MIDDLE)
-}
-set apb_end [expr {$middle - 4 * $pins(scan_pitch)}]
-set apb_start [expr {$apb_end - ([llength $apb] - 1) * $pins(south_pitch)}]
-place_edge $apb south $pins(south_layers) $apb_start $apb_end
-place_edge {pclk presetn} south $pins(south_layers) [expr {$apb_end + $pins(scan_pitch)}] \
-  [expr {$apb_end + 2 * $pins(scan_pitch)}]
-place_edge {clk rst_n} south $pins(south_layers) $middle [expr {$middle + $pins(scan_pitch)}]
-set scan_pins [concat scan_en [bits scan_in*] [bits scan_out*]]
-set scan_start [expr {$middle + 3 * $pins(scan_pitch)}]
-set scan_end [expr {$scan_start + ([llength $scan_pins] - 1) * $pins(scan_pitch)}]
-place_edge $scan_pins south $pins(south_layers) $scan_start $scan_end
-if {$scan_end > $margin + $core_width - $strip} {
-  error "floorplan: south pins reach into the refit strip"
-}
-
-foreach term [$block getBTerms] {
+# Pin record: name, edge, layer and centre in um, for a refit and the hand-off
+set record [open $build/pins.txt w]
+foreach term [lsort -dictionary -index 0 [lmap term [$block getBTerms] {list [$term getName] $term}]] {
+  lassign $term name term
   if {[$term getFirstPinPlacementStatus] eq "NONE"} {
-    error "floorplan: port [$term getName] has no place"
+    error "floorplan: port $name has no place"
   }
+  set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set edge [expr {$x < $margin ? "west" : ($x > $margin + $core_width ? "east" : ($y < $margin ? "south" : "north"))}]
+  puts $record [format "%-20s %-5s %s %.3f %.3f" $name $edge [[$box getTechLayer] getName] $x $y]
 }
+close $record
 
 # Taps
 tapcell -tapcell_master $taps(cell) -endcap_master $taps(cell) -distance $taps(distance) \
