@@ -37,7 +37,8 @@ set taps(distance) 25
 # Power grid
 set grid(rail_width) 0.018
 set grid(m5_width) 0.12
-set grid(m5_pitch) 5.4
+# M5 at half the M6 pitch keeps the rail runs short where repair buffers crowd the bank channels.
+set grid(m5_pitch) 2.7
 set grid(m6_width) 0.288
 set grid(m6_pitch) 5.4
 set grid(m7_width) 0.544
