@@ -23,10 +23,10 @@ endif
 
 include tools/flow.mk
 
-.PHONY: all synth floorplan place ir-drop picture ci-flow ci ci-function ci-early tools-present trial-synth check-flow-checks FORCE
+.PHONY: all synth floorplan place ir-drop regions picture ci-flow ci ci-function ci-early tools-present trial-synth check-flow-checks FORCE
 .DELETE_ON_ERROR:
 
-all: place picture
+all: place ir-drop regions picture
 
 # Stage inputs by content
 # Each stage has a sum file of its inputs and settings, rewritten only when that content changes, so a
@@ -49,6 +49,7 @@ $(eval $(call inputs,checks,$(BUILD)/scan_stitch.odb flow/checks.tcl $(FLOW_SETU
 $(eval $(call inputs,equivalence,$(BUILD)/scan_stitch.v $(SYNTH_DIR)/lfib.v $(RTL_FILES) tools/flow.mk))
 $(eval $(call inputs,place,$(BUILD)/scan_stitch.odb flow/place.tcl $(FLOW_SETUP)))
 $(eval $(call inputs,ir_drop,$(BUILD)/place.odb flow/ir_drop.tcl $(FLOW_SETUP)))
+$(eval $(call inputs,regions,$(BUILD)/place.odb flow/regions.tcl $(FLOW_SETUP)))
 $(eval $(call inputs,picture,$(BUILD)/place.def flow/picture.tcl))
 
 # Synthesis
@@ -82,6 +83,12 @@ $(BUILD)/place.odb $(BUILD)/place.def &: $(BUILD)/place.sum
 ir-drop: $(BUILD)/ir_drop.txt
 $(BUILD)/ir_drop.txt: $(BUILD)/ir_drop.sum
 	$(call layout,$(BUILD),ir_drop,LIB_CORNER=TT)
+	@cat $@
+
+# Placed density of the band, the channels and the columns
+regions: $(BUILD)/place_regions.txt
+$(BUILD)/place_regions.txt: $(BUILD)/regions.sum
+	$(call layout,$(BUILD),regions)
 	@cat $@
 
 picture: $(BUILD)/place.png
