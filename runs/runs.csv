@@ -14,3 +14,12 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 004-context-tables-lowest/seed=1,a67d38e,place,-33.0,-33.0,-8.0,0,,7788.5,49051
 004-context-tables-lowest/seed=2,a67d38e,place,-48.8,-125.1,-8.0,0,,7702.9,48445
 004-context-tables-lowest/seed=3,a67d38e,place,-55.6,-159.7,-8.0,0,,7828.1,49259
+005-static-ir-drop/m5-2.7/seed=1,e693dd9,place,-43.1,-108.8,-8.1,0,,7708.0,48270
+005-static-ir-drop/m5-2.7/seed=2,e693dd9,place,-44.7,-162.7,-7.8,0,,7737.3,48874
+005-static-ir-drop/m5-2.7/seed=3,e693dd9,place,-51.7,-79.9,-8.0,0,,7850.7,49342
+006-narrow-outline/m5-5.4/seed=1,d7516e1,place,-63.3,-73.1,-7.9,4,,7753.1,49225
+006-narrow-outline/m5-5.4/seed=2,d7516e1,place,-121.4,-8181.8,-8.0,0,,7692.7,48834
+006-narrow-outline/m5-5.4/seed=3,d7516e1,place,-35.5,-67.6,-8.0,3,,7736.1,48388
+006-narrow-outline/seed=1,e693dd9,place,-54.7,-54.7,-7.8,4,,7891.1,50329
+006-narrow-outline/seed=2,e693dd9,place,-103.0,-6480.8,-8.1,0,,7709.4,49246
+006-narrow-outline/seed=3,e693dd9,place,-32.2,-32.2,-8.1,7,,7735.3,48541
