@@ -38,8 +38,9 @@ alternating, and the analysis feeds it at 10.8 um from an offset of 2.7 um.
 M5 pitch
 --------
 
-The first placement of the narrow outline (run 006) dropped 17.9 mV (2.55%)
-on VDD in the channel between banks 6 and 7::
+The first placement of the narrow outline (*Narrow outline through
+placement*) dropped 17.9 mV (2.55%) on VDD in the channel between banks 6
+and 7::
 
   VDD: 360 feed points, worst drop 17.9 mV (2.55% of 0.70 V, limit 3.0%) at load_slew11121 at (189.0, 129.9) um
 

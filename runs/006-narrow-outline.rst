@@ -7,7 +7,7 @@ c10907d). The core keeps the base's height and loses the base's refit strip
 off its east edge, every macro keeps its place, the west and south pins are
 placed at the base's recorded centres and the east pins at the same heights
 on the new edge (``pins.txt`` of the base's floorplan). The flow is that of
-commit e693dd9 (M5 straps at 2.7 um, run 005).
+commit e693dd9 (M5 straps at 2.7 um, *Static IR drop of the placed design*).
 
 Outline
 -------
@@ -48,8 +48,9 @@ Seed   Base                          Narrow
 ====== ============================= =============================
 
 Seeds 1 and 3 miss only at ``prs_ready``, the admission path that the RTL
-is being changed for (run 004). Seed 2 also misses on the context table read
-into the admission counters and the egress result mux::
+is being changed for (*Context tables next to the band*). Seed 2 also misses
+on the context table read into the admission counters and the egress result
+mux::
 
   -103.0  28    1 u_recirc.gen_half.u_context.u_ram/rd_out -> u_ingress.prs_ready/D
    -59.4  24   56 u_recirc.gen_half.u_context.u_ram/rd_out -> u_admission.bank_count/D
