@@ -246,23 +246,13 @@ package lfib_model;
       return history(which, index).latest();
     endfunction
 
-    function bit entry_known(table_t which, int index);
-      return history(which, index).latest().known;
-    endfunction
-
     function void prune(longint oldest_in_flight);
       foreach (label_table[k]) label_table[k].prune(oldest_in_flight);
       foreach (space_table[k]) space_table[k].prune(oldest_in_flight);
       foreach (context_table[k]) context_table[k].prune(oldest_in_flight);
     endfunction
 
-    // Stored word as an APB read of LABEL returns it
-    function logic [31:0] label_read_data(int index);
-      version_t version;
-      version = latest(TABLE_LABEL, index);
-      return version.value[31:0] ^ version.inject_data;
-    endfunction
-
+    // Check bits that a LABEL read leaves in LABEL_CHECK
     function logic [6:0] label_read_check(int index);
       version_t version;
       version = latest(TABLE_LABEL, index);
@@ -458,13 +448,6 @@ package lfib_model;
         while (choice.size() > position + 1) void'(choice.pop_back());
         choice[position]++;
       end
-    endfunction
-
-    // Result of a lone descriptor against the latest tables
-    function outcome_t expect_now(descriptor_t descriptor);
-      outcome_t allowed[$];
-      outcomes(descriptor, NEVER - 4, NEVER - 4, allowed);
-      return allowed[0];
     endfunction
 
     // Counters follow each matched result

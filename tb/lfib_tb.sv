@@ -19,11 +19,15 @@ package lfib_tb_pkg;
   localparam logic [31:0] ID_VALUE = 32'h4C464942;
 
   // Table plan shared by the tests
-  localparam int IFACE_MAIN = 1;
-  localparam int IFACE_NARROW = 2;
-  localparam int IFACE_OTHER = 3;
-  localparam int IFACE_BURST = 4;
-  localparam int IFACE_SWEEP = 5;
+  localparam int IFACE_MAIN = 'h81;
+  localparam int IFACE_NARROW = 'h42;
+  localparam int IFACE_OTHER = 'h23;
+  localparam int IFACE_BURST = 'h14;
+  localparam int IFACE_SWEEP = 'h0D;
+  localparam int IFACE_CARRY = 'h9B;
+  localparam int IFACE_DISABLED = 'h5C;
+  localparam int IFACE_TOP_ROW = 'h3D;
+  localparam int IFACE_SWAP = 'hEE;
   localparam int MAIN_BASE = 64;
   localparam int OTHER_BASE = 1024;
   localparam int BURST_BASE = 1280;
@@ -35,15 +39,22 @@ package lfib_tb_pkg;
   localparam int PAGE_OTHER = 'h07;
   localparam int PAGE_BURST = 'h08;
 
-  // Main space labels: 16..63 actions, 64..79 contexts 2 and 3, 80..87 the
-  // invalid context 4, 88..95 invalid and reserved ops. Context spaces:
-  // 16..31 actions, 32..39 context 5, whose pass-3 lookup faults.
+  // Main space labels: 16..63 actions, 64..79 the contexts below, 80..87 an
+  // invalid context, 88..95 invalid and reserved ops. Context spaces A and B:
+  // 16..31 actions, 32..39 the deep context, whose pass-3 lookups fault on
+  // 32..39 again, 40..43 invalid and reserved ops. The context numbers use
+  // every bit of the 9-bit number.
   localparam int MAIN_ACTION = 16;
   localparam int MAIN_CONTEXT = 64;
   localparam int MAIN_INVALID_CONTEXT = 80;
   localparam int MAIN_BAD_OP = 88;
   localparam int INNER_ACTION = 16;
   localparam int INNER_CONTEXT = 32;
+  localparam int INNER_BAD_OP = 40;
+  localparam int CONTEXTS_A[4] = '{2, 130, 258, 386};
+  localparam int CONTEXTS_B[4] = '{3, 131, 259, 387};
+  localparam int CONTEXT_DEEP = 501;
+  localparam int CONTEXT_INVALID = 252;
 
   // Descriptor mixes
   localparam int GEN_NONE = 0;
@@ -53,6 +64,16 @@ package lfib_tb_pkg;
   localparam int GEN_ONE_LABEL = 4;
   localparam int GEN_CONTEXT_BURST = 5;
   localparam int GEN_DEEP_BURST = 6;
+  localparam int GEN_MIXED_FULL = 7;
+  localparam int GEN_ONE_BANK_MIXED = 8;
+
+  function automatic int main_context(int k);
+    return (k < 8) ? CONTEXTS_A[k % 4] : CONTEXTS_B[k % 4];
+  endfunction
+
+  function automatic int context_page(int number);
+    return (number % 2) ? 'h0B + 16 * (number / 128) : 'h0A + 16 * (number / 128);
+  endfunction
 
   // One cycle of the parser interface
   typedef struct {
@@ -300,9 +321,14 @@ package lfib_tb_pkg;
       if (kind < 90) return build(IFACE_MAIN, count_at_least(1), 4096 + below(1 << 19));
       if (kind < 92) return build(IFACE_MAIN, count_at_least(1), MAIN_BAD_OP + below(8));
       if (kind < 94) return build(IFACE_MAIN, count_at_least(2), MAIN_INVALID_CONTEXT + below(8), INNER_ACTION + below(16));
-      if (kind < 96) return build(IFACE_MAIN, 1, MAIN_CONTEXT + below(16));
-      if (kind < 97) return build(IFACE_MAIN, count_at_least(3), MAIN_CONTEXT + below(16), INNER_CONTEXT + below(8),
-                                  INNER_CONTEXT + below(8));
+      if (kind < 95) return build(IFACE_MAIN, 1, MAIN_CONTEXT + below(16));
+      if (kind < 96) return build(IFACE_MAIN, count_at_least(2), MAIN_CONTEXT + below(16), INNER_BAD_OP + below(4));
+      if (kind < 97) begin
+        if (below(2)) return build(IFACE_MAIN, count_at_least(3), MAIN_CONTEXT + below(16), INNER_CONTEXT + below(8),
+                                   INNER_BAD_OP + below(4));
+        return build(IFACE_MAIN, count_at_least(3), MAIN_CONTEXT + below(16), INNER_CONTEXT + below(8),
+                     INNER_CONTEXT + below(8));
+      end
       if (kind < 98) return build(IFACE_MAIN, count_at_least(2), MAIN_CONTEXT + below(16), INNER_ACTION + below(16),
                                   0, -1, below(2));
       return build(IFACE_MAIN, count_at_least(2), MAIN_CONTEXT + below(16), 4096 + below(4096));
@@ -319,6 +345,21 @@ package lfib_tb_pkg;
                    INNER_ACTION + hot_bank + 8 * below(2));
     endfunction
 
+    // Lookups of one bank among descriptors that end without a bank read
+    function descriptor_t one_bank_mixed();
+      descriptor_t descriptor;
+      case (below(8))
+        0: begin
+          descriptor = one_bank();
+          descriptor.count = below(2) ? 3'd0 : 3'(5 + below(3));
+          return descriptor;
+        end
+        1: return build(IFACE_MAIN, count_at_least(1), MAIN_ACTION + hot_bank + 8 * below(6), 0, 0, below(2));
+        2: return build(IFACE_MAIN, count_at_least(1), 4096 + hot_bank + 8 * below(4000));
+        default: return one_bank();
+      endcase
+    endfunction
+
     function descriptor_t generated(int kind);
       case (kind)
         GEN_WORKLOAD: return workload();
@@ -326,7 +367,9 @@ package lfib_tb_pkg;
         GEN_ONE_BANK: return one_bank();
         GEN_ONE_LABEL: return build(IFACE_MAIN, count_at_least(1), MAIN_ACTION + hot_bank);
         GEN_CONTEXT_BURST: return build(IFACE_BURST, count_at_least(2), 16 + below(16), INNER_ACTION + below(16));
-        default: return three_pass_main();
+        GEN_MIXED_FULL: return mixed();
+        GEN_ONE_BANK_MIXED: return one_bank_mixed();
+        default: return build(IFACE_MAIN, 4, MAIN_CONTEXT + below(16), INNER_CONTEXT + below(8), INNER_ACTION + below(16));
       endcase
     endfunction
   endclass
@@ -874,6 +917,16 @@ module lfib_tb;
 
     if (res_ready !== 1'b1) last_ready_low = cycle;
 
+    // Table history that no descriptor in flight can still see
+    if (cycle % 4096 == 0) begin
+      longint oldest;
+      oldest = cycle;
+      for (int slot = 0; slot < 64; slot++) begin
+        if (in_flight[slot] && flight_accepted[slot] < oldest) oldest = flight_accepted[slot];
+      end
+      model.prune(oldest);
+    end
+
     // Progress
     if (in_flight_count == 0 || res_ready !== 1'b1 || core_window) last_result_cycle = cycle;
     if (cycle - last_result_cycle > 3000) begin
@@ -1098,18 +1151,20 @@ module lfib_tb;
     write_space(IFACE_MAIN, MAIN_BASE, 4096, PAGE_MAIN);
     write_space(IFACE_NARROW, MAIN_BASE, NARROW_LIMIT, PAGE_NARROW);
     write_space(IFACE_OTHER, OTHER_BASE, 4096, PAGE_OTHER);
-    write_context(2, context_word(BASE_A, 4096, 'h0A, 1, 31'(stim.word())));
-    write_context(3, context_word(BASE_B, 4096, 'h0B, 1, 31'(stim.word())));
-    write_context(4, context_word(BASE_A, 4096, 'h0D, 0, 31'(stim.word())));
-    write_context(5, context_word(BASE_A, 4096, 'h0C, 1, 31'(stim.word())));
+    for (int k = 0; k < 4; k++) begin
+      write_context(CONTEXTS_A[k], context_word(BASE_A, 4096, context_page(CONTEXTS_A[k]), 1, 31'(stim.word())));
+      write_context(CONTEXTS_B[k], context_word(BASE_B, 4096, context_page(CONTEXTS_B[k]), 1, 31'(stim.word())));
+    end
+    write_context(CONTEXT_INVALID, context_word(BASE_A, 4096, 'h0D, 0, 31'(stim.word())));
+    write_context(CONTEXT_DEEP, context_word(BASE_A, 4096, 'h0C, 1, 31'(stim.word())));
     for (int label = MAIN_ACTION; label < MAIN_CONTEXT; label++) begin
       write_label(label_index(MAIN_BASE, 20'(label)), stim.action_word());
     end
     for (int k = 0; k < 16; k++) begin
-      write_label(label_index(MAIN_BASE, 20'(MAIN_CONTEXT + k)), stim.context_entry_word(k < 8 ? 2 : 3));
+      write_label(label_index(MAIN_BASE, 20'(MAIN_CONTEXT + k)), stim.context_entry_word(main_context(k)));
     end
     for (int k = 0; k < 8; k++) begin
-      write_label(label_index(MAIN_BASE, 20'(MAIN_INVALID_CONTEXT + k)), stim.context_entry_word(4));
+      write_label(label_index(MAIN_BASE, 20'(MAIN_INVALID_CONTEXT + k)), stim.context_entry_word(CONTEXT_INVALID));
       write_label(label_index(MAIN_BASE, 20'(MAIN_BAD_OP + k)),
                   label_word(bad_ops[k % 4], 20'(stim.word()), 9'(stim.word())));
     end
@@ -1120,7 +1175,10 @@ module lfib_tb;
         write_label(label_index(11'(base), 20'(label)), stim.action_word());
       end
       for (int label = INNER_CONTEXT; label < INNER_CONTEXT + 8; label++) begin
-        write_label(label_index(11'(base), 20'(label)), stim.context_entry_word(5));
+        write_label(label_index(11'(base), 20'(label)), stim.context_entry_word(CONTEXT_DEEP));
+      end
+      for (int k = 0; k < 4; k++) begin
+        write_label(label_index(11'(base), 20'(INNER_BAD_OP + k)), label_word(bad_ops[k], 20'(stim.word()), 9'(stim.word())));
       end
     end
     for (int label = 16; label < 24; label++) begin
@@ -1275,9 +1333,9 @@ module lfib_tb;
       end else if (choice < 4) begin
         write_label(label_index(MAIN_BASE, 20'(MAIN_ACTION + stim.below(48))), stim.action_word());
       end else if (choice < 6) begin
-        write_label(label_index(MAIN_BASE, 20'(MAIN_CONTEXT + stim.below(16))), stim.context_entry_word(2 + stim.below(2)));
+        write_label(label_index(MAIN_BASE, 20'(MAIN_CONTEXT + stim.below(16))), stim.context_entry_word(main_context(stim.below(16))));
       end else if (choice < 7) begin
-        write_context(2 + stim.below(2), context_word(stim.below(2) ? BASE_A : BASE_B, 4096, stim.below(128), 1));
+        write_context(main_context(stim.below(16)), context_word(stim.below(2) ? BASE_A : BASE_B, 4096, stim.below(128), 1));
       end else if (choice < 8) begin
         write_space(IFACE_OTHER, OTHER_BASE, 4096, stim.below(128));
       end else begin
@@ -1389,6 +1447,14 @@ module lfib_tb;
     apb_write(context_address(300) + 4, 32'h0F0F_0F0E);
     read_table_expect(context_address(300), "CONTEXT lower word from the staging register");
     read_table_expect(context_address(300) + 4, "CONTEXT upper word written");
+
+    // LABEL_CHECK holds the last LABEL read through other reads and writes
+    apb_read_expect(ADDR_LABEL_CHECK, 32'(label_check_expected), 32'h7F, "LABEL_CHECK after other accesses");
+    write_label(index + 8, label_word(OP_POP, 20'h0F0F0, 9'h155));
+    apb_read_expect(ADDR_LABEL_CHECK, 32'(label_check_expected), 32'h7F, "LABEL_CHECK after a LABEL write");
+    read_table_expect(label_address(index + 8), "LABEL read back");
+    apb_read_expect(ADDR_LABEL_CHECK, 32'(lfib_pkg::secded_check(label_word(OP_POP, 20'h0F0F0, 9'h155))), 32'h7F,
+                    "LABEL_CHECK of the next LABEL read");
   endtask
 
   task automatic write_injected(int index, logic [31:0] word, logic [31:0] flip_data, logic [6:0] flip_check);
@@ -1503,13 +1569,12 @@ module lfib_tb;
     logic [31:0] b_entry;
 
     program_standard_tables();
-    write_space(11, 2000, 1000, 'h12);
-    write_space(12, 0, 0, 'h13);
-    write_space(13, 2047, 16, 'h14);
-    write_space(14, 1536, 4096, 'h15);
+    write_space(IFACE_CARRY, 2000, 1000, 'h12);
+    write_space(IFACE_DISABLED, 0, 0, 'h13);
+    write_space(IFACE_TOP_ROW, 2047, 16, 'h14);
+    write_space(IFACE_SWAP, 1536, 4096, 'h15);
     write_label(label_index(11'd2000, 20'd100), stim.action_word());
     write_label(label_index(11'd2047, 20'd7), stim.action_word());
-    write_label(label_index(11'(BASE_A), 20'd41), label_word(3'd6, 20'h2, 9'h3));
     clear_counters();
 
     // Stack depth, checked before everything else
@@ -1537,15 +1602,15 @@ module lfib_tb;
     expect_exception(id, CAUSE_RANGE, "label at the limit");
     send_alone(stim.build(IFACE_MAIN, 1, 'hFFFFF), id);
     expect_exception(id, CAUSE_RANGE, "largest label");
-    send_alone(stim.build(12, 1, 16), id);
+    send_alone(stim.build(IFACE_DISABLED, 1, 16), id);
     expect_exception(id, CAUSE_RANGE, "limit 0");
-    send_alone(stim.build(11, 1, 500), id);
+    send_alone(stim.build(IFACE_CARRY, 1, 500), id);
     expect_exception(id, CAUSE_RANGE, "base 2000 limit 1000 label 500");
-    send_alone(stim.build(11, 1, 100), id);
+    send_alone(stim.build(IFACE_CARRY, 1, 100), id);
     if (result_of[id].exception !== 1'b0) fail("base 2000 label 100 must reach row 2012");
-    send_alone(stim.build(13, 1, 7), id);
+    send_alone(stim.build(IFACE_TOP_ROW, 1, 7), id);
     if (result_of[id].exception !== 1'b0) fail("base 2047 label 7 must reach row 2047");
-    send_alone(stim.build(13, 1, 8), id);
+    send_alone(stim.build(IFACE_TOP_ROW, 1, 8), id);
     expect_exception(id, CAUSE_RANGE, "base 2047 label 8 carries past row 2047");
     send_alone(stim.build(IFACE_NARROW, 1, NARROW_LIMIT - 1), id);
     if (result_of[id].exception !== 1'b0) fail("label just under the limit");
@@ -1557,8 +1622,12 @@ module lfib_tb;
       send_alone(stim.build(IFACE_MAIN, 1, MAIN_BAD_OP + k), id);
       expect_exception(id, CAUSE_ENTRY, $sformatf("entry op of label %0d", MAIN_BAD_OP + k));
     end
-    send_alone(stim.build(IFACE_MAIN, 2, 64, 41), id);
-    expect_exception(id, CAUSE_ENTRY, "reserved op in pass 2");
+    for (int k = 0; k < 4; k++) begin
+      send_alone(stim.build(IFACE_MAIN, 2, MAIN_CONTEXT + 3 * k, INNER_BAD_OP + k), id);
+      expect_exception(id, CAUSE_ENTRY, $sformatf("entry op of label %0d in pass 2", INNER_BAD_OP + k));
+      send_alone(stim.build(IFACE_MAIN, 3, MAIN_CONTEXT + 8 + k, INNER_CONTEXT + k, INNER_BAD_OP + k), id);
+      expect_exception(id, CAUSE_ENTRY, $sformatf("entry op of label %0d in pass 3", INNER_BAD_OP + k));
+    end
 
     // Context entries: the three-pass limit, the bottom label, invalid contexts
     send_alone(stim.build(IFACE_MAIN, 3, 64, 32, 33), id);
@@ -1588,7 +1657,7 @@ module lfib_tb;
     label_x = 20'hABCDE;
     write_label(label_index(11'd1536, 20'(label_a)), label_word(OP_SWAP, 20'(label_x), 9'h101));
     write_label(label_index(11'(BASE_A), 20'(label_b)), label_word(OP_SWAP, 20'(label_x), 9'h102));
-    descriptor = stim.build(14, 3, label_a, label_b, 99);
+    descriptor = stim.build(IFACE_SWAP, 3, label_a, label_b, 99);
     send_alone(descriptor, first);
     descriptor.iface = IFACE_MAIN;
     send_alone(descriptor, second);
@@ -1798,6 +1867,13 @@ module lfib_tb;
     background_on = 0;
     wait_idle();
     wait_apb_idle();
+
+    // Full load of every kind, and one bank among lookups that end without a read
+    run_traffic(GEN_MIXED_FULL, 1200);
+    wait_idle();
+    stim.hot_bank = 2;
+    run_traffic(GEN_ONE_BANK_MIXED, 800);
+    wait_idle();
 
     context_write_race();
     check_counters("collisions");
