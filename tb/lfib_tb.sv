@@ -536,6 +536,10 @@ module lfib_tb;
     end
   endfunction
 
+  function automatic void phase(string name);
+    $display("phase %s at cycle %0d", name, cycle);
+  endfunction
+
   function automatic void stop_run(string message);
     fail(message);
     $display("BENCH FAIL");
@@ -1831,10 +1835,13 @@ module lfib_tb;
 
   task automatic test_collisions();
     program_standard_tables();
+    phase("uncontended");
     check_uncontended();
+    phase("lost new requests");
     lost_new_request();
 
     // Recirculations that lose with another context behind: all second passes on one bank
+    phase("lost recirculations");
     for (int bank = 0; bank < 8; bank += 5) begin
       wait_idle();
       stim.hot_bank = bank;
@@ -1849,32 +1856,40 @@ module lfib_tb;
     wait_idle();
 
     // Four-way collisions with table writes to the same bank
-    stim.hot_bank = 5;
+    phase("table writes on the busy bank");
     background_kind = 1;
-    background_on = 1;
-    fork
-      background_apb();
-    join_none
-    run_traffic(GEN_ONE_BANK, 1500);
-    background_on = 0;
-    wait_apb_idle();
+    for (int round = 0; round < 3; round++) begin
+      stim.hot_bank = 5 - 2 * round;
+      background_on = 1;
+      fork
+        background_apb();
+      join_none
+      run_traffic(GEN_ONE_BANK, 1500);
+      background_on = 0;
+      wait_apb_idle();
+      wait_idle();
+    end
+    phase("workload with table rewrites");
     background_kind = 0;
     background_on = 1;
     fork
       background_apb();
     join_none
-    run_traffic(GEN_WORKLOAD, 1500);
+    run_traffic(GEN_WORKLOAD, 3000);
     background_on = 0;
     wait_idle();
     wait_apb_idle();
 
     // Full load of every kind, and one bank among lookups that end without a read
+    phase("full mixed load");
     run_traffic(GEN_MIXED_FULL, 1200);
     wait_idle();
     stim.hot_bank = 2;
+    phase("one bank with lane-only passes");
     run_traffic(GEN_ONE_BANK_MIXED, 800);
     wait_idle();
 
+    phase("context write race");
     context_write_race();
     check_counters("collisions");
   endtask
