@@ -1,0 +1,82 @@
+# ECO on the routed design: repair of the last setup, hold and slew misses, and a route of what changed
+
+source flow/corners.tcl
+source flow/reports.tcl
+open_stage $build/route.odb
+set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+set block [ord::get_db_block]
+
+# Parasitics of the routed design, extracted after routing
+read_spef $build/route.spef
+
+# Cells and connections as routed
+proc signal_nets {} {
+  lmap net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set net
+  }
+}
+proc connections {net} {
+  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+proc placing {inst} {
+  list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]
+}
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [placing $inst]
+}
+set routed {}
+foreach net [signal_nets] {
+  dict set routed [$net getName] [connections $net]
+}
+
+# Repair
+remove_fillers
+global_route -start_incremental -allow_congestion -congestion_report_file $build/eco_congestion.rpt
+repair_design
+repair_timing -setup -setup_margin $route(setup_margin)
+unset_dont_use $route(hold_cells)
+repair_timing -hold -hold_margin $route(hold_margin) {*}$route(hold_options)
+set_dont_use $route(hold_cells)
+detailed_placement
+check_placement
+
+# New wires for the nets whose pins changed or moved
+set touched 0
+foreach net [signal_nets] {
+  set name [$net getName]
+  set changed [expr {![dict exists $routed $name] || [dict get $routed $name] ne [connections $net]}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$changed || ![dict exists $cells [$inst getName]] || [dict get $cells [$inst getName]] ne [placing $inst]} {
+      set changed 1
+      break
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
+puts "eco: wires of $touched nets taken up"
+global_route -end_incremental
+refuse_overflow eco "the repair"
+# With nothing to mend, the routed wires stand as they are.
+if {$touched} {
+  detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+}
+
+# Fill
+filler_placement $route(fillers)
+global_connect
+check_placement
+
+write_db $build/eco.odb
+
+# Routed timing
+# The database is written first: extraction drops the router's patches.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco.spef
+read_spef $build/eco.spef
+report_stage eco

@@ -1,0 +1,25 @@
+# Final views of the routed design: database, DEF, netlist, and timing on extracted wires
+
+source flow/corners.tcl
+source flow/reports.tcl
+set routed route
+if {[info exists ::env(ROUTED_STAGE)]} {
+  set routed $::env(ROUTED_STAGE)
+}
+open_stage $build/$routed.odb
+set final $build/final
+file mkdir $final
+
+# Database and DEF
+# Both are written before extraction, which drops the router's patches.
+write_db $final/lfib.odb
+write_def $final/lfib.def
+
+# Netlist without the cells that have no function
+write_verilog -remove_cells [concat $route(fillers) $taps(cell)] $final/lfib.v
+
+# Timing at both corners on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $final/lfib.spef
+read_spef $final/lfib.spef
+report_stage final/lfib

@@ -1,0 +1,43 @@
+# Routing: global route without overflow, antennas, detailed route and fill
+
+source flow/corners.tcl
+source flow/reports.tcl
+open_stage $build/cts.odb
+set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+
+# Global route
+# Overflow stops the run here: detailed routing would only turn it into violations.
+file delete $build/route_congestion.rpt
+global_route -allow_congestion -congestion_report_file $build/route_congestion.rpt
+refuse_overflow route "global routing"
+estimate_parasitics -global_routing
+report_stage global_route
+
+# Antennas
+# The technology states no antenna rules, and the kit has no diode, so none is found and the router's own
+# cure in detailed routing is all there is; a violation after it stops the run.
+set antennas [check_antennas -report_file $build/route_antennas.rpt]
+puts "route: $antennas antenna violations on global routes"
+
+# Detailed route
+detailed_route -output_drc $build/route_drc.rpt -verbose 1
+set antennas [check_antennas -report_file $build/route_antennas.rpt]
+if {$antennas} {
+  error "route: $antennas antenna violations after detailed routing (route_antennas.rpt)"
+}
+
+# Fill
+# Every row is filled, with the taps in place, so that every n-well reaches a tap.
+filler_placement $route(fillers)
+global_connect
+check_placement
+
+write_db $build/route.odb
+
+# Routed timing
+# The database is written first, since extraction drops the router's patches. Repair on these wires is the
+# ECO stage's, which starts from this database and the SPEF.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route.spef
+read_spef $build/route.spef
+report_stage route
