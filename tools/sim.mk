@@ -17,6 +17,7 @@ TB_BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(op
 TB_MACROS := fakeram7_2048x39 fakeram7_256x32 fakeram_256x64
 TB_MACRO_FILES := $(TB_MACROS:%=$(TB_BUILD)/macros/%.v)
 TB_CELL_FILES := tb/cells/ICGx1_ASAP7_75t_L.v
+TB_TOP_FILE ?= rtl/lfib.sv
 TB_RUN_LIST := $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 
 VERILATOR_FLAGS := --binary --timing -j $(TB_THREADS) --top-module lfib_tb -Wno-fatal -Wno-lint -Wno-style \
@@ -89,9 +90,9 @@ bench-lanes: $(TB_MACRO_FILES)
 	@failed=; for lanes in $(LANES); do \
 	  dir=$(TB_BUILD)/lanes$$lanes; \
 	  mkdir -p $$dir/rtl; \
-	  sed "s/parameter int RECIRC_LANES = [0-9]*/parameter int RECIRC_LANES = $$lanes/" rtl/lfib.sv > $$dir/rtl/lfib.sv; \
+	  sed "s/parameter int RECIRC_LANES = [0-9]*/parameter int RECIRC_LANES = $$lanes/" $(TB_TOP_FILE) > $$dir/rtl/lfib.sv; \
 	  [ $$(grep -c "parameter int RECIRC_LANES = $$lanes" $$dir/rtl/lfib.sv) = 1 ] || { echo "RECIRC_LANES not set in $$dir/rtl/lfib.sv"; exit 1; }; \
-	  files=$$(echo "$(TB_DESIGN_FILES)" | sed "s#rtl/lfib.sv#$$dir/rtl/lfib.sv#"); \
+	  files=$$(echo " $(TB_DESIGN_FILES) " | sed "s# $(TB_TOP_FILE) # $$dir/rtl/lfib.sv #"); \
 	  echo "RECIRC_LANES = $$lanes"; \
 	  $(MAKE) -f tools/sim.mk --no-print-directory tb-lanes-one TB_LANES_DIR=$$dir TB_LANES_FILES="$$files" \
 	    || failed="$$failed $$lanes"; \
