@@ -1943,6 +1943,11 @@ module lfib_tb;
     end
   endfunction
 
+  // Outcomes of the transfers in a reset sweep
+  int sweep_completed = 0;
+  int sweep_refused = 0;
+  int sweep_abandoned = 0;
+
   // One access with a reset at a given clk cycle of its crossing; then the
   // first access after the reset, a counter read and a lookup of the entry
   task automatic reset_in_crossing(int kind, bit write, int offset, table_t which);
@@ -2015,10 +2020,6 @@ module lfib_tb;
     end
     wait_idle();
   endtask
-
-  int sweep_completed = 0;
-  int sweep_refused = 0;
-  int sweep_abandoned = 0;
 
   task automatic sweep_crossing(int kind);
     longint span;
