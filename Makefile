@@ -170,3 +170,5 @@ check-flow-checks: $(BUILD)/scan_stitch.odb
 
 # The project's own checks of utilization, Vt mix, clock tree, refit pins and scan
 include checks.mk
+include tools/sim.mk
+include tools/route.mk

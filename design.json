@@ -67,11 +67,13 @@
       "+test=exceptions",
       "+test=latency",
       "+test=collisions",
+      "+test=collisions +seed=2",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=both_resets",
       "+test=xcheck"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/lfib_model.sv",
