@@ -110,7 +110,7 @@ module lfib
   logic [RECIRC_LANES-1:0][DATA_BITS-1:0] recirc_word;
   logic [RECIRC_LANES-1:0] recirc_word_valid;
   logic [1:0][63:0] context_rdata;
-  logic [1:0] dispatched;
+  logic [2:0] dispatched;
 
   // Bank access and lanes
   logic [LANES-1:0] lane_valid;

@@ -3,9 +3,9 @@
 // may recirculate to it, from the cycle their read word leaves the bank. The
 // context table is charged for every later pass that a stack allows, from
 // arrival until the pass reads its context or the pass before it is known to
-// be final; a window counts the descriptors of the last four cycles that may
-// need a second pass; and a count holds the passes known to wait for a
-// context read. The op bits of the raw read word tell a final pass a cycle
+// be final. A window counts the descriptors of the last four
+// cycles that may need a second pass, and a count holds the passes known to
+// wait for a context read. The op bits of the raw read word tell a final pass a cycle
 // before SEC-DED: pop, swap, push and op 7 differ from the context op in two
 // bits or more, and two flipped bits end the descriptor with an ECC exception
 // anyway. Other returns are registered and count one cycle late.
@@ -15,7 +15,7 @@ module lfib_admission
   parameter int LANES = 4,
   parameter int BANK_LIMIT = 2,
   parameter int CONTEXT_LIMIT = 16,
-  parameter int WINDOW_LIMIT = 6,
+  parameter int WINDOW_LIMIT = 7,
   parameter int WAITING_LIMIT = 3
 ) (
   input  logic               clk,
@@ -29,7 +29,7 @@ module lfib_admission
   input  pass_t [LANES-1:0]  read_desc,
   input  logic [LANES-1:0][2:0] read_op,
   input  logic [LANES-1:0]   finish,
-  input  logic [1:0]         dispatched,
+  input  logic [2:0]         dispatched,
   input  logic               table_waiting,
 
   output logic               admit_ok_next
@@ -46,11 +46,11 @@ module lfib_admission
   logic [LANES-1:0] early_q;
   logic [LANES-1:0][1:0] later_q;
   logic [LANES-1:0][1:0] late_q;
+  logic [2:0] dispatched_q;
   logic [LANES-1:0] likely;
   logic [LANES-1:0][2:0] next_bank;
   logic [LANES-1:0][2:0] next_bank_q;
   logic [LANES-1:0][2:0] late_bank_q;
-  logic [1:0] dispatched_q;
   logic [2:0][1:0] window;
   logic [1:0] window_in;
   logic [3:0] window_next;
@@ -89,8 +89,8 @@ module lfib_admission
   always_ff @(posedge clk) begin
     if (reset) begin
       early_q <= '0;
-      late_q <= '0;
       dispatched_q <= '0;
+      late_q <= '0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
         late_q[l] <= (finish[l] && !early_q[l]) ? later_q[l] : 2'd0;
@@ -149,12 +149,8 @@ module lfib_admission
         waiting_next = waiting_next + 1'b1;
       end
     end
-    for (int h = 0; h < 2; h++) begin
-      if (dispatched_q[h]) begin
-        context_next = context_next - 1'b1;
-        waiting_next = waiting_next - 1'b1;
-      end
-    end
+    context_next = context_next - COUNT_BITS'(dispatched_q);
+    waiting_next = waiting_next - COUNT_BITS'(dispatched_q);
   end
 
   // Second passes that arrived in the last four cycles

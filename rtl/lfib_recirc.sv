@@ -2,8 +2,10 @@
 // queue of passes waiting for it, in arrival order. In every cycle a half's
 // port serves a recirculation lane that reads its entry again, then the queue
 // head, or a pass straight from the action registers when the queue is empty,
-// and the table access only when no pass uses the port. A pass whose context
-// number matches a posted context write waits until the write is issued.
+// and the table access only when no pass uses the port. The pass behind the
+// head shares the head's read when it names the same context and a lane is
+// free. A pass whose context number matches a posted context write waits
+// until the write is issued.
 module lfib_recirc
   import lfib_pkg::*;
 #(
@@ -26,7 +28,7 @@ module lfib_recirc
   output logic [RECIRC_LANES-1:0][DATA_BITS-1:0]   table_word,
   output logic [RECIRC_LANES-1:0]                  table_valid,
   output logic [1:0][63:0]                         context_rdata,
-  output logic [1:0]                               dispatched,
+  output logic [2:0]                               dispatched,
 
   input  logic                                     table_want,
   output logic                                     table_grant,
@@ -40,11 +42,16 @@ module lfib_recirc
   localparam int POINTER_BITS = $clog2(HALF_DEPTH);
 
   logic [1:0] want;
+  logic [1:0] want_second;
   logic [1:0] go;
+  logic [1:0] go_second;
   recirc_t [1:0] candidate;
+  recirc_t [1:0] second;
   logic [1:0] from_queue;
+  logic [1:0] second_from_queue;
   logic [1:0][LANES-1:0] bypass;
-  logic [1:0][RECIRC_LANES-1:0] lane_for;
+  logic [1:0][LANES-1:0] second_bypass;
+  logic [3:0][RECIRC_LANES-1:0] lane_for;
   logic [1:0][RECIRC_LANES-1:0] reread_for;
   logic [1:0] port_free;
   logic [1:0] table_here;
@@ -56,43 +63,52 @@ module lfib_recirc
   assign avail = ~may_stay;
   assign reread_req = may_stay;
 
-  // Lane assignment: the older of two passes takes the lowest free lane and
-  // the other pass the next free lane
+  // Lane assignment, in order: the older head, the other head, then the
+  // passes that share a head's read. Each takes the lowest free lane.
   always_comb begin
-    logic [RECIRC_LANES-1:0] first_free;
-    logic [RECIRC_LANES-1:0] second_free;
+    logic [RECIRC_LANES-1:0] left;
+    logic [3:0] request;
     logic half1_first;
-    first_free = '0;
-    second_free = '0;
-    for (int r = RECIRC_LANES - 1; r >= 0; r--) begin
-      if (avail[r]) begin
-        second_free = first_free;
-        first_free = '0;
-        first_free[r] = 1'b1;
+    half1_first = want[1] & (~want[0] | stamp_older(candidate[1].desc.stamp, candidate[0].desc.stamp));
+    request = half1_first ? {want_second[0], want_second[1], want[0], want[1]}
+                          : {want_second[1], want_second[0], want[1], want[0]};
+    left = avail;
+    lane_for = '0;
+    for (int k = 0; k < 4; k++) begin
+      for (int r = 0; r < RECIRC_LANES; r++) begin
+        if (request[k] && (k < 2 || lane_for[k-2] != '0) && lane_for[k] == '0 && left[r]) begin
+          lane_for[k][r] = 1'b1;
+          left[r] = 1'b0;
+        end
       end
     end
-    half1_first = want[1] & (~want[0] | stamp_older(candidate[1].desc.stamp, candidate[0].desc.stamp));
-    lane_for[0] = '0;
-    lane_for[1] = '0;
-    if (half1_first) begin
-      lane_for[1] = first_free;
-      lane_for[0] = want[0] ? second_free : '0;
-    end else if (want[0]) begin
-      lane_for[0] = first_free;
-      lane_for[1] = want[1] ? second_free : '0;
-    end
+    go[0] = half1_first ? (lane_for[1] != '0) : (lane_for[0] != '0);
+    go[1] = half1_first ? (lane_for[0] != '0) : (lane_for[1] != '0);
+    go_second[0] = half1_first ? (lane_for[3] != '0) : (lane_for[2] != '0);
+    go_second[1] = half1_first ? (lane_for[2] != '0) : (lane_for[3] != '0);
   end
 
-  assign go[0] = lane_for[0] != '0;
-  assign go[1] = lane_for[1] != '0;
-  assign dispatched = go;
+  assign dispatched = 3'(go[0]) + 3'(go[1]) + 3'(go_second[0]) + 3'(go_second[1]);
 
   for (genvar r = 0; r < RECIRC_LANES; r++) begin : gen_dispatch
     logic [63:0] word;
 
-    assign load[r] = lane_for[0][r] | lane_for[1][r];
-    assign load_desc[r] = lane_for[1][r] ? candidate[1].desc : candidate[0].desc;
-    assign load_key[r] = lane_for[1][r] ? candidate[1].number : candidate[0].number;
+    recirc_t chosen;
+
+    // Order of lane_for: older head, other head, their followers
+    always_comb begin
+      logic half1_first;
+      half1_first = want[1] & (~want[0] | stamp_older(candidate[1].desc.stamp, candidate[0].desc.stamp));
+      chosen = '0;
+      if (lane_for[0][r]) chosen = half1_first ? candidate[1] : candidate[0];
+      if (lane_for[1][r]) chosen = half1_first ? candidate[0] : candidate[1];
+      if (lane_for[2][r]) chosen = half1_first ? second[1] : second[0];
+      if (lane_for[3][r]) chosen = half1_first ? second[0] : second[1];
+    end
+
+    assign load[r] = lane_for[0][r] | lane_for[1][r] | lane_for[2][r] | lane_for[3][r];
+    assign load_desc[r] = chosen.desc;
+    assign load_key[r] = chosen.number;
     assign reread_done[r] = reread_for[0][r] | reread_for[1][r];
 
     // The half that the lane's fresh pass read
@@ -112,7 +128,7 @@ module lfib_recirc
     logic [LANES-1:0] push;
     logic [LANES-1:0][POINTER_BITS-1:0] place;
     logic [POINTER_BITS:0] pushed;
-    logic pop;
+    logic [POINTER_BITS:0] popped;
     logic enable;
     logic [7:0] row;
 
@@ -154,9 +170,32 @@ module lfib_recirc
       want[h] = found && port_free[h] && !(write_pending && candidate[h].number == pending_index);
     end
 
+    // The pass behind the head, when it names the same context
+    always_comb begin
+      logic found;
+      logic skip;
+      second[h] = entry[head + 1'b1];
+      second_from_queue[h] = count >= (POINTER_BITS+1)'(2);
+      second_bypass[h] = '0;
+      found = second_from_queue[h];
+      skip = count == '0;
+      for (int l = 0; l < LANES; l++) begin
+        if (!found && arriving[l]) begin
+          if (skip) begin
+            skip = 1'b0;
+          end else begin
+            second[h] = in_rec[l];
+            second_bypass[h][l] = 1'b1;
+            found = 1'b1;
+          end
+        end
+      end
+      want_second[h] = found && want[h] && second[h].number == candidate[h].number;
+    end
+
     // Queue: every arriving pass that did not go straight to a lane
-    assign pop = go[h] & from_queue[h];
-    assign push = arriving & ~(go[h] ? bypass[h] : '0);
+    assign popped = (POINTER_BITS+1)'(go[h] & from_queue[h]) + (POINTER_BITS+1)'(go_second[h] & second_from_queue[h]);
+    assign push = arriving & ~(go[h] ? bypass[h] : '0) & ~(go_second[h] ? second_bypass[h] : '0);
 
     always_comb begin
       logic [POINTER_BITS-1:0] next_place;
@@ -210,9 +249,9 @@ module lfib_recirc
         tail <= '0;
         count <= '0;
       end else begin
-        head <= head + POINTER_BITS'(pop);
+        head <= head + popped[POINTER_BITS-1:0];
         tail <= tail + pushed[POINTER_BITS-1:0];
-        count <= count + pushed - (POINTER_BITS+1)'(pop);
+        count <= count + pushed - popped;
       end
     end
 
@@ -242,7 +281,7 @@ module lfib_recirc
 
     // The admission limit keeps the queue from overflowing
     assert property (@(posedge clk) disable iff (reset)
-      (count + pushed - (POINTER_BITS+1)'(pop)) <= (POINTER_BITS+1)'(HALF_DEPTH));
+      (count + pushed - popped) <= (POINTER_BITS+1)'(HALF_DEPTH));
 
     // No context read is issued against a posted write to its entry
     assert property (@(posedge clk) disable iff (reset)
