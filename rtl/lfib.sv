@@ -135,6 +135,7 @@ module lfib
   logic [LANES-1:0] recirc_valid;
   recirc_t [LANES-1:0] recirc;
   pass_t [LANES-1:0] grant_desc;
+  pass_t [LANES-1:0] grant_now_desc;
   pass_t [LANES-1:0] return_desc;
   logic [LANES-1:0][2:0] return_op;
   logic [2:0] ecc_fixed_events;
@@ -244,8 +245,10 @@ module lfib
     .reset(core_reset),
     .arrive_valid(arrive_valid),
     .arrive(arrive),
-    .grant_valid(go),
+    .grant_valid(lane_valid),
     .grant_desc(grant_desc),
+    .grant_now(go),
+    .grant_now_desc(grant_now_desc),
     .read_valid(return_valid),
     .read_desc(return_desc),
     .read_op(return_op),
@@ -321,7 +324,8 @@ module lfib
     );
 
     assign go[l] = fresh_win[l] | retry_win[l];
-    assign grant_desc[l] = lookup[l].carried.desc;
+    assign grant_desc[l] = lane_carried[l].desc;
+    assign grant_now_desc[l] = lookup[l].carried.desc;
     assign return_desc[l] = return_carried[l].desc;
     assign return_op[l] = return_code[l][31:29];
 

@@ -25,6 +25,8 @@ module lfib_admission
   input  pass_t [1:0]        arrive,
   input  logic [LANES-1:0]   grant_valid,
   input  pass_t [LANES-1:0]  grant_desc,
+  input  logic [LANES-1:0]   grant_now,
+  input  pass_t [LANES-1:0]  grant_now_desc,
   input  logic [LANES-1:0]   read_valid,
   input  pass_t [LANES-1:0]  read_desc,
   input  logic [LANES-1:0][2:0] read_op,
@@ -178,11 +180,24 @@ module lfib_admission
     end
   end
 
+  // The counts see a grant one cycle late; the grants of this cycle are
+  // taken off only at the end, so that the arbiter's late outputs meet just
+  // an AND-OR
   always_comb begin
-    admit_ok_next = !table_waiting && (context_next <= COUNT_BITS'(CONTEXT_LIMIT)) && (window_next <= 4'(WINDOW_LIMIT))
-                  && (waiting_next <= COUNT_BITS'(WAITING_LIMIT));
+    logic [BANKS-1:0][1:0] granted;
+    granted = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (grant_now[l] && legal(grant_now_desc[l].count)
+          && granted[grant_now_desc[l].lse.label[2:0]] != 2'd2) begin
+        granted[grant_now_desc[l].lse.label[2:0]] = granted[grant_now_desc[l].lse.label[2:0]] + 1'b1;
+      end
+    end
+    admit_ok_next = !table_waiting && (context_next <= COUNT_BITS'(CONTEXT_LIMIT))
+                  && (window_next <= 4'(WINDOW_LIMIT)) && (waiting_next <= COUNT_BITS'(WAITING_LIMIT));
     for (int b = 0; b < BANKS; b++) begin
-      if (bank_next[b] > COUNT_BITS'(BANK_LIMIT)) begin
+      if (!(bank_next[b] <= COUNT_BITS'(BANK_LIMIT)
+            || (granted[b] == 2'd1 && bank_next[b] <= COUNT_BITS'(BANK_LIMIT + 1))
+            || (granted[b] == 2'd2 && bank_next[b] <= COUNT_BITS'(BANK_LIMIT + 2)))) begin
         admit_ok_next = 1'b0;
       end
     end

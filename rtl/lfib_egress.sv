@@ -49,7 +49,6 @@ module lfib_egress
   logic [1:0] pick_valid;
   logic [1:0][CREDIT_BITS-1:0] last_pick;
   logic [CREDITS-1:0] returned;
-  logic [CREDITS-1:0] candidates;
   logic repick;
   logic [1:0] pick_valid_next;
   logic [1:0][CREDIT_BITS-1:0] pick_next;
@@ -214,38 +213,33 @@ module lfib_egress
                        | (credit_return[1] && last_pick[1] == CREDIT_BITS'(e));
   end
 
+  // Picks come from the registered free places only, so that a returned
+  // place is offered again one cycle later
   assign repick = credit_take | (pick_valid != 2'b11);
 
   always_comb begin
-    candidates = free | returned | released;
-    if (!credit_take) begin
-      for (int d = 0; d < 2; d++) begin
-        if (pick_valid[d]) begin
-          candidates[credit_pick[d]] = 1'b1;
-        end
-      end
-    end
     pick_valid_next = '0;
     pick_next = '0;
-    free_next = candidates;
     for (int e = 0; e < CREDITS; e++) begin
-      if (candidates[e] && !pick_valid_next[0]) begin
+      if (free[e] && !pick_valid_next[0]) begin
         pick_valid_next[0] = 1'b1;
         pick_next[0] = CREDIT_BITS'(e);
-      end else if (candidates[e] && !pick_valid_next[1]) begin
+      end else if (free[e] && !pick_valid_next[1]) begin
         pick_valid_next[1] = 1'b1;
         pick_next[1] = CREDIT_BITS'(e);
       end
     end
+    free_next = free | returned | released;
     if (repick) begin
-      if (pick_valid_next[0]) begin
-        free_next[pick_next[0]] = 1'b0;
-      end
-      if (pick_valid_next[1]) begin
-        free_next[pick_next[1]] = 1'b0;
+      for (int d = 0; d < 2; d++) begin
+        if (pick_valid_next[d]) begin
+          free_next[pick_next[d]] = 1'b0;
+        end
+        if (!credit_take && pick_valid[d]) begin
+          free_next[credit_pick[d]] = 1'b1;
+        end
       end
     end else begin
-      free_next = free | returned | released;
       pick_valid_next = pick_valid;
       pick_next = credit_pick;
     end

@@ -47,10 +47,6 @@ module lfib_recirc
   logic [1:0] go_second;
   recirc_t [1:0] candidate;
   recirc_t [1:0] second;
-  logic [1:0] from_queue;
-  logic [1:0] second_from_queue;
-  logic [1:0][LANES-1:0] bypass;
-  logic [1:0][LANES-1:0] second_bypass;
   logic [3:0][RECIRC_LANES-1:0] lane_for;
   logic [1:0][RECIRC_LANES-1:0] reread_for;
   logic [1:0] port_free;
@@ -157,13 +153,10 @@ module lfib_recirc
     always_comb begin
       logic found;
       candidate[h] = entry[head];
-      from_queue[h] = count != '0;
-      bypass[h] = '0;
       found = count != '0;
       for (int l = 0; l < LANES; l++) begin
         if (!found && arriving[l]) begin
           candidate[h] = in_rec[l];
-          bypass[h][l] = 1'b1;
           found = 1'b1;
         end
       end
@@ -175,9 +168,7 @@ module lfib_recirc
       logic found;
       logic skip;
       second[h] = entry[head + 1'b1];
-      second_from_queue[h] = count >= (POINTER_BITS+1)'(2);
-      second_bypass[h] = '0;
-      found = second_from_queue[h];
+      found = count >= (POINTER_BITS+1)'(2);
       skip = count == '0;
       for (int l = 0; l < LANES; l++) begin
         if (!found && arriving[l]) begin
@@ -185,7 +176,6 @@ module lfib_recirc
             skip = 1'b0;
           end else begin
             second[h] = in_rec[l];
-            second_bypass[h][l] = 1'b1;
             found = 1'b1;
           end
         end
@@ -194,8 +184,11 @@ module lfib_recirc
     end
 
     // Queue: every arriving pass that did not go straight to a lane
-    assign popped = (POINTER_BITS+1)'(go[h] & from_queue[h]) + (POINTER_BITS+1)'(go_second[h] & second_from_queue[h]);
-    assign push = arriving & ~(go[h] ? bypass[h] : '0) & ~(go_second[h] ? second_bypass[h] : '0);
+    // Every arriving pass is written at the tail; one that goes straight to
+    // a lane is popped in the same cycle, which keeps the write enables free
+    // of the lane assignment
+    assign popped = (POINTER_BITS+1)'(go[h]) + (POINTER_BITS+1)'(go_second[h]);
+    assign push = arriving;
 
     always_comb begin
       logic [POINTER_BITS-1:0] next_place;
