@@ -83,7 +83,8 @@ module lfib
   logic [1:0] new_reread_done;
   logic [1:0][DATA_BITS-1:0] new_word;
   logic [1:0] arrive_valid;
-  pass_t [1:0] arrive;
+  logic [1:0][2:0] arrive_bank;
+  logic [1:0][2:0] arrive_count;
   logic [5:0] inflight;
 
   // Resolvers and arbitration
@@ -235,7 +236,8 @@ module lfib
     .reread_done(new_reread_done),
     .table_word(new_word),
     .arrive_valid(arrive_valid),
-    .arrive(arrive)
+    .arrive_bank(arrive_bank),
+    .arrive_count(arrive_count)
   );
 
   lfib_admission #(
@@ -244,7 +246,8 @@ module lfib
     .clk(clk),
     .reset(core_reset),
     .arrive_valid(arrive_valid),
-    .arrive(arrive),
+    .arrive_bank(arrive_bank),
+    .arrive_count(arrive_count),
     .grant_valid(lane_valid),
     .grant_desc(grant_desc),
     .grant_now(go),

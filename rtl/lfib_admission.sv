@@ -22,7 +22,8 @@ module lfib_admission
   input  logic               reset,
 
   input  logic [1:0]         arrive_valid,
-  input  pass_t [1:0]        arrive,
+  input  logic [1:0][2:0]   arrive_bank,
+  input  logic [1:0][2:0]   arrive_count,
   input  logic [LANES-1:0]   grant_valid,
   input  pass_t [LANES-1:0]  grant_desc,
   input  logic [LANES-1:0]   grant_now,
@@ -115,12 +116,12 @@ module lfib_admission
 
     // Arrivals: the first pass on its bank, later passes on the context table
     for (int d = 0; d < 2; d++) begin
-      if (arrive_valid[d] && legal(arrive[d].count)) begin
-        bank_next[arrive[d].lse.label[2:0]] = bank_next[arrive[d].lse.label[2:0]] + 1'b1;
-        if (arrive[d].count >= 3'd2) begin
+      if (arrive_valid[d] && legal(arrive_count[d])) begin
+        bank_next[arrive_bank[d]] = bank_next[arrive_bank[d]] + 1'b1;
+        if (arrive_count[d] >= 3'd2) begin
           context_next = context_next + 1'b1;
         end
-        if (arrive[d].count >= 3'd3) begin
+        if (arrive_count[d] >= 3'd3) begin
           context_next = context_next + 1'b1;
         end
       end
@@ -159,7 +160,7 @@ module lfib_admission
   always_comb begin
     window_in = '0;
     for (int d = 0; d < 2; d++) begin
-      if (arrive_valid[d] && legal(arrive[d].count) && arrive[d].count >= 3'd2) begin
+      if (arrive_valid[d] && legal(arrive_count[d]) && arrive_count[d] >= 3'd2) begin
         window_in = window_in + 1'b1;
       end
     end

@@ -53,6 +53,8 @@ module lfib_egress
   logic [1:0] pick_valid_next;
   logic [1:0][CREDIT_BITS-1:0] pick_next;
   logic [CREDITS-1:0] free_next;
+  logic [CREDITS-1:0] first_free;
+  logic [CREDITS-1:0] second_free;
 
   logic [1:0] new_valid;
   result_t [1:0] new_result;
@@ -217,24 +219,31 @@ module lfib_egress
   // place is offered again one cycle later
   assign repick = credit_take | (pick_valid != 2'b11);
 
+  // The first two free places, as one-hot vectors
   always_comb begin
-    pick_valid_next = '0;
+    logic seen_first;
+    logic seen_second;
+    seen_first = 1'b0;
+    seen_second = 1'b0;
+    for (int e = 0; e < CREDITS; e++) begin
+      first_free[e] = free[e] & ~seen_first;
+      second_free[e] = free[e] & seen_first & ~seen_second;
+      seen_second = seen_second | (free[e] & seen_first);
+      seen_first = seen_first | free[e];
+    end
+  end
+
+  always_comb begin
+    pick_valid_next = {second_free != '0, first_free != '0};
     pick_next = '0;
     for (int e = 0; e < CREDITS; e++) begin
-      if (free[e] && !pick_valid_next[0]) begin
-        pick_valid_next[0] = 1'b1;
-        pick_next[0] = CREDIT_BITS'(e);
-      end else if (free[e] && !pick_valid_next[1]) begin
-        pick_valid_next[1] = 1'b1;
-        pick_next[1] = CREDIT_BITS'(e);
-      end
+      pick_next[0] = pick_next[0] | (first_free[e] ? CREDIT_BITS'(e) : '0);
+      pick_next[1] = pick_next[1] | (second_free[e] ? CREDIT_BITS'(e) : '0);
     end
     free_next = free | returned | released;
     if (repick) begin
+      free_next = free_next & ~first_free & ~second_free;
       for (int d = 0; d < 2; d++) begin
-        if (pick_valid_next[d]) begin
-          free_next[pick_next[d]] = 1'b0;
-        end
         if (!credit_take && pick_valid[d]) begin
           free_next[credit_pick[d]] = 1'b1;
         end

@@ -45,7 +45,8 @@ module lfib_ingress
   output logic [1:0][DATA_BITS-1:0]     table_word,
 
   output logic [1:0]                    arrive_valid,
-  output pass_t [1:0]                   arrive
+  output logic [1:0][2:0]               arrive_bank,
+  output logic [1:0][2:0]               arrive_count
 );
 
   logic [1:0] lane_ok;
@@ -185,8 +186,15 @@ module lfib_ingress
     end
   end
 
-  for (genvar d = 0; d < NEW_LANES; d++) begin : gen_arrive
-    assign arrive[d] = gen_lane[d].entry[~gen_lane[d].write_pointer];
+  // Bank and label count of the last arrivals, kept apart from the buffer
+  // so that admission sees them without the buffer's read mux
+  always_ff @(posedge clk) begin
+    if (prs_ready) begin
+      for (int d = 0; d < NEW_LANES; d++) begin
+        arrive_bank[d] <= prs_lse[(4*d)*32 + 12 +: 3];
+        arrive_count[d] <= prs_count[d*3 +: 3];
+      end
+    end
   end
 
   assign arrive_valid = taken;
