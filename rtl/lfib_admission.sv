@@ -3,9 +3,9 @@
 // may recirculate to it, from the cycle their read word leaves the bank. The
 // context table is charged for every later pass that a stack allows, from
 // arrival until the pass reads its context or the pass before it is known to
-// be final. A window counts the descriptors of the last four
-// cycles that may need a second pass, and a count holds the passes known to
-// wait for a context read. The op bits of the raw read word tell a final pass a cycle
+// be final. A window counts the descriptors of the last four cycles that may
+// need a second pass, and a count holds the passes known to wait for a
+// context read. The op bits of the raw read word tell a final pass a cycle
 // before SEC-DED: pop, swap, push and op 7 differ from the context op in two
 // bits or more, and two flipped bits end the descriptor with an ECC exception
 // anyway. Other returns are registered and count one cycle late.

@@ -1,8 +1,10 @@
-// Bank arbiter. Every bank grants one request per cycle: the table access
-// first, then recirculation lanes, then new lanes, retry earlier fresh in each,
-// and the older stamp first within a group. A lane sends one pass a cycle,
-// so its fresh pass goes only when its retry pass does not. A pass that
-// already holds an exception needs no bank and takes only its lane.
+// Bank arbiter. Every bank grants one pass per cycle, to the pass that is due
+// first (admission stamp plus nine cycles per earlier pass); on equal due
+// cycles a recirculation lane goes before a new lane and a retry pass before a
+// fresh one. The table access gets a bank only when no pass asks for it. A
+// lane sends one pass a cycle, so its fresh pass goes only when its retry
+// pass does not. A pass that already holds an exception needs no bank and
+// takes only its lane.
 module lfib_arbiter
   import lfib_pkg::*;
 #(
@@ -51,8 +53,8 @@ module lfib_arbiter
     assign group[LANES+l] = NEW_LANE ? 2'd3 : 2'd1;
   end
 
-  // Candidate j goes earlier candidate i, then the bank of i is taken by an
-  // earlier request or by the table access
+  // The bank of candidate i is taken when a candidate j that goes first asks
+  // for it
   always_comb begin
     for (int i = 0; i < CANDIDATES; i++) begin
       bank_free[i] = 1'b1;

@@ -183,7 +183,6 @@ module lfib_recirc
       want_second[h] = found && want[h] && second[h].number == candidate[h].number;
     end
 
-    // Queue: every arriving pass that did not go straight to a lane
     // Every arriving pass is written at the tail; one that goes straight to
     // a lane is popped in the same cycle, which keeps the write enables free
     // of the lane assignment
