@@ -38,6 +38,7 @@ module lfib_egress
   logic [CREDITS-1:0] pool_valid;
   result_t [CREDITS-1:0] pool;
   logic [CREDITS-1:0][LEFT_BITS-1:0] pool_left;
+  logic [CREDITS-1:0][2:0] urgency;
   logic [CREDITS-1:0] pool_write;
   logic [CREDITS-1:0] choose_first;
   logic [CREDITS-1:0] choose_second;
@@ -117,8 +118,14 @@ module lfib_egress
   end
 
   // Earliest deadline first: an entry goes when fewer than two valid
-  // entries have less time left, ties to the lower place
+  // entries have less time left, ties to the lower place. Seven cycles or
+  // more compare as seven, which keeps the comparators short; the order of
+  // every result closer to its deadline stays exact.
   assign choose = skid_valid == '0;
+
+  for (genvar e = 0; e < CREDITS; e++) begin : gen_urgency
+    assign urgency[e] = pool_left[e][LEFT_BITS-1] ? 3'd7 : pool_left[e][2:0];
+  end
 
   always_comb begin
     for (int i = 0; i < CREDITS; i++) begin
@@ -128,7 +135,7 @@ module lfib_egress
       two_ahead = 1'b0;
       for (int j = 0; j < CREDITS; j++) begin
         if (j != i && pool_valid[j]
-            && (pool_left[j] < pool_left[i] || (pool_left[j] == pool_left[i] && j < i))) begin
+            && (urgency[j] < urgency[i] || (urgency[j] == urgency[i] && j < i))) begin
           two_ahead = two_ahead | one_ahead;
           one_ahead = 1'b1;
         end
