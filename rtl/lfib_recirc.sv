@@ -272,11 +272,11 @@ module lfib_recirc
     );
 
     // The admission limit keeps the queue from overflowing
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (reset !== 1'b0)
       (count + pushed - popped) <= (POINTER_BITS+1)'(HALF_DEPTH));
 
     // No context read is issued against a posted write to its entry
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (reset !== 1'b0)
       !(write_pending && go[h] && candidate[h].number == pending_index));
   end
 

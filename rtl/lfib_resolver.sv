@@ -167,7 +167,7 @@ module lfib_resolver
   assign lane_lookup = retry_win ? retry : fresh;
 
   // No recirculated read is issued against a posted write to its entry
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(retry_win && !retry_lane_only && retry_block) && !(fresh_win && !fresh_lane_only && fresh_block));
 
 endmodule
