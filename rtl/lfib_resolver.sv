@@ -144,8 +144,10 @@ module lfib_resolver
     end
   end
 
-  // A recirculated read waits while a label write to its entry is posted
-  assign fresh_block = label_write_pending & ({fresh.row, label[2:0]} == ta_index);
+  // A recirculated read waits while a label write to its entry is posted.
+  // The fresh pass compares only the bank, so that its request does not
+  // wait for the row addition.
+  assign fresh_block = label_write_pending & (label[2:0] == ta_index[2:0]);
   assign retry_block = label_write_pending & ({retry.row, retry.carried.desc.lse.label[2:0]} == ta_index);
 
   // Requests, with the cycle by which the pass is due at its bank: the
@@ -154,7 +156,10 @@ module lfib_resolver
     return stamp + ((pass == 2'd3) ? STAMP_BITS'(18) : (pass == 2'd2) ? STAMP_BITS'(9) : '0);
   endfunction
 
-  assign fresh_lane_only = fresh.carried.desc.cause != '0;
+  // The fresh request depends on registers only, so arbitration runs beside
+  // the table read. A pass that fails the range check or finds its context
+  // invalid still takes its bank slot and reads nothing.
+  assign fresh_lane_only = (fresh_desc.cause != '0) | (fresh_desc.lse.ttl <= 8'd1);
   assign fresh_req = fresh_valid & fresh_loaded & (fresh_lane_only | ~fresh_block);
   assign fresh_bank = label[2:0];
   assign fresh_due = due(fresh_desc.stamp, fresh_desc.pass);
@@ -168,6 +173,9 @@ module lfib_resolver
 
   // No recirculated read is issued against a posted write to its entry
   assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    !(retry_win && !retry_lane_only && retry_block) && !(fresh_win && !fresh_lane_only && fresh_block));
+    !(label_write_pending && retry_win && retry.carried.desc.cause == '0
+      && {retry.row, retry.carried.desc.lse.label[2:0]} == ta_index)
+    && !(label_write_pending && fresh_win && fresh.carried.desc.cause == '0
+      && {fresh.row, label[2:0]} == ta_index));
 
 endmodule
