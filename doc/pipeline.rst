@@ -57,8 +57,10 @@ most three passes.
 Exceptions are found where their data is first known. The label count is
 checked in cycle 1 of pass 1, context validity, TTL and range in the resolver,
 and ECC, entry op, the pass limit and the missing next entry in the action
-unit. A pass that holds an exception before its bank read takes only its lane
-slot and reads no bank. The order within a pass is the order of *Sanglier-LFIB
+unit. A pass with a label count or TTL exception takes only its lane slot. One
+that fails the range check or finds its context invalid still takes its bank
+slot and reads nothing, so that bank requests depend on registers only and
+arbitration runs beside the table read. The order within a pass is the order of *Sanglier-LFIB
 interface*, with an invalid context checked first in the pass that it opens.
 
 Lanes, retry and re-reads
@@ -142,7 +144,9 @@ issued while the core is in reset.
 
 A label or context write is posted from the moment ``ta_valid`` rises. Until
 it is issued, a recirculated pass whose label index (or context number)
-matches it does not ask for its bank (or context half). The write is issued
+matches it does not ask for its bank (or context half). A fresh recirculated
+pass compares only the bank, because its row is still being added, so it also
+waits on a write to another row of its bank. The write is issued
 in the first free cycle of its target, and the held pass reads in a later
 cycle, so it sees the new entry. The RTL asserts that no recirculated read is
 issued against a matching posted write. New passes are not compared, so a
