@@ -121,8 +121,8 @@ check-cases:
 	  CASE_LAYOUT=$(UTILIZATION_LAYOUT) CASE_OUTPUT=$(CASES_DIR)/short_core.def) \
 	  || { tail -5 $(CASES_DIR)/short_core.log; exit 1; }
 	@$(call must_fail,utilization_short_core,check-utilization UTILIZATION_LAYOUT=$(CASES_DIR)/short_core.def,FAIL. 5[0-9.]*% of the free area)
-	@tclsh tests/cases/vt/slvt_flops.tcl $(VT_INPUT) $(CASES_DIR)/slvt_flops$(suffix $(VT_INPUT))
-	@$(call must_fail,vt_slvt_flops,check-vt VT_INPUT=$(CASES_DIR)/slvt_flops$(suffix $(VT_INPUT)),FAIL. SLVT)
+	@tclsh tests/cases/vt/slvt_cells.tcl $(VT_INPUT) $(CASES_DIR)/slvt_cells$(suffix $(VT_INPUT))
+	@$(call must_fail,vt_slvt_cells,check-vt VT_INPUT=$(CASES_DIR)/slvt_cells$(suffix $(VT_INPUT)),FAIL. SLVT)
 	@$(call must_fail,clock_no_tree,check-clock CLOCK_LAYOUT=$(CLOCK_CASE_LAYOUT),no tree is built)
 	@$(call must_fail,clock_slew_limit,check-clock CLOCK_LAYOUT=$(CLOCK_CASE_LAYOUT) \
 	  CLOCK_SDC="constraints/lfib.sdc constraints/lfib_scan.sdc tests/cases/clock/slew_limit.sdc",over the clk limit)

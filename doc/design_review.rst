@@ -25,8 +25,9 @@ open until that test or run has passed on the design as it stands.
        macro pins from the registered grant in cycle 3; the result flops
        load straight from the action stage when egress is empty. One pass
        is 8 cycles, each recirculation 6 more.
-     - Bench run ``directed``: 8 and 14 cycles uncontended; the latency
-       figures of every run with ``res_ready`` high.
+     - Bench runs ``latency`` and ``collisions`` (exact 8, 14 and 20
+       cycles uncontended); the latency figures of every run with
+       ``res_ready`` high.
      - open
    * - R2
      - Three or more requests on one bank (a table write, two
@@ -40,9 +41,10 @@ open until that test or run has passed on the design as it stands.
        lowers ``prs_ready`` before a backlog can break a bound. Egress is
        earliest deadline first. The worst case is derived per
        ``RECIRC_LANES`` value in the specification.
-     - Bench runs with every label on one bank, one label back to back,
-       context bursts and four-way collisions with a table write, at
-       ``RECIRC_LANES`` 1, 2 and 3.
+     - Bench runs ``latency`` (every label on one bank, one label back to
+       back, context bursts) and ``collisions`` with seeds 1 and 2 (table
+       writes on busy banks); the workload and latency runs at
+       ``RECIRC_LANES`` 1 and 3 (``make bench-lanes``).
      - open
    * - R3
      - A recirculated descriptor read context 37 one cycle after an APB
@@ -51,8 +53,9 @@ open until that test or run has passed on the design as it stands.
      - The recirculation path compares its context number with a posted
        context table write and holds on a match; the write is served
        first.
-     - Recirculation to context N in each cycle around an APB write to N;
-       an assertion in the RTL.
+     - Bench run ``collisions`` (recirculation to context 6 in each cycle
+       around a write to it); an assertion in the RTL that no recirculated
+       read is issued against a matching posted write.
      - open
    * - R4
      - A new request lost arbitration while the next descriptor's label
@@ -61,8 +64,9 @@ open until that test or run has passed on the design as it stands.
      - high
      - Every table read's data is registered in the cycle after its read,
        before any point that can stall.
-     - A lost arbitration with a different ``iface`` directly behind, and
-       a lost recirculation with a different context behind.
+     - Bench run ``collisions``: a lost arbitration with a different
+       ``iface`` directly behind, and a lost recirculation with a different
+       context behind.
      - open
    * - R5
      - A core reset in mid-APB-read cleared the acknowledge and response
@@ -72,8 +76,9 @@ open until that test or run has passed on the design as it stands.
      - The core side of the crossing is reset from ``presetn``
        synchronized into ``clk``. While the core is in reset it answers
        each request with an error bit in the held response.
-     - Core reset in each cycle of a read and a write crossing; an access
-       in the first cycle after the core reset ends.
+     - Bench run ``core_reset``: a core reset in each ``clk`` cycle of a
+       read and a write crossing, each followed by an access in the first
+       cycle after the reset ends.
      - open
    * - R6
      - Base 2000, limit 1000, label 500 passed the range check and the
@@ -82,7 +87,7 @@ open until that test or run has passed on the design as it stands.
      - medium
      - Exception on a row carry past 2047, on a label count of 0 or above
        4, and when no label is left for the next pass.
-     - One directed case each.
+     - Bench run ``exceptions``: one directed case each.
      - open
    * - R7
      - With ``scan_en`` held at 1, gated registers went untimed in shift
@@ -92,8 +97,9 @@ open until that test or run has passed on the design as it stands.
      - The flow's constraints leave ``scan_en`` free; only the sign-off
        ``shift`` mode sets it. The clock gate wrapper ORs the synchronized
        reset into the enable.
-     - Sign-off in ``shift`` at FF; the random-start reset run and the
-       four-state reset simulation.
+     - Sign-off in ``shift`` at FF; bench run ``both_resets`` from a
+       random start; the four-state reset simulation (``make
+       bench-xstate``).
      - open
    * - R8
      - The outline left out macro halos, so 48% came out near 63%; the
@@ -140,8 +146,8 @@ open until that test or run has passed on the design as it stands.
      - Admission charges every further pass that a stack allows, on the
        context table and on that pass's bank, until the final action is
        known.
-     - Bench run with context bursts on all lanes, at ``RECIRC_LANES`` 1,
-       2 and 3; the throughput figure at each value.
+     - Bench run ``latency`` (every first label names context 0), at
+       ``RECIRC_LANES`` 1, 2 and 3; the throughput figure at each value.
      - open
    * - S2
      - For the stack A, B, C, a swap of A to X in one pass and a context
@@ -152,6 +158,6 @@ open until that test or run has passed on the design as it stands.
      - The result's op field gives the number of stack entries removed,
        which is the number of passes; the push count tells pop, swap and
        push apart.
-     - Directed case with both stacks; the reference model checks
-       ``res_op``.
+     - Bench run ``exceptions`` with both stacks; the reference model
+       checks ``res_op``.
      - open
