@@ -38,7 +38,8 @@ module lfib_egress
   logic [CREDITS-1:0] pool_valid;
   result_t [CREDITS-1:0] pool;
   logic [CREDITS-1:0][LEFT_BITS-1:0] pool_left;
-  logic [CREDITS-1:0][2:0] urgency;
+  logic [CREDITS-1:0][2:0] urgency_next;
+  logic ahead [CREDITS][CREDITS];
   logic [CREDITS-1:0] pool_write;
   logic [CREDITS-1:0] choose_first;
   logic [CREDITS-1:0] choose_second;
@@ -71,6 +72,7 @@ module lfib_egress
   for (genvar e = 0; e < CREDITS; e++) begin : gen_pool
     result_t data;
     logic [LEFT_BITS-1:0] left;
+    logic [LEFT_BITS-1:0] left_next;
     logic entry_clk;
 
     always_comb begin
@@ -102,29 +104,42 @@ module lfib_egress
 
     assign pool[e] = stored;
 
+    always_comb begin
+      left_next = pool_left[e];
+      if (pool_write[e]) begin
+        left_next = left;
+      end else if (pool_left[e] != '0) begin
+        left_next = pool_left[e] - 1'b1;
+      end
+    end
+
+    // Seven cycles or more compare as seven
+    assign urgency_next[e] = left_next[LEFT_BITS-1] ? 3'd7 : left_next[2:0];
+
     always_ff @(posedge clk) begin
       if (reset) begin
         pool_valid[e] <= 1'b0;
         pool_left[e] <= '0;
       end else begin
         pool_valid[e] <= pool_write[e] | (pool_valid[e] & ~chosen[e]);
-        if (pool_write[e]) begin
-          pool_left[e] <= left;
-        end else if (pool_left[e] != '0) begin
-          pool_left[e] <= pool_left[e] - 1'b1;
-        end
+        pool_left[e] <= left_next;
       end
     end
   end
 
   // Earliest deadline first: an entry goes when fewer than two valid
-  // entries have less time left, ties to the lower place. Seven cycles or
-  // more compare as seven, which keeps the comparators short; the order of
-  // every result closer to its deadline stays exact.
+  // entries have less time left, ties to the lower place. The order of every
+  // pair is registered from the next cycle's counts, so that the choice
+  // starts from flip-flops; seven cycles or more compare as seven, which
+  // keeps the order of every result closer to its deadline exact.
   assign choose = skid_valid == '0;
 
-  for (genvar e = 0; e < CREDITS; e++) begin : gen_urgency
-    assign urgency[e] = pool_left[e][LEFT_BITS-1] ? 3'd7 : pool_left[e][2:0];
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < CREDITS; i++) begin
+      for (int j = 0; j < i; j++) begin
+        ahead[j][i] <= urgency_next[j] <= urgency_next[i];
+      end
+    end
   end
 
   always_comb begin
@@ -134,8 +149,7 @@ module lfib_egress
       one_ahead = 1'b0;
       two_ahead = 1'b0;
       for (int j = 0; j < CREDITS; j++) begin
-        if (j != i && pool_valid[j]
-            && (urgency[j] < urgency[i] || (urgency[j] == urgency[i] && j < i))) begin
+        if (j != i && pool_valid[j] && ((j < i) ? ahead[j][i] : !ahead[i][j])) begin
           two_ahead = two_ahead | one_ahead;
           one_ahead = 1'b1;
         end
