@@ -15,9 +15,11 @@ proc center {box} {
 
 # Clock gate copies
 # A gate whose registers spread over the die sits high in the tree, and its enable path loses most of the tree's
-# latency. Such a gate gets one copy for each group of its registers that lie together, so that every copy sits
-# beside its group, low in the tree. A group that spans a macro is split too: its clock would cross the macro
-# on M6, the only layer across the macro row that runs east to west.
+# latency. A gate whose enable has less slack than that on ideal clocks gets one copy for each group of its
+# registers that lie together, so that every copy sits beside its group, low in the tree. A group that spans a
+# macro is split too: its clock would cross the macro on M6, the only layer across the macro row that runs
+# east to west.
+estimate_parasitics -placement
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -49,7 +51,8 @@ proc split_sinks {sinks} {
 
 set gate_copies 0
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
+  if {![string match ICG* [[$inst getMaster] getName]] ||
+      [get_property [get_pins [$inst getName]/ENA] slack_max] >= $tree(gate_slack)} {
     continue
   }
   set output [[$inst findITerm GCLK] getNet]
@@ -100,7 +103,7 @@ foreach inst [$block getInsts] {
 }
 
 # Register tree
-clock_tree_synthesis {*}$tree(options)
+clock_tree_synthesis
 set root [[$block findBTerm clk] getNet]
 estimate_parasitics -placement
 

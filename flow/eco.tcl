@@ -33,7 +33,7 @@ foreach net [signal_nets] {
 
 # Repair
 remove_fillers
-global_route -start_incremental -allow_congestion -congestion_report_file $build/eco_congestion.rpt
+global_route -start_incremental -congestion_report_file $build/eco_congestion.rpt
 repair_design
 repair_timing -setup -setup_margin $route(setup_margin)
 unset_dont_use $route(hold_cells)
@@ -61,10 +61,13 @@ foreach net [signal_nets] {
 }
 puts "eco: wires of $touched nets taken up"
 global_route -end_incremental
-refuse_overflow eco "the repair"
 # With nothing to mend, the routed wires stand as they are.
+file delete $build/eco_drc.rpt
 if {$touched} {
   detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+  set violations [drc_markers $build/eco_drc.rpt]
+} else {
+  set violations [drc_markers $build/route_drc.rpt]
 }
 
 # Fill
@@ -76,7 +79,10 @@ write_db $build/eco.odb
 
 # Routed timing
 # The database is written first: extraction drops the router's patches.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$route(extract_options)
 write_spef $build/eco.spef
 read_spef $build/eco.spef
 report_stage eco
+set summary [open $build/eco_timing.txt a]
+puts $summary "detailed route violations $violations"
+close $summary

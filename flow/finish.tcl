@@ -2,7 +2,7 @@
 
 source flow/corners.tcl
 source flow/reports.tcl
-set routed route
+set routed eco
 if {[info exists ::env(ROUTED_STAGE)]} {
   set routed $::env(ROUTED_STAGE)
 }
@@ -19,7 +19,7 @@ write_def $final/lfib.def
 write_verilog -remove_cells [concat $route(fillers) $taps(cell)] $final/lfib.v
 
 # Timing at both corners on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$route(extract_options)
 write_spef $final/lfib.spef
 read_spef $final/lfib.spef
 report_stage final/lfib

@@ -137,9 +137,8 @@ proc report_stage {stage} {
   close $hold
 }
 
-# Overflowing gcell edges, one marker each in a stage's congestion report
-proc overflow {stage} {
-  set file $::build/${stage}_congestion.rpt
+# Violations in a report of the router
+proc drc_markers {file} {
   if {![file exists $file]} {
     return 0
   }
@@ -147,13 +146,4 @@ proc overflow {stage} {
   set markers [llength [regexp -all -inline {violation type} [read $report]]]
   close $report
   return $markers
-}
-
-# Stops a stage on overflow, with its database saved for a look at the congestion
-proc refuse_overflow {stage step} {
-  set markers [overflow $stage]
-  if {$markers} {
-    write_db $::build/${stage}_congested.odb
-    error "$stage: $markers gcell edges overflow after $step (${stage}_congestion.rpt, ${stage}_congested.odb)"
-  }
 }

@@ -6,10 +6,10 @@ open_stage $build/cts.odb
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 
 # Global route
-# Overflow stops the run here: detailed routing would only turn it into violations.
+# Overflow stops the run here, with the router's error and its congestion report: detailed routing would
+# only turn it into violations.
 file delete $build/route_congestion.rpt
-global_route -allow_congestion -congestion_report_file $build/route_congestion.rpt
-refuse_overflow route "global routing"
+global_route -congestion_report_file $build/route_congestion.rpt
 estimate_parasitics -global_routing
 report_stage global_route
 
@@ -20,7 +20,10 @@ set antennas [check_antennas -report_file $build/route_antennas.rpt]
 puts "route: $antennas antenna violations on global routes"
 
 # Detailed route
+# Violations the router leaves stand in route_drc.rpt and in the summary; sign-off judges them.
 detailed_route -output_drc $build/route_drc.rpt -verbose 1
+set violations [drc_markers $build/route_drc.rpt]
+puts "route: $violations violations left by the router"
 set antennas [check_antennas -report_file $build/route_antennas.rpt]
 if {$antennas} {
   error "route: $antennas antenna violations after detailed routing (route_antennas.rpt)"
@@ -37,7 +40,10 @@ write_db $build/route.odb
 # Routed timing
 # The database is written first, since extraction drops the router's patches. Repair on these wires is the
 # ECO stage's, which starts from this database and the SPEF.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$route(extract_options)
 write_spef $build/route.spef
 read_spef $build/route.spef
 report_stage route
+set summary [open $build/route_timing.txt a]
+puts $summary "detailed route violations $violations"
+close $summary

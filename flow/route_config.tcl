@@ -1,14 +1,16 @@
 # lfib layout settings from the clock tree on, by stage
 
 # Clock tree
-# A clock gate whose registers span more than gate_span um (width and height) is copied for each group of them,
-# down to groups of gate_sinks.
+# A clock gate whose enable has under gate_slack ps of setup slack on ideal clocks, about what a gate high in
+# the tree loses, and whose registers span more than gate_span um (width and height) is copied for each group
+# of them, down to groups of gate_sinks.
+set tree(gate_slack) 150.0
 set tree(gate_span) 40.0
 set tree(gate_sinks) 8
-set tree(options) {}
 # Macro clock pins closer than branch_gap in x share a channel, and those at one height in it a branch. A
-# branch has a buffer at least every branch_step um, and up to branch_pads pads at its foot; it arrives
-# branch_margin ps ahead of the earliest register that launches into its macros.
+# branch has a buffer at least every branch_step um up the channel and up to branch_pads pads beside its tap,
+# which lies within tap_radius um of its foot where it can; it arrives branch_margin ps ahead of the earliest
+# register that launches into its macros.
 set tree(branch_gap) 10.0
 set tree(branch_step) 60.0
 set tree(branch_buffer) BUFx12f_ASAP7_75t_L
@@ -27,6 +29,6 @@ set route(signal_layers) M1-M7
 set route(clock_layers) M4-M7
 set route(setup_margin) 0
 set route(hold_margin) 0
-set route(setup_options) {}
 set route(hold_options) {}
-set route(fillers) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set route(extract_options) {}
+set route(fillers) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
