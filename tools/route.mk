@@ -6,8 +6,8 @@ ROUTE_SETUP := flow/corners.tcl flow/route_config.tcl flow/reports.tcl flow/conf
   tools/route_settings.tcl
 ROUTER_SETTINGS := ROUTER_SETTINGS=tools/route_settings.tcl
 
-# The final views come from the routed database, or from the ECO's with ROUTED_STAGE=eco.
-ROUTED_STAGE ?= route
+# The final views come from the ECO on the routed database, or straight from it with ROUTED_STAGE=route.
+ROUTED_STAGE ?= eco
 FINAL := $(BUILD)/final
 
 $(eval $(call inputs,cts,$(BUILD)/place.odb flow/cts.tcl $(ROUTE_SETUP)))

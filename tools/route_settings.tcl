@@ -1,9 +1,19 @@
 # laypnr settings for the stages from the clock tree on
-# At normal effort and the default price of area, repair after the tree left the clock gates' enable paths
-# 45 to 105 ps short; high effort with area priced at 20 % a percent of period closed them (run 003).
+
+# Repairs after the tree
+# At normal effort and the default price of area, repair left the clock gates' enable paths 45 to 105 ps
+# short on an earlier placement; high effort with area priced at 20% for 1% of period closed them (run record
+# Clock tree with a branch up each macro channel).
 set_effort high
 set_opt_config -area_per_period 20 -close_reachable 1
 
+# Repairs keep the buffers that stand at ports, which sign-off asks for at every port that switches.
+set_opt_config -keep_port_buffers 1
+
 # Hold repair also pads every end that meets hold narrowly: on global routes that took 3,594 buffers for one
-# end 0.05 ps short, and overflowed the west channel. Every stage mends misses only.
+# end 0.05 ps short. Every stage mends misses only.
 set ::route(hold_options) {-hold_missed_only}
+
+# Extraction refuses a route that the router left with shorts (RCX-0577); the routed timing is reported
+# anyway, beside the router's violation count, and sign-off extracts afresh.
+set ::route(extract_options) {-allow_connection_faults}
