@@ -28,7 +28,7 @@ open until that test or run has passed on the design as it stands.
      - Bench runs ``latency`` and ``collisions`` (exact 8, 14 and 20
        cycles uncontended); the latency figures of every run with
        ``res_ready`` high.
-     - open
+     - closed (bench at ae82e65)
    * - R2
      - Three or more requests on one bank (a table write, two
        recirculations and a new lane) made the last wait 3 to 5 cycles;
@@ -45,7 +45,7 @@ open until that test or run has passed on the design as it stands.
        back, context bursts) and ``collisions`` with seeds 1 and 2 (table
        writes on busy banks); the workload and latency runs at
        ``RECIRC_LANES`` 1 and 3 (``make bench-lanes``).
-     - open
+     - closed at ``RECIRC_LANES`` 2 and 3; 1 misses and is not used
    * - R3
      - A recirculated descriptor read context 37 one cycle after an APB
        write to entry 37 was posted, and used the old label space.
@@ -56,7 +56,7 @@ open until that test or run has passed on the design as it stands.
      - Bench run ``collisions`` (recirculation to context 6 in each cycle
        around a write to it); an assertion in the RTL that no recirculated
        read is issued against a matching posted write.
-     - open
+     - closed (bench at ae82e65)
    * - R4
      - A new request lost arbitration while the next descriptor's label
        space entry was only on the macro output, so the held descriptor
@@ -67,7 +67,7 @@ open until that test or run has passed on the design as it stands.
      - Bench run ``collisions``: a lost arbitration with a different
        ``iface`` directly behind, and a lost recirculation with a different
        context behind.
-     - open
+     - closed (bench at ae82e65)
    * - R5
      - A core reset in mid-APB-read cleared the acknowledge and response
        after the APB side had caught the acknowledge, so the read returned
@@ -79,7 +79,7 @@ open until that test or run has passed on the design as it stands.
      - Bench run ``core_reset``: a core reset in each ``clk`` cycle of a
        read and a write crossing, each followed by an access in the first
        cycle after the reset ends.
-     - open
+     - closed (bench at ae82e65)
    * - R6
      - Base 2000, limit 1000, label 500 passed the range check and the
        index wrapped into another space; label counts 5 to 7 and a context
@@ -88,7 +88,7 @@ open until that test or run has passed on the design as it stands.
      - Exception on a row carry past 2047, on a label count of 0 or above
        4, and when no label is left for the next pass.
      - Bench run ``exceptions``: one directed case each.
-     - open
+     - closed (bench at ae82e65)
    * - R7
      - With ``scan_en`` held at 1, gated registers went untimed in shift
        and got no hold repair; a register behind a closed gate kept its
@@ -100,7 +100,7 @@ open until that test or run has passed on the design as it stands.
      - Sign-off in ``shift`` at FF; bench run ``both_resets`` from a
        random start; the four-state reset simulation (``make
        bench-xstate``).
-     - open
+     - open: sign-off in ``shift`` not yet run; the bench and four-state runs pass
    * - R8
      - The outline left out macro halos, so 48% came out near 63%; the
        refit strip was taken as 8 um where the free area gives about 10.
@@ -109,7 +109,7 @@ open until that test or run has passed on the design as it stands.
        free area; the east logic column is about 16 um.
      - The utilization script on both outlines: 48% and 55%, each within
        one point.
-     - open
+     - closed: 47.87% and 54.81%
    * - R9
      - The first logic band (about 28 um deep) held the lanes at 84%
        density in the base and 110% in the narrow outline.
@@ -119,7 +119,7 @@ open until that test or run has passed on the design as it stands.
        outlines.
      - Placement density and congestion maps of both outlines, committed
        with the run records.
-     - open
+     - open: the band is 28 um deep, not 40; no congestion map committed
    * - R10
      - Hold at every fakeram pin needs 63 ps at FF, and a bank clock
        offset built at SS shrinks at FF: about -14 ps before OCV.
@@ -128,7 +128,7 @@ open until that test or run has passed on the design as it stands.
        arrives no later than the launching registers; hold buffers in the
        channels, counted in the cell budget.
      - FF hold report on every bank pin after the clock tree.
-     - open
+     - closed on run 007: 10.8 to 55.3 ps to spare at FF
    * - R11
      - 293 parser pins did not fit 25 um of west edge on M4 alone.
      - medium
@@ -136,7 +136,7 @@ open until that test or run has passed on the design as it stands.
        needed, with the wire counted in the 284 ps budget.
      - The floorplan check script: pin sides, layers and the refit's pin
        rules.
-     - open
+     - closed: refit check on 588 pins (run 006)
    * - S1
      - Every first label names context 0, two descriptors a cycle. All
        second passes need one context table half, which serves one read a
@@ -148,7 +148,7 @@ open until that test or run has passed on the design as it stands.
        known.
      - Bench run ``latency`` (every first label names context 0), at
        ``RECIRC_LANES`` 1, 2 and 3; the throughput figure at each value.
-     - open
+     - closed at ``RECIRC_LANES`` 2 and 3; three-pass streams over one context half stay open (*Sanglier-LFIB pipeline*)
    * - S2
      - For the stack A, B, C, a swap of A to X in one pass and a context
        entry for A followed by a swap of B to X gave the same result
@@ -160,4 +160,4 @@ open until that test or run has passed on the design as it stands.
        push apart.
      - Bench run ``exceptions`` with both stacks; the reference model
        checks ``res_op``.
-     - open
+     - closed (bench at ae82e65)

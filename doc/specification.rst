@@ -14,9 +14,10 @@ What the ports do, the entry formats, the exception causes, the register map
 and the reset behaviour are given in *Sanglier-LFIB interface*. The pipeline,
 its arbitration and admission, and the derivation of the worst-case waits are
 given in *Sanglier-LFIB pipeline*. The APB crossing, the register block and
-the reset lengths are given in *Sanglier-LFIB APB crossing and resets*. This
-document gives the targets, the memories, the clocking, the timing budget,
-the floorplan and the verification and sign-off plan.
+the reset lengths are given in *Sanglier-LFIB APB crossing and resets*. The
+outline, macro placement, pins and power grid are derived in *Sanglier-LFIB
+floorplan and power grid*. This document gives the targets, the memories, the
+clocking, the timing budget and the verification and sign-off plan.
 
 Targets
 -------
@@ -46,6 +47,15 @@ Throughput                          1.5 descriptors per cycle with labels even o
 
 The limits that sign-off compares stand in the sign-off limits file of the
 level. The outline joins them once the RTL is frozen.
+
+``RECIRC_LANES`` is 2. Synthesis gave about 31,000, 39,000 and 43,000 cells at
+1, 2 and 3 lanes (*Trial synthesis at RECIRC_LANES 1, 2 and 3* and the CI
+runs since), and 1 lane misses the recirculation bound. By the synthesized
+count 3 lanes comes nearer 50,000. With scan, placement repair and port
+buffers, which the planned figure includes, 2 lanes places at about 49,000
+cells, and 3 lanes would place at about 54,000 by the same growth (an
+estimate; it was not laid out), so 2 is used. The choice
+is open to review once the routed cell counts of both values are known.
 
 Memories
 --------
