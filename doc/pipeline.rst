@@ -174,7 +174,7 @@ Admission and credits
 
 ``prs_ready`` is a flip-flop. It rises for the next cycle when both lane
 buffers can take a descriptor whatever their heads do, when two free egress
-places are already picked (the credits), and when the four admission counts
+places are already picked (the credits), and when the five admission counts
 below are within their limits. A cycle where a descriptor was offered but not
 sent returns its picked place one cycle later.
 
@@ -186,12 +186,14 @@ Bank (one per bank)          2       first passes that wait for the bank, from t
                                      and passes that may recirculate to the bank,
                                      from their SEC-DED cycle until their grant or
                                      until they are known to be final
-Context charges              16      one charge for every later pass that a stack
+Context charges              15      one charge for every later pass that a stack
                                      allows, from the cycle after the transfer
                                      until the pass reads its context or the pass
                                      before it is known to be final
 Second-pass window           7       descriptors of the last four cycles whose
                                      stack allows a second pass
+Third-pass window            5       descriptors of the last four cycles whose
+                                     stack allows a third pass
 Waiting context reads        3       passes known to recirculate that have not
                                      read their context yet
 ============================ ======= ================================================
@@ -247,12 +249,14 @@ Context half
   A recirculated pass waits for the passes ahead of it in its half's queue.
   Admission sees a second pass from its descriptor's transfer, but sees that
   it is real only at the first pass's SEC-DED cycle, five cycles later. In
-  between, the window limit admits at most 7 candidates per four cycles, and
-  the waiting limit stops admission once 3 real passes wait. A burst on one
+  between, the windows admit at most 7 candidates for a second pass and 5 for
+  a third per four cycles, and the waiting limit stops admission once 3 real
+  passes wait. A burst on one
   context shares reads and drains at the lane rate. The bound on this wait is
-  the weak point of the derivation: a stream in which every descriptor makes
-  three passes over different contexts of one half loads the half with two
-  reads per descriptor, and the third pass can then wait past its bound.
+  the weak point of the derivation. It rests on the runs below, and a stream
+  in which every descriptor makes two passes over different contexts of one
+  half can still make a burst of up to 14 second passes in seven cycles, which
+  waits past the bound by up to 2 cycles.
 
 Recirculated-pass bank wait
   A recirculated pass is due nine cycles after the pass before it, so it
@@ -274,24 +278,30 @@ its bound.
 =================================== ======= ======= =======
 Run (bound)                         1 lane  2 lanes 3 lanes
 =================================== ======= ======= =======
-Workload, descriptors per cycle     1.58    1.60    1.60
+Workload, descriptors per cycle     1.54    1.55    1.55
 One pass, every run (11)            11      11      11
-Two passes, every run (20)          23      20      20
-Three passes, shared contexts (29)  36      29      29
-Three passes, distinct contexts of  32      32      32
+Two passes, one context (20)        20      18      18
+Two passes, distinct contexts (20)  20      20-22   20-22
+Three passes, shared contexts (29)  33      29      29
+Three passes, distinct contexts of  27      28      28
 one half (29)
 =================================== ======= ======= =======
 
-With one recirculation lane the second and third passes of every descriptor
-share one lane and the shared context reads cannot help, so bursts of two-
-and three-pass descriptors wait past their bounds and ``RECIRC_LANES`` = 1 is
-not used. With two or three lanes every run meets
-its bound except three-pass descriptors that name different contexts of one
-context half in every pass, which exceed the third-pass bound by up to 3
-cycles. Admission limits tight enough to close that case cut the workload
-below 1.5 descriptors per cycle, because three quarters of the workload's
-stacks allow a second pass and half allow a third, so this case stays open.
-``RECIRC_LANES`` = 2 is used.
+The range for two passes on distinct contexts covers four seeds; the other
+rows did not change with the seed. With one recirculation lane the second and
+third passes of every descriptor share one lane and the shared context reads
+cannot help, so bursts of three-pass descriptors wait past their bound and
+``RECIRC_LANES`` = 1 is not used. With two or three lanes every run meets its
+bound except bursts of two-pass descriptors over different contexts of one
+context half, which exceed it by up to 2 cycles on some seeds. Limits tight
+enough to close that case (three waiting context reads lowered to two) cut the
+workload below 1.5 descriptors per cycle, because three quarters of the
+workload's stacks allow a second pass and half allow a third, so this case
+stays open. ``RECIRC_LANES`` = 2 is used.
+
+The project testbench passes all its runs at ``RECIRC_LANES`` = 2, with 1.53
+to 1.57 descriptors per cycle in the workload over five seeds, at most 11
+cycles for one pass and 9 per further pass.
 
 Resets
 ------

@@ -1,22 +1,24 @@
-// Admission. prs_ready may rise only while four counts are within their
+// Admission. prs_ready may rise only while five counts are within their
 // limits. A bank counts the first passes that wait for it and the passes that
 // may recirculate to it, from the cycle their read word leaves the bank. The
 // context table is charged for every later pass that a stack allows, from
 // arrival until the pass reads its context or the pass before it is known to
-// be final. A window counts the descriptors of the last four cycles that may
-// need a second pass, and a count holds the passes known to wait for a
-// context read. The op bits of the raw read word tell a final pass a cycle
-// before SEC-DED: pop, swap, push and op 7 differ from the context op in two
-// bits or more, and two flipped bits end the descriptor with an ECC exception
-// anyway. Other returns are registered and count one cycle late.
+// be final. Two windows count the descriptors of the last four cycles whose
+// stacks allow a second and a third pass, and a count holds the passes known
+// to wait for a context read. The op bits of the raw read word tell a final
+// pass a cycle before SEC-DED: pop, swap, push and op 7 differ from the
+// context op in two bits or more, and two flipped bits end the descriptor
+// with an ECC exception anyway. Other returns are registered and count one
+// cycle late.
 module lfib_admission
   import lfib_pkg::*;
 #(
   parameter int LANES = 4,
   parameter int BANK_LIMIT = 2,
-  parameter int CONTEXT_LIMIT = 16,
+  parameter int CONTEXT_LIMIT = 15,
   parameter int WINDOW_LIMIT = 7,
-  parameter int WAITING_LIMIT = 3
+  parameter int WAITING_LIMIT = 3,
+  parameter int THIRD_LIMIT = 5
 ) (
   input  logic               clk,
   input  logic               reset,
@@ -57,6 +59,9 @@ module lfib_admission
   logic [2:0][1:0] window;
   logic [1:0] window_in;
   logic [3:0] window_next;
+  logic [2:0][1:0] third_window;
+  logic [1:0] third_in;
+  logic [3:0] third_next;
   logic [COUNT_BITS-1:0] waiting;
   logic [COUNT_BITS-1:0] waiting_next;
 
@@ -156,7 +161,7 @@ module lfib_admission
     waiting_next = waiting_next - COUNT_BITS'(dispatched_q);
   end
 
-  // Second passes that arrived in the last four cycles
+  // Second and third passes that arrived in the last four cycles
   always_comb begin
     window_in = '0;
     for (int d = 0; d < 2; d++) begin
@@ -165,6 +170,13 @@ module lfib_admission
       end
     end
     window_next = 4'(window_in) + 4'(window[0]) + 4'(window[1]) + 4'(window[2]);
+    third_in = '0;
+    for (int d = 0; d < 2; d++) begin
+      if (arrive_valid[d] && legal(arrive_count[d]) && arrive_count[d] >= 3'd3) begin
+        third_in = third_in + 1'b1;
+      end
+    end
+    third_next = 4'(third_in) + 4'(third_window[0]) + 4'(third_window[1]) + 4'(third_window[2]);
   end
 
   always_ff @(posedge clk) begin
@@ -172,11 +184,13 @@ module lfib_admission
       bank_count <= '0;
       context_count <= '0;
       window <= '0;
+      third_window <= '0;
       waiting <= '0;
     end else begin
       bank_count <= bank_next;
       context_count <= context_next;
       window <= {window[1:0], window_in};
+      third_window <= {third_window[1:0], third_in};
       waiting <= waiting_next;
     end
   end
@@ -194,7 +208,7 @@ module lfib_admission
       end
     end
     admit_ok_next = !table_waiting && (context_next <= COUNT_BITS'(CONTEXT_LIMIT))
-                  && (window_next <= 4'(WINDOW_LIMIT)) && (waiting_next <= COUNT_BITS'(WAITING_LIMIT));
+                  && (window_next <= 4'(WINDOW_LIMIT)) && (third_next <= 4'(THIRD_LIMIT)) && (waiting_next <= COUNT_BITS'(WAITING_LIMIT));
     for (int b = 0; b < BANKS; b++) begin
       if (!(bank_next[b] <= COUNT_BITS'(BANK_LIMIT)
             || (granted[b] == 2'd1 && bank_next[b] <= COUNT_BITS'(BANK_LIMIT + 1))

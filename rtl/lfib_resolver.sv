@@ -121,17 +121,21 @@ module lfib_resolver
     end
   end
 
-  // Retry register
+  // Retry register. Its clock opens whenever the fresh pass has data, and
+  // the late choice only selects the data, because a gate enable must settle
+  // well before the edge.
   lfib_clock_gate u_retry_gate (
     .clk(clk),
-    .enable(fresh_to_retry),
+    .enable(fresh_valid & fresh_loaded),
     .reset(reset),
     .scan_en(scan_en),
     .gated_clk(retry_clk)
   );
 
   always_ff @(posedge retry_clk) begin
-    retry <= fresh;
+    if (fresh_to_retry) begin
+      retry <= fresh;
+    end
   end
 
   always_ff @(posedge clk) begin
