@@ -6,10 +6,8 @@ lookup lanes. Lanes 0 and 1 take new descriptors from the parser, and
 ``RECIRC_LANES`` further lanes take the passes that come back from the action
 units. Every lane owns a context resolver, a slot in the crossbar, a return
 mux, a SEC-DED stage and an action unit. The eight label banks are shared, and
-a bank arbiter gives each bank to one pass per cycle. This document describes
-how a pass moves, the rules that decide who waits, the admission limits that
-keep those waits short, and the worst-case waits against the latency bounds
-of *Sanglier-LFIB interface*.
+a bank arbiter gives each bank to one pass per cycle. Admission limits keep
+the waits within the latency bounds of *Sanglier-LFIB interface*.
 
 Stages of a pass
 ----------------
@@ -60,8 +58,9 @@ and ECC, entry op, the pass limit and the missing next entry in the action
 unit. A pass with a label count or TTL exception takes only its lane slot. One
 that fails the range check or finds its context invalid still takes its bank
 slot and reads nothing, so that bank requests depend on registers only and
-arbitration runs beside the table read. The order within a pass is the order of *Sanglier-LFIB
-interface*, with an invalid context checked first in the pass that it opens.
+arbitration runs beside the table read. The order within a pass is the order
+of *Sanglier-LFIB interface*, with an invalid context checked first in the
+pass that it opens.
 
 Lanes, retry and re-reads
 -------------------------
@@ -207,7 +206,7 @@ AND of the ready logic, which keeps the arbiter's late outputs off the
 counters. A table access that has waited two cycles also holds ``prs_ready``
 low.
 
-Twenty-four places cover the credit loop: at 1.6 descriptors per cycle and a
+Twenty-four places cover the credit loop: at 1.55 descriptors per cycle and a
 mean of about ten cycles from transfer to result, about 16 places are in use,
 and the rest absorbs the variation. With ``res_ready`` low for long, admission
 stops once all places are taken, and STATUS reports up to 24 descriptors in
@@ -236,14 +235,16 @@ First-pass bank wait
   admitted at t - 9 or earlier whose earlier waits reached 4 cycles, which
   the bounds exclude. The ingress buffer adds nothing on top: a head waits
   only while the pass ahead of it in its lane waits for a bank, and that pass
-  is one of the requests counted above.
+  is one of the requests counted above. A fresh pass also yields its lane to
+  an older retry pass of the same lane on another bank; this is not counted
+  above, and it never met a full bank in the runs below.
 
 Egress
-  Zero for a result that arrives with no cycle left, while at most two such
-  results reach egress in one cycle. A result arrives with no cycle left only
-  after waiting its full slack at a bank or a context half, and the limits
-  above admit no traffic in which more than two did so in one cycle in the
-  runs below. This term rests on those runs, not on a proof.
+  Zero for a result that arrives with no cycle left, as long as at most two
+  such results reach egress in one cycle, because they go first. A result
+  arrives with no cycle left only after waiting its full slack at a bank or a
+  context half. No result waited in egress past its deadline in the runs
+  below, and this term rests on those runs, not on a proof.
 
 Context half
   A recirculated pass waits for the passes ahead of it in its half's queue.
@@ -251,8 +252,8 @@ Context half
   it is real only at the first pass's SEC-DED cycle, five cycles later. In
   between, the windows admit at most 7 candidates for a second pass and 5 for
   a third per four cycles, and the waiting limit stops admission once 3 real
-  passes wait. A burst on one
-  context shares reads and drains at the lane rate. The bound on this wait is
+  passes wait. A burst on one context shares reads and drains at the lane
+  rate. The bound on this wait is
   the weak point of the derivation. It rests on the runs below, and a stream
   in which every descriptor makes two passes over different contexts of one
   half can still make a burst of up to 14 second passes in seven cycles, which
