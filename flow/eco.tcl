@@ -34,10 +34,10 @@ foreach net [signal_nets] {
 # Repair
 remove_fillers
 global_route -start_incremental -congestion_report_file $build/eco_congestion.rpt
-repair_design
-repair_timing -setup -setup_margin $route(setup_margin)
+repair_design -slew_margin $eco(slew_margin)
+repair_timing -setup -setup_margin $eco(setup_margin)
 unset_dont_use $route(hold_cells)
-repair_timing -hold -hold_margin $route(hold_margin) {*}$route(hold_options)
+repair_timing -hold -hold_margin $eco(hold_margin) {*}$route(hold_options)
 set_dont_use $route(hold_cells)
 detailed_placement
 check_placement

@@ -27,8 +27,13 @@ set route(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t
 # Routing
 set route(signal_layers) M1-M7
 set route(clock_layers) M4-M7
-set route(setup_margin) 0
-set route(hold_margin) 0
 set route(hold_options) {}
 set route(extract_options) {}
 set route(fillers) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO
+# Sign-off's extraction read hold up to 4 ps and scan-in slews up to 23% worse than the router's on the first
+# routed base, so the ECO keeps that much in hand.
+set eco(setup_margin) 0
+set eco(hold_margin) 5
+set eco(slew_margin) 25
