@@ -27,18 +27,18 @@ Figures name the commit and the run that made them. Runs are recorded in
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Throughput, workload | at least 1.5 descriptors per cycle | 1.609 | ae82e65, CI bench `workload` |
-| First-pass latency, all eleven runs | at most 11 cycles | 11 | ae82e65, CI bench |
-| Recirculation latency, all eleven runs | at most 9 cycles per further pass | 9.00 | ae82e65, CI bench |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30 (93%), 14 of 20 (70%) | ae82e65, CI mutants |
+| Throughput, workload | at least 1.5 descriptors per cycle | 1.559 | fd491ee, CI bench `workload` |
+| First-pass latency, all eleven runs | at most 11 cycles | 11 | fd491ee, CI bench |
+| Recirculation latency, all eleven runs | at most 9 cycles per further pass | 9.00 | fd491ee, CI bench |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30 (93%), 14 of 20 (70%) | fd491ee, CI mutants |
 | Throughput and latency at `RECIRC_LANES` 1 | as above | 1.612 per cycle; first pass 11; recirculation 10.50 in `latency` and 10.00 in `collisions` (misses, so 1 lane is not used) | ae82e65, `make bench-lanes` |
 | Throughput and latency at `RECIRC_LANES` 3 | as above | 1.609 per cycle; first pass 11; recirculation 9.00 | ae82e65, `make bench-lanes` |
-| Cells at `RECIRC_LANES` 2 | about 50,000 | 39,984 after synthesis (6,351 um2); about 49,000 placed and 55,900 after the clock tree and hold repair on the RTL of c10907d | ae82e65 CI; runs 005 and 007 |
+| Cells at `RECIRC_LANES` 2 | about 50,000 | 40,260 after synthesis (6,427 um2); about 49,000 placed and 55,900 after the clock tree and hold repair on the RTL of c10907d | fd491ee CI; runs 005 and 007 |
 | Setup at placement, SS, `func` | no worse than -44 ps (trial netlist target) | -43.1 ps (seed 1); -44.7 and -51.7 ps at seeds 2 and 3 | e693dd9, run 005 |
 | Setup and hold after the clock tree | 0 ps | +2.9 ps setup SS; +11.4 / +10.0 ps hold SS / FF | run 007 |
 | Starting utilization, base | 48% | 47.87% | 572135c, CI `check-utilization` |
 | Starting utilization, narrow | 55% | 54.81% | d7516e1, run 006 |
-| SLVT share | at most 35% of cells | 9.0% after synthesis, 23% placed | ae82e65 CI; run 005 |
+| SLVT share | at most 35% of cells | 8.0% after synthesis, 23% placed | fd491ee CI; run 005 |
 | Static IR drop | at most 3% per rail | 0.92% VDD, 1.14% VSS (placed base, estimate) | e693dd9, run 005 |
 | Routed timing, flow's own extraction | 0 ps setup and hold, SS and FF | +0.3 ps setup SS, +0.3 / +0.6 ps hold after the routed ECO (RTL of c10907d) | run 008 |
 | Router violations | none | 8, all at macro edges | run 008 |
@@ -85,8 +85,8 @@ mutants), the layout flow through global placement with its floorplan and
 scan checks, the equivalence check of the placed netlist against the RTL, the
 sign-off command's early constraint and tap check on the placed design, and
 the project's own checks of utilization and Vt mix with their bad cases. It
-ends with a line `N passed, M failed`; on a clean clone it took 7 minutes
-(commit ae82e65).
+ends with a line `N passed, M failed`; on a clean clone it took 7.6 minutes
+(commit fd491ee, 7 passed, 0 failed).
 
 Other targets: `make place` (synthesis to placed design), `make cts`,
 `make route` and `make final` (routed database, DEF, netlist, GDS and
