@@ -13,7 +13,7 @@ outline.
 
 ![Placed layout of the base outline](doc/images/lfib_base_place.png)
 
-*Base outline after placement (run 004, seed 1, commit a67d38e): the eight
+*Base outline after placement (run 009, seed 1, commit fd491ee): the eight
 label banks in facing pairs along the north edge, the small tables in the west
 column, the lanes in the logic band below.*
 
@@ -33,8 +33,8 @@ Figures name the commit and the run that made them. Runs are recorded in
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30 (93%), 14 of 20 (70%) | fd491ee, CI mutants |
 | Throughput and latency at `RECIRC_LANES` 1 | as above | 1.612 per cycle; first pass 11; recirculation 10.50 in `latency` and 10.00 in `collisions` (misses, so 1 lane is not used) | ae82e65, `make bench-lanes` |
 | Throughput and latency at `RECIRC_LANES` 3 | as above | 1.609 per cycle; first pass 11; recirculation 9.00 | ae82e65, `make bench-lanes` |
-| Cells at `RECIRC_LANES` 2 | about 50,000 | 40,260 after synthesis (6,427 um2); about 49,000 placed and 55,900 after the clock tree and hold repair on the RTL of c10907d | fd491ee CI; runs 005 and 007 |
-| Setup at placement, SS, `func` | no worse than -44 ps (trial netlist target) | -43.1 ps (seed 1); -44.7 and -51.7 ps at seeds 2 and 3 | e693dd9, run 005 |
+| Cells at `RECIRC_LANES` 2 | about 50,000 | 40,260 after synthesis (6,427 um2); 50,293 placed (run 009); 55,900 after the clock tree and hold repair on the RTL of c10907d (run 007) | fd491ee CI; runs 009 and 007 |
+| Setup at placement, SS, `func` | no worse than -44 ps (trial netlist target) | +32.4 ps, TNS 0 (seed 1) | fd491ee, run 009 |
 | Setup and hold after the clock tree | 0 ps | +2.9 ps setup SS; +11.4 / +10.0 ps hold SS / FF | run 007 |
 | Starting utilization, base | 48% | 47.87% | 572135c, CI `check-utilization` |
 | Starting utilization, narrow | 55% | 54.81% | d7516e1, run 006 |
@@ -57,9 +57,9 @@ Open items
   edges: the M4 obstructions of the banks that stand back to back are 28 nm
   apart, and one small table's bottom pins are reachable only along the table
   below it. Both are floorplan fixes.
-- Placed setup meets the -44 ps target at seed 1 only (-43.1 ps); seeds 2
-  and 3 give -44.7 and -51.7 ps. The worst path is admission into
-  `prs_ready`. The narrow outline misses it at every seed (run 006).
+- Placement of the final RTL (run 009, +32.4 ps) was made at seed 1 only.
+  The narrow outline was last placed on the older RTL, where it missed the
+  -44 ps target at every seed (run 006).
 - A three-pass descriptor whose passes name different contexts of one
   context table half can exceed the third-pass bound (29 cycles) by up to 3
   cycles, found by a directed probe (*Sanglier-LFIB pipeline*, "Results by
