@@ -52,7 +52,7 @@ level. The outline joins them once the RTL is frozen.
 1, 2 and 3 lanes (*Trial synthesis at RECIRC_LANES 1, 2 and 3* and the CI
 runs since), and 1 lane misses the recirculation bound. By the synthesized
 count 3 lanes comes nearer 50,000. With scan, placement repair and port
-buffers, which the planned figure includes, 2 lanes places at about 49,000
+buffers, which the planned figure includes, 2 lanes places at about 50,000
 cells, and 3 lanes would place at about 54,000 by the same growth (an
 estimate; it was not laid out), so 2 is used. The choice
 is open to review once the routed cell counts of both values are known.
