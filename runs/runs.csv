@@ -23,4 +23,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 006-narrow-outline/seed=1,e693dd9,place,-54.7,-54.7,-7.8,4,,7891.1,50329
 006-narrow-outline/seed=2,e693dd9,place,-103.0,-6480.8,-8.1,0,,7709.4,49246
 006-narrow-outline/seed=3,e693dd9,place,-32.2,-32.2,-8.1,7,,7735.3,48541
+007-clock-tree,c10907d,cts,2.9,0.0,10.0,,,8465.4,55872
+008-routing/eco,c10907d,route (ECO),0.3,0.0,0.3,0,8,,
 009-placement-final-rtl/seed=1,fd491ee,place,32.4,0.0,-8.0,2,,8075.0,50293
