@@ -300,9 +300,16 @@ workload below 1.5 descriptors per cycle, because three quarters of the
 workload's stacks allow a second pass and half allow a third, so this case
 stays open. ``RECIRC_LANES`` = 2 is used.
 
-The project testbench passes all its runs at ``RECIRC_LANES`` = 2, with 1.53
-to 1.57 descriptors per cycle in the workload over five seeds, at most 11
-cycles for one pass and 9 per further pass.
+The project testbench passes all its runs at ``RECIRC_LANES`` = 2 with the
+seeds of the sign-off configuration, with 1.53 to 1.57 descriptors per cycle
+in the workload over five seeds, at most 11 cycles for one pass and 9 per
+further pass. Its collisions run fails on 4 of 10 seeds, where one-bank
+traffic meets table writes to the same bank: a descriptor takes 12 cycles for
+one pass. There two recirculated passes, counted in the admission decision
+but not yet at their bank, tie with the new descriptor's due cycle and arrive
+inside its wait, which the first-pass derivation above does not allow for.
+Counting such passes separately closes that case but costs the workload its
+margin, so it is left open.
 
 Resets
 ------
