@@ -224,20 +224,24 @@ Table access
   Zero. An access takes only a cycle that no lookup wants.
 
 First-pass bank wait
-  At most 3 cycles. Take a descriptor N transferred at edge t on bank b. The
-  decision that raised ``prs_ready`` for cycle t saw at most 2 requests on b.
-  Those can go from cycle t on. Up to 3 older new passes are not yet counted
-  in that decision: the two transferred one cycle earlier, which arbitrate
-  from cycle t + 1, and the other lane's descriptor of N's own cycle, which
-  arbitrates with N from t + 2. With one grant per cycle from cycle t, N is
-  granted by cycle t + 5, three cycles after its cycle 2. A recirculated pass
-  that reaches b later but is due no later than t must belong to a descriptor
-  admitted at t - 9 or earlier whose earlier waits reached 4 cycles, which
-  the bounds exclude. The ingress buffer adds nothing on top: a head waits
-  only while the pass ahead of it in its lane waits for a bank, and that pass
-  is one of the requests counted above. A fresh pass also yields its lane to
-  an older retry pass of the same lane on another bank; this is not counted
-  above, and it never met a full bank in the runs below.
+  At most 3 cycles while at most one of the known requests is a recirculated
+  pass. Take a descriptor N transferred at edge t on bank b. The decision
+  that raised ``prs_ready`` for cycle t saw at most 2 requests on b. First
+  passes among them can go from cycle t on. Up to 3 older new passes are not
+  yet counted in that decision: the two transferred one cycle earlier, which
+  arbitrate from cycle t + 1, and the other lane's descriptor of N's own
+  cycle, which arbitrates with N from t + 2. With one grant per cycle, N is
+  granted by cycle t + 5, three cycles after its cycle 2. A known
+  recirculated pass may reach b only in cycle t + 2, and two of them due no
+  later than N push N to t + 6; this is the case that the collisions run
+  finds below. A recirculated pass that becomes known after the decision and
+  is due no later than t must belong to a descriptor admitted at t - 9 or
+  earlier whose earlier waits reached 4 cycles. The ingress buffer adds
+  nothing on top: a head waits only while the pass ahead of it in its lane
+  waits for a bank, and that pass is one of the requests counted above. A
+  fresh pass also yields its lane to an older retry pass of the same lane on
+  another bank; this is not counted above, and it never met a full bank in
+  the runs below.
 
 Egress
   Zero for a result that arrives with no cycle left, as long as at most two
