@@ -45,7 +45,10 @@ open until that test or run has passed on the design as it stands.
        back, context bursts) and ``collisions`` with seeds 1 and 2 (table
        writes on busy banks); the workload and latency runs at
        ``RECIRC_LANES`` 1 and 3 (``make bench-lanes``).
-     - closed at ``RECIRC_LANES`` 2 and 3; 1 misses and is not used
+     - open: the committed seeds pass at ``RECIRC_LANES`` 2 and 3, but
+       ``collisions`` fails on seeds 3, 5, 6 and 7 of 10 (12 cycles); the
+       arbiter serves the earliest due pass instead of the fixed class
+       order (*Sanglier-LFIB pipeline*); 1 lane misses and is not used
    * - R3
      - A recirculated descriptor read context 37 one cycle after an APB
        write to entry 37 was posted, and used the old label space.
@@ -148,7 +151,9 @@ open until that test or run has passed on the design as it stands.
        known.
      - Bench run ``latency`` (every first label names context 0), at
        ``RECIRC_LANES`` 1, 2 and 3; the throughput figure at each value.
-     - closed at ``RECIRC_LANES`` 2 and 3; three-pass streams over one context half stay open (*Sanglier-LFIB pipeline*)
+     - open: the context-0 burst meets its bounds at ``RECIRC_LANES`` 2 and
+       3, but bursts over different contexts of one half reach 21 to 22
+       cycles for two passes on some seeds (*Sanglier-LFIB pipeline*)
    * - S2
      - For the stack A, B, C, a swap of A to X in one pass and a context
        entry for A followed by a swap of B to X gave the same result

@@ -60,11 +60,21 @@ Open items
 - Placement of the final RTL (run 009, +32.4 ps) was made at seed 1 only.
   The narrow outline was last placed on the older RTL, where it missed the
   -44 ps target at every seed (run 006).
-- A three-pass descriptor whose passes name different contexts of one
-  context table half can exceed the third-pass bound (29 cycles) by up to 3
-  cycles, found by a directed probe (*Sanglier-LFIB pipeline*, "Results by
-  RECIRC_LANES"). Admission limits that close it cut the workload below 1.5
-  descriptors per cycle. The bench does not include this case.
+- The latency bounds are not guaranteed for every traffic pattern. The
+  `collisions` run fails on seeds 3, 5, 6 and 7 of 10 (a one-pass descriptor
+  takes 12 cycles when two recirculated passes and table writes meet one
+  bank); the committed runs use seeds 1 and 2, which pass. Bursts of
+  recirculating descriptors over different contexts of one context table
+  half reach 21 to 22 cycles for two passes (bound 20) on some seeds, and
+  three-pass streams exceed 29 by up to 3 cycles. Admission limits that close
+  these cases cut the workload below 1.5 descriptors per cycle, whose margin
+  is already thin (1.53 to 1.57 over five seeds). See *Sanglier-LFIB
+  pipeline*, "Results by RECIRC_LANES".
+- The bank arbiter serves the pass that is due first (admission stamp plus 9
+  cycles per earlier pass) rather than the plan's fixed order of table
+  access, recirculation, then new requests, and a table access takes only a
+  cycle that no lookup wants. This departs from the plan and has not been
+  through a design review.
 - `RECIRC_LANES` = 1 misses the recirculation bound in the `latency` and
   `collisions` runs (see the table), so it is not used; 2 is the default and
   3 also meets every bench bound. At 1 and 3 lanes only the workload,
