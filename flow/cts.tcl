@@ -250,12 +250,13 @@ proc settle {inst x y} {
   dict set settled $inst [list $row_y $from [expr {$from + $width}]]
 }
 
-# A buffer of the branches
+# A buffer of the branches, and the net it drives; a cell and a net of one name stop the sign-off's netlist
+# reader.
 proc branch_buffer {name cell x y input} {
   set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] $name]
   settle $buffer $x $y
   [$buffer findITerm A] connect $input
-  set output [odb::dbNet_create $::block $name]
+  set output [odb::dbNet_create $::block ${name}_net]
   [$buffer findITerm Y] connect $output
   $buffer setDoNotTouch 1
   return $buffer

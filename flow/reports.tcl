@@ -69,6 +69,8 @@ proc report_stage {stage} {
     }
   }
   puts $summary [format "standard cells %d, area %.1f um2, SLVT %d (%.1f%%)" $cells $area $slvt [expr {100.0 * $slvt / $cells}]]
+  with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
+  puts $summary "slew and capacitance violations [regexp -all {VIOLATED} $limits]"
   close $summary
 
   # Worst paths: setup at SS, hold at FF

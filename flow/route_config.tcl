@@ -32,8 +32,9 @@ set route(extract_options) {}
 set route(fillers) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ECO
-# Sign-off's extraction read hold up to 4 ps and scan-in slews up to 23% worse than the router's on the first
-# routed base, so the ECO keeps that much in hand.
+# Sign-off's extraction read hold up to 4 ps and slews up to 23% worse than the router's on the routed base,
+# so the ECO keeps that much in hand, in up to eco(rounds) rounds.
+set eco(rounds) 3
 set eco(setup_margin) 0
 set eco(hold_margin) 5
 set eco(slew_margin) 25
