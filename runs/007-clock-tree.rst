@@ -22,7 +22,7 @@ Hold, SS and FF                        +10.3 ps, +10.0 ps
 Register latency, SS                   279.8 to 313.9 ps, mean 297.8
 Register latency, FF                   169.7 to 207.0 ps, mean 187.3
 Farthest register from the mean        18.0 ps (SS), 19.7 ps (FF)
-Tree buffers                           1,710, and 41 in the branches
+Tree buffers                           1,710, and 47 in the branches
 Standard cells                         55,616 (8,410.4 um2), 48,270 placed
 Run time, peak memory                  about 2 min, 1.6 GB on 8 threads
 ====================================== =========================

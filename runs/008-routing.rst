@@ -5,42 +5,55 @@
 channel* (run 007, same placement) through ``flow/route.tcl`` (a global route
 that must end without overflow, the antenna check, detailed routing, fill of
 every row, and the routed timing at SS and FF on extracted wires),
-``flow/eco.tcl`` (repair on the routed wires and a route of what changed) and
-``flow/finish.tcl`` (database, DEF, netlist), then merges the GDS in KLayout
-and draws the picture. From the placed database it took 432 s and 3.1 GB at
-most on 8 threads, 138 s of it in detailed routing.
+``flow/eco.tcl`` (repair on the routed wires and a route of what changed, in
+up to three rounds) and ``flow/finish.tcl`` (database, DEF, netlist), then
+merges the GDS in KLayout and draws the picture. From the placed database it
+took 17 minutes and 3.6 GB at most on 8 threads: 2 for the tree, 4 for
+routing (138 s of detailed routing), 8 for the three ECO rounds, each of
+which routes the whole die again for a few nets.
 
 Result
 ------
 
-================================ ============ ============ =========== =========== ==========
-Stage                            Setup, SS    TNS          Hold, SS    Hold, FF    Violations
-================================ ============ ============ =========== =========== ==========
+================================ ============ ============ =========== =========== ========== =====
+Stage                            Setup, SS    TNS          Hold, SS    Hold, FF    Violations Slews
+================================ ============ ============ =========== =========== ========== =====
 Clock tree (placement estimate)  +15.0 ps     0            +10.3 ps    +10.0 ps
 Global route (estimate)          -48.5 ps     -3,453 ps    -26.9 ps    -20.0 ps    0 overflow
 Routed, extracted                -9.3 ps      -49.6 ps     -22.3 ps    -11.1 ps    6
-After the ECO                    +0.3 ps      0            +0.6 ps     +0.3 ps     8
-================================ ============ ============ =========== =========== ==========
+ECO, one round, no margins       +0.3 ps      0            +0.6 ps     +0.3 ps     8
+ECO, three rounds, margins       +1.1 ps      0            +5.9 ps     +4.6 ps     9          4
+================================ ============ ============ =========== =========== ========== =====
 
-The ECO resized 14 cells for setup and added 40 hold buffers, took up the
-wires of 38 nets and routed them again in 66 s. On the routed wires the registers lie
-270.6 to 340.6 ps at SS, 40.3 ps from the mean, against 18.0 ps on the
-placement. Every macro input meets hold at FF with 30.7 to 90.7 ps to spare.
-Figures on the SRAMs' paths rest on their typical-only views and are
-estimates.
+The first ECO round resized 147 cells and added 183 hold buffers, and took up
+the wires of 185 nets; the second and third took up 12 and 3. On the routed
+wires the registers lie 270.5 to 340.8 ps at SS, 40.1 ps from the mean,
+against 18.0 ps on the placement. Every macro input meets hold at FF with
+24.2 to 90.7 ps to spare. Figures on the SRAMs' paths rest on their
+typical-only views and are estimates.
 
-The eight violations that the router leaves are all at macro edges::
+The margins and rounds came from sign-off (*Sign-off of the first routed
+base*): with one round and no margins it read hold up to 3.6 ps short and
+seven scan-in slews up to 395 ps, against the 320 ps limit. A slew margin
+alone made it worse, 12 pins up to 560 ps, because the buffers that repair
+put in got wires that detour through the east column: 44 to 49 fF for a hop
+of 20 to 65 um. The rounds take those wires as routed; four pins remain over
+the limit in the router's extraction, two of them scan-in pins at 617 and
+478 ps behind such detours near the south end of the east column.
+
+The violations that the router leaves are at macro edges, all but one::
 
   Metal Spacing  u_crossbar.gen_bank[1].u_bank.u_ram, gen_bank[2]  (71.522, 28.320) - (71.550, 194.920) M4
   Metal Spacing  net _10504_, u_recirc.gen_half[1].u_context.u_ram  (17.716, 68.928) - (17.800, 68.976) M4
   Short          net _10504_, VSS                                   (17.716, 68.976) - (17.752, 69.000) M4
 
 Three are the M4 obstructions of the banks that stand back to back (1 and 2,
-3 and 4, 5 and 6), placed 28 nm apart. The others are pins in the bottom
-corner of a small table that sits on the one below it, where the router can
-reach the pin only along the lower table's edge (DRT-9934 names the three
-pins). Both are for the floorplan: banks that abut or stand the M4 spacing
-apart, and a gap between stacked tables.
+3 and 4, 5 and 6), placed 28 nm apart; sign-off does not count these. Five
+are pins in the bottom corner of a small table that sits on the one below
+it, where the router can reach the pin only along the lower table's edge
+(DRT-9934 names the three pins). Both are for the floorplan: banks that abut
+or stand the M4 spacing apart, and a gap between stacked tables. The ECO's
+routes added one short on M6 at the east edge of bank 7.
 
 ``pictures/008-route.png`` shows the final layout, drawn by ``make final``
 (``flow/picture.tcl`` on the final DEF).

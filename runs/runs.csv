@@ -23,6 +23,12 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 006-narrow-outline/seed=1,e693dd9,place,-54.7,-54.7,-7.8,4,,7891.1,50329
 006-narrow-outline/seed=2,e693dd9,place,-103.0,-6480.8,-8.1,0,,7709.4,49246
 006-narrow-outline/seed=3,e693dd9,place,-32.2,-32.2,-8.1,7,,7735.3,48541
-007-clock-tree,c10907d,cts,2.9,0.0,10.0,,,8465.4,55872
-008-routing/eco,c10907d,route (ECO),0.3,0.0,0.3,0,8,,
 009-placement-final-rtl/seed=1,fd491ee,place,32.4,0.0,-8.0,2,,8075.0,50293
+007-clock-tree,4b9214c,cts,15.0,0.0,10.0,0,,8410.4,55616
+007-clock-tree/every-spread-gate-copied,ace5526,cts,2.9,0.0,10.0,0,,8465.4,55872
+008-routing/every-spread-gate-copied,ace5526,route,-67.3,-8770.7,-13.9,0,4812,8465.4,55872
+008-routing,4b9214c,route,-9.3,-49.6,-22.3,0,6,8410.4,55616
+008-routing/eco-three-rounds,4b9214c,eco,1.1,0.0,4.6,0,9,8457.1,56303
+010-signoff-routed-base/every-spread-gate-copied,ace5526,signoff,-51.6,-3655.0,-13.7,,,8465.4,55872
+010-signoff-routed-base/one-eco-round,6540b14,signoff,9.5,0.0,-3.6,,5,8416.8,55702
+010-signoff-routed-base,4b9214c,signoff,10.2,0.0,1.2,,6,8457.1,56303
