@@ -28,8 +28,11 @@ ECO, three rounds, margins       +1.1 ps      0            +5.9 ps     +4.6 ps  
 The first ECO round resized 147 cells and added 183 hold buffers, and took up
 the wires of 185 nets; the second and third took up 12 and 3. On the routed
 wires the registers lie 270.5 to 340.8 ps at SS, 40.1 ps from the mean,
-against 18.0 ps on the placement. Every macro input meets hold at FF with
-24.2 to 90.7 ps to spare. Figures on the SRAMs' paths rest on their
+against 18.0 ps on the placement. The macro clock pins arrive 14 to 72 ps
+ahead of their earliest launching register at SS and 15 to 44 ps at FF, more
+than on the placement (*Clock tree with a branch up each macro channel*):
+the branches run faster on their routes than the M5 estimate gave them.
+Every macro input meets hold at FF with 24.2 to 90.7 ps to spare. Figures on the SRAMs' paths rest on their
 typical-only views and are estimates.
 
 The margins and rounds came from sign-off (*Sign-off of the first routed
