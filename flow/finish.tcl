@@ -11,7 +11,7 @@ set final $build/final
 file mkdir $final
 
 # Database and DEF
-# Both are written before extraction, which drops the router's patches.
+# Both are written before extraction, which drops the router's patches in OpenROAD.
 write_db $final/lfib.odb
 write_def $final/lfib.def
 

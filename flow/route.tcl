@@ -38,8 +38,8 @@ check_placement
 write_db $build/route.odb
 
 # Routed timing
-# The database is written first, since extraction drops the router's patches. Repair on these wires is the
-# ECO stage's, which starts from this database and the SPEF.
+# The database is written first, since OpenROAD's extraction drops the router's patches. Repair on these wires
+# is the ECO stage's, which starts from this database and the SPEF.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$route(extract_options)
 write_spef $build/route.spef
 read_spef $build/route.spef
