@@ -40,17 +40,22 @@ Figures name the commit and the run that made them. Runs are recorded in
 | Starting utilization, narrow | 55% | 54.81% | d7516e1, run 006 |
 | SLVT share | at most 35% of cells | 8.0% after synthesis, 23% placed | fd491ee CI; run 005 |
 | Static IR drop | at most 3% per rail | 0.92% VDD, 1.14% VSS (placed base, estimate) | e693dd9, run 005 |
-| Routed timing, flow's own extraction | 0 ps setup and hold, SS and FF | +0.3 ps setup SS, +0.3 / +0.6 ps hold after the routed ECO (RTL of c10907d) | run 008 |
-| Router violations | none | 8, all at macro edges | run 008 |
-| Sign-off (`signoff run` in full) | SIGNOFF PASS | not yet run on a committed build | none |
+| Routed timing, flow's own extraction | 0 ps setup and hold, SS and FF | +1.1 ps setup SS, +5.9 / +4.6 ps hold SS / FF after three ECO rounds (RTL of c10907d) | 4b9214c, run 008 |
+| Router violations | none | 9 after the ECO; sign-off counts 6 rule markers | 4b9214c, runs 008 and 010 |
+| Sign-off (`signoff run` in full, development build of the RTL of c10907d) | SIGNOFF PASS | SIGNOFF FAIL: slack passes (+10.2 ps setup, +1.2 ps hold); routing, lvs, electrical, rtl, structure, crossings and gatesim fail | 4b9214c, run 010 |
 
 Open items
 ----------
 
-- The full `signoff run` has not been run on a build that `make` made from a
-  committed state, so no check beyond the CI groups (lock, design, bench,
-  mutants, and the early constraint and tap checks) has a committed verdict.
-  `make signoff` and the sign-off limits of the outline are not in place yet.
+- The one full `signoff run` (run 010) was made on a development build of
+  the older RTL (c10907d), not on a `make` build of the current commit. It
+  failed routing and lvs (three M4 spacing and two short markers at a small
+  table's bottom-corner pins, one M6 short left by the ECO at bank 7),
+  electrical (two scan-input slews of 572 and 448 ps against 320, six input
+  ports without a buffer), and rtl, structure, crossings and gatesim (an older
+  synthesis; 87 crossings have no `[[crossing]]` entry; 66 unread inputs).
+  `make signoff`, `signoff/pending` and the outline in the limits are not in
+  place yet.
 - Routed layout (run 008) is on the RTL of commit c10907d. The RTL has
   changed since (admission, egress and resolver timing), so the routed
   figures must be made again. Eight router violations are left at macro
