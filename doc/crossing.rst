@@ -37,24 +37,29 @@ when the ``pclk`` side has taken the response. The acknowledge rises with the
 response and falls when the ``clk`` side sees the request low. The held
 registers on each side load only while the other side is not looking at them.
 
-=================== =============== ===================================================
-Signal              Direction       Rule
-=================== =============== ===================================================
-``request``         pclk to clk     flip-flop, into ``lfib_sync``
-``held_write``,     pclk to clk     loaded in the cycle that the request rises and
-``held_address``,                   unchanged until the next transfer; copied on the
-``held_wdata``                      ``clk`` side through a clock gate opened by the
-                                    synchronized request's rising edge
-``acknowledge``     clk to pclk     flip-flop, into ``lfib_sync``
-``response_error``, clk to pclk     loaded in the cycle that the acknowledge rises and
-``response_data``                   unchanged until the next response; taken into
-                                    ``apb_prdata`` and ``apb_pslverr`` through a select
-                                    on the synchronized acknowledge
-=================== =============== ===================================================
+=================== =============== ============= ===================================================
+Signal              Direction       Scheme        Rule
+=================== =============== ============= ===================================================
+``request``         pclk to clk     synchronizer  flip-flop, into ``lfib_sync``
+``held_write``,     pclk to clk     qualified     loaded in the cycle that the request rises and
+``held_address``,                                 unchanged until the next transfer; copied on the
+``held_wdata``                                    ``clk`` side through a clock gate opened by the
+                                                  synchronized request's rising edge
+``acknowledge``     clk to pclk     synchronizer  flip-flop, into ``lfib_sync``
+``response_error``, clk to pclk     qualified     loaded in the cycle that the acknowledge rises and
+``response_data``                                 unchanged until the next response; taken into
+                                                  ``apb_prdata`` and ``apb_pslverr`` through a select
+                                                  on the synchronized acknowledge
+=================== =============== ============= ===================================================
 
-No other signal crosses. Each path from a ``pclk`` register into a ``clk``
-register, or back, has no logic on it except the select in front of
-``apb_prdata`` and ``apb_pslverr``.
+No other signal crosses between the clocks. Each path from a ``pclk``
+register into a ``clk`` register, or back, has no logic on it except the select
+in front of ``apb_prdata`` and ``apb_pslverr``.
+
+The scheme is the one that the sign-off configuration gives each row. The raw
+resets ``rst_n`` and ``presetn`` are listed there as reset crossings in
+``func``, because they reach nothing but the first stages of their
+synchronizers (see "Scan and synchronizers").
 
 A transfer goes as follows. The ``pclk`` edges are counted from the edge A0
 that samples the setup phase, so the access phase starts at A0.
@@ -270,7 +275,8 @@ Scan and synchronizers
 ----------------------
 
 Every synchronizer is an ``lfib_sync`` instance: the request synchronizer in
-``lfib_apb_core``, the acknowledge synchronizer in ``lfib_apb_port`` and the
-two ``presetn`` synchronizers in ``lfib_control``. Their first stage is the
+``lfib_apb_core``, the acknowledge synchronizer in ``lfib_apb_port``, the
+two ``presetn`` synchronizers in ``lfib_control`` and the ``rst_n``
+synchronizer ``u_rst_sync`` in ``lfib``. Their first stage is the
 register ``first``, which must not end a scan chain. Their flops have no reset,
 because the resets themselves pass through them.

@@ -79,10 +79,65 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
 
+# Unread inputs
 [[allow]]
 what = "unread_input"
-names = ["apb_paddr[1:0]"]
-reason = "APB addresses are word aligned; the byte offset is ignored"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "The register map is word addressed, so the byte offset of the APB address is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "prs_lse[96]", "prs_lse[97]", "prs_lse[98]", "prs_lse[99]", "prs_lse[100]", "prs_lse[101]", "prs_lse[102]", "prs_lse[103]",
+  "prs_lse[104]", "prs_lse[105]", "prs_lse[106]", "prs_lse[107]", "prs_lse[108]", "prs_lse[109]", "prs_lse[110]", "prs_lse[111]",
+  "prs_lse[112]", "prs_lse[113]", "prs_lse[114]", "prs_lse[115]", "prs_lse[116]", "prs_lse[117]", "prs_lse[118]", "prs_lse[119]",
+  "prs_lse[120]", "prs_lse[121]", "prs_lse[122]", "prs_lse[123]", "prs_lse[124]", "prs_lse[125]", "prs_lse[126]", "prs_lse[127]",
+  "prs_lse[224]", "prs_lse[225]", "prs_lse[226]", "prs_lse[227]", "prs_lse[228]", "prs_lse[229]", "prs_lse[230]", "prs_lse[231]",
+  "prs_lse[232]", "prs_lse[233]", "prs_lse[234]", "prs_lse[235]", "prs_lse[236]", "prs_lse[237]", "prs_lse[238]", "prs_lse[239]",
+  "prs_lse[240]", "prs_lse[241]", "prs_lse[242]", "prs_lse[243]", "prs_lse[244]", "prs_lse[245]", "prs_lse[246]", "prs_lse[247]",
+  "prs_lse[248]", "prs_lse[249]", "prs_lse[250]", "prs_lse[251]", "prs_lse[252]", "prs_lse[253]", "prs_lse[254]", "prs_lse[255]",
+]
+reason = "These are stack entry 3 of descriptors 0 and 1. A descriptor makes at most three passes, which look up entries 0 to 2, and results carry only the looked-up entry, so entry 3 stays with the packet"
+
+# APB crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_apb_port.request"]
+to = ["u_control.u_apb_core.u_request_sync.first"]
+reason = "The request is a pclk flip-flop with no logic after it, sampled in clk by the two-flop synchronizer u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_apb_core.acknowledge"]
+to = ["u_control.u_apb_port.u_acknowledge_sync.first"]
+reason = "The acknowledge is a clk flip-flop with no logic after it, sampled in pclk by the two-flop synchronizer u_acknowledge_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_apb_port.held_write", "u_control.u_apb_port.held_address", "u_control.u_apb_port.held_wdata"]
+to = ["u_control.u_apb_core.write", "u_control.u_apb_core.address", "u_control.u_apb_core.wdata"]
+reason = "The held request loads at the pclk edge that raises the request and stays unchanged until the request has fallen and the acknowledge has fallen behind it. The clk side copies it through the clock gate u_request_gate, opened on the rising edge of the request out of u_request_sync, at least two clk edges after the data were launched"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_apb_core.response_error", "u_control.u_apb_core.response_data"]
+to = ["u_control.u_apb_port.apb_pslverr", "u_control.u_apb_port.apb_prdata"]
+reason = "The held response loads at the clk edge that raises the acknowledge and stays unchanged until the next request is served. The pclk side takes it into apb_prdata and apb_pslverr only in the cycle that the acknowledge out of u_acknowledge_sync completes the transfer"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_rst_sync.first"]
+reason = "The raw core reset enters clk only through the two-flop synchronizer u_rst_sync, whose output is the synchronous core reset"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_control.u_presetn_pclk.first", "u_control.u_presetn_clk.first"]
+reason = "The raw APB reset enters each clock only through its own two-flop synchronizer, u_presetn_pclk for the APB side and u_presetn_clk for the clk side of the crossing"
 
 [power]
 workload = "test=workload"
