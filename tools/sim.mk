@@ -26,7 +26,7 @@ VERILATOR_FLAGS := --binary --timing -j $(TB_THREADS) --top-module lfib_tb -Wno-
 VERILATOR_RUN_FLAGS := +verilator+rand+reset+2 +verilator+seed+$(TB_SEED) +verilator+quiet
 POPPY_FLAGS := --top lfib_tb --threads $(TB_THREADS) --seed $(TB_SEED)
 
-.PHONY: bench-verilator bench-sim bench-lanes tb-lanes-one bench-xstate bench-xstate-broken
+.PHONY: bench-verilator bench-sim bench-lanes tb-lanes-one bench-seeds bench-xstate bench-xstate-broken
 
 # Memory models
 # The kit's models OR a write into the old word, which sign-off corrects as well, so the copies store the
@@ -103,6 +103,15 @@ tb-lanes-one:
 	$(call tb_verilate,$(TB_LANES_DIR),$(TB_LANES_FILES))
 	@rm -f $(TB_LANES_DIR)/failed
 	@$(call tb_run_all,$(TB_LANES_DIR),$(LANE_RUNS))
+
+# Contention and workload runs over more seeds than the bench list holds
+SEED_TESTS ?= workload latency collisions
+SEEDS ?= 1 2 3 4 5 6 7 8 9 10
+SEED_RUNS := for test in $(SEED_TESTS); do for seed in $(SEEDS); do echo "+test=$$test +seed=$$seed"; done; done
+bench-seeds: $(TB_MACRO_FILES)
+	$(call tb_verilate,$(TB_BUILD)/seeds,$(TB_DESIGN_FILES))
+	@rm -f $(TB_BUILD)/seeds/failed
+	@$(call tb_run_all,$(TB_BUILD)/seeds,$(SEED_RUNS))
 
 # Four-state run from X: no control output may stay unknown after reset
 XSTATE_RUN := +test=xcheck
