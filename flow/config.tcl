@@ -15,7 +15,9 @@ set floor(west_channel) 6.0
 # North to south; the context tables sit lowest, since their read feeds the row add, arbitration and
 # admission in the same cycle and has the least slack.
 set floor(stack) {fakeram7_256x32 fakeram_256x64}
-set floor(east_column_min) 14.0
+set floor(stack_gap) 1.08
+set floor(east_column_min) 16.0
+set floor(east_column_density) 50
 set floor(mouth_depth) 8.0
 set floor(mouth_overhang) 4.0
 set floor(band_min) 36.0
@@ -37,10 +39,12 @@ set taps(distance) 25
 # Power grid
 set grid(rail_width) 0.018
 set grid(m5_width) 0.12
-# M5 at half the M6 pitch keeps the rail runs short where repair buffers crowd the bank channels.
+# M5 at 2.7 um keeps the rail runs short where repair buffers crowd the bank channels.
 set grid(m5_pitch) 2.7
+# Over the macro row M6 is the only layer that runs east to west; straps at the M7 pitch leave it
+# nearly nine tenths of its tracks.
 set grid(m6_width) 0.288
-set grid(m6_pitch) 5.4
+set grid(m6_pitch) 10.8
 set grid(m7_width) 0.544
 set grid(m7_pitch) 10.8
 # The chip's M8 straps of each net are taken 10.8 um apart, VDD and VSS alternating, and feed the block

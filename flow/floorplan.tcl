@@ -41,20 +41,23 @@ set halo $floor(halo)
 set row {}
 set depth 0.0
 set small_width 0.0
+# A gap between stacked tables keeps each one's corner pins clear of the table below.
 foreach inst $small {
   set width [um [[$inst getMaster] getWidth]]
   set height [um [[$inst getMaster] getHeight]]
   set depth [expr {$depth + $height}]
   lappend row [list $inst 0.0 $depth MY $width $height]
+  set depth [expr {$depth + $floor(stack_gap)}]
   set small_width [expr {max($small_width, $width)}]
 }
-# Banks start on the site grid, so rounding never closes a gap.
+# Each pair's east bank starts on the site grid, so rounding never closes a channel. Pairs abut back to
+# back: a sliver of 28 nm between two banks broke the M4 spacing rule between their obstructions.
 set x [on_site [expr {$small_width + $floor(west_channel)}]]
 foreach {west east} $banks {
   lappend row [list $west $x $bank_height MY $bank_width $bank_height]
   set x [on_site [expr {$x + $bank_width + $floor(bank_channel)}]]
   lappend row [list $east $x $bank_height R0 $bank_width $bank_height]
-  set x [on_site [expr {$x + $bank_width}]]
+  set x [expr {$x + $bank_width}]
 }
 set row_end $x
 
@@ -185,6 +188,15 @@ foreach {west east} [expr {$floor(mouth_depth) > 0 ? $banks : {}}] {
   set west_edge [expr {[um [[$west getBBox] xMax]] - $floor(mouth_overhang)}]
   set east_edge [expr {[um [[$east getBBox] xMin]] + $floor(mouth_overhang)}]
   create_blockage -region [list $west_edge $mouth_bottom $east_edge $mouth_top] -soft
+}
+
+# East column
+# Above the band the column holds mostly the egress pool, whose wires run its whole height; a density cap
+# there leaves room for them, so that they do not spill over bank 7 and crowd the M6 tracks at its edge.
+if {$floor(east_column_density) > 0} {
+  set column_west [expr {$margin + $row_end + $halo}]
+  create_blockage -region [list $column_west $mouth_top [expr {$margin + $core_width}] $core_top] \
+    -max_density $floor(east_column_density)
 }
 
 # Pins

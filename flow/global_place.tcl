@@ -9,6 +9,15 @@ set seed $place(seed)
 if {[info exists ::env(PLACE_SEED)]} {
   set seed $::env(PLACE_SEED)
 }
-global_placement -timing_driven -density $place(density) -random_seed $seed
+# Routability-driven placement swells cells where its trial routes crowd.
+global_placement -timing_driven -routability_driven -density $place(density) -random_seed $seed
+
+# The east column's density cap serves global placement only: legalization reads a capped area as closed,
+# and its taps would then lie under a blockage.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 write_db $build/global_place.odb

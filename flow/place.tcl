@@ -4,6 +4,10 @@ source flow/setup.tcl
 open_stage $build/scan_stitch.odb
 set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
 
+# Port buffers
+# Each input port drives one buffer, so that what the port sees does not follow the logic behind it.
+buffer_ports -inputs
+
 # Repair and legalization
 estimate_parasitics -placement
 repair_design
