@@ -79,6 +79,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
 
+# Egress order registers
+[[retimed]]
+registers = ["u_egress.ahead*"]
+reason = "The order array ahead is declared 24 by 24, but only the pairs j < i are written. The RTL reading keeps 135 registers of the unwritten half, which have no partner in the netlist, and the egress output registers then find no partner either. Synthesis keeps all 276 written pairs under their own names, and the flow's equivalence check proves the stitched netlist equal to the RTL with scan_en at 0"
+
 # Unread inputs
 [[allow]]
 what = "unread_input"
