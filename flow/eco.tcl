@@ -56,6 +56,8 @@ for {set round 1} {$round <= $eco(rounds)} {incr round} {
   check_placement
 
   # New wires for the nets whose pins changed or moved
+  # Repair in incremental mode already drops the wires of the nets that it splits, so a net counts as
+  # touched whether or not it still has a wire.
   set touched 0
   foreach net [signal_nets] {
     set name [$net getName]
@@ -67,8 +69,10 @@ for {set round 1} {$round <= $eco(rounds)} {incr round} {
         break
       }
     }
-    if {$changed && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {$changed} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
       incr touched
     }
   }

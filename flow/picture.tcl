@@ -1,4 +1,5 @@
-# Layout pictures from a DEF, drawn by OpenROAD's viewer: the cells, and the placement density
+# Layout pictures from a DEF, drawn by OpenROAD's viewer: the cells, the placement density and the
+# estimated routing congestion (RUDY, from the cells' pins and nets, without a route)
 
 source flow/setup.tcl
 read_def $::env(PICTURE_DEF)
@@ -7,6 +8,8 @@ read_def $::env(PICTURE_DEF)
 set hidden {{{Nets/Power} false} {{Nets/Ground} false} {{Instances/Physical/*} false}}
 save_image -resolution 0.25 {*}[concat {*}[lmap option $hidden {list -display_option $option}]] \
   $::env(PICTURE_PNG)
-lappend hidden {{Heat Maps/Placement Density} true}
-save_image -resolution 0.4 {*}[concat {*}[lmap option $hidden {list -display_option $option}]] \
-  [file rootname $::env(PICTURE_PNG)]_density.png
+foreach {map suffix} {{Placement Density} density {Estimated Congestion (RUDY)} congestion} {
+  set options [concat $hidden [list [list "Heat Maps/$map" true]]]
+  save_image -resolution 0.4 {*}[concat {*}[lmap option $options {list -display_option $option}]] \
+    [file rootname $::env(PICTURE_PNG)]_$suffix.png
+}

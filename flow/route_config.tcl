@@ -25,7 +25,9 @@ set tree(setup_margin) 0
 set route(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Routing
-set route(signal_layers) M1-M7
+# Signals route on M2 to M7, M1 serving only for pin access: where a net joins two pins of one cell, an M1
+# jog between them broke the V0 width rule (V0.M1.AUX.3) over the cell's own vias.
+set route(signal_layers) M2-M7
 set route(clock_layers) M4-M7
 set route(hold_options) {}
 set route(extract_options) {}
@@ -34,7 +36,7 @@ set route(fillers) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
 # ECO
 # Sign-off's extraction read hold up to 4 ps and slews up to 23% worse than the router's on the routed base,
 # so the ECO keeps that much in hand, in up to eco(rounds) rounds.
-set eco(rounds) 3
+set eco(rounds) 5
 set eco(setup_margin) 0
 set eco(hold_margin) 5
 set eco(slew_margin) 25
