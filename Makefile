@@ -119,7 +119,7 @@ cat build/signoff/$(1).log; \
 [ $$status -eq 0 ] && tail -1 build/signoff/$(1).log | grep -q -E '^SIGNOFF (PASS|OPEN|PARTIAL)'
 endef
 
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 ci-function:
 	$(call signoff_run,ci-function,--only $(CI_FUNCTION_CHECKS))
 
@@ -172,3 +172,31 @@ check-flow-checks: $(BUILD)/scan_stitch.odb
 include checks.mk
 include tools/sim.mk
 include tools/route.mk
+
+# Sign-off
+# The level is rebuilt to GDS, the sign-off command runs in full on it, and the project's own checks run on
+# the final layout and netlist. Only SIGNOFF PASS with every own check passing signs the level off; an OPEN
+# verdict (every miss listed in signoff/pending) still ends this target with a failure. SIGNOFF_RECORD=
+# leaves runs/signoff.csv as it is.
+SIGNOFF_CONFIG ?= signoff/lfib.toml
+SIGNOFF_OUT ?= build/signoff/lfib
+SIGNOFF_RECORD ?= --record
+SIGNOFF_STEPS := check-utilization check-vt check-clock check-scan bench-xstate bench-lanes bench-seeds
+SIGNOFF_SETTINGS = VT_INPUT=$(FINAL)/lfib.def CLOCK_LAYOUT=$(FINAL)/lfib.odb SCAN_NETLIST=$(FINAL)/lfib.v
+
+.PHONY: signoff
+signoff: final
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	@signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
+	status=$$?; \
+	grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF ' $(SIGNOFF_OUT).log; \
+	verdict=$$(tail -1 $(SIGNOFF_OUT).log); \
+	failed=0; \
+	case "$$verdict" in "SIGNOFF PASS"*) [ $$status -eq 0 ] || failed=1 ;; *) failed=1 ;; esac; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step $(SIGNOFF_SETTINGS) || { failed=$$((failed + 1)); echo "== $$step FAILED"; }; \
+	done; \
+	echo "sign-off command: $$verdict"; \
+	echo "own checks and command: $$failed failed"; \
+	[ $$failed -eq 0 ]
