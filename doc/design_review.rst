@@ -46,9 +46,11 @@ open until that test or run has passed on the design as it stands.
        writes on busy banks); the workload and latency runs at
        ``RECIRC_LANES`` 1 and 3 (``make bench-lanes``).
      - open: the committed seeds pass at ``RECIRC_LANES`` 2 and 3, but
-       ``collisions`` fails on seeds 3, 5, 6 and 7 of 10 (12 cycles); the
+       ``collisions`` fails on seeds 3, 5, 6 and 7 of 10 (12 cycles, ``make
+       bench-seeds``); a trial fix met every seed but missed placement
+       timing by 139 ps and was not taken (*Sanglier-LFIB pipeline*); the
        arbiter serves the earliest due pass instead of the fixed class
-       order (*Sanglier-LFIB pipeline*); 1 lane misses and is not used
+       order; 1 lane misses and is not used
    * - R3
      - A recirculated descriptor read context 37 one cycle after an APB
        write to entry 37 was posted, and used the old label space.
@@ -103,7 +105,8 @@ open until that test or run has passed on the design as it stands.
      - Sign-off in ``shift`` at FF; bench run ``both_resets`` from a
        random start; the four-state reset simulation (``make
        bench-xstate``).
-     - open: sign-off in ``shift`` not yet run; the bench and four-state runs pass
+     - closed on run 012: sign-off slack in ``shift`` at SS, TT and FF
+       passes; the bench and four-state runs pass
    * - R8
      - The outline left out macro halos, so 48% came out near 63%; the
        refit strip was taken as 8 um where the free area gives about 10.
@@ -122,7 +125,12 @@ open until that test or run has passed on the design as it stands.
        outlines.
      - Placement density and congestion maps of both outlines, committed
        with the run records.
-     - open: the band is 28 um deep, not 40; no congestion map committed
+     - open: the band is 27 um deep, not 40, because the synthesized cell
+       area (6,427 um2) is below the plan's 8,000, so the core at 48% is
+       lower; the east column above the band is held to 50% in global
+       placement (run 011). Density and estimated congestion maps of the
+       routed base are in ``runs/pictures`` (run 012); none yet for the
+       narrow outline
    * - R10
      - Hold at every fakeram pin needs 63 ps at FF, and a bank clock
        offset built at SS shrinks at FF: about -14 ps before OCV.

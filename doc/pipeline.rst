@@ -311,9 +311,21 @@ further pass. Its collisions run fails on 4 of 10 seeds, where one-bank
 traffic meets table writes to the same bank: a descriptor takes 12 cycles for
 one pass. There two recirculated passes, counted in the admission decision
 but not yet at their bank, tie with the new descriptor's due cycle and arrive
-inside its wait, which the first-pass derivation above does not allow for.
-Counting such passes separately closes that case but costs the workload its
-margin, so it is left open.
+inside its wait, which the first-pass derivation above does not allow for
+(seeds 3 and 5). On seeds 6 and 7 a fresh recirculated pass withdraws its
+request when only its bank matches a posted label write, so the write takes
+that cycle and a two-pass descriptor reaches 21 cycles.
+
+Both causes were closed in a trial: admission counted each bank's
+recirculated passes still on their way by the cycles until they are due,
+and the fresh pass compared the full row with the posted write before it
+gave up its grant. Every collisions seed then passed at 11 and 9 cycles,
+with 1.536 to 1.567 descriptors per cycle over ten workload seeds. The
+trial cost 16% more synthesized cell area (7,484 against 6,427 um2) and
+missed placement timing by 139 ps (TNS -5.7 ns), on paths from the return
+mux into ``prs_ready`` and into the new admission counts, so it was not
+taken into the frozen RTL. It would need the admission count a cycle
+earlier, which changes the credit derivation, and the case stays open.
 
 Resets
 ------

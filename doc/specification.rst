@@ -48,6 +48,27 @@ Throughput                          1.5 descriptors per cycle with labels even o
 The limits that sign-off compares stand in the sign-off limits file of the
 level. The outline joins them once the RTL is frozen.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at its state of commit fd491ee, which is unchanged up to
+the sign-off run of commit daf4e92 (*First sign-off from make signoff*). A
+later RTL change needs a reason from a report, a review finding or a
+failing test, and its commit names that reason. The base outline that the
+layout of that run derived from the frozen netlist, and that joins the
+limits as the goal on the die area, is:
+
+============ ==================== ==============
+Outline      Width x height       Area
+============ ==================== ==============
+Die          231.66 x 196.83 um   45,597.6 um2
+Core         229.50 x 194.67 um   44,676.8 um2
+============ ==================== ==============
+
+The core sits 1.08 um inside the die on every side. The known latency
+misses of the collisions run are not fixed in the frozen RTL
+(*Sanglier-LFIB pipeline*, "Results by RECIRC_LANES").
+
 ``RECIRC_LANES`` is 2. Synthesis gave about 31,000, 39,000 and 43,000 cells at
 1, 2 and 3 lanes (*Trial synthesis at RECIRC_LANES 1, 2 and 3* and the CI
 runs since), and 1 lane misses the recirculation bound. By the synthesized

@@ -93,10 +93,41 @@ otherwise) left no router violation after the ECO, at +1.1 ps setup (SS)
 and +0.2 ps hold (FF) by the flow's own timing, with 57,180 cells
 (8,713.6 um2).
 
+Sign-off of the abutted build
+-----------------------------
+
+``make signoff`` on that build (8 threads; the command alone took 25
+minutes) ended::
+
+  SIGNOFF FAIL lfib (not signed off): 22 passed; failed: rtl, routing, drc,
+  lvs, parasitics, record
+
+=========== ===============================================================
+Check       Cause
+=========== ===============================================================
+routing,    Two nets open at (21.7, 55.4) um: the ECO's third round added a
+lvs,        slew buffer, but repair had already dropped the split net's
+parasitics  wires, so the round counted no touched net and routed nothing
+drc         Two V0.M1.AUX.3 markers (V0 as wide as M1) where an M1 jog joins
+            two pins of one cell (``_65900_`` A2 and A3)
+rtl         The RTL reading keeps 135 registers for the unwritten half of
+            ``u_egress.ahead``; listed under ``[[retimed]]`` since
+record      No row in ``runs/signoff.csv`` (the run was made without
+            ``--record``)
+=========== ===============================================================
+
+The own clock check stopped on the same two open nets (extraction refuses
+them). With every changed net counted in the ECO and signals on M2 to M7
+(global route still clean without M1), the next build had no open net and
+no router violation, and ``routing``, ``lvs``, ``parasitics`` and ``slack``
+passed; ``electrical`` then failed on two pins at 0.52 ns against 0.32
+left by the third round's own buffers, so the ECO now runs up to five
+rounds.
+
 Not checked
 -----------
 
-The sign-off checks above were run on the first of the two, not on the one
-with abutted banks. The clock tree held 4,067
+The first sign-off checks above were run on the build before the banks were
+abutted. The clock tree held 4,067
 hold buffers after the tree stage, 3,124 of them on scan inputs; that was
 counted but not reduced.

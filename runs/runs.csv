@@ -32,3 +32,11 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 010-signoff-routed-base/every-spread-gate-copied,ace5526,signoff,-51.6,-3655.0,-13.7,,,8465.4,55872
 010-signoff-routed-base/one-eco-round,6540b14,signoff,9.5,0.0,-3.6,,5,8416.8,55702
 010-signoff-routed-base,4b9214c,signoff,10.2,0.0,1.2,,6,8457.1,56303
+011-global-route-east-column/east-14,1be0d38,global route,22.0,0.0,9.4,2,,8656.4,56898
+011-global-route-east-column/east-16,1be0d38,global route,7.3,0.0,10.0,14,,8631.9,56651
+011-global-route-east-column/m6-10.8,1be0d38,global route,8.7,0.0,10.0,7,,8631.3,56564
+011-global-route-east-column/east-cap-50,1be0d38,eco,2.2,0.0,5.0,0,3,8732.3,57916
+011-global-route-east-column/abutted,85ddefd,eco,1.1,0.0,0.2,0,0,8713.6,57180
+011-global-route-east-column/abutted-signoff,85ddefd,signoff,3.4,0.0,1.5,,2,8713.6,57180
+011-global-route-east-column/m2-m7-three-eco-rounds,0428e09,eco,1.4,0.0,4.9,0,0,8724.1,57329
+012-signoff-make,daf4e92,signoff,7.0,0.0,2.1,0,0,8724.8,57334

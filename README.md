@@ -11,82 +11,85 @@ context's label space. The block is one flat ASAP7 level, `lfib`, with twelve
 SRAM macros, closed at 889 ps (1.125 GHz) and then refitted into a narrower
 outline.
 
-![Placed layout of the base outline](doc/images/lfib_base_place.png)
+![Placement density of the base outline](doc/images/lfib_base_place.png)
 
-*Base outline after placement (run 009, seed 1, commit fd491ee): the eight
+*Placement density of the base outline (run 012, commit daf4e92): the eight
 label banks in facing pairs along the north edge, the small tables in the west
-column, the lanes in the logic band below.*
+column, the lanes in the logic band below and the east column beside bank 7.*
 
-**State: not signed off.** See "Targets and results" and "Open items".
+**State: not signed off.** The sign-off command passes on the base outline
+(`make signoff`, run 012: SIGNOFF PASS), but two of the project's own checks
+fail on latency bounds (see "Open items" and `signoff/pending`), and the
+narrow outline has not been laid out on the frozen RTL.
+
+**RTL freeze.** The RTL is frozen at its state of commit fd491ee (unchanged
+through daf4e92). A later RTL change needs a reason from a report, a review
+finding or a failing test. The base outline is a die of 231.66 x 196.83 um
+(45,597.6 um2) and a core of 229.50 x 194.67 um (44,676.8 um2), run 012.
 
 Targets and results
 -------------------
 
 Figures name the commit and the run that made them. Runs are recorded in
-`runs/` (table `runs/runs.csv`); "CI" is `make ci` on a clean clone.
+`runs/` (table `runs/runs.csv`, sign-off figures in `runs/signoff.csv`);
+"CI" is `make ci` on a clean clone.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Throughput, workload | at least 1.5 descriptors per cycle | 1.559 | fd491ee, CI bench `workload` |
-| First-pass latency, all eleven runs | at most 11 cycles | 11 | fd491ee, CI bench |
-| Recirculation latency, all eleven runs | at most 9 cycles per further pass | 9.00 | fd491ee, CI bench |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30 (93%), 14 of 20 (70%) | fd491ee, CI mutants |
-| Throughput and latency at `RECIRC_LANES` 1 | as above | 1.612 per cycle; first pass 11; recirculation 10.50 in `latency` and 10.00 in `collisions` (misses, so 1 lane is not used) | ae82e65, `make bench-lanes` |
-| Throughput and latency at `RECIRC_LANES` 3 | as above | 1.609 per cycle; first pass 11; recirculation 9.00 | ae82e65, `make bench-lanes` |
-| Cells at `RECIRC_LANES` 2 | about 50,000 | 40,260 after synthesis (6,427 um2); 50,293 placed (run 009); 55,900 after the clock tree and hold repair on the RTL of c10907d (run 007) | fd491ee CI; runs 009 and 007 |
-| Setup at placement, SS, `func` | no worse than -44 ps (trial netlist target) | +32.4 ps, TNS 0 (seed 1) | fd491ee, run 009 |
-| Setup and hold after the clock tree | 0 ps | +2.9 ps setup SS; +11.4 / +10.0 ps hold SS / FF | run 007 |
-| Starting utilization, base | 48% | 47.87% | 572135c, CI `check-utilization` |
-| Starting utilization, narrow | 55% | 54.81% | d7516e1, run 006 |
-| SLVT share | at most 35% of cells | 8.0% after synthesis, 23% placed | fd491ee CI; run 005 |
-| Static IR drop | at most 3% per rail | 0.92% VDD, 1.14% VSS (placed base, estimate) | e693dd9, run 005 |
-| Routed timing, flow's own extraction | 0 ps setup and hold, SS and FF | +1.1 ps setup SS, +5.9 / +4.6 ps hold SS / FF after three ECO rounds (RTL of c10907d) | 4b9214c, run 008 |
-| Router violations | none | 9 after the ECO; sign-off counts 6 rule markers | 4b9214c, runs 008 and 010 |
-| Sign-off (`signoff run` in full, development build of the RTL of c10907d) | SIGNOFF PASS | SIGNOFF FAIL: slack passes (+10.2 ps setup, +1.2 ps hold); routing, lvs, electrical, rtl, structure, crossings and gatesim fail | 4b9214c, run 010 |
+| Sign-off command, base outline | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, 6 not applicable (lock in a clone, no frozen table, no antenna rules, no rebuilt view, no hardened level, no fault list) | daf4e92, run 012 |
+| Setup, SS 0.63 V 100 C, 5% OCV, `func` | 0 ps or better | +7.0 ps (TT +83.3, FF +120.2); `shift` +4.75 ns | daf4e92, run 012 |
+| Hold, FF and SS, both modes | 0 ps or better | +2.1 ps at FF, +4.9 ps at SS | daf4e92, run 012 |
+| Throughput, workload | at least 1.5 descriptors per cycle | 1.559 (seeds 1 to 10: 1.533 to 1.567) | daf4e92, run 012 and `make bench-seeds` |
+| First-pass latency, bench list | at most 11 cycles | 11 | daf4e92, run 012 |
+| Recirculation latency, bench list | at most 9 cycles per further pass | 9.00 | daf4e92, run 012 |
+| Latency, `collisions` seeds 1 to 10 | 11 and 9 | **miss**: 12 cycles for one pass on seeds 3, 5, 6 and 7; 21 for two passes on seed 6 | daf4e92, run 012 (`make bench-seeds`) |
+| Throughput and latency at `RECIRC_LANES` 1 | as above | **miss**: 1.560 per cycle, but `collisions` 10.00 per further pass, so 1 lane is not used | daf4e92, run 012 (`make bench-lanes`) |
+| Throughput and latency at `RECIRC_LANES` 3 | as above | 1.559 per cycle; first pass 11; recirculation 9.00 | daf4e92, run 012 (`make bench-lanes`) |
+| Coverage | 90% of lines and of branches | 99.86% of lines, 98.89% of branches | daf4e92, run 012 and CI |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 14 of 20 | daf4e92, run 012 and CI |
+| Cells at `RECIRC_LANES` 2 | about 50,000 | 40,260 after synthesis (6,427 um2); 50,363 placed; 57,334 routed (8,724.8 um2) | daf4e92, run 012 |
+| Starting utilization, base | 48% | 47.97% | daf4e92, run 012 (own check) |
+| Starting utilization, narrow | 55% | 54.81% on older RTL | d7516e1, run 006 |
+| SLVT share | at most 35% of cells | 9.6% of routed cells | daf4e92, run 012 (own check) |
+| Clock skew and insertion, `clk` | port skew within 5% of the period | port skew 32.9 ps (limit 44.45); registers 302.9 to 369.1 ps at SS (skew 66.3 ps); each bank clock 51.5 ps (SS) and 18.6 ps (FF) or more ahead of its launching registers | daf4e92, run 012 |
+| Static IR drop | at most 3% per rail | 1.21% (8.5 mV) | daf4e92, run 012 |
+| Routing | M1 to M7, no overflow, no violation | M2 to M7, no global route overflow, 0 router violations, 0 DRC violations in judged rules | daf4e92, run 012 |
+| Scan | every chain shifts | 8 chains, 10,422 flip-flops, 0 wrong bits on the final netlist | daf4e92, run 012 (own check) |
+| Four-state reset run | no control output unknown after reset | passes | daf4e92, run 012 (own check) |
+| Power, workload at TT | none stated | 84.1 mW (macros 75.9 mW) | daf4e92, run 012 |
 
 Open items
 ----------
 
-- The one full `signoff run` (run 010) was made on a development build of
-  the older RTL (c10907d), not on a `make` build of the current commit. It
-  failed routing and lvs (three M4 spacing and two short markers at a small
-  table's bottom-corner pins, one M6 short left by the ECO at bank 7),
-  electrical (two scan-input slews of 572 and 448 ps against 320, six input
-  ports without a buffer), and rtl, structure, crossings and gatesim (an older
-  synthesis; 87 crossings have no `[[crossing]]` entry; 66 unread inputs).
-  `make signoff`, `signoff/pending` and the outline in the limits are not in
-  place yet.
-- Routed layout (run 008) is on the RTL of commit c10907d. The RTL has
-  changed since (admission, egress and resolver timing), so the routed
-  figures must be made again. Eight router violations are left at macro
-  edges: the M4 obstructions of the banks that stand back to back are 28 nm
-  apart, and one small table's bottom pins are reachable only along the table
-  below it. Both are floorplan fixes.
-- Placement of the final RTL (run 009, +32.4 ps) was made at seed 1 only.
-  The narrow outline was last placed on the older RTL, where it missed the
-  -44 ps target at every seed (run 006).
-- The latency bounds are not guaranteed for every traffic pattern. The
-  `collisions` run fails on seeds 3, 5, 6 and 7 of 10 (a one-pass descriptor
-  takes 12 cycles when two recirculated passes and table writes meet one
-  bank); the committed runs use seeds 1 and 2, which pass. Bursts of
-  recirculating descriptors over different contexts of one context table
-  half reach 21 to 22 cycles for two passes (bound 20) on some seeds, and
-  three-pass streams exceed 29 by up to 3 cycles. Admission limits that close
-  these cases cut the workload below 1.5 descriptors per cycle, whose margin
-  is already thin (1.53 to 1.57 over five seeds). See *Sanglier-LFIB
+- The latency bounds are not met for every traffic pattern (own checks
+  `bench-seeds` and `bench-lanes`, listed in `signoff/pending`). The
+  `collisions` run fails on seeds 3, 5, 6 and 7 of 10: a one-pass
+  descriptor takes 12 cycles when two recirculated passes, not yet at their
+  bank, and table writes meet one bank; on seeds 6 and 7 a recirculated pass
+  also gives up its bank to a posted write to another row. A trial fix met
+  every seed with the throughput kept, but cost 16% more cell area and
+  missed placement timing by 139 ps, so it is not in the frozen RTL. Bursts
+  of two-pass descriptors over different contexts of one context table half
+  reach 21 to 22 cycles (bound 20) on some seeds. See *Sanglier-LFIB
   pipeline*, "Results by RECIRC_LANES".
-- The bank arbiter serves the pass that is due first (admission stamp plus 9
-  cycles per earlier pass) rather than the plan's fixed order of table
-  access, recirculation, then new requests, and a table access takes only a
-  cycle that no lookup wants. This departs from the plan and has not been
-  through a design review.
-- `RECIRC_LANES` = 1 misses the recirculation bound in the `latency` and
-  `collisions` runs (see the table), so it is not used; 2 is the default and
-  3 also meets every bench bound. At 1 and 3 lanes only the workload,
-  latency and collisions runs are made (`make bench-lanes`).
-- Coverage is not yet in CI; the RTL is not frozen.
-- The static drop figures are on the placed design with default activity,
-  before the clock tree and hold buffers.
+- `RECIRC_LANES` = 1 misses the recirculation bound in `collisions`
+  (10.00 against 9), so it is not used; 2 is the default and 3 also meets
+  every bench bound.
+- The bank arbiter serves the pass that is due first rather than the plan's
+  fixed order of table access, recirculation, then new requests, and a table
+  access takes only a cycle that no lookup wants. This departs from the plan
+  and has not been through a design review.
+- The narrow outline has not been laid out on the frozen RTL and has no
+  sign-off configuration yet; it was last placed on older RTL (run 006).
+- The logic band is 27 um deep, not the plan's 40, because the synthesized
+  cell area is below the plan's estimate (review row R9).
+- The clock check measures no clock slew, because the constraints set no
+  clock-path slew limit; the sign-off command's `clocks` check read 35.9 ps
+  at worst.
+- The sign-off command's `lock` check is not applicable in a clone without
+  the locked limits beside it; the outline is not yet a goal in the limits.
+- Paths through the macros are timed on their typical-only views, so those
+  figures are estimates.
 
 Building and testing
 --------------------
@@ -95,13 +98,26 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the sign-off command's lock, design and testbench checks (with
-mutants), the layout flow through global placement with its floorplan and
+It runs the sign-off command's lock, design, testbench, coverage and mutant
+checks, the layout flow through global placement with its floorplan and
 scan checks, the equivalence check of the placed netlist against the RTL, the
 sign-off command's early constraint and tap check on the placed design, and
 the project's own checks of utilization and Vt mix with their bad cases. It
 ends with a line `N passed, M failed`; on a clean clone it took 7.6 minutes
 (commit fd491ee, 7 passed, 0 failed).
+
+Sign-off, outside CI:
+
+    make signoff
+
+It rebuilds the level from synthesis to GDS, runs the sign-off command in
+full with `--record` (writing `runs/signoff.csv`), then the project's own
+checks on the final layout: utilization, Vt mix, clock skew and insertion,
+scan shift on the final netlist, the four-state reset run, the workload and
+contention runs at `RECIRC_LANES` 1 and 3, and ten seeds of the contention
+runs (`make bench-seeds`). It passes only on SIGNOFF PASS with every own
+check passing; on a clean clone of daf4e92 it took 35 minutes with 8
+threads (run 012).
 
 Other targets: `make place` (synthesis to placed design), `make cts`,
 `make route` and `make final` (routed database, DEF, netlist, GDS and
