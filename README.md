@@ -45,7 +45,7 @@ Figures name the commit and the run that made them. Runs are recorded in
 | Latency, `collisions` seeds 1 to 10 | 11 and 9 | **miss**: 12 cycles for one pass on seeds 3, 5, 6 and 7; 21 for two passes on seed 6 | daf4e92, run 012 (`make bench-seeds`) |
 | Throughput and latency at `RECIRC_LANES` 1 | as above | **miss**: 1.560 per cycle, but `collisions` 10.00 per further pass, so 1 lane is not used | daf4e92, run 012 (`make bench-lanes`) |
 | Throughput and latency at `RECIRC_LANES` 3 | as above | 1.559 per cycle; first pass 11; recirculation 9.00 | daf4e92, run 012 (`make bench-lanes`) |
-| Coverage | 90% of lines and of branches | 99.86% of lines, 98.89% of branches | daf4e92, run 012 and CI |
+| Coverage | 90% of lines and of branches | 99.86% of lines, 98.89% of branches | daf4e92, run 012; 8fa5866 CI |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 14 of 20 | daf4e92, run 012 and CI |
 | Cells at `RECIRC_LANES` 2 | about 50,000 | 40,260 after synthesis (6,427 um2); 50,363 placed; 57,334 routed (8,724.8 um2) | daf4e92, run 012 |
 | Starting utilization, base | 48% | 47.97% | daf4e92, run 012 (own check) |
@@ -103,8 +103,8 @@ checks, the layout flow through global placement with its floorplan and
 scan checks, the equivalence check of the placed netlist against the RTL, the
 sign-off command's early constraint and tap check on the placed design, and
 the project's own checks of utilization and Vt mix with their bad cases. It
-ends with a line `N passed, M failed`; on a clean clone it took 7.6 minutes
-(commit fd491ee, 7 passed, 0 failed).
+ends with a line `N passed, M failed`; on a clean clone it took 8.3 minutes
+(commit 8fa5866, 7 passed, 0 failed).
 
 Sign-off, outside CI:
 
