@@ -40,3 +40,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 011-global-route-east-column/abutted-signoff,85ddefd,signoff,3.4,0.0,1.5,,2,8713.6,57180
 011-global-route-east-column/m2-m7-three-eco-rounds,0428e09,eco,1.4,0.0,4.9,0,0,8724.1,57329
 012-signoff-make,daf4e92,signoff,7.0,0.0,2.1,0,0,8724.8,57334
+013-narrow-outline-routing/as-committed,8fa5866,route,-79.5,-3214.7,-111.2,0,13118,8648.0,56851
+013-narrow-outline-routing/no-cap,8fa5866,route,-57.5,-298.6,-11.0,0,3287,8640.1,56415
+013-narrow-outline-routing/no-cap-m5-5.4,8fa5866,route,15.9,0.0,-8.0,0,0,8589.8,56138
+013-narrow-outline-routing/no-cap-m5-m6-5.4,8fa5866,global route,20.7,0.0,10.0,3,,8692.2,56767

@@ -20,7 +20,7 @@ column, the lanes in the logic band below and the east column beside bank 7.*
 **State: not signed off.** The sign-off command passes on the base outline
 (`make signoff`, run 012: SIGNOFF PASS), but two of the project's own checks
 fail on latency bounds (see "Open items" and `signoff/pending`), and the
-narrow outline has not been laid out on the frozen RTL.
+narrow outline does not route yet (run 013).
 
 **RTL freeze.** The RTL is frozen at its state of commit fd491ee (unchanged
 through daf4e92). A later RTL change needs a reason from a report, a review
@@ -49,7 +49,7 @@ Figures name the commit and the run that made them. Runs are recorded in
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 14 of 20 | daf4e92, run 012 and CI |
 | Cells at `RECIRC_LANES` 2 | about 50,000 | 40,260 after synthesis (6,427 um2); 50,363 placed; 57,334 routed (8,724.8 um2) | daf4e92, run 012 |
 | Starting utilization, base | 48% | 47.97% | daf4e92, run 012 (own check) |
-| Starting utilization, narrow | 55% | 54.81% on older RTL | d7516e1, run 006 |
+| Starting utilization, narrow | 55% | 54.79% (floorplan of the frozen netlist; not routed) | 8fa5866, run 013 |
 | SLVT share | at most 35% of cells | 9.6% of routed cells | daf4e92, run 012 (own check) |
 | Clock skew and insertion, `clk` | port skew within 5% of the period | port skew 32.9 ps (limit 44.45); registers 302.9 to 369.1 ps at SS (skew 66.3 ps); each bank clock 51.5 ps (SS) and 18.6 ps (FF) or more ahead of its launching registers | daf4e92, run 012 |
 | Static IR drop | at most 3% per rail | 1.21% (8.5 mV) | daf4e92, run 012 |
@@ -79,8 +79,11 @@ Open items
   fixed order of table access, recirculation, then new requests, and a table
   access takes only a cycle that no lookup wants. This departs from the plan
   and has not been through a design review.
-- The narrow outline has not been laid out on the frozen RTL and has no
-  sign-off configuration yet; it was last placed on older RTL (run 006).
+- The narrow outline is not routed. On the frozen netlist it places at
+  +37.6 to +52.8 ps, but with the committed grid detailed routing leaves
+  3,287 to 13,118 violations over context table 0, and the grids that route
+  clean exceed the 3% drop in the east column (run 013). It has no sign-off
+  configuration yet.
 - The logic band is 27 um deep, not the plan's 40, because the synthesized
   cell area is below the plan's estimate (review row R9).
 - The clock check measures no clock slew, because the constraints set no
