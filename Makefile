@@ -172,6 +172,7 @@ check-flow-checks: $(BUILD)/scan_stitch.odb
 include checks.mk
 include tools/sim.mk
 include tools/route.mk
+include tools/views.mk
 
 # Sign-off
 # The level is rebuilt to GDS, the sign-off command runs in full on it, and the project's own checks run on
