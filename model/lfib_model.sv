@@ -1,5 +1,15 @@
 // Reference model of the lookup engine: table images with their write history, and the expected result of a descriptor
+
+// Revision 1 is the RTL with 64-bit context entries and the due-order bank
+// arbiter. Revision 2 holds a context entry in one 32-bit word and gives a
+// recirculated pass the bank before a new pass in its first arbitration cycle.
+`ifndef LFIB_REVISION
+`define LFIB_REVISION 1
+`endif
+
 package lfib_model;
+
+  localparam int REVISION = `LFIB_REVISION;
 
   // Descriptor as offered on the parser interface
   typedef struct packed {
@@ -60,8 +70,15 @@ package lfib_model;
     return word;
   endfunction
 
+  // A context not in use has valid = 0, or from revision 2 a limit of 0
   function automatic logic [63:0] context_word(int base, int limit, int page, bit valid, logic [30:0] spare = '0);
+    if (REVISION >= 2) return {32'd0, space_word(base, valid ? limit : 0, page)};
     return {spare, valid, space_word(base, limit, page)};
+  endfunction
+
+  function automatic bit context_in_use(logic [63:0] entry);
+    if (REVISION >= 2) return entry[24:11] != '0;
+    return entry[32];
   endfunction
 
   function automatic logic [31:0] label_word(logic [2:0] op, logic [19:0] label, logic [8:0] offset);
@@ -384,11 +401,15 @@ package lfib_model;
         context_entry = picked.value;
         pass++;
         outcome.passes = pass;
-        if (!context_entry[32]) begin
+        if (!context_in_use(context_entry)) begin
           lse = descriptor.lse[pass - 1];
-          if (lse[7:0] <= 1 || lse[31:12] >= 20'(context_entry[24:11])
-              || int'(context_entry[10:0]) + int'(lse[25:15]) > 2047) begin
-            return unknown(outcome, "invalid context met with a TTL or range fault in the same pass");
+          if (lse[7:0] <= 1) begin
+            return unknown(outcome, "invalid context met with a TTL fault in the same pass");
+          end
+          // A limit of 0 fails every label, and the context cause stands for it
+          if (REVISION < 2 && (lse[31:12] >= 20'(context_entry[24:11])
+                               || int'(context_entry[10:0]) + int'(lse[25:15]) > 2047)) begin
+            return unknown(outcome, "invalid context met with a range fault in the same pass");
           end
           return raise(outcome, CAUSE_CONTEXT);
         end
