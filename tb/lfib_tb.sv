@@ -28,9 +28,12 @@ package lfib_tb_pkg;
   localparam int IFACE_DISABLED = 'h5C;
   localparam int IFACE_TOP_ROW = 'h3D;
   localparam int IFACE_SWAP = 'hEE;
+  localparam int IFACE_SPREAD = 'h27;
   localparam int MAIN_BASE = 64;
   localparam int OTHER_BASE = 1024;
   localparam int BURST_BASE = 1280;
+  localparam int SPREAD_BASE = 768;
+  localparam int SPREAD_INNER_BASE = 896;
   localparam int BASE_A = 512;
   localparam int BASE_B = 640;
   localparam int NARROW_LIMIT = 40;
@@ -56,6 +59,17 @@ package lfib_tb_pkg;
   localparam int CONTEXT_DEEP = 501;
   localparam int CONTEXT_INVALID = 252;
 
+  // Distinct contexts whose numbers share the low bit. Labels 16..31 of
+  // interface 'h27 name the first sixteen, whose space holds actions at
+  // 16..31 and names the second sixteen at 32..47, whose space is A.
+  function automatic int spread_context(int k);
+    return 4 + 32 * k;
+  endfunction
+
+  function automatic int spread_deep_context(int k);
+    return 8 + 32 * k;
+  endfunction
+
   // Descriptor mixes
   localparam int GEN_NONE = 0;
   localparam int GEN_WORKLOAD = 1;
@@ -66,6 +80,10 @@ package lfib_tb_pkg;
   localparam int GEN_DEEP_BURST = 6;
   localparam int GEN_MIXED_FULL = 7;
   localparam int GEN_ONE_BANK_MIXED = 8;
+  localparam int GEN_SPREAD_BURST = 9;
+  localparam int GEN_DEEP_SHARED = 10;
+  localparam int GEN_DEEP_SPREAD = 11;
+  localparam int GEN_SPREAD_ONE_BANK = 12;
 
   function automatic int main_context(int k);
     return (k < 8) ? CONTEXTS_A[k % 4] : CONTEXTS_B[k % 4];
@@ -113,11 +131,11 @@ package lfib_tb_pkg;
       return beat;
     endfunction
 
-    function int single(descriptor_t descriptor);
+    function int single(descriptor_t descriptor, int lane = 0);
       beat_t beat;
-      beat = make(2'b01, descriptor, descriptor);
+      beat = make(lane ? 2'b10 : 2'b01, descriptor, descriptor);
       beats.push_back(beat);
-      return beat.id0;
+      return lane ? beat.id1 : beat.id0;
     endfunction
 
     function void pair(descriptor_t first, descriptor_t second, output int first_id, output int second_id);
@@ -369,6 +387,15 @@ package lfib_tb_pkg;
         GEN_CONTEXT_BURST: return build(IFACE_BURST, count_at_least(2), 16 + below(16), INNER_ACTION + below(16));
         GEN_MIXED_FULL: return mixed();
         GEN_ONE_BANK_MIXED: return one_bank_mixed();
+        GEN_SPREAD_BURST: return build(IFACE_SPREAD, count_at_least(2), 16 + below(16), INNER_ACTION + below(16));
+        GEN_DEEP_SHARED: return build(IFACE_BURST, count_at_least(3), 16 + below(16), INNER_CONTEXT + below(8),
+                                      INNER_ACTION + below(16));
+        GEN_DEEP_SPREAD: return build(IFACE_SPREAD, count_at_least(3), 16 + below(16), 32 + below(16),
+                                      INNER_ACTION + below(16));
+        GEN_SPREAD_ONE_BANK: begin
+          if (below(2)) return build(IFACE_SPREAD, 2, 16 + below(16), INNER_ACTION + hot_bank + 8 * below(2));
+          return build(IFACE_MAIN, 1, MAIN_ACTION + hot_bank + 8 * below(6));
+        end
         default: return build(IFACE_MAIN, 4, MAIN_CONTEXT + below(16), INNER_CONTEXT + below(8), INNER_ACTION + below(16));
       endcase
     endfunction
@@ -383,7 +410,9 @@ package lfib_tb_pkg;
     return ADDR_SPACE + 18'(iface * 4);
   endfunction
 
+  // One word per context from revision 2, two before it
   function automatic logic [17:0] context_address(int number);
+    if (REVISION >= 2) return ADDR_CONTEXT + 18'(number * 4);
     return ADDR_CONTEXT + 18'(number * 8);
   endfunction
 
@@ -403,7 +432,12 @@ package lfib_tb_pkg;
         index = int'(address[9:2]);
         return 1;
       end
-      if (address >= ADDR_CONTEXT && address < ADDR_CONTEXT + 18'h1000) begin
+      if (REVISION >= 2 && address >= ADDR_CONTEXT && address < ADDR_CONTEXT + 18'h800) begin
+        which = TABLE_CONTEXT;
+        index = int'(address[10:2]);
+        return 1;
+      end
+      if (REVISION < 2 && address >= ADDR_CONTEXT && address < ADDR_CONTEXT + 18'h1000) begin
         which = TABLE_CONTEXT;
         index = int'(address[11:3]);
         upper = address[2];
@@ -425,6 +459,13 @@ package lfib_tb_pkg;
       return version.value[31:0];
     endfunction
   endclass
+
+  // Bank conflicts of a recirculated pass and a new pass in its cycle 2, by
+  // the pass granted, as the arbiter monitor counts them when it is compiled in
+  bit arbiter_monitor_on = 0;
+  int conflicts_to_recirculated = 0;
+  int conflicts_to_new = 0;
+  int conflicts_to_neither = 0;
 
   function automatic string describe_descriptor(descriptor_t descriptor);
     return $sformatf("iface %0d count %0d lse %h %h %h %h", descriptor.iface, descriptor.count,
@@ -945,6 +986,7 @@ module lfib_tb;
   event apb_setup_event;
   longint apb_setup_cycle = 0;
   longint apb_done_cycle = 0;
+  longint apb_access_cycle = 0;
   int presetn_recent = 0;
 
   // Completer outputs, checked at every pclk edge once reset has acted
@@ -1013,9 +1055,9 @@ module lfib_tb;
         apb_pwrite = request.write;
         apb_paddr = request.address;
         apb_pwdata = request.wdata;
-        if (request.write && is_table && (which != TABLE_CONTEXT || upper)) begin
-          model.write_open(which, index, (which == TABLE_CONTEXT) ? {request.wdata, model.staging} : {32'd0, request.wdata},
-                           cycle);
+        if (request.write && is_table && (which != TABLE_CONTEXT || upper || REVISION >= 2)) begin
+          model.write_open(which, index, (which == TABLE_CONTEXT && REVISION < 2) ? {request.wdata, model.staging}
+                                                                                  : {32'd0, request.wdata}, cycle);
           opened = 1;
         end
 
@@ -1030,6 +1072,7 @@ module lfib_tb;
           forever begin
             @(posedge pclk);
             access_cycles++;
+            if (access_cycles == 1) apb_access_cycle = cycle;
             if (presetn !== 1'b1) begin
               outcome.abandoned = 1;
               break;
@@ -1059,7 +1102,7 @@ module lfib_tb;
       if (!outcome.abandoned) begin
         if (opened) model.write_close(which, index, !outcome.error, cycle);
         if (request.write && !outcome.error) begin
-          if (is_table && which == TABLE_CONTEXT && !upper) model.staging = request.wdata;
+          if (REVISION < 2 && is_table && which == TABLE_CONTEXT && !upper) model.staging = request.wdata;
           if (word == ADDR_INJECT_DATA) model.inject_data = request.wdata;
           if (word == ADDR_INJECT_CHECK) model.inject_check = request.wdata[6:0];
           if (word == ADDR_CONTROL && request.wdata[0]) model.clear_counters(in_flight_count == 0 && !driver_busy());
@@ -1147,7 +1190,7 @@ module lfib_tb;
 
   task automatic write_context(int number, logic [63:0] word);
     apb_write(context_address(number), word[31:0]);
-    apb_write(context_address(number) + 4, word[63:32]);
+    if (REVISION < 2) apb_write(context_address(number) + 4, word[63:32]);
   endtask
 
   task automatic program_standard_tables();
@@ -1190,12 +1233,20 @@ module lfib_tb;
     end
   endtask
 
-  // Interface 4 names context 0 on every label, for the context bursts
+  // Interface 'h14 names context 0 on every label, interface 'h27 a context of its own on each
   task automatic program_burst_tables();
     write_space(IFACE_BURST, BURST_BASE, 4096, PAGE_BURST);
     write_context(0, context_word(BASE_A, 4096, 'h0E, 1));
     for (int label = 16; label < 32; label++) begin
       write_label(label_index(BURST_BASE, 20'(label)), stim.context_entry_word(0));
+    end
+    write_space(IFACE_SPREAD, SPREAD_BASE, 4096, PAGE_BURST);
+    for (int k = 0; k < 16; k++) begin
+      write_context(spread_context(k), context_word(SPREAD_INNER_BASE, 4096, 'h20 + k, 1));
+      write_context(spread_deep_context(k), context_word(BASE_A, 4096, 'h40 + k, 1));
+      write_label(label_index(SPREAD_BASE, 20'(16 + k)), stim.context_entry_word(spread_context(k)));
+      write_label(label_index(SPREAD_INNER_BASE, 20'(INNER_ACTION + k)), stim.action_word());
+      write_label(label_index(SPREAD_INNER_BASE, 20'(32 + k)), stim.context_entry_word(spread_deep_context(k)));
     end
   endtask
 
@@ -1277,7 +1328,7 @@ module lfib_tb;
     if (!latency_of.exists(id)) begin
       fail({what, ": no result"});
     end else if (latency_of[id] != cycles) begin
-      fail($sformatf("%s: latency %0d, expected %0d uncontended", what, latency_of[id], cycles));
+      fail($sformatf("%s: latency %0d, expected %0d", what, latency_of[id], cycles));
     end
   endtask
 
@@ -1329,6 +1380,11 @@ module lfib_tb;
       if (background_kind == 1) begin
         // Writes to rows of the hot bank that no lookup reads
         apb_access(1, label_address((1900 + stim.below(140)) * 8 + stim.hot_bank), stim.word(), data, error, abandoned);
+      end else if (background_kind == 3) begin
+        // The contexts that the hot bank's passes read, rewritten unchanged
+        int number;
+        number = (choice < 7) ? main_context(stim.hot_bank + 8 * stim.below(2)) : CONTEXT_DEEP;
+        write_context(number, model.latest(TABLE_CONTEXT, number).value);
       end else if (background_kind == 2) begin
         // Entries that no lookup reads, and register reads
         if (choice < 5) apb_access(1, label_address(15000 + stim.below(1000)), stim.word(), data, error, abandoned);
@@ -1442,15 +1498,30 @@ module lfib_tb;
     // Space and context words
     write_space(200, 1234, 5678, 'h5A);
     read_table_expect(space_address(200), "SPACE");
-    write_context(300, context_word(111, 2222, 'h33, 1, 31'h5555_1234));
-    read_table_expect(context_address(300), "CONTEXT lower word");
-    read_table_expect(context_address(300) + 4, "CONTEXT upper word");
-    apb_write(context_address(300), space_word(7, 8, 9));
-    read_table_expect(context_address(300), "CONTEXT lower word after a staged write");
-    read_table_expect(context_address(300) + 4, "CONTEXT upper word after a staged write");
-    apb_write(context_address(300) + 4, 32'h0F0F_0F0E);
-    read_table_expect(context_address(300), "CONTEXT lower word from the staging register");
-    read_table_expect(context_address(300) + 4, "CONTEXT upper word written");
+    if (REVISION >= 2) begin
+      // One word per entry: neighbours keep their words, and the old upper half is unlisted
+      write_context(300, context_word(111, 2222, 'h33, 1));
+      write_context(301, context_word(7, 8, 9, 1));
+      write_context(299, context_word(10, 0, 11, 0));
+      read_table_expect(context_address(300), "CONTEXT");
+      read_table_expect(context_address(301), "CONTEXT beside another");
+      read_table_expect(context_address(299), "CONTEXT with limit 0");
+      write_context(511, context_word(2047, 16383, 'h7F, 1));
+      read_table_expect(context_address(511), "last CONTEXT");
+      read_table_expect(context_address(300), "CONTEXT after a write to another entry");
+      apb_expect_refused(0, ADDR_CONTEXT + 18'h800, '0);
+      apb_expect_refused(1, ADDR_CONTEXT + 18'hFFC, stim.word());
+    end else begin
+      write_context(300, context_word(111, 2222, 'h33, 1, 31'h5555_1234));
+      read_table_expect(context_address(300), "CONTEXT lower word");
+      read_table_expect(context_address(300) + 4, "CONTEXT upper word");
+      apb_write(context_address(300), space_word(7, 8, 9));
+      read_table_expect(context_address(300), "CONTEXT lower word after a staged write");
+      read_table_expect(context_address(300) + 4, "CONTEXT upper word after a staged write");
+      apb_write(context_address(300) + 4, 32'h0F0F_0F0E);
+      read_table_expect(context_address(300), "CONTEXT lower word from the staging register");
+      read_table_expect(context_address(300) + 4, "CONTEXT upper word written");
+    end
 
     // LABEL_CHECK holds the last LABEL read through other reads and writes
     apb_read_expect(ADDR_LABEL_CHECK, 32'(label_check_expected), 32'h7F, "LABEL_CHECK after other accesses");
@@ -1686,6 +1757,23 @@ module lfib_tb;
       offers.pair(stim.mixed(), stim.mixed(), first, second);
     end
     check_counters("exception counters");
+
+    // Stacks of 5 to 7 entries end in pass 1, so they count in neither pass
+    // window, and beside one-pass lookups on rotating banks whose stacks
+    // allow a second pass admission never holds a pair back
+    wait_idle();
+    repeat (20) @(posedge clk);
+    for (int k = 0; k < 200; k++) begin
+      offers.pair(stim.build(IFACE_MAIN, 2, MAIN_ACTION + 8 * (k % 6) + k % 8),
+                 stim.build(IFACE_MAIN, 5 + k % 3, 16 + k % 8, 17, 18), first, second);
+      if (k == 0) id = first;
+    end
+    wait_idle();
+    if (accepted_of[second] - accepted_of[id] != 199) begin
+      fail($sformatf("200 pairs with stack faults on lane 1 took %0d cycles to admit, not 200",
+                     accepted_of[second] - accepted_of[id] + 1));
+    end
+    check_counters("stack faults at full rate");
   endtask
 
   //--------------------------------------------------------------------------
@@ -1716,10 +1804,38 @@ module lfib_tb;
     expect_latency(second, 8, "pair on two banks, lane 1");
   endtask
 
+  // A second pass in its cycle 8 and a new pass in its cycle 2 ask for one
+  // bank in the same cycle. Uncontended they take 14 and 8 cycles, so the
+  // latencies show which went first: from revision 2 the recirculated pass.
+  task automatic recirculation_meets_new_pass();
+    int first;
+    int second;
+    int expected_first;
+    int expected_second;
+    expected_first = (REVISION >= 2) ? 14 : 15;
+    expected_second = (REVISION >= 2) ? 9 : 8;
+    for (int bank = 0; bank < 8; bank++) begin
+      wait_idle();
+      repeat (20) @(posedge clk);
+      first = offers.single(stim.build(IFACE_MAIN, 2, MAIN_CONTEXT + (bank + 1) % 8, INNER_ACTION + bank + 8 * (bank % 2)));
+      offers.idle(5);
+      second = offers.single(stim.build(IFACE_MAIN, 1, MAIN_ACTION + 8 * (bank % 6) + bank));
+      wait_idle();
+      if (accepted_of[second] - accepted_of[first] != 6) begin
+        fail($sformatf("bank %0d: new pass accepted %0d cycles after the two-pass descriptor, not 6", bank,
+                       accepted_of[second] - accepted_of[first]));
+      end
+      expect_latency(first, expected_first, $sformatf("second pass against a new pass on bank %0d", bank));
+      expect_latency(second, expected_second, $sformatf("new pass against a second pass on bank %0d", bank));
+    end
+  endtask
+
   task automatic test_latency();
     program_standard_tables();
     program_burst_tables();
     check_uncontended();
+    phase("recirculated pass meets a new pass");
+    recirculation_meets_new_pass();
 
     // Every label on one bank, then one label back to back
     stim.hot_bank = 3;
@@ -1729,13 +1845,36 @@ module lfib_tb;
     run_traffic(GEN_ONE_LABEL, 300);
     wait_idle();
 
-    // Context bursts into an idle engine: every first label names context 0
+    // Context bursts into an idle engine: two passes on one context, then on
+    // distinct contexts of one low bit
+    phase("two-pass bursts");
     for (int burst = 0; burst < 3; burst++) begin
       run_traffic(GEN_CONTEXT_BURST, 24 + 8 * burst);
       wait_idle();
       repeat (30) @(posedge clk);
     end
+    for (int burst = 0; burst < 3; burst++) begin
+      run_traffic(GEN_SPREAD_BURST, 24 + 8 * burst);
+      wait_idle();
+      repeat (30) @(posedge clk);
+    end
+
+    // Second passes delayed by the context reads meet first passes on their bank
+    stim.hot_bank = 1;
+    for (int burst = 0; burst < 4; burst++) begin
+      run_traffic(GEN_SPREAD_ONE_BANK, 60);
+      wait_idle();
+      repeat (30) @(posedge clk);
+    end
+
+    // Three passes: a shared context for both later passes, one shared
+    // context for the last, and distinct contexts for both
+    phase("three-pass bursts");
+    run_traffic(GEN_DEEP_SHARED, 40);
+    wait_idle();
     run_traffic(GEN_DEEP_BURST, 40);
+    wait_idle();
+    run_traffic(GEN_DEEP_SPREAD, 40);
     wait_idle();
     check_counters("latency runs");
   endtask
@@ -1759,10 +1898,11 @@ module lfib_tb;
       int target;
       bit seen_new;
       longint first_new;
+      longint write_access;
       target = (round + 1) % 2;
       wait_idle();
       ids.delete();
-      apb_write(context_address(6), words[target][31:0]);
+      if (REVISION < 2) apb_write(context_address(6), words[target][31:0]);
       fork
         begin
           for (int k = 0; k < 150; k++) begin
@@ -1780,7 +1920,9 @@ module lfib_tb;
         end
         begin
           repeat (25 + round) @(posedge clk);
-          apb_write(context_address(6) + 4, words[target][63:32]);
+          if (REVISION >= 2) apb_write(context_address(6), words[target][31:0]);
+          else apb_write(context_address(6) + 4, words[target][63:32]);
+          write_access = apb_access_cycle;
         end
       join
       wait_idle();
@@ -1791,6 +1933,13 @@ module lfib_tb;
         int page;
         if (!result_of.exists(ids[k])) continue;
         page = int'(result_of[ids[k]].next_hop[15:9]);
+
+        // The write is posted within six clk edges of the first pclk edge of
+        // its access phase, and a second pass that arbitrates after that reads it
+        if (page != pages[target] && accepted_of[ids[k]] >= write_access + 1) begin
+          fail($sformatf("context write race: descriptor accepted %0d cycles into the write's access phase read the old context",
+                         accepted_of[ids[k]] - write_access));
+        end
         if (page == pages[target]) begin
           if (!seen_new) first_new = accepted_of[ids[k]];
           seen_new = 1;
@@ -1833,6 +1982,54 @@ module lfib_tb;
     end
   endtask
 
+  // A TTL fault loses lane 0 to that lane's retry pass and waits in the retry
+  // register. It needs no bank, so a younger pass of lane 1 on the bank of its
+  // label goes at once. The pair and the pass behind it meet on one bank, and
+  // the fault and the younger pass on another.
+  task automatic lane_only_retry();
+    int pair_first;
+    int pair_second;
+    int behind;
+    int fault;
+    int younger;
+    for (int bank = 0; bank < 8; bank++) begin
+      int other;
+      other = (bank + 3) % 8;
+      wait_idle();
+      repeat (20) @(posedge clk);
+      offers.pair(stim.build(IFACE_MAIN, 1, MAIN_ACTION + bank), stim.build(IFACE_MAIN, 1, MAIN_ACTION + 8 + bank),
+                  pair_first, pair_second);
+      behind = offers.single(stim.build(IFACE_MAIN, 1, MAIN_ACTION + 16 + bank));
+      fault = offers.single(stim.build(IFACE_MAIN, 1, MAIN_ACTION + other, 0, 0, 1));
+      younger = offers.single(stim.build(IFACE_MAIN, 1, MAIN_ACTION + 24 + other), 1);
+      wait_idle();
+      if (accepted_of[pair_second] != accepted_of[pair_first] || accepted_of[behind] != accepted_of[pair_first] + 1
+          || accepted_of[fault] != accepted_of[pair_first] + 2 || accepted_of[younger] != accepted_of[pair_first] + 3) begin
+        fail($sformatf("lane-only retry case on bank %0d: beats were not accepted in four consecutive cycles", bank));
+      end
+      expect_latency(pair_first, 8, $sformatf("lane-only retry case on bank %0d, first of the pair", bank));
+      expect_latency(pair_second, 9, $sformatf("lane-only retry case on bank %0d, second of the pair", bank));
+      expect_latency(behind, 9, $sformatf("lane-only retry case on bank %0d, pass behind the pair", bank));
+      expect_latency(fault, 9, $sformatf("lane-only retry case on bank %0d, TTL fault", bank));
+      expect_latency(younger, 8, $sformatf("lane-only retry case on bank %0d, pass on the fault's bank", bank));
+      expect_exception(fault, CAUSE_TTL, "lane-only retry case, TTL fault");
+    end
+  endtask
+
+  // One-bank traffic for 1500 cycles with background writes of the given kind
+  task automatic busy_bank_writes(int kind, int bank);
+    background_kind = kind;
+    stim.hot_bank = bank;
+    background_on = 1;
+    fork
+      background_apb();
+    join_none
+    run_traffic(GEN_ONE_BANK, 1500);
+    background_on = 0;
+    wait_apb_idle();
+    wait_idle();
+  endtask
+
   task automatic test_collisions();
     program_standard_tables();
     phase("uncontended");
@@ -1857,17 +2054,8 @@ module lfib_tb;
 
     // Four-way collisions with table writes to the same bank
     phase("table writes on the busy bank");
-    background_kind = 1;
     for (int round = 0; round < 3; round++) begin
-      stim.hot_bank = 5 - 2 * round;
-      background_on = 1;
-      fork
-        background_apb();
-      join_none
-      run_traffic(GEN_ONE_BANK, 1500);
-      background_on = 0;
-      wait_apb_idle();
-      wait_idle();
+      busy_bank_writes(1, 5 - 2 * round);
     end
     phase("workload with table rewrites");
     background_kind = 0;
@@ -1891,6 +2079,12 @@ module lfib_tb;
 
     phase("context write race");
     context_write_race();
+    phase("lane-only retry");
+    lane_only_retry();
+
+    // The contexts in use rewritten against one-bank traffic
+    phase("context writes on the busy bank");
+    busy_bank_writes(3, 4);
     check_counters("collisions");
   endtask
 
@@ -2265,6 +2459,13 @@ module lfib_tb;
     wait_idle();
     $display("%0d descriptors accepted, %0d results, %0d core resets, %0d APB resets", accepted_total, results_total,
              core_resets, apb_resets);
+    if (arbiter_monitor_on) begin
+      $display("bank conflicts of a recirculated pass and a new pass in its cycle 2: %0d went to the recirculated pass, %0d to the new pass, %0d to neither",
+               conflicts_to_recirculated, conflicts_to_new, conflicts_to_neither);
+      if (REVISION >= 2 && conflicts_to_new > 0) begin
+        fail($sformatf("a new pass in its cycle 2 took the bank from a recirculated pass %0d times", conflicts_to_new));
+      end
+    end
     if (print_figures) begin
       $display("FIGURE first_pass_latency %0d", max_first_pass);
       if (multi_pass_results > 0) begin
