@@ -55,7 +55,8 @@
     "top": "lfib_tb",
     "files": [
       "model/lfib_model.sv",
-      "tb/lfib_tb.sv"
+      "tb/lfib_tb.sv",
+      "tb/lfib_arbiter_monitor.sv"
     ],
     "inc": [],
     "data": [],
