@@ -19,12 +19,15 @@ TB_MACRO_FILES := $(TB_MACROS:%=$(TB_BUILD)/macros/%.v)
 TB_CELL_FILES := tb/cells/ICGx1_ASAP7_75t_L.v
 TB_TOP_FILE ?= rtl/lfib.sv
 TB_RUN_LIST := $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+# Bench defines as design.json gives them, and the arbiter monitor, which only RTL runs can bind
+TB_DEFINES := $(shell $(PYTHON) -c 'import json; print(" ".join("+define+%s=%s" % item for item in (json.load(open("design.json"))["bench"].get("defines") or {}).items()))')
+TB_MONITOR := +define+ARBITER_MONITOR
 
 VERILATOR_FLAGS := --binary --timing -j $(TB_THREADS) --top-module lfib_tb -Wno-fatal -Wno-lint -Wno-style \
-  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-assign unique --x-initial unique
+  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-assign unique --x-initial unique $(TB_DEFINES) $(TB_MONITOR)
 # Random start: registers, memories and undriven variables
 VERILATOR_RUN_FLAGS := +verilator+rand+reset+2 +verilator+seed+$(TB_SEED) +verilator+quiet
-POPPY_FLAGS := --top lfib_tb --threads $(TB_THREADS) --seed $(TB_SEED)
+POPPY_FLAGS := --top lfib_tb --threads $(TB_THREADS) --seed $(TB_SEED) $(TB_DEFINES)
 
 .PHONY: bench-verilator bench-sim bench-lanes tb-lanes-one bench-seeds bench-xstate bench-xstate-broken
 
