@@ -153,16 +153,16 @@ Bits     Field     Meaning
 Context table
 ~~~~~~~~~~~~~
 
-512 entries of 64 bits, indexed by the context number.
+512 entries of 32 bits, indexed by the context number. An entry has the
+layout of a label space entry.
 
 ======== ======= ==============================================================
 Bits     Field   Meaning
 ======== ======= ==============================================================
 [10:0]   base    As in the label space table
-[24:11]  limit   As in the label space table
+[24:11]  limit   As in the label space table. A limit of 0 means that the
+                 context is not in use
 [31:25]  page    As in the label space table
-[32]     valid   The context is in use
-[63:33]  unused  Stored and read back, otherwise ignored
 ======== ======= ==============================================================
 
 Lookup
@@ -214,8 +214,9 @@ Cause Name         Condition
 7     passes       The entry is a context entry and this is pass 3
 1     stack        The entry is a context entry and stack entry p does not exist
                    (p is not below ``prs_count``)
-6     context      The context table entry named by a context entry has valid = 0
-                   (found at the start of pass p + 1)
+6     context      The context table entry named by a context entry has limit 0
+                   (found at the start of pass p + 1, in place of the range
+                   cause that the limit would also raise)
 ===== ============ ================================================================
 
 A single-bit error in any of the 39 stored bits of a label entry is corrected
@@ -238,7 +239,9 @@ reads (label, label space or context table)     write's transfer has ended reads
                                                 descriptor in flight during the transfer may read
                                                 the old or the new entry, except that a
                                                 recirculated pass that arbitrates while the write
-                                                is posted reads the new entry
+                                                is posted reads the new entry. A write is posted
+                                                by the sixth ``clk`` edge after the first ``pclk``
+                                                edge of its access phase
 Two APB writes                                  Performed in the order of their transfers
 An APB read after an APB write                  Returns the written value
 APB against a core reset                        See below: the transfer ends with ``PSLVERR`` and
@@ -272,8 +275,7 @@ Address             Name         Access  Description
                                          correction
 0x10000 to 0x103FC  SPACE[i]     RW      Label space entry ``i = paddr[9:2]``; a write goes
                                          to both copies, a read comes from copy 0
-0x11000 to 0x11FFC  CONTEXT[c]   RW      Context entry ``c = paddr[11:3]``; ``paddr[2]``
-                                         selects bits [31:0] (0) or [63:32] (1)
+0x11000 to 0x117FC  CONTEXT[c]   RW      Context entry ``c = paddr[10:2]``
 0x12000             ID           RO      0x4C464942
 0x12004             STATUS       RO      [5:0] descriptors in flight
 0x12008             INJECT_DATA  RW      Data bits to flip on the next label write
@@ -285,12 +287,8 @@ Address             Name         Access  Description
 0x12040 + 4*k       EXCEPTION[k] RO      Results with exception cause ``k`` (1 to 7)
 =================== ============ ======= ==================================================
 
-A context entry is written in two transfers. A write to the lower word is held
-in a staging register and does not change the table. A write to the upper word
-writes the whole entry, the upper word with the staging register below it. A
-read of either word reads the table. The staging register is cleared by
-neither reset, so after power-up the lower word must be written before the
-upper one.
+A context entry is written in one transfer, which leaves every other entry
+unchanged.
 
 The check bits of a label write are computed from the data, and then the bits
 set in INJECT_DATA and INJECT_CHECK are flipped in the stored word. Both masks
