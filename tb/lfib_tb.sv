@@ -1934,9 +1934,11 @@ module lfib_tb;
         if (!result_of.exists(ids[k])) continue;
         page = int'(result_of[ids[k]].next_hop[15:9]);
 
-        // The write is posted within six clk edges of the first pclk edge of
-        // its access phase, and a second pass that arbitrates after that reads it
-        if (page != pages[target] && accepted_of[ids[k]] >= write_access + 1) begin
+        // The write is posted by the sixth clk edge after the first pclk edge
+        // of its access phase. A second pass arbitrates in cycle 8 at the
+        // earliest, so every descriptor accepted from one cycle before that
+        // pclk edge on arbitrates while the write is posted or later.
+        if (page != pages[target] && accepted_of[ids[k]] >= write_access - 1) begin
           fail($sformatf("context write race: descriptor accepted %0d cycles into the write's access phase read the old context",
                          accepted_of[ids[k]] - write_access));
         end
