@@ -239,9 +239,10 @@ reads (label, label space or context table)     write's transfer has ended reads
                                                 descriptor in flight during the transfer may read
                                                 the old or the new entry, except that a
                                                 recirculated pass that arbitrates while the write
-                                                is posted reads the new entry. A write is posted
-                                                by the sixth ``clk`` edge after the first ``pclk``
-                                                edge of its access phase
+                                                is posted reads the new entry, even when it read
+                                                its context before the write was posted. A write
+                                                is posted by the sixth ``clk`` edge after the
+                                                first ``pclk`` edge of its access phase
 Two APB writes                                  Performed in the order of their transfers
 An APB read after an APB write                  Returns the written value
 APB against a core reset                        See below: the transfer ends with ``PSLVERR`` and
@@ -288,7 +289,8 @@ Address             Name         Access  Description
 =================== ============ ======= ==================================================
 
 A context entry is written in one transfer, which leaves every other entry
-unchanged.
+unchanged. Addresses 0x11800 to 0x11FFC are not mapped, so an access there
+ends with ``PSLVERR``.
 
 The check bits of a label write are computed from the data, and then the bits
 set in INJECT_DATA and INJECT_CHECK are flipped in the stored word. Both masks
