@@ -28,8 +28,9 @@ define synthesize
   $(1)/cells.rpt | tee $(1)/summary.txt
 endef
 
-# $(call layout,STAGE_DIR,STAGE[,ENVIRONMENT]); LAYOUT_RUN alone runs one script in a shell line.
-LAYOUT_RUN = PLATFORM_DIR=$(PLATFORM_DIR) $(LAYPNR) -exit -no_splash -threads $(THREADS)
+# $(call layout,STAGE_DIR,STAGE[,ENVIRONMENT]); LAYOUT_RUN alone runs one script in a shell line. Every stage
+# is told the outline, since the narrow one has settings of its own.
+LAYOUT_RUN = PLATFORM_DIR=$(PLATFORM_DIR) OUTLINE=$(OUTLINE) $(LAYPNR) -exit -no_splash -threads $(THREADS)
 define layout
 @echo "layout: $(2) in $(1)"
 @STAGE_DIR=$(1) $(3) $(LAYOUT_RUN) flow/$(2).tcl > $(1)/$(2).log 2>&1 || { tail -20 $(1)/$(2).log; exit 1; }
