@@ -1,5 +1,11 @@
 # lfib layout settings, by stage
 
+# The base outline, or the narrow refit, whose own settings follow the base's below
+set outline base
+if {[info exists ::env(OUTLINE)]} {
+  set outline $::env(OUTLINE)
+}
+
 # Design
 set design(top) lfib
 set design(sdc) {constraints/lfib.sdc constraints/lfib_scan.sdc}
@@ -18,6 +24,7 @@ set floor(stack) {fakeram7_256x32 fakeram_256x64}
 set floor(stack_gap) 1.08
 set floor(east_column_min) 16.0
 set floor(east_column_density) 50
+set floor(west_channel_density) 0
 set floor(mouth_depth) 8.0
 set floor(mouth_overhang) 4.0
 set floor(band_min) 36.0
@@ -41,10 +48,12 @@ set grid(rail_width) 0.018
 set grid(m5_width) 0.12
 # M5 at 2.7 um keeps the rail runs short where repair buffers crowd the bank channels.
 set grid(m5_pitch) 2.7
+set grid(small_m5_pitch) 2.7
 # Over the macro row M6 is the only layer that runs east to west; straps at the M7 pitch leave it
 # nearly nine tenths of its tracks.
 set grid(m6_width) 0.288
 set grid(m6_pitch) 10.8
+set grid(m6_edge) {}
 set grid(m7_width) 0.544
 set grid(m7_pitch) 10.8
 # The chip's M8 straps of each net are taken 10.8 um apart, VDD and VSS alternating, and feed the block
@@ -67,3 +76,20 @@ set place(density) 0.62
 set place(seed) 1
 set place(signal_layers) M2-M7
 set place(clock_layers) M4-M7
+
+# Narrow outline
+# The refit's own settings, chosen at global route and by the static drop of the placed design
+if {$outline eq "narrow"} {
+  # After its halo the east column holds only 6.4 um of rows, and a cap there sends the egress pool over the
+  # band and the channels.
+  set floor(east_column_density) 0
+  # The four small tables' wires run down the west channel to the band; at the density of the rest of the
+  # outline the router pushed them over the context tables.
+  set floor(west_channel_density) 60
+  # Over the small tables M5 feeds only their own supply pins, so half the straps leave tracks for the
+  # label space tables' wires, which cross the context tables on M5.
+  set grid(small_m5_pitch) 5.4
+  # At the common pitch the last VSS strap on M6 lies 10.6 um below the north edge, over the top of the
+  # dense east column.
+  set grid(m6_edge) VSS
+}

@@ -199,6 +199,14 @@ if {$floor(east_column_density) > 0} {
     -max_density $floor(east_column_density)
 }
 
+# West channel
+# The small tables' wires run down the west channel to the band; a cap there keeps cells from taking the
+# tracks that they need. The rectangle also covers the small tables, where no row lies.
+if {$floor(west_channel_density) > 0} {
+  set channel_east [expr {[um [[[lindex $banks 0] getBBox] xMin]] - $halo}]
+  create_blockage -region [list $margin $mouth_top $channel_east $core_top] -max_density $floor(west_channel_density)
+}
+
 # Pins
 # Parser pins on the west edge and result pins on the east edge, both beside the logic band;
 # APB, clocks, resets and scan on the south edge, all west of the refit strip; none on the north edge.

@@ -16,6 +16,12 @@ add_pdn_stripe -grid core -layer M1 -width $grid(rail_width) -followpins
 add_pdn_stripe -grid core -layer M2 -width $grid(rail_width) -followpins
 add_pdn_stripe -grid core -layer M5 -width $grid(m5_width) -pitch $grid(m5_pitch) -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $grid(m6_width) -pitch $grid(m6_pitch) -offset 0.5
+# The net whose last M6 strap lies a whole pitch below the north edge gets one more strap at the edge.
+if {[llength $grid(m6_edge)]} {
+  set core_height [expr {[[[ord::get_db_block] getCoreArea] dy] / double([[ord::get_db_block] getDefUnits])}]
+  add_pdn_stripe -grid core -layer M6 -width $grid(m6_width) -pitch $grid(m6_pitch) -nets $grid(m6_edge) \
+    -offset [expr {$core_height - 1.0}] -number_of_straps 1
+}
 add_pdn_stripe -grid core -layer M7 -width $grid(m7_width) -pitch $grid(m7_pitch) -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -25,7 +31,22 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Macros
 # The core's M5 straps cross every macro's M4 supply pins, so the macro grid only adds the vias.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram.*} -halo $floor(halo)
+set masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend masters [[$inst getMaster] getName]
+  }
+}
+set masters [lsort -unique $masters]
+if {$grid(small_m5_pitch) != $grid(m5_pitch)} {
+  # Straps of their own over the small tables, which replace the core's there
+  define_pdn_grid -name small_tables -voltage_domains CORE -macro -cells $floor(stack) -halo $floor(halo)
+  add_pdn_stripe -grid small_tables -layer M5 -width $grid(m5_width) -pitch $grid(small_m5_pitch) -offset 0.3
+  add_pdn_connect -grid small_tables -layers {M4 M5}
+  add_pdn_connect -grid small_tables -layers {M5 M6}
+  set masters [lmap master $masters {expr {$master in $floor(stack) ? [continue] : $master}}]
+}
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $masters -halo $floor(halo)
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
