@@ -175,29 +175,49 @@ include tools/route.mk
 include tools/views.mk
 
 # Sign-off
-# The level is rebuilt to GDS, the sign-off command runs in full on it, and the project's own checks run on
-# the final layout and netlist. Only SIGNOFF PASS with every own check passing signs the level off; an OPEN
-# verdict (every miss listed in signoff/pending) still ends this target with a failure. SIGNOFF_RECORD=
-# leaves runs/signoff.csv as it is.
-SIGNOFF_CONFIG ?= signoff/lfib.toml
-SIGNOFF_OUT ?= build/signoff/lfib
+# Both outlines are rebuilt to GDS, the base first, since the narrow outline is a refit of the base's final
+# layout. For each, the sign-off command runs in full on its own configuration, and the project's own checks
+# run on its final layout and netlist. The refit's pin rules compare the two final DEFs, and the bench checks
+# run once, on the RTL that both share. Only SIGNOFF PASS on both outlines with every own check passing signs
+# the level off. An OPEN verdict (every miss listed in signoff/pending) still ends this target with a failure.
+# SIGNOFF_RECORD= leaves runs/signoff.csv as it is.
+SIGNOFF_OUTLINES := base:signoff/lfib.toml narrow:signoff/lfib_narrow.toml
 SIGNOFF_RECORD ?= --record
-SIGNOFF_STEPS := check-utilization check-vt check-clock check-scan bench-xstate bench-lanes bench-seeds
-SIGNOFF_SETTINGS = VT_INPUT=$(FINAL)/lfib.def CLOCK_LAYOUT=$(FINAL)/lfib.odb SCAN_NETLIST=$(FINAL)/lfib.v
+SIGNOFF_LAYOUT_STEPS := check-utilization check-vt check-clock check-scan check-xstate
+SIGNOFF_NARROW_STEPS := check-refit
+SIGNOFF_BENCH_STEPS := bench-xstate bench-lanes bench-seeds
 
 .PHONY: signoff
-signoff: final
-	@mkdir -p $(dir $(SIGNOFF_OUT))
-	@signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
-	status=$$?; \
-	grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF ' $(SIGNOFF_OUT).log; \
-	verdict=$$(tail -1 $(SIGNOFF_OUT).log); \
-	failed=0; \
-	case "$$verdict" in "SIGNOFF PASS"*) [ $$status -eq 0 ] || failed=1 ;; *) failed=1 ;; esac; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory $$step $(SIGNOFF_SETTINGS) || { failed=$$((failed + 1)); echo "== $$step FAILED"; }; \
+signoff:
+	@failed=0; verdicts=""; \
+	for entry in $(SIGNOFF_OUTLINES); do \
+	  outline=$${entry%%:*}; config=$${entry#*:}; name=$$(basename $$config .toml); \
+	  final=build/flow/$$outline/final; out=build/signoff/$$name; \
+	  echo "== $$outline: layout to GDS"; \
+	  if ! $(MAKE) --no-print-directory OUTLINE=$$outline final; then \
+	    failed=$$((failed + 1)); verdicts="$$verdicts$$name: no final layout; "; \
+	    echo "== $$outline: layout FAILED"; break; \
+	  fi; \
+	  mkdir -p build/signoff; \
+	  signoff run $$config -j $(THREADS) $(SIGNOFF_RECORD) --out $$out > $$out.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF ' $$out.log; \
+	  verdict=$$(tail -1 $$out.log); \
+	  verdicts="$$verdicts$$verdict; "; \
+	  case "$$verdict" in "SIGNOFF PASS"*) [ $$status -eq 0 ] || failed=$$((failed + 1)) ;; *) failed=$$((failed + 1)) ;; esac; \
+	  steps="$(SIGNOFF_LAYOUT_STEPS)"; \
+	  [ $$outline = narrow ] && steps="$$steps $(SIGNOFF_NARROW_STEPS)"; \
+	  for step in $$steps; do \
+	    echo "== $$outline: $$step"; \
+	    $(MAKE) --no-print-directory $$step OUTLINE=$$outline VT_INPUT=$$final/lfib.def CLOCK_LAYOUT=$$final/lfib.odb \
+	      SCAN_NETLIST=$$final/lfib.v XSTATE_NETLIST=$$final/lfib.v REFIT_BASE_DEF=build/flow/base/final/lfib.def REFIT_NARROW_DEF=$$final/lfib.def \
+	      || { failed=$$((failed + 1)); echo "== $$outline: $$step FAILED"; }; \
+	  done; \
 	done; \
-	echo "sign-off command: $$verdict"; \
+	for step in $(SIGNOFF_BENCH_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "== $$step FAILED"; }; \
+	done; \
+	echo "sign-off command: $$verdicts"; \
 	echo "own checks and command: $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -18,13 +18,13 @@ VT_INPUT ?= $(FLOW_DIR)/place.def
 CLOCK_LAYOUT ?= $(FLOW_DIR)/cts.odb
 CLOCK_CORNERS ?= SS FF
 CLOCK_MODES ?= func shift
-REFIT_BASE_DEF ?= build/flow/base/place.def
-REFIT_NARROW_DEF ?= build/flow/narrow/place.def
+REFIT_BASE_DEF ?= build/flow/base/final/lfib.def
+REFIT_NARROW_DEF ?= build/flow/narrow/final/lfib.def
 SCAN_NETLIST ?= $(FLOW_DIR)/scan_stitch.v
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 KIT_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
 
-.PHONY: own-checks check-utilization check-vt check-clock check-refit check-scan check-cases
+.PHONY: own-checks check-utilization check-vt check-clock check-refit check-scan check-xstate check-cases
 
 # $(call verdict,CHECK,LOG,STATUS)
 # Shows the check's own lines and passes only on exit status 0 with a PASS verdict; a log
@@ -73,15 +73,19 @@ check-refit:
 	@tclsh scripts/refit_pins.tcl $(REFIT_BASE_DEF) $(REFIT_NARROW_DEF) > $(CHECKS_DIR)/refit.log 2>&1; \
 	$(call verdict,refit,$(CHECKS_DIR)/refit.log,$$?)
 
-# Cell models for both flavours are made from the kit's models at run time.
+# $(call cell_models,DIR): models for both flavours, made from the kit's models at run time
+define cell_models
+mkdir -p $(1) && rm -f $(1)/*.v && \
+for model in $(KIT_CELL_MODELS); do \
+  for flavour in L SL; do \
+    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model > $(1)/$$(basename $$model .v)_$$flavour.v; \
+  done; \
+done
+endef
+
 check-scan:
-	@mkdir -p $(CHECKS_DIR)/scan/cells
-	@rm -f $(CHECKS_DIR)/scan/cells/*.v $(CHECKS_DIR)/scan.log
-	@for model in $(KIT_CELL_MODELS); do \
-	  for flavour in L SL; do \
-	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model > $(CHECKS_DIR)/scan/cells/$$(basename $$model .v)_$$flavour.v; \
-	  done; \
-	done
+	@rm -f $(CHECKS_DIR)/scan.log
+	@$(call cell_models,$(CHECKS_DIR)/scan/cells)
 	@( [ -n "$(KIT_CELL_MODELS)" ] || { echo "scan: FAIL, no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }; \
 	  tclsh scripts/scan_chains.tcl $(SCAN_CHAINS) $(CHECKS_DIR)/scan/chains.svh || exit 1; \
 	  [ -r $(SCAN_NETLIST) ] || { echo "scan: FAIL, no netlist $(SCAN_NETLIST)"; exit 1; }; \
@@ -94,6 +98,15 @@ check-scan:
 	  status=$$?; \
 	fi; \
 	$(call verdict,scan,$(CHECKS_DIR)/scan.log,$$status)
+
+# The bench's four-state reset run on a final netlist, with the kit's cell models in place of the RTL
+XSTATE_NETLIST ?= $(FLOW_DIR)/final/lfib.v
+check-xstate:
+	@[ -n "$(KIT_CELL_MODELS)" ] || { echo "xstate: FAIL, no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	@[ -r $(XSTATE_NETLIST) ] || { echo "xstate: FAIL, no netlist $(XSTATE_NETLIST)"; exit 1; }
+	@$(call cell_models,$(CHECKS_DIR)/xstate/cells)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-xstate TB_BUILD=$(CHECKS_DIR)/xstate TB_CELL_FILES= \
+	  TB_DESIGN_FILES="rtl/lfib_pkg.sv $(XSTATE_NETLIST) $$(ls $(CHECKS_DIR)/xstate/cells/*.v | tr '\n' ' ')"
 
 # Bad cases
 # Each check must fail on a bad input made from a good one, and the refit check must pass a DEF
@@ -136,5 +149,7 @@ check-cases:
 	done
 	@tclsh tests/cases/scan/skip_cell.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) $(CASES_DIR)/skip_cell.v
 	@$(call must_fail,scan_skip_cell,check-scan SCAN_NETLIST=$(CASES_DIR)/skip_cell.v,chain 3 on clk.* [1-9][0-9]* wrong)
+	@tclsh tests/cases/xstate/unknown_valid.tcl $(SCAN_NETLIST) $(CASES_DIR)/unknown_valid.v
+	@$(call must_fail,xstate_unknown_valid,check-xstate XSTATE_NETLIST=$(CASES_DIR)/unknown_valid.v,control output unknown)
 
 .DEFAULT_GOAL := $(checks_default_goal)
