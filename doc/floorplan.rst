@@ -105,27 +105,33 @@ the banks.
 Band and east column
 --------------------
 
-The band is the full width of the core below the bank row: 26.26 um deep
-under the banks in both outlines, 24.85 um under the small column. It holds
+The band is the full width of the core below the bank row: 27.07 um deep
+under the banks in both outlines, 23.40 um under the small column. It holds
 the lanes from west to east: ingress and the lane heads next to the parser
 pins, arbitration and egress control in the middle, SEC-DED, action and
-egress in the east next to the result pins. The east column is 14.04 um wide
-in the base and 5.72 um in the narrow outline.
+egress in the east next to the result pins. The east column is 16.01 um wide
+in the base and 7.43 um in the narrow outline.
 
 Placed densities (standard cells without taps, over the rows that no macro
-or halo covers, after repair, from ``make regions``):
+or halo covers, after repair, from ``make regions``), for the frozen netlist
+of commit daf4e92 in both outlines (runs 012 and 014):
 
-================ ============ ============
-Region           Base         Narrow
-================ ============ ============
-Band             58.7%        69.6%
-West channel     62.0%        79.3%
-Pin channel 0    60.0%        71.0%
-Pin channel 1    55.9%        71.1%
-Pin channel 2    63.6%        56.3%
-Pin channel 3    55.2%        75.8%
-East column      63.5%        67.3%
-================ ============ ============
+================ ========== ========== ========== ==========
+Region           Width,     Base       Width,     Narrow
+                 base                  narrow
+================ ========== ========== ========== ==========
+Band             229.50 um  67.2%      220.91 um  73.5%
+West channel     4.01 um    73.2%      4.01 um    49.2%
+Pin channel 0    5.05 um    65.6%      5.05 um    72.6%
+Pin channel 1    5.02 um    66.7%      5.02 um    66.8%
+Pin channel 2    5.02 um    58.0%      5.02 um    74.3%
+Pin channel 3    5.02 um    64.3%      5.02 um    63.8%
+East column      15.01 um   37.7%      6.43 um    76.5%
+================ ========== ========== ========== ==========
+
+The band counts only the 22.40 um below the small column's halo. The base
+caps the east column during global placement, and the narrow outline caps
+the west channel instead (see the refit below).
 
 Pins
 ----
@@ -161,28 +167,56 @@ Refit to the narrow outline
 ---------------------------
 
 The narrow outline gives up a full-height strip off the east edge that
-removes an eighth of the free area:
+removes an eighth of the free area. For the frozen netlist (6,427.3
+um\ :sup:`2` of cells, commit daf4e92):
 
-    strip = (free area / 8) / core height = (12,896.1 / 8) / 193.86 = 8.32 um
+    strip = (free area / 8) / core height = (13,402.2 / 8) / 194.67 = 8.61 um
+
+and the site grid makes it 8.59 um.
 
 =========================== ======================== ========================
 Figure                      Base                     Narrow
 =========================== ======================== ========================
-Core                        227.72 x 193.86 um       219.40 x 193.86 um
-Die                         229.88 x 196.02 um       221.56 x 196.02 um
-Free area                   12,896.1 um\ :sup:`2`    11,283.9 um\ :sup:`2`
-Utilization                 47.94%                   54.79%
-East column                 14.04 um                 5.72 um
+Core                        229.50 x 194.67 um       220.91 x 194.67 um
+Die                         231.66 x 196.83 um       223.07 x 196.83 um
+Free area                   13,402.2 um\ :sup:`2`    11,730.7 um\ :sup:`2`
+Utilization                 47.96%                   54.79%
+East column                 16.01 um                 7.43 um
 =========================== ======================== ========================
 
-The strip grows with the cell area as the outline table shows, and falls
-inside the east column while the column is wider than the strip. No macro
-moves. The narrow build (``make OUTLINE=narrow``) takes the base's
-synthesized netlist as it stands, its core less the strip, and its pin
-record: west and south pins at exactly the base's centres and layers, east
-pins at the same heights and layers on the new edge, so they keep their
-order. Every south pin lies west of x = 133.2, far from the strip, which
-starts at x = 220.5.
+The strip falls inside the east column, so no macro moves. The narrow build
+(``make OUTLINE=narrow``) takes the base's synthesized netlist as it stands,
+its core less the strip, and its pin record: west and south pins at exactly
+the base's centres and layers, east pins at the same heights and layers on
+the new edge, so they keep their order. Every south pin lies west of
+x = 134.1 um, far from the strip, which starts at x = 222.0 um.
+
+The same cells in seven eighths of the free area leave less room for wires,
+and the first narrow layouts did not route (run 013). The narrow outline
+therefore has settings of its own, chosen at global route and by the static
+drop of the placed design (run 014):
+
+- The east column takes no density cap. After its halo it holds only
+  6.4 um of rows, and a cap there sent the egress pool over the band and the
+  channels, where it left 13,118 router violations.
+- The west channel is capped at 60% during global placement, over the
+  channel and the rows beside the label space tables. The wires of all four
+  small tables run down that channel to the band, and at 79% of cells the
+  router took them over the context tables and left violations there.
+- Over the small tables the M5 straps stand 5.4 um apart for each net, in a
+  grid of their own, instead of 2.7 um. There M5 feeds only the tables' own
+  supply pins, and the label space tables' wires cross the context tables on
+  M5.
+- A VSS strap on M6 runs 1 um below the north edge. At the common pitch the
+  last VSS strap lies 10.6 um below that edge, and the top of the east
+  column, which holds the egress pool at 77%, dropped 2.9% on VSS.
+
+Everywhere else the narrow outline keeps the base's grid, so its M5 straps
+still stand 2.7 um apart in the band, the channels and the east column.
+Without that the drop in pin channel 3 and the east column reached 5%. The
+sparse straps cost drop on the label space tables instead: each is 8.36 um
+wide and gets one VDD strap, and sign-off read 2.57% there, against 1.21%
+for the base.
 
 Halos and blockages
 -------------------
@@ -239,12 +273,12 @@ crossings, and writes those feed points as the sign-off configuration's
 =================== ============== ==============
 Worst drop, placed  Base           Narrow
 =================== ============== ==============
-VDD                 6.5 mV, 0.92%  8.3 mV, 1.19%
-VSS                 8.0 mV, 1.14%  8.3 mV, 1.19%
-Cell power          51.5 mW        55.8 mW
+VDD                 13.2 mV, 1.88% 14.1 mV, 2.01%
+VSS                 10.7 mV, 1.52% 13.0 mV, 1.85%
+Cell power          60.8 mW        58.6 mW
 =================== ============== ==============
 
-The placed design is held to 2% per rail or less, which leaves a third of
+The placed design is held to about 2% per rail, which leaves a third of
 the budget for the clock tree, the hold buffers and the workload's activity
 that the placed figures leave out. The figures rest on the fakeram macros'
 abstract views and are estimates until sign-off.

@@ -44,3 +44,8 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 013-narrow-outline-routing/no-cap,8fa5866,route,-57.5,-298.6,-11.0,0,3287,8640.1,56415
 013-narrow-outline-routing/no-cap-m5-5.4,8fa5866,route,15.9,0.0,-8.0,0,0,8589.8,56138
 013-narrow-outline-routing/no-cap-m5-m6-5.4,8fa5866,global route,20.7,0.0,10.0,3,,8692.2,56767
+014-narrow-outline-signoff/A-small-tables-m5,35da78f,final,0.7,0.0,5.2,0,0,8757.4,57852
+014-narrow-outline-signoff/B-west-channel-cap,35da78f,final,0.5,0.0,5.0,0,0,8664.4,56676
+014-narrow-outline-signoff/D-north-vss-strap,cc3ca0a,final,-2.0,-6.8,4.7,0,0,8709.7,58020
+014-narrow-outline-signoff/D-north-vss-strap,cc3ca0a,signoff,9.5,0.0,2.2,0,0,8709.7,58020
+014-narrow-outline-signoff/E-context-tables-m5,cc3ca0a,final,-16.0,-75.0,5.1,0,0,8654.3,56716
