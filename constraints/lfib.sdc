@@ -16,6 +16,8 @@ create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 27 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
+# Clock edges are held to 60 ps, under 7% of the period, where clock-to-output at SS is within 12 ps of a sharp edge's.
+set_max_transition -clock_path 60 [get_clocks {clk pclk}]
 
 # On-chip variation
 set_timing_derate -early 0.95

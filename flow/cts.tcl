@@ -103,7 +103,24 @@ foreach inst [$block getInsts] {
 }
 
 # Register tree
-clock_tree_synthesis
+# The tree builder prices a clock net by its estimated length, but the trunks behind the clock gates, which
+# route without the trunk's rule, carried up to 1.8 times the estimated capacitance once routed, and their edges
+# reached 90 ps at SS. So the tree is built with the clock layers' capacitance raised by tree_wire_load, and of
+# the strong buffers alone, since the weak ones drove 100 to 250 um of trunk. Leaves aim at half the clock path
+# slew limit: at the tree builder's own aim from the limit, 46 ps, the registers spread over 36 ps against 29.
+set tree_wire_load 1.5
+set tree_buffers {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set tree_leaf_slew 30
+regexp {M(\d+)-M(\d+)} $place(clock_layers) -> lowest highest
+with_output_to_variable layer_values {report_layer_rc -corner ss}
+foreach {- level resistance capacitance} [regexp -all -inline -line {^\s+M(\d+) \|\s+(\S+) \|\s+(\S+)\s*$} $layer_values] {
+  if {$level >= $lowest && $level <= $highest} {
+    set_layer_rc -layer M$level -resistance $resistance -capacitance [expr {$tree_wire_load * $capacitance}]
+  }
+}
+clock_tree_synthesis -buf_list $tree_buffers -max_slew $tree_leaf_slew
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
 set root [[$block findBTerm clk] getNet]
 estimate_parasitics -placement
 

@@ -19,6 +19,62 @@ proc placing {inst} {
   list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]
 }
 
+# Clock slew
+# Repair leaves clock nets alone, and the tree's cells are held, so the driver of each clock net that the timer
+# finds over the clock path slew limit is taken to the next larger of the tree's buffers, once a round.
+set clock_buffers {BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+proc upsize_clock_drivers {} {
+  with_output_to_variable report {report_check_types -max_slew -violators -no_line_splits}
+  set drivers {}
+  set stuck {}
+  set misses [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $report]
+  if {[llength $misses] / 2 != [regexp -all {\(VIOLATED\)} $report]} {
+    error "eco: lines of the slew report that were not read"
+  }
+  foreach {- name} $misses {
+    if {[llength [get_ports -quiet $name]]} {
+      continue
+    }
+    set pin [get_pins $name]
+    if {![llength [get_property $pin clocks]]} {
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {![llength $driver]} {
+      lappend stuck $name
+      continue
+    }
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_cells -of_objects $driver]
+  }
+  set sized 0
+  dict for {name cell} $drivers {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    set larger {}
+    if {[regexp {^BUFx(\d+)f?(_ASAP7_75t_\w+)$} $master -> strength flavour]} {
+      foreach size $::clock_buffers {
+        if {[string trimright [string range $size 4 end] f] > $strength} {
+          set larger $size$flavour
+          break
+        }
+      }
+    }
+    if {$larger eq {}} {
+      lappend stuck "$name ($master)"
+      continue
+    }
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $larger]
+    $inst setDoNotTouch 1
+    incr sized
+  }
+  puts "eco: [dict size $drivers] clock nets over the slew limit, $sized drivers taken a size up"
+  if {[llength $stuck]} {
+    puts "eco: no larger tree buffer for [join $stuck {, }]"
+  }
+  return $sized
+}
+
 # Rounds
 # The first round works on the parasitics extracted after routing. The new wires of one round can break
 # limits again where they detour, so each later round extracts what the one before routed, until a round
@@ -47,6 +103,13 @@ for {set round 1} {$round <= $eco(rounds)} {incr round} {
   # Repair
   remove_fillers
   global_route -start_incremental -congestion_report_file $build/eco_congestion.rpt
+  if {[upsize_clock_drivers]} {
+    # Port budgets count from the tree's mean arrival, which larger drivers move.
+    foreach file $design(sdc) {
+      read_sdc $file
+    }
+    set_propagated_clock [all_clocks]
+  }
   repair_design -slew_margin $eco(slew_margin)
   repair_timing -setup -setup_margin $eco(setup_margin)
   unset_dont_use $route(hold_cells)

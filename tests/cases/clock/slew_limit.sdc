@@ -1,3 +1,3 @@
-# Clock slew limit that the clock tree of a placement without one cannot meet, read after the design's constraints
-set_max_transition -clock_path 60 [get_clocks clk]
-set_max_transition -clock_path -rise 80 [get_clocks pclk]
+# Clock slew limits below the design's own, read after its constraints, which no clock tree meets
+set_max_transition -clock_path 10 [get_clocks clk]
+set_max_transition -clock_path -rise 10 [get_clocks pclk]
