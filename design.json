@@ -74,7 +74,10 @@
       "+test=both_resets",
       "+test=xcheck"
     ],
-    "timescale": "1ns/1ps"
+    "timescale": "1ns/1ps",
+    "defines": {
+      "LFIB_REVISION": "2"
+    }
   },
   "spec": "doc/specification.rst",
   "model": "model/lfib_model.sv",

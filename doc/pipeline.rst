@@ -39,8 +39,8 @@ Cycle Unit                  Work
 8     egress                result handshake
 ===== ===================== ====================================================
 
-A recirculated pass reads its context entry in cycle 7 (from the
-recirculation register, or from the head of its context half's queue),
+A recirculated pass reads its context entry in cycle 7 (from the recirculation
+register, or from the context queue), on either copy of the context table,
 arbitrates in cycle 8 with the context word on the macro output, and then
 follows cycles 3 to 6 in a recirculation lane. Uncontended, one pass takes 8
 cycles and every further pass 6 more, so a descriptor has 3 cycles of slack
@@ -79,6 +79,8 @@ cycle after its read and every table read must be used before any point that
 can stall. The resolver tells the table owner one cycle ahead that its fresh
 pass may stay (it has no data yet, or the retry register is taken); the table
 owner then reads the fresh pass's entry instead of moving the next one in.
+A recirculation lane reads its entry again on the context port that it was
+loaded from, or on the other port when its own is taken.
 
 ======================== ============ ==============================================
 Structure                Depth        Purpose
@@ -89,7 +91,8 @@ Ingress buffer           2 per new    written straight from the pins; the second
 Fresh stage              1 per lane   pass with its space entry on the macro output
 Retry register           1 per lane   pass that lost, with row and page registered
 Recirculation register   1 per lane   next pass from the action unit
-Recirculation queue      8 per half   passes waiting for their context half
+Recirculation queue      8            passes waiting for a context read, in
+                                      arrival order
 Egress pool              24           one place per admitted descriptor
 Output and skid          2 + 2        ``res_*`` registers and the place they refill
                                       from after a cycle with ``res_ready`` low
@@ -98,58 +101,110 @@ Output and skid          2 + 2        ``res_*`` registers and the place they ref
 Bank arbitration
 ----------------
 
-Each bank grants one pass per cycle, to the pass that is due first. A pass is
-due at its admission stamp plus nine cycles for every pass before it, so a
-second pass of a descriptor admitted at cycle 100 is due at 109 and competes
-as an equal with a first pass admitted at 109. On equal due cycles a
-recirculation lane goes before a new lane, a retry pass before a fresh one and
-the lower lane first. Stamps are six bits wide and compared modulo 64, which
-holds because every pass in the lanes is younger than 32 cycles.
+Each bank grants one pass per cycle. A pass is due at its admission stamp
+plus nine cycles for every pass before it, so a second pass of a descriptor
+admitted at cycle 100 is due at 109. The order on a bank is:
 
-A recirculated pass therefore goes before every new descriptor admitted more
-than nine cycles after its own, which is the usual case, and a later
-recirculated pass never overtakes an admitted new descriptor. The bank of a
-pass is label bits [2:0], known from the stack entry itself, so arbitration
-runs in parallel with the row addition.
+1. A forced table access (see *Table access*).
+2. A recirculated pass (retry or fresh) before a new pass that is in its
+   first arbitration cycle, which is cycle 2 of a fresh new pass, exactly
+   two cycles after its stamp.
+3. In every other case the pass that is due first. On equal due cycles a
+   recirculation lane goes before a new lane, a retry pass before a fresh
+   one and the lower lane first.
 
-A table access takes a bank only in a cycle where no pass asks for it (see
-below), so it never delays a lookup.
+In the usual conflict a recirculated pass in its cycle 8 meets a new pass in
+its cycle 2. The recirculated pass is due one cycle later and the new pass
+is due at its stamp, so by due order alone the new pass would win. The
+first-cycle rule gives the bank to the recirculated pass while the new pass
+still has all three of its cycles of slack. A new pass that has already lost
+once, or that first arbitrates later because it was held in the ingress
+buffer, is served in due order, which keeps its bound. The rules form one
+order, because a new pass in its first cycle is due after every new pass
+that is not in its first cycle.
+
+Stamps are six bits wide and compared modulo 64, which holds because every
+pass in the lanes is younger than 32 cycles. The bank of a pass is label
+bits [2:0], known from the stack entry itself, so arbitration runs in
+parallel with the row addition. A table access that is not forced takes a
+bank only in a cycle where no pass asks for it.
 
 Recirculation and the context table
 -----------------------------------
 
-The context table is two halves, split by the context number's low bit, each
-with one port and a queue of eight passes in arrival order. In every cycle a
-half's port serves, in this order: a recirculation lane whose fresh pass reads
-its entry again, the queue head (or a pass straight from a recirculation
-register when the queue is empty), and the table access. The pass behind the
-head shares the head's read when it names the same context and another
-recirculation lane is free, so a burst on one context drains at the lane rate.
-A pass goes to the lowest free recirculation lane; a lane is free when its
-fresh pass is sure to leave. When both halves have a pass and only one lane is
-free, the older pass goes.
+A context entry is one 32-bit word in the layout of a label space entry, and
+a limit of 0 marks a context that is not in use. Each of the two
+``fakeram_256x64`` macros holds all 512 entries, two to a row. The row is
+context [8:1], and context [0] selects bits [31:0] or [63:32]. Each copy is
+one port of the context table, so either port serves any context, as the
+label space table is held twice for the two new lanes.
+
+Passes that recirculate wait in one queue of eight places, in arrival order.
+In each cycle each port serves one read, in this order:
+
+1. The table access (port 0 in the first cycle of a context access, both
+   ports in the second cycle of a context write).
+2. A recirculation lane whose fresh pass stays, on its own port or on the
+   other one.
+3. The waiting passes in order, each into the lowest free recirculation
+   lane: the queue, then passes straight from the recirculation
+   registers. The oldest goes to port 0 when it is free and the next to
+   port 1.
+
+A pass that names the same context as the pass ahead of it shares that
+pass's read and needs no port, so a burst on one context drains at the lane
+rate. With two or three lanes the queue drains at two reads per cycle for
+any mix of contexts. With one lane it drains at one pass per cycle.
+
+A recirculated read whose context number matches a posted context write
+waits until the write is done, compared on all nine bits. When a context
+write is posted, the context numbers held in the recirculation lanes' fresh
+stages and retry registers are compared with it, because those passes hold a
+word that was read before the write. A matching fresh pass takes the posted
+word in place of the macro output, so it asks for its bank with the new
+entry in the same cycle. A matching retry pass is resolved again on the
+posted word (base, limit and page, with its own row adder) and asks for its
+bank in the next cycle. No pass arbitrates on the old entry while the write
+is posted, and none has to read its entry again.
 
 Table access
 ------------
 
 The control plane presents one table access at a time on the table access
-port and holds it until ``ta_done``. The core issues it in a cycle where its
-target has no lookup to serve: its bank, the port of the two label space
-copies (a write goes to both, a read comes from copy 0) or its context half.
-``ta_done`` follows three cycles after the issue, with the read word
-registered. When an access has waited two cycles, admission stops, so that
-the lanes drain and leave it a free cycle within a few cycles. No access is
-issued while the core is in reset.
+port and holds it until ``ta_done``, which follows three cycles after the
+issue with any read word registered. No access is issued while the core is
+in reset.
 
-A label or context write is posted from the moment ``ta_valid`` rises. Until
-it is issued, a recirculated pass whose label index (or context number)
-matches it does not ask for its bank (or context half). A fresh recirculated
-pass compares only the bank, because its row is still being added, so it also
-waits on a write to another row of its bank. The write is issued
-in the first free cycle of its target, and the held pass reads in a later
-cycle, so it sees the new entry. The RTL asserts that no recirculated read is
-issued against a matching posted write. New passes are not compared, so a
-descriptor in flight during a write may see the old or the new entry.
+=============== ===================================================================
+Table           Issue
+=============== ===================================================================
+Label           in a cycle where no pass asks for its bank, or at once ahead of
+                every pass when a posted write holds a recirculated pass
+Label space     in a cycle where neither new lane reads its copy; a write goes to
+                both copies and a read comes from copy 0
+Context         at once: port 0 reads the row in the first cycle, and a write
+                stores the merged row into both copies in the second cycle
+=============== ===================================================================
+
+A context write is a read-modify-write of the row, because the macro has no
+write mask. It takes port 0 for one cycle and both ports for the next, ahead
+of every recirculated pass. A read of a context entry returns the word from
+copy 0. When a label or label space access has waited two cycles, admission
+stops so that the lanes drain and leave it a free cycle.
+
+A label write is posted from the moment ``ta_valid`` rises until it is
+issued. A retry pass in a recirculation lane compares its registered index
+with the write and does not ask for its bank on a match. The write then
+takes that bank in the same cycle, ahead of every pass, and the held pass
+asks again in the next cycle. A fresh recirculated pass asks for its bank
+before its row is added, so it compares the space base on the context macro
+output with the write's row less the label's row bits. Only a full match
+withdraws its grant late in the cycle, and the write takes the bank that
+the pass leaves. Either way the write costs its bank one cycle, and the
+held pass reads in a later cycle, so it sees the new entry. The RTL asserts
+that no recirculated read is issued against a matching posted write. New
+passes are not compared, so a descriptor in flight during a write may see
+the old or the new entry.
 
 Egress
 ------
@@ -173,40 +228,63 @@ Admission and credits
 
 ``prs_ready`` is a flip-flop. It rises for the next cycle when both lane
 buffers can take a descriptor whatever their heads do, when two free egress
-places are already picked (the credits), and when the five admission counts
-below are within their limits. A cycle where a descriptor was offered but not
-sent returns its picked place one cycle later.
+places are already picked (the credits), and when the admission counts below
+are within their limits. A cycle where a descriptor was offered but not sent
+returns its picked place one cycle later.
 
-============================ ======= ================================================
-Count                        Limit   What it holds
-============================ ======= ================================================
-Bank (one per bank)          2       first passes that wait for the bank, from the
-                                     cycle after their transfer until their grant,
-                                     and passes that may recirculate to the bank,
-                                     from their SEC-DED cycle until their grant or
-                                     until they are known to be final
-Context charges              15      one charge for every later pass that a stack
-                                     allows, from the cycle after the transfer
-                                     until the pass reads its context or the pass
-                                     before it is known to be final
-Second-pass window           7       descriptors of the last four cycles whose
-                                     stack allows a second pass
-Third-pass window            5       descriptors of the last four cycles whose
-                                     stack allows a third pass
-Waiting context reads        3       passes known to recirculate that have not
-                                     read their context yet
-============================ ======= ================================================
+The context limits are set for the reads that the context table serves per
+cycle, which is min(2, ``RECIRC_LANES``). The bank limits are the same for
+every lane count.
+
+======================= ====== ======= ===================================================
+Count                   Limit  Limit   What it holds
+                        1 lane 2 or 3
+======================= ====== ======= ===================================================
+Bank (one per bank)     2      2       first passes that wait for the bank, from the
+                                       cycle after their transfer until their grant;
+                                       passes that may recirculate to the bank, from
+                                       their SEC-DED cycle until their grant or until
+                                       they are known to be final; one charge for a
+                                       posted label write to the bank until its issue
+On the way (one per     1      1       passes that may recirculate to the bank, from
+bank)                                  their SEC-DED cycle until the cycle after they
+                                       enter a recirculation lane, or until they are
+                                       known to be final
+Context charges         15     18      one charge for every later pass that a stack
+                                       allows, from the cycle after the transfer
+                                       until the pass reads its context or the pass
+                                       before it is known to be final
+Second-pass window      7      8       descriptors of the last four cycles whose
+                                       stack allows a second pass
+Second passes by bank   6      6       the same descriptors, counted by the bank of
+(one per bank)                         stack entry 1 (label bits [2:0]), where their
+                                       second pass would look up
+Third-pass window       5      6       descriptors of the last four cycles whose
+                                       stack allows a third pass
+Waiting context reads   3      4       passes known to recirculate that have not
+                                       read their context yet
+======================= ====== ======= ===================================================
+
+A limit of 8 in the second-pass window never stops admission, because at
+most eight descriptors arrive in four cycles. We keep the count so that one
+lane can use it.
 
 A pass is known to be final when it holds an exception or when the op bits of
 its raw read word are pop, swap, push or 7. These differ from the context op
 in two bits or more, and a word with two flipped bits ends the descriptor
-with an ECC exception, so the raw op is safe a cycle before SEC-DED. The
-grants of the current cycle are taken off the bank counts only in the final
-AND of the ready logic, which keeps the arbiter's late outputs off the
-counters. A table access that has waited two cycles also holds ``prs_ready``
-low.
+with an ECC exception, so the raw op is safe a cycle before SEC-DED.
 
-Twenty-four places cover the credit loop: at 1.55 descriptors per cycle and a
+Every input of the ready logic is a register output, except the grants of
+the current cycle, which are taken off the bank counts only in the final AND.
+No path runs from a macro output or the return mux into ``prs_ready``. The
+raw op bits come from the register at the return mux output, and the grants
+are taken before a fresh recirculated pass withdraws its grant late for a
+posted label write. Such a withdrawn grant leaves the bank to the write,
+which the bank count holds as a charge, so the count after the final AND
+is the same either way. A label or label space access that has waited two
+cycles also holds ``prs_ready`` low.
+
+Twenty-four places cover the credit loop: at 1.6 descriptors per cycle and a
 mean of about ten cycles from transfer to result, about 16 places are in use,
 and the rest absorbs the variation. With ``res_ready`` low for long, admission
 stops once all places are taken, and STATUS reports up to 24 descriptors in
@@ -218,114 +296,122 @@ Worst-case waits
 The bounds are 11 cycles for one pass and 9 more for each further pass, with
 ``res_ready`` high. Against the uncontended 8 and 6 cycles this leaves 3 cycles
 of waiting for the first pass and 3 for every further pass, summed over the
-descriptor. The waits come from the places below.
+descriptor. The terms below give each wait with its bound. Where a term rests
+on runs and not on a proof, it says so.
 
 Table access
-  Zero. An access takes only a cycle that no lookup wants.
+  Zero for a new pass outside the first-pass bank term. A label or label
+  space access takes only a cycle that no lookup wants, except a label write
+  that holds a recirculated pass, which takes its bank for one cycle ahead of
+  every pass. That cycle is held as a charge in the bank count from the
+  write's posting, so it is part of the first-pass term. A context access
+  takes the context ports for one or two cycles, counted in the context
+  term.
 
 First-pass bank wait
-  At most 3 cycles while at most one of the known requests is a recirculated
-  pass. Take a descriptor N transferred at edge t on bank b. The decision
-  that raised ``prs_ready`` for cycle t saw at most 2 requests on b. First
-  passes among them can go from cycle t on. Up to 3 older new passes are not
-  yet counted in that decision: the two transferred one cycle earlier, which
-  arbitrate from cycle t + 1, and the other lane's descriptor of N's own
-  cycle, which arbitrates with N from t + 2. With one grant per cycle, N is
-  granted by cycle t + 5, three cycles after its cycle 2. A known
-  recirculated pass may reach b only in cycle t + 2, and two of them due no
-  later than N push N to t + 6; this is the case that the collisions run
-  finds below. A recirculated pass that becomes known after the decision and
-  is due no later than t must belong to a descriptor admitted at t - 9 or
-  earlier whose earlier waits reached 4 cycles. The ingress buffer adds
-  nothing on top: a head waits only while the pass ahead of it in its lane
-  waits for a bank, and that pass is one of the requests counted above. A
-  fresh pass also yields its lane to an older retry pass of the same lane on
-  another bank; this is not counted above, and it never met a full bank in
-  the runs below.
+  At most 3 cycles, for every ``RECIRC_LANES`` value, proved as follows up
+  to the two cases named at the end. Take a descriptor N transferred at edge
+  t on bank b, so that its cycle 2 is t + 2 and it must be granted by
+  t + 5. The decision that raised ``prs_ready`` for cycle t counted at most
+  2 passes or write charges on b after that cycle's grants, and at most 1
+  of them was a recirculated pass still on its way to a lane. Three older
+  new passes are not counted in that decision: the two transferred at
+  t - 1, which arbitrate from t + 1, and the other lane's descriptor of N's
+  own cycle, which arbitrates with N from t + 2 and may go first. A
+  recirculated pass that becomes known after the decision reaches a lane
+  three cycles later, at t + 3 or after N's first cycle, and goes before N
+  in due order only when it is due by t. That needs earlier waits of 4
+  cycles or more in its descriptor, which the bounds exclude. So at most 5
+  passes or writes go before N. The bank grants one of them in every cycle
+  from t on: at t at least one counted pass is at the bank, because at
+  most one of two is on its way (with only one counted, at most 4 go
+  before N), and from t + 1 the uncounted passes are there. A withdrawn
+  grant leaves no idle cycle, because the write takes it. N is therefore
+  granted by t + 5. The first-cycle yield is inside this count, because a
+  recirculated pass at the bank in cycle t + 2 was known at the decision. A
+  retry pass that a context write holds for a cycle while it is resolved
+  again counts as on its way in that cycle. One case is not covered and
+  rests on the runs below: a fresh pass that yields its lane to an older
+  retry pass of the same lane on another bank, which holds the ingress head
+  behind it.
+
+Recirculated-pass bank wait
+  Not proved. A recirculated pass goes before every new pass in its first
+  cycle and every pass due after it. It yields to older recirculated
+  passes, to new passes admitted before it is due that have lost their
+  first cycle, and for one cycle to a label write to its own entry. The bank
+  limit holds each of those new passes within 3 cycles of its own cycle 2.
+  Admission learns that a later pass is real only in the SEC-DED cycle of
+  the pass before it, but the bank of a second pass is in the stack from the
+  transfer. Without a limit, eight descriptors of four cycles whose first
+  passes go to different banks bring eight second passes, due within four
+  cycles, to one bank, and the last waits past its bound (21 cycles for two
+  passes in the latency run). The second passes by bank are therefore held
+  to 6 per bank over four cycles, so that the last of a burst is granted
+  within 6 cycles of the first one's due cycle. A tighter limit costs
+  throughput, because the workload's second labels fall on few banks (3 per
+  bank gave 1.18 descriptors per cycle, 4 gave 1.37). Third passes are not
+  counted by bank, and their wait rests on the runs below.
+
+Context queue wait
+  Not proved. With two or three lanes the ports serve two reads per cycle
+  for any mix of contexts, and the waiting limit of 4 stops admission while
+  4 known passes wait, so the queue ahead of a pass drains in about two
+  cycles when lanes are free. With one lane one pass leaves per cycle, the
+  limits are set for one read, and the three-pass bursts still wait past the
+  bound when the limits allow 1.5 descriptors per cycle (see the results).
+
+Context write
+  A pass waiting for its context read loses at most 2 cycles, one on port 0
+  and one on both ports. A fresh pass that holds the old word loses
+  nothing, because it takes the posted word, and a retry pass loses 1 cycle
+  while it is resolved again. The collisions run, whose context writes hit
+  contexts in use on a busy bank, meets both bounds on every seed at 2 and 3
+  lanes, but this term is not proved.
 
 Egress
   Zero for a result that arrives with no cycle left, as long as at most two
   such results reach egress in one cycle, because they go first. A result
-  arrives with no cycle left only after waiting its full slack at a bank or a
-  context half. No result waited in egress past its deadline in the runs
-  below, and this term rests on those runs, not on a proof.
-
-Context half
-  A recirculated pass waits for the passes ahead of it in its half's queue.
-  Admission sees a second pass from its descriptor's transfer, but sees that
-  it is real only at the first pass's SEC-DED cycle, five cycles later. In
-  between, the windows admit at most 7 candidates for a second pass and 5 for
-  a third per four cycles, and the waiting limit stops admission once 3 real
-  passes wait. A burst on one context shares reads and drains at the lane
-  rate. The bound on this wait is
-  the weak point of the derivation. It rests on the runs below, and a stream
-  in which every descriptor makes two passes over different contexts of one
-  half can still make a burst of up to 14 second passes in seven cycles, which
-  waits past the bound by up to 2 cycles.
-
-Recirculated-pass bank wait
-  A recirculated pass is due nine cycles after the pass before it, so it
-  yields only to new passes admitted before that cycle and to older
-  recirculated passes. The bank limit bounds the first, the context half's
-  rate the second.
+  arrives with no cycle left only after waiting its full slack. This term
+  is not proved, and the runs below do not measure it apart from the other
+  waits.
 
 Results by ``RECIRC_LANES``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The directed runs below were made on the RTL with every label on one bank,
-one label repeated, bursts of two-pass descriptors on one context and on
-sixteen contexts of one half, bursts of three-pass descriptors on shared and
-on distinct contexts of one half, the workload, and a mixed stream with every
-exception, each with the parser offering two descriptors in every cycle and
-``res_ready`` high. The table gives the largest latency of each kind against
-its bound.
+The figures below come from the project testbench on the RTL of commit
+da2a92c, with the context table in its one-word format, over seeds 1 to 10 of
+the workload, latency and collisions runs (``make bench-seeds`` and the same
+runs at 1 and 3 lanes). The latency run holds the directed cases: every label
+on one bank, one label back to back, bursts of two- and three-pass
+descriptors on one context and on distinct contexts, and a recirculated pass
+in its cycle 8 meeting a new pass in its cycle 2. The collisions run adds
+four-way collisions with label and context table writes. Each range covers
+the ten seeds.
 
-=================================== ======= ======= =======
-Run (bound)                         1 lane  2 lanes 3 lanes
-=================================== ======= ======= =======
-Workload, descriptors per cycle     1.54    1.55    1.55
-One pass, every run (11)            11      11      11
-Two passes, one context (20)        20      18      18
-Two passes, distinct contexts (20)  20      20-22   20-22
-Three passes, shared contexts (29)  33      29      29
-Three passes, distinct contexts of  27      28      28
-one half (29)
-=================================== ======= ======= =======
+======================================== =============== =============== ===============
+Run (bound)                              1 lane          2 lanes         3 lanes
+======================================== =============== =============== ===============
+Workload, descriptors per cycle (1.5)    1.450 to 1.492  1.556 to 1.599  1.556 to 1.599
+Workload, one pass (11)                  10 to 11        10 to 11        10 to 11
+Workload, per further pass (9)           7.00 to 8.00    7.00 to 8.00    7.00 to 8.00
+Latency, one pass (11)                   11              11              11
+Latency, per further pass (9)            9.00            8.00 to 9.00    8.00 to 9.00
+Collisions, one pass (11)                11              11              11
+Collisions, per further pass (9)         9.00 to 10.00   9.00            9.00
+Workload seeds within the bounds         0 of 10         10 of 10        10 of 10
+Latency seeds within the bounds          10 of 10        10 of 10        10 of 10
+Collisions seeds within the bounds       7 of 10         10 of 10        10 of 10
+======================================== =============== =============== ===============
 
-The range for two passes on distinct contexts covers four seeds; the other
-rows did not change with the seed. With one recirculation lane the second and
-third passes of every descriptor share one lane and the shared context reads
-cannot help, so bursts of three-pass descriptors wait past their bound and
-``RECIRC_LANES`` = 1 is not used. With two or three lanes every run meets its
-bound except bursts of two-pass descriptors over different contexts of one
-context half, which exceed it by up to 2 cycles on some seeds. Limits tight
-enough to close that case (three waiting context reads lowered to two) cut the
-workload below 1.5 descriptors per cycle, because three quarters of the
-workload's stacks allow a second pass and half allow a third, so this case
-stays open. ``RECIRC_LANES`` = 2 is used.
-
-The project testbench passes all its runs at ``RECIRC_LANES`` = 2 with the
-seeds of the sign-off configuration, with 1.53 to 1.57 descriptors per cycle
-in the workload over five seeds, at most 11 cycles for one pass and 9 per
-further pass. Its collisions run fails on 4 of 10 seeds, where one-bank
-traffic meets table writes to the same bank: a descriptor takes 12 cycles for
-one pass. There two recirculated passes, counted in the admission decision
-but not yet at their bank, tie with the new descriptor's due cycle and arrive
-inside its wait, which the first-pass derivation above does not allow for
-(seeds 3 and 5). On seeds 6 and 7 a fresh recirculated pass withdraws its
-request when only its bank matches a posted label write, so the write takes
-that cycle and a two-pass descriptor reaches 21 cycles.
-
-Both causes were closed in a trial: admission counted each bank's
-recirculated passes still on their way by the cycles until they are due,
-and the fresh pass compared the full row with the posted write before it
-gave up its grant. Every collisions seed then passed at 11 and 9 cycles,
-with 1.536 to 1.567 descriptors per cycle over ten workload seeds. The
-trial cost 16% more synthesized cell area (7,484 against 6,427 um2) and
-missed placement timing by 139 ps (TNS -5.7 ns), on paths from the return
-mux into ``prs_ready`` and into the new admission counts, so it was not
-taken into the frozen RTL. It would need the admission count a cycle
-earlier, which changes the credit derivation, and the case stays open.
+At 2 and 3 lanes every run meets its bounds on every seed, with at least
+1.556 descriptors per cycle. A third lane changes only the order of the
+recirculated passes, not the context reads, which stay at two per cycle.
+With one lane the context limits are set for one read per cycle, and the
+workload stays under 1.5 descriptors per cycle. Limits set for two reads
+gave 1.56 to 1.60 descriptors per cycle at one lane on three seeds, but 10
+cycles per further pass in the latency run, so one lane cannot meet both.
+``RECIRC_LANES`` = 2 is used.
 
 Resets
 ------

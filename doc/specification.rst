@@ -69,14 +69,13 @@ The core sits 1.08 um inside the die on every side. The known latency
 misses of the collisions run are not fixed in the frozen RTL
 (*Sanglier-LFIB pipeline*, "Results by RECIRC_LANES").
 
-``RECIRC_LANES`` is 2. Synthesis gave about 31,000, 39,000 and 43,000 cells at
-1, 2 and 3 lanes (*Trial synthesis at RECIRC_LANES 1, 2 and 3* and the CI
-runs since), and 1 lane misses the recirculation bound. By the synthesized
-count 3 lanes comes nearer 50,000. With scan, placement repair and port
-buffers, which the planned figure includes, 2 lanes places at about 50,000
-cells, and 3 lanes would place at about 54,000 by the same growth (an
-estimate; it was not laid out), so 2 is used. The choice
-is open to review once the routed cell counts of both values are known.
+``RECIRC_LANES`` is 2. Synthesis gives 28,351, 36,734 and 41,897 cells
+(4,703, 5,744 and 6,678 um\ :sup:`2`) at 1, 2 and 3 lanes. With one lane the
+context limits cannot give both the throughput and the recirculation bound,
+and a third lane adds no context reads to the two ports (*Sanglier-LFIB
+pipeline*, "Results by RECIRC_LANES"), so 2 is used. With scan, placement
+repair and port buffers, which the planned figure of about 50,000 includes,
+2 lanes place at 45,884 cells.
 
 Memories
 --------
@@ -91,8 +90,9 @@ Label table    ``fakeram7_2048x39`` 8     16K entries of 32 data bits and 7     
                                           check bits; bank = index bits [2:0]
 Label space    ``fakeram7_256x32``  2     256 entries by ``iface``; one copy     ``lfib_space_ram``
                                           for each new-descriptor lane
-Context table  ``fakeram_256x64``   2     512 entries split by the context       ``lfib_context_ram``
-                                          number's low bit
+Context table  ``fakeram_256x64``   2     512 entries of 32 bits, two to a row;  ``lfib_context_ram``
+                                          each copy holds the whole table and is
+                                          one port of it; a write goes to both
 ============== ==================== ===== ====================================== =====================
 
 The macro area by the LEF outlines is 8 x 20.33 x 166.6 + 2 x 8.36 x 42 +

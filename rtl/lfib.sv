@@ -53,15 +53,18 @@ module lfib
   logic ta_write;
   logic [1:0] ta_table;
   logic [13:0] ta_index;
-  logic [63:0] ta_wdata;
+  logic [CODE_BITS-1:0] ta_wdata;
   logic ta_done;
-  logic [63:0] ta_rdata;
+  logic [CODE_BITS-1:0] ta_rdata;
   logic label_want;
   logic space_want;
-  logic context_want;
   logic label_grant;
+  logic label_force;
+  logic label_withdrawn;
   logic space_grant;
-  logic context_grant;
+  logic context_read;
+  logic context_write;
+  logic [DATA_BITS-1:0] context_word;
   logic label_issue;
   logic table_waiting;
   logic label_write_pending;
@@ -84,20 +87,25 @@ module lfib
   logic [1:0][DATA_BITS-1:0] new_word;
   logic [1:0] arrive_valid;
   logic [1:0][2:0] arrive_bank;
+  logic [1:0][2:0] arrive_second_bank;
   logic [1:0][2:0] arrive_count;
   logic [5:0] inflight;
 
   // Resolvers and arbitration
   logic [LANES-1:0] fresh_req;
   logic [LANES-1:0] fresh_lane_only;
+  logic [LANES-1:0] fresh_first;
   logic [LANES-1:0][2:0] fresh_bank;
   logic [LANES-1:0][STAMP_BITS-1:0] fresh_due;
   logic [LANES-1:0] retry_req;
   logic [LANES-1:0] retry_lane_only;
+  logic [LANES-1:0] retry_held;
   logic [LANES-1:0][2:0] retry_bank;
   logic [LANES-1:0][STAMP_BITS-1:0] retry_due;
   logic [LANES-1:0] fresh_win;
   logic [LANES-1:0] retry_win;
+  logic [LANES-1:0] fresh_withdrawn;
+  logic [LANES-1:0] store;
   logic [LANES-1:0] go;
   lookup_t [LANES-1:0] lookup;
 
@@ -109,8 +117,8 @@ module lfib
   logic [RECIRC_LANES-1:0][CONTEXT_BITS-1:0] recirc_load_key;
   logic [RECIRC_LANES-1:0] recirc_reread_done;
   logic [RECIRC_LANES-1:0][DATA_BITS-1:0] recirc_word;
-  logic [RECIRC_LANES-1:0] recirc_word_valid;
-  logic [1:0][63:0] context_rdata;
+  logic [RECIRC_LANES-1:0] retry_off;
+  logic [RECIRC_LANES-1:0][2:0] retry_off_bank;
   logic [2:0] dispatched;
 
   // Bank access and lanes
@@ -193,17 +201,17 @@ module lfib
     .ta_rdata(ta_rdata),
     .label_want(label_want),
     .space_want(space_want),
-    .context_want(context_want),
     .label_grant(label_grant),
+    .label_withdrawn(label_withdrawn),
     .space_grant(space_grant),
-    .context_grant(context_grant),
     .label_issue(label_issue),
+    .context_read(context_read),
+    .context_write(context_write),
     .waiting(table_waiting),
     .label_write_pending(label_write_pending),
     .context_write_pending(context_write_pending),
     .space_rdata(space_rdata),
-    .context_rdata(context_rdata),
-    .context_half(ta_index[0]),
+    .context_word(context_word),
     .label_rdata(table_code)
   );
 
@@ -237,6 +245,7 @@ module lfib
     .table_word(new_word),
     .arrive_valid(arrive_valid),
     .arrive_bank(arrive_bank),
+    .arrive_second_bank(arrive_second_bank),
     .arrive_count(arrive_count)
   );
 
@@ -247,17 +256,24 @@ module lfib
     .reset(core_reset),
     .arrive_valid(arrive_valid),
     .arrive_bank(arrive_bank),
+    .arrive_second_bank(arrive_second_bank),
     .arrive_count(arrive_count),
     .grant_valid(lane_valid),
     .grant_desc(grant_desc),
-    .grant_now(go),
+    .grant_now(store),
     .grant_now_desc(grant_now_desc),
     .read_valid(return_valid),
     .read_desc(return_desc),
     .read_op(return_op),
     .finish(finish),
     .dispatched(dispatched),
+    .dispatch(recirc_load),
+    .dispatch_desc(recirc_load_desc),
+    .retry_off(retry_off),
+    .retry_off_bank(retry_off_bank),
     .table_waiting(table_waiting),
+    .label_write_pending(label_write_pending),
+    .label_write_bank(ta_index[2:0]),
     .admit_ok_next(admit_ok_next)
   );
 
@@ -272,8 +288,8 @@ module lfib
     logic may_stay;
     logic [KEY_BITS-1:0] fresh_key;
     logic [DATA_BITS-1:0] table_word;
-    logic table_valid;
     logic write_pending;
+    logic context_pending;
 
     if (NEW) begin : gen_new
       assign load = new_load[l];
@@ -281,8 +297,8 @@ module lfib
       assign load_key = new_load_key[l];
       assign reread_done = new_reread_done[l];
       assign table_word = new_word[l];
-      assign table_valid = 1'b1;
       assign write_pending = 1'b0;
+      assign context_pending = 1'b0;
       assign new_may_stay[l] = may_stay;
       assign new_key[l] = fresh_key;
     end else begin : gen_recirc
@@ -291,18 +307,27 @@ module lfib
       assign load_key = recirc_load_key[l-NEW_LANES];
       assign reread_done = recirc_reread_done[l-NEW_LANES];
       assign table_word = recirc_word[l-NEW_LANES];
-      assign table_valid = recirc_word_valid[l-NEW_LANES];
       assign write_pending = label_write_pending;
+      assign context_pending = context_write_pending;
       assign recirc_may_stay[l-NEW_LANES] = may_stay;
       assign recirc_key[l-NEW_LANES] = fresh_key;
     end
 
+    logic retry_off_lane;
+
+    if (!NEW) begin : gen_recirc_off
+      assign retry_off[l-NEW_LANES] = retry_off_lane;
+      assign retry_off_bank[l-NEW_LANES] = retry_bank[l];
+    end
+
     lfib_resolver #(
-      .KEY_BITS(KEY_BITS)
+      .KEY_BITS(KEY_BITS),
+      .RECIRC(!NEW)
     ) u_resolver (
       .clk(clk),
       .reset(core_reset),
       .scan_en(scan_en),
+      .now(now),
       .load(load),
       .load_desc(load_desc),
       .load_key(load_key),
@@ -310,23 +335,29 @@ module lfib
       .may_stay(may_stay),
       .fresh_key(fresh_key),
       .table_word(table_word),
-      .table_valid(table_valid),
       .label_write_pending(write_pending),
       .ta_index(ta_index),
+      .context_write_pending(context_pending),
+      .context_write_word(ta_wdata[DATA_BITS-1:0]),
+      .retry_off(retry_off_lane),
       .fresh_req(fresh_req[l]),
       .fresh_lane_only(fresh_lane_only[l]),
+      .fresh_first(fresh_first[l]),
       .fresh_bank(fresh_bank[l]),
       .fresh_due(fresh_due[l]),
       .retry_req(retry_req[l]),
       .retry_lane_only(retry_lane_only[l]),
+      .retry_held(retry_held[l]),
       .retry_bank(retry_bank[l]),
       .retry_due(retry_due[l]),
-      .fresh_win(fresh_win[l]),
+      .fresh_grant(fresh_win[l]),
       .retry_win(retry_win[l]),
+      .fresh_withdrawn(fresh_withdrawn[l]),
+      .lane_go(go[l]),
       .lane_lookup(lookup[l])
     );
 
-    assign go[l] = fresh_win[l] | retry_win[l];
+    assign store[l] = fresh_win[l] | retry_win[l];
     assign grant_desc[l] = lane_carried[l].desc;
     assign grant_now_desc[l] = lookup[l].carried.desc;
     assign return_desc[l] = return_carried[l].desc;
@@ -382,13 +413,21 @@ module lfib
     );
   end
 
+  // A posted label write that holds a recirculated retry pass takes its bank
+  // ahead of every pass; one that made a fresh pass withdraw its grant takes
+  // the bank that the pass left
+  assign label_force = label_want & ta_write & (retry_held != '0);
+  assign label_withdrawn = fresh_withdrawn != '0;
+
   lfib_arbiter #(
     .LANES(LANES)
   ) u_arbiter (
     .table_req(label_want),
+    .table_force(label_force),
     .table_bank(ta_index[2:0]),
     .fresh_req(fresh_req),
     .fresh_lane_only(fresh_lane_only),
+    .fresh_first(fresh_first),
     .fresh_bank(fresh_bank),
     .fresh_due(fresh_due),
     .retry_req(retry_req),
@@ -406,8 +445,10 @@ module lfib
     .clk(clk),
     .reset(core_reset),
     .scan_en(scan_en),
+    .store(store),
     .go(go),
     .lookup(lookup),
+    .table_want(label_want),
     .table_go(label_issue),
     .table_write(ta_write),
     .table_index(ta_index),
@@ -436,14 +477,12 @@ module lfib
     .load_key(recirc_load_key),
     .reread_done(recirc_reread_done),
     .table_word(recirc_word),
-    .table_valid(recirc_word_valid),
-    .context_rdata(context_rdata),
     .dispatched(dispatched),
-    .table_want(context_want),
-    .table_grant(context_grant),
-    .table_write(ta_write),
-    .table_index(ta_index[CONTEXT_BITS-1:0]),
-    .table_wdata(ta_wdata),
+    .access_read(context_read),
+    .access_write(context_write),
+    .access_index(ta_index[CONTEXT_BITS-1:0]),
+    .access_wdata(ta_wdata[DATA_BITS-1:0]),
+    .access_word(context_word),
     .write_pending(context_write_pending),
     .pending_index(ta_index[CONTEXT_BITS-1:0])
   );

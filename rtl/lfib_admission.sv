@@ -9,22 +9,25 @@
 // pass a cycle before SEC-DED: pop, swap, push and op 7 differ from the
 // context op in two bits or more, and two flipped bits end the descriptor
 // with an ECC exception anyway. Other returns are registered and count one
-// cycle late.
+// cycle late. A pass that may recirculate reaches its bank some cycles after
+// it is counted there, so a second count holds the passes still on their way,
+// until the cycle after they enter a recirculation lane, and admission stops
+// while a bank has more than one. A posted label write charges its bank
+// until it is issued, because it may take the bank ahead of every pass. The
+// bank of a second pass is known from the stack at the transfer, and a
+// window limits the second passes that the last four cycles' descriptors may
+// bring to one bank.
 module lfib_admission
   import lfib_pkg::*;
 #(
-  parameter int LANES = 4,
-  parameter int BANK_LIMIT = 2,
-  parameter int CONTEXT_LIMIT = 15,
-  parameter int WINDOW_LIMIT = 7,
-  parameter int WAITING_LIMIT = 3,
-  parameter int THIRD_LIMIT = 5
+  parameter int LANES = 4
 ) (
   input  logic               clk,
   input  logic               reset,
 
   input  logic [1:0]         arrive_valid,
   input  logic [1:0][2:0]   arrive_bank,
+  input  logic [1:0][2:0]   arrive_second_bank,
   input  logic [1:0][2:0]   arrive_count,
   input  logic [LANES-1:0]   grant_valid,
   input  pass_t [LANES-1:0]  grant_desc,
@@ -35,15 +38,36 @@ module lfib_admission
   input  logic [LANES-1:0][2:0] read_op,
   input  logic [LANES-1:0]   finish,
   input  logic [2:0]         dispatched,
+  input  logic [LANES-NEW_LANES-1:0] dispatch,
+  input  pass_t [LANES-NEW_LANES-1:0] dispatch_desc,
+  input  logic [LANES-NEW_LANES-1:0] retry_off,
+  input  logic [LANES-NEW_LANES-1:0][2:0] retry_off_bank,
   input  logic               table_waiting,
+  input  logic               label_write_pending,
+  input  logic [2:0]         label_write_bank,
 
   output logic               admit_ok_next
 );
 
+  // Limits. The context table serves two reads per cycle when there are two
+  // recirculation lanes or more, and one with a single lane.
+  localparam int READS = (LANES - NEW_LANES) < 2 ? 1 : 2;
+  localparam int BANK_LIMIT = 2;
+  localparam int COMING_LIMIT = 1;
+  localparam int CONTEXT_LIMIT = (READS == 2) ? 18 : 15;
+  localparam int WINDOW_LIMIT = (READS == 2) ? 8 : 7;
+  localparam int THIRD_LIMIT = (READS == 2) ? 6 : 5;
+  localparam int WAITING_LIMIT = (READS == 2) ? 4 : 3;
+  localparam int SECOND_BANK_LIMIT = 6;
+
   localparam int COUNT_BITS = 7;
+  localparam int COMING_BITS = 4;
 
   logic [BANKS-1:0][COUNT_BITS-1:0] bank_count;
   logic [BANKS-1:0][COUNT_BITS-1:0] bank_next;
+  logic [BANKS-1:0][COMING_BITS-1:0] coming;
+  logic [BANKS-1:0][COMING_BITS-1:0] coming_next;
+  logic [BANKS-1:0][COMING_BITS-1:0] on_way;
   logic [COUNT_BITS-1:0] context_count;
   logic [COUNT_BITS-1:0] context_next;
   logic [LANES-1:0] early;
@@ -62,6 +86,12 @@ module lfib_admission
   logic [2:0][1:0] third_window;
   logic [1:0] third_in;
   logic [3:0] third_next;
+  logic [2:0][1:0] second_valid;
+  logic [2:0][1:0][2:0] second_bank;
+  logic [1:0] second_in;
+  logic [BANKS-1:0][3:0] second_on;
+  logic [BANKS-1:0][3:0] second_kept;
+  logic [BANKS-1:0][3:0] second_kept_next;
   logic [COUNT_BITS-1:0] waiting;
   logic [COUNT_BITS-1:0] waiting_next;
 
@@ -161,6 +191,28 @@ module lfib_admission
     waiting_next = waiting_next - COUNT_BITS'(dispatched_q);
   end
 
+  // Passes on their way to a bank: from the cycle their previous pass is
+  // read until the cycle after they enter a recirculation lane, or until
+  // they are known to be final. The register already leaves out the passes
+  // that depart at the next edge, so that the ready logic adds only this
+  // cycle's arrivals to it.
+  always_comb begin
+    coming_next = coming;
+    for (int l = 0; l < LANES; l++) begin
+      if (likely[l]) begin
+        coming_next[next_bank[l]] = coming_next[next_bank[l]] + 1'b1;
+      end
+      if (finish[l] && !early_q[l] && later_q[l] != 2'd0) begin
+        coming_next[next_bank_q[l]] = coming_next[next_bank_q[l]] - 1'b1;
+      end
+    end
+    for (int r = 0; r < LANES - NEW_LANES; r++) begin
+      if (dispatch[r]) begin
+        coming_next[dispatch_desc[r].lse.label[2:0]] = coming_next[dispatch_desc[r].lse.label[2:0]] - 1'b1;
+      end
+    end
+  end
+
   // Second and third passes that arrived in the last four cycles
   always_comb begin
     window_in = '0;
@@ -179,19 +231,88 @@ module lfib_admission
     third_next = 4'(third_in) + 4'(third_window[0]) + 4'(third_window[1]) + 4'(third_window[2]);
   end
 
+  // Second passes by bank, of the descriptors of the last four cycles
+  always_comb begin
+    for (int d = 0; d < 2; d++) begin
+      second_in[d] = arrive_valid[d] && legal(arrive_count[d]) && arrive_count[d] >= 3'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      second_valid <= '0;
+    end else begin
+      second_valid <= {second_valid[1:0], second_in};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    second_bank <= {second_bank[1:0], arrive_second_bank};
+  end
+
+  // The three older cycles are kept as a count per bank, so that the ready
+  // logic adds only the last arrivals to it
+  always_comb begin
+    second_kept_next = second_kept;
+    for (int d = 0; d < 2; d++) begin
+      if (second_in[d]) begin
+        second_kept_next[arrive_second_bank[d]] = second_kept_next[arrive_second_bank[d]] + 1'b1;
+      end
+      if (second_valid[2][d]) begin
+        second_kept_next[second_bank[2][d]] = second_kept_next[second_bank[2][d]] - 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      second_kept <= '0;
+    end else begin
+      second_kept <= second_kept_next;
+    end
+  end
+
+  always_comb begin
+    second_on = second_kept;
+    for (int d = 0; d < 2; d++) begin
+      if (second_in[d]) begin
+        second_on[arrive_second_bank[d]] = second_on[arrive_second_bank[d]] + 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       bank_count <= '0;
+      coming <= '0;
       context_count <= '0;
       window <= '0;
       third_window <= '0;
       waiting <= '0;
     end else begin
       bank_count <= bank_next;
+      coming <= coming_next;
       context_count <= context_next;
       window <= {window[1:0], window_in};
       third_window <= {third_window[1:0], third_in};
       waiting <= waiting_next;
+    end
+  end
+
+  // Passes on their way for the ready logic: the count, this cycle's new
+  // ones, and a retry pass that a context write holds off its bank for a
+  // cycle
+  always_comb begin
+    on_way = coming;
+    for (int l = 0; l < LANES; l++) begin
+      if (likely[l]) begin
+        on_way[next_bank[l]] = on_way[next_bank[l]] + 1'b1;
+      end
+    end
+    for (int r = 0; r < LANES - NEW_LANES; r++) begin
+      if (retry_off[r]) begin
+        on_way[retry_off_bank[r]] = on_way[retry_off_bank[r]] + 1'b1;
+      end
     end
   end
 
@@ -210,9 +331,20 @@ module lfib_admission
     admit_ok_next = !table_waiting && (context_next <= COUNT_BITS'(CONTEXT_LIMIT))
                   && (window_next <= 4'(WINDOW_LIMIT)) && (third_next <= 4'(THIRD_LIMIT)) && (waiting_next <= COUNT_BITS'(WAITING_LIMIT));
     for (int b = 0; b < BANKS; b++) begin
-      if (!(bank_next[b] <= COUNT_BITS'(BANK_LIMIT)
-            || (granted[b] == 2'd1 && bank_next[b] <= COUNT_BITS'(BANK_LIMIT + 1))
-            || (granted[b] == 2'd2 && bank_next[b] <= COUNT_BITS'(BANK_LIMIT + 2)))) begin
+      logic charged;
+      charged = label_write_pending && label_write_bank == 3'(b);
+      if (charged ? !(bank_next[b] <= COUNT_BITS'(BANK_LIMIT - 1)
+                      || (granted[b] == 2'd1 && bank_next[b] <= COUNT_BITS'(BANK_LIMIT))
+                      || (granted[b] == 2'd2 && bank_next[b] <= COUNT_BITS'(BANK_LIMIT + 1)))
+                  : !(bank_next[b] <= COUNT_BITS'(BANK_LIMIT)
+                      || (granted[b] == 2'd1 && bank_next[b] <= COUNT_BITS'(BANK_LIMIT + 1))
+                      || (granted[b] == 2'd2 && bank_next[b] <= COUNT_BITS'(BANK_LIMIT + 2)))) begin
+        admit_ok_next = 1'b0;
+      end
+      if (on_way[b] > COMING_BITS'(COMING_LIMIT)) begin
+        admit_ok_next = 1'b0;
+      end
+      if (second_on[b] > 4'(SECOND_BANK_LIMIT)) begin
         admit_ok_next = 1'b0;
       end
     end

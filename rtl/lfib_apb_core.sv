@@ -41,9 +41,9 @@ module lfib_apb_core
   output logic                  ta_write,
   output logic [1:0]            ta_table,
   output logic [13:0]           ta_index,
-  output logic [63:0]           ta_wdata,
+  output logic [CODE_BITS-1:0]  ta_wdata,
   input  logic                  ta_done,
-  input  logic [63:0]           ta_rdata
+  input  logic [CODE_BITS-1:0]  ta_rdata
 );
 
   logic request_sync;
@@ -60,7 +60,6 @@ module lfib_apb_core
   logic is_space;
   logic is_context;
   logic is_register;
-  logic is_staging;
   logic is_table;
   logic decode;
   logic decode_error;
@@ -74,8 +73,6 @@ module lfib_apb_core
   logic response_clk;
   logic buffer_clk;
   logic wdata_clk;
-  logic staging_clk;
-  logic [31:0] staging;
   logic [CODE_BITS-1:0] label_word;
 
   lfib_sync u_request_sync (
@@ -106,13 +103,12 @@ module lfib_apb_core
   // Decode, on word address paddr[17:2]
   assign is_label = (address[15:14] == 2'b00);
   assign is_space = (address[15:8] == 8'h40);
-  assign is_context = (address[15:10] == 6'b010001);
+  assign is_context = (address[15:9] == 7'b0100010);
   assign is_register = (address[15:5] == 11'h240);
-  assign is_staging = is_context & write & ~address[0];
-  assign is_table = is_label | is_space | (is_context & ~is_staging);
+  assign is_table = is_label | is_space | is_context;
 
   assign decode = busy & ~reading & ~core_reset & ~ta_valid;
-  assign decode_error = ~is_table & ~is_staging & ~(is_register & (write ? register_writable : register_readable));
+  assign decode_error = ~is_table & ~(is_register & (write ? register_writable : register_readable));
   assign post = decode & is_table & ~decode_error;
   assign read_done = reading & ta_done;
 
@@ -120,13 +116,7 @@ module lfib_apb_core
   assign respond_error = core_reset | decode_error;
 
   // Read data: a register, or the table word that the core returned
-  always_comb begin
-    if (is_context & address[0]) begin
-      table_data = ta_rdata[63:32];
-    end else begin
-      table_data = ta_rdata[31:0];
-    end
-  end
+  assign table_data = ta_rdata[DATA_BITS-1:0];
 
   always_comb begin
     if (respond_error | write) begin
@@ -187,19 +177,6 @@ module lfib_apb_core
   assign label_check_value = ta_rdata[CODE_BITS-1:DATA_BITS];
   assign masks_clear = ta_done & ta_write & (ta_table == TABLE_LABEL);
 
-  // Context lower word staging
-  lfib_clock_gate u_staging_gate (
-    .clk(clk),
-    .enable(decode & is_staging),
-    .reset(1'b0),
-    .scan_en(scan_en),
-    .gated_clk(staging_clk)
-  );
-
-  always_ff @(posedge staging_clk) begin
-    staging <= wdata;
-  end
-
   // Posted table access. A pending access is kept through an APB reset alone
   // because its transfer may already have ended without error. It is dropped
   // only while the core is in reset too, when the core is not serving it.
@@ -231,7 +208,7 @@ module lfib_apb_core
       ta_index <= 14'(address[7:0]);
     end else begin
       ta_table <= TABLE_CONTEXT;
-      ta_index <= 14'(address[9:1]);
+      ta_index <= 14'(address[8:0]);
     end
   end
 
@@ -248,11 +225,9 @@ module lfib_apb_core
 
   always_ff @(posedge wdata_clk) begin
     if (is_label) begin
-      ta_wdata <= 64'(label_word);
-    end else if (is_space) begin
-      ta_wdata <= 64'(wdata);
+      ta_wdata <= label_word;
     end else begin
-      ta_wdata <= {wdata, staging};
+      ta_wdata <= CODE_BITS'(wdata);
     end
   end
 

@@ -1,5 +1,5 @@
-// One half of the context table, indexed by the context number without its
-// low bit
+// One copy of the context table, two entries to a row, indexed by the context
+// number without its low bit
 module lfib_context_ram (
   input  logic        clk,
   input  logic        enable,

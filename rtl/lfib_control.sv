@@ -27,9 +27,9 @@ module lfib_control
   output logic        ta_write,
   output logic [1:0]  ta_table,
   output logic [13:0] ta_index,
-  output logic [63:0] ta_wdata,
+  output logic [CODE_BITS-1:0] ta_wdata,
   input  logic        ta_done,
-  input  logic [63:0] ta_rdata,
+  input  logic [CODE_BITS-1:0] ta_rdata,
 
   // Events and status
   input  logic [2:0]  ecc_fixed_events,

@@ -1,7 +1,8 @@
 // Crossbar and label banks. The granted passes and the table access are
 // registered at the end of the arbitration cycle; in the next cycle each bank
 // takes its row straight from those registers through an AND-OR select, and
-// samples it at the closing edge.
+// samples it at the closing edge. A lane's lookup is stored on every grant,
+// and a grant withdrawn late for a posted write only leaves it invalid.
 module lfib_crossbar
   import lfib_pkg::*;
 #(
@@ -11,9 +12,11 @@ module lfib_crossbar
   input  logic                           reset,
   input  logic                           scan_en,
 
+  input  logic [LANES-1:0]               store,
   input  logic [LANES-1:0]               go,
   input  lookup_t [LANES-1:0]            lookup,
 
+  input  logic                           table_want,
   input  logic                           table_go,
   input  logic                           table_write,
   input  logic [INDEX_BITS-1:0]          table_index,
@@ -45,7 +48,7 @@ module lfib_crossbar
 
     lfib_clock_gate u_gate (
       .clk(clk),
-      .enable(go[l]),
+      .enable(store[l]),
       .reset(reset),
       .scan_en(scan_en),
       .gated_clk(lane_clk)
@@ -73,10 +76,10 @@ module lfib_crossbar
     end
   end
 
-  // Table access
+  // Table access, held while it waits, because its issue can come late
   lfib_clock_gate u_table_gate (
     .clk(clk),
-    .enable(table_go),
+    .enable(table_want),
     .reset(reset),
     .scan_en(scan_en),
     .gated_clk(table_clk)

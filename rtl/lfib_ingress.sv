@@ -46,6 +46,7 @@ module lfib_ingress
 
   output logic [1:0]                    arrive_valid,
   output logic [1:0][2:0]               arrive_bank,
+  output logic [1:0][2:0]               arrive_second_bank,
   output logic [1:0][2:0]               arrive_count
 );
 
@@ -186,12 +187,13 @@ module lfib_ingress
     end
   end
 
-  // Bank and label count of the last arrivals, kept apart from the buffer
+  // Banks and label count of the last arrivals, kept apart from the buffer
   // so that admission sees them without the buffer's read mux
   always_ff @(posedge clk) begin
     if (prs_ready) begin
       for (int d = 0; d < NEW_LANES; d++) begin
         arrive_bank[d] <= prs_lse[(4*d)*32 + 12 +: 3];
+        arrive_second_bank[d] <= prs_lse[(4*d+1)*32 + 12 +: 3];
         arrive_count[d] <= prs_count[d*3 +: 3];
       end
     end

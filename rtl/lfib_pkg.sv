@@ -22,7 +22,6 @@ package lfib_pkg;
   localparam int BASE_LSB = 0;
   localparam int LIMIT_LSB = 11;
   localparam int PAGE_LSB = 25;
-  localparam int CONTEXT_VALID_BIT = 32;
 
   typedef struct packed {
     logic [6:0] page;
@@ -107,7 +106,7 @@ package lfib_pkg;
   localparam int STAMP_BITS = 6;
   localparam int PAGE_BITS = 7;
   localparam int LEFT_BITS = 4;
-  localparam int HALF_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 8;
   localparam int LABEL_BITS = 20;
 
   // One pass of a descriptor: the entry looked up now and those left for

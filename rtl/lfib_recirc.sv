@@ -1,11 +1,11 @@
-// Recirculation queue and context table. Each context half has one port and a
-// queue of passes waiting for it, in arrival order. In every cycle a half's
-// port serves a recirculation lane that reads its entry again, then the queue
-// head, or a pass straight from the action registers when the queue is empty,
-// and the table access only when no pass uses the port. The pass behind the
-// head shares the head's read when it names the same context and a lane is
-// free. A pass whose context number matches a posted context write waits
-// until the write is issued.
+// Recirculation queue and context table. Each of the two context macros holds
+// the whole table, two entries to a row, so either port serves any context.
+// In every cycle the table access goes first, then each recirculation lane
+// whose fresh pass stays reads its entry again on the port it came from, and
+// the free ports serve the waiting passes in arrival order: the queue, then
+// passes straight from the action registers. A pass that names the same context as the one ahead of
+// it shares that read. A pass whose context matches a posted context write
+// waits until the write is done.
 module lfib_recirc
   import lfib_pkg::*;
 #(
@@ -26,258 +26,311 @@ module lfib_recirc
   output logic [RECIRC_LANES-1:0][CONTEXT_BITS-1:0] load_key,
   output logic [RECIRC_LANES-1:0]                  reread_done,
   output logic [RECIRC_LANES-1:0][DATA_BITS-1:0]   table_word,
-  output logic [RECIRC_LANES-1:0]                  table_valid,
-  output logic [1:0][63:0]                         context_rdata,
   output logic [2:0]                               dispatched,
 
-  input  logic                                     table_want,
-  output logic                                     table_grant,
-  input  logic                                     table_write,
-  input  logic [CONTEXT_BITS-1:0]                  table_index,
-  input  logic [63:0]                              table_wdata,
+  // Table access: port 0 reads in the first cycle, both ports write the
+  // merged row in the next
+  input  logic                                     access_read,
+  input  logic                                     access_write,
+  input  logic [CONTEXT_BITS-1:0]                  access_index,
+  input  logic [DATA_BITS-1:0]                     access_wdata,
+  output logic [DATA_BITS-1:0]                     access_word,
   input  logic                                     write_pending,
   input  logic [CONTEXT_BITS-1:0]                  pending_index
 );
 
-  localparam int POINTER_BITS = $clog2(HALF_DEPTH);
+  localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
+  localparam int PORTS = 2;
 
-  logic [1:0] want;
-  logic [1:0] want_second;
-  logic [1:0] go;
-  logic [1:0] go_second;
-  recirc_t [1:0] candidate;
-  recirc_t [1:0] second;
-  logic [3:0][RECIRC_LANES-1:0] lane_for;
-  logic [1:0][RECIRC_LANES-1:0] reread_for;
-  logic [1:0] port_free;
-  logic [1:0] table_here;
-  logic [RECIRC_LANES-1:0] avail;
-  logic [RECIRC_LANES-1:0] reread_req;
+  recirc_t [QUEUE_DEPTH-1:0] entry;
+  logic [POINTER_BITS-1:0] head;
+  logic [POINTER_BITS-1:0] tail;
+  logic [POINTER_BITS:0] count;
+  logic [POINTER_BITS:0] pushed;
+  logic [POINTER_BITS:0] popped;
+  logic [LANES-1:0][POINTER_BITS-1:0] place;
 
-  // A lane whose fresh pass surely leaves can take a new pass; one whose
-  // fresh pass may stay has its entry read again
-  assign avail = ~may_stay;
-  assign reread_req = may_stay;
+  logic [PORTS-1:0][63:0] rdata;
+  logic [PORTS-1:0] port_enable;
+  logic [PORTS-1:0][7:0] port_row;
+  logic [PORTS-1:0] table_use;
+  logic [PORTS-1:0] reread_use;
+  logic [RECIRC_LANES-1:0] reread_port;
+  logic [RECIRC_LANES-1:0] lane_port;
 
-  // Lane assignment, in order: the older head, the other head, then the
-  // passes that share a head's read. Each takes the lowest free lane.
+  logic [RECIRC_LANES-1:0] candidate_valid;
+  recirc_t [RECIRC_LANES-1:0] candidate;
+  logic [RECIRC_LANES-1:0] candidate_go;
+  logic [RECIRC_LANES-1:0] candidate_port;
+  logic [RECIRC_LANES-1:0] candidate_reads;
+  logic [RECIRC_LANES-1:0][RECIRC_LANES-1:0] lane_for;
+  logic [POINTER_BITS:0] taken;
+
+  // Table access
+  assign table_use = access_write ? 2'b11 : {1'b0, access_read};
+
+  // Re-reads: a lane whose fresh pass may stay reads its entry again on its
+  // own port, or on the other one when its own is taken
   always_comb begin
-    logic [RECIRC_LANES-1:0] left;
-    logic [3:0] request;
-    logic half1_first;
-    half1_first = want[1] & (~want[0] | stamp_older(candidate[1].desc.stamp, candidate[0].desc.stamp));
-    request = half1_first ? {want_second[0], want_second[1], want[0], want[1]}
-                          : {want_second[1], want_second[0], want[1], want[0]};
-    left = avail;
-    lane_for = '0;
-    for (int k = 0; k < 4; k++) begin
-      for (int r = 0; r < RECIRC_LANES; r++) begin
-        if (request[k] && (k < 2 || lane_for[k-2] != '0) && lane_for[k] == '0 && left[r]) begin
-          lane_for[k][r] = 1'b1;
-          left[r] = 1'b0;
+    logic [PORTS-1:0] used;
+    used = table_use;
+    reread_done = '0;
+    reread_port = lane_port;
+    for (int r = 0; r < RECIRC_LANES; r++) begin
+      if (may_stay[r] && !(write_pending && fresh_key[r] == pending_index)) begin
+        if (!used[lane_port[r]]) begin
+          reread_done[r] = 1'b1;
+          used[lane_port[r]] = 1'b1;
+        end else if (!used[!lane_port[r]]) begin
+          reread_done[r] = 1'b1;
+          reread_port[r] = !lane_port[r];
+          used[!lane_port[r]] = 1'b1;
         end
       end
     end
-    go[0] = half1_first ? (lane_for[1] != '0) : (lane_for[0] != '0);
-    go[1] = half1_first ? (lane_for[0] != '0) : (lane_for[1] != '0);
-    go_second[0] = half1_first ? (lane_for[3] != '0) : (lane_for[2] != '0);
-    go_second[1] = half1_first ? (lane_for[2] != '0) : (lane_for[3] != '0);
+    reread_use = used & ~table_use;
   end
 
-  assign dispatched = 3'(go[0]) + 3'(go[1]) + 3'(go_second[0]) + 3'(go_second[1]);
+  // Candidates in arrival order: the queue, then the passes arriving from
+  // the action registers, which are written at the tail in lane order
+  always_comb begin
+    int position;
+    int skip;
+    position = 0;
+    skip = 0;
+    for (int k = 0; k < RECIRC_LANES; k++) begin
+      candidate_valid[k] = 1'b0;
+      candidate[k] = '0;
+      position = k;
+      if (position < int'(count)) begin
+        candidate_valid[k] = 1'b1;
+        candidate[k] = entry[head + POINTER_BITS'(position)];
+      end else begin
+        skip = position - int'(count);
+        for (int l = 0; l < LANES; l++) begin
+          if (in_valid[l]) begin
+            if (skip == 0) begin
+              candidate_valid[k] = 1'b1;
+              candidate[k] = in_rec[l];
+            end
+            skip = skip - 1;
+          end
+        end
+      end
+    end
+  end
 
-  for (genvar r = 0; r < RECIRC_LANES; r++) begin : gen_dispatch
+  // Dispatch in order. Each pass needs a free lane, and a port unless it
+  // shares the read of the pass ahead of it.
+  always_comb begin
+    logic [PORTS-1:0] port_left;
+    logic [RECIRC_LANES-1:0] lane_left;
+    logic going;
+    port_left = ~(table_use | reread_use);
+    lane_left = ~may_stay;
+    going = 1'b1;
+    lane_for = '0;
+    candidate_go = '0;
+    candidate_port = '0;
+    candidate_reads = '0;
+    for (int k = 0; k < RECIRC_LANES; k++) begin
+      logic share;
+      logic lane_found;
+      share = (k > 0) && candidate[k].number == candidate[k > 0 ? k - 1 : 0].number;
+      lane_found = lane_left != '0;
+      going = going && candidate_valid[k] && lane_found
+              && !(write_pending && candidate[k].number == pending_index)
+              && (share || port_left != '0);
+      if (going) begin
+        candidate_go[k] = 1'b1;
+        if (share) begin
+          candidate_port[k] = candidate_port[k > 0 ? k - 1 : 0];
+        end else begin
+          candidate_reads[k] = 1'b1;
+          candidate_port[k] = !port_left[0];
+          port_left[!port_left[0]] = 1'b0;
+        end
+        for (int r = RECIRC_LANES - 1; r >= 0; r--) begin
+          if (lane_left[r]) begin
+            lane_for[k] = '0;
+            lane_for[k][r] = 1'b1;
+          end
+        end
+        lane_left = lane_left & ~lane_for[k];
+      end
+    end
+  end
+
+  // Lane loads
+  for (genvar r = 0; r < RECIRC_LANES; r++) begin : gen_lane
+    recirc_t chosen;
+    logic port;
     logic [63:0] word;
 
-    recirc_t chosen;
-
-    // Order of lane_for: older head, other head, their followers
     always_comb begin
-      logic half1_first;
-      half1_first = want[1] & (~want[0] | stamp_older(candidate[1].desc.stamp, candidate[0].desc.stamp));
       chosen = '0;
-      if (lane_for[0][r]) chosen = half1_first ? candidate[1] : candidate[0];
-      if (lane_for[1][r]) chosen = half1_first ? candidate[0] : candidate[1];
-      if (lane_for[2][r]) chosen = half1_first ? second[1] : second[0];
-      if (lane_for[3][r]) chosen = half1_first ? second[0] : second[1];
+      port = 1'b0;
+      for (int k = 0; k < RECIRC_LANES; k++) begin
+        if (lane_for[k][r]) begin
+          chosen = candidate[k];
+          port = candidate_port[k];
+        end
+      end
     end
 
-    assign load[r] = lane_for[0][r] | lane_for[1][r] | lane_for[2][r] | lane_for[3][r];
+    always_comb begin
+      load[r] = 1'b0;
+      for (int k = 0; k < RECIRC_LANES; k++) begin
+        load[r] = load[r] | lane_for[k][r];
+      end
+    end
+
     assign load_desc[r] = chosen.desc;
     assign load_key[r] = chosen.number;
-    assign reread_done[r] = reread_for[0][r] | reread_for[1][r];
-
-    // The half that the lane's fresh pass read
-    assign word = context_rdata[fresh_key[r][0]];
-    assign table_word[r] = word[DATA_BITS-1:0];
-    assign table_valid[r] = word[CONTEXT_VALID_BIT];
-  end
-
-  assign table_grant = table_here != '0;
-
-  for (genvar h = 0; h < 2; h++) begin : gen_half
-    recirc_t [HALF_DEPTH-1:0] entry;
-    logic [POINTER_BITS-1:0] head;
-    logic [POINTER_BITS-1:0] tail;
-    logic [POINTER_BITS:0] count;
-    logic [LANES-1:0] arriving;
-    logic [LANES-1:0] push;
-    logic [LANES-1:0][POINTER_BITS-1:0] place;
-    logic [POINTER_BITS:0] pushed;
-    logic [POINTER_BITS:0] popped;
-    logic enable;
-    logic [7:0] row;
-
-    assign table_here[h] = table_want & (table_index[0] == h) & (reread_for[h] == '0) & ~go[h];
-
-    // Passes from the action registers that need this half
-    for (genvar l = 0; l < LANES; l++) begin : gen_arriving
-      assign arriving[l] = in_valid[l] & (in_rec[l].number[0] == h);
-    end
-
-    // Port: a lane that reads again, then a new pass, then the table access
-    always_comb begin
-      logic found;
-      reread_for[h] = '0;
-      found = 1'b0;
-      for (int r = 0; r < RECIRC_LANES; r++) begin
-        if (!found && reread_req[r] && fresh_key[r][0] == h
-            && !(write_pending && fresh_key[r] == pending_index)) begin
-          reread_for[h][r] = 1'b1;
-          found = 1'b1;
-        end
-      end
-      port_free[h] = !found;
-    end
-
-    always_comb begin
-      logic found;
-      candidate[h] = entry[head];
-      found = count != '0;
-      for (int l = 0; l < LANES; l++) begin
-        if (!found && arriving[l]) begin
-          candidate[h] = in_rec[l];
-          found = 1'b1;
-        end
-      end
-      want[h] = found && port_free[h] && !(write_pending && candidate[h].number == pending_index);
-    end
-
-    // The pass behind the head, when it names the same context
-    always_comb begin
-      logic found;
-      logic skip;
-      second[h] = entry[head + 1'b1];
-      found = count >= (POINTER_BITS+1)'(2);
-      skip = count == '0;
-      for (int l = 0; l < LANES; l++) begin
-        if (!found && arriving[l]) begin
-          if (skip) begin
-            skip = 1'b0;
-          end else begin
-            second[h] = in_rec[l];
-            found = 1'b1;
-          end
-        end
-      end
-      want_second[h] = found && want[h] && second[h].number == candidate[h].number;
-    end
-
-    // Every arriving pass is written at the tail; one that goes straight to
-    // a lane is popped in the same cycle, which keeps the write enables free
-    // of the lane assignment
-    assign popped = (POINTER_BITS+1)'(go[h]) + (POINTER_BITS+1)'(go_second[h]);
-    assign push = arriving;
-
-    always_comb begin
-      logic [POINTER_BITS-1:0] next_place;
-      next_place = tail;
-      pushed = '0;
-      for (int l = 0; l < LANES; l++) begin
-        place[l] = next_place;
-        if (push[l]) begin
-          next_place = next_place + 1'b1;
-          pushed = pushed + 1'b1;
-        end
-      end
-    end
-
-    for (genvar e = 0; e < HALF_DEPTH; e++) begin : gen_entry
-      logic write;
-      recirc_t data;
-      logic entry_clk;
-
-      always_comb begin
-        write = 1'b0;
-        data = '0;
-        for (int l = 0; l < LANES; l++) begin
-          if (push[l] && place[l] == e) begin
-            write = 1'b1;
-            data = data | in_rec[l];
-          end
-        end
-      end
-
-      lfib_clock_gate u_gate (
-        .clk(clk),
-        .enable(write),
-        .reset(reset),
-        .scan_en(scan_en),
-        .gated_clk(entry_clk)
-      );
-
-      recirc_t stored;
-
-      always_ff @(posedge entry_clk) begin
-        stored <= data;
-      end
-
-      assign entry[e] = stored;
-    end
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        head <= '0;
-        tail <= '0;
-        count <= '0;
-      end else begin
-        head <= head + popped[POINTER_BITS-1:0];
-        tail <= tail + pushed[POINTER_BITS-1:0];
-        count <= count + pushed - popped;
+        lane_port[r] <= 1'b0;
+      end else if (load[r]) begin
+        lane_port[r] <= port;
+      end else if (reread_done[r]) begin
+        lane_port[r] <= reread_port[r];
       end
     end
 
-    // Context table half
-    always_comb begin
-      enable = table_here[h] | (reread_for[h] != '0) | go[h];
-      if (table_here[h]) begin
-        row = table_index[CONTEXT_BITS-1:1];
-      end else if (reread_for[h] != '0) begin
-        row = '0;
-        for (int r = 0; r < RECIRC_LANES; r++) begin
-          row = row | (reread_for[h][r] ? fresh_key[r][CONTEXT_BITS-1:1] : '0);
-        end
-      end else begin
-        row = candidate[h].number[CONTEXT_BITS-1:1];
+    // The port that the fresh pass read, and its entry's half of the row
+    assign word = rdata[lane_port[r]];
+    assign table_word[r] = fresh_key[r][0] ? word[63:32] : word[31:0];
+  end
+
+  // Passes that read their context for the first time
+  always_comb begin
+    taken = '0;
+    dispatched = '0;
+    for (int k = 0; k < RECIRC_LANES; k++) begin
+      if (candidate_go[k]) begin
+        taken = taken + 1'b1;
+        dispatched = dispatched + 1'b1;
       end
     end
+  end
+
+  // Queue. Every arriving pass is written at the tail; one that goes straight
+  // to a lane is popped in the same cycle, which keeps the write enables free
+  // of the lane assignment.
+  assign popped = taken;
+
+  always_comb begin
+    logic [POINTER_BITS-1:0] next_place;
+    next_place = tail;
+    pushed = '0;
+    for (int l = 0; l < LANES; l++) begin
+      place[l] = next_place;
+      if (in_valid[l]) begin
+        next_place = next_place + 1'b1;
+        pushed = pushed + 1'b1;
+      end
+    end
+  end
+
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : gen_entry
+    logic write;
+    recirc_t data;
+    logic entry_clk;
+    recirc_t stored;
+
+    always_comb begin
+      write = 1'b0;
+      data = '0;
+      for (int l = 0; l < LANES; l++) begin
+        if (in_valid[l] && place[l] == e) begin
+          write = 1'b1;
+          data = data | in_rec[l];
+        end
+      end
+    end
+
+    lfib_clock_gate u_gate (
+      .clk(clk),
+      .enable(write),
+      .reset(reset),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= data;
+    end
+
+    assign entry[e] = stored;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+    end else begin
+      head <= head + popped[POINTER_BITS-1:0];
+      tail <= tail + pushed[POINTER_BITS-1:0];
+      count <= count + pushed - popped;
+    end
+  end
+
+  // Context table copies. A write merges the new word into the row that
+  // port 0 read in the cycle before, because the macro has no write mask.
+  for (genvar p = 0; p < PORTS; p++) begin : gen_port
+    logic [63:0] merged;
+
+    always_comb begin
+      port_row[p] = '0;
+      if (table_use[p]) begin
+        port_row[p] = access_index[CONTEXT_BITS-1:1];
+      end else begin
+        for (int r = 0; r < RECIRC_LANES; r++) begin
+          if (reread_done[r] && reread_port[r] == 1'(p)) begin
+            port_row[p] = port_row[p] | fresh_key[r][CONTEXT_BITS-1:1];
+          end
+        end
+        for (int k = 0; k < RECIRC_LANES; k++) begin
+          if (candidate_reads[k] && candidate_port[k] == 1'(p)) begin
+            port_row[p] = port_row[p] | candidate[k].number[CONTEXT_BITS-1:1];
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      port_enable[p] = table_use[p] | reread_use[p];
+      for (int k = 0; k < RECIRC_LANES; k++) begin
+        if (candidate_reads[k] && candidate_port[k] == 1'(p)) begin
+          port_enable[p] = 1'b1;
+        end
+      end
+    end
+
+    assign merged = access_index[0] ? {access_wdata, rdata[0][31:0]} : {rdata[0][63:32], access_wdata};
 
     lfib_context_ram u_context (
       .clk(clk),
-      .enable(enable),
-      .write(table_here[h] & table_write),
-      .row(row),
-      .wdata(table_wdata),
-      .rdata(context_rdata[h])
+      .enable(port_enable[p]),
+      .write(access_write),
+      .row(port_row[p]),
+      .wdata(merged),
+      .rdata(rdata[p])
     );
+  end
 
-    // The admission limit keeps the queue from overflowing
-    assert property (@(posedge clk) disable iff (reset !== 1'b0)
-      (count + pushed - popped) <= (POINTER_BITS+1)'(HALF_DEPTH));
+  assign access_word = access_index[0] ? rdata[0][63:32] : rdata[0][31:0];
 
-    // No context read is issued against a posted write to its entry
+  // The admission limits keep the queue from overflowing
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    (count + pushed - popped) <= (POINTER_BITS+1)'(QUEUE_DEPTH));
+
+  // No context read is issued against a posted write to its entry
+  for (genvar k = 0; k < RECIRC_LANES; k++) begin : gen_check
     assert property (@(posedge clk) disable iff (reset !== 1'b0)
-      !(write_pending && go[h] && candidate[h].number == pending_index));
+      !(write_pending && candidate_go[k] && candidate[k].number == pending_index));
   end
 
 endmodule

@@ -4,15 +4,20 @@
 // the bank. A pass that loses goes to the retry register with its row, so
 // the lane behind it moves on. When both lose, the fresh pass stays and the
 // table owner reads its entry again, because a macro output is valid for one
-// cycle only.
+// cycle only. In a recirculation lane a pass whose context has a posted
+// write takes the posted word instead of the one it read: the fresh stage
+// selects it in place of the macro output, and the retry register is
+// resolved again on it and asks for its bank in the next cycle.
 module lfib_resolver
   import lfib_pkg::*;
 #(
-  parameter int KEY_BITS = IFACE_BITS
+  parameter int KEY_BITS = IFACE_BITS,
+  parameter bit RECIRC = 1'b0
 ) (
   input  logic                  clk,
   input  logic                  reset,
   input  logic                  scan_en,
+  input  logic [STAMP_BITS-1:0] now,
 
   // Table owner
   input  logic                  load,
@@ -22,23 +27,29 @@ module lfib_resolver
   output logic                  may_stay,
   output logic [KEY_BITS-1:0]   fresh_key,
   input  logic [DATA_BITS-1:0]  table_word,
-  input  logic                  table_valid,
 
-  // Posted label write, for recirculated passes only
+  // Posted writes, for recirculated passes only
   input  logic                  label_write_pending,
   input  logic [INDEX_BITS-1:0] ta_index,
+  input  logic                  context_write_pending,
+  input  logic [DATA_BITS-1:0]  context_write_word,
+  output logic                  retry_off,
 
   // Arbitration
   output logic                  fresh_req,
   output logic                  fresh_lane_only,
+  output logic                  fresh_first,
   output logic [2:0]            fresh_bank,
   output logic [STAMP_BITS-1:0] fresh_due,
   output logic                  retry_req,
   output logic                  retry_lane_only,
+  output logic                  retry_held,
   output logic [2:0]            retry_bank,
   output logic [STAMP_BITS-1:0] retry_due,
-  input  logic                  fresh_win,
+  input  logic                  fresh_grant,
   input  logic                  retry_win,
+  output logic                  fresh_withdrawn,
+  output logic                  lane_go,
 
   // Winner, to the crossbar
   output lookup_t               lane_lookup
@@ -50,9 +61,11 @@ module lfib_resolver
   logic fresh_clk;
   logic fresh_leave;
   logic fresh_to_retry;
+  logic fresh_win;
 
   logic retry_valid;
   lookup_t retry;
+  logic [KEY_BITS-1:0] retry_key;
   logic retry_clk;
 
   logic [10:0] base;
@@ -62,13 +75,20 @@ module lfib_resolver
   logic [LABEL_BITS-1:0] label;
   logic [ROW_BITS:0] row_sum;
   logic range_bad;
-  logic fresh_block;
+  logic table_valid;
+  logic [ROW_BITS-1:0] write_base;
+  logic fresh_match;
   logic retry_block;
+  logic retry_refresh;
+  logic [DATA_BITS-1:0] word;
+  logic forward;
+  logic refreshed;
+  lookup_t refresh;
 
   // The fresh pass may have to stay: it has no table data, or the retry
   // register is taken and may not leave
   assign may_stay = fresh_valid & (retry_valid | ~fresh_loaded);
-  assign fresh_to_retry = fresh_valid & fresh_loaded & ~fresh_win & (~retry_valid | retry_win);
+  assign fresh_to_retry = fresh_valid & (fresh_loaded | forward) & ~fresh_win & (~retry_valid | retry_win);
   assign fresh_leave = fresh_valid & (fresh_win | fresh_to_retry);
 
   // Fresh stage
@@ -98,13 +118,33 @@ module lfib_resolver
     end
   end
 
-  // Space, checks and row
-  assign base = table_word[BASE_LSB +: 11];
-  assign limit = table_word[LIMIT_LSB +: 14];
-  assign page = table_word[PAGE_LSB +: PAGE_BITS];
+  // A new pass straight from the ingress head is in its first arbitration
+  // cycle, two cycles after its transfer
+  if (RECIRC) begin : gen_no_first
+    assign fresh_first = 1'b0;
+  end else begin : gen_first
+    logic first;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        first <= 1'b0;
+      end else begin
+        first <= load & (load_desc.stamp + STAMP_BITS'(1) == now);
+      end
+    end
+
+    assign fresh_first = first;
+  end
+
+  // Space, checks and row. A context entry with a limit of 0 is not in use.
+  assign word = forward ? context_write_word : table_word;
+  assign base = word[BASE_LSB +: 11];
+  assign limit = word[LIMIT_LSB +: 14];
+  assign page = word[PAGE_LSB +: PAGE_BITS];
   assign label = fresh_desc.lse.label;
   assign row_sum = {1'b0, base} + {1'b0, label[13:3]};
   assign range_bad = (label >= {6'd0, limit}) | (row_sum >= (ROW_BITS+1)'(BANK_ROWS));
+  assign table_valid = !RECIRC || limit != '0;
 
   always_comb begin
     fresh.carried.desc = fresh_desc;
@@ -126,7 +166,7 @@ module lfib_resolver
   // well before the edge.
   lfib_clock_gate u_retry_gate (
     .clk(clk),
-    .enable(fresh_valid & fresh_loaded),
+    .enable((fresh_valid & (fresh_loaded | forward)) | retry_refresh),
     .reset(reset),
     .scan_en(scan_en),
     .gated_clk(retry_clk)
@@ -135,6 +175,8 @@ module lfib_resolver
   always_ff @(posedge retry_clk) begin
     if (fresh_to_retry) begin
       retry <= fresh;
+    end else if (retry_refresh) begin
+      retry <= refresh;
     end
   end
 
@@ -148,11 +190,70 @@ module lfib_resolver
     end
   end
 
-  // A recirculated read waits while a label write to its entry is posted.
-  // The fresh pass compares only the bank, so that its request does not
-  // wait for the row addition.
-  assign fresh_block = label_write_pending & (label[2:0] == ta_index[2:0]);
-  assign retry_block = label_write_pending & ({retry.row, retry.carried.desc.lse.label[2:0]} == ta_index);
+  // Context writes
+  if (RECIRC) begin : gen_context_write
+    always_ff @(posedge retry_clk) begin
+      if (fresh_to_retry) begin
+        retry_key <= fresh_key;
+      end
+    end
+
+    logic [ROW_BITS:0] refresh_sum;
+    logic [13:0] refresh_limit;
+
+    assign forward = context_write_pending & (fresh_key == KEY_BITS'(ta_index));
+    assign retry_refresh = retry_valid & ~refreshed & context_write_pending
+                         & (retry_key == KEY_BITS'(ta_index));
+
+    // A retry pass resolved on the old word is resolved again on the posted
+    // word and asks for its bank in the next cycle
+    assign refresh_limit = context_write_word[LIMIT_LSB +: 14];
+    assign refresh_sum = {1'b0, context_write_word[BASE_LSB +: 11]} + {1'b0, retry.carried.desc.lse.label[13:3]};
+
+    always_comb begin
+      refresh = retry;
+      refresh.carried.desc.cause = '0;
+      refresh.carried.page = context_write_word[PAGE_LSB +: PAGE_BITS];
+      refresh.row = refresh_sum[ROW_BITS-1:0];
+      if (refresh_limit == '0) begin
+        refresh.carried.desc.cause = EXC_CONTEXT;
+      end else if (retry.carried.desc.lse.ttl <= 8'd1) begin
+        refresh.carried.desc.cause = EXC_TTL;
+      end else if (retry.carried.desc.lse.label >= {6'd0, refresh_limit}
+                   || refresh_sum >= (ROW_BITS+1)'(BANK_ROWS)) begin
+        refresh.carried.desc.cause = EXC_RANGE;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        refreshed <= 1'b0;
+      end else begin
+        refreshed <= context_write_pending & (refreshed | retry_refresh | (fresh_to_retry & forward));
+      end
+    end
+
+  end else begin : gen_no_context_write
+    assign retry_key = '0;
+    assign forward = 1'b0;
+    assign refreshed = 1'b0;
+    assign refresh = '0;
+    assign retry_refresh = 1'b0;
+  end
+
+  // A retry pass resolved again is off its bank for one cycle
+  assign retry_off = retry_refresh;
+
+  // Posted label writes. A retry pass compares its index and does not ask
+  // for its bank on a match. A fresh recirculated pass asks before its row
+  // is added, so only a full match withdraws its grant late; the row matches
+  // when the space base equals the write's row less the label's row bits,
+  // which keeps the adder off the macro output's path.
+  assign write_base = ta_index[INDEX_BITS-1:3] - label[13:3];
+  assign fresh_match = RECIRC & label_write_pending & ~fresh_lane_only & (label[2:0] == ta_index[2:0])
+                     & (base == write_base);
+  assign retry_block = RECIRC & label_write_pending
+                     & ({retry.row, retry.carried.desc.lse.label[2:0]} == ta_index);
 
   // Requests, with the cycle by which the pass is due at its bank: the
   // admission stamp plus nine cycles for every earlier pass
@@ -164,16 +265,20 @@ module lfib_resolver
   // the table read. A pass that fails the range check or finds its context
   // invalid still takes its bank slot and reads nothing.
   assign fresh_lane_only = (fresh_desc.cause != '0) | (fresh_desc.lse.ttl <= 8'd1);
-  assign fresh_req = fresh_valid & fresh_loaded & (fresh_lane_only | ~fresh_block);
+  assign fresh_req = fresh_valid & (fresh_loaded | forward);
   assign fresh_bank = label[2:0];
   assign fresh_due = due(fresh_desc.stamp, fresh_desc.pass);
+  assign fresh_win = fresh_grant & ~fresh_match;
+  assign fresh_withdrawn = fresh_grant & fresh_match;
 
   assign retry_lane_only = retry.carried.desc.cause != '0;
-  assign retry_req = retry_valid & (retry_lane_only | ~retry_block);
+  assign retry_req = retry_valid & ~retry_refresh & (retry_lane_only | ~retry_block);
+  assign retry_held = retry_valid & ~retry_refresh & ~retry_lane_only & retry_block;
   assign retry_bank = retry.carried.desc.lse.label[2:0];
   assign retry_due = due(retry.carried.desc.stamp, retry.carried.desc.pass);
 
   assign lane_lookup = retry_win ? retry : fresh;
+  assign lane_go = retry_win | fresh_win;
 
   // No recirculated read is issued against a posted write to its entry
   assert property (@(posedge clk) disable iff (reset !== 1'b0)

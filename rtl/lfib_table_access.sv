@@ -1,9 +1,12 @@
-// Table access port of the core. A request from the control plane is issued
-// once, in a cycle where its bank, the label space port or its context half
-// has no lookup to serve, so that a table access never delays a lookup.
-// ta_done follows three cycles later with any read data registered. While a
-// request has waited two cycles, admission stops so that the lookups drain
-// and leave it a cycle. Nothing is issued while the core is in reset.
+// Table access port of the core. A label or label space access is issued once,
+// in a cycle where its bank or the space port has no lookup to serve. A label
+// write that holds a recirculated pass takes its bank at once instead, ahead
+// of every pass. A context access takes port 0 for its read in its first
+// cycle, and a context write then takes both ports in the next cycle for the
+// merged row, ahead of every pass. ta_done follows three cycles after the
+// issue with any read data registered. While a request has waited two cycles,
+// admission stops so that the lookups drain and leave it a cycle. Nothing is
+// issued while the core is in reset.
 module lfib_table_access
   import lfib_pkg::*;
 (
@@ -15,22 +18,22 @@ module lfib_table_access
   input  logic                 ta_write,
   input  logic [1:0]           ta_table,
   output logic                 ta_done,
-  output logic [63:0]          ta_rdata,
+  output logic [CODE_BITS-1:0] ta_rdata,
 
   output logic                 label_want,
   output logic                 space_want,
-  output logic                 context_want,
   input  logic                 label_grant,
+  input  logic                 label_withdrawn,
   input  logic                 space_grant,
-  input  logic                 context_grant,
   output logic                 label_issue,
+  output logic                 context_read,
+  output logic                 context_write,
   output logic                 waiting,
   output logic                 label_write_pending,
   output logic                 context_write_pending,
 
   input  logic [31:0]          space_rdata,
-  input  logic [1:0][63:0]     context_rdata,
-  input  logic                 context_half,
+  input  logic [DATA_BITS-1:0] context_word,
   input  logic [CODE_BITS-1:0] label_rdata
 );
 
@@ -38,25 +41,38 @@ module lfib_table_access
   logic issue;
   logic want;
   logic space_issue;
+  logic context_want;
   logic context_issue;
   logic [1:0] age;
   logic [2:0] stage;
   logic [1:0] kind;
-  logic [63:0] held;
+  logic [DATA_BITS-1:0] held;
   logic held_clk;
 
   assign want = ta_valid & ~busy;
   assign label_want = want & (ta_table == TABLE_LABEL);
   assign space_want = want & (ta_table == TABLE_SPACE);
   assign context_want = want & (ta_table == TABLE_CONTEXT);
-  assign label_issue = label_want & label_grant;
+  // A fresh recirculated pass whose grant is withdrawn for a posted write to
+  // its entry leaves its bank to the write in the same cycle
+  assign label_issue = label_want & (label_grant | label_withdrawn);
   assign space_issue = space_want & space_grant;
-  assign context_issue = context_want & context_grant;
+  assign context_issue = context_want;
   assign issue = label_issue | space_issue | context_issue | (want & (ta_table == 2'd3));
+  assign context_read = context_want;
 
-  // Posted writes that recirculated reads wait for, until they are issued
+  // Merged row of a context write, one cycle after its read
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      context_write <= 1'b0;
+    end else begin
+      context_write <= context_want & ta_write;
+    end
+  end
+
+  // Posted writes that recirculated reads wait for, until they are done
   assign label_write_pending = label_want & ta_write;
-  assign context_write_pending = context_want & ta_write;
+  assign context_write_pending = (context_want & ta_write) | context_write;
 
   // Cycles a request has waited for its port
   always_ff @(posedge clk) begin
@@ -95,10 +111,10 @@ module lfib_table_access
   );
 
   always_ff @(posedge held_clk) begin
-    held <= (kind == TABLE_CONTEXT) ? context_rdata[context_half] : {32'd0, space_rdata};
+    held <= (kind == TABLE_CONTEXT) ? context_word : space_rdata;
   end
 
   assign ta_done = stage[2];
-  assign ta_rdata = (kind == TABLE_LABEL) ? {{(64-CODE_BITS){1'b0}}, label_rdata} : held;
+  assign ta_rdata = (kind == TABLE_LABEL) ? label_rdata : {{CHECK_BITS{1'b0}}, held};
 
 endmodule
