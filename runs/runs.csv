@@ -49,3 +49,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 014-narrow-outline-signoff/D-north-vss-strap,cc3ca0a,final,-2.0,-6.8,4.7,0,0,8709.7,58020
 014-narrow-outline-signoff/D-north-vss-strap,cc3ca0a,signoff,9.5,0.0,2.2,0,0,8709.7,58020
 014-narrow-outline-signoff/E-context-tables-m5,cc3ca0a,final,-16.0,-75.0,5.1,0,0,8654.3,56716
+015-clock-slew,2e6762f,eco,0.3,0.0,5.2,0,0,8894.5,58793
+015-clock-slew/signoff-slack,2e6762f,signoff,4.6,0.0,2.2,,,8894.5,58793
