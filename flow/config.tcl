@@ -53,7 +53,7 @@ set grid(small_m5_pitch) 2.7
 # nearly nine tenths of its tracks.
 set grid(m6_width) 0.288
 set grid(m6_pitch) 10.8
-set grid(m6_edge) {}
+set grid(m6_edge) 0
 set grid(m7_width) 0.544
 set grid(m7_pitch) 10.8
 # The chip's M8 straps of each net are taken 10.8 um apart, VDD and VSS alternating, and feed the block
@@ -89,7 +89,7 @@ if {$outline eq "narrow"} {
   # Over the small tables M5 feeds only their own supply pins, so half the straps leave tracks for the
   # label space tables' wires, which cross the context tables on M5.
   set grid(small_m5_pitch) 5.4
-  # At the common pitch the last VSS strap on M6 lies 10.6 um below the north edge, over the top of the
-  # dense east column.
-  set grid(m6_edge) VSS
+  # At the common pitch the last M6 strap of one net lies up to a whole pitch below the north edge, over the
+  # top of the dense east column, and that net gets one more strap at the edge.
+  set grid(m6_edge) 1
 }

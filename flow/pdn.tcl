@@ -16,10 +16,14 @@ add_pdn_stripe -grid core -layer M1 -width $grid(rail_width) -followpins
 add_pdn_stripe -grid core -layer M2 -width $grid(rail_width) -followpins
 add_pdn_stripe -grid core -layer M5 -width $grid(m5_width) -pitch $grid(m5_pitch) -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $grid(m6_width) -pitch $grid(m6_pitch) -offset 0.5
-# The net whose last M6 strap lies a whole pitch below the north edge gets one more strap at the edge.
-if {[llength $grid(m6_edge)]} {
+# Edge strap
+# The M6 straps alternate every half pitch from the offset, VSS first, so the net of the highest one is known
+# from the core height, and the other net gets one more strap 1 um below the north edge.
+if {$grid(m6_edge)} {
   set core_height [expr {[[[ord::get_db_block] getCoreArea] dy] / double([[ord::get_db_block] getDefUnits])}]
-  add_pdn_stripe -grid core -layer M6 -width $grid(m6_width) -pitch $grid(m6_pitch) -nets $grid(m6_edge) \
+  set highest [expr {int(floor(($core_height - 0.5) / ($grid(m6_pitch) / 2)))}]
+  set edge_net [expr {$highest % 2 ? "VSS" : "VDD"}]
+  add_pdn_stripe -grid core -layer M6 -width $grid(m6_width) -pitch $grid(m6_pitch) -nets $edge_net \
     -offset [expr {$core_height - 1.0}] -number_of_straps 1
 }
 add_pdn_stripe -grid core -layer M7 -width $grid(m7_width) -pitch $grid(m7_pitch) -offset 1.0
@@ -50,5 +54,25 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells $masters -halo 
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
+
+# Both nets have an M6 strap within half a pitch of the north edge.
+if {$grid(m6_edge)} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set core_north [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+  foreach net {VDD VSS} {
+    set top 0.0
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"} {
+          set top [expr {max($top, ([$box yMin] + [$box yMax]) / 2.0 / $dbu)}]
+        }
+      }
+    }
+    if {$core_north - $top > $grid(m6_pitch) / 2} {
+      error "pdn: the last M6 strap of $net lies [format %.2f [expr {$core_north - $top}]] um below the north edge"
+    }
+  }
+}
 
 write_db $build/pdn.odb
