@@ -73,14 +73,15 @@ pass goes only when the retry pass does not, and when it loses it moves into
 the retry register if that register is free or leaving. A loser therefore
 does not hold the pass behind it on another bank.
 
-When both passes of a lane lose, the fresh pass stays. Its table entry is then
-read again in the same cycle, because a macro output is valid only in the
-cycle after its read and every table read must be used before any point that
-can stall. The resolver tells the table owner one cycle ahead that its fresh
-pass may stay (it has no data yet, or the retry register is taken); the table
-owner then reads the fresh pass's entry instead of moving the next one in.
-A recirculation lane reads its entry again on the context port that it was
-loaded from, or on the other port when its own is taken.
+When both passes of a lane lose, the fresh pass stays. A macro output is
+valid only in the cycle after its read, so a new lane reads its label space
+entry again in the same cycle. The resolver tells the table owner one cycle
+ahead that its fresh pass may stay (it has no data yet, or the retry register
+is taken); the table owner then reads the fresh pass's entry instead of
+moving the next one in. A recirculation lane reads nothing again. Its fresh
+stage keeps the context word in a 32-bit register, written in every cycle
+with the word that the stage uses, and takes the word from that register
+from the pass's second cycle on.
 
 ======================== ============ ==============================================
 Structure                Depth        Purpose
@@ -89,6 +90,8 @@ Ingress buffer           2 per new    written straight from the pins; the second
                          lane         place takes a descriptor that arrives while
                                       the head waits for its lane
 Fresh stage              1 per lane   pass with its space entry on the macro output
+Context word register    1 per lane   in a recirculation lane, the context word
+                                      of the fresh pass while it stays
 Retry register           1 per lane   pass that lost, with row and page registered
 Recirculation register   1 per lane   next pass from the action unit
 Recirculation queue      8            passes waiting for a context read, in
@@ -144,28 +147,39 @@ In each cycle each port serves one read, in this order:
 
 1. The table access (port 0 in the first cycle of a context access, both
    ports in the second cycle of a context write).
-2. A recirculation lane whose fresh pass stays, on its own port or on the
-   other one.
-3. The waiting passes in order, each into the lowest free recirculation
+2. The waiting passes in order, each into the lowest free recirculation
    lane: the queue, then passes straight from the recirculation
    registers. The oldest goes to port 0 when it is free and the next to
    port 1.
+
+A recirculation lane takes a pass when its fresh stage is empty or its
+retry register is, because its fresh pass then leaves in that cycle.
 
 A pass that names the same context as the pass ahead of it shares that
 pass's read and needs no port, so a burst on one context drains at the lane
 rate. With two or three lanes the queue drains at two reads per cycle for
 any mix of contexts. With one lane it drains at one pass per cycle.
 
-A recirculated read whose context number matches a posted context write
-waits until the write is done, compared on all nine bits. When a context
-write is posted, the context numbers held in the recirculation lanes' fresh
-stages and retry registers are compared with it, because those passes hold a
-word that was read before the write. A matching fresh pass takes the posted
-word in place of the macro output, so it asks for its bank with the new
-entry in the same cycle. A matching retry pass is resolved again on the
-posted word (base, limit and page, with its own row adder) and asks for its
-bank in the next cycle. No pass arbitrates on the old entry while the write
-is posted, and none has to read its entry again.
+A context write is posted for two cycles, the cycle of its row read (W1)
+and the cycle that writes the merged row (W2). Both copies hold the new
+entry from the closing edge of W2, so a read issued from the cycle after W2
+returns it. In every cycle of the window the written context number is
+compared on all nine bits with the following.
+
+* Each waiting pass. A match does not read, and the pass waits until the
+  cycle after W2. In W1 the comparison uses the table access address
+  itself, so a read in the posting cycle is held as well.
+* Each recirculation lane's fresh stage. A match takes the posted word in
+  place of the macro output or the context word register, asks for its bank
+  with it in the same cycle, and leaves the posted word in the register.
+* Each recirculation lane's retry register. A match is resolved again on
+  the posted word (base, limit and page, with its own row adder, which
+  starts from registers) and asks for its bank with it in the same cycle. A
+  pass that fails the range check or finds its context invalid on the
+  posted word takes its bank slot and reads nothing.
+
+No pass arbitrates on the old entry while the write is posted, and no pass
+in a lane is held off its bank by the write.
 
 Table access
 ------------
@@ -188,17 +202,18 @@ Context         at once: port 0 reads the row in the first cycle, and a write
 
 A context write is a read-modify-write of the row, because the macro has no
 write mask. It takes port 0 for one cycle and both ports for the next, ahead
-of every recirculated pass. A read of a context entry returns the word from
-copy 0. When a label or label space access has waited two cycles, admission
-stops so that the lanes drain and leave it a free cycle.
+of every recirculated pass, and is posted in both cycles (see
+*Recirculation and the context table*). A read of a context entry returns
+the word from copy 0. When a label or label space access has waited two
+cycles, admission stops so that the lanes drain and leave it a free cycle.
 
 A label write is posted from the moment ``ta_valid`` rises until it is
 issued. A retry pass in a recirculation lane compares its registered index
 with the write and does not ask for its bank on a match. The write then
 takes that bank in the same cycle, ahead of every pass, and the held pass
 asks again in the next cycle. A fresh recirculated pass asks for its bank
-before its row is added, so it compares the space base on the context macro
-output with the write's row less the label's row bits. Only a full match
+before its row is added, so it compares the space base of its context word
+with the write's row less the label's row bits. Only a full match
 withdraws its grant late in the cycle, and the write takes the bank that
 the pass leaves. Either way the write costs its bank one cycle, and the
 held pass reads in a later cycle, so it sees the new entry. The RTL asserts
@@ -329,8 +344,10 @@ First-pass bank wait
   grant leaves no idle cycle, because the write takes it. N is therefore
   granted by t + 5. The first-cycle yield is inside this count, because a
   recirculated pass at the bank in cycle t + 2 was known at the decision. A
-  retry pass that a context write holds for a cycle while it is resolved
-  again counts as on its way in that cycle. One case is not covered and
+  context write holds no pass in a lane off its bank, because a fresh pass
+  or a retry pass on the written context asks in every cycle of the write
+  with the posted word, so the write leaves no idle cycle on the bank
+  either. One case is not covered and
   rests on the runs below: a fresh pass that yields its lane to an older
   retry pass of the same lane on another bank, which holds the ingress head
   behind it.
@@ -362,11 +379,12 @@ Context queue wait
   bound when the limits allow 1.5 descriptors per cycle (see the results).
 
 Context write
-  A pass waiting for its context read loses at most 2 cycles, one on port 0
-  and one on both ports. A fresh pass that holds the old word loses
-  nothing, because it takes the posted word, and a retry pass loses 1 cycle
-  while it is resolved again. The collisions run, whose context writes hit
-  contexts in use on a busy bank, meets both bounds on every seed at 2 and 3
+  A pass waiting for its context read loses at most 2 cycles, W1 on port 0
+  and W2 on both ports, whatever its context. A pass in a fresh stage or a
+  retry register loses nothing, because it takes the posted word in every
+  cycle of the write, and a fresh pass that stays keeps its word in its
+  register, so it needs no port. The collisions run, whose context writes
+  hit contexts in use on a busy bank, meets both bounds on every seed at 2
   lanes, but this term is not proved.
 
 Egress

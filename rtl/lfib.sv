@@ -115,10 +115,7 @@ module lfib
   logic [RECIRC_LANES-1:0] recirc_load;
   pass_t [RECIRC_LANES-1:0] recirc_load_desc;
   logic [RECIRC_LANES-1:0][CONTEXT_BITS-1:0] recirc_load_key;
-  logic [RECIRC_LANES-1:0] recirc_reread_done;
   logic [RECIRC_LANES-1:0][DATA_BITS-1:0] recirc_word;
-  logic [RECIRC_LANES-1:0] retry_off;
-  logic [RECIRC_LANES-1:0][2:0] retry_off_bank;
   logic [2:0] dispatched;
 
   // Bank access and lanes
@@ -269,8 +266,6 @@ module lfib
     .dispatched(dispatched),
     .dispatch(recirc_load),
     .dispatch_desc(recirc_load_desc),
-    .retry_off(retry_off),
-    .retry_off_bank(retry_off_bank),
     .table_waiting(table_waiting),
     .label_write_pending(label_write_pending),
     .label_write_bank(ta_index[2:0]),
@@ -305,19 +300,12 @@ module lfib
       assign load = recirc_load[l-NEW_LANES];
       assign load_desc = recirc_load_desc[l-NEW_LANES];
       assign load_key = recirc_load_key[l-NEW_LANES];
-      assign reread_done = recirc_reread_done[l-NEW_LANES];
+      assign reread_done = 1'b0;
       assign table_word = recirc_word[l-NEW_LANES];
       assign write_pending = label_write_pending;
       assign context_pending = context_write_pending;
       assign recirc_may_stay[l-NEW_LANES] = may_stay;
       assign recirc_key[l-NEW_LANES] = fresh_key;
-    end
-
-    logic retry_off_lane;
-
-    if (!NEW) begin : gen_recirc_off
-      assign retry_off[l-NEW_LANES] = retry_off_lane;
-      assign retry_off_bank[l-NEW_LANES] = retry_bank[l];
     end
 
     lfib_resolver #(
@@ -339,7 +327,6 @@ module lfib
       .ta_index(ta_index),
       .context_write_pending(context_pending),
       .context_write_word(ta_wdata[DATA_BITS-1:0]),
-      .retry_off(retry_off_lane),
       .fresh_req(fresh_req[l]),
       .fresh_lane_only(fresh_lane_only[l]),
       .fresh_first(fresh_first[l]),
@@ -475,7 +462,6 @@ module lfib
     .load(recirc_load),
     .load_desc(recirc_load_desc),
     .load_key(recirc_load_key),
-    .reread_done(recirc_reread_done),
     .table_word(recirc_word),
     .dispatched(dispatched),
     .access_read(context_read),

@@ -40,8 +40,6 @@ module lfib_admission
   input  logic [2:0]         dispatched,
   input  logic [LANES-NEW_LANES-1:0] dispatch,
   input  pass_t [LANES-NEW_LANES-1:0] dispatch_desc,
-  input  logic [LANES-NEW_LANES-1:0] retry_off,
-  input  logic [LANES-NEW_LANES-1:0][2:0] retry_off_bank,
   input  logic               table_waiting,
   input  logic               label_write_pending,
   input  logic [2:0]         label_write_bank,
@@ -299,19 +297,13 @@ module lfib_admission
     end
   end
 
-  // Passes on their way for the ready logic: the count, this cycle's new
-  // ones, and a retry pass that a context write holds off its bank for a
-  // cycle
+  // Passes on their way for the ready logic: the count and this cycle's new
+  // ones
   always_comb begin
     on_way = coming;
     for (int l = 0; l < LANES; l++) begin
       if (likely[l]) begin
         on_way[next_bank[l]] = on_way[next_bank[l]] + 1'b1;
-      end
-    end
-    for (int r = 0; r < LANES - NEW_LANES; r++) begin
-      if (retry_off[r]) begin
-        on_way[retry_off_bank[r]] = on_way[retry_off_bank[r]] + 1'b1;
       end
     end
   end

@@ -1,11 +1,11 @@
 // Recirculation queue and context table. Each of the two context macros holds
 // the whole table, two entries to a row, so either port serves any context.
-// In every cycle the table access goes first, then each recirculation lane
-// whose fresh pass stays reads its entry again on the port it came from, and
-// the free ports serve the waiting passes in arrival order: the queue, then
-// passes straight from the action registers. A pass that names the same context as the one ahead of
+// In every cycle the table access goes first, and the free ports serve the
+// waiting passes in arrival order: the queue, then passes straight from the
+// action registers. A pass that names the same context as the one ahead of
 // it shares that read. A pass whose context matches a posted context write
-// waits until the write is done.
+// waits until the write is done. A lane whose fresh pass stays keeps its
+// word in the resolver and reads nothing again.
 module lfib_recirc
   import lfib_pkg::*;
 #(
@@ -24,7 +24,6 @@ module lfib_recirc
   output logic [RECIRC_LANES-1:0]                  load,
   output pass_t [RECIRC_LANES-1:0]                 load_desc,
   output logic [RECIRC_LANES-1:0][CONTEXT_BITS-1:0] load_key,
-  output logic [RECIRC_LANES-1:0]                  reread_done,
   output logic [RECIRC_LANES-1:0][DATA_BITS-1:0]   table_word,
   output logic [2:0]                               dispatched,
 
@@ -54,8 +53,6 @@ module lfib_recirc
   logic [PORTS-1:0] port_enable;
   logic [PORTS-1:0][7:0] port_row;
   logic [PORTS-1:0] table_use;
-  logic [PORTS-1:0] reread_use;
-  logic [RECIRC_LANES-1:0] reread_port;
   logic [RECIRC_LANES-1:0] lane_port;
 
   logic [RECIRC_LANES-1:0] candidate_valid;
@@ -68,28 +65,6 @@ module lfib_recirc
 
   // Table access
   assign table_use = access_write ? 2'b11 : {1'b0, access_read};
-
-  // Re-reads: a lane whose fresh pass may stay reads its entry again on its
-  // own port, or on the other one when its own is taken
-  always_comb begin
-    logic [PORTS-1:0] used;
-    used = table_use;
-    reread_done = '0;
-    reread_port = lane_port;
-    for (int r = 0; r < RECIRC_LANES; r++) begin
-      if (may_stay[r] && !(write_pending && fresh_key[r] == pending_index)) begin
-        if (!used[lane_port[r]]) begin
-          reread_done[r] = 1'b1;
-          used[lane_port[r]] = 1'b1;
-        end else if (!used[!lane_port[r]]) begin
-          reread_done[r] = 1'b1;
-          reread_port[r] = !lane_port[r];
-          used[!lane_port[r]] = 1'b1;
-        end
-      end
-    end
-    reread_use = used & ~table_use;
-  end
 
   // Candidates in arrival order: the queue, then the passes arriving from
   // the action registers, which are written at the tail in lane order
@@ -126,7 +101,7 @@ module lfib_recirc
     logic [PORTS-1:0] port_left;
     logic [RECIRC_LANES-1:0] lane_left;
     logic going;
-    port_left = ~(table_use | reread_use);
+    port_left = ~table_use;
     lane_left = ~may_stay;
     going = 1'b1;
     lane_for = '0;
@@ -193,8 +168,6 @@ module lfib_recirc
         lane_port[r] <= 1'b0;
       end else if (load[r]) begin
         lane_port[r] <= port;
-      end else if (reread_done[r]) begin
-        lane_port[r] <= reread_port[r];
       end
     end
 
@@ -287,11 +260,6 @@ module lfib_recirc
       if (table_use[p]) begin
         port_row[p] = access_index[CONTEXT_BITS-1:1];
       end else begin
-        for (int r = 0; r < RECIRC_LANES; r++) begin
-          if (reread_done[r] && reread_port[r] == 1'(p)) begin
-            port_row[p] = port_row[p] | fresh_key[r][CONTEXT_BITS-1:1];
-          end
-        end
         for (int k = 0; k < RECIRC_LANES; k++) begin
           if (candidate_reads[k] && candidate_port[k] == 1'(p)) begin
             port_row[p] = port_row[p] | candidate[k].number[CONTEXT_BITS-1:1];
@@ -301,7 +269,7 @@ module lfib_recirc
     end
 
     always_comb begin
-      port_enable[p] = table_use[p] | reread_use[p];
+      port_enable[p] = table_use[p];
       for (int k = 0; k < RECIRC_LANES; k++) begin
         if (candidate_reads[k] && candidate_port[k] == 1'(p)) begin
           port_enable[p] = 1'b1;

@@ -2,12 +2,12 @@
 // entry (label space for a new lane, context entry for a recirculation lane)
 // is on the macro output; it checks TTL and range, adds the row and asks for
 // the bank. A pass that loses goes to the retry register with its row, so
-// the lane behind it moves on. When both lose, the fresh pass stays and the
-// table owner reads its entry again, because a macro output is valid for one
-// cycle only. In a recirculation lane a pass whose context has a posted
-// write takes the posted word instead of the one it read: the fresh stage
-// selects it in place of the macro output, and the retry register is
-// resolved again on it and asks for its bank in the next cycle.
+// the lane behind it moves on. When both lose, the fresh pass stays. In a new
+// lane the table owner then reads its entry again, because a macro output is
+// valid for one cycle only, and a recirculation lane keeps its context word in
+// a register instead. While a context write is posted, a recirculated pass on
+// that context takes the posted word in place of the one it holds, in the
+// fresh stage and in the retry register alike, and asks for its bank with it.
 module lfib_resolver
   import lfib_pkg::*;
 #(
@@ -33,7 +33,6 @@ module lfib_resolver
   input  logic [INDEX_BITS-1:0] ta_index,
   input  logic                  context_write_pending,
   input  logic [DATA_BITS-1:0]  context_write_word,
-  output logic                  retry_off,
 
   // Arbitration
   output logic                  fresh_req,
@@ -57,6 +56,7 @@ module lfib_resolver
 
   logic fresh_valid;
   logic fresh_loaded;
+  logic fresh_ready;
   pass_t fresh_desc;
   logic fresh_clk;
   logic fresh_leave;
@@ -79,16 +79,17 @@ module lfib_resolver
   logic [ROW_BITS-1:0] write_base;
   logic fresh_match;
   logic retry_block;
-  logic retry_refresh;
+  logic retry_match;
   logic [DATA_BITS-1:0] word;
   logic forward;
-  logic refreshed;
   lookup_t refresh;
+  lookup_t retry_now;
+  logic retry_refresh_only;
 
   // The fresh pass may have to stay: it has no table data, or the retry
   // register is taken and may not leave
-  assign may_stay = fresh_valid & (retry_valid | ~fresh_loaded);
-  assign fresh_to_retry = fresh_valid & (fresh_loaded | forward) & ~fresh_win & (~retry_valid | retry_win);
+  assign may_stay = fresh_valid & (retry_valid | ~fresh_ready);
+  assign fresh_to_retry = fresh_valid & fresh_ready & ~fresh_win & (~retry_valid | retry_win);
   assign fresh_leave = fresh_valid & (fresh_win | fresh_to_retry);
 
   // Fresh stage
@@ -136,8 +137,32 @@ module lfib_resolver
     assign fresh_first = first;
   end
 
+  // Table word: the macro output in the cycle after a read, else the word
+  // that a recirculation lane holds, and a posted context write before both
+  if (RECIRC) begin : gen_held
+    logic [DATA_BITS-1:0] held;
+    logic held_clk;
+
+    lfib_clock_gate u_held_gate (
+      .clk(clk),
+      .enable(fresh_valid),
+      .reset(reset),
+      .scan_en(scan_en),
+      .gated_clk(held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      held <= word;
+    end
+
+    assign fresh_ready = 1'b1;
+    assign word = (fresh_loaded & ~forward) ? table_word : forward ? context_write_word : held;
+  end else begin : gen_reread
+    assign fresh_ready = fresh_loaded;
+    assign word = table_word;
+  end
+
   // Space, checks and row. A context entry with a limit of 0 is not in use.
-  assign word = forward ? context_write_word : table_word;
   assign base = word[BASE_LSB +: 11];
   assign limit = word[LIMIT_LSB +: 14];
   assign page = word[PAGE_LSB +: PAGE_BITS];
@@ -166,7 +191,7 @@ module lfib_resolver
   // well before the edge.
   lfib_clock_gate u_retry_gate (
     .clk(clk),
-    .enable((fresh_valid & (fresh_loaded | forward)) | retry_refresh),
+    .enable((fresh_valid & fresh_ready) | retry_match),
     .reset(reset),
     .scan_en(scan_en),
     .gated_clk(retry_clk)
@@ -175,7 +200,7 @@ module lfib_resolver
   always_ff @(posedge retry_clk) begin
     if (fresh_to_retry) begin
       retry <= fresh;
-    end else if (retry_refresh) begin
+    end else if (retry_match) begin
       retry <= refresh;
     end
   end
@@ -202,11 +227,11 @@ module lfib_resolver
     logic [13:0] refresh_limit;
 
     assign forward = context_write_pending & (fresh_key == KEY_BITS'(ta_index));
-    assign retry_refresh = retry_valid & ~refreshed & context_write_pending
-                         & (retry_key == KEY_BITS'(ta_index));
+    assign retry_match = retry_valid & context_write_pending & (retry_key == KEY_BITS'(ta_index));
 
     // A retry pass resolved on the old word is resolved again on the posted
-    // word and asks for its bank in the next cycle
+    // word in every cycle of the write, with its own row adder, which starts
+    // from registers
     assign refresh_limit = context_write_word[LIMIT_LSB +: 14];
     assign refresh_sum = {1'b0, context_write_word[BASE_LSB +: 11]} + {1'b0, retry.carried.desc.lse.label[13:3]};
 
@@ -225,24 +250,20 @@ module lfib_resolver
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        refreshed <= 1'b0;
-      end else begin
-        refreshed <= context_write_pending & (refreshed | retry_refresh | (fresh_to_retry & forward));
-      end
-    end
+    // A pass resolved again takes only its lane slot for a TTL exception,
+    // known from registers; one that fails the range check or finds its
+    // context invalid on the posted word takes its bank slot and reads nothing
+    assign retry_refresh_only = retry.carried.desc.lse.ttl <= 8'd1;
 
   end else begin : gen_no_context_write
     assign retry_key = '0;
     assign forward = 1'b0;
-    assign refreshed = 1'b0;
     assign refresh = '0;
-    assign retry_refresh = 1'b0;
+    assign retry_match = 1'b0;
+    assign retry_refresh_only = 1'b0;
   end
 
-  // A retry pass resolved again is off its bank for one cycle
-  assign retry_off = retry_refresh;
+  assign retry_now = retry_match ? refresh : retry;
 
   // Posted label writes. A retry pass compares its index and does not ask
   // for its bank on a match. A fresh recirculated pass asks before its row
@@ -265,19 +286,19 @@ module lfib_resolver
   // the table read. A pass that fails the range check or finds its context
   // invalid still takes its bank slot and reads nothing.
   assign fresh_lane_only = (fresh_desc.cause != '0) | (fresh_desc.lse.ttl <= 8'd1);
-  assign fresh_req = fresh_valid & (fresh_loaded | forward);
+  assign fresh_req = fresh_valid & fresh_ready;
   assign fresh_bank = label[2:0];
   assign fresh_due = due(fresh_desc.stamp, fresh_desc.pass);
   assign fresh_win = fresh_grant & ~fresh_match;
   assign fresh_withdrawn = fresh_grant & fresh_match;
 
-  assign retry_lane_only = retry.carried.desc.cause != '0;
-  assign retry_req = retry_valid & ~retry_refresh & (retry_lane_only | ~retry_block);
-  assign retry_held = retry_valid & ~retry_refresh & ~retry_lane_only & retry_block;
+  assign retry_lane_only = retry_match ? retry_refresh_only : retry.carried.desc.cause != '0;
+  assign retry_req = retry_valid & (retry_lane_only | ~retry_block);
+  assign retry_held = retry_valid & ~retry_lane_only & retry_block;
   assign retry_bank = retry.carried.desc.lse.label[2:0];
   assign retry_due = due(retry.carried.desc.stamp, retry.carried.desc.pass);
 
-  assign lane_lookup = retry_win ? retry : fresh;
+  assign lane_lookup = retry_win ? retry_now : fresh;
   assign lane_go = retry_win | fresh_win;
 
   // No recirculated read is issued against a posted write to its entry

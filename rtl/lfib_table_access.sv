@@ -70,7 +70,8 @@ module lfib_table_access
     end
   end
 
-  // Posted writes that recirculated reads wait for, until they are done
+  // Posted writes: a label write until its issue, a context write in its
+  // read cycle and in its write cycle, after which both copies hold it
   assign label_write_pending = label_want & ta_write;
   assign context_write_pending = (context_want & ta_write) | context_write;
 
