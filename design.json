@@ -74,10 +74,7 @@
       "+test=both_resets",
       "+test=xcheck"
     ],
-    "timescale": "1ns/1ps",
-    "defines": {
-      "LFIB_REVISION": "2"
-    }
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/lfib_model.sv",

@@ -1,15 +1,6 @@
 // Reference model of the lookup engine: table images with their write history, and the expected result of a descriptor
 
-// Revision 1 is the RTL with 64-bit context entries and the due-order bank
-// arbiter. Revision 2 holds a context entry in one 32-bit word and gives a
-// recirculated pass the bank before a new pass in its first arbitration cycle.
-`ifndef LFIB_REVISION
-`define LFIB_REVISION 1
-`endif
-
 package lfib_model;
-
-  localparam int REVISION = `LFIB_REVISION;
 
   // Descriptor as offered on the parser interface
   typedef struct packed {
@@ -70,15 +61,13 @@ package lfib_model;
     return word;
   endfunction
 
-  // A context not in use has valid = 0, or from revision 2 a limit of 0
-  function automatic logic [63:0] context_word(int base, int limit, int page, bit valid, logic [30:0] spare = '0);
-    if (REVISION >= 2) return {32'd0, space_word(base, valid ? limit : 0, page)};
-    return {spare, valid, space_word(base, limit, page)};
+  // A context not in use has a limit of 0
+  function automatic logic [31:0] context_word(int base, int limit, int page, bit valid);
+    return space_word(base, valid ? limit : 0, page);
   endfunction
 
-  function automatic bit context_in_use(logic [63:0] entry);
-    if (REVISION >= 2) return entry[24:11] != '0;
-    return entry[32];
+  function automatic bit context_in_use(logic [31:0] entry);
+    return entry[24:11] != '0;
   endfunction
 
   function automatic logic [31:0] label_word(logic [2:0] op, logic [19:0] label, logic [8:0] offset);
@@ -103,7 +92,7 @@ package lfib_model;
   // of that transfer; it stops being seen for certain at the end of the next
   // performed write's transfer.
   typedef struct {
-    logic [63:0] value;
+    logic [31:0] value;
     logic [31:0] inject_data;
     logic [6:0] inject_check;
     bit known;
@@ -165,7 +154,6 @@ package lfib_model;
     entry_history context_table[int];
 
     // APB-side registers as the model sees them
-    logic [31:0] staging;
     logic [31:0] inject_data;
     logic [6:0] inject_check;
 
@@ -176,7 +164,6 @@ package lfib_model;
     bit counters_known;
 
     function new();
-      staging = '0;
       inject_data = '0;
       inject_check = '0;
       clear_counters(1);
@@ -209,7 +196,7 @@ package lfib_model;
     endfunction
 
     // Table writes: opened when the transfer starts, closed when it ends
-    function void write_open(table_t which, int index, logic [63:0] value, longint opened);
+    function void write_open(table_t which, int index, logic [31:0] value, longint opened);
       version_t next;
       entry_history entry;
       entry = history(which, index);
@@ -273,7 +260,7 @@ package lfib_model;
     function logic [6:0] label_read_check(int index);
       version_t version;
       version = latest(TABLE_LABEL, index);
-      return lfib_pkg::secded_check(version.value[31:0]) ^ version.inject_check;
+      return lfib_pkg::secded_check(version.value) ^ version.inject_check;
     endfunction
 
     // One path through the lookup. At read number k the path takes
@@ -288,7 +275,7 @@ package lfib_model;
       logic [7:0] ttl;
       logic [31:0] space;
       logic [31:0] entry;
-      logic [63:0] context_entry;
+      logic [31:0] context_entry;
       int pass;
       int index;
       int row;
@@ -329,7 +316,7 @@ package lfib_model;
           if (!picked.known) begin
             return unknown(outcome, $sformatf("label space entry %0d was never written", descriptor.iface));
           end
-          space = picked.value[31:0];
+          space = picked.value;
         end
 
         // Range and row carry
@@ -354,7 +341,7 @@ package lfib_model;
         end else if (flips > 2) begin
           return unknown(outcome, $sformatf("label entry %0d has %0d flipped bits", index, flips));
         end
-        entry = picked.value[31:0];
+        entry = picked.value;
 
         // Entry op
         case (entry[31:29])
@@ -407,13 +394,9 @@ package lfib_model;
             return unknown(outcome, "invalid context met with a TTL fault in the same pass");
           end
           // A limit of 0 fails every label, and the context cause stands for it
-          if (REVISION < 2 && (lse[31:12] >= 20'(context_entry[24:11])
-                               || int'(context_entry[10:0]) + int'(lse[25:15]) > 2047)) begin
-            return unknown(outcome, "invalid context met with a range fault in the same pass");
-          end
           return raise(outcome, CAUSE_CONTEXT);
         end
-        space = context_entry[31:0];
+        space = context_entry;
       end
     endfunction
 

@@ -10,7 +10,6 @@
 // has no retry pass ahead of the new pass.
 module lfib_arbiter_monitor
   import lfib_pkg::*;
-  import lfib_model::REVISION;
   import lfib_tb_pkg::*;
 #(
   parameter int LANES = 4
@@ -76,7 +75,7 @@ module lfib_arbiter_monitor
             conflicts_to_recirculated++;
           end else if (fresh_win[l] === 1'b1) begin
             conflicts_to_new++;
-            if (REVISION >= 2 && conflicts_to_new <= 3) begin
+            if (conflicts_to_new <= 3) begin
               $display("arbiter: bank %0d went to the new pass of lane %0d in its cycle 2 against a recirculated pass at %0t",
                        fresh_bank[l], l, $realtime);
             end

@@ -410,17 +410,14 @@ package lfib_tb_pkg;
     return ADDR_SPACE + 18'(iface * 4);
   endfunction
 
-  // One word per context from revision 2, two before it
   function automatic logic [17:0] context_address(int number);
-    if (REVISION >= 2) return ADDR_CONTEXT + 18'(number * 4);
-    return ADDR_CONTEXT + 18'(number * 8);
+    return ADDR_CONTEXT + 18'(number * 4);
   endfunction
 
 
   // Table words behind register addresses
   class register_map;
-    static function bit table_address(logic [17:0] address, output table_t which, output int index, output bit upper);
-      upper = 0;
+    static function bit table_address(logic [17:0] address, output table_t which, output int index);
       index = 0;
       which = TABLE_LABEL;
       if (address < 18'h10000) begin
@@ -432,15 +429,9 @@ package lfib_tb_pkg;
         index = int'(address[9:2]);
         return 1;
       end
-      if (REVISION >= 2 && address >= ADDR_CONTEXT && address < ADDR_CONTEXT + 18'h800) begin
+      if (address >= ADDR_CONTEXT && address < ADDR_CONTEXT + 18'h800) begin
         which = TABLE_CONTEXT;
         index = int'(address[10:2]);
-        return 1;
-      end
-      if (REVISION < 2 && address >= ADDR_CONTEXT && address < ADDR_CONTEXT + 18'h1000) begin
-        which = TABLE_CONTEXT;
-        index = int'(address[11:3]);
-        upper = address[2];
         return 1;
       end
       return 0;
@@ -450,13 +441,11 @@ package lfib_tb_pkg;
     static function logic [31:0] read_value(lfib_reference model, logic [17:0] address);
       table_t which;
       int index;
-      bit upper;
       version_t version;
-      void'(table_address(address, which, index, upper));
+      void'(table_address(address, which, index));
       version = model.latest(which, index);
-      if (which == TABLE_LABEL) return version.value[31:0] ^ version.inject_data;
-      if (which == TABLE_CONTEXT && upper) return version.value[63:32];
-      return version.value[31:0];
+      if (which == TABLE_LABEL) return version.value ^ version.inject_data;
+      return version.value;
     endfunction
   endclass
 
@@ -1024,7 +1013,6 @@ module lfib_tb;
     apb_outcome_t outcome;
     table_t which;
     int index;
-    bit upper;
     bit is_table;
     bit opened;
     int access_cycles;
@@ -1040,7 +1028,7 @@ module lfib_tb;
       outcome.abandoned = 0;
       opened = 0;
       word = {request.address[17:2], 2'b00};
-      is_table = register_map::table_address(word, which, index, upper);
+      is_table = register_map::table_address(word, which, index);
 
       // Setup phase
       @(posedge pclk);
@@ -1055,9 +1043,8 @@ module lfib_tb;
         apb_pwrite = request.write;
         apb_paddr = request.address;
         apb_pwdata = request.wdata;
-        if (request.write && is_table && (which != TABLE_CONTEXT || upper || REVISION >= 2)) begin
-          model.write_open(which, index, (which == TABLE_CONTEXT && REVISION < 2) ? {request.wdata, model.staging}
-                                                                                  : {32'd0, request.wdata}, cycle);
+        if (request.write && is_table) begin
+          model.write_open(which, index, request.wdata, cycle);
           opened = 1;
         end
 
@@ -1102,7 +1089,6 @@ module lfib_tb;
       if (!outcome.abandoned) begin
         if (opened) model.write_close(which, index, !outcome.error, cycle);
         if (request.write && !outcome.error) begin
-          if (REVISION < 2 && is_table && which == TABLE_CONTEXT && !upper) model.staging = request.wdata;
           if (word == ADDR_INJECT_DATA) model.inject_data = request.wdata;
           if (word == ADDR_INJECT_CHECK) model.inject_check = request.wdata[6:0];
           if (word == ADDR_CONTROL && request.wdata[0]) model.clear_counters(in_flight_count == 0 && !driver_busy());
@@ -1188,9 +1174,8 @@ module lfib_tb;
     apb_write(space_address(iface), space_word(base, limit, page));
   endtask
 
-  task automatic write_context(int number, logic [63:0] word);
-    apb_write(context_address(number), word[31:0]);
-    if (REVISION < 2) apb_write(context_address(number) + 4, word[63:32]);
+  task automatic write_context(int number, logic [31:0] word);
+    apb_write(context_address(number), word);
   endtask
 
   task automatic program_standard_tables();
@@ -1199,11 +1184,11 @@ module lfib_tb;
     write_space(IFACE_NARROW, MAIN_BASE, NARROW_LIMIT, PAGE_NARROW);
     write_space(IFACE_OTHER, OTHER_BASE, 4096, PAGE_OTHER);
     for (int k = 0; k < 4; k++) begin
-      write_context(CONTEXTS_A[k], context_word(BASE_A, 4096, context_page(CONTEXTS_A[k]), 1, 31'(stim.word())));
-      write_context(CONTEXTS_B[k], context_word(BASE_B, 4096, context_page(CONTEXTS_B[k]), 1, 31'(stim.word())));
+      write_context(CONTEXTS_A[k], context_word(BASE_A, 4096, context_page(CONTEXTS_A[k]), 1));
+      write_context(CONTEXTS_B[k], context_word(BASE_B, 4096, context_page(CONTEXTS_B[k]), 1));
     end
-    write_context(CONTEXT_INVALID, context_word(BASE_A, 4096, 'h0D, 0, 31'(stim.word())));
-    write_context(CONTEXT_DEEP, context_word(BASE_A, 4096, 'h0C, 1, 31'(stim.word())));
+    write_context(CONTEXT_INVALID, context_word(BASE_A, 4096, 'h0D, 0));
+    write_context(CONTEXT_DEEP, context_word(BASE_A, 4096, 'h0C, 1));
     for (int label = MAIN_ACTION; label < MAIN_CONTEXT; label++) begin
       write_label(label_index(MAIN_BASE, 20'(label)), stim.action_word());
     end
@@ -1498,30 +1483,18 @@ module lfib_tb;
     // Space and context words
     write_space(200, 1234, 5678, 'h5A);
     read_table_expect(space_address(200), "SPACE");
-    if (REVISION >= 2) begin
-      // One word per entry: neighbours keep their words, and the old upper half is unlisted
-      write_context(300, context_word(111, 2222, 'h33, 1));
-      write_context(301, context_word(7, 8, 9, 1));
-      write_context(299, context_word(10, 0, 11, 0));
-      read_table_expect(context_address(300), "CONTEXT");
-      read_table_expect(context_address(301), "CONTEXT beside another");
-      read_table_expect(context_address(299), "CONTEXT with limit 0");
-      write_context(511, context_word(2047, 16383, 'h7F, 1));
-      read_table_expect(context_address(511), "last CONTEXT");
-      read_table_expect(context_address(300), "CONTEXT after a write to another entry");
-      apb_expect_refused(0, ADDR_CONTEXT + 18'h800, '0);
-      apb_expect_refused(1, ADDR_CONTEXT + 18'hFFC, stim.word());
-    end else begin
-      write_context(300, context_word(111, 2222, 'h33, 1, 31'h5555_1234));
-      read_table_expect(context_address(300), "CONTEXT lower word");
-      read_table_expect(context_address(300) + 4, "CONTEXT upper word");
-      apb_write(context_address(300), space_word(7, 8, 9));
-      read_table_expect(context_address(300), "CONTEXT lower word after a staged write");
-      read_table_expect(context_address(300) + 4, "CONTEXT upper word after a staged write");
-      apb_write(context_address(300) + 4, 32'h0F0F_0F0E);
-      read_table_expect(context_address(300), "CONTEXT lower word from the staging register");
-      read_table_expect(context_address(300) + 4, "CONTEXT upper word written");
-    end
+    // One word per context entry: neighbours keep their words, and 0x11800 on is not mapped
+    write_context(300, context_word(111, 2222, 'h33, 1));
+    write_context(301, context_word(7, 8, 9, 1));
+    write_context(299, context_word(10, 0, 11, 0));
+    read_table_expect(context_address(300), "CONTEXT");
+    read_table_expect(context_address(301), "CONTEXT beside another");
+    read_table_expect(context_address(299), "CONTEXT with limit 0");
+    write_context(511, context_word(2047, 16383, 'h7F, 1));
+    read_table_expect(context_address(511), "last CONTEXT");
+    read_table_expect(context_address(300), "CONTEXT after a write to another entry");
+    apb_expect_refused(0, ADDR_CONTEXT + 18'h800, '0);
+    apb_expect_refused(1, ADDR_CONTEXT + 18'hFFC, stim.word());
 
     // LABEL_CHECK holds the last LABEL read through other reads and writes
     apb_read_expect(ADDR_LABEL_CHECK, 32'(label_check_expected), 32'h7F, "LABEL_CHECK after other accesses");
@@ -1806,14 +1779,10 @@ module lfib_tb;
 
   // A second pass in its cycle 8 and a new pass in its cycle 2 ask for one
   // bank in the same cycle. Uncontended they take 14 and 8 cycles, so the
-  // latencies show which went first: from revision 2 the recirculated pass.
+  // latencies show which went first, and it must be the recirculated pass.
   task automatic recirculation_meets_new_pass();
     int first;
     int second;
-    int expected_first;
-    int expected_second;
-    expected_first = (REVISION >= 2) ? 14 : 15;
-    expected_second = (REVISION >= 2) ? 9 : 8;
     for (int bank = 0; bank < 8; bank++) begin
       wait_idle();
       repeat (20) @(posedge clk);
@@ -1825,8 +1794,8 @@ module lfib_tb;
         fail($sformatf("bank %0d: new pass accepted %0d cycles after the two-pass descriptor, not 6", bank,
                        accepted_of[second] - accepted_of[first]));
       end
-      expect_latency(first, expected_first, $sformatf("second pass against a new pass on bank %0d", bank));
-      expect_latency(second, expected_second, $sformatf("new pass against a second pass on bank %0d", bank));
+      expect_latency(first, 14, $sformatf("second pass against a new pass on bank %0d", bank));
+      expect_latency(second, 9, $sformatf("new pass against a second pass on bank %0d", bank));
     end
   endtask
 
@@ -1885,7 +1854,7 @@ module lfib_tb;
 
   // Recirculation to context 6 in each cycle around a write to context 6
   task automatic context_write_race();
-    logic [63:0] words[2];
+    logic [31:0] words[2];
     int ids[$];
     int pages[2];
     words[0] = context_word(BASE_A, 4096, 'h31, 1);
@@ -1902,7 +1871,6 @@ module lfib_tb;
       target = (round + 1) % 2;
       wait_idle();
       ids.delete();
-      if (REVISION < 2) apb_write(context_address(6), words[target][31:0]);
       fork
         begin
           for (int k = 0; k < 150; k++) begin
@@ -1920,8 +1888,7 @@ module lfib_tb;
         end
         begin
           repeat (25 + round) @(posedge clk);
-          if (REVISION >= 2) apb_write(context_address(6), words[target][31:0]);
-          else apb_write(context_address(6) + 4, words[target][63:32]);
+          write_context(6, words[target]);
           write_access = apb_access_cycle;
         end
       join
@@ -2130,11 +2097,11 @@ module lfib_tb;
       if (seen === new_value) model.write_close(which, index, 1, cycle);
       else if (seen === old_value) model.write_close(which, index, 0, cycle);
       else fail($sformatf("%s: read %h, neither the old %h nor the new %h", what, seen, old_value, new_value));
-    end else if (seen !== latest.value[31:0]) begin
-      if (may_be_lost && seen === old_value && latest.value[31:0] === new_value) begin
+    end else if (seen !== latest.value) begin
+      if (may_be_lost && seen === old_value && latest.value === new_value) begin
         model.take_back_last(which, index);
       end else begin
-        fail($sformatf("%s: read %h, expected %h", what, seen, latest.value[31:0]));
+        fail($sformatf("%s: read %h, expected %h", what, seen, latest.value));
       end
     end
   endfunction
@@ -2159,7 +2126,7 @@ module lfib_tb;
 
     index = (which == TABLE_LABEL) ? label_index(MAIN_BASE, 20'd200) : IFACE_SWEEP;
     address = (which == TABLE_LABEL) ? label_address(index) : space_address(index);
-    old_value = model.latest(which, index).value[31:0];
+    old_value = model.latest(which, index).value;
     new_value = (which == TABLE_LABEL) ? stim.action_word() : space_word(MAIN_BASE, 4096, stim.below(128));
 
     // An exception result, so that a stale counter would show
@@ -2464,7 +2431,7 @@ module lfib_tb;
     if (arbiter_monitor_on) begin
       $display("bank conflicts of a recirculated pass and a new pass in its cycle 2: %0d went to the recirculated pass, %0d to the new pass, %0d to neither",
                conflicts_to_recirculated, conflicts_to_new, conflicts_to_neither);
-      if (REVISION >= 2 && conflicts_to_new > 0) begin
+      if (conflicts_to_new > 0) begin
         fail($sformatf("a new pass in its cycle 2 took the bank from a recirculated pass %0d times", conflicts_to_new));
       end
     end
