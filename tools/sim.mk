@@ -23,7 +23,8 @@ TB_RUN_LIST := $(PYTHON) -c 'import json; print("\n".join(json.load(open("design
 TB_DEFINES := $(shell $(PYTHON) -c 'import json; print(" ".join("+define+%s=%s" % item for item in (json.load(open("design.json"))["bench"].get("defines") or {}).items()))')
 TB_MONITOR := +define+ARBITER_MONITOR
 
-VERILATOR_FLAGS := --binary --timing -j $(TB_THREADS) --top-module lfib_tb -Wno-fatal -Wno-lint -Wno-style \
+# The RTL's assertions are checked in every Verilator run, and one that fails stops the run before BENCH PASS
+VERILATOR_FLAGS := --binary --timing --assert -j $(TB_THREADS) --top-module lfib_tb -Wno-fatal -Wno-lint -Wno-style \
   -Wno-TIMESCALEMOD -Wno-ZERODLY --x-assign unique --x-initial unique $(TB_DEFINES) $(TB_MONITOR)
 # Random start: registers, memories and undriven variables
 VERILATOR_RUN_FLAGS := +verilator+rand+reset+2 +verilator+seed+$(TB_SEED) +verilator+quiet
