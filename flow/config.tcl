@@ -48,7 +48,7 @@ set grid(rail_width) 0.018
 set grid(m5_width) 0.12
 # M5 at 2.7 um keeps the rail runs short where repair buffers crowd the bank channels.
 set grid(m5_pitch) 2.7
-set grid(small_m5_pitch) 2.7
+set grid(context_m5_pitch) 2.7
 # Over the macro row M6 is the only layer that runs east to west; straps at the M7 pitch leave it
 # nearly nine tenths of its tracks.
 set grid(m6_width) 0.288
@@ -86,9 +86,10 @@ if {$outline eq "narrow"} {
   # The four small tables' wires run down the west channel to the band; at the density of the rest of the
   # outline the router pushed them over the context tables.
   set floor(west_channel_density) 60
-  # Over the small tables M5 feeds only their own supply pins, so half the straps leave tracks for the
-  # label space tables' wires, which cross the context tables on M5.
-  set grid(small_m5_pitch) 5.4
+  # Over the context tables M5 feeds only their own supply pins, so half the straps leave tracks for the
+  # label space tables' wires, which cross them on M5. The label space tables keep the common pitch: with
+  # one VDD strap each their supply pins dropped 3.4%.
+  set grid(context_m5_pitch) 5.4
   # At the common pitch the last M6 strap of one net lies up to a whole pitch below the north edge, over the
   # top of the dense east column, and that net gets one more strap at the edge.
   set grid(m6_edge) 1

@@ -42,13 +42,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set masters [lsort -unique $masters]
-if {$grid(small_m5_pitch) != $grid(m5_pitch)} {
-  # Straps of their own over the small tables, which replace the core's there
-  define_pdn_grid -name small_tables -voltage_domains CORE -macro -cells $floor(stack) -halo $floor(halo)
-  add_pdn_stripe -grid small_tables -layer M5 -width $grid(m5_width) -pitch $grid(small_m5_pitch) -offset 0.3
-  add_pdn_connect -grid small_tables -layers {M4 M5}
-  add_pdn_connect -grid small_tables -layers {M5 M6}
-  set masters [lmap master $masters {expr {$master in $floor(stack) ? [continue] : $master}}]
+set context [lindex $floor(stack) end]
+if {$grid(context_m5_pitch) != $grid(m5_pitch)} {
+  # Straps of their own over the context tables, which replace the core's there
+  define_pdn_grid -name context_tables -voltage_domains CORE -macro -cells $context -halo $floor(halo)
+  add_pdn_stripe -grid context_tables -layer M5 -width $grid(m5_width) -pitch $grid(context_m5_pitch) -offset 0.3
+  add_pdn_connect -grid context_tables -layers {M4 M5}
+  add_pdn_connect -grid context_tables -layers {M5 M6}
+  set masters [lsearch -all -inline -not -exact $masters $context]
 }
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $masters -halo $floor(halo)
 add_pdn_connect -grid macros -layers {M4 M5}
