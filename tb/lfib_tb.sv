@@ -655,6 +655,9 @@ module lfib_tb;
   longint latency_of[int];
   longint accepted_of[int];
 
+  // Results transferred in each cycle
+  int transfers_at[longint];
+
   function automatic bit allocate_slots(ref beat_t beat);
     int needed;
     int found[$];
@@ -825,6 +828,7 @@ module lfib_tb;
     slot = int'(res_slot[r * 6 +: 6]);
     last_result_cycle = cycle;
     results_total++;
+    transfers_at[cycle]++;
     if ($isunknown(res_slot[r * 6 +: 6]) || !in_flight[slot]) begin
       fail($sformatf("result on port %0d for slot %0d, which has no descriptor in flight (%s)", r, slot,
                      describe(seen)));
@@ -1316,6 +1320,17 @@ module lfib_tb;
       fail($sformatf("%s: latency %0d, expected %0d", what, latency_of[id], cycles));
     end
   endtask
+
+  // Cycle in which the last pass of a descriptor was granted its bank, or -1
+  // where egress may have held its result back. A result leaves 6 cycles
+  // after its grant unless egress had more than two results ready, and then
+  // both result ports were busy in the cycle before.
+  function automatic longint last_grant(int id);
+    longint finished;
+    finished = accepted_of[id] + latency_of[id];
+    if (transfers_at.exists(finished - 1) && transfers_at[finished - 1] >= 2) return -1;
+    return finished - 6;
+  endfunction
 
   // A lone descriptor in an idle engine
   task automatic send_alone(descriptor_t descriptor, output int id);
@@ -1921,6 +1936,82 @@ module lfib_tb;
     end
   endtask
 
+  // Context 2 rewritten with a page of its own while one-bank traffic starts
+  // at each clk offset from the write, so that passes on it, on its row
+  // neighbour 3 and on context 130 of another row stay, wait or are resolved
+  // again while the write is posted. Only bank 0 grants, apart from the first
+  // passes on context 130, so each result shows when its last pass was granted.
+  task automatic context_write_sweep();
+    logic [31:0] words[2];
+    int pages[2];
+    words[0] = context_word(BASE_A, 4096, 'h33, 1);
+    words[1] = context_word(BASE_A, 4096, 'h34, 1);
+    pages[0] = 'h33;
+    pages[1] = 'h34;
+    write_label(label_index(MAIN_BASE, 20'(MAIN_CONTEXT)), stim.context_entry_word(2));
+    write_label(label_index(MAIN_BASE, 20'(MAIN_CONTEXT + 8)), stim.context_entry_word(3));
+    write_label(label_index(MAIN_BASE, 20'(MAIN_CONTEXT + 1)), stim.context_entry_word(130));
+    for (int offset = 8; offset < 36; offset++) begin
+      int target;
+      int on_written[$];
+      longint write_access;
+      target = offset % 2;
+      wait_idle();
+      wait_apb_idle();
+      @(posedge pclk);
+      #(0.5);
+      fork
+        begin
+          write_context(2, words[target]);
+          write_access = apb_access_cycle;
+        end
+        begin
+          repeat (offset) @(posedge clk);
+          for (int k = 0; k < 10; k++) begin
+            int kinds[2];
+            int lane_of_any;
+            descriptor_t lanes[2];
+            int first;
+            int second;
+            // One lane of each beat takes a one-pass lookup
+            lane_of_any = stim.below(2);
+            kinds[lane_of_any] = stim.below(6);
+            kinds[1 - lane_of_any] = 4;
+            for (int lane = 0; lane < 2; lane++) begin
+              if (kinds[lane] < 2) begin
+                lanes[lane] = stim.build(IFACE_MAIN, stim.count_at_least(2), MAIN_CONTEXT, INNER_ACTION + 8 * stim.below(2));
+              end else if (kinds[lane] == 2) begin
+                lanes[lane] = stim.build(IFACE_MAIN, stim.count_at_least(2), MAIN_CONTEXT + 8, INNER_ACTION + 8 * stim.below(2));
+              end else if (kinds[lane] == 3) begin
+                lanes[lane] = stim.build(IFACE_MAIN, stim.count_at_least(2), MAIN_CONTEXT + 1, INNER_ACTION + 8 * stim.below(2));
+              end else begin
+                lanes[lane] = stim.build(IFACE_MAIN, stim.count_at_least(1), MAIN_ACTION + 8 * stim.below(6));
+              end
+            end
+            offers.pair(lanes[0], lanes[1], first, second);
+            if (kinds[0] < 2) on_written.push_back(first);
+            if (kinds[1] < 2) on_written.push_back(second);
+          end
+        end
+      join
+      wait_idle();
+
+      // The write is posted by the sixth clk edge after the first pclk edge of its access phase
+      foreach (on_written[k]) begin
+        longint granted;
+        int id;
+        id = on_written[k];
+        if (!result_of.exists(id)) continue;
+        granted = last_grant(id);
+        if (granted >= write_access + 6 && int'(result_of[id].next_hop[15:9]) != pages[target]) begin
+          fail($sformatf("context write at offset %0d: a second pass granted %0d cycles after the write's access phase began read the old context",
+                         offset, granted - write_access));
+        end
+      end
+    end
+    write_context(2, context_word(BASE_A, 4096, context_page(2), 1));
+  endtask
+
   // A new request loses its bank with a different interface right behind it
   task automatic lost_new_request();
     int first;
@@ -2048,6 +2139,8 @@ module lfib_tb;
 
     phase("context write race");
     context_write_race();
+    phase("context writes at every offset of one-bank traffic");
+    context_write_sweep();
     phase("lane-only retry");
     lane_only_retry();
 
