@@ -23,6 +23,51 @@ proc placing {inst} {
 # Repair leaves clock nets alone, and the tree's cells are held, so the driver of each clock net that the timer
 # finds over the clock path slew limit is taken to the next larger of the tree's buffers, once a round.
 set clock_buffers {BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+
+# Where the largest driver still misses the limit, the wire sets the edge. The loads farther from the driver
+# than the median then get a buffer of their own at their centre, which halves the wire that each drives.
+proc split_clock_net {driver cell} {
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  set net [get_nets -of_objects $output]
+  set box [$driver getBBox]
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $pin]
+  }
+  if {[llength $loads] < 2} {
+    return 0
+  }
+  set loads [lsort -real -index 0 $loads]
+  set far [lrange $loads [expr {[llength $loads] / 2}] end]
+  set units [$::block getDbUnitsPerMicron]
+  set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far] / double($units)}]
+  set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far] / double($units)}]
+  set flavour [regsub {^BUFx\d+f?} [[$driver getMaster] getName] {}]
+
+  # The tree's cells are held, so the net's cells are freed for the edit and held again after it
+  set held [lmap pin [get_pins -of_objects $net] {sta::sta_to_db_inst [get_cells -of_objects $pin]}]
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  insert_buffer -buffer_cell BUFx16f$flavour -load_pins [lmap load $far {lindex $load 3}] \
+    -location [list $x $y] -buffer_name clock_split -net_name clock_split
+  foreach inst [$::block getInsts] {
+    if {[string match clock_split* [$inst getName]]} {
+      lappend held $inst
+    }
+  }
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  puts [format "eco: %s split, %d of %d loads behind a buffer at (%.1f, %.1f)" [get_full_name $net] \
+    [llength $far] [llength $loads] $x $y]
+  return 1
+}
 proc upsize_clock_drivers {} {
   with_output_to_variable report {report_check_types -max_slew -violators -no_line_splits}
   set drivers {}
@@ -60,7 +105,11 @@ proc upsize_clock_drivers {} {
       }
     }
     if {$larger eq {}} {
-      lappend stuck "$name ($master)"
+      if {[split_clock_net $inst $cell]} {
+        incr sized
+      } else {
+        lappend stuck "$name ($master)"
+      }
       continue
     }
     $inst setDoNotTouch 0
