@@ -1511,6 +1511,15 @@ module lfib_tb;
     apb_expect_refused(0, ADDR_CONTEXT + 18'h800, '0);
     apb_expect_refused(1, ADDR_CONTEXT + 18'hFFC, stim.word());
 
+    // Contexts 0 and 1, 2, 4 to 256 hold distinct words, so that two of them
+    // that share a place in copy 0 show
+    for (int k = 0; k < 10; k++) begin
+      write_context(k ? 1 << (k - 1) : 0, context_word(k + 1, 100 + k, 'h40 + k, 1));
+    end
+    for (int k = 0; k < 10; k++) begin
+      read_table_expect(context_address(k ? 1 << (k - 1) : 0), $sformatf("CONTEXT %0d among single-bit numbers", k ? 1 << (k - 1) : 0));
+    end
+
     // LABEL_CHECK holds the last LABEL read through other reads and writes
     apb_read_expect(ADDR_LABEL_CHECK, 32'(label_check_expected), 32'h7F, "LABEL_CHECK after other accesses");
     write_label(index + 8, label_word(OP_POP, 20'h0F0F0, 9'h155));
@@ -1978,8 +1987,10 @@ module lfib_tb;
             kinds[lane_of_any] = stim.below(6);
             kinds[1 - lane_of_any] = 4;
             for (int lane = 0; lane < 2; lane++) begin
+              // Second TTLs of 1, 4 and 5, where 4 and 5 differ from a fault in bit 2 only
               if (kinds[lane] < 2) begin
-                lanes[lane] = stim.build(IFACE_MAIN, stim.count_at_least(2), MAIN_CONTEXT, INNER_ACTION + 8 * stim.below(2));
+                lanes[lane] = stim.build(IFACE_MAIN, stim.count_at_least(2), MAIN_CONTEXT, INNER_ACTION + 8 * stim.below(2), 0,
+                                         -1, stim.below(4) ? 4 + stim.below(2) : 1);
               end else if (kinds[lane] == 2) begin
                 lanes[lane] = stim.build(IFACE_MAIN, stim.count_at_least(2), MAIN_CONTEXT + 8, INNER_ACTION + 8 * stim.below(2));
               end else if (kinds[lane] == 3) begin
@@ -2003,7 +2014,7 @@ module lfib_tb;
         id = on_written[k];
         if (!result_of.exists(id)) continue;
         granted = last_grant(id);
-        if (granted >= write_access + 6 && int'(result_of[id].next_hop[15:9]) != pages[target]) begin
+        if (granted >= write_access + 6 && !result_of[id].exception && int'(result_of[id].next_hop[15:9]) != pages[target]) begin
           fail($sformatf("context write at offset %0d: a second pass granted %0d cycles after the write's access phase began read the old context",
                          offset, granted - write_access));
         end
