@@ -271,7 +271,7 @@ Context charges         15     18      one charge for every later pass that a st
                                        before it is known to be final
 Second-pass window      7      8       descriptors of the last four cycles whose
                                        stack allows a second pass
-Second passes by bank   6      6       the same descriptors, counted by the bank of
+Second passes by bank   7      7       the same descriptors, counted by the bank of
 (one per bank)                         stack entry 1 (label bits [2:0]), where their
                                        second pass would look up
 Third-pass window       5      6       descriptors of the last four cycles whose
@@ -364,11 +364,16 @@ Recirculated-pass bank wait
   passes go to different banks bring eight second passes, due within four
   cycles, to one bank, and the last waits past its bound (21 cycles for two
   passes in the latency run). The second passes by bank are therefore held
-  to 6 per bank over four cycles, so that the last of a burst is granted
-  within 6 cycles of the first one's due cycle. A tighter limit costs
-  throughput, because the workload's second labels fall on few banks (3 per
-  bank gave 1.18 descriptors per cycle, 4 gave 1.37). Third passes are not
-  counted by bank, and their wait rests on the runs below.
+  to 7 per bank over any four cycles: the count covers the last three cycles
+  and stops admission at 5, which leaves room for the two descriptors of the
+  next cycle. A limit of 6 would grant the last of a burst within 6 cycles of
+  the first one's due cycle and close this term, but it takes the workload
+  to 1.50 to 1.53 descriptors per cycle over ten seeds (1.496 on seed 9),
+  below the 1.5 asked, because the workload's second labels fall on few banks
+  (3 per bank gave 1.18, 4 gave 1.37). With 7 the last of a burst of seven
+  second passes on one bank can be granted one cycle past that point, so
+  this term rests on the runs below. Third passes are not counted by bank,
+  and their wait rests on the runs as well.
 
 Context queue wait
   Not proved. With two or three lanes the ports serve two reads per cycle

@@ -56,7 +56,7 @@ module lfib_admission
   localparam int WINDOW_LIMIT = (READS == 2) ? 8 : 7;
   localparam int THIRD_LIMIT = (READS == 2) ? 6 : 5;
   localparam int WAITING_LIMIT = (READS == 2) ? 4 : 3;
-  localparam int SECOND_BANK_LIMIT = 6;
+  localparam int SECOND_BANK_LIMIT = 7;
 
   localparam int COUNT_BITS = 7;
   localparam int COMING_BITS = 4;
@@ -84,8 +84,8 @@ module lfib_admission
   logic [2:0][1:0] third_window;
   logic [1:0] third_in;
   logic [3:0] third_next;
-  logic [2:0][1:0] second_valid;
-  logic [2:0][1:0][2:0] second_bank;
+  logic [1:0][1:0] second_valid;
+  logic [1:0][1:0][2:0] second_bank;
   logic [1:0] second_in;
   logic [BANKS-1:0][3:0] second_on;
   logic [BANKS-1:0][3:0] second_kept;
@@ -240,24 +240,25 @@ module lfib_admission
     if (reset) begin
       second_valid <= '0;
     end else begin
-      second_valid <= {second_valid[1:0], second_in};
+      second_valid <= {second_valid[0], second_in};
     end
   end
 
   always_ff @(posedge clk) begin
-    second_bank <= {second_bank[1:0], arrive_second_bank};
+    second_bank <= {second_bank[0], arrive_second_bank};
   end
 
-  // The three older cycles are kept as a count per bank, so that the ready
-  // logic adds only the last arrivals to it
+  // The two older cycles are kept as a count per bank, so that the ready
+  // logic adds only the last arrivals to it. The next cycle's two arrivals
+  // are left room for, so that no four cycles hold more than the limit.
   always_comb begin
     second_kept_next = second_kept;
     for (int d = 0; d < 2; d++) begin
       if (second_in[d]) begin
         second_kept_next[arrive_second_bank[d]] = second_kept_next[arrive_second_bank[d]] + 1'b1;
       end
-      if (second_valid[2][d]) begin
-        second_kept_next[second_bank[2][d]] = second_kept_next[second_bank[2][d]] - 1'b1;
+      if (second_valid[1][d]) begin
+        second_kept_next[second_bank[1][d]] = second_kept_next[second_bank[1][d]] - 1'b1;
       end
     end
   end
@@ -336,7 +337,7 @@ module lfib_admission
       if (on_way[b] > COMING_BITS'(COMING_LIMIT)) begin
         admit_ok_next = 1'b0;
       end
-      if (second_on[b] > 4'(SECOND_BANK_LIMIT)) begin
+      if (second_on[b] > 4'(SECOND_BANK_LIMIT - 2)) begin
         admit_ok_next = 1'b0;
       end
     end
