@@ -177,14 +177,15 @@ include tools/views.mk
 # Sign-off
 # Both outlines are rebuilt to GDS, the base first, since the narrow outline is a refit of the base's final
 # layout. For each, the sign-off command runs in full on its own configuration, and the project's own checks
-# run on its final layout and netlist. The refit's pin rules compare the two final DEFs, and the bench checks
+# run on its final layout and netlist, and its hand-off views are built and checked against the final DEF.
+# The refit's pin rules compare the two final DEFs, and the bench checks
 # run once, on the RTL that both share. Only SIGNOFF PASS on both outlines with every own check passing signs
 # the level off. An OPEN verdict (every miss listed in signoff/pending) still ends this target with a failure.
 # SIGNOFF_RECORD= leaves runs/signoff.csv as it is.
 SIGNOFF_OUTLINES := base:signoff/lfib.toml narrow:signoff/lfib_narrow.toml
 SIGNOFF_RECORD ?= --record
-SIGNOFF_LAYOUT_STEPS := check-utilization check-vt check-clock check-scan check-xstate
-SIGNOFF_NARROW_STEPS := check-refit
+SIGNOFF_LAYOUT_STEPS := check-utilization check-vt check-clock check-scan check-xstate views check-views
+SIGNOFF_NARROW_STEPS := check-refit check-views-cases
 SIGNOFF_BENCH_STEPS := bench-xstate bench-lanes bench-seeds
 
 .PHONY: signoff
