@@ -169,11 +169,15 @@ for {set round 1} {$round <= $eco(rounds)} {incr round} {
 
   # New wires for the nets whose pins changed or moved
   # Repair in incremental mode already drops the wires of the nets that it splits, so a net counts as
-  # touched whether or not it still has a wire.
+  # touched whether or not it still has a wire. It also drops the wires of nets that it tried and left as
+  # they were, so a routed net that has lost its wire counts too.
   set touched 0
   foreach net [signal_nets] {
     set name [$net getName]
     set changed [expr {![dict exists $routed $name] || [dict get $routed $name] ne [connections $net]}]
+    if {[$net getWire] eq "NULL" && [dict exists $routed $name] && [llength [dict get $routed $name]] + [llength [$net getBTerms]] > 1} {
+      set changed 1
+    }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {$changed || ![dict exists $cells [$inst getName]] || [dict get $cells [$inst getName]] ne [placing $inst]} {
