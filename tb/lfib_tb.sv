@@ -1945,12 +1945,18 @@ module lfib_tb;
     end
   endtask
 
+  // Traffic mixes of the context write sweep
+  typedef enum int {SWEEP_ONE_LANE, SWEEP_MIXED, SWEEP_TWO_PASS} sweep_mix_t;
+
   // Context 2 rewritten with a page of its own while one-bank traffic starts
   // at each clk offset from the write, so that passes on it, on its row
   // neighbour 3 and on context 130 of another row stay, wait or are resolved
   // again while the write is posted. Only bank 0 grants, apart from the first
   // passes on context 130, so each result shows when its last pass was granted.
-  task automatic context_write_sweep();
+  // The one-lane mix offers at most one two-pass descriptor in a beat. In the
+  // mixed and two-pass mixes both lanes may offer one, so that a burst of
+  // second passes on bank 0 meets the admission limit by bank.
+  task automatic context_write_sweep(sweep_mix_t mix);
     logic [31:0] words[2];
     int pages[2];
     words[0] = context_word(BASE_A, 4096, 'h33, 1);
@@ -1982,10 +1988,10 @@ module lfib_tb;
             descriptor_t lanes[2];
             int first;
             int second;
-            // One lane of each beat takes a one-pass lookup
+            // Kinds below 4 take two passes
             lane_of_any = stim.below(2);
-            kinds[lane_of_any] = stim.below(6);
-            kinds[1 - lane_of_any] = 4;
+            kinds[lane_of_any] = stim.below(mix == SWEEP_TWO_PASS ? 4 : 6);
+            kinds[1 - lane_of_any] = mix == SWEEP_ONE_LANE ? 4 : stim.below(mix == SWEEP_TWO_PASS ? 4 : 6);
             for (int lane = 0; lane < 2; lane++) begin
               // Second TTLs of 1, 4 and 5, where 4 and 5 differ from a fault in bit 2 only
               if (kinds[lane] < 2) begin
@@ -2151,7 +2157,11 @@ module lfib_tb;
     phase("context write race");
     context_write_race();
     phase("context writes at every offset of one-bank traffic");
-    context_write_sweep();
+    context_write_sweep(SWEEP_ONE_LANE);
+    phase("context writes at every offset of one-bank traffic, two-pass descriptors in both lanes");
+    context_write_sweep(SWEEP_MIXED);
+    phase("context writes at every offset of one-bank traffic, two passes in every lane");
+    context_write_sweep(SWEEP_TWO_PASS);
     phase("lane-only retry");
     lane_only_retry();
 
