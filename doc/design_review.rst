@@ -7,6 +7,14 @@ reading of the plan added two cases (S1 and S2). Each row gives the failing
 case, its severity, the fix, and the test or run that covers it. A row stays
 open until that test or run has passed on the design as it stands.
 
+The change to bank arbitration, admission and the context table after the
+first RTL freeze was reviewed the same way before its RTL was written, from
+the requirements and the changed sections of *Sanglier-LFIB pipeline* and
+*Sanglier-LFIB interface*. Rows A1 and A2 are the findings that started the
+change, rows C1 to C5 are the faults that its review showed, and rows C6 to
+C8 are the faults that a second review found in the context write rule that
+the RTL took in place of the fix of C4.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 7 28 18 7
@@ -105,8 +113,9 @@ open until that test or run has passed on the design as it stands.
      - Sign-off in ``shift`` at FF; bench run ``both_resets`` from a
        random start; the four-state reset simulation (``make
        bench-xstate``).
-     - closed on run 012: sign-off slack in ``shift`` at SS, TT and FF
-       passes; the bench and four-state runs pass
+     - closed on run 012 (+2.1 ps of hold in ``shift`` at FF, +4.75 ns of
+       setup) and again on run 016 (+2.0 ps and +4.72 ns); the bench and
+       four-state runs pass
    * - R8
      - The outline left out macro halos, so 48% came out near 63%; the
        refit strip was taken as 8 um where the free area gives about 10.
@@ -174,3 +183,123 @@ open until that test or run has passed on the design as it stands.
      - Bench run ``exceptions`` with both stacks; the reference model
        checks ``res_op``.
      - closed (bench at ae82e65)
+   * - A1
+     - A recirculated pass arbitrating in its cycle 8 at cycle t (stamped
+       t - 8, due t + 1) met a new pass in its cycle 2 (stamped t - 2, due
+       t - 2) on one bank, and the earliest-due arbiter granted the new
+       pass. In the usual conflict the arbiter favored new passes, where
+       the requirements ask for one that favors recirculation.
+     - medium
+     - A recirculated pass goes before a new pass in its first arbitration
+       cycle (cycle 2, all of its slack left); otherwise the earliest due
+       pass goes first, recirculation first on ties.
+     - Bench: a directed case of this conflict in run ``latency``; a
+       monitor in the workload that counts same-cycle conflicts on one
+       bank by the class granted.
+     - closed on run 016: the workload's monitor counts 128 such conflicts granted to the recirculated pass and 0 to the new pass (3 and 175 before); the directed case passes on every bank
+   * - A2
+     - Latency misses of the first frozen RTL: ``collisions`` seeds 3 and 5
+       took 12 cycles for one pass (two recirculated passes still on their
+       way to the bank left it idle and then went ahead); seeds 6 and 7
+       took 21 for two (a bank-only match with a posted write gave the
+       cycle to the write); two-pass bursts on distinct contexts of one
+       context half took 21 to 22; one recirculation lane gave 10.00 per
+       further pass.
+     - high
+     - Admission counts passes on their way to each bank; a fresh
+       recirculated pass withdraws only on a full-row match; the context
+       table is held whole in each macro, so both ports serve any context.
+     - ``make bench-seeds`` (workload, latency and collisions, seeds 1 to
+       10) and ``make bench-lanes``.
+     - open in part: collisions, latency and workload meet 11 and 9 on seeds 1 to 10 with 1.581 to 1.597 descriptors per cycle (run 016), except seed 3 of the dense collisions mix at 21 cycles for two passes (signoff/pending, ``bench-seeds``); one lane still misses (``bench-lanes``)
+   * - C1
+     - A recirculated pass withdrawn at cycle T on a full-row match with a
+       posted label write stayed off its bank while new passes took it
+       from T + 1 to T + 4; the write went at T + 5, the pass at T + 6, and
+       the descriptor took 21 cycles for two passes.
+     - high
+     - A posted label write that holds a recirculated pass takes its bank
+       in the next cycle ahead of every pass, and admission charges that
+       bank from the posting until the write is issued.
+     - Bench run ``collisions`` (label writes to the entry of a waiting
+       recirculated pass on a busy bank), all seeds.
+     - closed: collisions seeds 1 to 10 pass (run 016)
+   * - C2
+     - The context write became a read-modify-write of a row (the macro has
+       no write mask). With port 0 busy in every cycle it waited for the
+       stream to drain, and a pass held by it finished at 24 cycles for two
+       passes.
+     - high
+     - A posted context write takes port 0 for its read in the next cycle
+       and both ports for its write in the cycle after, ahead of the queue;
+       the two cycles are counted in the context wait; the admission stop
+       applies to each half of the access.
+     - Bench run ``collisions`` (context writes during a recirculation
+       stream), all seeds.
+     - closed: collisions seeds 1 to 10 pass (run 016)
+   * - C3
+     - Admission counts taken a cycle earlier left two more new passes out
+       of the decision, and a descriptor took 12 cycles for one pass.
+     - medium
+     - The bank bits of the descriptors in the ingress buffer and of the
+       last transfers, all register outputs, join the bank counts in the
+       final AND of the ready logic.
+     - Bench run ``latency`` (every label on one bank), all seeds.
+     - closed: latency seeds 1 to 10 meet 11 cycles (run 016)
+   * - C4
+     - A pass holding a context word read before a context write was posted
+       (fresh stage or retry register of a recirculation lane) would have
+       looked up with the old entry while the write was posted.
+     - medium
+     - A posted context write is compared with the context numbers held in
+       the recirculation lanes; a matching pass returns to the head of the
+       queue and reads its context again after the write.
+     - Bench run ``collisions`` (a context write posted while a pass of
+       that context waits in a lane); the RTL's assertion that no
+       recirculated read is issued against a matching posted write.
+     - closed, with the fix of C6 to C8: collisions seeds 1 to 10 pass; no RTL assertion fires in the Verilator runs, which now build with assertions
+   * - C5
+     - With one recirculation lane the second context port has no lane to
+       fill, so limits set for two reads per cycle would admit bursts that
+       one lane cannot serve in time.
+     - low
+     - The context limits follow min(2, ``RECIRC_LANES``) reads per cycle.
+     - ``make bench-lanes`` at 1 and 3 lanes.
+     - open: with one lane the workload gives 1.463 descriptors per cycle, so one lane is not used (``bench-lanes``); 3 lanes meet every bound
+   * - C6
+     - A retry pass of a recirculation lane that held the old word of a
+       context being written was resolved again one cycle later and left
+       its bank idle in the posting cycle, so a new descriptor admitted
+       around it took 12 cycles for one pass.
+     - high
+     - A matching retry pass is resolved on the posted word by its own row
+       adder, from registers, and asks for its bank in the posting cycle.
+     - Bench run ``collisions``: a context write at 28 clk offsets of
+       one-bank traffic, each one-pass result within 11 cycles.
+     - closed: collisions seeds 1 to 10 (run 016 and the bench of 7ed8407)
+   * - C7
+     - A fresh recirculated pass that stayed in its lane while a context
+       write held both ports got no read and would have looked up with
+       another context's word.
+     - high
+     - Each recirculation lane keeps its pass's context word in a register,
+       loaded from the posted-word mux; a pass that stays uses it, and
+       second reads in recirculation lanes are gone.
+     - Bench run ``collisions``: passes on a neighbouring context of the
+       same row and on another row return their own entries during the
+       write.
+     - closed, with the limit that the memory model returns the old row
+       during a write, so a fault on the same row's neighbour would not
+       show in simulation (testbench notes)
+   * - C8
+     - The posted window of a context write was not defined, so a pass
+       that read its entry in the posting cycle could use the old word
+       while the write was posted, and "done" could mean 3 cycles.
+     - medium
+     - The window is the read cycle and the write cycle, both copies
+       written at the close of the second; in the first, reads are
+       compared with the table access address itself, and every lane
+       register is compared in both.
+     - Bench run ``collisions``: a pass granted once the write is posted
+       must show the new page.
+     - closed: collisions seeds 1 to 10 (run 016)

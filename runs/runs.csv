@@ -51,3 +51,8 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 014-narrow-outline-signoff/E-context-tables-m5,cc3ca0a,final,-16.0,-75.0,5.1,0,0,8654.3,56716
 015-clock-slew,2e6762f,eco,0.3,0.0,5.2,0,0,8894.5,58793
 015-clock-slew/signoff-slack,2e6762f,signoff,4.6,0.0,2.2,,,8894.5,58793
+016-base-signoff-arbitration-change,fd1bfda,place,35.0,0.0,11.0,0,,7226.9,46048
+016-base-signoff-arbitration-change,fd1bfda,cts,3.1,0.0,10.0,,,7874.4,52215
+016-base-signoff-arbitration-change,fd1bfda,route,-10.1,-59.2,-2.4,0,0,7874.4,52215
+016-base-signoff-arbitration-change,fd1bfda,eco,1.9,0.0,5.1,0,0,7902.3,52596
+016-base-signoff-arbitration-change,fd1bfda,signoff,6.3,0.0,2.0,0,0,7902.3,52596
