@@ -184,6 +184,11 @@ Utilization                 47.96%                   54.79%
 East column                 16.01 um                 7.43 um
 =========================== ======================== ========================
 
+With the RTL of commit fd1bfda (5,741.0 um\ :sup:`2` of cells) the base core is
+229.50 x 188.46 um and its free area 11,976.9 um\ :sup:`2`, so the strip is
+(11,976.9 / 8) / 188.46 = 7.94 um, the narrow core 221.56 x 188.46 um and
+its east column 8.07 um.
+
 The strip falls inside the east column, so no macro moves. The narrow build
 (``make OUTLINE=narrow``) takes the base's synthesized netlist as it stands,
 its core less the strip, and its pin record: west and south pins at exactly

@@ -1,12 +1,12 @@
 014 Narrow outline planned for its own widths, to sign-off
-=========================================================
+==========================================================
 
 The narrow outline was laid out again from the frozen netlist of run 012
 (commit daf4e92), on the base's final database of that commit, with 6
 threads. The refit strip is 8.59 um, (13,402.2 / 8) / 194.67 um on the site
 grid, which leaves a core of 220.91 x 194.67 um, 54.79% of the free area
-and an east column of 7.43 um. (Run 013 gave 7.53 um as the strip; that was
-the narrow core's own eighth, not the base's.)
+and an east column of 7.43 um. (Run 013 gave 7.53 um as the strip, which
+was the narrow core's own eighth, not the base's.)
 
 Run 013 left two faults. With M5 straps every 2.7 um the router left 3,287
 violations, most of them on M5 and M6 over the context tables and in the
@@ -90,6 +90,99 @@ against the 3% limit. The label space tables draw the specification's
 1.5 mW whatever the netlist, so that figure should not move when the RTL
 changes.
 
+On the changed RTL
+------------------
+
+The arbitration and admission change (commit 7e98df4) and the clock path
+slew limit (commit 2e6762f) came in while this run went on. The netlist
+shrank to 5,743.5 um\ :sup:`2` of cells, so the base core became
+229.50 x 188.46 um with a band of 20.86 um, the strip 7.94 um, and the
+narrow core 221.56 x 188.46 um with an east column of 8.07 um. Plans D and
+E were laid out again on that netlist, with the narrow outline's new feed
+points:
+
+==================================== ========== ======== ============= =========================
+Plan                                 Global     Router   Final timing  Sign-off drop (``--only
+                                     route      markers  SS / FF hold  ir``)
+==================================== ========== ======== ============= =========================
+D: M5 5.4 um over all small tables   no warning 0        +1.2 / +5.1   **3.39%** VDD at
+                                                                       ``u_ingress.gen_lane[1]``
+                                                                       ``.u_space.u_ram``
+E: M5 5.4 um over the context tables no warning 0        +0.5 / +5.1   1.41% VDD, 2.27% VSS
+only
+==================================== ========== ======== ============= =========================
+
+So plan D's drop on the label space tables, 2.57% before, rose past the
+limit, and plan E is the committed grid (commit fca2c79). Its worst drop
+lies at the band's west end under the small column, at (1.3, 17.3) um,
+among the parser pins' input and hold buffers. At the new core height the
+last M6 strap of VDD, not VSS, lies 9.8 um below the north edge, so the edge
+strap's net is now found from the core height, and the grid stage fails if
+either net's last strap lies more than half a pitch below the edge (commit
+0fe9888).
+
+``make signoff`` on a clean clone of fca2c79
+--------------------------------------------
+
+That commit also holds the context write change (commit 0784a69). The base
+signed off but for one check::
+
+  SIGNOFF FAIL lfib (not signed off): 26 passed; failed: ir
+  error drop/VSS: power.sources: ['M7', 2.08, 192.78] lies on no wire of VSS
+
+The base's feed points were still those of the 194.67 um core, so a VSS row
+lay above the shorter core; they were written again from ``make ir-drop``
+(commit 0ae9d90). The own clock check failed on the base too, at 65.7 ps
+against the clock path slew limit of 60 ps at
+``clkbuf_leaf_14__10025_/A`` (SS), which belongs with the tree's own work.
+
+The narrow outline failed ``lvs`` and ``parasitics`` with 2,223 open nets,
+and ``slack`` from the same cause::
+
+  fail opens: 2223 of 53975 nets open: _12890_ (rebuffer2812/A on M1 at
+  143.280 66.726 um does not reach _40108_/A), ...
+
+In the ECO's fifth round, setup repair kept no change but still dropped the
+wires of those nets (``GRT-1347``), and the round counted only nets whose
+pins had changed or moved, so it routed nothing and stopped. The ECO now
+also counts a net that has lost its wire (commit d89a0b0). With that, the
+same routed database came out of the ECO with no open net and hold met
+(+5.1 ps at FF), but setup 18.9 ps short at SS on parser ports::
+
+  prs_valid[0] -> u_ingress.gen_lane[0].write_pointer$_DFFE_PP_  -17.6 ps
+
+The capture register stood at (190.0, 156.6) um, in pin channel 3, against
+(67.7, 7.8) um in the base: the new admission registers
+(``u_ingress.arrive_bank``, ``write_pointer``) take the parser inputs
+through logic and also feed the bank side, and in the narrow outline the
+placer drew them up the channels. Eight inverters of repeaters carry the
+input there, and the register's clock arrives 56 ps before the tree's mean,
+from which the port budget counts. No floorplan setting moves a register
+that the logic pulls two ways; the parser inputs are meant to land in
+flip-flops at the pins.
+
+On the RTL of commit fd1bfda
+----------------------------
+
+The narrow outline was laid out once more at commit d89a0b0, with the
+admission change of fd1bfda and the ECO's fix. It placed at +10.7 ps
+(``u_ingress.arrive_count[2]`` to ``u_ingress.prs_ready``), with the own drop
+at 2.54% on VDD in the east column and 2.80% on VSS at the band's west end.
+Routing left 0 violations and -40.4 ps on the egress paths, which the ECO's
+five rounds took to +0.1 ps at SS, with hold 0.6 ps short at FF on three
+parser ports into ``u_ingress.gen_lane[1].gen_entry[0].stored``. Sign-off's
+own extraction passed where the flow's missed::
+
+  PASS  lvs          7 of 7 items passed
+  PASS  routing      5 of 5 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  slack        36 of 36 items passed
+
+with +0.97 ps of setup at SS and +1.5 ps of hold at FF, and 0 router
+violations. The drop check (``--only ir``) passed as well, at 1.77% on VSS
+(12.4 mV at the band's west end, (1.3, 17.3) um) and 1.37% on VDD.
+
 The frozen check
 ----------------
 
@@ -134,7 +227,13 @@ Pictures of plan D's final layout: ``pictures/014-route.png``,
 Not checked
 -----------
 
-The base outline was rebuilt to its final DEF with the new settings and came
-out byte for byte the same, so its sign-off of run 012 stands; it was not
-signed off again. ``make signoff`` was not run from a clean checkout with
-both outlines.
+The base outline was rebuilt to its final DEF with the new settings on the
+frozen netlist and came out byte for byte the same as in run 012. No ``make
+signoff`` of both outlines has passed from a clean checkout: the one on
+fca2c79 stopped on the base's stale feed points and the narrow outline's
+open nets, both mended since, and on the base's clock slew, which is the
+tree's own work. The RTL then changed again. On fd1bfda the narrow outline
+ran only the sign-off checks named above, not the whole command, so its
+bench, mutants, DRC and record wait for the next ``make signoff``. The
+timing margins on that RTL, about 1 ps each way, are too thin to expect from
+another placement.

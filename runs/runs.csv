@@ -56,3 +56,13 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 016-base-signoff-arbitration-change,fd1bfda,route,-10.1,-59.2,-2.4,0,0,7874.4,52215
 016-base-signoff-arbitration-change,fd1bfda,eco,1.9,0.0,5.1,0,0,7902.3,52596
 016-base-signoff-arbitration-change,fd1bfda,signoff,6.3,0.0,2.0,0,0,7902.3,52596
+014-narrow-outline-signoff/A-small-tables-m5,35da78f,final,0.7,0.0,5.2,0,0,8757.4,57852
+014-narrow-outline-signoff/B-west-channel-cap,35da78f,final,0.5,0.0,5.0,0,0,8664.4,56676
+014-narrow-outline-signoff/D-north-vss-strap,cc3ca0a,final,-2.0,-6.8,4.7,0,0,8709.7,58020
+014-narrow-outline-signoff/D-north-vss-strap,cc3ca0a,signoff,9.5,0.0,2.2,0,0,8709.7,58020
+014-narrow-outline-signoff/E-context-tables-m5,cc3ca0a,final,-16.0,-75.0,5.1,0,0,8654.3,56716
+014-narrow-outline-signoff/D-rtl-7e98df4,9c86908,final,1.2,0.0,5.1,0,0,7901.9,52694
+014-narrow-outline-signoff/E-rtl-7e98df4,fca2c79,final,0.5,0.0,5.1,0,0,7912.9,51528
+014-narrow-outline-signoff/E-rtl-0784a69-eco-fixed,d89a0b0,final,-18.9,-157.0,5.1,0,0,7997.9,52777
+014-narrow-outline-signoff/E-rtl-fd1bfda,d89a0b0,final,0.1,0.0,-0.6,0,0,7946.5,53340
+014-narrow-outline-signoff/E-rtl-fd1bfda,d89a0b0,signoff (partial),1.0,0.0,1.5,0,0,7946.5,53340
