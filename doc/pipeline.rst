@@ -402,39 +402,40 @@ Egress
 Results by ``RECIRC_LANES``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from the project testbench on the RTL of commit
-da2a92c, with the context table in its one-word format, over seeds 1 to 10 of
-the workload, latency and collisions runs (``make bench-seeds`` and the same
-runs at 1 and 3 lanes). The latency run holds the directed cases: every label
-on one bank, one label back to back, bursts of two- and three-pass
-descriptors on one context and on distinct contexts, and a recirculated pass
-in its cycle 8 meeting a new pass in its cycle 2. The collisions run adds
-four-way collisions with label and context table writes. Each range covers
-the ten seeds.
+The figures below come from the project testbench of commit 7ed8407 on the
+frozen RTL of commit fd1bfda. At 2 lanes they cover seeds 1 to 10 of the
+workload, latency and collisions runs (``make bench-seeds``); at 1 and 3
+lanes they come from one seed of each run (``make bench-lanes``). The
+latency run holds the directed cases: every label on one bank, one label
+back to back, bursts of two- and three-pass descriptors on one context and
+on distinct contexts, and a recirculated pass in its cycle 8 meeting a new
+pass in its cycle 2 on every bank. The collisions run adds four-way
+collisions with label and context table writes, and context writes at 28
+clk offsets of one-bank traffic in three mixes of descriptors.
 
 ======================================== =============== =============== ===============
 Run (bound)                              1 lane          2 lanes         3 lanes
 ======================================== =============== =============== ===============
-Workload, descriptors per cycle (1.5)    1.450 to 1.492  1.556 to 1.599  1.556 to 1.599
-Workload, one pass (11)                  10 to 11        10 to 11        10 to 11
-Workload, per further pass (9)           7.00 to 8.00    7.00 to 8.00    7.00 to 8.00
+Workload, descriptors per cycle (1.5)    1.463           1.581 to 1.597  1.590
+Workload, one pass (11)                  10              10 to 11        11
+Workload, per further pass (9)           8.00            7.00 to 8.00    8.00
 Latency, one pass (11)                   11              11              11
-Latency, per further pass (9)            9.00            8.00 to 9.00    8.00 to 9.00
+Latency, per further pass (9)            9.00            8.50 to 9.00    9.00
 Collisions, one pass (11)                11              11              11
-Collisions, per further pass (9)         9.00 to 10.00   9.00            9.00
-Workload seeds within the bounds         0 of 10         10 of 10        10 of 10
-Latency seeds within the bounds          10 of 10        10 of 10        10 of 10
-Collisions seeds within the bounds       7 of 10         10 of 10        10 of 10
+Collisions, per further pass (9)         11.00           9.00 to 10.00   10.00
+Seeds within every bound                 none            9 of 10         none
 ======================================== =============== =============== ===============
 
-At 2 and 3 lanes every run meets its bounds on every seed, with at least
-1.556 descriptors per cycle. A third lane changes only the order of the
-recirculated passes, not the context reads, which stay at two per cycle.
-With one lane the context limits are set for one read per cycle, and the
-workload stays under 1.5 descriptors per cycle. Limits set for two reads
-gave 1.56 to 1.60 descriptors per cycle at one lane on three seeds, but 10
-cycles per further pass in the latency run, so one lane cannot meet both.
-``RECIRC_LANES`` = 2 is used.
+At 2 lanes every run meets its bounds on every seed but collisions seed 3,
+where one two-pass descriptor of the mixed sweep takes 21 cycles, one over
+its bound; this is the burst of second passes on one bank that the limit of
+7 lets through (see "Recirculated-pass bank wait"). The 3-lane collisions
+run misses in the same way. With one lane the context limits are set for one
+read per cycle, and the workload stays under 1.5 descriptors per cycle while
+the collisions run still waits past the bound, so one lane cannot meet both.
+During the change, before the dense collisions mix was added, ten seeds at 3
+lanes met every bound with 1.556 to 1.599 descriptors per cycle (commit
+da2a92c). ``RECIRC_LANES`` = 2 is used.
 
 Resets
 ------

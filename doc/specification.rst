@@ -51,31 +51,39 @@ level. The outline joins them once the RTL is frozen.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at its state of commit fd491ee, which is unchanged up to
-the sign-off run of commit daf4e92 (*First sign-off from make signoff*). A
-later RTL change needs a reason from a report, a review finding or a
-failing test, and its commit names that reason. The base outline that the
-layout of that run derived from the frozen netlist, and that joins the
-limits as the goal on the die area, is:
+The RTL is frozen again at its state of commit fd1bfda. The first freeze,
+at commit fd491ee, ended because the project's own latency checks failed
+and the bank arbiter gave the usual conflict to the new pass; the change
+that followed (bank arbitration, admission and the context table) was
+reviewed before its RTL was written, and its reasons and review findings
+stand in *Sanglier-LFIB design review*. A later RTL change needs a reason
+from a report, a review finding or a failing test, and its commit names
+that reason. The base outline that the layout of run 016 (*Base outline
+signed off on the changed arbitration and admission*) derived from the
+frozen netlist at 48%, and that joins the limits as the goal on the die
+area, is:
 
 ============ ==================== ==============
 Outline      Width x height       Area
 ============ ==================== ==============
-Die          231.66 x 196.83 um   45,597.6 um2
-Core         229.50 x 194.67 um   44,676.8 um2
+Die          231.66 x 190.62 um   44,159.0 um2
+Core         229.50 x 188.46 um   43,251.6 um2
 ============ ==================== ==============
 
-The core sits 1.08 um inside the die on every side. The known latency
-misses of the collisions run are not fixed in the frozen RTL
-(*Sanglier-LFIB pipeline*, "Results by RECIRC_LANES").
+The core sits 1.08 um inside the die on every side. Two latency misses
+remain in the frozen RTL, both listed as pending: a dense mix of two-pass
+descriptors in the collisions run takes 21 cycles for two passes on one
+seed of ten, and one recirculation lane cannot give both the throughput and
+the bounds (*Sanglier-LFIB pipeline*, "Results by RECIRC_LANES").
 
-``RECIRC_LANES`` is 2. Synthesis gives 28,351, 36,734 and 41,897 cells
-(4,703, 5,744 and 6,678 um\ :sup:`2`) at 1, 2 and 3 lanes. With one lane the
-context limits cannot give both the throughput and the recirculation bound,
-and a third lane adds no context reads to the two ports (*Sanglier-LFIB
-pipeline*, "Results by RECIRC_LANES"), so 2 is used. With scan, placement
-repair and port buffers, which the planned figure of about 50,000 includes,
-2 lanes place at 45,884 cells.
+``RECIRC_LANES`` is 2. Synthesis of the frozen RTL gives 36,634 cells at 2
+lanes (run 016), and during the change it gave about 28,400 and 41,900 cells
+at 1 and 3 lanes. With one lane the context limits cannot give both the
+throughput and the recirculation bound, and a third lane adds no context
+reads to the two ports (*Sanglier-LFIB pipeline*, "Results by
+RECIRC_LANES"), so 2 is used. With scan, placement repair, the clock tree
+and port buffers, which the planned figure of about 50,000 includes, 2 lanes
+place at 46,048 cells and route at 52,596 (run 016).
 
 Memories
 --------
