@@ -53,12 +53,11 @@ the RTL took in place of the fix of C4.
        back, context bursts) and ``collisions`` with seeds 1 and 2 (table
        writes on busy banks); the workload and latency runs at
        ``RECIRC_LANES`` 1 and 3 (``make bench-lanes``).
-     - open: the committed seeds pass at ``RECIRC_LANES`` 2 and 3, but
-       ``collisions`` fails on seeds 3, 5, 6 and 7 of 10 (12 cycles, ``make
-       bench-seeds``); a trial fix met every seed but missed placement
-       timing by 139 ps and was not taken (*Sanglier-LFIB pipeline*); the
-       arbiter serves the earliest due pass instead of the fixed class
-       order; 1 lane misses and is not used
+     - open, as row A2: after the change to arbitration and admission (rows
+       A1 to C8) every run and seed meets its bound at 2 lanes but
+       collisions seed 3 (21 cycles for two passes); a table access now
+       goes first where it holds a recirculated pass, and otherwise takes
+       a cycle that no lookup wants
    * - R3
      - A recirculated descriptor read context 37 one cycle after an APB
        write to entry 37 was posted, and used the old label space.
@@ -168,9 +167,10 @@ the RTL took in place of the fix of C4.
        known.
      - Bench run ``latency`` (every first label names context 0), at
        ``RECIRC_LANES`` 1, 2 and 3; the throughput figure at each value.
-     - open: the context-0 burst meets its bounds at ``RECIRC_LANES`` 2 and
-       3, but bursts over different contexts of one half reach 21 to 22
-       cycles for two passes on some seeds (*Sanglier-LFIB pipeline*)
+     - closed at 2 lanes: with the context table whole in each copy, bursts
+       on one context and on distinct contexts of one low bit meet 20
+       cycles on latency seeds 1 to 10 (bench of 7ed8407 on fd1bfda); 1
+       lane misses (``bench-lanes``)
    * - S2
      - For the stack A, B, C, a swap of A to X in one pass and a context
        entry for A followed by a swap of B to X gave the same result
@@ -196,7 +196,9 @@ the RTL took in place of the fix of C4.
      - Bench: a directed case of this conflict in run ``latency``; a
        monitor in the workload that counts same-cycle conflicts on one
        bank by the class granted.
-     - closed on run 016: the workload's monitor counts 128 such conflicts granted to the recirculated pass and 0 to the new pass (3 and 175 before); the directed case passes on every bank
+     - closed: in the workload the monitor counts 128 such conflicts
+       granted to the recirculated pass and 0 to the new pass (3 and 175
+       before the change); the directed case passes on every bank
    * - A2
      - Latency misses of the first frozen RTL: ``collisions`` seeds 3 and 5
        took 12 cycles for one pass (two recirculated passes still on their
@@ -211,7 +213,12 @@ the RTL took in place of the fix of C4.
        table is held whole in each macro, so both ports serve any context.
      - ``make bench-seeds`` (workload, latency and collisions, seeds 1 to
        10) and ``make bench-lanes``.
-     - open in part: collisions, latency and workload meet 11 and 9 on seeds 1 to 10 with 1.581 to 1.597 descriptors per cycle (run 016), except seed 3 of the dense collisions mix at 21 cycles for two passes (signoff/pending, ``bench-seeds``); one lane still misses (``bench-lanes``)
+     - open: workload, latency and collisions meet 11 and 9 on seeds 1 to
+       10 with 1.581 to 1.597 descriptors per cycle, except collisions
+       seed 3, where a burst of second passes on one bank takes 21 cycles
+       for two passes; the limit of 6 that closes it takes the workload
+       below 1.5, so the limit is 7 and the miss is listed
+       (``bench-seeds``); 1 and 3 lanes miss as well (``bench-lanes``)
    * - C1
      - A recirculated pass withdrawn at cycle T on a full-row match with a
        posted label write stayed off its bank while new passes took it
@@ -223,7 +230,8 @@ the RTL took in place of the fix of C4.
        bank from the posting until the write is issued.
      - Bench run ``collisions`` (label writes to the entry of a waiting
        recirculated pass on a busy bank), all seeds.
-     - closed: collisions seeds 1 to 10 pass (run 016)
+     - closed: no collisions seed of 1 to 10 misses in this case (bench of
+       7ed8407 on fd1bfda); the one miss, seed 3, is the burst of row A2
    * - C2
      - The context write became a read-modify-write of a row (the macro has
        no write mask). With port 0 busy in every cycle it waited for the
@@ -236,7 +244,8 @@ the RTL took in place of the fix of C4.
        applies to each half of the access.
      - Bench run ``collisions`` (context writes during a recirculation
        stream), all seeds.
-     - closed: collisions seeds 1 to 10 pass (run 016)
+     - closed: no collisions seed of 1 to 10 misses in this case (bench of
+       7ed8407 on fd1bfda); the one miss, seed 3, is the burst of row A2
    * - C3
      - Admission counts taken a cycle earlier left two more new passes out
        of the decision, and a descriptor took 12 cycles for one pass.
@@ -245,7 +254,8 @@ the RTL took in place of the fix of C4.
        last transfers, all register outputs, join the bank counts in the
        final AND of the ready logic.
      - Bench run ``latency`` (every label on one bank), all seeds.
-     - closed: latency seeds 1 to 10 meet 11 cycles (run 016)
+     - closed: latency seeds 1 to 10 meet 11 cycles (bench of 7ed8407 on
+       fd1bfda)
    * - C4
      - A pass holding a context word read before a context write was posted
        (fresh stage or retry register of a recirculation lane) would have
@@ -257,7 +267,9 @@ the RTL took in place of the fix of C4.
      - Bench run ``collisions`` (a context write posted while a pass of
        that context waits in a lane); the RTL's assertion that no
        recirculated read is issued against a matching posted write.
-     - closed, with the fix of C6 to C8: collisions seeds 1 to 10 pass; no RTL assertion fires in the Verilator runs, which now build with assertions
+     - closed, with the fix of C6 to C8: no collisions seed misses in this
+       case, and no RTL assertion fires in the Verilator runs, which now
+       build with assertions
    * - C5
      - With one recirculation lane the second context port has no lane to
        fill, so limits set for two reads per cycle would admit bursts that
@@ -265,7 +277,9 @@ the RTL took in place of the fix of C4.
      - low
      - The context limits follow min(2, ``RECIRC_LANES``) reads per cycle.
      - ``make bench-lanes`` at 1 and 3 lanes.
-     - open: with one lane the workload gives 1.463 descriptors per cycle, so one lane is not used (``bench-lanes``); 3 lanes meet every bound
+     - open: with one lane the workload gives 1.463 descriptors per cycle
+       and collisions 11.00 cycles per further pass, so one lane is not
+       used (``bench-lanes``, signoff/pending)
    * - C6
      - A retry pass of a recirculation lane that held the old word of a
        context being written was resolved again one cycle later and left
@@ -276,7 +290,8 @@ the RTL took in place of the fix of C4.
        adder, from registers, and asks for its bank in the posting cycle.
      - Bench run ``collisions``: a context write at 28 clk offsets of
        one-bank traffic, each one-pass result within 11 cycles.
-     - closed: collisions seeds 1 to 10 (run 016 and the bench of 7ed8407)
+     - closed: no collisions seed of 1 to 10 misses in this case (bench of
+       7ed8407 on fd1bfda); the one miss, seed 3, is the burst of row A2
    * - C7
      - A fresh recirculated pass that stayed in its lane while a context
        write held both ports got no read and would have looked up with
@@ -302,4 +317,5 @@ the RTL took in place of the fix of C4.
        register is compared in both.
      - Bench run ``collisions``: a pass granted once the write is posted
        must show the new page.
-     - closed: collisions seeds 1 to 10 (run 016)
+     - closed: no collisions seed of 1 to 10 misses in this case (bench of
+       7ed8407 on fd1bfda); the one miss, seed 3, is the burst of row A2
