@@ -15,29 +15,31 @@ Outlines
 The block is delivered in two outlines of the same height. The base outline
 is used as long as the next-hop block keeps its present size. If the
 customer approves that block's growth, the chip takes the narrow outline,
-which gives up a full-height strip of 8.59 um off the east edge.
+which gives up a full-height strip of 7.94 um off the east edge.
 
-========= ===================== ===================== ============= =====================
-Outline   Die                   Core                  Utilization   Run, commit
-========= ===================== ===================== ============= =====================
-Base      231.66 x 196.83 um    229.50 x 194.67 um    47.97%        012, daf4e92
-Narrow    223.07 x 196.83 um    220.91 x 194.67 um    54.79%        013, 8fa5866
-========= ===================== ===================== ============= =====================
+========= ===================== ===================== ==================== ==============
+Outline   Die                   Core                  Utilization          Run, commit
+========= ===================== ===================== ==================== ==============
+Base      231.66 x 190.62 um    229.50 x 188.46 um    47.96%               016, fd1bfda
+Narrow    223.72 x 190.62 um    221.56 x 188.46 um    54.78% (floorplan)   014, d89a0b0
+========= ===================== ===================== ==================== ==============
 
 Every west and south pin has exactly the same layer and centre in both
 outlines. The east pins keep their heights, layers and order and move with
 the east edge. The macros may be placed differently in the two outlines, so
 the chip takes the abstract and GDS of the outline that it uses. The narrow
-outline has been placed but not yet routed (*Routing the narrow outline*).
+outline, on the same RTL, has passed sign-off's timing, routing, LVS and drop
+checks but not the whole command (*Narrow outline planned for its own widths,
+to sign-off*).
 
 Pins
 ----
 
 ==================== ====== ========= ===== ====================
-Interface            Edge   Layers    Pins  Span (base, run 012)
+Interface            Edge   Layers    Pins  Span (base, run 016)
 ==================== ====== ========= ===== ====================
-Parser               west   M4, M6    293   y 3.08 to 26.17
-Result               east   M4, M6    187   y 3.08 to 26.17
+Parser               west   M4, M6    293   y 3.08 to 19.93
+Result               east   M4, M6    187   y 3.08 to 19.93
 APB                  south  M5, M7    87    x 70.72 to 112.00
 ``pclk``             south  M5        1     x 112.96
 ``presetn``          south  M7        1     x 113.94
@@ -65,10 +67,10 @@ Power
 
 The block's supply pins are its M7 straps. They run north to south over the
 whole core height, 0.544 um wide, with one strap of each net every 10.8 um
-and each VSS strap 5.4 um west of its VDD strap. In the base outline the VDD
-straps lie at x = 7.48 + 10.8 k (21 straps) and the VSS straps at
-x = 2.08 + 10.8 k (22 straps). The narrow outline keeps these positions and
-loses the straps in its strip.
+and each VSS strap 5.4 um west of its VDD strap. In the base outline (run
+016) the VDD straps lie at x = 7.48 + 10.8 k (21 straps) and the VSS straps
+at x = 2.08 + 10.8 k (22 straps). The narrow outline keeps these positions,
+and its strip takes one strap of each net.
 
 The block assumes that the chip's M8 straps run east to west across it, VDD
 and VSS alternating, with the straps of each net at most 10.8 um apart,
@@ -76,10 +78,9 @@ because at twice that pitch the drop can exceed the limit (*Static IR drop
 of the placed design*). Each M8 strap must land over the M7 pins of its own
 net, joined to them by vias where they cross. The drop analysis feeds the
 block at those crossings, with VDD rows at y = 3.78 + 10.8 k and VSS rows at
-y = 9.18 + 10.8 k, 18 rows of each and 378 points of each net in run 012.
-The easternmost VSS strap (x = 228.88) had no feed point in that run,
-because the point list was written on an earlier floorplan, and this can
-only have raised the VSS figure.
+y = 9.18 + 10.8 k, one point on each strap of the row's net. The base has 18
+VDD and 17 VSS rows with 378 and 374 points (run 016), and the narrow
+outline 20 VDD and 21 VSS straps with 360 and 357 points (run 014).
 
 The specification's drop limit of 3% of the supply per rail covers the
 chip's grid and the block together, since their drops add. The block's own
@@ -101,9 +102,8 @@ port register whose arrival lies nearest that mean, so the budget outside
 the block starts at the clock pin's arrival plus the mean insertion delay.
 The chip should balance the parser's and the next-hop block's clocks to that
 point. The insertion delays, port skews and clock slew are given in "Figures
-and estimates". The constraints of run 012 set no clock-path transition
-limit, so the slew given there is the sign-off command's, against its own
-bar.
+and estimates". The constraints limit every clock path's slew to 60 ps,
+which the own clock check measures on both trees at SS and FF.
 
 Resets
 ------
@@ -141,18 +141,19 @@ both clocks run at 100 MHz, and chain 7 needs ``pclk`` pulsing as well.
 =============== ======= ============ ============================
 Chains          Clock   Flip-flops   ``scan_out`` against input
 =============== ======= ============ ============================
-0 to 2, 4, 5    clk     1,476 each   as shifted in
-3 and 6         clk     1,477 each   inverted
+0 to 2, 4, 5    clk     1,338 each   as shifted in
+3 and 6         clk     1,339 each   inverted
 7               pclk    88           as shifted in
 =============== ======= ============ ============================
 
-Every scan flip-flop drives the next one from its inverted output, so a
-chain of odd length returns its pattern inverted. The lengths are those of
-run 012 (commit daf4e92), whose scan shift simulation moved every chain on
-the final netlist without a wrong bit. The tester gets 30% of each clock's
-period on the scan ports, which is 3.0 ns in shift and, on the ``clk``
-chains, 266.7 ps in function. ``scan_en`` is timed against ``clk``. In shift
-the parser, result and APB ports keep their functional budgets.
+Every scan flip-flop drives the next one from its inverted output, so a chain
+of odd length returns its pattern inverted. The lengths are those of run 016
+(commit fd1bfda), whose scan shift simulation moved every chain on the final
+netlist without a wrong bit. The narrow outline stitches its own chains. The
+tester gets 30% of each clock's period on the scan ports, which is 3.0 ns in
+shift and, on the ``clk`` chains, 266.7 ps in function. ``scan_en`` is timed
+against ``clk``. In shift the parser, result and APB ports keep their
+functional budgets.
 
 Views and constraints
 ---------------------
@@ -185,10 +186,8 @@ no model, so it is timed flat on the netlist, the SPEF and ``lfib_shift.sdc``.
 Figures and estimates
 ---------------------
 
-The figures below are those of the base outline in run 012 at commit
-daf4e92, from the sign-off command's report and the block's own clock
-check. The narrow outline has not been signed off yet, so it has no figures
-here.
+The base figures come from run 016 (commit fd1bfda) and the narrow ones from
+run 014 (commit d89a0b0), by the sign-off command and the own clock check.
 
 The kit's SRAM views are typical only. The constraints derate their delays
 and checks by 10% each way at every corner, so every timing figure on a
@@ -205,21 +204,22 @@ is the largest distance of one port register's arrival from that mean.
 ================================== ================== ================== ==========
 Figure                             SS                 FF                 Source
 ================================== ================== ================== ==========
-``clk`` insertion, port registers  307.2 ps           180.6 ps           sign-off
-``clk`` port skew, bar 44.45 ps    32.9 ps            20.5 ps            sign-off
-``clk`` at every register          302.9 to 369.1 ps  174.5 to 214.4 ps  own check
-``clk`` skew, every register       66.3 ps            39.9 ps            own check
-``clk`` at the macros              221.2 to 291.2 ps  135.8 to 169.1 ps  own check
-``pclk`` insertion, port registers 87.6 ps            50.6 ps            sign-off
-``pclk`` port skew                 1.6 ps             0.5 ps             sign-off
+``clk`` insertion, port registers  338.7 ps           206.0 ps           sign-off
+``clk`` port skew, bar 44.45 ps    35.2 ps            27.4 ps            sign-off
+``clk`` at every register          343.5 to 403.4 ps  203.6 to 250.2 ps  own check
+``clk`` skew, every register       59.9 ps            46.5 ps            own check
+``clk`` at the macros              157.0 to 328.8 ps  96.9 to 194.8 ps   own check
+``pclk`` insertion, port registers 86.4 ps            49.2 ps            sign-off
+``pclk`` port skew                 1.5 ps             1.1 ps             sign-off
+Clock slew, tree pins, limit 60 ps 58.5 ps            44.4 ps            own check
 ================================== ================== ================== ==========
 
-=============================================== ==================================
-Figure at TT, from sign-off                     Value
-=============================================== ==================================
-Clock slew, worst, bar 60 ps                    35.9 ps
-Static drop, VDD                                8.3 mV, 1.19%
-Static drop, VSS                                8.46 mV, 1.21%
-Left for the chip's grid, 3% less the VSS drop  12.5 mV, 1.79%
-Power of the workload run                       84.1 mW, of which the macros 75.9 mW
-=============================================== ==================================
+================================================= ======================= ==============
+Figure at TT, from sign-off                       Base                    Narrow
+================================================= ======================= ==============
+Clock slew, register pins, bar 60 ps              25.4 ps                 not yet run
+Static drop, VDD                                  9.20 mV, 1.31%          9.6 mV, 1.37%
+Static drop, VSS                                  7.48 mV, 1.07%          12.4 mV, 1.77%
+Left for the chip's grid, 3% less the larger drop 11.8 mV, 1.69%          8.6 mV, 1.23%
+Power of the workload run                         85.1 mW, macros 75.9 mW not yet run
+================================================= ======================= ==============
