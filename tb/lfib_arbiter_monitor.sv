@@ -1,4 +1,4 @@
-// Bank conflicts of recirculated and new passes, counted at the arbiter
+// Bank grants of recirculated and new passes, checked at the arbiter
 `ifdef ARBITER_MONITOR
 
 // Bound to the ports of lfib_arbiter, so compiled only with ARBITER_MONITOR
@@ -15,13 +15,17 @@ module lfib_arbiter_monitor
   parameter int LANES = 4
 ) (
   input logic                             clk,
+  input logic                             table_force,
+  input logic [2:0]                       table_bank,
   input logic [LANES-1:0]                 fresh_req,
   input logic [LANES-1:0]                 fresh_lane_only,
+  input logic [LANES-1:0]                 fresh_first,
   input logic [LANES-1:0][2:0]            fresh_bank,
   input logic [LANES-1:0][STAMP_BITS-1:0] fresh_due,
   input logic [LANES-1:0]                 retry_req,
   input logic [LANES-1:0]                 retry_lane_only,
   input logic [LANES-1:0][2:0]            retry_bank,
+  input logic [LANES-1:0][STAMP_BITS-1:0] retry_due,
   input logic [LANES-1:0]                 fresh_win,
   input logic [LANES-1:0]                 retry_win
 );
@@ -34,6 +38,37 @@ module lfib_arbiter_monitor
   logic [STAMP_BITS-1:0] last_due[NEW_LANES];
 
   initial arbiter_monitor_on = 1;
+
+  // Due order of the specification: a due stamp is earlier than another
+  // when the other lies less than half the stamp range after it
+  function automatic bit due_before(logic [STAMP_BITS-1:0] a, logic [STAMP_BITS-1:0] b);
+    int gap;
+    gap = int'(STAMP_BITS'(b - a));
+    return gap > 0 && gap < (1 << (STAMP_BITS - 1));
+  endfunction
+
+  // Candidate c < LANES is the retry pass of lane c, the others are fresh
+  function automatic bit recirculated(int c);
+    return (c % LANES) >= NEW_LANES;
+  endfunction
+
+  function automatic bit in_cycle_2(int c);
+    return c >= LANES && !recirculated(c) && fresh_first[c - LANES] === 1'b1;
+  endfunction
+
+  function automatic logic [STAMP_BITS-1:0] due_of(int c);
+    return c < LANES ? retry_due[c] : fresh_due[c - LANES];
+  endfunction
+
+  // Whether candidate a goes before candidate b
+  function automatic bit goes_before(int a, int b);
+    if (in_cycle_2(b) && recirculated(a)) return 1;
+    if (in_cycle_2(a) && recirculated(b)) return 0;
+    if (due_of(a) !== due_of(b)) return due_before(due_of(a), due_of(b));
+    if (recirculated(a) != recirculated(b)) return recirculated(a);
+    if ((a < LANES) != (b < LANES)) return a < LANES;
+    return (a % LANES) < (b % LANES);
+  endfunction
 
   always @(posedge clk) begin
     bit first[NEW_LANES];
@@ -83,6 +118,46 @@ module lfib_arbiter_monitor
             conflicts_to_neither++;
           end
         end
+      end
+    end
+
+    // Grant order by bank
+    for (int b = 0; b < BANKS; b++) begin
+      int asking[$];
+      int first_in_order;
+      bit due_decides;
+      asking.delete();
+      for (int c = 0; c < 2 * LANES; c++) begin
+        if (c < LANES ? (retry_req[c] === 1'b1 && retry_lane_only[c] === 1'b0 && retry_bank[c] === 3'(b))
+                      : (fresh_req[c - LANES] === 1'b1 && fresh_lane_only[c - LANES] === 1'b0
+                         && fresh_bank[c - LANES] === 3'(b))) begin
+          asking.push_back(c);
+        end
+      end
+      if (asking.size() < 2 || (table_force === 1'b1 && table_bank === 3'(b))) continue;
+      first_in_order = asking[0];
+      foreach (asking[k]) if (goes_before(asking[k], first_in_order)) first_in_order = asking[k];
+      due_decides = 0;
+      foreach (asking[k]) begin
+        int c;
+        bit won;
+        c = asking[k];
+        won = c < LANES ? retry_win[c] === 1'b1 : fresh_win[c - LANES] === 1'b1;
+        if (c != first_in_order && !in_cycle_2(c) && !in_cycle_2(first_in_order) && due_of(c) !== due_of(first_in_order)) begin
+          due_decides = 1;
+        end
+        // The first pass loses its bank only to its own lane's retry pass
+        if (won != (c == first_in_order) && !(c == first_in_order && c >= LANES && retry_win[c - LANES] === 1'b1)) begin
+          order_errors++;
+          if (order_errors <= 3) begin
+            $display("arbiter: bank %0d %s candidate %0d (due %0d), first by the order is candidate %0d (due %0d), at %0t",
+                     b, won ? "granted to" : "refused to", c, due_of(c), first_in_order, due_of(first_in_order), $realtime);
+          end
+        end
+      end
+      if (due_decides) begin
+        if (recirculated(first_in_order)) due_order_to_recirculated++;
+        else due_order_to_new++;
       end
     end
 

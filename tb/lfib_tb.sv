@@ -84,6 +84,7 @@ package lfib_tb_pkg;
   localparam int GEN_DEEP_SHARED = 10;
   localparam int GEN_DEEP_SPREAD = 11;
   localparam int GEN_SPREAD_ONE_BANK = 12;
+  localparam int GEN_LATE_SECOND = 13;
 
   function automatic int main_context(int k);
     return (k < 8) ? CONTEXTS_A[k % 4] : CONTEXTS_B[k % 4];
@@ -396,6 +397,10 @@ package lfib_tb_pkg;
           if (below(2)) return build(IFACE_SPREAD, 2, 16 + below(16), INNER_ACTION + hot_bank + 8 * below(2));
           return build(IFACE_MAIN, 1, MAIN_ACTION + hot_bank + 8 * below(6));
         end
+        GEN_LATE_SECOND: begin
+          if (below(5) < 3) return build(IFACE_MAIN, 2, MAIN_CONTEXT + below(16), INNER_ACTION + hot_bank + 8 * below(2));
+          return build(IFACE_MAIN, 1, MAIN_ACTION + hot_bank + 8 * below(6));
+        end
         default: return build(IFACE_MAIN, 4, MAIN_CONTEXT + below(16), INNER_CONTEXT + below(8), INNER_ACTION + below(16));
       endcase
     endfunction
@@ -455,6 +460,11 @@ package lfib_tb_pkg;
   int conflicts_to_recirculated = 0;
   int conflicts_to_new = 0;
   int conflicts_to_neither = 0;
+  // Banks asked for by passes of different due cycles, by the kind of pass
+  // that is due first, and grants against the arbitration order
+  int due_order_to_recirculated = 0;
+  int due_order_to_new = 0;
+  int order_errors = 0;
 
   function automatic string describe_descriptor(descriptor_t descriptor);
     return $sformatf("iface %0d count %0d lse %h %h %h %h", descriptor.iface, descriptor.count,
@@ -1823,12 +1833,47 @@ module lfib_tb;
     end
   endtask
 
+  // Two second passes that share a context read go to both recirculation
+  // lanes in their cycle 8 and ask for one bank with equal due cycles. The
+  // pass in the lower lane goes first, so they take 14 and 15 cycles.
+  task automatic recirculated_pair();
+    int first;
+    int second;
+    int context_label;
+    for (int bank = 0; bank < 8; bank++) begin
+      wait_idle();
+      repeat (20) @(posedge clk);
+      context_label = MAIN_CONTEXT + (bank + 1) % 4;
+      offers.pair(stim.build(IFACE_MAIN, 2, context_label, INNER_ACTION + bank),
+                  stim.build(IFACE_MAIN, 2, context_label + 4, INNER_ACTION + bank + 8), first, second);
+      wait_idle();
+      if (accepted_of[second] != accepted_of[first]) begin
+        fail($sformatf("bank %0d: pair accepted %0d cycles apart", bank, accepted_of[second] - accepted_of[first]));
+      end
+      expect_latency(first, 14, $sformatf("second pass in the first lane on bank %0d", bank));
+      expect_latency(second, 15, $sformatf("second pass in the other lane on bank %0d", bank));
+    end
+  endtask
+
+  // One-pass lookups on one bank among two-pass descriptors whose second
+  // pass is on that bank
+  task automatic late_second_passes();
+    stim.hot_bank = 5;
+    for (int burst = 0; burst < 8; burst++) begin
+      run_traffic(GEN_LATE_SECOND, 40);
+      wait_idle();
+      repeat (30) @(posedge clk);
+    end
+  endtask
+
   task automatic test_latency();
     program_standard_tables();
     program_burst_tables();
     check_uncontended();
     phase("recirculated pass meets a new pass");
     recirculation_meets_new_pass();
+    recirculated_pair();
+    late_second_passes();
 
     // Every label on one bank, then one label back to back
     stim.hot_bank = 3;
@@ -2547,6 +2592,12 @@ module lfib_tb;
                conflicts_to_recirculated, conflicts_to_new, conflicts_to_neither);
       if (conflicts_to_new > 0) begin
         fail($sformatf("a new pass in its cycle 2 took the bank from a recirculated pass %0d times", conflicts_to_new));
+      end
+      $display("banks asked for by passes of different due cycles: %0d went first to a recirculated pass, %0d to a new pass",
+               due_order_to_recirculated, due_order_to_new);
+      $display("bank grants against the arbitration order: %0d", order_errors);
+      if (order_errors > 0) begin
+        fail($sformatf("%0d bank grants against the arbitration order", order_errors));
       end
     end
     if (print_figures) begin
