@@ -30,7 +30,7 @@ VERILATOR_FLAGS := --binary --timing --assert -j $(TB_THREADS) --top-module lfib
 VERILATOR_RUN_FLAGS := +verilator+rand+reset+2 +verilator+seed+$(TB_SEED) +verilator+quiet
 POPPY_FLAGS := --top lfib_tb --threads $(TB_THREADS) --seed $(TB_SEED) $(TB_DEFINES)
 
-.PHONY: bench-verilator bench-sim bench-lanes tb-lanes-one bench-seeds bench-xstate bench-xstate-broken
+.PHONY: bench-verilator bench-sim bench-lanes tb-lanes-one bench-seeds bench-xstate bench-xstate-broken bench-arbiter-broken
 
 # Memory models
 # The kit's models OR a write into the old word, which sign-off corrects as well, so the copies store the
@@ -142,3 +142,20 @@ bench-xstate-broken: $(TB_MACRO_FILES)
 	@grep -m 1 'control output unknown' $(TB_BUILD)/xstate_broken/xstate.log || \
 	  { echo "the broken copy failed, but not for an unknown control output"; tail -5 $(TB_BUILD)/xstate_broken/xstate.log; exit 1; }
 	@echo "four-state check fails on the broken copy, as it must"
+
+# The latency run on a copy of the RTL whose arbiter grants by the reversed due order must fail at the
+# arbiter monitor's order check
+ARBITER_BREAK := tests/cases/arbiter/due_order_reversed.patch
+bench-arbiter-broken: $(TB_MACRO_FILES)
+	@rm -rf $(TB_BUILD)/arbiter_broken
+	@mkdir -p $(TB_BUILD)/arbiter_broken
+	@cp -r rtl $(TB_BUILD)/arbiter_broken/rtl
+	patch -s -p1 -d $(TB_BUILD)/arbiter_broken < $(ARBITER_BREAK)
+	$(call tb_verilate,$(TB_BUILD)/arbiter_broken/obj,$(TB_DESIGN_FILES:%=$(TB_BUILD)/arbiter_broken/%))
+	-$(TB_BUILD)/arbiter_broken/obj/Vlfib_tb +test=latency +period_ns=$(TB_PERIOD_NS) $(VERILATOR_RUN_FLAGS) \
+	  > $(TB_BUILD)/arbiter_broken/latency.log 2>&1
+	@if grep -q '^BENCH PASS' $(TB_BUILD)/arbiter_broken/latency.log; then \
+	  echo "the latency run passed on the reversed arbiter"; exit 1; fi
+	@grep -m 1 '^bank grants against the arbitration order: [1-9]' $(TB_BUILD)/arbiter_broken/latency.log || \
+	  { echo "the reversed arbiter failed, but not at the order check"; tail -5 $(TB_BUILD)/arbiter_broken/latency.log; exit 1; }
+	@echo "the arbiter monitor's order check fails on the reversed arbiter, as it must"
