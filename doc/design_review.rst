@@ -133,12 +133,14 @@ the RTL took in place of the fix of C4.
        outlines.
      - Placement density and congestion maps of both outlines, committed
        with the run records.
-     - open: the band is 27 um deep, not 40, because the synthesized cell
-       area (6,427 um2) is below the plan's 8,000, so the core at 48% is
-       lower; the east column above the band is held to 50% in global
-       placement (run 011). Density and estimated congestion maps of the
-       routed base are in ``runs/pictures`` (run 012); none yet for the
-       narrow outline
+     - closed on runs 016 and 017 for density, with the band shallower than
+       planned: it is 16.2 um of core deep, not 40, because the synthesized
+       cell area (5,744 um2) is below the plan's 8,000 and the core is
+       derived at 48%; at placement the band holds 68.2% of its area in
+       cells in the base and 74.2% in the narrow outline (84% and 110% in
+       the finding), the channels 59.8 to 69.6% and 49.4 to 73.2%, the east
+       column 39.2% and 77.6%. Density and congestion pictures of both
+       routed outlines are in ``runs/pictures`` (016 and 017)
    * - R10
      - Hold at every fakeram pin needs 63 ps at FF, and a bank clock
        offset built at SS shrinks at FF: about -14 ps before OCV.

@@ -66,3 +66,8 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 014-narrow-outline-signoff/E-rtl-0784a69-eco-fixed,d89a0b0,final,-18.9,-157.0,5.1,0,0,7997.9,52777
 014-narrow-outline-signoff/E-rtl-fd1bfda,d89a0b0,final,0.1,0.0,-0.6,0,0,7946.5,53340
 014-narrow-outline-signoff/E-rtl-fd1bfda,d89a0b0,signoff (partial),1.0,0.0,1.5,0,0,7946.5,53340
+017-narrow-signoff,bb69622,place,10.7,0.0,11.0,0,,7211.2,45898
+017-narrow-signoff,bb69622,cts,-4.6,-4.6,10.0,,,7919.4,52909
+017-narrow-signoff,bb69622,route,-40.4,-577.1,-9.3,0,0,7919.4,52909
+017-narrow-signoff,bb69622,eco,0.0,0.0,5.2,0,0,7946.5,53340
+017-narrow-signoff,bb69622,signoff,1.0,0.0,1.5,0,0,7946.5,53340

@@ -11,88 +11,101 @@ context's label space. The block is one flat ASAP7 level, `lfib`, with twelve
 SRAM macros, closed at 889 ps (1.125 GHz) and then refitted into a narrower
 outline.
 
-![Placement density of the base outline](doc/images/lfib_base_place.png)
+![Final placement density of the base outline](doc/images/lfib_base_place.png)
 
-*Placement density of the base outline (run 012, commit daf4e92): the eight
-label banks in facing pairs along the north edge, the small tables in the west
-column, the lanes in the logic band below and the east column beside bank 7.*
+*Final placement density of the base outline (run 016, commit fd1bfda): the
+eight label banks in facing pairs along the north edge, the small tables in
+the west column, the lanes in the logic band below and the east column beside
+bank 7.*
 
 **State: not signed off.** The sign-off command passes on the base outline
-(`make signoff`, run 012: SIGNOFF PASS), but two of the project's own checks
-fail on latency bounds (see "Open items" and `signoff/pending`), and the
-narrow outline does not route yet (run 013).
+(run 016) and on the narrow outline (run 017), each with every own check on its layout passing. Two of the project's own checks fail on latency
+bounds and stand in `signoff/pending`: one seed of ten of the collisions run
+takes 21 cycles for two passes (bound 20), and `RECIRC_LANES` 1 and 3 miss
+as well (see "Open items"). The two outlines were signed off in two runs of
+`make signoff` on the same RTL, not in one.
 
-**RTL freeze.** The RTL is frozen at its state of commit fd491ee (unchanged
-through daf4e92). A later RTL change needs a reason from a report, a review
-finding or a failing test. The base outline is a die of 231.66 x 196.83 um
-(45,597.6 um2) and a core of 229.50 x 194.67 um (44,676.8 um2), run 012.
+**RTL freeze.** The RTL is frozen again at commit fd1bfda, after the change to
+bank arbitration, admission and the context table that the first freeze's
+failing latency checks asked for (*Sanglier-LFIB specification*, "RTL
+freeze"). The base outline derived from it at 48% is a die of 231.66 x
+190.62 um (44,159.0 um2) and a core of 229.50 x 188.46 um (43,251.6 um2),
+run 016.
 
 Targets and results
 -------------------
 
 Figures name the commit and the run that made them. Runs are recorded in
 `runs/` (table `runs/runs.csv`, sign-off figures in `runs/signoff.csv`);
-"CI" is `make ci` on a clean clone.
+"CI" is `make ci` on a clean clone. Run 016 is `make signoff` on a clean
+clone of fd1bfda for the base outline; run 017 is the narrow outline on
+the same RTL from commit bb69622, built from run 016's base in the same
+build folder.
 
-| Target | Specification | Measured | Commit, run |
+| Target | Specification | Base outline | Narrow outline |
 |---|---|---|---|
-| Sign-off command, base outline | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, 6 not applicable (lock in a clone, no frozen table, no antenna rules, no rebuilt view, no hardened level, no fault list) | daf4e92, run 012 |
-| Setup, SS 0.63 V 100 C, 5% OCV, `func` | 0 ps or better | +7.0 ps (TT +83.3, FF +120.2); `shift` +4.75 ns | daf4e92, run 012 |
-| Hold, FF and SS, both modes | 0 ps or better | +2.1 ps at FF, +4.9 ps at SS | daf4e92, run 012 |
-| Throughput, workload | at least 1.5 descriptors per cycle | 1.559 (seeds 1 to 10: 1.533 to 1.567) | daf4e92, run 012 and `make bench-seeds` |
-| First-pass latency, bench list | at most 11 cycles | 11 | daf4e92, run 012 |
-| Recirculation latency, bench list | at most 9 cycles per further pass | 9.00 | daf4e92, run 012 |
-| Latency, `collisions` seeds 1 to 10 | 11 and 9 | **miss**: 12 cycles for one pass on seeds 3, 5, 6 and 7; 21 for two passes on seed 6 | daf4e92, run 012 (`make bench-seeds`) |
-| Throughput and latency at `RECIRC_LANES` 1 | as above | **miss**: 1.560 per cycle, but `collisions` 10.00 per further pass, so 1 lane is not used | daf4e92, run 012 (`make bench-lanes`) |
-| Throughput and latency at `RECIRC_LANES` 3 | as above | 1.559 per cycle; first pass 11; recirculation 9.00 | daf4e92, run 012 (`make bench-lanes`) |
-| Coverage | 90% of lines and of branches | 99.86% of lines, 98.89% of branches | daf4e92, run 012; 8fa5866 CI |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 14 of 20 | daf4e92, run 012 and CI |
-| Cells at `RECIRC_LANES` 2 | about 50,000 | 40,260 after synthesis (6,427 um2); 50,363 placed; 57,334 routed (8,724.8 um2) | daf4e92, run 012 |
-| Starting utilization, base | 48% | 47.97% | daf4e92, run 012 (own check) |
-| Starting utilization, narrow | 55% | 54.79% (floorplan of the frozen netlist; not routed) | 8fa5866, run 013 |
-| SLVT share | at most 35% of cells | 9.6% of routed cells | daf4e92, run 012 (own check) |
-| Clock skew and insertion, `clk` | port skew within 5% of the period | port skew 32.9 ps (limit 44.45); registers 302.9 to 369.1 ps at SS (skew 66.3 ps); each bank clock 51.5 ps (SS) and 18.6 ps (FF) or more ahead of its launching registers | daf4e92, run 012 |
-| Static IR drop | at most 3% per rail | 1.21% (8.5 mV) | daf4e92, run 012 |
-| Routing | M1 to M7, no overflow, no violation | M2 to M7, no global route overflow, 0 router violations, 0 DRC violations in judged rules | daf4e92, run 012 |
-| Scan | every chain shifts | 8 chains, 10,422 flip-flops, 0 wrong bits on the final netlist | daf4e92, run 012 (own check) |
-| Four-state reset run | no control output unknown after reset | passes | daf4e92, run 012 (own check) |
-| Power, workload at TT | none stated | 84.1 mW (macros 75.9 mW) | daf4e92, run 012 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 27 passed, 7 not applicable (run 016) | SIGNOFF PASS, 28 passed (frozen included), 6 not applicable (run 017) |
+| Setup, SS 0.63 V 100 C, 5% OCV, `func` | 0 ps or better | +6.3 ps (TT +89.8, FF +129.0); `shift` +4.72 ns | +1.0 ps (TT +91.7, FF +139.4); `shift` +4.74 ns |
+| Hold, FF and SS, both modes | 0 ps or better | +2.0 ps at FF, +10.8 ps at SS | +1.5 ps at FF, +6.0 ps at SS |
+| Starting utilization | 48% base, 55% narrow | 47.96% (own check) | 54.81% (own check) |
+| Outline, die and core | a rectangle a little wider than tall | die 231.66 x 190.62 um, core 229.50 x 188.46 um | die 223.72 x 190.62 um, core 221.56 x 188.46 um (strip 7.94 um) |
+| West and south pins | identical in both outlines | 293 west, 108 south | identical to the base's (own refit check, 0 faults over 588 pins; east pins in the same order) |
+| Static IR drop | at most 3% per rail | VDD 1.31%, VSS 1.07% | VDD 1.38%, VSS 1.77% |
+| Routing | M1 to M7, no violation | M2 to M7, 0 router violations, 0 DRC violations in judged rules, 0 opens | 0 router violations, 0 DRC violations in judged rules, 0 opens |
+| SLVT share | at most 35% of cells | 11.0% (own check) | 10.6% (own check) |
+| Clock skew, insertion and slew, `clk` | port skew within 5% of the period; clock-path slew 60 ps | port skew 35.2 ps (limit 44.45); registers 343.5 to 403.4 ps at SS; slew 58.5 ps at SS, 44.4 ps at FF (own check); each bank clock 20.8 ps (FF) or more ahead of its launching registers | port skew 26.4 ps; slew 59.0 ps at SS, 47.5 ps at FF (own check); bank clocks 21.7 ps (FF) or more ahead |
+| Scan | every chain shifts | 8 chains, 9,456 flip-flops, 0 wrong bits on the final netlist | 8 chains, 9,456 flip-flops, 0 wrong bits |
+| Four-state reset run | no control output unknown after reset | passes on the RTL and the final netlist | passes on the final netlist |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin table | 12 views, own agreement check passes | 12 views, own check passes, west and south rows equal the base's |
+| Power, workload at TT | none stated | 85.1 mW (macros 75.9 mW) | 85.2 mW |
+| Cells at `RECIRC_LANES` 2 | about 50,000 | 36,634 after synthesis; 46,048 placed; 52,596 routed (7,902.3 um2) | 53,340 routed (7,946.5 um2) |
+| Throughput, workload | at least 1.5 descriptors per cycle | 1.59 (run 016); 1.581 to 1.597 over seeds 1 to 10 (`make bench-seeds`) | same RTL |
+| Latency, every run and seed at 2 lanes | 11 cycles, 9 per further pass | **miss**: 11 and 9 everywhere but collisions seed 3, 21 cycles for two passes (`make bench-seeds`, bench of 7ed8407) | same RTL |
+| Throughput and latency at `RECIRC_LANES` 1 | as above | **miss**: 1.463 per cycle, collisions 11.00 per further pass | same RTL |
+| Throughput and latency at `RECIRC_LANES` 3 | as above | **miss**: 1.590 per cycle, collisions 10.00 per further pass | same RTL |
+| Arbiter favors recirculation | per the requirements | 128 workload conflicts with a new pass in its cycle 2 granted to the recirculated pass, 0 to the new pass | same RTL |
+| Coverage | 90% of lines and of branches | 100% and 100% (run 016) | same RTL |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30, 15 of 20 (run 016); every survivor answered in `tb/README.rst` but two | 28 of 30, 16 of 20 (run 017) |
 
 Open items
 ----------
 
-- The latency bounds are not met for every traffic pattern (own checks
-  `bench-seeds` and `bench-lanes`, listed in `signoff/pending`). The
-  `collisions` run fails on seeds 3, 5, 6 and 7 of 10: a one-pass
-  descriptor takes 12 cycles when two recirculated passes, not yet at their
-  bank, and table writes meet one bank; on seeds 6 and 7 a recirculated pass
-  also gives up its bank to a posted write to another row. A trial fix met
-  every seed with the throughput kept, but cost 16% more cell area and
-  missed placement timing by 139 ps, so it is not in the frozen RTL. Bursts
-  of two-pass descriptors over different contexts of one context table half
-  reach 21 to 22 cycles (bound 20) on some seeds. See *Sanglier-LFIB
-  pipeline*, "Results by RECIRC_LANES".
-- `RECIRC_LANES` = 1 misses the recirculation bound in `collisions`
-  (10.00 against 9), so it is not used; 2 is the default and 3 also meets
-  every bench bound.
-- The bank arbiter serves the pass that is due first rather than the plan's
-  fixed order of table access, recirculation, then new requests, and a table
-  access takes only a cycle that no lookup wants. This departs from the plan
-  and has not been through a design review.
-- The narrow outline is not routed. On the frozen netlist it places at
-  +37.6 to +52.8 ps, but with the committed grid detailed routing leaves
-  3,287 to 13,118 violations over context table 0, and the grids that route
-  clean exceed the 3% drop in the east column (run 013). It has no sign-off
-  configuration yet.
-- The logic band is 27 um deep, not the plan's 40, because the synthesized
-  cell area is below the plan's estimate (review row R9).
-- The clock check measures no clock slew, because the constraints set no
-  clock-path slew limit; the sign-off command's `clocks` check read 35.9 ps
-  at worst.
+- One collisions seed of ten misses a latency bound by one cycle: in the
+  mixed sweep of its context write case a burst of second passes on one bank
+  takes 21 cycles for two passes (bound 20). Admission holds second passes by
+  bank to 7 over any four cycles; 6 closes this case but takes the workload
+  to 1.496 to 1.530 descriptors per cycle, under the 1.5 asked. This was the
+  third well-founded attempt at the latency bounds (*Sanglier-LFIB pipeline*,
+  "Worst-case waits"), so the miss stays listed (`bench-seeds`).
+- `RECIRC_LANES` 1 misses both throughput (1.463) and the recirculation bound
+  (11.00), and 3 misses the same collisions burst (10.00), so 2 is used
+  (`bench-lanes`).
+- The worst-case derivation proves the first-pass bank wait and the context
+  write term; the recirculated-pass bank wait, the context queue wait, third
+  passes and egress rest on the runs (*Sanglier-LFIB pipeline*, "Worst-case
+  waits").
+- Two surviving mutants of the arbiter's due comparison (93 and 109 in the
+  draw of run 016) have neither a catching test nor an equivalence argument:
+  they matter only when a recirculated pass is due before a new pass's retry
+  pass on the same bank, which no run reaches (`tb/README.rst`). The
+  testbench's order monitor catches them in the make runs, but the sign-off
+  command's mutant builds cannot include it.
+- The narrow outline's `[frozen]` table keeps ports and pin order, not logic:
+  the command reads the refit's own clock tree and repair behind every clock
+  gate as changed logic (7,480 registers even against an unchanged
+  placement), so logic is held by the equivalence check against the base's
+  synthesized netlist instead. The refit stitches its own scan chains (the
+  base's order would need 721 mm of scan wire against 370 mm).
+- Setup margin at sign-off is thin: +6.3 ps on the base and +1.0 ps on the
+  narrow outline.
+- The logic band is 16.2 um deep, not the plan's 40, because the synthesized
+  cell area (5,744 um2) is below the plan's estimate; it holds 68.2% of its
+  area in cells at placement (review row R9).
 - The sign-off command's `lock` check is not applicable in a clone without
-  the locked limits beside it; the outline is not yet a goal in the limits.
+  the locked limits beside it, and `record` was not applicable on the runs
+  that rewrote `runs/signoff.csv`; the outline is not yet a goal in the limits.
 - Paths through the macros are timed on their typical-only views, so those
-  figures are estimates.
+  figures are estimates; the Liberty views mark them.
 
 Building and testing
 --------------------
@@ -106,26 +119,33 @@ checks, the layout flow through global placement with its floorplan and
 scan checks, the equivalence check of the placed netlist against the RTL, the
 sign-off command's early constraint and tap check on the placed design, and
 the project's own checks of utilization and Vt mix with their bad cases. It
-ends with a line `N passed, M failed`; on a clean clone it took 8.3 minutes
-(commit 8fa5866, 7 passed, 0 failed).
+ends with a line `N passed, M failed`; on a clean clone it took 7.4 minutes
+(commit a05b9e8, 7 passed, 0 failed).
 
 Sign-off, outside CI:
 
     make signoff
 
-It rebuilds the level from synthesis to GDS, runs the sign-off command in
-full with `--record` (writing `runs/signoff.csv`), then the project's own
-checks on the final layout: utilization, Vt mix, clock skew and insertion,
-scan shift on the final netlist, the four-state reset run, the workload and
-contention runs at `RECIRC_LANES` 1 and 3, and ten seeds of the contention
-runs (`make bench-seeds`). It passes only on SIGNOFF PASS with every own
-check passing; on a clean clone of daf4e92 it took 35 minutes with 8
-threads (run 012).
+It rebuilds the base outline from synthesis to GDS and then the narrow
+outline from the base's final layout, runs the sign-off command in full on
+each with `--record` (writing `runs/signoff.csv`), and then the project's own
+checks on each final layout: utilization, Vt mix, clock skew, insertion and
+slew, scan shift on the final netlist, the four-state reset run on the final
+netlist, the hand-off views and their agreement with the final DEF, and for
+the narrow outline the refit's pin rules against the base. It ends with the
+four-state reset run on the RTL, the workload and contention runs at
+`RECIRC_LANES` 1 and 3, and ten seeds of the contention runs (`make
+bench-seeds`). It passes only on SIGNOFF PASS for both outlines with every
+own check passing. `SIGNOFF_OUTLINES=base:signoff/lfib.toml` runs the base
+alone; the base took 41 minutes with 8 threads (run 016).
 
 Other targets: `make place` (synthesis to placed design), `make cts`,
 `make route` and `make final` (routed database, DEF, netlist, GDS and
-picture), `make OUTLINE=narrow place` (the refit outline from the base's
-netlist), `make own-checks`, `make bench-lanes`, `make bench-xstate` (the
+picture), `make OUTLINE=narrow final` (the refit outline from the base's
+netlist and pins), `make views OUTLINE=base` or `narrow` (the hand-off views
+in `build/views/OUTLINE/`: GDS, netlist, SPEF per corner, SDC per mode,
+abstract LEF, Liberty at SS, TT and FF for `func`, pin table) and `make
+check-views`, `make own-checks`, `make bench-lanes`, `make bench-xstate` (the
 four-state reset simulation), `make ir-drop`. `build/` may be a link to a
 folder on a larger disk.
 
@@ -147,6 +167,6 @@ Repository
 | `tools/` | Tool-specific commands, scripts and versions |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configurations, limits and the pending list |
-| `doc/` | Specification, interface, pipeline, crossing, review table |
+| `doc/` | Specification, interface, pipeline, crossing, floorplan, integration notes, review table |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tests/cases/` | Inputs the project wrote for its own checks |
