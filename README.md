@@ -19,11 +19,12 @@ the west column, the lanes in the logic band below and the east column beside
 bank 7.*
 
 **State: not signed off.** The sign-off command passes on the base outline
-(run 016) and on the narrow outline (run 017), each with every own check on its layout passing. Two of the project's own checks fail on latency
-bounds and stand in `signoff/pending`: one seed of ten of the collisions run
-takes 21 cycles for two passes (bound 20), and `RECIRC_LANES` 1 and 3 miss
-as well (see "Open items"). The two outlines were signed off in two runs of
-`make signoff` on the same RTL, not in one.
+(run 016) and on the narrow outline (run 017), and every own check on each
+layout passes. Two of the project's own checks fail on latency bounds and
+stand in `signoff/pending`: one seed of ten of the collisions run takes 21
+cycles for two passes (bound 20), and `RECIRC_LANES` 1 and 3 miss as well
+(see "Open items"). The two outlines were signed off in two runs of `make
+signoff` on the same RTL, not in one.
 
 **RTL freeze.** The RTL is frozen again at commit fd1bfda, after the change to
 bank arbitration, admission and the context table that the first freeze's
