@@ -29,8 +29,10 @@ define synthesize
 endef
 
 # $(call layout,STAGE_DIR,STAGE[,ENVIRONMENT]); LAYOUT_RUN alone runs one script in a shell line. Every stage
-# is told the outline, since the narrow one has settings of its own.
-LAYOUT_RUN = PLATFORM_DIR=$(PLATFORM_DIR) OUTLINE=$(OUTLINE) $(LAYPNR) -exit -no_splash -threads $(THREADS)
+# is told the outline, since the narrow one has settings of its own, and the refit's laypnr settings.
+REFIT_SETTINGS := $(if $(filter narrow,$(OUTLINE)),tools/refit_settings.tcl)
+LAYOUT_RUN = PLATFORM_DIR=$(PLATFORM_DIR) OUTLINE=$(OUTLINE) $(if $(REFIT_SETTINGS),REFIT_SETTINGS=$(REFIT_SETTINGS)) \
+  $(LAYPNR) -exit -no_splash -threads $(THREADS)
 define layout
 @echo "layout: $(2) in $(1)"
 @STAGE_DIR=$(1) $(3) $(LAYOUT_RUN) flow/$(2).tcl > $(1)/$(2).log 2>&1 || { tail -20 $(1)/$(2).log; exit 1; }

@@ -3,7 +3,7 @@
 
 KLAYOUT ?= klayout
 ROUTE_SETUP := flow/corners.tcl flow/route_config.tcl flow/reports.tcl flow/config.tcl $(CONSTRAINTS) \
-  tools/route_settings.tcl
+  tools/route_settings.tcl $(REFIT_SETTINGS)
 ROUTER_SETTINGS := ROUTER_SETTINGS=tools/route_settings.tcl
 
 # The final views come from the ECO on the routed database, or straight from it with ROUTED_STAGE=route.
