@@ -10,18 +10,22 @@ RTL_FILES := $(RTL_DIR)/lfib_pkg.sv $(filter-out $(RTL_DIR)/lfib_pkg.sv,$(sort $
 CONSTRAINTS := constraints/lfib.sdc constraints/lfib_scan.sdc
 FLOW_SETUP := flow/setup.tcl flow/config.tcl $(CONSTRAINTS)
 
-# The narrow outline is a refit of the base: the base's frozen netlist, its core less the refit strip,
-# and its pins. Nothing here rebuilds the base.
+# The narrow outline is a refit of the base: the base's final netlist with its buffers taken out, its core
+# less the refit strip, and its pins. The base's synthesized netlist stays the reference of equivalence.
+# Nothing here rebuilds the base.
 ifeq ($(OUTLINE),narrow)
 REFIT_BASE := build/flow/base
 SYNTH_DIR := $(REFIT_BASE)/synth
+LAYOUT_NETLIST := $(REFIT_BASE)/final/lfib.v
 OUTLINE_SETTINGS := REFIT_BASE=$(REFIT_BASE)
 REFIT_INPUTS := $(REFIT_BASE)/floorplan.txt $(REFIT_BASE)/pins.txt
 else
 SYNTH_DIR := $(BUILD)/synth
+LAYOUT_NETLIST := $(SYNTH_DIR)/lfib.v
 endif
 
 include tools/flow.mk
+FLOW_SETUP += $(REFIT_SETTINGS)
 
 .PHONY: all synth floorplan place ir-drop regions picture ci-flow ci ci-function ci-early tools-present trial-synth check-flow-checks FORCE
 .DELETE_ON_ERROR:
@@ -39,7 +43,7 @@ $(BUILD)/$(1).sum: $(2) FORCE
 endef
 
 $(eval $(call inputs,synth,$(RTL_FILES) tools/synth.tcl tools/flow.mk $(CONSTRAINTS),RECIRC_LANES=$(RECIRC_LANES)))
-$(eval $(call inputs,floorplan,$(SYNTH_DIR)/lfib.v $(REFIT_INPUTS) flow/floorplan.tcl $(FLOW_SETUP),$(OUTLINE_SETTINGS)))
+$(eval $(call inputs,floorplan,$(LAYOUT_NETLIST) $(REFIT_INPUTS) flow/floorplan.tcl $(FLOW_SETUP),$(OUTLINE_SETTINGS)))
 $(eval $(call inputs,pdn,$(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_SETUP)))
 $(eval $(call inputs,scan_swap,$(BUILD)/pdn.odb flow/scan_swap.tcl $(FLOW_SETUP)))
 $(eval $(call inputs,global_place,$(BUILD)/scan_swap.odb flow/global_place.tcl $(FLOW_SETUP)))
@@ -60,7 +64,7 @@ $(BUILD)/synth/lfib.v: $(BUILD)/synth.sum
 # Floorplan, power grid and scan swap
 floorplan: $(BUILD)/scan_swap.odb
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
-	$(call layout,$(BUILD),floorplan,NETLIST=$(SYNTH_DIR)/lfib.v $(OUTLINE_SETTINGS))
+	$(call layout,$(BUILD),floorplan,NETLIST=$(LAYOUT_NETLIST) $(OUTLINE_SETTINGS))
 	@cat $(BUILD)/floorplan.txt
 $(BUILD)/pdn.odb: $(BUILD)/pdn.sum
 	$(call layout,$(BUILD),pdn)

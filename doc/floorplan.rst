@@ -190,11 +190,20 @@ With the RTL of commit fd1bfda (5,741.0 um\ :sup:`2` of cells) the base core is
 its east column 8.07 um.
 
 The strip falls inside the east column, so no macro moves. The narrow build
-(``make OUTLINE=narrow``) takes the base's synthesized netlist as it stands,
-its core less the strip, and its pin record: west and south pins at exactly
-the base's centres and layers, east pins at the same heights and layers on
-the new edge, so they keep their order. Every south pin lies west of
-x = 134.1 um, far from the strip, which starts at x = 222.0 um.
+(``make OUTLINE=narrow``) takes the base's final netlist, its core less the
+strip, and its pin record: west and south pins at exactly the base's centres
+and layers, east pins at the same heights and layers on the new edge, so they
+keep their order. Every south pin lies west of x = 134.1 um, far from the
+strip, which starts at x = 222.0 um.
+
+The refit keeps the base's logic. Every buffer of the base's final netlist
+(clock tree, repair and hold buffers) is taken out before the floorplan, so
+the logic gates, their sizes and the scan chains in the base's order stand as
+the base left them. The refit then places the design, builds its own clock
+tree and repairs by sizing and buffering alone, never by rebuilding logic,
+swapping pins or copying gates. The scan stitch step only traces the chains
+and checks that every scan flip-flop is on one. Sign-off's frozen check holds
+the refit to the base's logic, ports and pin order.
 
 The same cells in seven eighths of the free area leave less room for wires,
 and the first narrow layouts did not route (run 013). The narrow outline

@@ -47,8 +47,11 @@ proc open_stage {database {tree_built 1}} {
   set_wire_rc -clock -layer M5
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDF* ICG*}
 
-  # The router's own settings, which the make include names
+  # The router's own settings, and a refit's, which the make include names
   if {[info exists ::env(ROUTER_SETTINGS)]} {
     source $::env(ROUTER_SETTINGS)
+  }
+  if {[info exists ::env(REFIT_SETTINGS)]} {
+    source $::env(REFIT_SETTINGS)
   }
 }

@@ -4,6 +4,14 @@ source flow/setup.tcl
 read_verilog $::env(NETLIST)
 link_design $design(top)
 
+# A refit starts from the base's final netlist, which holds the base's clock tree, repair and hold buffers.
+# They all go, and the refit buffers its own placement; the logic, its sizes and the scan chains stay.
+if {[info exists ::env(REFIT_BASE)]} {
+  set before [llength [get_cells *]]
+  remove_buffers
+  puts "floorplan: [expr {$before - [llength [get_cells *]]}] buffers of the base taken out"
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 proc um {value} { return [expr {$value / double($::dbu)}] }

@@ -1,4 +1,4 @@
-# Scan stitch by location: seven clk chains and one pclk chain
+# Scan stitch by location: seven clk chains and one pclk chain; a refit keeps the base's chains
 
 source flow/setup.tcl
 open_stage $build/global_place.odb
@@ -104,22 +104,75 @@ proc stitch {chain number} {
   puts $::record "chain $number [llength $chain] [join [lmap inst $chain {$inst getName}]]"
 }
 
+# Scan cell on a net, behind any buffers or inverters: the load whose SI the net reaches, or the port that
+# it drives
+proc chain_load {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      return [list cell $inst]
+    }
+    if {[regexp {^(BUF|INV)} $master]} {
+      set found [chain_load [[$inst findITerm Y] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  foreach term [$net getBTerms] {
+    if {[string match scan_out* [$term getName]]} {
+      return [list port [$term getName]]
+    }
+  }
+  return ""
+}
+
+# The refit keeps the base's chains as its netlist holds them, and records each from its scan input.
+proc trace {number} {
+  set net [port_net "scan_in\[$number\]"]
+  set chain {}
+  while 1 {
+    lassign [chain_load $net] kind found
+    if {$kind eq "cell"} {
+      lappend chain $found
+      incr ::traced
+      set net [output_net $found]
+    } elseif {$kind eq "port" && $found eq "scan_out\[$number\]"} {
+      break
+    } else {
+      error "scan stitch: chain $number ends after [llength $chain] cells without reaching scan_out\[$number\]"
+    }
+  }
+  puts $::record "chain $number [llength $chain] [join [lmap inst $chain {$inst getName}]]"
+}
+
 set scan_nets 0
 set loose {}
 set record [open $build/scan_chains.txt w]
-
-# Core clock: the serpentine is cut into equal runs, one chain each.
-set cells [serpentine [scan_cells clk]]
-set count [llength $cells]
 set chains $scan(clk_chains)
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set from [expr {$chain * $count / $chains}]
-  set to [expr {($chain + 1) * $count / $chains - 1}]
-  stitch [settle_end [lrange $cells $from $to]] $chain
-}
 
-# APB clock: one chain
-stitch [settle_end [serpentine [scan_cells pclk]]] $chains
+if {$outline eq "narrow"} {
+  set traced 0
+  for {set chain 0} {$chain <= $chains} {incr chain} {
+    trace $chain
+  }
+} else {
+  # Core clock: the serpentine is cut into equal runs, one chain each.
+  set cells [serpentine [scan_cells clk]]
+  set count [llength $cells]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set from [expr {$chain * $count / $chains}]
+    set to [expr {($chain + 1) * $count / $chains - 1}]
+    stitch [settle_end [lrange $cells $from $to]] $chain
+  }
+
+  # APB clock: one chain
+  stitch [settle_end [serpentine [scan_cells pclk]]] $chains
+}
 close $record
 
 # Constants that only fed the scan outputs
@@ -143,13 +196,20 @@ foreach net [lsort -unique $loose] {
 
 # Every scan flip-flop is on a chain.
 set open_si 0
+set scan_count 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
-    incr open_si
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_count
+    if {[[$inst findITerm SI] getNet] eq "NULL"} {
+      incr open_si
+    }
   }
 }
 if {$open_si} {
   error "scan stitch: $open_si scan flip-flops are on no chain"
+}
+if {$outline eq "narrow" && $traced != $scan_count} {
+  error "scan stitch: the chains hold $traced of $scan_count scan flip-flops"
 }
 
 write_db $build/scan_stitch.odb

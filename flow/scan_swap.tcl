@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
     }
     [$inst findITerm SE] connect $enable
     incr swapped
-  } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![string match ICG* $name]} {
+  } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![regexp {^(ICG|SDFH)} $name]} {
     puts "scan swap: [$inst getName] ($name) has no scan twin"
     incr plain
   }

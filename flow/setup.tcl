@@ -38,4 +38,8 @@ proc open_stage {database} {
   }
   source $platform/setRC.tcl
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDF* ICG*}
+  # A refit keeps the base's logic by settings of the layout tool, which the make include names.
+  if {[info exists ::env(REFIT_SETTINGS)]} {
+    source $::env(REFIT_SETTINGS)
+  }
 }
