@@ -37,7 +37,10 @@ module lfib_arbiter_monitor
   bit seen_before[NEW_LANES];
   logic [STAMP_BITS-1:0] last_due[NEW_LANES];
 
-  initial arbiter_monitor_on = 1;
+  initial begin
+    arbiter_monitor_on = 1;
+    arbiter_lanes = LANES;
+  end
 
   // Due order of the specification: a due stamp is earlier than another
   // when the other lies less than half the stamp range after it
@@ -158,6 +161,19 @@ module lfib_arbiter_monitor
       if (due_decides) begin
         if (recirculated(first_in_order)) due_order_to_recirculated++;
         else due_order_to_new++;
+      end
+
+      // A recirculated pass due first and alone ahead of a new retry pass
+      foreach (asking[k]) begin
+        int i;
+        int ahead[$];
+        i = asking[k];
+        if (i >= NEW_LANES) continue;
+        ahead.delete();
+        foreach (asking[m]) if (asking[m] != i && goes_before(asking[m], i)) ahead.push_back(asking[m]);
+        if (ahead.size() == 1 && recirculated(ahead[0]) && due_before(due_of(ahead[0]), due_of(i))) begin
+          recirculated_ahead[ahead[0] < LANES ? PASS_RETRY : PASS_FRESH][ahead[0] % LANES][i]++;
+        end
       end
     end
 

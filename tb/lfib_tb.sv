@@ -465,6 +465,30 @@ package lfib_tb_pkg;
   int due_order_to_recirculated = 0;
   int due_order_to_new = 0;
   int order_errors = 0;
+  // Cycles where a recirculated pass, due first, is the only pass ahead of a
+  // new lane's retry pass on its bank, by the recirculated pass (retry or
+  // fresh, and its lane) and the new lane
+  localparam int PASS_RETRY = 0;
+  localparam int PASS_FRESH = 1;
+  int arbiter_lanes = 0;
+  int recirculated_ahead[2][8][2];
+
+  // Those cycles as one line of the run's summary
+  function automatic string ahead_summary();
+    string text;
+    text = "";
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        for (int new_lane = 0; new_lane < 2; new_lane++) begin
+          if (recirculated_ahead[kind][lane][new_lane] > 0) begin
+            text = {text, text == "" ? "" : ", ", $sformatf("%0d by the %s pass of lane %0d before lane %0d",
+                    recirculated_ahead[kind][lane][new_lane], kind == PASS_FRESH ? "fresh" : "retry", lane, new_lane)};
+          end
+        end
+      end
+    end
+    return text == "" ? "none" : text;
+  endfunction
 
   function automatic string describe_descriptor(descriptor_t descriptor);
     return $sformatf("iface %0d count %0d lse %h %h %h %h", descriptor.iface, descriptor.count,
@@ -2596,6 +2620,7 @@ module lfib_tb;
       $display("banks asked for by passes of different due cycles: %0d went first to a recirculated pass, %0d to a new pass",
                due_order_to_recirculated, due_order_to_new);
       $display("bank grants against the arbitration order: %0d", order_errors);
+      $display("cycles with a recirculated pass due first and alone ahead of a new lane's retry pass: %s", ahead_summary());
       if (order_errors > 0) begin
         fail($sformatf("%0d bank grants against the arbitration order", order_errors));
       end
