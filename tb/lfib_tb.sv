@@ -590,7 +590,9 @@ module lfib_tb;
 
   // Cycle counts
   longint cycle = 0;
+  realtime clk_rise_time = 0.0;
   always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge clk) clk_rise_time = $realtime;
 
   // Reporting
   function automatic void fail(string message);
@@ -2098,6 +2100,120 @@ module lfib_tb;
     write_context(2, context_word(BASE_A, 4096, context_page(2), 1));
   endtask
 
+  // Second passes due before a new retry pass on their bank. A two-pass
+  // descriptor is the last of six new passes on bank 1, so its first pass
+  // waits three cycles, and its second pass then waits for its context read
+  // behind a context write. It first asks for bank 3 in its cycle 12 or 13,
+  // due before a new pass that has just lost its first cycle there, and must
+  // be granted alone. In the fresh case it asks from recirculation lane 0's
+  // fresh stage against new lane 0's retry pass. In the retry case it enters
+  // recirculation lane 1 beside another second pass, is pushed into the retry
+  // register when a third pass that a new retry pass held off bank 6 for a
+  // cycle takes the lane, and then meets new lane 1's retry pass. The two rows
+  // OR to a row that the run never writes, so a bank granted to both passes
+  // shows as wrong results. The traffic must start a set number of clk edges
+  // before the write's request rises, so the bench works that edge out from
+  // the clock periods and tries a few numbers around the one that lines the
+  // passes up.
+  localparam int DUE_FIRST_FRESH = 0;
+  localparam int DUE_FIRST_RETRY = 1;
+
+  // Clk edges from now up to time t
+  function automatic int clk_edges_until(realtime t);
+    realtime next_edge;
+    next_edge = clk_rise_time + period_ns;
+    if (t < next_edge) return 0;
+    return int'($floor((t - next_edge) / period_ns)) + 1;
+  endfunction
+
+  task automatic due_first_traffic(int kind);
+    int first;
+    int second;
+    if (kind == DUE_FIRST_FRESH) begin
+      // Six passes on bank 1, the last a two-pass descriptor
+      offers.pair(stim.build(IFACE_MAIN, 1, MAIN_ACTION + 1), stim.build(IFACE_MAIN, 1, MAIN_ACTION + 9), first, second);
+      offers.pair(stim.build(IFACE_MAIN, 1, MAIN_ACTION + 17), stim.build(IFACE_MAIN, 1, MAIN_ACTION + 25), first, second);
+      offers.pair(stim.build(IFACE_MAIN, 1, MAIN_ACTION + 33), stim.build(IFACE_MAIN, 2, MAIN_CONTEXT + 1, INNER_ACTION + 3),
+                  first, second);
+      offers.idle(8);
+      // A pair on bank 3 that takes the new pass's first cycle, and the new pass
+      offers.pair(stim.build(IFACE_MAIN, 1, MAIN_ACTION + 11), stim.build(IFACE_MAIN, 1, MAIN_ACTION + 19), first, second);
+      void'(offers.single(stim.build(IFACE_MAIN, 1, MAIN_ACTION + 3)));
+    end else begin
+      // A third pass on bank 6
+      void'(offers.single(stim.build(IFACE_MAIN, 3, MAIN_CONTEXT + 2, INNER_CONTEXT + 4, INNER_ACTION + 6)));
+      offers.idle(2);
+
+      // Six passes on bank 1, the last three with second passes
+      offers.pair(stim.build(IFACE_MAIN, 1, MAIN_ACTION + 1), stim.build(IFACE_MAIN, 1, MAIN_ACTION + 9), first, second);
+      offers.pair(stim.build(IFACE_MAIN, 1, MAIN_ACTION + 17), stim.build(IFACE_MAIN, 2, MAIN_CONTEXT + 9, INNER_ACTION + 5),
+                  first, second);
+      offers.pair(stim.build(IFACE_MAIN, 2, MAIN_CONTEXT + 1, INNER_ACTION + 7),
+                  stim.build(IFACE_MAIN, 2, MAIN_CONTEXT + 1, INNER_ACTION + 3), first, second);
+      offers.idle(6);
+
+      // Lane 1's retry pass on bank 2 pushes the pass on bank 6 into its retry register
+      offers.pair(stim.build(IFACE_MAIN, 1, MAIN_ACTION + 2), stim.build(IFACE_MAIN, 1, MAIN_ACTION + 10), first, second);
+      void'(offers.single(stim.build(IFACE_MAIN, 1, MAIN_ACTION + 6), 1));
+      offers.idle(1);
+
+      // The new pass
+      void'(offers.single(stim.build(IFACE_MAIN, 1, MAIN_ACTION + 11), 1));
+    end
+  endtask
+
+  task automatic recirculated_due_first();
+    int numbers[2];
+    string names[2];
+    int context_labels[3] = '{1, 2, 9};
+    numbers[DUE_FIRST_FRESH] = main_context(1);
+    numbers[DUE_FIRST_RETRY] = main_context(9);
+    names[DUE_FIRST_FRESH] = "recirculation lane 0's fresh pass due first and alone ahead of new lane 0's retry pass";
+    names[DUE_FIRST_RETRY] = "recirculation lane 1's retry pass due first and alone ahead of new lane 1's retry pass";
+    // The context labels and contexts in use, as first programmed
+    foreach (context_labels[k]) begin
+      int number;
+      number = main_context(context_labels[k]);
+      write_label(label_index(MAIN_BASE, 20'(MAIN_CONTEXT + context_labels[k])), stim.context_entry_word(number));
+      write_context(number, context_word(context_labels[k] < 8 ? BASE_A : BASE_B, 4096, context_page(number), 1));
+    end
+    for (int kind = 0; kind < 2; kind++) begin
+      int counted;
+      counted = (kind == DUE_FIRST_FRESH) ? recirculated_ahead[PASS_FRESH][2][0] : recirculated_ahead[PASS_RETRY][3][1];
+      for (int lead = 6; lead < 12; lead++) begin
+        realtime request_time;
+        realtime request_phase;
+        wait_idle();
+        wait_apb_idle();
+
+        // A write issued just after a pclk edge raises its request at the
+        // third edge after it. That edge must fall well inside a clk cycle,
+        // so that the first clk edge after it is known.
+        do begin
+          @(posedge pclk);
+          request_time = $realtime + 30.0;
+          request_phase = request_time - clk_rise_time - period_ns * clk_edges_until(request_time);
+        end while (request_phase < 0.1 || request_phase > 0.7);
+        #(0.5);
+        fork
+          write_context(numbers[kind], model.latest(TABLE_CONTEXT, numbers[kind]).value);
+          begin
+            repeat (clk_edges_until(request_time) - lead) @(posedge clk);
+            due_first_traffic(kind);
+          end
+        join
+      end
+      wait_idle();
+
+      // The arbiter monitor counts the cycles, at two recirculation lanes
+      if (arbiter_monitor_on && arbiter_lanes == 4) begin
+        int reached;
+        reached = (kind == DUE_FIRST_FRESH) ? recirculated_ahead[PASS_FRESH][2][0] : recirculated_ahead[PASS_RETRY][3][1];
+        if (reached == counted) fail($sformatf("the context write sweep reached no cycle with %s", names[kind]));
+      end
+    end
+  endtask
+
   // A new request loses its bank with a different interface right behind it
   task automatic lost_new_request();
     int first;
@@ -2231,6 +2347,8 @@ module lfib_tb;
     context_write_sweep(SWEEP_MIXED);
     phase("context writes at every offset of one-bank traffic, two passes in every lane");
     context_write_sweep(SWEEP_TWO_PASS);
+    phase("recirculated passes due first against new retry passes");
+    recirculated_due_first();
     phase("lane-only retry");
     lane_only_retry();
 
