@@ -23,14 +23,17 @@ TB_RUN_LIST := $(PYTHON) -c 'import json; print("\n".join(json.load(open("design
 TB_DEFINES := $(shell $(PYTHON) -c 'import json; print(" ".join("+define+%s=%s" % item for item in (json.load(open("design.json"))["bench"].get("defines") or {}).items()))')
 TB_MONITOR := +define+ARBITER_MONITOR
 
-# The RTL's assertions are checked in every Verilator run, and one that fails stops the run before BENCH PASS
-VERILATOR_FLAGS := --binary --timing --assert -j $(TB_THREADS) --top-module lfib_tb -Wno-fatal -Wno-lint -Wno-style \
-  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-assign unique --x-initial unique $(TB_DEFINES) $(TB_MONITOR)
+# The RTL's assertions are checked in every Verilator run, and one that fails stops the run before BENCH PASS.
+# VERILATOR_BENCH_FLAGS leave out the arbiter monitor, which the sign-off command's builds cannot bind.
+VERILATOR_BENCH_FLAGS := --binary --timing --assert -j $(TB_THREADS) --top-module lfib_tb -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-assign unique --x-initial unique $(TB_DEFINES)
+VERILATOR_FLAGS := $(VERILATOR_BENCH_FLAGS) $(TB_MONITOR)
 # Random start: registers, memories and undriven variables
 VERILATOR_RUN_FLAGS := +verilator+rand+reset+2 +verilator+seed+$(TB_SEED) +verilator+quiet
 POPPY_FLAGS := --top lfib_tb --threads $(TB_THREADS) --seed $(TB_SEED) $(TB_DEFINES)
 
-.PHONY: bench-verilator bench-sim bench-lanes tb-lanes-one bench-seeds bench-xstate bench-xstate-broken bench-arbiter-broken
+.PHONY: bench-verilator bench-sim bench-lanes tb-lanes-one bench-seeds bench-xstate bench-xstate-broken bench-arbiter-broken \
+  bench-due-test-fresh-broken bench-due-test-retry-broken bench-due-first-unreached
 
 # Memory models
 # The kit's models OR a write into the old word, which sign-off corrects as well, so the copies store the
@@ -49,10 +52,10 @@ if [ "$$verdict" != "BENCH PASS" ] || grep -q '^BENCH FAIL\|^simulator exit' $(1
   grep -m 5 '^ERROR\|^simulator exit' $(1); exit 1; fi
 endef
 
-# $(call tb_verilate,OUT_DIR,DESIGN_FILES)
+# $(call tb_verilate,OUT_DIR,DESIGN_FILES[,FLAGS[,BENCH_FILES]]), with the arbiter monitor unless FLAGS are given
 define tb_verilate
 @mkdir -p $(1)
-$(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(1) $(2) $(TB_MACRO_FILES) $(TB_CELL_FILES) $(TB_BENCH_FILES) \
+$(VERILATOR) $(if $(3),$(3),$(VERILATOR_FLAGS)) --Mdir $(1) $(2) $(TB_MACRO_FILES) $(TB_CELL_FILES) $(if $(4),$(4),$(TB_BENCH_FILES)) \
   > $(1)/build.log 2>&1 || { tail -30 $(1)/build.log; exit 1; }
 endef
 
@@ -159,3 +162,57 @@ bench-arbiter-broken: $(TB_MACRO_FILES)
 	@grep -m 1 '^bank grants against the arbitration order: [1-9]' $(TB_BUILD)/arbiter_broken/latency.log || \
 	  { echo "the reversed arbiter failed, but not at the order check"; tail -5 $(TB_BUILD)/arbiter_broken/latency.log; exit 1; }
 	@echo "the arbiter monitor's order check fails on the reversed arbiter, as it must"
+
+# The collisions run without the arbiter monitor, which the sign-off command's mutant builds lack, on copies of
+# the RTL in which one due comparison of a recirculated pass with a new retry pass has its difference test
+# inverted. Each must fail first on a wrong result, in the case of second passes due first.
+DUE_TEST_FRESH_BREAK := tests/cases/arbiter/due_test_inverted_fresh_lane2.patch
+DUE_TEST_RETRY_BREAK := tests/cases/arbiter/due_test_inverted_retry_lane3.patch
+DUE_TEST_PHASE := recirculated passes due first against new retry passes
+
+# $(call tb_due_test_broken,NAME,PATCH)
+define tb_due_test_broken
+@rm -rf $(TB_BUILD)/$(1)
+@mkdir -p $(TB_BUILD)/$(1)
+@cp -r rtl $(TB_BUILD)/$(1)/rtl
+patch -s -p1 -d $(TB_BUILD)/$(1) < $(2)
+$(call tb_verilate,$(TB_BUILD)/$(1)/obj,$(TB_DESIGN_FILES:%=$(TB_BUILD)/$(1)/%),$(VERILATOR_BENCH_FLAGS))
+-$(TB_BUILD)/$(1)/obj/Vlfib_tb +test=collisions +period_ns=$(TB_PERIOD_NS) $(VERILATOR_RUN_FLAGS) \
+  > $(TB_BUILD)/$(1)/collisions.log 2>&1
+@if grep -q '^BENCH PASS' $(TB_BUILD)/$(1)/collisions.log; then echo "the collisions run passed on $(2)"; exit 1; fi
+@if grep -q '^bank grants against the arbitration order' $(TB_BUILD)/$(1)/collisions.log; then \
+  echo "the copy for $(2) was built with the arbiter monitor"; exit 1; fi
+@awk '/^phase $(DUE_TEST_PHASE)/ { reached = 1 } \
+  /^ERROR/ { if (reached && / expected .*, seen /) { print; found = 1 } exit } END { exit !found }' \
+  $(TB_BUILD)/$(1)/collisions.log || \
+  { echo "$(2): the run did not fail first on a wrong result in the case of second passes due first"; \
+    grep '^phase\|^ERROR' $(TB_BUILD)/$(1)/collisions.log | grep -m 1 -B 1 '^ERROR'; exit 1; }
+@echo "the collisions run fails on $(2) with a wrong result, as it must"
+endef
+
+bench-due-test-fresh-broken: $(TB_MACRO_FILES)
+	$(call tb_due_test_broken,due_test_fresh_broken,$(DUE_TEST_FRESH_BREAK))
+
+bench-due-test-retry-broken: $(TB_MACRO_FILES)
+	$(call tb_due_test_broken,due_test_retry_broken,$(DUE_TEST_RETRY_BREAK))
+
+# The collisions run on a copy of the bench whose case of second passes due first starts its traffic too close
+# to the context write must fail at the arbiter monitor's count of that case, for both lane pairs
+DUE_FIRST_BREAK := tests/cases/arbiter/due_first_out_of_reach.patch
+bench-due-first-unreached: $(TB_MACRO_FILES)
+	@rm -rf $(TB_BUILD)/due_first_unreached
+	@mkdir -p $(TB_BUILD)/due_first_unreached
+	@cp -r tb $(TB_BUILD)/due_first_unreached/tb
+	patch -s -p1 -d $(TB_BUILD)/due_first_unreached < $(DUE_FIRST_BREAK)
+	$(call tb_verilate,$(TB_BUILD)/due_first_unreached/obj,$(TB_DESIGN_FILES),$(VERILATOR_FLAGS),\
+	  $(TB_BENCH_FILES:tb/%=$(TB_BUILD)/due_first_unreached/tb/%))
+	-$(TB_BUILD)/due_first_unreached/obj/Vlfib_tb +test=collisions +period_ns=$(TB_PERIOD_NS) $(VERILATOR_RUN_FLAGS) \
+	  > $(TB_BUILD)/due_first_unreached/collisions.log 2>&1
+	@if grep -q '^BENCH PASS' $(TB_BUILD)/due_first_unreached/collisions.log; then \
+	  echo "the collisions run passed with the case out of reach"; exit 1; fi
+	@for pair in "lane 0's fresh pass" "lane 1's retry pass"; do \
+	  grep -m 1 "^ERROR.*reached no cycle with recirculation $$pair" $(TB_BUILD)/due_first_unreached/collisions.log || \
+	  { echo "the run did not fail at the count of recirculation $$pair"; exit 1; }; done
+	@if grep '^ERROR' $(TB_BUILD)/due_first_unreached/collisions.log | grep -v 'reached no cycle'; then \
+	  echo "the run with the case out of reach also failed elsewhere"; exit 1; fi
+	@echo "the count of the case of second passes due first fails when the case is out of reach, as it must"
