@@ -149,9 +149,10 @@ Chains          Clock   Flip-flops   ``scan_out`` against input
 Every scan flip-flop drives the next one from its inverted output, so a chain
 of odd length returns its pattern inverted. The lengths are those of run 016
 (commit fd1bfda), whose scan shift simulation moved every chain on the final
-netlist without a wrong bit. The narrow outline stitches its own chains. The
-tester gets 30% of each clock's period on the scan ports, which is 3.0 ns in
-shift and, on the ``clk`` chains, 266.7 ps in function. ``scan_en`` is timed
+netlist without a wrong bit. The narrow outline keeps the base's chains in
+the same order, so one set of patterns serves both outlines. The tester gets
+30% of each clock's period on the scan ports, which is 3.0 ns in shift and,
+on the ``clk`` chains, 266.7 ps in function. ``scan_en`` is timed
 against ``clk``. In shift the parser, result and APB ports keep their
 functional budgets.
 
