@@ -11,9 +11,12 @@ FLOW_DIR = build/flow/$(OUTLINE)
 CHECKS_DIR = build/checks/$(OUTLINE)
 
 # Inputs
-# Utilization is the starting one, so it is measured on the floorplan, before scan and repair add cells.
+# Utilization is the starting one, so it is measured on the floorplan, before scan and repair add cells. The
+# narrow refit starts from the base's repaired logic, so its cells are counted on the base's floorplan, which
+# holds the synthesized netlist, and set against the narrow outline's free area.
 UTILIZATION_LAYOUT ?= $(FLOW_DIR)/floorplan.odb
 UTILIZATION_TARGET ?= $(if $(filter narrow,$(OUTLINE)),55,48)
+UTILIZATION_CELLS_LAYOUT ?= $(if $(filter narrow,$(OUTLINE)),build/flow/base/floorplan.odb)
 VT_INPUT ?= $(FLOW_DIR)/place.def
 CLOCK_LAYOUT ?= $(FLOW_DIR)/cts.odb
 CLOCK_CORNERS ?= SS FF
@@ -45,8 +48,18 @@ own-checks:
 
 check-utilization:
 	@mkdir -p $(CHECKS_DIR)
-	@$(call check_layout,scripts/utilization.tcl,$(CHECKS_DIR)/utilization.log,\
-	  CHECK_LAYOUT=$(UTILIZATION_LAYOUT) CHECK_TARGET=$(UTILIZATION_TARGET)); \
+	@cells=; \
+	if [ -n "$(UTILIZATION_CELLS_LAYOUT)" ]; then \
+	  $(call check_layout,scripts/utilization.tcl,$(CHECKS_DIR)/utilization_cells.log,\
+	    CHECK_LAYOUT=$(UTILIZATION_CELLS_LAYOUT) CHECK_CELLS_ONLY=1); \
+	  cells=$$(sed -n 's/^utilization: cells of the starting netlist \([0-9.]*\) um2 .*/\1/p' \
+	    $(CHECKS_DIR)/utilization_cells.log); \
+	  [ -n "$$cells" ] || { tail -5 $(CHECKS_DIR)/utilization_cells.log; \
+	    echo "utilization: FAIL, no cell area read from $(UTILIZATION_CELLS_LAYOUT)"; exit 1; }; \
+	fi; \
+	$(call check_layout,scripts/utilization.tcl,$(CHECKS_DIR)/utilization.log,\
+	  CHECK_LAYOUT=$(UTILIZATION_LAYOUT) CHECK_TARGET=$(UTILIZATION_TARGET) \
+	  $(if $(UTILIZATION_CELLS_LAYOUT),CHECK_CELL_AREA=$$cells CHECK_CELLS_FROM=$(UTILIZATION_CELLS_LAYOUT))); \
 	$(call verdict,utilization,$(CHECKS_DIR)/utilization.log,$$?)
 
 check-vt:

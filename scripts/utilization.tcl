@@ -8,12 +8,12 @@ set halo $floor(halo)
 if {[info exists ::env(CHECK_HALO)]} {
   set halo $::env(CHECK_HALO)
 }
-foreach setting {CHECK_LAYOUT CHECK_TARGET} {
+set cells_only [info exists ::env(CHECK_CELLS_ONLY)]
+foreach setting [expr {$cells_only ? {CHECK_LAYOUT} : {CHECK_LAYOUT CHECK_TARGET}}] {
   if {![info exists ::env($setting)]} {
     verdict $check 0 "$setting is not set"
   }
 }
-set target $::env(CHECK_TARGET)
 set tolerance 1.0
 
 read_layout $check $::env(CHECK_LAYOUT)
@@ -53,6 +53,11 @@ foreach inst [$block getInsts] {
     verdict $check 0 "[$inst getName] is a [$master getName] of class [$master getType], neither cell nor macro"
   }
 }
+if {$cells_only} {
+  puts [format "$check: cells of the starting netlist %.1f um2 in %d standard cells, %s" $cell_area $cells \
+    $::env(CHECK_LAYOUT)]
+  exit 0
+}
 if {![llength $halo_boxes]} {
   verdict $check 0 "the layout has no macros"
 }
@@ -76,9 +81,20 @@ foreach west [lrange $xs 0 end-1] east [lrange $xs 1 end] {
 }
 
 set free_area [expr {$core_area - $blocked_area}]
-set utilization [expr {100.0 * $cell_area / $free_area}]
 puts [format "$check: core %.2f x %.2f um, %.1f um2; macros with %.2f um halos %.1f um2; free %.1f um2" \
   [expr {$core_east - $core_west}] [expr {$core_north - $core_south}] $core_area $halo $blocked_area $free_area]
-puts [format "$check: %d standard cells, %.1f um2; %d physical cells left out" $cells $cell_area $physical_cells]
+puts [format "$check: %d standard cells, %.1f um2 (%.2f%% of the free area); %d physical cells left out" \
+  $cells $cell_area [expr {100.0 * $cell_area / $free_area}] $physical_cells]
+
+# A refit's starting utilization counts the cells of the netlist that the base started from.
+set target $::env(CHECK_TARGET)
+if {[info exists ::env(CHECK_CELL_AREA)]} {
+  if {![string is double -strict $::env(CHECK_CELL_AREA)] || $::env(CHECK_CELL_AREA) <= 0} {
+    verdict $check 0 "cell area '$::env(CHECK_CELL_AREA)' is not a positive number"
+  }
+  set cell_area $::env(CHECK_CELL_AREA)
+  puts [format "$check: starting netlist %.1f um2, from %s" $cell_area $::env(CHECK_CELLS_FROM)]
+}
+set utilization [expr {100.0 * $cell_area / $free_area}]
 verdict $check [expr {abs($utilization - $target) <= $tolerance}] \
   [format "%.2f%% of the free area, target %.0f%% within %.0f point" $utilization $target $tolerance]
