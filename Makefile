@@ -185,9 +185,10 @@ include tools/views.mk
 # The refit's pin rules compare the two final DEFs, and the bench checks
 # run once, on the RTL that both share. Only SIGNOFF PASS on both outlines with every own check passing signs
 # the level off. An OPEN verdict (every miss listed in signoff/pending) still ends this target with a failure.
-# SIGNOFF_RECORD= leaves runs/signoff.csv as it is.
+# The sign-off command compares each run's main figures with runs/signoff.csv; SIGNOFF_RECORD=--record
+# writes them there instead, after a change that moves them.
 SIGNOFF_OUTLINES := base:signoff/lfib.toml narrow:signoff/lfib_narrow.toml
-SIGNOFF_RECORD ?= --record
+SIGNOFF_RECORD ?=
 SIGNOFF_LAYOUT_STEPS := check-utilization check-vt check-clock check-scan check-xstate views check-views
 SIGNOFF_NARROW_STEPS := check-refit check-views-cases
 SIGNOFF_BENCH_STEPS := bench-xstate bench-lanes bench-seeds
