@@ -140,7 +140,11 @@ the RTL took in place of the fix of C4.
        cells in the base and 74.2% in the narrow outline (84% and 110% in
        the finding), the channels 59.8 to 69.6% and 49.4 to 73.2%, the east
        column 39.2% and 77.6%. Density and congestion pictures of both
-       routed outlines are in ``runs/pictures`` (016 and 017)
+       routed outlines are in ``runs/pictures`` (016 and 017). The refit
+       of run 018 starts from the base's repaired logic, and its band holds
+       85.2% at placement, its channels 45.3 to 74.0% and its east column
+       65.8% (run 019, commit 3330e09); it routed with no violation and met
+       setup by 5.8 ps and hold by 1.2 ps at sign-off (pictures 018)
    * - R10
      - Hold at every fakeram pin needs 63 ps at FF, and a bank clock
        offset built at SS shrinks at FF: about -14 ps before OCV.

@@ -21,7 +21,7 @@ which gives up a full-height strip of 7.94 um off the east edge.
 Outline   Die                   Core                  Utilization          Run, commit
 ========= ===================== ===================== ==================== ==============
 Base      231.66 x 190.62 um    229.50 x 188.46 um    47.96%               016, fd1bfda
-Narrow    223.72 x 190.62 um    221.56 x 188.46 um    54.81%               017, bb69622
+Narrow    223.72 x 190.62 um    221.56 x 188.46 um    54.81%               019, 3330e09
 ========= ===================== ===================== ==================== ==============
 
 Every west and south pin has exactly the same layer and centre in both
@@ -80,7 +80,7 @@ net, joined to them by vias where they cross. The drop analysis feeds the
 block at those crossings, with VDD rows at y = 3.78 + 10.8 k and VSS rows at
 y = 9.18 + 10.8 k, one point on each strap of the row's net. The base has 18
 VDD and 17 VSS rows with 378 and 374 points (run 016), and the narrow
-outline 20 VDD and 21 VSS straps with 360 and 357 points (run 017).
+outline 20 VDD and 21 VSS straps with 360 and 357 points (run 019).
 
 The specification's drop limit of 3% of the supply per rail covers the
 chip's grid and the block together, since their drops add. The block's own
@@ -187,10 +187,10 @@ no model, so it is timed flat on the netlist, the SPEF and ``lfib_shift.sdc``.
 Figures and estimates
 ---------------------
 
-The base figures come from run 016 (commit fd1bfda) and the narrow ones from
-run 017 (commit bb69622, the same RTL), by the sign-off command and the own
-clock check. The clock table below gives the base; the narrow outline's
-port skew at SS is 26.4 ps, its tree slew 59.0 ps at SS and 47.5 ps at FF.
+The figures come from run 019 (commit 3330e09, the RTL of fd1bfda), by the
+sign-off command and the own clock check; the base's equal those of run 016.
+The clock table below gives the base; the narrow outline's port skew at SS is
+34.4 ps, its tree slew 59.2 ps at SS and 48.6 ps at FF.
 
 The kit's SRAM views are typical only. The constraints derate their delays
 and checks by 10% each way at every corner, so every timing figure on a
@@ -220,9 +220,9 @@ Clock slew, tree pins, limit 60 ps 58.5 ps            44.4 ps            own che
 ================================================= ======================= ==============
 Figure at TT, from sign-off                       Base                    Narrow
 ================================================= ======================= ==============
-Clock slew, register pins, bar 60 ps              25.4 ps                 29.1 ps       
-Static drop, VDD                                  9.20 mV, 1.31%          9.64 mV, 1.38%
-Static drop, VSS                                  7.48 mV, 1.07%          12.4 mV, 1.77%
-Left for the chip's grid, 3% less the larger drop 11.8 mV, 1.69%          8.6 mV, 1.23%
-Power of the workload run                         85.1 mW, macros 75.9 mW 85.2 mW       
+Clock slew, register pins, bar 60 ps              25.4 ps                 25.7 ps       
+Static drop, VDD                                  9.20 mV, 1.31%          9.59 mV, 1.37%
+Static drop, VSS                                  7.48 mV, 1.07%          11.0 mV, 1.57%
+Left for the chip's grid, 3% less the larger drop 11.8 mV, 1.69%          10.0 mV, 1.43%
+Power of the workload run                         85.1 mW, macros 75.9 mW 85.1 mW       
 ================================================= ======================= ==============

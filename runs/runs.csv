@@ -71,3 +71,10 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 017-narrow-signoff,bb69622,route,-40.4,-577.1,-9.3,0,0,7919.4,52909
 017-narrow-signoff,bb69622,eco,0.0,0.0,5.2,0,0,7946.5,53340
 017-narrow-signoff,bb69622,signoff,1.0,0.0,1.5,0,0,7946.5,53340
+018-narrow-refit-keeps-logic,6db7bb5,place,-20.7,-56.2,12.6,0,,7382.7,49860
+018-narrow-refit-keeps-logic,6db7bb5,cts,1.3,0.0,8.4,,,8190.7,57326
+018-narrow-refit-keeps-logic,6db7bb5,route,-25.1,-209.6,-11.9,0,0,8190.7,57326
+018-narrow-refit-keeps-logic,6db7bb5,eco,0.1,0.0,5.0,0,0,8198.2,57418
+018-narrow-refit-keeps-logic,6db7bb5,signoff,5.8,0.0,1.2,0,0,8198.2,57418
+019-one-signoff-both-outlines/base,3330e09,signoff,6.3,0.0,2.0,0,0,7902.3,52596
+019-one-signoff-both-outlines/narrow,3330e09,signoff,5.8,0.0,1.2,0,0,8198.2,57418

@@ -18,16 +18,16 @@ lfib,wire_length_um,1.00683e+06
 lfib_narrow,bench_desc_per_cycle,1.59
 lfib_narrow,bench_first_pass_latency,11
 lfib_narrow,bench_recirc_latency,8
-lfib_narrow,cell_area_um2,7946.46
+lfib_narrow,cell_area_um2,8198.2
 lfib_narrow,core_area_um2,41755.6
 lfib_narrow,die_area_um2,42645.9
 lfib_narrow,excepted_endpoints,530
 lfib_narrow,exceptions,7
-lfib_narrow,hold_slack_ns,0.001514
+lfib_narrow,hold_slack_ns,0.001189
 lfib_narrow,max_delays_ns,10.889
 lfib_narrow,period_ns,0.889
-lfib_narrow,power_mw,85.2288
-lfib_narrow,setup_slack_ns,0.000974
+lfib_narrow,power_mw,85.0774
+lfib_narrow,setup_slack_ns,0.005817
 lfib_narrow,synth_cells,36634
 lfib_narrow,timed_endpoints,48970
-lfib_narrow,wire_length_um,1.0332e+06
+lfib_narrow,wire_length_um,999303

@@ -18,13 +18,13 @@ eight label banks in facing pairs along the north edge, the small tables in
 the west column, the lanes in the logic band below and the east column beside
 bank 7.*
 
-**State: not signed off.** The sign-off command passes on the base outline
-(run 016) and on the narrow outline (run 017), and every own check on each
-layout passes. Two of the project's own checks fail on latency bounds and
-stand in `signoff/pending`: one seed of ten of the collisions run takes 21
-cycles for two passes (bound 20), and `RECIRC_LANES` 1 and 3 miss as well
-(see "Open items"). The two outlines were signed off in two runs of `make
-signoff` on the same RTL, not in one.
+**State: not signed off.** One `make signoff` on a clean clone (run 019)
+rebuilt both outlines, and the sign-off command passes on each, the narrow
+outline's frozen check of ports, pin order and logic included; every own
+check on each layout passes. Two of the project's own checks fail on latency
+bounds and stand in `signoff/pending`: one seed of ten of the collisions run
+takes 21 cycles for two passes (bound 20), and `RECIRC_LANES` 1 and 3 miss as
+well (see "Open items").
 
 **RTL freeze.** The RTL is frozen again at commit fd1bfda, after the change to
 bank arbitration, admission and the context table that the first freeze's
@@ -38,35 +38,34 @@ Targets and results
 
 Figures name the commit and the run that made them. Runs are recorded in
 `runs/` (table `runs/runs.csv`, sign-off figures in `runs/signoff.csv`);
-"CI" is `make ci` on a clean clone. Run 016 is `make signoff` on a clean
-clone of fd1bfda for the base outline; run 017 is the narrow outline on
-the same RTL from commit bb69622, built from run 016's base in the same
-build folder.
+"CI" is `make ci` on a clean clone. Run 019 is one `make signoff` on a clean
+clone of commit 3330e09, which rebuilt and signed off both outlines on the
+frozen RTL of fd1bfda; the base's figures equal those of run 016.
 
 | Target | Specification | Base outline | Narrow outline |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 27 passed, 7 not applicable (run 016) | SIGNOFF PASS, 28 passed (frozen included), 6 not applicable (run 017) |
-| Setup, SS 0.63 V 100 C, 5% OCV, `func` | 0 ps or better | +6.3 ps (TT +89.8, FF +129.0); `shift` +4.72 ns | +1.0 ps (TT +91.7, FF +139.4); `shift` +4.74 ns |
-| Hold, FF and SS, both modes | 0 ps or better | +2.0 ps at FF, +10.8 ps at SS | +1.5 ps at FF, +6.0 ps at SS |
-| Starting utilization | 48% base, 55% narrow | 47.96% (own check) | 54.81% (own check) |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 27 passed, 7 not applicable (run 019) | SIGNOFF PASS, 28 passed (frozen: ports, pin order and logic), 6 not applicable (run 019) |
+| Setup, SS 0.63 V 100 C, 5% OCV, `func` | 0 ps or better | +6.3 ps (TT +89.8, FF +129.0); `shift` +4.72 ns | +5.8 ps (TT +83.9, FF +122.0); `shift` +4.76 ns |
+| Hold, FF and SS, both modes | 0 ps or better | +2.0 ps at FF, +10.8 ps at SS | +1.2 ps at FF, +9.1 ps at SS |
+| Starting utilization | 48% base, 55% narrow | 47.96% (own check) | 54.81% (own check: the synthesized netlist over the narrow free area; the refit starts from the base's repaired logic, 64.93%) |
 | Outline, die and core | a rectangle a little wider than tall | die 231.66 x 190.62 um, core 229.50 x 188.46 um | die 223.72 x 190.62 um, core 221.56 x 188.46 um (strip 7.94 um) |
 | West and south pins | identical in both outlines | 293 west, 108 south | identical to the base's (own refit check, 0 faults over 588 pins; east pins in the same order) |
-| Static IR drop | at most 3% per rail | VDD 1.31%, VSS 1.07% | VDD 1.38%, VSS 1.77% |
+| Static IR drop | at most 3% per rail | VDD 1.31%, VSS 1.07% | VDD 1.37%, VSS 1.57% |
 | Routing | M1 to M7, no violation | M2 to M7, 0 router violations, 0 DRC violations in judged rules, 0 opens | 0 router violations, 0 DRC violations in judged rules, 0 opens |
-| SLVT share | at most 35% of cells | 11.0% (own check) | 10.6% (own check) |
-| Clock skew, insertion and slew, `clk` | port skew within 5% of the period; clock-path slew 60 ps | port skew 35.2 ps (limit 44.45); registers 343.5 to 403.4 ps at SS; slew 58.5 ps at SS, 44.4 ps at FF (own check); each bank clock 20.8 ps (FF) or more ahead of its launching registers | port skew 26.4 ps; slew 59.0 ps at SS, 47.5 ps at FF (own check); bank clocks 21.7 ps (FF) or more ahead |
+| SLVT share | at most 35% of cells | 11.0% (own check) | 18.7% (own check) |
+| Clock skew, insertion and slew, `clk` | port skew within 5% of the period; clock-path slew 60 ps | port skew 35.2 ps (limit 44.45); registers 343.5 to 403.4 ps at SS; slew 58.5 ps at SS, 44.4 ps at FF (own check); each bank clock 20.8 ps (FF) or more ahead of its launching registers | port skew 34.4 ps; slew 59.2 ps at SS, 48.6 ps at FF (own check); bank clocks 18.9 ps (FF) or more ahead |
 | Scan | every chain shifts | 8 chains, 9,456 flip-flops, 0 wrong bits on the final netlist | 8 chains, 9,456 flip-flops, 0 wrong bits |
 | Four-state reset run | no control output unknown after reset | passes on the RTL and the final netlist | passes on the final netlist |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin table | 12 views, own agreement check passes | 12 views, own check passes, west and south rows equal the base's |
-| Power, workload at TT | none stated | 85.1 mW (macros 75.9 mW) | 85.2 mW |
-| Cells at `RECIRC_LANES` 2 | about 50,000 | 36,634 after synthesis; 46,048 placed; 52,596 routed (7,902.3 um2) | 53,340 routed (7,946.5 um2) |
-| Throughput, workload | at least 1.5 descriptors per cycle | 1.59 (run 016); 1.581 to 1.597 over seeds 1 to 10 (`make bench-seeds`) | same RTL |
-| Latency, every run and seed at 2 lanes | 11 cycles, 9 per further pass | **miss**: 11 and 9 everywhere but collisions seed 3, 21 cycles for two passes (`make bench-seeds`, bench of 7ed8407) | same RTL |
+| Power, workload at TT | none stated | 85.1 mW (macros 75.9 mW) | 85.1 mW |
+| Cells at `RECIRC_LANES` 2 | about 50,000 | 36,634 after synthesis; 46,048 placed; 52,596 routed (7,902.3 um2) | 57,418 routed (8,198.2 um2), from the base's final netlist without its 10,870 buffers |
+| Throughput, workload | at least 1.5 descriptors per cycle | 1.59 (run 019); 1.581 to 1.597 over seeds 1 to 10 (`make bench-seeds`, run 019) | same RTL |
+| Latency, every run and seed at 2 lanes | 11 cycles, 9 per further pass | **miss**: 11 and 9 everywhere but collisions seed 3, 21 cycles for two passes (`make bench-seeds`, run 019) | same RTL |
 | Throughput and latency at `RECIRC_LANES` 1 | as above | **miss**: 1.463 per cycle, collisions 11.00 per further pass | same RTL |
 | Throughput and latency at `RECIRC_LANES` 3 | as above | **miss**: 1.590 per cycle, collisions 10.00 per further pass | same RTL |
 | Arbiter favors recirculation | per the requirements | 128 workload conflicts with a new pass in its cycle 2 granted to the recirculated pass, 0 to the new pass | same RTL |
-| Coverage | 90% of lines and of branches | 100% and 100% (run 016) | same RTL |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30, 15 of 20 (run 016); every survivor answered in `tb/README.rst` but two | 28 of 30, 16 of 20 (run 017) |
+| Coverage | 90% of lines and of branches | 100% and 100% (run 019) | same RTL |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30, 18 of 20 (run 019); the four survivors are equivalent, as `tb/README.rst` shows | 28 of 30, 18 of 20 (run 019) |
 
 Open items
 ----------
@@ -77,7 +76,11 @@ Open items
   bank to 7 over any four cycles; 6 closes this case but takes the workload
   to 1.496 to 1.530 descriptors per cycle, under the 1.5 asked. This was the
   third well-founded attempt at the latency bounds (*Sanglier-LFIB pipeline*,
-  "Worst-case waits"), so the miss stays listed (`bench-seeds`).
+  "Worst-case waits"), so the miss stays listed (`bench-seeds`). A trace of
+  the miss shows the bank granting a pass in every cycle for 22 cycles, from
+  the burst's first transfer to the late grant, with 21 passes due in that
+  time, so no grant order keeps the last one within its bound; only
+  admission can.
 - `RECIRC_LANES` 1 misses both throughput (1.463) and the recirculation bound
   (11.00), and 3 misses the same collisions burst (10.00), so 2 is used
   (`bench-lanes`).
@@ -85,26 +88,15 @@ Open items
   write term; the recirculated-pass bank wait, the context queue wait, third
   passes and egress rest on the runs (*Sanglier-LFIB pipeline*, "Worst-case
   waits").
-- Two surviving mutants of the arbiter's due comparison (93 and 109 in the
-  draw of run 016) have neither a catching test nor an equivalence argument:
-  they matter only when a recirculated pass is due before a new pass's retry
-  pass on the same bank, which no run reaches (`tb/README.rst`). The
-  testbench's order monitor catches them in the make runs, but the sign-off
-  command's mutant builds cannot include it.
-- The narrow outline's `[frozen]` table keeps ports and pin order, not logic:
-  the command reads the refit's own clock tree and repair behind every clock
-  gate as changed logic (7,480 registers even against an unchanged
-  placement), so logic is held by the equivalence check against the base's
-  synthesized netlist instead. The refit stitches its own scan chains (the
-  base's order would need 721 mm of scan wire against 370 mm).
-- Setup margin at sign-off is thin: +6.3 ps on the base and +1.0 ps on the
-  narrow outline.
+- Setup margin at sign-off is thin: +6.3 ps on the base and +5.8 ps on the
+  narrow outline; hold is +2.0 and +1.2 ps at FF.
 - The logic band is 16.2 um deep, not the plan's 40, because the synthesized
-  cell area (5,744 um2) is below the plan's estimate; it holds 68.2% of its
-  area in cells at placement (review row R9).
+  cell area (5,744 um2) is below the plan's estimate; at placement it holds
+  68.2% of its area in cells in the base and 85.2% in the narrow refit, which
+  starts from the base's repaired logic (review row R9; both routed clean).
 - The sign-off command's `lock` check is not applicable in a clone without
-  the locked limits beside it, and `record` was not applicable on the runs
-  that rewrote `runs/signoff.csv`; the outline is not yet a goal in the limits.
+  the locked limits beside it, and `record` was not applicable on run 019,
+  which wrote `runs/signoff.csv`; the outline is not yet a goal in the limits.
 - Paths through the macros are timed on their typical-only views, so those
   figures are estimates; the Liberty views mark them.
 
@@ -128,8 +120,9 @@ Sign-off, outside CI:
     make signoff
 
 It rebuilds the base outline from synthesis to GDS and then the narrow
-outline from the base's final layout, runs the sign-off command in full on
-each with `--record` (writing `runs/signoff.csv`), and then the project's own
+outline from the base's final netlist and pins, runs the sign-off command in
+full on each, comparing its main figures with `runs/signoff.csv` (with
+`SIGNOFF_RECORD=--record` it writes them there instead), and then the project's own
 checks on each final layout: utilization, Vt mix, clock skew, insertion and
 slew, scan shift on the final netlist, the four-state reset run on the final
 netlist, the hand-off views and their agreement with the final DEF, and for
@@ -137,13 +130,13 @@ the narrow outline the refit's pin rules against the base. It ends with the
 four-state reset run on the RTL, the workload and contention runs at
 `RECIRC_LANES` 1 and 3, and ten seeds of the contention runs (`make
 bench-seeds`). It passes only on SIGNOFF PASS for both outlines with every
-own check passing. `SIGNOFF_OUTLINES=base:signoff/lfib.toml` runs the base
-alone; the base took 41 minutes with 8 threads (run 016).
+own check passing. Both outlines took 61 minutes with 8 threads (run 019);
+`SIGNOFF_OUTLINES=base:signoff/lfib.toml` runs the base alone.
 
 Other targets: `make place` (synthesis to placed design), `make cts`,
 `make route` and `make final` (routed database, DEF, netlist, GDS and
 picture), `make OUTLINE=narrow final` (the refit outline from the base's
-netlist and pins), `make views OUTLINE=base` or `narrow` (the hand-off views
+final netlist and pins), `make views OUTLINE=base` or `narrow` (the hand-off views
 in `build/views/OUTLINE/`: GDS, netlist, SPEF per corner, SDC per mode,
 abstract LEF, Liberty at SS, TT and FF for `func`, pin table) and `make
 check-views`, `make own-checks`, `make bench-lanes`, `make bench-xstate` (the
