@@ -402,16 +402,18 @@ Egress
 Results by ``RECIRC_LANES``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from the project testbench of commit 7ed8407 on the
-frozen RTL of commit fd1bfda. At 2 lanes they cover seeds 1 to 10 of the
-workload, latency and collisions runs (``make bench-seeds``); at 1 and 3
-lanes they come from one seed of each run (``make bench-lanes``). The
+The figures below come from the project testbench on the frozen RTL of
+commit fd1bfda, first with the bench of commit 7ed8407 and again in run 019
+(commit 3330e09), which gave the same figures. At 2 lanes they cover seeds 1
+to 10 of the workload, latency and collisions runs (``make bench-seeds``); at
+1 and 3 lanes they come from one seed of each run (``make bench-lanes``). The
 latency run holds the directed cases: every label on one bank, one label
 back to back, bursts of two- and three-pass descriptors on one context and
 on distinct contexts, and a recirculated pass in its cycle 8 meeting a new
 pass in its cycle 2 on every bank. The collisions run adds four-way
-collisions with label and context table writes, and context writes at 28
-clk offsets of one-bank traffic in three mixes of descriptors.
+collisions with label and context table writes, context writes at 28
+clk offsets of one-bank traffic in three mixes of descriptors, and second
+passes that are due before a new pass's retry pass on their bank.
 
 ======================================== =============== =============== ===============
 Run (bound)                              1 lane          2 lanes         3 lanes
@@ -429,7 +431,11 @@ Seeds within every bound                 none            9 of 10         none
 At 2 lanes every run meets its bounds on every seed but collisions seed 3,
 where one two-pass descriptor of the mixed sweep takes 21 cycles, one over
 its bound; this is the burst of second passes on one bank that the limit of
-7 lets through (see "Recirculated-pass bank wait"). The 3-lane collisions
+7 lets through (see "Recirculated-pass bank wait"). In a trace of that case
+bank 0 is idle in the cycle of the late descriptor's transfer and then grants
+in every cycle up to the late grant. The 15 passes granted there all arrive
+after the idle cycle and must be granted within the 14 cycles up to the late
+pass's deadline, so no grant order meets every bound and only admission can. The 3-lane collisions
 run misses in the same way. With one lane the context limits are set for one
 read per cycle, and the workload stays under 1.5 descriptors per cycle while
 the collisions run still waits past the bound, so one lane cannot meet both.

@@ -77,10 +77,9 @@ Open items
   to 1.496 to 1.530 descriptors per cycle, under the 1.5 asked. This was the
   third well-founded attempt at the latency bounds (*Sanglier-LFIB pipeline*,
   "Worst-case waits"), so the miss stays listed (`bench-seeds`). A trace of
-  the miss shows the bank granting a pass in every cycle for 22 cycles, from
-  the burst's first transfer to the late grant, with 21 passes due in that
-  time, so no grant order keeps the last one within its bound; only
-  admission can.
+  the miss shows 15 passes that reach the bank after an idle cycle and must
+  all be granted within the next 14 cycles, so no grant order meets every
+  bound; only admission can.
 - `RECIRC_LANES` 1 misses both throughput (1.463) and the recirculation bound
   (11.00), and 3 misses the same collisions burst (10.00), so 2 is used
   (`bench-lanes`).
