@@ -78,3 +78,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 018-narrow-refit-keeps-logic,6db7bb5,signoff,5.8,0.0,1.2,0,0,8198.2,57418
 019-one-signoff-both-outlines/base,3330e09,signoff,6.3,0.0,2.0,0,0,7902.3,52596
 019-one-signoff-both-outlines/narrow,3330e09,signoff,5.8,0.0,1.2,0,0,8198.2,57418
+020-signoff-compared-with-record/base,429c85c,signoff,6.3,0.0,2.0,0,0,7902.3,52596
+020-signoff-compared-with-record/narrow,429c85c,signoff,5.8,0.0,1.2,0,0,8198.2,57418

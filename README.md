@@ -18,10 +18,11 @@ eight label banks in facing pairs along the north edge, the small tables in
 the west column, the lanes in the logic band below and the east column beside
 bank 7.*
 
-**State: not signed off.** One `make signoff` on a clean clone (run 019)
-rebuilt both outlines, and the sign-off command passes on each, the narrow
-outline's frozen check of ports, pin order and logic included; every own
-check on each layout passes. Two of the project's own checks fail on latency
+**State: not signed off.** One `make signoff` on a clean clone (runs 019 and
+020) rebuilds both outlines, and the sign-off command passes on each, the
+narrow outline's frozen check of ports, pin order and logic and the record
+check against `runs/signoff.csv` included; every own check on each layout
+passes. Two of the project's own checks fail on latency
 bounds and stand in `signoff/pending`: one seed of ten of the collisions run
 takes 21 cycles for two passes (bound 20), and `RECIRC_LANES` 1 and 3 miss as
 well (see "Open items").
@@ -40,11 +41,13 @@ Figures name the commit and the run that made them. Runs are recorded in
 `runs/` (table `runs/runs.csv`, sign-off figures in `runs/signoff.csv`);
 "CI" is `make ci` on a clean clone. Run 019 is one `make signoff` on a clean
 clone of commit 3330e09, which rebuilt and signed off both outlines on the
-frozen RTL of fd1bfda; the base's figures equal those of run 016.
+frozen RTL of fd1bfda and recorded their figures; the base's figures equal
+those of run 016. Run 020 repeated it on commit 429c85c, comparing with the
+recorded figures, and gave the same layouts.
 
 | Target | Specification | Base outline | Narrow outline |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 27 passed, 7 not applicable (run 019) | SIGNOFF PASS, 28 passed (frozen: ports, pin order and logic), 6 not applicable (run 019) |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 passed (record included), 6 not applicable (run 020) | SIGNOFF PASS, 29 passed (frozen: ports, pin order and logic; record), 5 not applicable (run 020) |
 | Setup, SS 0.63 V 100 C, 5% OCV, `func` | 0 ps or better | +6.3 ps (TT +89.8, FF +129.0); `shift` +4.72 ns | +5.8 ps (TT +83.9, FF +122.0); `shift` +4.76 ns |
 | Hold, FF and SS, both modes | 0 ps or better | +2.0 ps at FF, +10.8 ps at SS | +1.2 ps at FF, +9.1 ps at SS |
 | Starting utilization | 48% base, 55% narrow | 47.96% (own check) | 54.81% (own check: the synthesized netlist over the narrow free area; the refit starts from the base's repaired logic, 64.93%) |
@@ -94,8 +97,7 @@ Open items
   68.2% of its area in cells in the base and 85.2% in the narrow refit, which
   starts from the base's repaired logic (review row R9; both routed clean).
 - The sign-off command's `lock` check is not applicable in a clone without
-  the locked limits beside it, and `record` was not applicable on run 019,
-  which wrote `runs/signoff.csv`; the outline is not yet a goal in the limits.
+  the locked limits beside it; the outline is not yet a goal in the limits.
 - Paths through the macros are timed on their typical-only views, so those
   figures are estimates; the Liberty views mark them.
 
@@ -111,8 +113,8 @@ checks, the layout flow through global placement with its floorplan and
 scan checks, the equivalence check of the placed netlist against the RTL, the
 sign-off command's early constraint and tap check on the placed design, and
 the project's own checks of utilization and Vt mix with their bad cases. It
-ends with a line `N passed, M failed`; on a clean clone it took 7.9 minutes
-(commit 10aa882, 7 passed, 0 failed).
+ends with a line `N passed, M failed`; on a clean clone it took 7.2 minutes
+(commit f11de95, 7 passed, 0 failed).
 
 Sign-off, outside CI:
 
@@ -129,7 +131,8 @@ the narrow outline the refit's pin rules against the base. It ends with the
 four-state reset run on the RTL, the workload and contention runs at
 `RECIRC_LANES` 1 and 3, and ten seeds of the contention runs (`make
 bench-seeds`). It passes only on SIGNOFF PASS for both outlines with every
-own check passing. Both outlines took 61 minutes with 8 threads (run 019);
+own check passing. Both outlines took 61 minutes with 8 threads (runs 019
+and 020);
 `SIGNOFF_OUTLINES=base:signoff/lfib.toml` runs the base alone.
 
 Other targets: `make place` (synthesis to placed design), `make cts`,
