@@ -315,9 +315,18 @@ package lfib_tb_pkg;
     endfunction
 
     // Labels even over the banks, a quarter of descriptors on a second pass
+    // The entries below the last one looked up hold labels spread over the banks as well, since admission
+    // counts the bank of stack entry 1 for every stack that allows a second pass.
     function descriptor_t workload();
-      if (below(4) == 0) return two_pass_main();
-      return one_pass_main();
+      descriptor_t descriptor;
+      int passes;
+      passes = 1;
+      if (below(4) == 0) passes = 2;
+      descriptor = (passes == 2) ? two_pass_main() : one_pass_main();
+      for (int e = passes; e < 4; e++) begin
+        if (e < descriptor.count) descriptor.lse[e][31:12] = 20'(word());
+      end
+      return descriptor;
     endfunction
 
     // Every kind of result, exceptions included
