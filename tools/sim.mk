@@ -33,7 +33,7 @@ VERILATOR_RUN_FLAGS := +verilator+rand+reset+2 +verilator+seed+$(TB_SEED) +veril
 POPPY_FLAGS := --top lfib_tb --threads $(TB_THREADS) --seed $(TB_SEED) $(TB_DEFINES)
 
 .PHONY: bench-verilator bench-sim bench-lanes tb-lanes-one bench-seeds bench-xstate bench-xstate-broken bench-arbiter-broken \
-  bench-due-test-fresh-broken bench-due-test-retry-broken bench-due-first-unreached
+  bench-due-test-fresh-broken bench-due-test-retry-broken bench-due-first-unreached bench-second-count-broken
 
 # Memory models
 # The kit's models OR a write into the old word, which sign-off corrects as well, so the copies store the
@@ -216,3 +216,20 @@ bench-due-first-unreached: $(TB_MACRO_FILES)
 	@if grep '^ERROR' $(TB_BUILD)/due_first_unreached/collisions.log | grep -v 'reached no cycle'; then \
 	  echo "the run with the case out of reach also failed elsewhere"; exit 1; fi
 	@echo "the count of the case of second passes due first fails when the case is out of reach, as it must"
+
+# The collisions run on a copy of the RTL whose count of second passes by bank leaves no room for the transfers
+# of the decision's own cycle must stop at the RTL's assertion on that count
+SECOND_COUNT_BREAK := tests/cases/admission/second_count_no_room.patch
+bench-second-count-broken: $(TB_MACRO_FILES)
+	@rm -rf $(TB_BUILD)/second_count_broken
+	@mkdir -p $(TB_BUILD)/second_count_broken
+	@cp -r rtl $(TB_BUILD)/second_count_broken/rtl
+	patch -s -p1 -d $(TB_BUILD)/second_count_broken < $(SECOND_COUNT_BREAK)
+	$(call tb_verilate,$(TB_BUILD)/second_count_broken/obj,$(TB_DESIGN_FILES:%=$(TB_BUILD)/second_count_broken/%))
+	-$(TB_BUILD)/second_count_broken/obj/Vlfib_tb +test=collisions +period_ns=$(TB_PERIOD_NS) $(VERILATOR_RUN_FLAGS) \
+	  > $(TB_BUILD)/second_count_broken/collisions.log 2>&1
+	@if grep -q '^BENCH PASS' $(TB_BUILD)/second_count_broken/collisions.log; then \
+	  echo "the collisions run passed with no room for the decision's own cycle"; exit 1; fi
+	@grep -m 1 'Assertion failed in lfib_tb.dut.u_admission.gen_second_check' $(TB_BUILD)/second_count_broken/collisions.log || \
+	  { echo "the broken count failed, but not at its assertion"; tail -5 $(TB_BUILD)/second_count_broken/collisions.log; exit 1; }
+	@echo "the assertion on the count of second passes by bank fires on the broken copy, as it must"
