@@ -15,6 +15,11 @@ change, rows C1 to C5 are the faults that its review showed, and rows C6 to
 C8 are the faults that a second review found in the context write rule that
 the RTL took in place of the fix of C4.
 
+The change to the count of second passes by bank after the second freeze
+was reviewed in the same way, first in an earlier form (a limit of 6 and a
+stop of admission during context writes) and then as taken. Rows D1 to D5
+are the faults of the first review and rows E1 to E5 those of the second.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 7 28 18 7
@@ -325,3 +330,112 @@ the RTL took in place of the fix of C4.
        must show the new page.
      - closed: no collisions seed of 1 to 10 misses in this case (bench of
        7ed8407 on fd1bfda); the one miss, seed 3, is the burst of row A2
+   * - D1
+     - The count of second passes by bank did not see the transfers of the
+       decision's own cycle, so with a limit of 6 (and of 7 before) eight
+       descriptors of four cycles, each with entry 1 on bank 0, passed,
+       and eight second passes can then meet on bank 0 with deadlines over
+       four cycles.
+     - high
+     - Every possible second pass is counted on its bank from the cycle
+       after its transfer until its first pass is read, where the bank
+       count takes it over; the decision leaves room for two transfers in
+       its own cycle while ``prs_ready`` is high; the limit is 8, and the
+       RTL asserts that no bank holds more.
+     - ``make bench-seeds`` (seeds 1 to 10 of workload, latency and
+       collisions); ``make bench-second-count-broken``, where the
+       assertion fires on a copy that leaves no room for the decision's
+       own cycle.
+     - open: the count is exact and every seed meets its bounds (run 021),
+       but a limit of 8 still allows the burst of row E4, which no run
+       reaches
+   * - D2
+     - The windows of second and third passes and the context charges miss
+       the decision's own cycle too: at 2 lanes ten three-pass descriptors
+       passed in five cycles against a third-pass limit of 6, and the
+       context charges reached 20 against 18.
+     - medium
+     - *Sanglier-LFIB pipeline* states what these limits hold (up to 8
+       descriptors in a window over four cycles, the context charges up to
+       their limit plus 8), and the context queue term rests on runs.
+     - ``make bench-seeds`` and ``make bench-lanes``.
+     - open: the context queue term is not proved
+   * - D3
+     - Traffic whose stacks all carry one label in entry 1 puts every
+       possible second pass on one bank, and admission held it at about
+       1.33 descriptors per cycle, under 1.5.
+     - low
+     - None in the design, since the specification's workload spreads its
+       labels over the banks; the figure is stated in *Sanglier-LFIB
+       pipeline* and the integration notes.
+     - The workload run on a copy of the bench with label 0 in every entry
+       below the one looked up (run 021).
+     - closed as stated: with the count taken, the workload with label 0
+       below the looked-up entry gives 1.335 to 1.369 descriptors per
+       cycle, against 1.581 to 1.597 with the old window (runs 019 and
+       021)
+   * - D4
+     - The plan's results described the RTL before the change, and the
+       change reopens both signed-off outlines.
+     - medium
+     - Results measured again at 1, 2 and 3 lanes on the changed RTL; both
+       outlines rebuilt and signed off from one ``make signoff``.
+     - ``make bench-seeds``, ``make bench-lanes``, ``make signoff``.
+     - see the README for the run that closes it
+   * - D5
+     - Egress can meet three results with no cycle left in one cycle: two
+       descriptors of cycle t whose first passes each wait 3 cycles and a
+       two-pass descriptor of t - 9 that waited its 6 cycles all write
+       egress at t + 9, and one leaves a cycle late.
+     - low
+     - None yet: the egress term is stated as open with this case.
+     - None: no run reaches it.
+     - open
+   * - E1
+     - The exceptions run sends 200 pairs whose lane-0 stacks allow a second
+       pass with label 0 in entry 1, one per cycle, and expects admission at
+       full rate. The new count holds five of them on bank 0 and stops
+       admission: 233 cycles for 200 pairs.
+     - high
+     - The case's lane-0 stacks carry entry 1 on rotating banks, as its own
+       comment intends; the held-back rate of one-label traffic is stated
+       in *Sanglier-LFIB pipeline*.
+     - Bench run ``exceptions``.
+     - closed: the run passes (run 021)
+   * - E2
+     - The plan gave 1.35 descriptors per cycle for traffic whose stacks
+       carry one label in entry 1, which is about the old window's figure
+       (1.33 in the first review's model of admission); the new count lets
+       8 through in 7 cycles (1.14) when every stack counts on one bank.
+     - medium
+     - Both figures stated, with the measured one for the workload with
+       label 0 below the looked-up entry.
+     - The workload run with label 0 in the lower entries (run 021).
+     - closed
+   * - E3
+     - The plan's results still described the frozen RTL of fd1bfda.
+     - medium
+     - Results measured again on the changed RTL and stated with their
+       run.
+     - ``make bench-seeds``, ``make bench-lanes`` (run 021).
+     - closed
+   * - E4
+     - The burst of row D1 cannot reach one bank in one cycle, since at most
+       two new passes are granted per cycle. A burst that can: two
+       descriptors in each of x to x + 3, entry 1 on bank b, first passes
+       on other banks each waiting 3 cycles; the second passes reach bank b
+       two per cycle from x + 11 to x + 14 with deadlines from x + 14 to
+       x + 17, and the eighth grant falls at x + 18.
+     - medium
+     - The plan gives this case. A limit of 7 would keep it within its
+       deadlines, but that RTL has not closed timing yet.
+     - None: no run reaches it, and whether traffic can hold all eight
+       first passes for 3 cycles is not known.
+     - open, listed in the README
+   * - E5
+     - The assertion checked the count after the reads of its cycle, so a
+       cycle where the count reached 9 and one pass was read went unseen.
+     - low
+     - The assertion checks the count before the reads.
+     - ``make bench-second-count-broken``.
+     - closed

@@ -271,9 +271,11 @@ Context charges         15     18      one charge for every later pass that a st
                                        before it is known to be final
 Second-pass window      7      8       descriptors of the last four cycles whose
                                        stack allows a second pass
-Second passes by bank   7      7       the same descriptors, counted by the bank of
-(one per bank)                         stack entry 1 (label bits [2:0]), where their
-                                       second pass would look up
+Second passes by bank   8      8       second passes that a stack allows, counted by
+(one per bank)                         the bank of stack entry 1 (label bits [2:0]),
+                                       from the cycle after the transfer until the
+                                       first pass is read and the bank count takes
+                                       them over or they are known to be final
 Third-pass window       5      6       descriptors of the last four cycles whose
                                        stack allows a third pass
 Waiting context reads   3      4       passes known to recirculate that have not
@@ -283,6 +285,30 @@ Waiting context reads   3      4       passes known to recirculate that have not
 A limit of 8 in the second-pass window never stops admission, because at
 most eight descriptors arrive in four cycles. We keep the count so that one
 lane can use it.
+
+A decision sees the transfers up to the cycle before its own, because a
+descriptor's stack is registered on its way in, and the transfers of its own
+cycle are not in it. The windows and the context charges therefore bound
+only what the decision has seen. Four cycles can bring up to 8 descriptors
+to each window, and the context charges can reach their limit plus 8. The
+context queue term below rests on runs for that reason.
+
+The count of second passes by bank is exact instead, because every possible
+second pass is held either there or, once its first pass is read, in the
+bank count. While ``prs_ready`` is high it stops admission above 4, leaving
+room for two descriptors in the decision's own cycle and two in the next.
+While ``prs_ready`` is low it stops above 6. No bank therefore ever holds
+more than 8 second passes whose first pass is unread, which the RTL asserts.
+A possible second pass stays in this count for about five cycles, from the
+cycle after its transfer to the read of its first pass. In the workload,
+whose labels are even over the banks in every stack entry, a bank holds
+about one such pass, and the count stops admission in few cycles. Traffic
+whose stacks carry one label in entry 1 is held back, even when no pass
+recirculates: with every stack counted on one bank the count lets 8
+descriptors through in 7 cycles (1.14 per cycle), and the workload with
+label 0 in every entry below the one looked up, which counts about three
+quarters of its stacks on bank 0, gives 1.335 to 1.369 descriptors per cycle
+(1.581 to 1.597 with the old window).
 
 A pass is known to be final when it holds an exception or when the op bits of
 its raw read word are pop, swap, push or 7. These differ from the context op
@@ -362,18 +388,33 @@ Recirculated-pass bank wait
   the pass before it, but the bank of a second pass is in the stack from the
   transfer. Without a limit, eight descriptors of four cycles whose first
   passes go to different banks bring eight second passes, due within four
-  cycles, to one bank, and the last waits past its bound (21 cycles for two
-  passes in the latency run). The second passes by bank are therefore held
-  to 7 per bank over any four cycles: the count covers the last three cycles
-  and stops admission at 5, which leaves room for the two descriptors of the
-  next cycle. A limit of 6 would grant the last of a burst within 6 cycles of
-  the first one's due cycle and close this term, but it takes the workload
-  to 1.50 to 1.53 descriptors per cycle over ten seeds (1.496 on seed 9),
-  below the 1.5 asked, because the workload's second labels fall on few banks
-  (3 per bank gave 1.18, 4 gave 1.37). With 7 the last of a burst of seven
-  second passes on one bank can be granted one cycle past that point, so
-  this term rests on the runs below. Third passes are not counted by bank,
-  and their wait rests on the runs as well.
+  cycles, to one bank, and the last waits past its bound. Every possible
+  second pass is therefore counted on its bank from the cycle after its
+  transfer, first by the count of second passes by bank and, once its first
+  pass is read, by the bank count, which stops admission above 2.
+
+  The first count used to be a window of the last four cycles' descriptors,
+  which dropped a second pass before its first pass was read. One-bank
+  traffic then brought 12 second passes to one bank in seven cycles, and
+  one seed of ten of the collisions run took 21 cycles for two passes.
+
+  The limit of 8 still allows a burst that can break the bound. Take two
+  descriptors in each of the cycles x to x + 3, all with entry 1 on bank b,
+  whose first passes on other banks each wait 3 cycles, so that their
+  first grants fall at x + 5 to x + 8. Their second passes reach bank b two
+  per cycle from x + 11 to x + 14, with grant deadlines from x + 14 to
+  x + 17. Bank b grants one per cycle from x + 11, so the eighth grant
+  falls at x + 18, one cycle late. Whether other traffic can hold all eight
+  first passes for 3 cycles at once is not known, and no run reaches this
+  case, so it is listed. A limit of 7 keeps this burst alone within its
+  deadlines and gives the workload 1.548 to 1.597 descriptors per cycle,
+  but its one base layout missed setup by 27.1 ps, on paths that the count
+  does not touch (the arbiter into ``prs_ready`` and the crossbar, and the
+  parser inputs), while the layout with 8 met it. It has not been closed,
+  so the limit is 8. A limit of 6 takes the workload to 1.435 to 1.469
+  descriptors per cycle, under the 1.5 asked. This term therefore rests on
+  the runs below. Third passes are not counted by bank, and their wait
+  rests on the runs as well.
 
 Context queue wait
   Not proved. With two or three lanes the ports serve two reads per cycle
@@ -395,53 +436,59 @@ Context write
 Egress
   Zero for a result that arrives with no cycle left, as long as at most two
   such results reach egress in one cycle, because they go first. A result
-  arrives with no cycle left only after waiting its full slack. This term
-  is not proved, and the runs below do not measure it apart from the other
-  waits.
+  arrives with no cycle left only after waiting its full slack. Three such
+  results can meet, because four action units write egress. For example,
+  two descriptors transferred at t whose first passes each wait 3 cycles,
+  on banks 1 and 2, which the first-pass term allows, and a two-pass
+  descriptor from t - 9 that waited its 6 cycles all write egress at t + 9
+  with no cycle left, and one of the three leaves a cycle late. No run
+  reaches this case, so the term is open and the case is listed, and the
+  runs below do not measure this term apart from the other waits.
 
 Results by ``RECIRC_LANES``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from the project testbench on the frozen RTL of
-commit fd1bfda, first with the bench of commit 7ed8407 and again in run 019
-(commit 3330e09), which gave the same figures. At 2 lanes they cover seeds 1
-to 10 of the workload, latency and collisions runs (``make bench-seeds``); at
-1 and 3 lanes they come from one seed of each run (``make bench-lanes``). The
-latency run holds the directed cases: every label on one bank, one label
-back to back, bursts of two- and three-pass descriptors on one context and
-on distinct contexts, and a recirculated pass in its cycle 8 meeting a new
-pass in its cycle 2 on every bank. The collisions run adds four-way
-collisions with label and context table writes, context writes at 28
-clk offsets of one-bank traffic in three mixes of descriptors, and second
-passes that are due before a new pass's retry pass on their bank.
+The figures below come from the project testbench on the RTL with the
+count of second passes by bank described above (run 021). At 2 lanes they
+cover seeds 1 to 10 of the workload, latency and collisions runs (``make
+bench-seeds``); at 1 and 3 lanes they come from one seed of each run
+(``make bench-lanes``). The latency run holds the directed cases: every
+label on one bank, one label back to back, bursts of two- and three-pass
+descriptors on one context and on distinct contexts, and a recirculated
+pass in its cycle 8 meeting a new pass in its cycle 2 on every bank. The
+collisions run adds four-way collisions with label and context table
+writes, context writes at 28 clk offsets of one-bank traffic in three mixes
+of descriptors, and second passes that are due before a new pass's retry
+pass on their bank.
 
 ======================================== =============== =============== ===============
 Run (bound)                              1 lane          2 lanes         3 lanes
 ======================================== =============== =============== ===============
-Workload, descriptors per cycle (1.5)    1.463           1.581 to 1.597  1.590
+Workload, descriptors per cycle (1.5)    1.460           1.580 to 1.621  1.617
 Workload, one pass (11)                  10              10 to 11        11
 Workload, per further pass (9)           8.00            7.00 to 8.00    8.00
 Latency, one pass (11)                   11              11              11
 Latency, per further pass (9)            9.00            8.50 to 9.00    9.00
 Collisions, one pass (11)                11              11              11
-Collisions, per further pass (9)         11.00           9.00 to 10.00   10.00
-Seeds within every bound                 none            9 of 10         none
+Collisions, per further pass (9)         9.00            9.00            9.00
+Seeds within every bound                 1 of 1          10 of 10        1 of 1
 ======================================== =============== =============== ===============
 
-At 2 lanes every run meets its bounds on every seed but collisions seed 3,
-where one two-pass descriptor of the mixed sweep takes 21 cycles, one over
-its bound; this is the burst of second passes on one bank that the limit of
-7 lets through (see "Recirculated-pass bank wait"). In a trace of that case
-bank 0 is idle in the cycle of the late descriptor's transfer and then grants
-in every cycle up to the late grant. The 15 passes granted there all arrive
-after the idle cycle and must be granted within the 14 cycles up to the late
-pass's deadline, so no grant order meets every bound and only admission can. The 3-lane collisions
-run misses in the same way. With one lane the context limits are set for one
-read per cycle, and the workload stays under 1.5 descriptors per cycle while
-the collisions run still waits past the bound, so one lane cannot meet both.
-During the change, before the dense collisions mix was added, ten seeds at 3
-lanes met every bound with 1.556 to 1.599 descriptors per cycle (commit
-da2a92c). ``RECIRC_LANES`` = 2 is used.
+At 2 and 3 lanes every run meets its bounds with more than 1.5 descriptors
+per cycle. One lane meets the latency bounds but not the throughput: with
+one recirculation lane the context limits are set for one read per cycle,
+and they hold the workload at 1.460 descriptors per cycle. ``RECIRC_LANES``
+= 2 is used.
+
+Before this count, with the window of the last four cycles and a limit of
+7, collisions seed 3 took 21 cycles for two passes (runs 019 and 020), and
+1 lane took 11.00 cycles per further pass and 3 lanes 10.00. The trials on
+the way to this count are recorded in run 021. A limit of 6 on the old
+window met every seed only together with a stop of admission during context
+writes, and without the stop seed 2 took 21 cycles. An exact four-cycle
+window, stop included, missed on 8 seeds of 10. In a trace of that case one
+bank took 12 second passes in seven cycles, because a pass left the window
+before its first pass was read, which the count above does not allow.
 
 Resets
 ------

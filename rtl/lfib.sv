@@ -269,6 +269,7 @@ module lfib
     .table_waiting(table_waiting),
     .label_write_pending(label_write_pending),
     .label_write_bank(ta_index[2:0]),
+    .ready(prs_ready),
     .admit_ok_next(admit_ok_next)
   );
 

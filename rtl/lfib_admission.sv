@@ -14,9 +14,8 @@
 // until the cycle after they enter a recirculation lane, and admission stops
 // while a bank has more than one. A posted label write charges its bank
 // until it is issued, because it may take the bank ahead of every pass. The
-// bank of a second pass is known from the stack at the transfer, and a
-// window limits the second passes that the last four cycles' descriptors may
-// bring to one bank.
+// bank of a second pass is known from the stack at the transfer, so each
+// bank also counts the second passes whose first pass has not been read yet.
 module lfib_admission
   import lfib_pkg::*;
 #(
@@ -43,6 +42,7 @@ module lfib_admission
   input  logic               table_waiting,
   input  logic               label_write_pending,
   input  logic [2:0]         label_write_bank,
+  input  logic               ready,
 
   output logic               admit_ok_next
 );
@@ -56,7 +56,7 @@ module lfib_admission
   localparam int WINDOW_LIMIT = (READS == 2) ? 8 : 7;
   localparam int THIRD_LIMIT = (READS == 2) ? 6 : 5;
   localparam int WAITING_LIMIT = (READS == 2) ? 4 : 3;
-  localparam int SECOND_BANK_LIMIT = 7;
+  localparam int SECOND_BANK_LIMIT = 8;
 
   localparam int COUNT_BITS = 7;
   localparam int COMING_BITS = 4;
@@ -84,8 +84,6 @@ module lfib_admission
   logic [2:0][1:0] third_window;
   logic [1:0] third_in;
   logic [3:0] third_next;
-  logic [1:0][1:0] second_valid;
-  logic [1:0][1:0][2:0] second_bank;
   logic [1:0] second_in;
   logic [BANKS-1:0][3:0] second_on;
   logic [BANKS-1:0][3:0] second_kept;
@@ -229,36 +227,29 @@ module lfib_admission
     third_next = 4'(third_in) + 4'(third_window[0]) + 4'(third_window[1]) + 4'(third_window[2]);
   end
 
-  // Second passes by bank, of the descriptors of the last four cycles
+  // Second passes by bank
   always_comb begin
     for (int d = 0; d < 2; d++) begin
       second_in[d] = arrive_valid[d] && legal(arrive_count[d]) && arrive_count[d] >= 3'd2;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      second_valid <= '0;
-    end else begin
-      second_valid <= {second_valid[0], second_in};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    second_bank <= {second_bank[0], arrive_second_bank};
-  end
-
-  // The two older cycles are kept as a count per bank, so that the ready
-  // logic adds only the last arrivals to it. The next cycle's two arrivals
-  // are left room for, so that no four cycles hold more than the limit.
+  // A second pass is counted on its bank from the transfer until its first
+  // pass is read, where the bank count takes it over or it is known to be
+  // final. The decision does not see the transfers of its own cycle, so
+  // while prs_ready is high it leaves room for two more in that cycle as well
+  // as for the two of the next.
   always_comb begin
-    second_kept_next = second_kept;
+    second_on = second_kept;
     for (int d = 0; d < 2; d++) begin
       if (second_in[d]) begin
-        second_kept_next[arrive_second_bank[d]] = second_kept_next[arrive_second_bank[d]] + 1'b1;
+        second_on[arrive_second_bank[d]] = second_on[arrive_second_bank[d]] + 1'b1;
       end
-      if (second_valid[1][d]) begin
-        second_kept_next[second_bank[1][d]] = second_kept_next[second_bank[1][d]] - 1'b1;
+    end
+    second_kept_next = second_on;
+    for (int l = 0; l < LANES; l++) begin
+      if (read_valid[l] && read_desc[l].pass == 2'd1 && legal(read_desc[l].count) && read_desc[l].count >= 3'd2) begin
+        second_kept_next[next_bank[l]] = second_kept_next[next_bank[l]] - 1'b1;
       end
     end
   end
@@ -271,13 +262,10 @@ module lfib_admission
     end
   end
 
-  always_comb begin
-    second_on = second_kept;
-    for (int d = 0; d < 2; d++) begin
-      if (second_in[d]) begin
-        second_on[arrive_second_bank[d]] = second_on[arrive_second_bank[d]] + 1'b1;
-      end
-    end
+  // No bank holds more unread second passes than the limit
+  for (genvar b = 0; b < BANKS; b++) begin : gen_second_check
+    assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      second_on[b] <= 4'(SECOND_BANK_LIMIT));
   end
 
   always_ff @(posedge clk) begin
@@ -337,7 +325,7 @@ module lfib_admission
       if (on_way[b] > COMING_BITS'(COMING_LIMIT)) begin
         admit_ok_next = 1'b0;
       end
-      if (second_on[b] > 4'(SECOND_BANK_LIMIT - 2)) begin
+      if (second_on[b] > (ready ? 4'(SECOND_BANK_LIMIT - 4) : 4'(SECOND_BANK_LIMIT - 2))) begin
         admit_ok_next = 1'b0;
       end
     end

@@ -1802,11 +1802,12 @@ module lfib_tb;
 
     // Stacks of 5 to 7 entries end in pass 1, so they count in neither pass
     // window, and beside one-pass lookups on rotating banks whose stacks
-    // allow a second pass admission never holds a pair back
+    // allow a second pass on rotating banks too admission never holds a pair
+    // back
     wait_idle();
     repeat (20) @(posedge clk);
     for (int k = 0; k < 200; k++) begin
-      offers.pair(stim.build(IFACE_MAIN, 2, MAIN_ACTION + 8 * (k % 6) + k % 8),
+      offers.pair(stim.build(IFACE_MAIN, 2, MAIN_ACTION + 8 * (k % 6) + k % 8, 16 + (k + 3) % 8),
                  stim.build(IFACE_MAIN, 5 + k % 3, 16 + k % 8, 17, 18), first, second);
       if (k == 0) id = first;
     end
