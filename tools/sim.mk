@@ -146,22 +146,26 @@ bench-xstate-broken: $(TB_MACRO_FILES)
 	  { echo "the broken copy failed, but not for an unknown control output"; tail -5 $(TB_BUILD)/xstate_broken/xstate.log; exit 1; }
 	@echo "four-state check fails on the broken copy, as it must"
 
+# $(call tb_broken_rtl,NAME,PATCH,RUN,EXPECTED,WHAT): the run RUN on a copy of the RTL with PATCH applied must
+# not pass, and its log must hold a line that matches EXPECTED
+define tb_broken_rtl
+@rm -rf $(TB_BUILD)/$(1)
+@mkdir -p $(TB_BUILD)/$(1)
+@cp -r rtl $(TB_BUILD)/$(1)/rtl
+patch -s -p1 -d $(TB_BUILD)/$(1) < $(2)
+$(call tb_verilate,$(TB_BUILD)/$(1)/obj,$(TB_DESIGN_FILES:%=$(TB_BUILD)/$(1)/%))
+-$(TB_BUILD)/$(1)/obj/Vlfib_tb +test=$(3) +period_ns=$(TB_PERIOD_NS) $(VERILATOR_RUN_FLAGS) > $(TB_BUILD)/$(1)/$(3).log 2>&1
+@if grep -q '^BENCH PASS' $(TB_BUILD)/$(1)/$(3).log; then echo "the $(3) run passed on $(2)"; exit 1; fi
+@grep -m 1 '$(4)' $(TB_BUILD)/$(1)/$(3).log || \
+  { echo "the $(3) run failed on $(2), but not at $(5)"; tail -5 $(TB_BUILD)/$(1)/$(3).log; exit 1; }
+@echo "$(5) fails the $(3) run on $(2), as it must"
+endef
+
 # The latency run on a copy of the RTL whose arbiter grants by the reversed due order must fail at the
 # arbiter monitor's order check
 ARBITER_BREAK := tests/cases/arbiter/due_order_reversed.patch
 bench-arbiter-broken: $(TB_MACRO_FILES)
-	@rm -rf $(TB_BUILD)/arbiter_broken
-	@mkdir -p $(TB_BUILD)/arbiter_broken
-	@cp -r rtl $(TB_BUILD)/arbiter_broken/rtl
-	patch -s -p1 -d $(TB_BUILD)/arbiter_broken < $(ARBITER_BREAK)
-	$(call tb_verilate,$(TB_BUILD)/arbiter_broken/obj,$(TB_DESIGN_FILES:%=$(TB_BUILD)/arbiter_broken/%))
-	-$(TB_BUILD)/arbiter_broken/obj/Vlfib_tb +test=latency +period_ns=$(TB_PERIOD_NS) $(VERILATOR_RUN_FLAGS) \
-	  > $(TB_BUILD)/arbiter_broken/latency.log 2>&1
-	@if grep -q '^BENCH PASS' $(TB_BUILD)/arbiter_broken/latency.log; then \
-	  echo "the latency run passed on the reversed arbiter"; exit 1; fi
-	@grep -m 1 '^bank grants against the arbitration order: [1-9]' $(TB_BUILD)/arbiter_broken/latency.log || \
-	  { echo "the reversed arbiter failed, but not at the order check"; tail -5 $(TB_BUILD)/arbiter_broken/latency.log; exit 1; }
-	@echo "the arbiter monitor's order check fails on the reversed arbiter, as it must"
+	$(call tb_broken_rtl,arbiter_broken,$(ARBITER_BREAK),latency,^bank grants against the arbitration order: [1-9],the arbiter monitor's order check)
 
 # The collisions run without the arbiter monitor, which the sign-off command's mutant builds lack, on copies of
 # the RTL in which one due comparison of a recirculated pass with a new retry pass has its difference test
@@ -221,15 +225,4 @@ bench-due-first-unreached: $(TB_MACRO_FILES)
 # of the decision's own cycle must stop at the RTL's assertion on that count
 SECOND_COUNT_BREAK := tests/cases/admission/second_count_no_room.patch
 bench-second-count-broken: $(TB_MACRO_FILES)
-	@rm -rf $(TB_BUILD)/second_count_broken
-	@mkdir -p $(TB_BUILD)/second_count_broken
-	@cp -r rtl $(TB_BUILD)/second_count_broken/rtl
-	patch -s -p1 -d $(TB_BUILD)/second_count_broken < $(SECOND_COUNT_BREAK)
-	$(call tb_verilate,$(TB_BUILD)/second_count_broken/obj,$(TB_DESIGN_FILES:%=$(TB_BUILD)/second_count_broken/%))
-	-$(TB_BUILD)/second_count_broken/obj/Vlfib_tb +test=collisions +period_ns=$(TB_PERIOD_NS) $(VERILATOR_RUN_FLAGS) \
-	  > $(TB_BUILD)/second_count_broken/collisions.log 2>&1
-	@if grep -q '^BENCH PASS' $(TB_BUILD)/second_count_broken/collisions.log; then \
-	  echo "the collisions run passed with no room for the decision's own cycle"; exit 1; fi
-	@grep -m 1 'Assertion failed in lfib_tb.dut.u_admission.gen_second_check' $(TB_BUILD)/second_count_broken/collisions.log || \
-	  { echo "the broken count failed, but not at its assertion"; tail -5 $(TB_BUILD)/second_count_broken/collisions.log; exit 1; }
-	@echo "the assertion on the count of second passes by bank fires on the broken copy, as it must"
+	$(call tb_broken_rtl,second_count_broken,$(SECOND_COUNT_BREAK),collisions,Assertion failed in lfib_tb.dut.u_admission.gen_second_check,the assertion on the count of second passes by bank)
