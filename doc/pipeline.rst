@@ -481,8 +481,11 @@ and they hold the workload at 1.460 descriptors per cycle. ``RECIRC_LANES``
 = 2 is used.
 
 Before this count, with the window of the last four cycles and a limit of
-7, collisions seed 3 took 21 cycles for two passes (runs 019 and 020), and
-1 lane took 11.00 cycles per further pass and 3 lanes 10.00. The trials on
+7, collisions seed 3 took 21 cycles for two passes on the bench of that time
+(runs 019 and 020), and 1 lane took 11.00 cycles per further pass and 3
+lanes 10.00. The workload change of the bench moved the collisions run's
+random traffic, and on the new bench that RTL meets every seed too, while
+the count taken here meets every seed on both benches (run 021). The trials on
 the way to this count are recorded in run 021. A limit of 6 on the old
 window met every seed only together with a stop of admission during context
 writes, and without the stop seed 2 took 21 cycles. An exact four-cycle

@@ -51,17 +51,19 @@ level. The outline joins them once the RTL is frozen.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen again at its state of commit fd1bfda. The first freeze,
-at commit fd491ee, ended because the project's own latency checks failed
-and the bank arbiter gave the usual conflict to the new pass; the change
-that followed (bank arbitration, admission and the context table) was
-reviewed before its RTL was written, and its reasons and review findings
-stand in *Sanglier-LFIB design review*. A later RTL change needs a reason
-from a report, a review finding or a failing test, and its commit names
-that reason. The base outline that the layout of run 016 (*Base outline
-signed off on the changed arbitration and admission*) derived from the
-frozen netlist at 48%, and that joins the limits as the goal on the die
-area, is:
+The RTL is frozen for the third time, at its state of commit 0ce3a95. The
+first freeze, at commit fd491ee, ended because the project's own latency
+checks failed and the bank arbiter gave the usual conflict to the new pass;
+the change that followed (bank arbitration, admission and the context
+table) was reviewed before its RTL was written. The second, at commit
+fd1bfda, ended because one collisions seed still missed its bound, and its
+review showed that the count of second passes by bank missed passes; the
+count was replaced. The reasons and review findings of both changes stand
+in *Sanglier-LFIB design review*. A later RTL change needs a reason from a
+report, a review finding or a failing test, and its commit names that
+reason. The base outline that the frozen netlist gives at 48%, and that
+joins the limits as the goal on the die area, is the same as at the second
+freeze (runs 016 and 021):
 
 ============ ==================== ==============
 Outline      Width x height       Area
@@ -70,20 +72,20 @@ Die          231.66 x 190.62 um   44,159.0 um2
 Core         229.50 x 188.46 um   43,251.6 um2
 ============ ==================== ==============
 
-The core sits 1.08 um inside the die on every side. Two latency misses
-remain in the frozen RTL, both listed as pending: a dense mix of two-pass
-descriptors in the collisions run takes 21 cycles for two passes on one
-seed of ten, and one recirculation lane cannot give both the throughput and
-the bounds (*Sanglier-LFIB pipeline*, "Results by RECIRC_LANES").
+The core sits 1.08 um inside the die on every side. Every run and seed of
+the testbench meets the latency bounds at 2 and 3 lanes. One recirculation
+lane misses the throughput (1.460 descriptors per cycle) and stays listed
+as pending, and two bursts that reasoning finds but no run reaches are
+listed as open (*Sanglier-LFIB pipeline*, "Worst-case waits").
 
 ``RECIRC_LANES`` is 2. Synthesis of the frozen RTL gives 36,634 cells at 2
 lanes (run 016), and during the change it gave about 28,400 and 41,900 cells
-at 1 and 3 lanes. With one lane the context limits cannot give both the
-throughput and the recirculation bound, and a third lane adds no context
-reads to the two ports (*Sanglier-LFIB pipeline*, "Results by
+at 1 and 3 lanes. With one lane the context limits, set for one read per
+cycle, hold the workload under 1.5 descriptors per cycle, and a third lane
+meets every bound but adds no context reads to the two ports (*Sanglier-LFIB pipeline*, "Results by
 RECIRC_LANES"), so 2 is used. With scan, placement repair, the clock tree
 and port buffers, which the planned figure of about 50,000 includes, 2 lanes
-place at 46,048 cells and route at 52,596 (run 016).
+placed at 46,048 cells and routed at 52,596 at the second freeze (run 016).
 
 Memories
 --------

@@ -80,3 +80,8 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 019-one-signoff-both-outlines/narrow,3330e09,signoff,5.8,0.0,1.2,0,0,8198.2,57418
 020-signoff-compared-with-record/base,429c85c,signoff,6.3,0.0,2.0,0,0,7902.3,52596
 020-signoff-compared-with-record/narrow,429c85c,signoff,5.8,0.0,1.2,0,0,8198.2,57418
+021-admission-count/window-limit6-context-stop,b75241d,final,-25.8,-190.4,1.3,0,0,8037.0,54139
+021-admission-count/exact-window-limit6-context-stop,b75241d,final,-28.2,-489.3,3.2,0,0,7915.7,52464
+021-admission-count/unread-count-limit8-context-stop,b75241d,final,0.6,0.0,5.2,0,0,7968.5,53006
+021-admission-count/unread-count-limit8,b75241d,final,0.2,0.0,5.2,0,0,7860.3,51657
+021-admission-count/unread-count-limit7,0ce3a95,final,-27.1,-1298.6,-0.3,0,0,8085.9,55254
