@@ -15,6 +15,7 @@ module lfib_arbiter_monitor
   parameter int LANES = 4
 ) (
   input logic                             clk,
+  input longint                           cycle,
   input logic                             table_force,
   input logic [2:0]                       table_bank,
   input logic [LANES-1:0]                 fresh_req,
@@ -124,6 +125,22 @@ module lfib_arbiter_monitor
       end
     end
 
+    // Bank requests, logged while a test reads them
+    if (request_log_on) begin
+      for (int c = 0; c < 2 * LANES; c++) begin
+        bank_request_t entry;
+        if (c < LANES ? (retry_req[c] === 1'b1 && retry_lane_only[c] === 1'b0)
+                      : (fresh_req[c - LANES] === 1'b1 && fresh_lane_only[c - LANES] === 1'b0)) begin
+          entry.cycle = cycle;
+          entry.bank = int'(c < LANES ? retry_bank[c] : fresh_bank[c - LANES]);
+          entry.recirculated = recirculated(c);
+          entry.due = int'(due_of(c));
+          entry.won = c < LANES ? retry_win[c] === 1'b1 : fresh_win[c - LANES] === 1'b1;
+          request_log.push_back(entry);
+        end
+      end
+    end
+
     // Grant order by bank
     for (int b = 0; b < BANKS; b++) begin
       int asking[$];
@@ -193,6 +210,7 @@ bind lfib_arbiter lfib_arbiter_monitor #(
   .LANES(LANES)
 ) u_conflict_monitor (
   .clk(lfib_tb.clk),
+  .cycle(lfib_tb.cycle),
   .*
 );
 

@@ -482,6 +482,18 @@ package lfib_tb_pkg;
   int arbiter_lanes = 0;
   int recirculated_ahead[2][8][2];
 
+  // Bank requests of passes that take a bank, with the bench cycle in which
+  // they were made, logged by the arbiter monitor while request_log_on is set
+  typedef struct {
+    longint cycle;
+    int bank;
+    bit recirculated;
+    int due;
+    bit won;
+  } bank_request_t;
+  bit request_log_on = 0;
+  bank_request_t request_log[$];
+
   // Those cycles as one line of the run's summary
   function automatic string ahead_summary();
     string text;
@@ -2369,6 +2381,278 @@ module lfib_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Burst: eight second passes on one bank
+  //--------------------------------------------------------------------------
+
+  // Eight two-pass descriptors in four beats, every stack entry 1 on one bank
+  // and every entry 0 a context label on another bank. Their deadlines fall in
+  // the cycles 14 to 17 after the first beat's transfer, and the bank grants
+  // one pass a cycle, so the last is granted late only when all eight second
+  // passes reach the bank in cycle 11 or later. That needs first-pass waits
+  // of 3, 2, 1 and 0 cycles or more in the four beats. The traffic offered
+  // before the burst tries to hold the first passes, and the arbiter monitor's
+  // request log shows how far each attempt got.
+  localparam int BURST_LEAD_KINDS = 8;
+  localparam int BURST_RANDOM_ATTEMPTS = 120;
+
+  int burst_stamp_offset = 0;
+  int burst_best_waits = 0;
+  int burst_longest_wait = 0;
+  int burst_best_late = 0;
+  int burst_best_attempt = 0;
+  int burst_latency_max = 0;
+  int burst_together = 0;
+  int burst_attempts = 0;
+
+  // The offset of the design's stamps from the bench cycles, from one pass
+  // in an idle engine, which asks for its bank in its cycle 2
+  task automatic burst_calibrate();
+    int id;
+    bit found;
+    request_log.delete();
+    request_log_on = 1;
+    send_alone(stim.build(IFACE_MAIN, 1, MAIN_ACTION), id);
+    request_log_on = 0;
+    found = 0;
+    foreach (request_log[k]) begin
+      if (!found && !request_log[k].recirculated && request_log[k].cycle == accepted_of[id] + 2) begin
+        burst_stamp_offset = int'((accepted_of[id] - longint'(request_log[k].due)) % 64);
+        found = 1;
+      end
+    end
+    if (!found) fail("burst: the lone pass made no bank request in its cycle 2");
+  endtask
+
+  // Stamps are six bits wide
+  function automatic int burst_due(longint stamp, int pass);
+    return int'(((stamp - longint'(burst_stamp_offset) + 9 * (pass - 1)) % 64 + 64) % 64);
+  endfunction
+
+  // First logged grant of a pass, or -1
+  function automatic longint burst_grant(bit recirculated, int bank, int due);
+    foreach (request_log[k]) begin
+      if (request_log[k].recirculated == recirculated && request_log[k].bank == bank && request_log[k].due == due
+          && request_log[k].won) begin
+        return request_log[k].cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  // First logged request of a pass, or -1
+  function automatic longint burst_request(bit recirculated, int bank, int due);
+    foreach (request_log[k]) begin
+      if (request_log[k].recirculated == recirculated && request_log[k].bank == bank && request_log[k].due == due) begin
+        return request_log[k].cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic descriptor_t burst_one_pass(int bank);
+    return stim.build(IFACE_MAIN, 1, MAIN_ACTION + bank + 8 * stim.below(6));
+  endfunction
+
+  function automatic descriptor_t burst_two_pass(int first_bank, int second_bank);
+    return stim.build(IFACE_MAIN, 2, MAIN_CONTEXT + first_bank + 8 * stim.below(2), INNER_ACTION + second_bank + 8 * stim.below(2));
+  endfunction
+
+  // Traffic before the burst, on the banks of its first passes
+  task automatic burst_lead(int kind, int first_banks[8], int bank);
+    int first;
+    int second;
+    case (kind)
+      // One to three pairs on the first beat's banks
+      1, 2, 3: begin
+        repeat (kind) offers.pair(burst_one_pass(first_banks[0]), burst_one_pass(first_banks[1]), first, second);
+      end
+      // A pair on the first beat's banks, then one on the second beat's
+      4: begin
+        offers.pair(burst_one_pass(first_banks[0]), burst_one_pass(first_banks[1]), first, second);
+        offers.pair(burst_one_pass(first_banks[2]), burst_one_pass(first_banks[3]), first, second);
+      end
+      // Second passes that reach the first beat's banks with the burst's first
+      // passes, then a pair on those banks
+      5: begin
+        offers.pair(burst_two_pass(first_banks[4], first_banks[0]), burst_two_pass(first_banks[6], first_banks[1]), first, second);
+        offers.idle(4);
+        offers.pair(burst_one_pass(first_banks[0]), burst_one_pass(first_banks[1]), first, second);
+      end
+      // Second passes on the first two beats' banks, two beats apart
+      6: begin
+        offers.pair(burst_two_pass(first_banks[6], first_banks[0]), burst_two_pass(first_banks[7], first_banks[1]), first, second);
+        offers.idle(1);
+        offers.pair(burst_two_pass(first_banks[4], first_banks[2]), burst_two_pass(first_banks[5], first_banks[3]), first, second);
+        offers.idle(2);
+        offers.pair(burst_one_pass(first_banks[0]), burst_one_pass(first_banks[1]), first, second);
+      end
+      // Two second passes meet on another bank, so that one recirculation lane
+      // holds a retry pass. A second pass on the first beat's lane-0 bank
+      // follows into that lane and asks beside the retry pass, which takes the
+      // lane, so the bank may lose a cycle.
+      7: begin
+        int others[$];
+        for (int k = 0; k < 8; k++) begin
+          if (k != bank && k != first_banks[0] && k != first_banks[1]) others.push_back(k);
+        end
+        offers.pair(burst_two_pass(others[0], others[2]), burst_two_pass(others[1], others[2]), first, second);
+        offers.pair(burst_two_pass(others[3], others[4]), burst_two_pass(others[1], first_banks[0]), first, second);
+      end
+      // Random beats of one-pass lookups and second passes on the burst's first
+      // banks, with idle beats between them
+      default: begin
+        int beats;
+        beats = 2 + stim.below(7);
+        for (int k = 0; k < beats; k++) begin
+          descriptor_t lanes[2];
+          bit [1:0] valid;
+          valid = 2'(1 + stim.below(3));
+          for (int lane = 0; lane < 2; lane++) begin
+            int target;
+            target = first_banks[stim.below(4)];
+            if (stim.chance(30)) begin
+              lanes[lane] = burst_two_pass(first_banks[stim.below(8)], stim.chance(15) ? bank : target);
+            end else begin
+              lanes[lane] = burst_one_pass(target);
+            end
+          end
+          if (stim.chance(20)) begin
+            offers.idle(1 + stim.below(3));
+          end else if (valid == 2'b11) begin
+            offers.pair(lanes[0], lanes[1], first, second);
+          end else begin
+            void'(offers.single(lanes[valid == 2'b10], valid == 2'b10));
+          end
+        end
+      end
+    endcase
+  endtask
+
+  task automatic burst_attempt(int number, int kind, int gap, int bank, int first_banks[8]);
+    int ids[8];
+    longint stamps[8];
+    int waits[8];
+    longint reached[8];
+    int latencies[8];
+    bit together;
+    int waited_three;
+    int late;
+    longint start;
+    string text;
+    string spread;
+
+    wait_idle();
+    repeat (8) @(posedge clk);
+    request_log.delete();
+    request_log_on = 1;
+    burst_lead(kind, first_banks, bank);
+    offers.idle(gap);
+    for (int beat = 0; beat < 4; beat++) begin
+      offers.pair(burst_two_pass(first_banks[2 * beat], bank), burst_two_pass(first_banks[2 * beat + 1], bank),
+                  ids[2 * beat], ids[2 * beat + 1]);
+    end
+    wait_idle();
+    request_log_on = 0;
+    burst_attempts++;
+
+    // Transfers, first-pass waits and second passes on the bank. The two
+    // descriptors of a beat share their due cycles, so a second pass counts as
+    // reaching the bank with the first request of its beat.
+    start = accepted_of[ids[0]];
+    together = 1;
+    waited_three = 0;
+    late = 0;
+    for (int k = 0; k < 8; k++) begin
+      longint first_grant;
+      stamps[k] = accepted_of[ids[k]];
+      if (stamps[k] != start + k / 2) together = 0;
+      first_grant = burst_grant(0, first_banks[k], burst_due(stamps[k], 1));
+      reached[k] = burst_request(1, bank, burst_due(stamps[k], 2));
+      latencies[k] = int'(latency_of[ids[k]]);
+      if (first_grant < 0 || reached[k] < 0) begin
+        fail($sformatf("burst attempt %0d: descriptor %0d has no logged grant on its first or second bank", number, k));
+      end
+      waits[k] = int'(first_grant - stamps[k] - 2);
+      if (waits[k] == 3) waited_three++;
+      if (waits[k] > burst_longest_wait) burst_longest_wait = waits[k];
+      if (reached[k] >= start + 11) late++;
+      if (latencies[k] > burst_latency_max) begin
+        burst_latency_max = latencies[k];
+        burst_best_attempt = number;
+      end
+    end
+    if (together) burst_together++;
+    if (!together) late = 0;
+
+    text = "";
+    for (int k = 0; k < 8; k++) begin
+      text = {text, $sformatf(" %0d/%0d/%0d/%0d", stamps[k] - start, waits[k], reached[k] - start, latencies[k])};
+    end
+    spread = together ? "" : " not in four cycles";
+    $display("burst attempt %0d (lead %0d, gap %0d, bank %0d, first banks %0d %0d %0d %0d %0d %0d %0d %0d)%s:%s",
+             number, kind, gap, bank, first_banks[0], first_banks[1], first_banks[2], first_banks[3], first_banks[4],
+             first_banks[5], first_banks[6], first_banks[7], spread, text);
+    if (waited_three > burst_best_waits) burst_best_waits = waited_three;
+    if (late > burst_best_late) burst_best_late = late;
+  endtask
+
+  // Banks of entry 0 other than the burst's bank, the same in each lane or
+  // new in every beat
+  function automatic void burst_banks(int bank, bit rotate, output int first_banks[8]);
+    int offset;
+    offset = 1 + stim.below(7);
+    for (int k = 0; k < 8; k++) begin
+      int step;
+      step = rotate ? k : k % 2;
+      first_banks[k] = (bank + 1 + (offset + step) % 7) % 8;
+    end
+  endfunction
+
+  task automatic test_burst();
+    int number;
+    int first_banks[8];
+    program_standard_tables();
+    if (!arbiter_monitor_on) begin
+      fail("the burst run measures its passes with the arbiter monitor, which this build leaves out");
+      return;
+    end
+    burst_calibrate();
+
+    // Lead traffic of each kind, with and without an idle beat before the burst
+    phase("burst after lead traffic of each kind");
+    number = 0;
+    for (int kind = 0; kind < BURST_LEAD_KINDS; kind++) begin
+      for (int gap = (kind == 7) ? 2 : 0; gap < ((kind == 7) ? 8 : 2); gap++) begin
+        for (int rotate = 0; rotate < 2; rotate++) begin
+          int bank;
+          bank = number % 8;
+          burst_banks(bank, rotate, first_banks);
+          burst_attempt(number, kind, gap, bank, first_banks);
+          number++;
+        end
+      end
+    end
+
+    phase("burst after random lead traffic");
+    for (int k = 0; k < BURST_RANDOM_ATTEMPTS; k++) begin
+      int bank;
+      bank = stim.below(8);
+      burst_banks(bank, stim.below(2), first_banks);
+      burst_attempt(number, BURST_LEAD_KINDS, stim.below(3), bank, first_banks);
+      number++;
+    end
+
+    $display("burst: %0d of %0d attempts transferred the eight descriptors in four cycles, attempt %0d took longest",
+             burst_together, burst_attempts, burst_best_attempt);
+    $display("FIGURE burst_first_waits_3 %0d", burst_best_waits);
+    $display("FIGURE burst_first_wait_max %0d", burst_longest_wait);
+    $display("FIGURE burst_second_late %0d", burst_best_late);
+    $display("FIGURE burst_latency %0d", burst_latency_max);
+    if (burst_together == 0) fail("no burst attempt transferred its eight descriptors in four cycles");
+    check_counters("burst");
+  endtask
+
+  //--------------------------------------------------------------------------
   // Resets
   //--------------------------------------------------------------------------
 
@@ -2728,6 +3012,7 @@ module lfib_tb;
       "exceptions": test_exceptions();
       "latency": test_latency();
       "collisions": test_collisions();
+      "burst": test_burst();
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "both_resets": test_both_resets();
