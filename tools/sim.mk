@@ -33,7 +33,7 @@ VERILATOR_RUN_FLAGS := +verilator+rand+reset+2 +verilator+seed+$(TB_SEED) +veril
 POPPY_FLAGS := --top lfib_tb --threads $(TB_THREADS) --seed $(TB_SEED) $(TB_DEFINES)
 
 .PHONY: bench-verilator bench-sim bench-lanes tb-lanes-one bench-seeds bench-xstate bench-xstate-broken bench-arbiter-broken \
-  bench-due-test-fresh-broken bench-due-test-retry-broken bench-due-first-unreached bench-second-count-broken
+  bench-due-test-fresh-broken bench-due-test-retry-broken bench-due-first-unreached bench-second-count-broken bench-burst
 
 # Memory models
 # The kit's models OR a write into the old word, which sign-off corrects as well, so the copies store the
@@ -119,6 +119,14 @@ bench-seeds: $(TB_MACRO_FILES)
 	$(call tb_verilate,$(TB_BUILD)/seeds,$(TB_DESIGN_FILES))
 	@rm -f $(TB_BUILD)/seeds/failed
 	@$(call tb_run_all,$(TB_BUILD)/seeds,$(SEED_RUNS))
+
+# Eight second passes on one bank after traffic that holds their first passes, over three seeds
+BURST_SEEDS ?= 1 2 3
+BURST_RUNS := for seed in $(BURST_SEEDS); do echo "+test=burst +seed=$$seed"; done
+bench-burst: $(TB_MACRO_FILES)
+	$(call tb_verilate,$(TB_BUILD)/burst,$(TB_DESIGN_FILES))
+	@rm -f $(TB_BUILD)/burst/failed
+	@$(call tb_run_all,$(TB_BUILD)/burst,$(BURST_RUNS))
 
 # Four-state run from X: no control output may stay unknown after reset
 XSTATE_RUN := +test=xcheck
