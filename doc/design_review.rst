@@ -429,9 +429,11 @@ are the faults of the first review and rows E1 to E5 those of the second.
      - medium
      - The plan gives this case. A limit of 7 would keep it within its
        deadlines, but that RTL has not closed timing yet.
-     - None: no run reaches it, and whether traffic can hold all eight
-       first passes for 3 cycles is not known.
-     - open, listed in the README
+     - Bench run ``burst`` (``make bench-burst``), which tries to build the
+       case with traffic led onto the first passes' banks.
+     - open, listed in the README: on seeds 1 to 3 no first pass of a burst
+       transferred in four cycles waited more than 1 cycle, and the worst
+       two-pass latency was 19 cycles, so the case was not reached
    * - E5
      - The assertion checked the count after the reads of its cycle, so a
        cycle where the count reached 9 and one pass was read went unseen.

@@ -405,8 +405,12 @@ Recirculated-pass bank wait
   per cycle from x + 11 to x + 14, with grant deadlines from x + 14 to
   x + 17. Bank b grants one per cycle from x + 11, so the eighth grant
   falls at x + 18, one cycle late. Whether other traffic can hold all eight
-  first passes for 3 cycles at once is not known, and no run reaches this
-  case, so it is listed. A limit of 7 keeps this burst alone within its
+  first passes for 3 cycles at once is not known. The burst run (``make
+  bench-burst``) tries to build the case with traffic led onto the first
+  passes' banks, in 160 attempts on each of seeds 1 to 3. No first pass of
+  a burst transferred in four cycles waited more than 1 cycle there, and
+  the worst two-pass latency was 19 cycles, so the case is not reached and
+  stays listed. A limit of 7 keeps this burst alone within its
   deadlines and gives the workload 1.548 to 1.597 descriptors per cycle,
   but its one base layout missed setup by 27.1 ps, on paths that the count
   does not touch (the arbiter into ``prs_ready`` and the crossbar, and the
@@ -477,8 +481,13 @@ Seeds within every bound                 1 of 1          10 of 10        1 of 1
 At 2 and 3 lanes every run meets its bounds with more than 1.5 descriptors
 per cycle. One lane meets the latency bounds but not the throughput: with
 one recirculation lane the context limits are set for one read per cycle,
-and they hold the workload at 1.460 descriptors per cycle. ``RECIRC_LANES``
-= 2 is used.
+and they hold the workload at 1.460 descriptors per cycle. In its 2000
+cycles admission stops in 441, on the context charges (161 cycles), the
+count of passes on their way (141), the third-pass window (139), the
+second-pass window (101) and the waiting reads (54), often several at once.
+With the two windows at their 2-lane limits one lane gives 1.514, but the
+latency run then takes 21 cycles for two passes, so the windows stay (run
+021). ``RECIRC_LANES`` = 2 is used.
 
 Before this count, with the window of the last four cycles and a limit of
 7, collisions seed 3 took 21 cycles for two passes on the bench of that time

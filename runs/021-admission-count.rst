@@ -92,6 +92,9 @@ Latency, seeds 1 to 10         11 and 8.50 to 9.00          11 and 8.50 to 9.00
 Collisions, seeds 1 to 10      11 and 9.00 on every seed    11 and 9.00 on every seed
 Collisions, seeds 1 to 10,     21 cycles for two passes on  11 and 9.00 on every seed
 bench of b75241d               seed 3 (runs 019, 020)
+Collisions, seeds 11 to 20     12 cycles for one pass on    11 and 9.00 on every seed
+                               seed 18 (workload with table
+                               rewrites)
 ``RECIRC_LANES`` 1             1.453, collisions 10.00      1.460, collisions 9.00
 ``RECIRC_LANES`` 3             1.602, every bound met       1.617, every bound met
 Label 0 below the looked-up    1.581 to 1.597 (run 019)     1.335 to 1.369
@@ -105,6 +108,14 @@ after its lane-0 stacks took entry-1 labels on rotating banks, as its
 comment meant (review row E1). ``make bench-second-count-broken`` shows the
 RTL assertion on the count firing on a copy that leaves no room for the
 decision's own cycle (collisions seed 1, at 13,374 ns of the run).
+
+One lane stays under 1.5 descriptors per cycle. A scratch monitor of the
+stop reasons in its workload run (seed 1) counted 441 stopped cycles of
+2000: context charges 161, passes on their way 141, third-pass window 139,
+second-pass window 101, waiting reads 54. With both windows at their 2-lane
+limits (8 and 6) the workload gave 1.514, but the latency run took 21
+cycles for two passes on seed 1 (bursts on distinct contexts), so the
+limits were left as they are.
 
 What is still open: one lane misses the throughput (1.460); the burst of
 review row E4, which a limit of 7 would keep within its bound, is not
