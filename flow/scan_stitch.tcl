@@ -105,7 +105,7 @@ proc stitch {chain number} {
 }
 
 # Scan cell on a net, behind any buffers or inverters: the load whose SI the net reaches, or the port that
-# it drives
+# it drives. Repair also puts clock inverters (CKINVDC) and hold buffers on data nets, so they count as well.
 proc chain_load {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -116,7 +116,7 @@ proc chain_load {net} {
     if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       return [list cell $inst]
     }
-    if {[regexp {^(BUF|INV)} $master]} {
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       set found [chain_load [[$inst findITerm Y] getNet]]
       if {$found ne ""} {
         return $found
