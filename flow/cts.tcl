@@ -552,6 +552,7 @@ close $report
 unset_dont_use $route(hold_cells)
 repair_timing -hold -hold_margin $tree(hold_margin) {*}$route(hold_options)
 set_dont_use $route(hold_cells)
+restore_port_buffers
 detailed_placement
 check_placement
 estimate_parasitics -placement

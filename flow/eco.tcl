@@ -164,6 +164,7 @@ for {set round 1} {$round <= $eco(rounds)} {incr round} {
   unset_dont_use $route(hold_cells)
   repair_timing -hold -hold_margin $eco(hold_margin) {*}$route(hold_options)
   set_dont_use $route(hold_cells)
+  restore_port_buffers
   detailed_placement
   check_placement
 

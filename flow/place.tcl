@@ -12,6 +12,7 @@ buffer_ports -inputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+restore_port_buffers
 detailed_placement
 check_placement
 
