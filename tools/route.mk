@@ -2,7 +2,7 @@
 # The root Makefile includes this file after its own stages; it uses their sum files and macros.
 
 KLAYOUT ?= klayout
-ROUTE_SETUP := flow/corners.tcl flow/route_config.tcl flow/reports.tcl flow/config.tcl $(CONSTRAINTS) \
+ROUTE_SETUP := flow/corners.tcl flow/route_config.tcl flow/reports.tcl flow/config.tcl flow/port_buffers.tcl $(CONSTRAINTS) \
   tools/route_settings.tcl $(REFIT_SETTINGS)
 ROUTER_SETTINGS := ROUTER_SETTINGS=tools/route_settings.tcl
 
