@@ -2,6 +2,7 @@
 
 source flow/corners.tcl
 source flow/reports.tcl
+source flow/port_buffers.tcl
 open_stage $build/place.odb 0
 set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
 set block [ord::get_db_block]

@@ -2,6 +2,7 @@
 
 source flow/corners.tcl
 source flow/reports.tcl
+source flow/port_buffers.tcl
 open_stage $build/route.odb
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 set block [ord::get_db_block]

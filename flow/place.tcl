@@ -1,6 +1,7 @@
 # Placement: repair, legalization and the placed timing at the slow corner
 
 source flow/setup.tcl
+source flow/port_buffers.tcl
 open_stage $build/scan_stitch.odb
 set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
 

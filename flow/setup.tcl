@@ -43,26 +43,3 @@ proc open_stage {database} {
     source $::env(REFIT_SETTINGS)
   }
 }
-
-# Input ports that drive logic straight
-# Timing repair can take a port's buffer out when it rebuilds the net behind it, so the stages that repair put
-# one back. One inverter that repair made of the buffer counts as a buffer.
-proc restore_port_buffers {} {
-  set restored 0
-  foreach port [all_inputs -no_clocks] {
-    set net [get_nets -quiet -of_objects $port]
-    if {$net eq ""} {
-      continue
-    }
-    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    if {![llength $loads]} {
-      continue
-    }
-    if {[llength $loads] == 1 && [regexp {^(BUF|HB|INV)} [get_property [get_cells -of_objects $loads] ref_name]]} {
-      continue
-    }
-    insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -net $net -buffer_name port_buffer -net_name port_buffer
-    incr restored
-  }
-  puts "ports: $restored input buffers put back"
-}
