@@ -8,7 +8,7 @@ BUILD := build/flow/$(OUTLINE)
 RTL_DIR ?= rtl
 RTL_FILES := $(RTL_DIR)/lfib_pkg.sv $(filter-out $(RTL_DIR)/lfib_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 CONSTRAINTS := constraints/lfib.sdc constraints/lfib_scan.sdc
-FLOW_SETUP := flow/setup.tcl flow/config.tcl flow/port_buffers.tcl $(CONSTRAINTS)
+FLOW_SETUP := flow/setup.tcl flow/config.tcl $(CONSTRAINTS)
 
 # The narrow outline is a refit of the base: the base's final netlist with its buffers taken out, its core
 # less the refit strip, and its pins. The base's synthesized netlist stays the reference of equivalence.

@@ -2,7 +2,6 @@
 
 source flow/corners.tcl
 source flow/reports.tcl
-source flow/port_buffers.tcl
 open_stage $build/place.odb 0
 set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
 set block [ord::get_db_block]
@@ -553,7 +552,6 @@ close $report
 unset_dont_use $route(hold_cells)
 repair_timing -hold -hold_margin $tree(hold_margin) {*}$route(hold_options)
 set_dont_use $route(hold_cells)
-restore_port_buffers
 detailed_placement
 check_placement
 estimate_parasitics -placement

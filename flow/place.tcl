@@ -1,7 +1,6 @@
 # Placement: repair, legalization and the placed timing at the slow corner
 
 source flow/setup.tcl
-source flow/port_buffers.tcl
 open_stage $build/scan_stitch.odb
 set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
 
@@ -13,7 +12,6 @@ buffer_ports -inputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-restore_port_buffers
 detailed_placement
 check_placement
 

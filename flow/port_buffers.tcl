@@ -1,6 +1,7 @@
 # Input ports that drive logic straight
-# Timing repair can take a port's buffer out when it rebuilds the net behind it, so the stages that repair put
-# one back. One inverter that repair made of the buffer counts as a buffer.
+# Timing repair can take a port's buffer out when it rebuilds the net behind it, so each ECO round puts one
+# back. This is left to the ECO, because a buffer put back at placement moves every later stage of the
+# layout. One inverter that repair made of the buffer counts as a buffer.
 proc restore_port_buffers {} {
   set restored 0
   foreach port [all_inputs -no_clocks] {
