@@ -58,11 +58,11 @@ are the faults of the first review and rows E1 to E5 those of the second.
        back, context bursts) and ``collisions`` with seeds 1 and 2 (table
        writes on busy banks); the workload and latency runs at
        ``RECIRC_LANES`` 1 and 3 (``make bench-lanes``).
-     - open, as row A2: after the change to arbitration and admission (rows
-       A1 to C8) every run and seed meets its bound at 2 lanes but
-       collisions seed 3 (21 cycles for two passes); a table access now
-       goes first where it holds a recirculated pass, and otherwise takes
-       a cycle that no lookup wants
+     - closed for the runs: after the changes to arbitration and admission
+       (rows A1 to E5) every run and seed meets its bounds at 2 and 3 lanes
+       (runs 021 and 022); the derivation proves two of its terms, and the
+       others rest on the runs (*Sanglier-LFIB pipeline*, "Worst-case
+       waits"); one lane misses its throughput (row C5)
    * - R3
      - A recirculated descriptor read context 37 one cycle after an APB
        write to entry 37 was posted, and used the old label space.
@@ -224,12 +224,10 @@ are the faults of the first review and rows E1 to E5 those of the second.
        table is held whole in each macro, so both ports serve any context.
      - ``make bench-seeds`` (workload, latency and collisions, seeds 1 to
        10) and ``make bench-lanes``.
-     - open: workload, latency and collisions meet 11 and 9 on seeds 1 to
-       10 with 1.581 to 1.597 descriptors per cycle, except collisions
-       seed 3, where a burst of second passes on one bank takes 21 cycles
-       for two passes; the limit of 6 that closes it takes the workload
-       below 1.5, so the limit is 7 and the miss is listed
-       (``bench-seeds``); 1 and 3 lanes miss as well (``bench-lanes``)
+     - closed at 2 and 3 lanes with the count of rows D1 to E5: workload,
+       latency and collisions meet 11 and 9 on seeds 1 to 10 (and
+       collisions on seeds 11 to 20) with 1.580 to 1.621 descriptors per
+       cycle (run 021); one lane misses its throughput (row C5)
    * - C1
      - A recirculated pass withdrawn at cycle T on a full-row match with a
        posted label write stayed off its bank while new passes took it
@@ -242,7 +240,7 @@ are the faults of the first review and rows E1 to E5 those of the second.
      - Bench run ``collisions`` (label writes to the entry of a waiting
        recirculated pass on a busy bank), all seeds.
      - closed: no collisions seed of 1 to 10 misses in this case (bench of
-       7ed8407 on fd1bfda); the one miss, seed 3, is the burst of row A2
+       7ed8407 on fd1bfda); on 0ce3a95 every seed meets its bounds (run 021)
    * - C2
      - The context write became a read-modify-write of a row (the macro has
        no write mask). With port 0 busy in every cycle it waited for the
@@ -256,7 +254,7 @@ are the faults of the first review and rows E1 to E5 those of the second.
      - Bench run ``collisions`` (context writes during a recirculation
        stream), all seeds.
      - closed: no collisions seed of 1 to 10 misses in this case (bench of
-       7ed8407 on fd1bfda); the one miss, seed 3, is the burst of row A2
+       7ed8407 on fd1bfda); on 0ce3a95 every seed meets its bounds (run 021)
    * - C3
      - Admission counts taken a cycle earlier left two more new passes out
        of the decision, and a descriptor took 12 cycles for one pass.
@@ -288,9 +286,9 @@ are the faults of the first review and rows E1 to E5 those of the second.
      - low
      - The context limits follow min(2, ``RECIRC_LANES``) reads per cycle.
      - ``make bench-lanes`` at 1 and 3 lanes.
-     - open: with one lane the workload gives 1.463 descriptors per cycle
-       and collisions 11.00 cycles per further pass, so one lane is not
-       used (``bench-lanes``, signoff/pending)
+     - open: with one lane every latency run meets its bounds, but the
+       workload gives 1.460 descriptors per cycle, so one lane is not used
+       (``bench-lanes``, signoff/pending, run 021)
    * - C6
      - A retry pass of a recirculation lane that held the old word of a
        context being written was resolved again one cycle later and left
@@ -302,7 +300,7 @@ are the faults of the first review and rows E1 to E5 those of the second.
      - Bench run ``collisions``: a context write at 28 clk offsets of
        one-bank traffic, each one-pass result within 11 cycles.
      - closed: no collisions seed of 1 to 10 misses in this case (bench of
-       7ed8407 on fd1bfda); the one miss, seed 3, is the burst of row A2
+       7ed8407 on fd1bfda); on 0ce3a95 every seed meets its bounds (run 021)
    * - C7
      - A fresh recirculated pass that stayed in its lane while a context
        write held both ports got no read and would have looked up with
@@ -329,7 +327,7 @@ are the faults of the first review and rows E1 to E5 those of the second.
      - Bench run ``collisions``: a pass granted once the write is posted
        must show the new page.
      - closed: no collisions seed of 1 to 10 misses in this case (bench of
-       7ed8407 on fd1bfda); the one miss, seed 3, is the burst of row A2
+       7ed8407 on fd1bfda); on 0ce3a95 every seed meets its bounds (run 021)
    * - D1
      - The count of second passes by bank did not see the transfers of the
        decision's own cycle, so with a limit of 6 (and of 7 before) eight
@@ -381,7 +379,8 @@ are the faults of the first review and rows E1 to E5 those of the second.
      - Results measured again at 1, 2 and 3 lanes on the changed RTL; both
        outlines rebuilt and signed off from one ``make signoff``.
      - ``make bench-seeds``, ``make bench-lanes``, ``make signoff``.
-     - see the README for the run that closes it
+     - closed: results of run 021 in *Sanglier-LFIB pipeline*; both
+       outlines rebuilt and signed off from one ``make signoff`` (run 022)
    * - D5
      - Egress can meet three results with no cycle left in one cycle: two
        descriptors of cycle t whose first passes each wait 3 cycles and a

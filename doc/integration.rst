@@ -20,17 +20,16 @@ which gives up a full-height strip of 7.94 um off the east edge.
 ========= ===================== ===================== ==================== ==============
 Outline   Die                   Core                  Utilization          Run, commit
 ========= ===================== ===================== ==================== ==============
-Base      231.66 x 190.62 um    229.50 x 188.46 um    47.96%               016, fd1bfda
-Narrow    223.72 x 190.62 um    221.56 x 188.46 um    54.81%               019, 3330e09
+Base      231.66 x 190.62 um    229.50 x 188.46 um    47.85%               022, 844486d
+Narrow    223.72 x 190.62 um    221.56 x 188.46 um    54.68%               022, 844486d
 ========= ===================== ===================== ==================== ==============
 
 Every west and south pin has exactly the same layer and centre in both
 outlines. The east pins keep their heights, layers and order and move with
 the east edge. The macros may be placed differently in the two outlines, so
 the chip takes the abstract and GDS of the outline that it uses. Both outlines
-have passed sign-off on the same RTL (*Base outline signed off on the changed
-arbitration and admission* and *Narrow outline signed off on the frozen
-RTL*).
+have passed sign-off on the same RTL (*Both outlines signed off on the RTL
+of the third freeze*, run 022).
 
 Pins
 ----
@@ -87,6 +86,25 @@ chip's grid and the block together, since their drops add. The block's own
 share, and the part left for the chip's grid from the bumps down to the M7
 pins, are given in "Figures and estimates".
 
+Throughput
+----------
+
+The block takes up to two descriptors per cycle, and its admission logic
+lowers ``prs_ready`` whenever the descriptors in flight could otherwise break
+a latency bound, so the rate depends on the traffic. The specification's
+workload, whose labels are even over the banks in every stack entry, gives
+1.580 to 1.621 descriptors per cycle (run 021). Admission counts the bank of
+stack entry 1 for every stack of two entries or more until the first lookup
+ends, because only that lookup tells whether the packet recirculates.
+Traffic whose stacks share one label in entry 1, such as one service label
+or an explicit null under many top labels, is therefore held back even when
+no packet recirculates. With about three quarters of the stacks counting on
+one bank the workload gives 1.335 to 1.369 descriptors per cycle, and with
+every stack counting on one bank admission lets 8 descriptors through in 7
+cycles. Every run of the testbench meets the latency bounds, and the
+cases that the derivation of the bounds leaves open are listed in
+*Sanglier-LFIB pipeline*, "Worst-case waits".
+
 Clocks
 ------
 
@@ -141,15 +159,15 @@ both clocks run at 100 MHz, and chain 7 needs ``pclk`` pulsing as well.
 =============== ======= ============ ============================
 Chains          Clock   Flip-flops   ``scan_out`` against input
 =============== ======= ============ ============================
-0 to 2, 4, 5    clk     1,338 each   as shifted in
-3 and 6         clk     1,339 each   inverted
+0 to 6          clk     1,336 each   as shifted in
 7               pclk    88           as shifted in
 =============== ======= ============ ============================
 
 Every scan flip-flop drives the next one from its inverted output, so a chain
-of odd length returns its pattern inverted. The lengths are those of run 016
-(commit fd1bfda), whose scan shift simulation moved every chain on the final
-netlist without a wrong bit. The narrow outline keeps the base's chains in
+of odd length would return its pattern inverted; all eight are even. The
+lengths are those of run 022 (commit 844486d, the RTL of 0ce3a95), whose
+scan shift simulation moved every chain on both final netlists without a
+wrong bit. The narrow outline keeps the base's chains in
 the same order, so one set of patterns serves both outlines. The tester gets
 30% of each clock's period on the scan ports, which is 3.0 ns in shift and,
 on the ``clk`` chains, 266.7 ps in function. ``scan_en`` is timed
@@ -187,10 +205,10 @@ no model, so it is timed flat on the netlist, the SPEF and ``lfib_shift.sdc``.
 Figures and estimates
 ---------------------
 
-The figures come from run 019 (commit 3330e09, the RTL of fd1bfda), by the
-sign-off command and the own clock check; the base's equal those of run 016.
-The clock table below gives the base; the narrow outline's port skew at SS is
-34.4 ps, its tree slew 59.2 ps at SS and 48.6 ps at FF.
+The figures come from run 022 (commit 844486d, the RTL of 0ce3a95), by the
+sign-off command and the own clock check. The clock table below gives the
+base; the narrow outline's port skew at SS is 26.9 ps, its tree
+slew 57.9 ps at SS and 47.7 ps at FF.
 
 The kit's SRAM views are typical only. The constraints derate their delays
 and checks by 10% each way at every corner, so every timing figure on a
@@ -207,22 +225,22 @@ is the largest distance of one port register's arrival from that mean.
 ================================== ================== ================== ==========
 Figure                             SS                 FF                 Source
 ================================== ================== ================== ==========
-``clk`` insertion, port registers  338.7 ps           206.0 ps           sign-off
-``clk`` port skew, bar 44.45 ps    35.2 ps            27.4 ps            sign-off
-``clk`` at every register          343.5 to 403.4 ps  203.6 to 250.2 ps  own check
-``clk`` skew, every register       59.9 ps            46.5 ps            own check
-``clk`` at the macros              157.0 to 328.8 ps  96.9 to 194.8 ps   own check
-``pclk`` insertion, port registers 86.4 ps            49.2 ps            sign-off
-``pclk`` port skew                 1.5 ps             1.1 ps             sign-off
-Clock slew, tree pins, limit 60 ps 58.5 ps            44.4 ps            own check
+``clk`` insertion, port registers  359.5 ps           217.8 ps           sign-off
+``clk`` port skew, bar 44.45 ps    27.4 ps            17.6 ps            sign-off
+``clk`` at every register          356.8 to 412.1 ps  214.1 to 249.4 ps  own check
+``clk`` skew, every register       55.3 ps            35.3 ps            own check
+``clk`` at the macros              195.1 to 328.5 ps  120.1 to 200.8 ps  own check
+``pclk`` insertion, port registers 82.3 ps            47.4 ps            sign-off
+``pclk`` port skew                 0.8 ps             0.8 ps             sign-off
+Clock slew, tree pins, limit 60 ps 56.0 ps            48.6 ps            own check
 ================================== ================== ================== ==========
 
 ================================================= ======================= ==============
 Figure at TT, from sign-off                       Base                    Narrow
 ================================================= ======================= ==============
-Clock slew, register pins, bar 60 ps              25.4 ps                 25.7 ps       
-Static drop, VDD                                  9.20 mV, 1.31%          9.59 mV, 1.37%
-Static drop, VSS                                  7.48 mV, 1.07%          11.0 mV, 1.57%
-Left for the chip's grid, 3% less the larger drop 11.8 mV, 1.69%          10.0 mV, 1.43%
-Power of the workload run                         85.1 mW, macros 75.9 mW 85.1 mW       
+Clock slew, register pins, bar 60 ps              26.6 ps                 27.4 ps       
+Static drop, VDD                                  9.21 mV, 1.32%          9.66 mV, 1.38%
+Static drop, VSS                                  7.49 mV, 1.07%          11.8 mV, 1.69%
+Left for the chip's grid, 3% less the larger drop 11.8 mV, 1.68%          9.2 mV, 1.31% 
+Power of the workload run                         84.9 mW, macros 75.9 mW 84.9 mW       
 ================================================= ======================= ==============

@@ -78,14 +78,14 @@ lane misses the throughput (1.460 descriptors per cycle) and stays listed
 as pending, and two bursts that reasoning finds but no run reaches are
 listed as open (*Sanglier-LFIB pipeline*, "Worst-case waits").
 
-``RECIRC_LANES`` is 2. Synthesis of the frozen RTL gives 36,634 cells at 2
-lanes (run 016), and during the change it gave about 28,400 and 41,900 cells
+``RECIRC_LANES`` is 2. Synthesis of the frozen RTL gives 36,601 cells at 2
+lanes (run 022), and during the change it gave about 28,400 and 41,900 cells
 at 1 and 3 lanes. With one lane the context limits, set for one read per
 cycle, hold the workload under 1.5 descriptors per cycle, and a third lane
 meets every bound but adds no context reads to the two ports (*Sanglier-LFIB pipeline*, "Results by
 RECIRC_LANES"), so 2 is used. With scan, placement repair, the clock tree
 and port buffers, which the planned figure of about 50,000 includes, 2 lanes
-placed at 46,048 cells and routed at 52,596 at the second freeze (run 016).
+place at 45,397 cells and route at 51,657 (run 022).
 
 Memories
 --------

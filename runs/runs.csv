@@ -85,3 +85,13 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 021-admission-count/unread-count-limit8-context-stop,b75241d,final,0.6,0.0,5.2,0,0,7968.5,53006
 021-admission-count/unread-count-limit8,b75241d,final,0.2,0.0,5.2,0,0,7860.3,51657
 021-admission-count/unread-count-limit7,0ce3a95,final,-27.1,-1298.6,-0.3,0,0,8085.9,55254
+022-signoff-new-admission/base,844486d,place,41.3,0.0,10.9,0,,7177.9,45397
+022-signoff-new-admission/base,844486d,cts,-6.0,-6.0,10.0,0,,7807.8,50916
+022-signoff-new-admission/base,844486d,route,-20.9,-78.0,-2.7,0,0,7807.8,50916
+022-signoff-new-admission/base,844486d,eco,3.7,0.0,5.2,0,0,7860.3,51657
+022-signoff-new-admission/base,844486d,signoff,4.1,0.0,2.9,0,0,7860.3,51657
+022-signoff-new-admission/narrow,844486d,place,39.8,0.0,12.7,0,,7243.0,47241
+022-signoff-new-admission/narrow,844486d,cts,31.6,0.0,10.0,0,,8008.1,54536
+022-signoff-new-admission/narrow,844486d,route,-0.5,-0.5,-8.9,0,0,8008.1,54536
+022-signoff-new-admission/narrow,844486d,eco,2.4,0.0,5.1,0,0,8016.4,54670
+022-signoff-new-admission/narrow,844486d,signoff,2.7,0.0,0.3,0,0,8016.4,54670
