@@ -432,7 +432,8 @@ are the faults of the first review and rows E1 to E5 those of the second.
        case with traffic led onto the first passes' banks.
      - open, listed in the README: on seeds 1 to 3 no first pass of a burst
        transferred in four cycles waited more than 1 cycle, and the worst
-       two-pass latency was 19 cycles, so the case was not reached
+       two-pass latency was 19 cycles, so the case was not reached (run
+       021)
    * - E5
      - The assertion checked the count after the reads of its cycle, so a
        cycle where the count reached 9 and one pass was read went unseen.

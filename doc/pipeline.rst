@@ -409,8 +409,8 @@ Recirculated-pass bank wait
   bench-burst``) tries to build the case with traffic led onto the first
   passes' banks, in 160 attempts on each of seeds 1 to 3. No first pass of
   a burst transferred in four cycles waited more than 1 cycle there, and
-  the worst two-pass latency was 19 cycles, so the case is not reached and
-  stays listed. A limit of 7 keeps this burst alone within its
+  the worst two-pass latency was 19 cycles (run 021), so the case is not
+  reached and stays listed. A limit of 7 keeps this burst alone within its
   deadlines and gives the workload 1.548 to 1.597 descriptors per cycle,
   but its one base layout missed setup by 27.1 ps, on paths that the count
   does not touch (the arbiter into ``prs_ready`` and the crossbar, and the

@@ -117,6 +117,14 @@ limits (8 and 6) the workload gave 1.514, but the latency run took 21
 cycles for two passes on seed 1 (bursts on distinct contexts), so the
 limits were left as they are.
 
+The burst run added at commit cd65fc1 (``make bench-burst``, seeds 1 to 3 on
+the taken RTL) tries to build the burst of review row E4 with traffic led
+onto the first passes' banks, in 160 attempts a seed. In bursts transferred
+in four cycles no first pass waited more than 1 cycle (2 once, in a burst
+spread over six cycles), at most 4 of the 8 second passes reached the bank
+as late as the case needs, and the worst two-pass latency was 19 cycles, so
+the run passes without reaching the case.
+
 What is still open: one lane misses the throughput (1.460); the burst of
 review row E4, which a limit of 7 would keep within its bound, is not
 reached by any run; the limit of 7 was laid out once, missed setup by 27.1
