@@ -433,7 +433,9 @@ are the faults of the first review and rows E1 to E5 those of the second.
      - open, listed in the README: on seeds 1 to 3 no first pass of a burst
        transferred in four cycles waited more than 1 cycle, and the worst
        two-pass latency was 19 cycles, so the case was not reached (run
-       021)
+       021); the limit of 7 meets every bench bound and stops every
+       eight-descriptor burst, but its layouts did not close both outlines
+       (run 023)
    * - E5
      - The assertion checked the count after the reads of its cycle, so a
        cycle where the count reached 9 and one pass was read went unseen.

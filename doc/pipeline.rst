@@ -412,10 +412,14 @@ Recirculated-pass bank wait
   the worst two-pass latency was 19 cycles (run 021), so the case is not
   reached and stays listed. A limit of 7 keeps this burst alone within its
   deadlines and gives the workload 1.548 to 1.597 descriptors per cycle,
-  but its one base layout missed setup by 27.1 ps, on paths that the count
-  does not touch (the arbiter into ``prs_ready`` and the crossbar, and the
-  parser inputs), while the layout with 8 met it. It has not been closed,
-  so the limit is 8. A limit of 6 takes the workload to 1.435 to 1.469
+  but its first base layout missed setup by 27.1 ps, on paths that the
+  count does not touch (the arbiter into ``prs_ready`` and the crossbar,
+  and the parser inputs), while the layout with 8 met it. Global placement
+  had taken admission and the ingress registers to the far corner of the
+  east column there. With admission held in the west, branches of
+  ``scan_en`` and useful skew at ``prs_ready`` the base met setup in the
+  flow's report, but the narrow outline did not (run 023). It has not been
+  closed, so the limit is 8. A limit of 6 takes the workload to 1.435 to 1.469
   descriptors per cycle, under the 1.5 asked. This term therefore rests on
   the runs below. Third passes are not counted by bank, and their wait
   rests on the runs as well.

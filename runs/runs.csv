@@ -95,3 +95,11 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 022-signoff-new-admission/narrow,844486d,route,-0.5,-0.5,-8.9,0,0,8008.1,54536
 022-signoff-new-admission/narrow,844486d,eco,2.4,0.0,5.1,0,0,8016.4,54670
 022-signoff-new-admission/narrow,844486d,signoff,2.7,0.0,0.3,0,0,8016.4,54670
+023-limit7-closure/base-as-committed,bf4a606,final,-27.1,-1298.6,-0.3,0,0,8085.9,55254
+023-limit7-closure/base-region,bf4a606,final,-17.1,-447.0,5.1,0,0,8097.1,53051
+023-limit7-closure/base-region-pclk-branch,bf4a606,final,-10.3,-38.3,5.2,0,0,8098.1,53063
+023-limit7-closure/base-region-branches,bf4a606,final,-12.6,-18.9,5.2,0,0,8100.0,53074
+023-limit7-closure/base-region-branches-skew,bf4a606,final,0.9,0.0,5.1,0,0,8101.5,53099
+023-limit7-closure/narrow-region,bf4a606,final,-26.2,-725.7,5.0,0,0,8118.8,55423
+023-limit7-closure/narrow-region-branches,bf4a606,final,-53.6,-3744.9,1.2,0,0,8181.6,57026
+023-limit7-closure/narrow-region-branches-skew,bf4a606,final,-37.2,-2130.1,4.8,0,0,8223.0,57227

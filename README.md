@@ -85,6 +85,16 @@ Open items
   first-pass wait over 1 cycle in a four-cycle burst and a worst latency of
   19, run 021), and three results
   with no cycle left meeting at egress (row D5).
+- A limit of 7 on the second passes by bank, which keeps the burst of row E4
+  within its deadlines, meets every bench bound at 2 and 3 lanes (workload
+  1.548 to 1.597) but has not closed timing (run 023). Its base layout missed
+  by 27.1 ps because global placement took admission and the ingress
+  registers to the far corner of the east column, over 200 um from the
+  parser pins. A region for admission, `scan_en` branches for the clock
+  gates and pclk registers, and useful skew at `prs_ready` closed the base at
+  +0.9 ps in the flow's report, but the narrow outline ended at -37.2 ps,
+  its ECO having worsened the routed slack by 20 ps. The limit stays at 8 and
+  nothing in the committed flow holds admission in the west.
 - Traffic whose stacks share one label in entry 1 is held back by admission
   even when nothing recirculates: 1.335 to 1.369 descriptors per cycle with
   three quarters of the stacks on one bank, 8 in 7 cycles with all of them
