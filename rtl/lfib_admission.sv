@@ -56,7 +56,7 @@ module lfib_admission
   localparam int WINDOW_LIMIT = (READS == 2) ? 8 : 7;
   localparam int THIRD_LIMIT = (READS == 2) ? 6 : 5;
   localparam int WAITING_LIMIT = (READS == 2) ? 4 : 3;
-  localparam int SECOND_BANK_LIMIT = 8;
+  localparam int SECOND_BANK_LIMIT = 7;
 
   localparam int COUNT_BITS = 7;
   localparam int COMING_BITS = 4;
