@@ -2384,14 +2384,15 @@ module lfib_tb;
   // Burst: eight second passes on one bank
   //--------------------------------------------------------------------------
 
-  // Eight two-pass descriptors in four beats, every stack entry 1 on one bank
-  // and every entry 0 a context label on another bank. Their deadlines fall in
-  // the cycles 14 to 17 after the first beat's transfer, and the bank grants
-  // one pass a cycle, so the last is granted late only when all eight second
-  // passes reach the bank in cycle 11 or later. That needs first-pass waits
-  // of 3, 2, 1 and 0 cycles or more in the four beats. The traffic offered
-  // before the burst tries to hold the first passes, and the arbiter monitor's
-  // request log shows how far each attempt got.
+  // Eight two-pass descriptors offered in four beats, every stack entry 1 on
+  // one bank and every entry 0 a context label on another bank. Their
+  // deadlines would fall in the cycles 14 to 17 after the first beat's
+  // transfer, and the bank grants one pass a cycle, so with all eight second
+  // passes at the bank from cycle 11 on the last would be granted late.
+  // Admission counts at most 7 second passes on a bank, so no attempt may
+  // transfer all eight in four cycles. The traffic offered before the burst
+  // tries to hold the first passes, and the arbiter monitor's request log
+  // shows how far each attempt got.
   localparam int BURST_LEAD_KINDS = 8;
   localparam int BURST_RANDOM_ATTEMPTS = 120;
 
@@ -2648,7 +2649,10 @@ module lfib_tb;
     $display("FIGURE burst_first_wait_max %0d", burst_longest_wait);
     $display("FIGURE burst_second_late %0d", burst_best_late);
     $display("FIGURE burst_latency %0d", burst_latency_max);
-    if (burst_together == 0) fail("no burst attempt transferred its eight descriptors in four cycles");
+    if (burst_together != 0) begin
+      fail($sformatf("admission let eight second passes on one bank through in four cycles in %0d of %0d attempts",
+                     burst_together, burst_attempts));
+    end
     check_counters("burst");
   endtask
 
