@@ -17,3 +17,7 @@ set ::route(hold_options) {-hold_missed_only}
 # Extraction refuses a route that the router left with shorts (RCX-0577); the routed timing is reported
 # anyway, beside the router's violation count, and sign-off extracts afresh.
 set ::route(extract_options) {-allow_connection_faults}
+
+# On global routes, repair_timing first sizes every cell together for slack and area; -few_cells keeps it to
+# the cells of failing paths, so that the routes stay where global routing put them.
+set ::route(global_route_repair_options) {-few_cells}

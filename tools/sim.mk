@@ -33,7 +33,8 @@ VERILATOR_RUN_FLAGS := +verilator+rand+reset+2 +verilator+seed+$(TB_SEED) +veril
 POPPY_FLAGS := --top lfib_tb --threads $(TB_THREADS) --seed $(TB_SEED) $(TB_DEFINES)
 
 .PHONY: bench-verilator bench-sim bench-lanes tb-lanes-one bench-seeds bench-xstate bench-xstate-broken bench-arbiter-broken \
-  bench-due-test-fresh-broken bench-due-test-retry-broken bench-due-first-unreached bench-second-count-broken bench-burst
+  bench-due-test-fresh-broken bench-due-test-retry-broken bench-due-first-unreached bench-second-count-broken bench-burst \
+  bench-burst-limit-8
 
 # Memory models
 # The kit's models OR a write into the old word, which sign-off corrects as well, so the copies store the
@@ -234,3 +235,9 @@ bench-due-first-unreached: $(TB_MACRO_FILES)
 SECOND_COUNT_BREAK := tests/cases/admission/second_count_no_room.patch
 bench-second-count-broken: $(TB_MACRO_FILES)
 	$(call tb_broken_rtl,second_count_broken,$(SECOND_COUNT_BREAK),collisions,Assertion failed in lfib_tb.dut.u_admission.gen_second_check,the assertion on the count of second passes by bank)
+
+# The burst run on a copy of the RTL whose count of second passes by bank has a limit of 8 must fail at the
+# burst's count of eight transfers in four cycles
+SECOND_LIMIT_BREAK := tests/cases/admission/second_limit_8.patch
+bench-burst-limit-8: $(TB_MACRO_FILES)
+	$(call tb_broken_rtl,burst_limit_8,$(SECOND_LIMIT_BREAK),burst,^ERROR.*admission let eight second passes on one bank through,the burst run's count of eight transfers in four cycles)
