@@ -74,6 +74,9 @@ set scan(sync_first) {\.first(\[[0-9]+\])?\$}
 # Placement
 set place(density) 0.62
 set place(seed) 1
+# Admission's registers and the ingress registers it feeds stay in a region at the west end of the band.
+set place(admission_width) 60.0
+set place(admission_cells) {^u_admission\.|^u_ingress\.(arrive_|prs_ready|taken)}
 set place(signal_layers) M2-M7
 set place(clock_layers) M4-M7
 
@@ -93,4 +96,7 @@ if {$outline eq "narrow"} {
   # At the common pitch the last M6 strap of one net lies up to a whole pitch below the north edge, over the
   # top of the dense east column, and that net gets one more strap at the edge.
   set grid(m6_edge) 1
+  # The band is fuller than the base's, and a region 60 um wide pushed the ingress buffers and the lane heads
+  # about 30 um east; at 20 um the admission registers fill about a fifth of it.
+  set place(admission_width) 20.0
 }

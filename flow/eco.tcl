@@ -125,6 +125,120 @@ proc upsize_clock_drivers {} {
   return $sized
 }
 
+# Useful skew at registers late on their data
+# A register whose data misses by up to eco(skew_limit) ps, whose own launches have room for the delay and
+# whose data has hold to spare at FF, gets up to eco(skew_buffers) buffers ahead of its clock pin. prs_ready,
+# fed by admission logic from clock-gated registers that the tree clocks up to 100 ps later, is such a
+# register, and its path to the pin has over 100 ps to spare.
+proc skew_late_registers {} {
+  set margin [expr {$::eco(skew_margin) * 1e-12}]
+  set limit [expr {$::eco(skew_limit) * 1e-12}]
+  set master [[ord::get_db] findMaster $::eco(skew_buffer)]
+  set moved 0
+  foreach end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+    set slack [$end slack]
+    if {$slack >= 0 || $slack < -$limit} {
+      continue
+    }
+    set data [get_full_name [$end endpoint]]
+    if {![regexp {^(.*)/D$} $data -> register]} {
+      continue
+    }
+    set clock_pin [get_pins $register/CLK]
+    for {set added 0} {$added < $::eco(skew_buffers)} {incr added} {
+      set late [lindex [find_timing_paths -path_delay max -to [get_pins $data] -group_path_count 1] 0]
+      if {[$late slack] >= $margin} {
+        break
+      }
+      set launch [lindex [find_timing_paths -path_delay max -from $clock_pin -group_path_count 1] 0]
+      set hold [lindex [find_timing_paths -path_delay min -to [get_pins $data] -group_path_count 1] 0]
+      set need [expr {$margin - [$late slack]}]
+      if {[$launch slack] < $need + $margin || [$hold slack] < $need + $margin} {
+        break
+      }
+      set leaf [sta::sta_to_db_net [get_nets -of_objects $clock_pin]]
+      set held [$leaf isDoNotTouch]
+      $leaf setDoNotTouch 0
+      insert_buffer -buffer_cell [$master getName] -load_pins $clock_pin -buffer_name clock_skew -net_name clock_skew
+      $leaf setDoNotTouch $held
+      incr moved
+    }
+  }
+  foreach inst [$::block getInsts] {
+    if {[string match clock_skew* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  puts "eco: $moved clock buffers put ahead of registers late on their data"
+}
+
+set eco(skew_limit) 30
+set eco(skew_margin) 5
+set eco(skew_buffers) 3
+set eco(skew_buffer) BUFx2_ASAP7_75t_L
+
+# Scan enable branches
+# The enable is timed from the mean arrival of clk, at 30% of the period, into the clock gates, whose clock
+# comes early, and into the pclk registers under the one-period bound between the clocks. Repair builds one
+# tree for all 9,440 enables and reached some gates 10 ps late through its weak leaves, so these pins get
+# branches of their own on the port buffer's output, one buffer for the pins in each tile of the die. The
+# buffers stand by the port buffer, so that its net stays short and each drives its own wire to its tile.
+set eco(scan_enable_tile) 60.0
+set eco(scan_enable_buffer) BUFx12f_ASAP7_75t_L
+
+proc branch_scan_enable {} {
+  if {[$::block findNet scan_enable_branch_0] ne "NULL"} {
+    return
+  }
+  set port_loads [[$::block findNet $::scan(enable)] getITerms]
+  if {[llength $port_loads] != 1} {
+    error "eco: $::scan(enable) drives [llength $port_loads] pins, not its port buffer alone"
+  }
+  set port_buffer [[lindex $port_loads 0] getInst]
+  set trunk_net [[$port_buffer findITerm Y] getNet]
+  lassign [$port_buffer getLocation] trunk_x trunk_y
+  set units [$::block getDbUnitsPerMicron]
+  set tile [expr {int($::eco(scan_enable_tile) * $units)}]
+  set tiles {}
+  foreach pin [get_fanout -from [get_ports $::scan(enable)] -endpoints_only] {
+    if {![string match */SE [get_full_name $pin]]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set gate [string match ICG* [[$inst getMaster] getName]]
+    set clocks [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] {get_name $clock}]
+    if {!$gate && $clocks ne "pclk"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend tiles [expr {$x / $tile}],[expr {$y / $tile}] [list [$inst findITerm SE] $x $y]
+  }
+  if {![dict size $tiles]} {
+    error "eco: no clock gate or pclk register on $::scan(enable)"
+  }
+  set master [[ord::get_db] findMaster $::eco(scan_enable_buffer)]
+  set index 0
+  set pins 0
+  dict for {key loads} $tiles {
+    set net [odb::dbNet_create $::block scan_enable_branch_$index]
+    set buffer [odb::dbInst_create $::block $master scan_enable_branch_$index]
+    [$buffer findITerm A] connect $trunk_net
+    [$buffer findITerm Y] connect $net
+    foreach load $loads {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation $trunk_x $trunk_y
+    $buffer setPlacementStatus PLACED
+    incr index
+    incr pins [llength $loads]
+  }
+  puts "eco: $pins scan enables of clock gates and pclk registers on $index branches"
+}
+
 # Rounds
 # The first round works on the parasitics extracted after routing. The new wires of one round can break
 # limits again where they detour, so each later round extracts what the one before routed, until a round
@@ -139,6 +253,15 @@ for {set round 1} {$round <= $eco(rounds)} {incr round} {
     write_spef $build/eco.spef
     read_spef $build/eco.spef
   }
+
+  # Port budgets on these wires
+  # They count from the register nearest the tree's mean arrival, which the wires, the skew buffers and the
+  # larger drivers of the round before move.
+  foreach file $design(sdc) {
+    read_sdc $file
+  }
+  set_propagated_clock [all_clocks]
+  puts "eco: round $round starts at [slack_summary max ss]"
 
   # Cells and connections as routed
   set cells {}
@@ -160,6 +283,8 @@ for {set round 1} {$round <= $eco(rounds)} {incr round} {
     }
     set_propagated_clock [all_clocks]
   }
+  branch_scan_enable
+  skew_late_registers
   repair_design -slew_margin $eco(slew_margin)
   repair_timing -setup -setup_margin $eco(setup_margin)
   unset_dont_use $route(hold_cells)
@@ -213,10 +338,15 @@ for {set round 1} {$round <= $eco(rounds)} {incr round} {
 write_db $build/eco.odb
 
 # Routed timing
-# The database is written first: extraction drops the router's patches in OpenROAD.
+# The database is written first: extraction drops the router's patches in OpenROAD. The port budgets are read
+# again on the final tree, as sign-off reads them.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$route(extract_options)
 write_spef $build/eco.spef
 read_spef $build/eco.spef
+foreach file $design(sdc) {
+  read_sdc $file
+}
+set_propagated_clock [all_clocks]
 report_stage eco
 set summary [open $build/eco_timing.txt a]
 puts $summary "detailed route violations $violations after $rounds rounds"

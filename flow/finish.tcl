@@ -22,4 +22,10 @@ write_verilog -remove_cells [concat $route(fillers) $taps(cell)] $final/lfib.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$route(extract_options)
 write_spef $final/lfib.spef
 read_spef $final/lfib.spef
+# The port budgets count from the register nearest the tree's mean arrival, which sign-off finds on the
+# extracted wires; the stage opened without them.
+foreach file $design(sdc) {
+  read_sdc $file
+}
+set_propagated_clock [all_clocks]
 report_stage final/lfib

@@ -13,6 +13,20 @@ global_route -congestion_report_file $build/route_congestion.rpt
 estimate_parasitics -global_routing
 report_stage global_route
 
+# Setup repair on global routes
+# The estimates of placement miss the detours of global routing: one narrow layout met setup after the clock
+# tree and missed by 196 ps on its global routes. Setup is repaired on these routes, on the failing paths'
+# cells alone where the layout tool can be held to them, and the design is routed globally again around them.
+# Repair of every cell there (15,474 cells resized) and hold buffers left detailed routing six times the
+# violations to start from, and it did not converge; hold is left to the ECO.
+repair_design
+repair_timing -setup -setup_margin $route(setup_margin) {*}$route(global_route_repair_options)
+detailed_placement
+check_placement
+global_route -congestion_report_file $build/route_congestion.rpt
+estimate_parasitics -global_routing
+report_stage global_route_repaired
+
 # Antennas
 # The technology states no antenna rules, and the kit has no diode, so none is found and the router's own
 # cure in detailed routing is all there is; a violation after it stops the run.

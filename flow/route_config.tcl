@@ -30,13 +30,15 @@ set route(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t
 set route(signal_layers) M2-M7
 set route(clock_layers) M4-M7
 set route(hold_options) {}
+set route(setup_margin) 0
+set route(global_route_repair_options) {}
 set route(extract_options) {}
 set route(fillers) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ECO
 # Sign-off's extraction read hold up to 4 ps and slews up to 23% worse than the router's on the routed base,
 # so the ECO keeps that much in hand, in up to eco(rounds) rounds.
-set eco(rounds) 5
+set eco(rounds) 8
 set eco(setup_margin) 0
 set eco(hold_margin) 5
 set eco(slew_margin) 25
