@@ -190,6 +190,8 @@ proc branch_scan_enable {} {
   if {[$::block findNet scan_enable_branch_0] ne "NULL"} {
     return
   }
+  # The port needs its one buffer first: the refit's repair can leave it driving two pins.
+  restore_port_buffers
   set port_loads [[$::block findNet $::scan(enable)] getITerms]
   if {[llength $port_loads] != 1} {
     error "eco: $::scan(enable) drives [llength $port_loads] pins, not its port buffer alone"

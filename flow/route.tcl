@@ -17,8 +17,8 @@ report_stage global_route
 # The estimates of placement miss the detours of global routing: one narrow layout met setup after the clock
 # tree and missed by 196 ps on its global routes. Setup is repaired on these routes, on the failing paths'
 # cells alone where the layout tool can be held to them, and the design is routed globally again around them.
-# Repair of every cell there (15,474 cells resized) and hold buffers left detailed routing six times the
-# violations to start from, and it did not converge; hold is left to the ECO.
+# Repair of every cell there (15,474 cells of the narrow outline resized) and hold buffers left detailed
+# routing six times the violations to start from, and it did not converge; hold is left to the ECO.
 repair_design
 repair_timing -setup -setup_margin $route(setup_margin) {*}$route(global_route_repair_options)
 detailed_placement
