@@ -344,9 +344,8 @@ are the faults of the first review and rows E1 to E5 those of the second.
        collisions); ``make bench-second-count-broken``, where the
        assertion fires on a copy that leaves no room for the decision's
        own cycle.
-     - open: the count is exact and every seed meets its bounds (run 021),
-       but a limit of 8 still allows the burst of row E4, which no run
-       reaches
+     - closed: the count is exact, and with the limit of 7 that row E4
+       asked for every seed meets its bounds (runs 023 and 024)
    * - D2
      - The windows of second and third passes and the context charges miss
        the decision's own cycle too: at 2 lanes ten three-pass descriptors
@@ -426,16 +425,18 @@ are the faults of the first review and rows E1 to E5 those of the second.
        two per cycle from x + 11 to x + 14 with deadlines from x + 14 to
        x + 17, and the eighth grant falls at x + 18.
      - medium
-     - The plan gives this case. A limit of 7 would keep it within its
-       deadlines, but that RTL has not closed timing yet.
-     - Bench run ``burst`` (``make bench-burst``), which tries to build the
-       case with traffic led onto the first passes' banks.
-     - open, listed in the README: on seeds 1 to 3 no first pass of a burst
-       transferred in four cycles waited more than 1 cycle, and the worst
-       two-pass latency was 19 cycles, so the case was not reached (run
-       021); the limit of 7 meets every bench bound and stops every
-       eight-descriptor burst, but its layouts did not close both outlines
-       (run 023)
+     - The limit of the count of second passes by bank is 7, so at most
+       seven such descriptors are admitted before the first of them is
+       read, and the seventh grant falls at x + 17 at the latest. Its first
+       layouts missed setup because global placement took admission to the
+       far corner of the east column; the flow now holds admission at the
+       west end of the band (run 023).
+     - Bench run ``burst`` (``make bench-burst``), which fails if an attempt
+       transfers all eight descriptors in four cycles, and ``make
+       bench-burst-limit-8``, where it fails on the RTL with a limit of 8.
+     - closed: no attempt on seeds 1 to 3 transferred all eight, the worst
+       two-pass latency was 18 cycles (run 023), and both outlines were
+       signed off with the limit of 7 (run 024)
    * - E5
      - The assertion checked the count after the reads of its cycle, so a
        cycle where the count reached 9 and one pass was read went unseen.

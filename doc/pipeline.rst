@@ -271,7 +271,7 @@ Context charges         15     18      one charge for every later pass that a st
                                        before it is known to be final
 Second-pass window      7      8       descriptors of the last four cycles whose
                                        stack allows a second pass
-Second passes by bank   8      8       second passes that a stack allows, counted by
+Second passes by bank   7      7       second passes that a stack allows, counted by
 (one per bank)                         the bank of stack entry 1 (label bits [2:0]),
                                        from the cycle after the transfer until the
                                        first pass is read and the bank count takes
@@ -295,10 +295,10 @@ context queue term below rests on runs for that reason.
 
 The count of second passes by bank is exact instead, because every possible
 second pass is held either there or, once its first pass is read, in the
-bank count. While ``prs_ready`` is high it stops admission above 4, leaving
+bank count. While ``prs_ready`` is high it stops admission above 3, leaving
 room for two descriptors in the decision's own cycle and two in the next.
-While ``prs_ready`` is low it stops above 6. No bank therefore ever holds
-more than 8 second passes whose first pass is unread, which the RTL asserts.
+While ``prs_ready`` is low it stops above 5. No bank therefore ever holds
+more than 7 second passes whose first pass is unread, which the RTL asserts.
 A possible second pass stays in this count for about five cycles, from the
 cycle after its transfer to the read of its first pass. In the workload,
 whose labels are even over the banks in every stack entry, a bank holds
@@ -398,31 +398,30 @@ Recirculated-pass bank wait
   traffic then brought 12 second passes to one bank in seven cycles, and
   one seed of ten of the collisions run took 21 cycles for two passes.
 
-  The limit of 8 still allows a burst that can break the bound. Take two
+  A limit of 8 would still allow a burst that breaks the bound. Take two
   descriptors in each of the cycles x to x + 3, all with entry 1 on bank b,
   whose first passes on other banks each wait 3 cycles, so that their
   first grants fall at x + 5 to x + 8. Their second passes reach bank b two
   per cycle from x + 11 to x + 14, with grant deadlines from x + 14 to
   x + 17. Bank b grants one per cycle from x + 11, so the eighth grant
-  falls at x + 18, one cycle late. Whether other traffic can hold all eight
-  first passes for 3 cycles at once is not known. The burst run (``make
-  bench-burst``) tries to build the case with traffic led onto the first
-  passes' banks, in 160 attempts on each of seeds 1 to 3. No first pass of
-  a burst transferred in four cycles waited more than 1 cycle there, and
-  the worst two-pass latency was 19 cycles (run 021), so the case is not
-  reached and stays listed. A limit of 7 keeps this burst alone within its
-  deadlines and gives the workload 1.548 to 1.597 descriptors per cycle,
-  but its first base layout missed setup by 27.1 ps, on paths that the
-  count does not touch (the arbiter into ``prs_ready`` and the crossbar,
-  and the parser inputs), while the layout with 8 met it. Global placement
-  had taken admission and the ingress registers to the far corner of the
-  east column there. With admission held in the west, branches of
-  ``scan_en`` and useful skew at ``prs_ready`` the base met setup in the
-  flow's report, but the narrow outline did not (run 023). It has not been
-  closed, so the limit is 8. A limit of 6 takes the workload to 1.435 to 1.469
-  descriptors per cycle, under the 1.5 asked. This term therefore rests on
+  would fall at x + 18, one cycle late. The limit is therefore 7, which
+  admits at most seven such descriptors before the first of them is read,
+  and the seventh grant falls at x + 17 at the latest. The burst run
+  (``make bench-burst``) offers the burst after traffic led onto the first
+  passes' banks, in 160 attempts on each of seeds 1 to 3, and checks that no
+  attempt transfers all eight in four cycles; with a limit of 8 most did
+  (run 021). A limit of 6 takes the workload to 1.435 to 1.469 descriptors
+  per cycle, under the 1.5 asked. The other waits of this term (older
+  recirculated passes, new passes that lost their first cycle, label
+  writes) are not bounded together with this count, so the term rests on
   the runs below. Third passes are not counted by bank, and their wait
   rests on the runs as well.
+
+  The limit of 7 first laid out 27.1 ps short of setup, on paths that the
+  count does not touch, because global placement had taken admission and
+  the ingress registers to the far corner of the east column. The flow now
+  holds them in a region at the west end of the band and repairs on global
+  routes before detailed routing (run 023).
 
 Context queue wait
   Not proved. With two or three lanes the ports serve two reads per cycle

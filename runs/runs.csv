@@ -103,3 +103,9 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 023-limit7-closure/narrow-region,bf4a606,final,-26.2,-725.7,5.0,0,0,8118.8,55423
 023-limit7-closure/narrow-region-branches,bf4a606,final,-53.6,-3744.9,1.2,0,0,8181.6,57026
 023-limit7-closure/narrow-region-branches-skew,bf4a606,final,-37.2,-2130.1,4.8,0,0,8223.0,57227
+023-limit7-closure/base-region-branches-at-port-skew,bf4a606,final,0.7,0.0,5.2,0,0,8100.7,53091
+023-limit7-closure/base-landed-flow,bf4a606,final,1.0,0.0,5.0,0,0,8116.5,53351
+023-limit7-closure/narrow-region60-branches-at-port,bf4a606,final,-79.0,-5109.3,1.8,0,0,8105.3,55879
+023-limit7-closure/narrow-no-region,bf4a606,final,-79.5,-18345.3,-0.7,0,0,8293.1,57886
+023-limit7-closure/narrow-region20,bf4a606,final,-8.1,-8.1,5.1,0,0,8138.1,55951
+023-limit7-closure/narrow-landed-flow,bf4a606,final,4.2,0.0,4.6,0,0,8219.5,56616
