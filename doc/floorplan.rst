@@ -112,6 +112,16 @@ pins, arbitration and egress control in the middle, SEC-DED, action and
 egress in the east next to the result pins. The east column is 16.01 um wide
 in the base and 7.43 um in the narrow outline.
 
+Admission and the ingress registers it feeds (``arrive_*``, ``prs_ready``,
+``taken``) are held during global placement in a region at the west end of
+the band, from the core's west edge up to the small column's halo, 60 um
+wide in the base and 20 um in the narrow outline. Left free, global
+placement put them in the far corner of the east column in one base layout
+and at the top of the west channel in one narrow layout, 140 to 200 um from
+the parser pins, and ``prs_ready`` then missed its budget (run 023). Global
+placement keeps every other cell out of a region, so the narrow outline,
+whose band is fuller, gets the narrower one.
+
 Placed densities (standard cells without taps, over the rows that no macro
 or halo covers, after repair, from ``make regions``), for the frozen netlist
 of commit daf4e92 in both outlines (runs 012 and 014):
@@ -224,6 +234,10 @@ drop of the placed design (run 014):
 - A VSS strap on M6 runs 1 um below the north edge. At the common pitch the
   last VSS strap lies 10.6 um below that edge, and the top of the east
   column, which holds the egress pool at 77%, dropped 2.9% on VSS.
+- The admission region is 20 um wide instead of 60 um. At 60 um the ingress
+  buffers and the lane heads sat about 30 um further east than without it,
+  and the refit missed setup by 79 ps; at 20 um, before the flow repaired on
+  global routes, it missed by 8.1 ps on one clock gate's enable (run 023).
 
 Everywhere else the narrow outline keeps the base's grid, so its M5 straps
 still stand 2.7 um apart in the band, the channels and the east column.

@@ -456,7 +456,8 @@ Results by ``RECIRC_LANES``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below come from the project testbench on the RTL with the
-count of second passes by bank described above (run 021). At 2 lanes they
+count of second passes by bank and its limit of 7 described above (run
+023). At 2 lanes they
 cover seeds 1 to 10 of the workload, latency and collisions runs (``make
 bench-seeds``); at 1 and 3 lanes they come from one seed of each run
 (``make bench-lanes``). The latency run holds the directed cases: every
@@ -471,7 +472,7 @@ pass on their bank.
 ======================================== =============== =============== ===============
 Run (bound)                              1 lane          2 lanes         3 lanes
 ======================================== =============== =============== ===============
-Workload, descriptors per cycle (1.5)    1.460           1.580 to 1.621  1.617
+Workload, descriptors per cycle (1.5)    1.482           1.548 to 1.597  1.585
 Workload, one pass (11)                  10              10 to 11        11
 Workload, per further pass (9)           8.00            7.00 to 8.00    8.00
 Latency, one pass (11)                   11              11              11
@@ -484,13 +485,14 @@ Seeds within every bound                 1 of 1          10 of 10        1 of 1
 At 2 and 3 lanes every run meets its bounds with more than 1.5 descriptors
 per cycle. One lane meets the latency bounds but not the throughput: with
 one recirculation lane the context limits are set for one read per cycle,
-and they hold the workload at 1.460 descriptors per cycle. In its 2000
-cycles admission stops in 441, on the context charges (161 cycles), the
-count of passes on their way (141), the third-pass window (139), the
-second-pass window (101) and the waiting reads (54), often several at once.
-With the two windows at their 2-lane limits one lane gives 1.514, but the
-latency run then takes 21 cycles for two passes, so the windows stay (run
-021). ``RECIRC_LANES`` = 2 is used.
+and they hold the workload at 1.482 descriptors per cycle (1.460 with the
+limit of 8). With the limit of 8, admission stopped in 441 of the run's 2000
+cycles, on the context charges (161 cycles), the count of passes on their
+way (141), the third-pass window (139), the second-pass window (101) and
+the waiting reads (54), often several at once, and with the two windows at
+their 2-lane limits one lane gave 1.514, but the latency run then took 21
+cycles for two passes, so the windows stay (run 021). ``RECIRC_LANES`` = 2
+is used.
 
 Before this count, with the window of the last four cycles and a limit of
 7, collisions seed 3 took 21 cycles for two passes on the bench of that time

@@ -73,20 +73,20 @@ Worst setup slack at SS by stage and worst hold slack at FF at the end, from
 the flow's reports (ps). "Global route" is the slack on global routes before
 and after the repair that the later trials add there.
 
-================================================ ======= ======= ============ ======= ======= ======= =======
-Flow                                             place   clock   global route route   ECO     final   hold,
-                                                         tree                                         FF
-================================================ ======= ======= ============ ======= ======= ======= =======
-as at bf4a606                                    -28.3   -27.1               -47.1   -27.1   -27.1   -0.3
-admission region, 60 um                          -26.4   +1.6    -109.3      -31.8   -14.5   -17.1   +5.1
-region, enable branch to the pclk registers      same    same                same    -9.8    -10.3   +5.2
-region, enable branches, one at each tile        same    same                same    -12.6   -12.6   +5.2
-as above, useful skew                            same    same                same    +0.9    +0.9    +5.1
-branch buffers at the port buffer                same    same                same    +0.7    +0.7    +5.2
-repair on global routes, incremental             same    same    -109.3/-4.9 +2.8    +4.2    -4.5    +5.3
-port budgets read again in the ECO, 8 rounds     same    same    same        same    +4.2    +4.2    +5.3
-repair on failing paths' cells, full reroute     same    same    -109.3/-64.5 -15.5  +1.0    +1.0    +5.0
-================================================ ======= ======= ============ ======= ======= ======= =======
+============================================ ===== ===== ============ ===== ===== ===== =====
+Flow                                         place clock global route route ECO   final hold,
+                                                   tree                                 FF
+============================================ ===== ===== ============ ===== ===== ===== =====
+as at bf4a606                                -28.3 -27.1              -47.1 -27.1 -27.1 -0.3
+admission region, 60 um                      -26.4 +1.6  -109.3       -31.8 -14.5 -17.1 +5.1
+region, enable branch to the pclk registers  same  same               same  -9.8  -10.3 +5.2
+region, enable branches, one at each tile    same  same               same  -12.6 -12.6 +5.2
+as above, useful skew                        same  same               same  +0.9  +0.9  +5.1
+branch buffers at the port buffer            same  same               same  +0.7  +0.7  +5.2
+repair on global routes, incremental         same  same  -109.3/-4.9  +2.8  +4.2  -4.5  +5.3
+port budgets read again in the ECO, 8 rounds same  same  same         same  +4.2  +4.2  +5.3
+repair on failing paths' cells, full reroute same  same  -109.3/-64.5 -15.5 +1.0  +1.0  +5.0
+============================================ ===== ===== ============ ===== ===== ===== =====
 
 ``same``: the stage gave the figure of the row above. The clock tree and
 routing stages ran again at 6 threads for the fourth row and gave the
@@ -137,19 +137,19 @@ figures of 8. The last row is the flow as landed.
 Trials, narrow outline
 ----------------------
 
-==================================================== ======= ======= ============ ======= ======= ======= =======
-Flow (base it was refitted from)                     place   clock   global route route   ECO     final   hold,
-                                                             tree                                         FF
-==================================================== ======= ======= ============ ======= ======= ======= =======
-region 60 um (base with region, -17.1)               -11.1   -11.1               -30.1   -26.2   -26.2   +5.0
-region, branches (base with branches, -12.6)         -60.3   -6.1                -77.7   -53.6   -53.6   +1.2
-region, branches, skew (base at +0.9)                -65.7   +9.9                -17.3   -37.2   -37.2   +4.8
-region 60 um, branches at the port (base at +0.7)    -9.3    +1.6                -115.1  -79.0   -79.0   +1.8
-no region (base at +0.7)                             -35.9   -58.4               -131.1  -79.5   -79.5   -0.7
-region 20 um (base at +0.7)                          +20.8   +17.5               -30.7   -8.1    -8.1    +5.1
-region 20 um, incremental repair (base at +4.2)      -49.7   +1.2    -127.5/-6.8 stopped
-region 20 um, landed flow (base at +1.0)             +9.5    +5.0    -150.6/-15.4 +12.4  ...     ...     ...
-==================================================== ======= ======= ============ ======= ======= ======= =======
+================================================= ===== ===== ============ ======= ===== ===== =====
+Flow (base it was refitted from)                  place clock global route route   ECO   final hold,
+                                                        tree                                   FF
+================================================= ===== ===== ============ ======= ===== ===== =====
+region 60 um (base with region, -17.1)            -11.1 -11.1              -30.1   -26.2 -26.2 +5.0
+region, branches (base with branches, -12.6)      -60.3 -6.1               -77.7   -53.6 -53.6 +1.2
+region, branches, skew (base at +0.9)             -65.7 +9.9               -17.3   -37.2 -37.2 +4.8
+region 60 um, branches at the port (base at +0.7) -9.3  +1.6               -115.1  -79.0 -79.0 +1.8
+no region (base at +0.7)                          -35.9 -58.4              -131.1  -79.5 -79.5 -0.7
+region 20 um (base at +0.7)                       +20.8 +17.5              -30.7   -8.1  -8.1  +5.1
+region 20 um, incremental repair (base at +4.2)   -49.7 +1.2  -127.5/-6.8  stopped
+region 20 um, landed flow (base at +1.0)          +9.5  +5.0  -150.6/-15.4 +12.4   +4.2  +4.2  +4.6
+================================================= ===== ===== ============ ======= ===== ===== =====
 
 - The narrow ECO of the third row made the routed design worse: each of its
   five rounds took up the wires of about 3,000 nets, split or upsized clock
