@@ -223,9 +223,11 @@ proc branch_scan_enable {} {
   set master [[ord::get_db] findMaster $::eco(scan_enable_buffer)]
   set index 0
   set pins 0
+  # A net and a cell of one name left the net without parasitics in sign-off's reading, so the buffers and
+  # their nets are named apart.
   dict for {key loads} $tiles {
     set net [odb::dbNet_create $::block scan_enable_branch_$index]
-    set buffer [odb::dbInst_create $::block $master scan_enable_branch_$index]
+    set buffer [odb::dbInst_create $::block $master scan_enable_buffer_$index]
     [$buffer findITerm A] connect $trunk_net
     [$buffer findITerm Y] connect $net
     foreach load $loads {
