@@ -41,4 +41,9 @@ set route(fillers) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
 set eco(rounds) 8
 set eco(setup_margin) 0
 set eco(hold_margin) 5
+# The narrow refit's routes read hold 7 ps worse at sign-off than in its ECO (-2.4 ps on scan paths at FF, run
+# 024), so its ECO keeps 10 ps in hand.
+if {$outline eq "narrow"} {
+  set eco(hold_margin) 10
+}
 set eco(slew_margin) 25
