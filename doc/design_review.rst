@@ -370,7 +370,7 @@ are the faults of the first review and rows E1 to E5 those of the second.
      - closed as stated: with the count taken, the workload with label 0
        below the looked-up entry gives 1.335 to 1.369 descriptors per
        cycle, against 1.581 to 1.597 with the old window (runs 019 and
-       021)
+       021), and 1.209 to 1.235 with the limit of 7 (run 023)
    * - D4
      - The plan's results described the RTL before the change, and the
        change reopens both signed-off outlines.
@@ -434,9 +434,11 @@ are the faults of the first review and rows E1 to E5 those of the second.
      - Bench run ``burst`` (``make bench-burst``), which fails if an attempt
        transfers all eight descriptors in four cycles, and ``make
        bench-burst-limit-8``, where it fails on the RTL with a limit of 8.
-     - closed: no attempt on seeds 1 to 3 transferred all eight, the worst
-       two-pass latency was 18 cycles (run 023), and both outlines were
-       signed off with the limit of 7 (run 024)
+     - closed: no attempt on seeds 1 to 3 transferred all eight and the
+       worst two-pass latency was 18 cycles (runs 023 and 024); the base
+       outline is signed off with the limit of 7, and the narrow refit
+       misses setup by 8.5 ps on two parser inputs (run 024, listed in the
+       README)
    * - E5
      - The assertion checked the count after the reads of its cycle, so a
        cycle where the count reached 9 and one pass was read went unseen.

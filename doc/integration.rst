@@ -20,16 +20,17 @@ which gives up a full-height strip of 7.94 um off the east edge.
 ========= ===================== ===================== ==================== ==============
 Outline   Die                   Core                  Utilization          Run, commit
 ========= ===================== ===================== ==================== ==============
-Base      231.66 x 190.62 um    229.50 x 188.46 um    47.85%               022, 844486d
-Narrow    223.72 x 190.62 um    221.56 x 188.46 um    54.68%               022, 844486d
+Base      231.66 x 190.62 um    229.50 x 188.46 um    47.89%               024, 86ba9b6
+Narrow    223.72 x 190.62 um    221.56 x 188.46 um    54.73%               024, 86ba9b6
 ========= ===================== ===================== ==================== ==============
 
 Every west and south pin has exactly the same layer and centre in both
 outlines. The east pins keep their heights, layers and order and move with
 the east edge. The macros may be placed differently in the two outlines, so
-the chip takes the abstract and GDS of the outline that it uses. Both outlines
-have passed sign-off on the same RTL (*Both outlines signed off on the RTL
-of the third freeze*, run 022).
+the chip takes the abstract and GDS of the outline that it uses. On the RTL
+of the fourth freeze the base outline has passed sign-off, and the narrow
+outline misses setup by 8.5 ps and the port skew bar (run 024); on the RTL
+of the third freeze both passed (run 022).
 
 Pins
 ----
@@ -93,15 +94,15 @@ The block takes up to two descriptors per cycle, and its admission logic
 lowers ``prs_ready`` whenever the descriptors in flight could otherwise break
 a latency bound, so the rate depends on the traffic. The specification's
 workload, whose labels are even over the banks in every stack entry, gives
-1.580 to 1.621 descriptors per cycle (run 021). Admission counts the bank of
+1.548 to 1.597 descriptors per cycle (run 023). Admission counts the bank of
 stack entry 1 for every stack of two entries or more until the first lookup
 ends, because only that lookup tells whether the packet recirculates.
 Traffic whose stacks share one label in entry 1, such as one service label
 or an explicit null under many top labels, is therefore held back even when
 no packet recirculates. With about three quarters of the stacks counting on
-one bank the workload gives 1.335 to 1.369 descriptors per cycle, and with
-every stack counting on one bank admission lets 8 descriptors through in 7
-cycles. Every run of the testbench meets the latency bounds, and the
+one bank the workload gives 1.209 to 1.235 descriptors per cycle (run 023),
+and with every stack counting on one bank the count lets about one
+descriptor through per cycle, by reasoning; that case was not run. Every run of the testbench meets the latency bounds, and the
 cases that the derivation of the bounds leaves open are listed in
 *Sanglier-LFIB pipeline*, "Worst-case waits".
 
@@ -165,7 +166,7 @@ Chains          Clock   Flip-flops   ``scan_out`` against input
 
 Every scan flip-flop drives the next one from its inverted output, so a chain
 of odd length would return its pattern inverted; all eight are even. The
-lengths are those of run 022 (commit 844486d, the RTL of 0ce3a95), whose
+lengths are those of run 024 (commit 86ba9b6, the RTL of 985d1f4), whose
 scan shift simulation moved every chain on both final netlists without a
 wrong bit. The narrow outline keeps the base's chains in
 the same order, so one set of patterns serves both outlines. The tester gets
@@ -205,10 +206,13 @@ no model, so it is timed flat on the netlist, the SPEF and ``lfib_shift.sdc``.
 Figures and estimates
 ---------------------
 
-The figures come from run 022 (commit 844486d, the RTL of 0ce3a95), by the
+The figures come from run 024 (commit 86ba9b6, the RTL of 985d1f4), by the
 sign-off command and the own clock check. The clock table below gives the
-base; the narrow outline's port skew at SS is 26.9 ps, its tree
-slew 57.9 ps at SS and 47.7 ps at FF.
+base. The narrow outline of run 024 misses the port skew bar (193.4 ps at SS)
+and the clock slew limit at one gated egress clock, which its ECO chained
+five buffers on, so its clock figures are not given here. Port skew at SS is largest at ``prs_ready``,
+whose clock the ECO delays by two buffers so that the admission logic
+behind it meets setup (run 023).
 
 The kit's SRAM views are typical only. The constraints derate their delays
 and checks by 10% each way at every corner, so every timing figure on a
@@ -225,22 +229,22 @@ is the largest distance of one port register's arrival from that mean.
 ================================== ================== ================== ==========
 Figure                             SS                 FF                 Source
 ================================== ================== ================== ==========
-``clk`` insertion, port registers  359.5 ps           217.8 ps           sign-off
-``clk`` port skew, bar 44.45 ps    27.4 ps            17.6 ps            sign-off
-``clk`` at every register          356.8 to 412.1 ps  214.1 to 249.4 ps  own check
-``clk`` skew, every register       55.3 ps            35.3 ps            own check
-``clk`` at the macros              195.1 to 328.5 ps  120.1 to 200.8 ps  own check
-``pclk`` insertion, port registers 82.3 ps            47.4 ps            sign-off
-``pclk`` port skew                 0.8 ps             0.8 ps             sign-off
-Clock slew, tree pins, limit 60 ps 56.0 ps            48.6 ps            own check
+``clk`` insertion, port registers  358.7 ps           218.1 ps           sign-off
+``clk`` port skew, bar 44.45 ps    33.5 ps            20.4 ps            sign-off
+``clk`` at every register          365.4 to 424.5 ps  217.8 to 256.0 ps  own check
+``clk`` skew, every register       59.1 ps            38.2 ps            own check
+``clk`` at the macros              189.6 to 370.5 ps  108.8 to 224.9 ps  own check
+``pclk`` insertion, port registers 85.0 ps            49.2 ps            sign-off
+``pclk`` port skew                 1.1 ps             0.6 ps             sign-off
+Clock slew, tree pins, limit 60 ps 53.8 ps            46.5 ps            own check
 ================================== ================== ================== ==========
 
-================================================= ======================= ==============
+================================================= ======================= =======================
 Figure at TT, from sign-off                       Base                    Narrow
-================================================= ======================= ==============
-Clock slew, register pins, bar 60 ps              26.6 ps                 27.4 ps       
-Static drop, VDD                                  9.21 mV, 1.32%          9.66 mV, 1.38%
-Static drop, VSS                                  7.49 mV, 1.07%          11.8 mV, 1.69%
-Left for the chip's grid, 3% less the larger drop 11.8 mV, 1.68%          9.2 mV, 1.31% 
-Power of the workload run                         84.9 mW, macros 75.9 mW 84.9 mW       
-================================================= ======================= ==============
+================================================= ======================= =======================
+Clock slew, register pins, bar 60 ps              28.7 ps                 30.1 ps
+Static drop, VDD                                  9.20 mV, 1.31%          9.62 mV, 1.37%
+Static drop, VSS                                  7.49 mV, 1.07%          7.92 mV, 1.13%
+Left for the chip's grid, 3% less the larger drop 11.8 mV, 1.69%          11.4 mV, 1.63%
+Power of the workload run                         85.9 mW, macros 75.9 mW 85.6 mW, macros 75.9 mW
+================================================= ======================= =======================

@@ -304,11 +304,12 @@ cycle after its transfer to the read of its first pass. In the workload,
 whose labels are even over the banks in every stack entry, a bank holds
 about one such pass, and the count stops admission in few cycles. Traffic
 whose stacks carry one label in entry 1 is held back, even when no pass
-recirculates: with every stack counted on one bank the count lets 8
-descriptors through in 7 cycles (1.14 per cycle), and the workload with
-label 0 in every entry below the one looked up, which counts about three
-quarters of its stacks on bank 0, gives 1.335 to 1.369 descriptors per cycle
-(1.581 to 1.597 with the old window).
+recirculates: with every stack counted on one bank the count lets 7
+descriptors through in about 7 cycles (by reasoning, not run), and the workload with label 0 in
+every entry below the one looked up, which counts about three quarters of
+its stacks on bank 0, gives 1.209 to 1.235 descriptors per cycle on seeds 1
+to 5 (run 023; 1.335 to 1.369 with the limit of 8, and 1.581 to 1.597 with
+the old window).
 
 A pass is known to be final when it holds an exception or when the op bits of
 its raw read word are pop, swap, push or 7. These differ from the context op

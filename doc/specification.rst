@@ -51,19 +51,22 @@ level. The outline joins them once the RTL is frozen.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen for the third time, at its state of commit 0ce3a95. The
+The RTL is frozen for the fourth time, at its state of commit 985d1f4. The
 first freeze, at commit fd491ee, ended because the project's own latency
 checks failed and the bank arbiter gave the usual conflict to the new pass;
 the change that followed (bank arbitration, admission and the context
 table) was reviewed before its RTL was written. The second, at commit
 fd1bfda, ended because one collisions seed still missed its bound, and its
 review showed that the count of second passes by bank missed passes; the
-count was replaced. The reasons and review findings of both changes stand
-in *Sanglier-LFIB design review*. A later RTL change needs a reason from a
+count was replaced. The third, at commit 0ce3a95, ended because its review
+found a burst that the count's limit of 8 still let through (row E4); the
+limit became 7, which its review had named as the fix and whose layout the
+flow then had to be made to close (runs 023 and 024). The reasons and
+review findings of these changes stand in *Sanglier-LFIB design review*. A later RTL change needs a reason from a
 report, a review finding or a failing test, and its commit names that
 reason. The base outline that the frozen netlist gives at 48%, and that
 joins the limits as the goal on the die area, is the same as at the second
-freeze (runs 016 and 021):
+and third freezes (runs 016, 021 and 024):
 
 ============ ==================== ==============
 Outline      Width x height       Area
@@ -74,18 +77,18 @@ Core         229.50 x 188.46 um   43,251.6 um2
 
 The core sits 1.08 um inside the die on every side. Every run and seed of
 the testbench meets the latency bounds at 2 and 3 lanes. One recirculation
-lane misses the throughput (1.460 descriptors per cycle) and stays listed
-as pending, and two bursts that reasoning finds but no run reaches are
+lane misses the throughput (1.482 descriptors per cycle) and stays listed
+as pending, and a case at egress that reasoning finds but no run reaches is
 listed as open (*Sanglier-LFIB pipeline*, "Worst-case waits").
 
-``RECIRC_LANES`` is 2. Synthesis of the frozen RTL gives 36,601 cells at 2
-lanes (run 022), and during the change it gave about 28,400 and 41,900 cells
+``RECIRC_LANES`` is 2. Synthesis of the frozen RTL gives 36,518 cells at 2
+lanes (run 024), and during the change it gave about 28,400 and 41,900 cells
 at 1 and 3 lanes. With one lane the context limits, set for one read per
 cycle, hold the workload under 1.5 descriptors per cycle, and a third lane
 meets every bound but adds no context reads to the two ports (*Sanglier-LFIB pipeline*, "Results by
 RECIRC_LANES"), so 2 is used. With scan, placement repair, the clock tree
 and port buffers, which the planned figure of about 50,000 includes, 2 lanes
-place at 45,397 cells and route at 51,657 (run 022).
+place at 46,109 cells and route at 53,351 (run 024).
 
 Memories
 --------

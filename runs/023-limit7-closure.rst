@@ -9,8 +9,9 @@ keeps that burst out (*Sanglier-LFIB pipeline*, "Recirculated-pass bank
 wait"). Its one layout in run 021 missed setup by 27.1 ps on paths that the
 count does not touch, so the limit had stayed at 8. This run found the cause
 of that miss, changed the flow where the layouts showed faults, and closed
-both outlines with the limit of 7 in the flow's reports. Run 024 signs them
-off.
+both outlines with the limit of 7 in the flow's reports. In run 024 the
+sign-off command passes the base, and the narrow refit misses setup by
+8.5 ps on two parser inputs.
 
 All layouts were built in scratch trees from commit bf4a606 with the RTL
 patch ``runs/021-admission-count/unread_count_limit7.patch`` and the flow
@@ -176,5 +177,12 @@ the scan enable's timed pins their own branches, follows the port budgets
 on the routed wires, and can delay a register's clock where its launches
 have room.
 
-Not run here: ``signoff`` on any of these layouts and the own checks on
-them, which run 024 does on the landed flow.
+One more narrow trial, on the landed flow with 10 ps of hold in hand, kept
+10 ps of setup in hand in its ECO as well, since the refit's routes had read
+12 ps worse at sign-off than in the ECO on one parser input. Its rounds
+then rerouted 400 to 900 nets each, setup at their starts swung between
++0.3 and +10.8 ps, and it ended at -13.2 ps, so that setting was not taken.
+
+Not run here: ``signoff`` in full on any of these layouts and the own checks
+on them, which run 024 does on the landed flow. ``signoff run --only`` read
+the parasitics of one base layout and the slack of one narrow layout.
