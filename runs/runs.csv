@@ -109,3 +109,13 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 023-limit7-closure/narrow-no-region,bf4a606,final,-79.5,-18345.3,-0.7,0,0,8293.1,57886
 023-limit7-closure/narrow-region20,bf4a606,final,-8.1,-8.1,5.1,0,0,8138.1,55951
 023-limit7-closure/narrow-landed-flow,bf4a606,final,4.2,0.0,4.6,0,0,8219.5,56616
+024-signoff-fourth-freeze/base,86ba9b6,place,-26.4,-410.6,10.9,0,,7207.5,46109
+024-signoff-fourth-freeze/base,86ba9b6,cts,1.6,0.0,10.0,0,,8060.6,52476
+024-signoff-fourth-freeze/base,86ba9b6,route,-15.5,-285.2,-4.3,0,0,8101.3,53124
+024-signoff-fourth-freeze/base,86ba9b6,eco,1.0,0.0,5.0,0,0,8116.5,53351
+024-signoff-fourth-freeze/base,86ba9b6,signoff,6.5,0.0,3.7,0,0,8116.5,53351
+024-signoff-fourth-freeze/narrow,86ba9b6,place,9.5,0.0,11.1,0,,7336.8,48119
+024-signoff-fourth-freeze/narrow,86ba9b6,cts,5.0,0.0,9.9,0,,8132.0,55660
+024-signoff-fourth-freeze/narrow,86ba9b6,route,12.4,0.0,-3.8,0,0,8172.7,55989
+024-signoff-fourth-freeze/narrow,86ba9b6,eco,1.3,0.0,9.2,0,0,8255.3,57211
+024-signoff-fourth-freeze/narrow,86ba9b6,signoff,-8.5,-12.5,2.1,0,0,8255.3,57211
