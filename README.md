@@ -42,9 +42,8 @@ Figures name the commit and the run that made them. Runs are recorded in
 `runs/` (table `runs/runs.csv`, sign-off figures in `runs/signoff.csv`);
 "CI" is `make ci` on a clean clone. Run 024 is one `make signoff` on a clean
 clone of commit 86ba9b6, which rebuilt both outlines on the frozen RTL of
-985d1f4 and recorded their figures. Bench figures at other seeds and lane
-counts are from run 023 on the same RTL. Narrow figures from run 022 (the
-RTL of 0ce3a95, limit of 8) are marked as such.
+985d1f4, recorded their figures and ran the bench steps at other seeds and
+lane counts.
 
 | Target | Specification | Base outline | Narrow outline |
 |---|---|---|---|
