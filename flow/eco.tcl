@@ -22,41 +22,88 @@ proc placing {inst} {
 
 # Clock slew
 # Repair leaves clock nets alone, and the tree's cells are held, so the driver of each clock net that the timer
-# finds over the clock path slew limit is taken to the next larger of the tree's buffers, once a round.
+# finds over the clock path slew limit is taken to the next larger of the tree's buffers, once a round. A larger
+# buffer loads its own driver more: where that puts the driver's net over the limit, as a one-size clock gate
+# ahead of a tree's root was in the narrow refit's run 024, the size is taken back and the net is split instead.
 set clock_buffers {BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+set eco(clock_move) 2.0
 
-# Where the largest driver still misses the limit, the wire sets the edge. The loads farther from the driver
-# than the median then get a buffer of their own at their centre, which halves the wire that each drives.
-proc split_clock_net {driver cell} {
+# Clock pins over the slew limit, as {pin limit} pairs
+proc clock_slew_misses {} {
+  with_output_to_variable report {report_check_types -max_slew -violators -no_line_splits}
+  set misses [regexp -all -inline -line {^(\S+)\s+(\S+)\s+\S+\s+\S+ \(VIOLATED\)$} $report]
+  if {[llength $misses] / 3 != [regexp -all {\(VIOLATED\)} $report]} {
+    error "eco: lines of the slew report that were not read"
+  }
+  set found {}
+  foreach {- name limit} $misses {
+    if {[llength [get_ports -quiet $name]]} {
+      continue
+    }
+    set pin [get_pins $name]
+    if {[llength [get_property $pin clocks]]} {
+      lappend found $name $limit
+    }
+  }
+  return $found
+}
+
+proc pin_centre {pin} {
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Where the largest driver still misses the limit, the wire sets the edge. A buffer then goes halfway from the
+# driver to the load that misses by most, and takes the loads nearer to it than to the driver, which halves the
+# wire that each drives. A net is split once in an ECO, and a net that a split buffer drives is not split
+# again: in run 024 each round split the same net anew, chaining five buffers ahead of 58 registers, 193 ps
+# late against the port skew bar. A miss left so stays in the report and fails sign-off.
+proc split_clock_net {driver cell misses} {
   set output [get_pins -of_objects $cell -filter "direction == output"]
   set net [get_nets -of_objects $output]
-  set box [$driver getBBox]
-  set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set loads {}
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $pin]
-  }
-  if {[llength $loads] < 2} {
+  set net_name [get_full_name $net]
+  if {[string match clock_split* [$driver getName]] || [dict exists $::split_nets $net_name]} {
     return 0
   }
-  set loads [lsort -real -index 0 $loads]
-  set far [lrange $loads [expr {[llength $loads] / 2}] end]
+  lassign [pin_centre $output] driver_x driver_y
+  set worst {}
+  set worst_slew -1
+  foreach pin $misses {
+    set slew [get_property [get_pins $pin] slew_max]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst $pin
+    }
+  }
+  lassign [pin_centre [get_pins $worst]] far_x far_y
+  set mid_x [expr {($driver_x + $far_x) / 2}]
+  set mid_y [expr {($driver_y + $far_y) / 2}]
+  set moved {}
+  set total 0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    incr total
+    lassign [pin_centre $pin] x y
+    if {abs($x - $mid_x) + abs($y - $mid_y) < abs($x - $driver_x) + abs($y - $driver_y)} {
+      lappend moved $pin
+    }
+  }
+  if {![llength $moved] || [llength $moved] == $total} {
+    return 0
+  }
   set units [$::block getDbUnitsPerMicron]
-  set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far] / double($units)}]
-  set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far] / double($units)}]
   set flavour [regsub {^BUFx\d+f?} [[$driver getMaster] getName] {}]
+  if {![regexp {^_ASAP7_75t_\w+$} $flavour]} {
+    set flavour _ASAP7_75t_L
+  }
 
   # The tree's cells are held, so the net's cells are freed for the edit and held again after it
   set held [lmap pin [get_pins -of_objects $net] {sta::sta_to_db_inst [get_cells -of_objects $pin]}]
   foreach inst $held {
     $inst setDoNotTouch 0
   }
-  insert_buffer -buffer_cell BUFx16f$flavour -load_pins [lmap load $far {lindex $load 3}] \
-    -location [list $x $y] -buffer_name clock_split -net_name clock_split
+  insert_buffer -buffer_cell BUFx16f$flavour -load_pins $moved \
+    -location [list [expr {$mid_x / double($units)}] [expr {$mid_y / double($units)}]] \
+    -buffer_name clock_split -net_name clock_split
   foreach inst [$::block getInsts] {
     if {[string match clock_split* [$inst getName]]} {
       lappend held $inst
@@ -65,35 +112,29 @@ proc split_clock_net {driver cell} {
   foreach inst $held {
     $inst setDoNotTouch 1
   }
-  puts [format "eco: %s split, %d of %d loads behind a buffer at (%.1f, %.1f)" [get_full_name $net] \
-    [llength $far] [llength $loads] $x $y]
+  dict set ::split_nets $net_name 1
+  puts [format "eco: %s split, %d of %d loads behind a buffer halfway to %s at (%.1f, %.1f)" $net_name \
+    [llength $moved] $total $worst [expr {$mid_x / double($units)}] [expr {$mid_y / double($units)}]]
   return 1
 }
+set split_nets {}
+
 proc upsize_clock_drivers {} {
-  with_output_to_variable report {report_check_types -max_slew -violators -no_line_splits}
+  set misses [clock_slew_misses]
   set drivers {}
   set stuck {}
-  set misses [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $report]
-  if {[llength $misses] / 2 != [regexp -all {\(VIOLATED\)} $report]} {
-    error "eco: lines of the slew report that were not read"
-  }
-  foreach {- name} $misses {
-    if {[llength [get_ports -quiet $name]]} {
-      continue
-    }
+  foreach {name limit} $misses {
     set pin [get_pins $name]
-    if {![llength [get_property $pin clocks]]} {
-      continue
-    }
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     if {![llength $driver]} {
       lappend stuck $name
       continue
     }
-    dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_cells -of_objects $driver]
+    dict lappend drivers [get_full_name [get_cells -of_objects $driver]] $name
   }
   set sized 0
-  dict for {name cell} $drivers {
+  dict for {name pins} $drivers {
+    set cell [get_cells $name]
     set inst [sta::sta_to_db_inst $cell]
     set master [[$inst getMaster] getName]
     set larger {}
@@ -105,36 +146,78 @@ proc upsize_clock_drivers {} {
         }
       }
     }
-    if {$larger eq {}} {
-      if {[split_clock_net $inst $cell]} {
-        incr sized
-      } else {
-        lappend stuck "$name ($master)"
+    if {$larger ne {}} {
+      # The larger cell is placed at once. Where it has no room at its place, legalizing took it 20 um off its
+      # driver in the narrow refit (run 024), and the driver's net missed the limit by 40 ps; it then keeps its
+      # size. The larger input must also leave the driver's own net within the limit, with the repair's slew
+      # margin in hand for the wires that the round's routing changes.
+      lassign [$inst getLocation] x y
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster $larger]
+      detailed_placement
+      lassign [$inst getLocation] new_x new_y
+      set moved [expr {(abs($new_x - $x) + abs($new_y - $y)) / double([$::block getDbUnitsPerMicron])}]
+      set bound [expr {[dict get $misses [lindex $pins 0]] * (1 - $::eco(slew_margin) / 100.0)}]
+      set slew [get_property [get_pins $name/A] slew_max]
+      if {$moved > $::eco(clock_move) || $slew > $bound} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        $inst setLocation $x $y
+        puts [format "eco: %s kept at %s, as %s would stand %.1f um away with %s/A at %.1f ps" \
+          $name $master $larger $moved $name $slew]
+        set larger {}
       }
-      continue
+      $inst setDoNotTouch 1
+      if {$larger ne {}} {
+        incr sized
+        continue
+      }
     }
-    $inst setDoNotTouch 0
-    $inst swapMaster [[ord::get_db] findMaster $larger]
-    $inst setDoNotTouch 1
-    incr sized
+    if {[split_clock_net $inst $cell $pins]} {
+      incr sized
+    } else {
+      lappend stuck "$name ($master)"
+    }
   }
-  puts "eco: [dict size $drivers] clock nets over the slew limit, $sized drivers taken a size up"
+  puts "eco: [dict size $drivers] clock nets over the slew limit, $sized of their drivers taken a size up or split"
   if {[llength $stuck]} {
-    puts "eco: no larger tree buffer for [join $stuck {, }]"
+    puts "eco: left over the clock slew limit: [join $stuck {, }]"
   }
   return $sized
 }
 
 # Useful skew at registers late on their data
 # A register whose data misses by up to eco(skew_limit) ps, whose own launches have room for the delay and
-# whose data has hold to spare at FF, gets up to eco(skew_buffers) buffers ahead of its clock pin. prs_ready,
-# fed by admission logic from clock-gated registers that the tree clocks up to 100 ps later, is such a
-# register, and its path to the pin has over 100 ps to spare.
+# whose data has hold to spare at FF, gets buffers ahead of its clock pin, up to eco(skew_buffers) in all
+# rounds together. prs_ready, fed by admission logic from clock-gated registers that the tree clocks up to
+# 100 ps later, is such a register, and its path to the pin has over 100 ps to spare. Sign-off holds every
+# register to the port skew bar (5% of the period from the mean arrival at each corner), since the scan enable
+# reaches them all, so a buffer that takes a register over eco(port_skew) ps is taken out again. In the
+# narrow refit a crossbar register was skewed 66 ps past the mean (run 025).
+
+# Skew buffers already ahead of a clock pin
+proc skew_chain {clock_pin} {
+  set count 0
+  set pin $clock_pin
+  while 1 {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {![llength $driver]} {
+      return $count
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![string match clock_skew* [get_full_name $cell]]} {
+      return $count
+    }
+    incr count
+    set pin [get_pins [get_full_name $cell]/A]
+  }
+}
+
 proc skew_late_registers {} {
   set margin [expr {$::eco(skew_margin) * 1e-12}]
   set limit [expr {$::eco(skew_limit) * 1e-12}]
   set master [[ord::get_db] findMaster $::eco(skew_buffer)]
   set moved 0
+  set means {}
   foreach end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
     set slack [$end slack]
     if {$slack >= 0 || $slack < -$limit} {
@@ -145,7 +228,12 @@ proc skew_late_registers {} {
       continue
     }
     set clock_pin [get_pins $register/CLK]
-    for {set added 0} {$added < $::eco(skew_buffers)} {incr added} {
+    if {![llength $means]} {
+      foreach corner {ss ff} {
+        dict set means $corner [mean_clock_arrival clk $corner]
+      }
+    }
+    for {set added [skew_chain $clock_pin]} {$added < $::eco(skew_buffers)} {incr added} {
       set late [lindex [find_timing_paths -path_delay max -to [get_pins $data] -group_path_count 1] 0]
       if {[$late slack] >= $margin} {
         break
@@ -161,6 +249,22 @@ proc skew_late_registers {} {
       $leaf setDoNotTouch 0
       insert_buffer -buffer_cell [$master getName] -load_pins $clock_pin -buffer_name clock_skew -net_name clock_skew
       $leaf setDoNotTouch $held
+      set off 0.0
+      foreach corner {ss ff} {
+        set off [expr {max($off, [clock_arrival $clock_pin $corner] - [dict get $means $corner])}]
+      }
+      if {$off > $::eco(port_skew)} {
+        # Back out: the register goes back on the leaf net, and the buffer and its net go.
+        set new_net [sta::sta_to_db_net [get_nets -of_objects $clock_pin]]
+        set buffer [[$new_net getFirstOutput] getInst]
+        set iterm [[sta::sta_to_db_inst [get_cells $register]] findITerm CLK]
+        $iterm disconnect
+        $iterm connect $leaf
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $new_net
+        puts [format "eco: no further skew buffer at %s, which would arrive %.1f ps after the mean" $register $off]
+        break
+      }
       incr moved
     }
   }
@@ -176,6 +280,79 @@ set eco(skew_limit) 30
 set eco(skew_margin) 5
 set eco(skew_buffers) 3
 set eco(skew_buffer) BUFx2_ASAP7_75t_L
+set eco(port_skew) 40.0
+
+# Hold cells no longer needed
+# Delay cells that hold repair put on a path in an earlier stage can outlive their cause once the clocks and
+# wires move. On the narrow refit two of them gave 106 ps at SS to a crossbar register that missed setup by
+# 25 ps and had 50 ps of hold in hand (run 025), and setup repair leaves delay cells alone. On each failing
+# path a delay cell is taken to a buffer where hold keeps eco(release_margin) ps over the hold margin.
+set eco(release_margin) 5.0
+set eco(release_buffer) BUFx2_ASAP7_75t_L
+
+proc release_hold_cells {} {
+  set released 0
+  set buffer [[ord::get_db] findMaster $::eco(release_buffer)]
+  set keep [expr {$::eco(hold_margin) + $::eco(release_margin)}]
+  foreach end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
+    if {[$end slack] >= 0} {
+      continue
+    }
+    foreach pin [[$end path] pins] {
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set master [$inst getMaster]
+      if {![string match HB* [$master getName]]} {
+        continue
+      }
+      $inst swapMaster $buffer
+      if {[get_property $pin slack_min] < $keep} {
+        $inst swapMaster $master
+      } else {
+        incr released
+      }
+    }
+  }
+  puts "eco: $released delay cells on failing paths taken to buffers"
+}
+
+# Hold cells on long wires
+# Hold repair turns buffers into delay cells, whose weak output then drives the buffer's wire. On the narrow
+# refit such a cell drove 13 fF to two ingress registers with a 250 ps edge at SS, where sign-off's extraction
+# read 12 ps more delay than the router's (run 024). A delay cell that drives over eco(hold_load) fF on a path
+# with under eco(hold_load_slack) ps of setup slack gets a buffer beside it for the wire.
+set eco(hold_load) 8.0
+set eco(hold_load_slack) 30.0
+set eco(hold_load_buffer) BUFx2_ASAP7_75t_L
+
+proc buffer_hold_cells {} {
+  set buffered 0
+  foreach inst [$::block getInsts] {
+    if {![string match HB* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [get_pins [$inst getName]/Y]
+    set net [get_nets -quiet -of_objects $output]
+    if {![llength $net] || [get_property $net capacitance] <= $::eco(hold_load) ||
+        [get_property $output slack_max] >= $::eco(hold_load_slack)} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set units [expr {double([$::block getDbUnitsPerMicron])}]
+    insert_buffer -buffer_cell $::eco(hold_load_buffer) -net [get_full_name $net] \
+      -location [list [expr {$x / $units}] [expr {$y / $units}]] -buffer_name hold_wire -net_name hold_wire
+    incr buffered
+  }
+  # Held, so that a later round's hold repair does not turn the buffer into a delay cell in its turn
+  foreach inst [$::block getInsts] {
+    if {[string match hold_wire* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  puts "eco: $buffered delay cells on long wires given a buffer"
+}
 
 # Scan enable branches
 # The enable is timed from the mean arrival of clk, at 30% of the period, into the clock gates, whose clock
@@ -288,12 +465,14 @@ for {set round 1} {$round <= $eco(rounds)} {incr round} {
     set_propagated_clock [all_clocks]
   }
   branch_scan_enable
+  release_hold_cells
   skew_late_registers
   repair_design -slew_margin $eco(slew_margin)
   repair_timing -setup -setup_margin $eco(setup_margin)
   unset_dont_use $route(hold_cells)
   repair_timing -hold -hold_margin $eco(hold_margin) {*}$route(hold_options)
   set_dont_use $route(hold_cells)
+  buffer_hold_cells
   restore_port_buffers
   detailed_placement
   check_placement
