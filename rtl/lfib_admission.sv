@@ -55,7 +55,9 @@ module lfib_admission
   localparam int CONTEXT_LIMIT = (READS == 2) ? 18 : 15;
   localparam int WINDOW_LIMIT = (READS == 2) ? 8 : 7;
   localparam int THIRD_LIMIT = (READS == 2) ? 6 : 5;
-  localparam int WAITING_LIMIT = (READS == 2) ? 4 : 3;
+  // With one lane, two waiting reads: at three the lane's backlog never
+  // drained on collisions seeds 3, 7 and 8 and two passes took 21 cycles.
+  localparam int WAITING_LIMIT = (READS == 2) ? 4 : 2;
   localparam int SECOND_BANK_LIMIT = 7;
 
   localparam int COUNT_BITS = 7;
