@@ -92,8 +92,12 @@ bench-sim: $(TB_MACRO_FILES)
 	done; \
 	if [ -s $(TB_BUILD)/sim/failed ]; then echo "failed runs: $$(cat $(TB_BUILD)/sim/failed | tr '\n' ' ')"; exit 1; fi
 
-# Workload and contention runs with the lane parameter set here, on a copy of the top
-LANE_RUNS := printf '%s\n' +test=workload +test=latency +test=collisions
+# Workload and contention runs with the lane parameter set here, on a copy of the top: the workload on
+# seed 1, latency and collisions on seeds 1 to 10 (one lane missed collisions on seeds 3, 7 and 8 alone)
+# and the burst on seeds 1 to 3
+LANE_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
+LANE_RUNS = (echo +test=workload; for test in latency collisions; do for seed in $(LANE_SEEDS); do \
+  echo "+test=$$test +seed=$$seed"; done; done; for seed in $(BURST_SEEDS); do echo "+test=burst +seed=$$seed"; done)
 bench-lanes: $(TB_MACRO_FILES)
 	@failed=; for lanes in $(LANES); do \
 	  dir=$(TB_BUILD)/lanes$$lanes; \
