@@ -119,3 +119,9 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 024-signoff-fourth-freeze/narrow,86ba9b6,route,12.4,0.0,-3.8,0,0,8172.7,55989
 024-signoff-fourth-freeze/narrow,86ba9b6,eco,1.3,0.0,9.2,0,0,8255.3,57211
 024-signoff-fourth-freeze/narrow,86ba9b6,signoff,-8.5,-12.5,2.1,0,0,8255.3,57211
+025-narrow-eco/narrow-split-once,86ba9b6,eco,1.4,0.0,10.1,0,0,,
+025-narrow-eco/narrow-clock-buffer-in-place,86ba9b6,eco,2.7,0.0,10.1,0,0,8228.1,56860
+025-narrow-eco/narrow-delay-cell-wire-buffer,86ba9b6,eco,1.3,0.0,10.1,0,0,8225.9,56837
+025-narrow-eco/narrow-skew-at-port-bar,86ba9b6,eco,-25.4,-25.4,10.1,0,0,8225.8,56834
+025-narrow-eco/narrow-landed,86ba9b6,eco,1.5,0.0,10.0,0,0,8225.9,56834
+025-narrow-eco/base-landed,86ba9b6,eco,0.2,0.0,5.2,0,0,8116.4,53348
