@@ -286,9 +286,11 @@ are the faults of the first review and rows E1 to E5 those of the second.
      - low
      - The context limits follow min(2, ``RECIRC_LANES``) reads per cycle.
      - ``make bench-lanes`` at 1 and 3 lanes.
-     - open: with one lane every latency run meets its bounds, but the
-       workload gives 1.460 descriptors per cycle, so one lane is not used
-       (``bench-lanes``, signoff/pending, run 021)
+     - open: with one lane and a limit of 2 waiting reads, every latency,
+       collisions and burst run meets its bounds on seeds 1 to 10 (with 3,
+       collisions seeds 3, 7 and 8 missed), but the workload gives 1.396 to
+       1.454 descriptors per cycle, so one lane is not used
+       (``bench-lanes``, signoff/pending, run 026)
    * - C6
      - A retry pass of a recirculation lane that held the old word of a
        context being written was resolved again one cycle later and left

@@ -278,7 +278,7 @@ Second passes by bank   7      7       second passes that a stack allows, counte
                                        them over or they are known to be final
 Third-pass window       5      6       descriptors of the last four cycles whose
                                        stack allows a third pass
-Waiting context reads   3      4       passes known to recirculate that have not
+Waiting context reads   2      4       passes known to recirculate that have not
                                        read their context yet
 ======================= ====== ======= ===================================================
 
@@ -428,9 +428,12 @@ Context queue wait
   Not proved. With two or three lanes the ports serve two reads per cycle
   for any mix of contexts, and the waiting limit of 4 stops admission while
   4 known passes wait, so the queue ahead of a pass drains in about two
-  cycles when lanes are free. With one lane one pass leaves per cycle, the
-  limits are set for one read, and the three-pass bursts still wait past the
-  bound when the limits allow 1.5 descriptors per cycle (see the results).
+  cycles when lanes are free. With one lane one pass leaves per cycle. At
+  a waiting limit of 3 the lane's backlog never drained on collisions seeds
+  3, 7 and 8, where first passes queued on one bank and arrivals matched
+  the lane's one pass per cycle, and two passes took 21 cycles. The limit
+  is 2, which meets every bound on seeds 1 to 10 but holds the workload
+  under 1.5 descriptors per cycle (run 026).
 
 Context write
   A pass waiting for its context read loses at most 2 cycles, W1 on port 0
@@ -473,21 +476,28 @@ pass on their bank.
 ======================================== =============== =============== ===============
 Run (bound)                              1 lane          2 lanes         3 lanes
 ======================================== =============== =============== ===============
-Workload, descriptors per cycle (1.5)    1.482           1.548 to 1.597  1.585
-Workload, one pass (11)                  10              10 to 11        11
-Workload, per further pass (9)           8.00            7.00 to 8.00    8.00
+Workload, descriptors per cycle (1.5)    1.396 to 1.454  1.548 to 1.597  1.585
+Workload, one pass (11)                  10 to 11        10 to 11        11
+Workload, per further pass (9)           7.00 to 8.00    7.00 to 8.00    8.00
 Latency, one pass (11)                   11              11              11
-Latency, per further pass (9)            9.00            8.50 to 9.00    9.00
+Latency, per further pass (9)            8.00 to 9.00    8.50 to 9.00    9.00
 Collisions, one pass (11)                11              11              11
 Collisions, per further pass (9)         9.00            9.00            9.00
-Seeds within every bound                 1 of 1          10 of 10        1 of 1
+Seeds within the latency bounds          10 of 10        10 of 10        1 of 1
 ======================================== =============== =============== ===============
 
 At 2 and 3 lanes every run meets its bounds with more than 1.5 descriptors
-per cycle. One lane meets the latency bounds but not the throughput: with
-one recirculation lane the context limits are set for one read per cycle,
-and they hold the workload at 1.482 descriptors per cycle (1.460 with the
-limit of 8). With the limit of 8, admission stopped in 441 of the run's 2000
+per cycle. One lane meets the latency bounds on seeds 1 to 10 but not the
+throughput. One lane reads one context per cycle, and admission learns that
+a pass recirculates only in the SEC-DED cycle of the pass before it, so 10
+to 12 descriptors are admitted before the first real second pass is
+counted. The limits that keep two- and three-pass bursts within the bounds
+then hold the workload at 1.396 to 1.454 descriptors per cycle, and every
+relaxation that reached 1.5 let a burst run fail (run 026, where the trials
+are recorded). With three waiting reads the workload gave 1.444 to 1.510,
+but collisions seeds 3, 7 and 8 took 21 cycles for two passes, which the
+runs of seed 1 alone had not shown. Earlier, with the limit of 8 on second
+passes by bank, admission stopped in 441 of the run's 2000
 cycles, on the context charges (161 cycles), the count of passes on their
 way (141), the third-pass window (139), the second-pass window (101) and
 the waiting reads (54), often several at once, and with the two windows at

@@ -62,7 +62,13 @@ count was replaced. The third, at commit 0ce3a95, ended because its review
 found a burst that the count's limit of 8 still let through (row E4); the
 limit became 7, which its review had named as the fix and whose layout the
 flow then had to be made to close (runs 023 and 024). The reasons and
-review findings of these changes stand in *Sanglier-LFIB design review*. A later RTL change needs a reason from a
+review findings of these changes stand in *Sanglier-LFIB design review*.
+Since then one change, at commit 3bff4cd, set the limit of waiting context
+reads for one recirculation lane from 3 to 2, because the collisions run
+missed its bound at one lane on three seeds of ten. It acts only where one
+lane is built: synthesis at 2 and 3 lanes gives byte-identical netlists
+before and after it (run 026), so the freeze of the outlines in layout
+stands. A later RTL change needs a reason from a
 report, a review finding or a failing test, and its commit names that
 reason. The base outline that the frozen netlist gives at 48%, and that
 joins the limits as the goal on the die area, is the same as at the second
@@ -76,15 +82,15 @@ Core         229.50 x 188.46 um   43,251.6 um2
 ============ ==================== ==============
 
 The core sits 1.08 um inside the die on every side. Every run and seed of
-the testbench meets the latency bounds at 2 and 3 lanes. One recirculation
-lane misses the throughput (1.482 descriptors per cycle) and stays listed
-as pending, and a case at egress that reasoning finds but no run reaches is
+the testbench meets the latency bounds at 1, 2 and 3 lanes. One
+recirculation lane misses the throughput (1.396 to 1.454 descriptors per
+cycle) and stays listed as pending, and a case at egress that reasoning finds but no run reaches is
 listed as open (*Sanglier-LFIB pipeline*, "Worst-case waits").
 
 ``RECIRC_LANES`` is 2. Synthesis of the frozen RTL gives 36,518 cells at 2
-lanes (run 024), and during the change it gave about 28,400 and 41,900 cells
-at 1 and 3 lanes. With one lane the context limits, set for one read per
-cycle, hold the workload under 1.5 descriptors per cycle, and a third lane
+lanes (run 024), and 28,333 and 41,967 cells at 1 and 3 lanes (run 026).
+With one lane the context limits, set for one read per cycle, hold the
+workload under 1.5 descriptors per cycle, and a third lane
 meets every bound but adds no context reads to the two ports (*Sanglier-LFIB pipeline*, "Results by
 RECIRC_LANES"), so 2 is used. With scan, placement repair, the clock tree
 and port buffers, which the planned figure of about 50,000 includes, 2 lanes
