@@ -154,9 +154,17 @@ module lfib_arbiter_monitor
           asking.push_back(c);
         end
       end
-      if (asking.size() < 2 || (table_force === 1'b1 && table_bank === 3'(b))) continue;
+      if (asking.size() == 0 || (table_force === 1'b1 && table_bank === 3'(b))) continue;
       first_in_order = asking[0];
       foreach (asking[k]) if (goes_before(asking[k], first_in_order)) first_in_order = asking[k];
+
+      // The first pass gives its lane to its own retry pass on another bank
+      if (first_in_order >= LANES && retry_win[first_in_order - LANES] === 1'b1) begin
+        lane_yields[recirculated(first_in_order)]++;
+        if (asking.size() > 1) lane_yields_blocking[recirculated(first_in_order)]++;
+        if (request_log_on) yield_log.push_back(cycle);
+      end
+      if (asking.size() < 2) continue;
       due_decides = 0;
       foreach (asking[k]) begin
         int c;

@@ -494,6 +494,14 @@ package lfib_tb_pkg;
   bit request_log_on = 0;
   bank_request_t request_log[$];
 
+  // A fresh pass that is first on its bank by the order but gives its lane to
+  // the lane's own retry pass leaves the bank unused for a cycle. The monitor
+  // counts such cycles by new and recirculation lanes, and those where another
+  // pass asked for the bank, and logs them with the request log.
+  int lane_yields[2] = '{0, 0};
+  int lane_yields_blocking[2] = '{0, 0};
+  longint yield_log[$];
+
   // Those cycles as one line of the run's summary
   function automatic string ahead_summary();
     string text;
@@ -2657,6 +2665,492 @@ module lfib_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Worst-case waits: lane yields and egress
+  //--------------------------------------------------------------------------
+
+  // Cycles from a pass's due cycle to a logged request, in bench cycles. A
+  // pass granted d cycles after its due cycle reaches egress 5 cycles later
+  // with 5 - d cycles left, so d = 5 leaves no cycle.
+  function automatic int since_due(longint at, int due);
+    int x;
+    x = int'(((at - longint'(burst_stamp_offset) - longint'(due)) % 64 + 64) % 64);
+    return (x >= 32) ? x - 64 : x;
+  endfunction
+
+  // Passes granted with no cycle left, at most in one cycle, and the cycle
+  function automatic int no_slack_most(output longint at);
+    int count[longint];
+    int most;
+    most = 0;
+    at = -1;
+    foreach (request_log[k]) begin
+      if (request_log[k].won && since_due(request_log[k].cycle, request_log[k].due) == 5) count[request_log[k].cycle]++;
+    end
+    foreach (count[c]) begin
+      if (count[c] > most) begin
+        most = count[c];
+        at = c;
+      end
+    end
+    return most;
+  endfunction
+
+  // Egress chooses two results per cycle, earliest deadline first. Over every
+  // window of choice cycles, the results that reach egress in the window and
+  // must leave it in the window are counted against its two places a cycle.
+  // A positive excess means a result is late whatever the order.
+  function automatic int egress_excess();
+    longint arrive[$];
+    longint last[$];
+    int worst;
+    foreach (request_log[k]) begin
+      if (request_log[k].won) begin
+        int d;
+        d = since_due(request_log[k].cycle, request_log[k].due);
+        arrive.push_back(request_log[k].cycle + 5);
+        last.push_back(request_log[k].cycle + 10 - d);
+      end
+    end
+    worst = -99;
+    foreach (arrive[i]) begin
+      foreach (last[j]) begin
+        if (last[j] >= arrive[i]) begin
+          int demand;
+          demand = 0;
+          foreach (arrive[k]) if (arrive[k] >= arrive[i] && last[k] <= last[j]) demand++;
+          if (demand - 2 * int'(last[j] - arrive[i] + 1) > worst) worst = demand - 2 * int'(last[j] - arrive[i] + 1);
+        end
+      end
+    end
+    return worst;
+  endfunction
+
+  // Largest wait past its due cycle of a recirculated grant
+  function automatic int recirculated_latest();
+    int latest;
+    latest = -99;
+    foreach (request_log[k]) begin
+      if (request_log[k].won && request_log[k].recirculated && since_due(request_log[k].cycle, request_log[k].due) > latest) begin
+        latest = since_due(request_log[k].cycle, request_log[k].due);
+      end
+    end
+    return latest;
+  endfunction
+
+  // The request log from a cycle on, relative to it, with the passes' waits
+  function automatic string request_trace(longint from, longint to);
+    string text;
+    text = "";
+    foreach (request_log[k]) begin
+      if (request_log[k].cycle >= from && request_log[k].cycle <= to) begin
+        text = {text, $sformatf(" %0d:b%0d%s%0d%s", request_log[k].cycle - from, request_log[k].bank,
+                                request_log[k].recirculated ? "r" : "n", since_due(request_log[k].cycle, request_log[k].due),
+                                request_log[k].won ? "+" : "-")};
+      end
+    end
+    foreach (yield_log[k]) if (yield_log[k] >= from && yield_log[k] <= to) text = {text, $sformatf(" yield@%0d", yield_log[k] - from)};
+    return text;
+  endfunction
+
+  // Twelve beats, x - 11 to x. A two-pass descriptor in lane 0, sent lead idle
+  // beats before x - 3, has its second pass on bank B. With 5 idle beats it is
+  // sent at x - 9 and that pass reaches B in cycle x - 1, where it takes the
+  // first cycle of a pass on B sent in lane 0 at x - 3. That pass wins B at x,
+  // so the fresh pass behind it, sent at x - 2 and first on bank A by the
+  // order, gives up its lane and A is left unused for a cycle although two
+  // passes ask for it. Beats x - 2 and x - 1 send two passes on A each, and
+  // beat x the pair under test.
+  localparam int PLAN_BEATS = 12;
+  localparam int PLAN_X = PLAN_BEATS - 1;
+
+  typedef struct {
+    bit [1:0] valid[PLAN_BEATS];
+    descriptor_t lane0[PLAN_BEATS];
+    descriptor_t lane1[PLAN_BEATS];
+    int id0[PLAN_BEATS];
+    int id1[PLAN_BEATS];
+  } yield_plan_t;
+
+  function automatic void yield_plan(ref yield_plan_t plan, input int a_bank, int b_bank, int lead_bank, int lead);
+    for (int k = 0; k < PLAN_BEATS; k++) plan.valid[k] = 2'b00;
+    plan.valid[PLAN_X - 4 - lead] = 2'b01;
+    plan.lane0[PLAN_X - 4 - lead] = burst_two_pass(lead_bank, b_bank);
+    plan.valid[PLAN_X - 3] = 2'b01;
+    plan.lane0[PLAN_X - 3] = burst_one_pass(b_bank);
+    for (int k = PLAN_X - 2; k < PLAN_X; k++) begin
+      plan.valid[k] = 2'b11;
+      plan.lane0[k] = burst_one_pass(a_bank);
+      plan.lane1[k] = burst_one_pass(a_bank);
+    end
+  endfunction
+
+  task automatic offer_plan(ref yield_plan_t plan);
+    for (int k = 0; k < PLAN_BEATS; k++) begin
+      if (plan.valid[k] == 2'b00) begin
+        offers.idle(1);
+        plan.id0[k] = 0;
+        plan.id1[k] = 0;
+      end else begin
+        beat_t beat;
+        beat = offers.make(plan.valid[k], plan.lane0[k], plan.lane1[k]);
+        offers.push(beat);
+        plan.id0[k] = beat.id0;
+        plan.id1[k] = beat.id1;
+      end
+    end
+  endtask
+
+  // Runs a plan with the request log on; the last beat's transfer cycle, or -1
+  task automatic run_plan(ref yield_plan_t plan, output longint x);
+    wait_idle();
+    repeat (8) @(posedge clk);
+    request_log.delete();
+    yield_log.delete();
+    request_log_on = 1;
+    offer_plan(plan);
+    wait_idle();
+    request_log_on = 0;
+    x = accepted_of.exists(plan.id0[PLAN_X]) ? accepted_of[plan.id0[PLAN_X]] : -1;
+  endtask
+
+  // Cycles over its bound of one planned descriptor, or -99 without a result
+  function automatic int plan_over(int id, int passes);
+    if (id == 0 || !latency_of.exists(id)) return -99;
+    return int'(latency_of[id]) - (11 + 9 * (passes - 1));
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Lane yield: the first-pass bank wait with a fresh pass that gives its lane
+  // to an older retry pass of the same lane
+  //--------------------------------------------------------------------------
+
+  localparam int YIELD_RANDOM_ATTEMPTS = 200;
+
+  int yield_misses = 0;
+  int yield_latency = 0;
+  int yield_attempts = 0;
+  int yield_unused = 0;
+  string yield_first_miss = "";
+
+  task automatic yield_attempt(int number, int a_bank, int b_bank, int lead_bank, int lead, bit extra);
+    yield_plan_t plan;
+    longint x;
+    int worst;
+    string text;
+    yield_plan(plan, a_bank, b_bank, lead_bank, lead);
+    plan.valid[PLAN_X] = 2'b11;
+    plan.lane0[PLAN_X] = burst_one_pass(a_bank);
+    plan.lane1[PLAN_X] = burst_one_pass(a_bank);
+    // A pass in lane 1 beside the one on B, on a bank of its own
+    if (extra) begin
+      plan.valid[PLAN_X - 3] = 2'b11;
+      plan.lane1[PLAN_X - 3] = burst_one_pass(lead_bank);
+    end
+    run_plan(plan, x);
+    yield_attempts++;
+    yield_unused += yield_log.size();
+
+    worst = -99;
+    text = " x - 3 to x transfer/latency";
+    for (int k = PLAN_X - 3; k <= PLAN_X; k++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        int id;
+        id = lane ? plan.id1[k] : plan.id0[k];
+        if (id != 0 && latency_of.exists(id)) begin
+          text = {text, $sformatf(" %0d/%0d", accepted_of[id] - x, latency_of[id])};
+          if (latency_of[id] > yield_latency) yield_latency = int'(latency_of[id]);
+          if (plan_over(id, 1) > worst) worst = plan_over(id, 1);
+        end
+      end
+    end
+    if (worst > 0) begin
+      yield_misses++;
+      if (yield_first_miss == "") begin
+        yield_first_miss = $sformatf("attempt %0d (A %0d, B %0d, lead %0d), from x - 1:%s", number, a_bank, b_bank, lead,
+                                     request_trace(x - 1, x + 7));
+      end
+    end
+    if (extra) text = {", lane 1 at x - 3):", text};
+    else text = {"):", text};
+    if (worst > 0) text = {text, " over the bound"};
+    $display("yield attempt %0d (A %0d, B %0d, lead bank %0d, lead %0d%s", number, a_bank, b_bank, lead_bank, lead, text);
+  endtask
+
+  // Tables and the stamp offset, for a run that reads the request log
+  task automatic plan_start(string run, output bit ready);
+    program_standard_tables();
+    ready = arbiter_monitor_on;
+    if (!ready) begin
+      fail({"the ", run, " run reads the arbiter monitor's request log, which this build leaves out"});
+      return;
+    end
+    burst_calibrate();
+  endtask
+
+  task automatic test_lane_yield();
+    int number;
+    bit ready;
+    plan_start("lane yield", ready);
+    if (!ready) return;
+
+    phase("fresh passes that yield their lane, every bank and lead");
+    number = 0;
+    for (int a_bank = 0; a_bank < 8; a_bank++) begin
+      for (int lead = 3; lead <= 7; lead++) begin
+        yield_attempt(number, a_bank, (a_bank + 3) % 8, (a_bank + 5) % 8, lead, lead == 5 && a_bank % 2 == 1);
+        number++;
+      end
+    end
+
+    phase("fresh passes that yield their lane, random banks");
+    for (int k = 0; k < YIELD_RANDOM_ATTEMPTS; k++) begin
+      int a_bank;
+      int b_bank;
+      int lead_bank;
+      a_bank = stim.below(8);
+      b_bank = (a_bank + 1 + stim.below(7)) % 8;
+      lead_bank = b_bank;
+      while (lead_bank == a_bank || lead_bank == b_bank) lead_bank = stim.below(8);
+      yield_attempt(number, a_bank, b_bank, lead_bank, 4 + stim.below(3), stim.below(2));
+      number++;
+    end
+
+    $display("lane yield: %0d of %0d attempts took a descriptor past its bound; first: %s", yield_misses, yield_attempts,
+             yield_first_miss == "" ? "none" : yield_first_miss);
+    $display("FIGURE yield_latency %0d", yield_latency);
+    $display("FIGURE yield_misses %0d", yield_misses);
+    $display("FIGURE yield_unused %0d", yield_unused);
+    check_counters("lane yield");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Egress: results with no cycle left
+  //--------------------------------------------------------------------------
+
+  localparam int EGRESS_RANDOM_ATTEMPTS = 400;
+
+  int egress_no_slack = 0;
+  int egress_excess_max = -99;
+  int egress_pairs = 0;
+  int egress_recirculated = -99;
+  int egress_attempts = 0;
+  string egress_best = "";
+
+  // The pair at x goes to banks A and C. A two-pass descriptor in lane 1 of a
+  // free beat x - back has its passes on the given banks, and lane 1 of other
+  // free beats may carry more of them.
+  task automatic egress_attempt(int number, int a_bank, int b_bank, int c_bank, int lead_bank, int back, int first_bank,
+                                int second_bank, int more);
+    yield_plan_t plan;
+    longint x;
+    longint at;
+    int most;
+    int excess;
+    int latest;
+    bit pair_done;
+    yield_plan(plan, a_bank, b_bank, lead_bank, 5);
+    plan.valid[PLAN_X] = 2'b11;
+    plan.lane0[PLAN_X] = burst_one_pass(a_bank);
+    plan.lane1[PLAN_X] = burst_one_pass(c_bank);
+    if (back >= 3 && back <= PLAN_X) begin
+      plan.valid[PLAN_X - back] = plan.valid[PLAN_X - back] | 2'b10;
+      plan.lane1[PLAN_X - back] = burst_two_pass(first_bank, second_bank);
+    end
+    for (int k = 0; k < PLAN_X - 3 && more > 0; k++) begin
+      if (plan.valid[k][1] == 1'b0 && stim.chance(50)) begin
+        plan.valid[k] = plan.valid[k] | 2'b10;
+        plan.lane1[k] = burst_two_pass(stim.chance(50) ? a_bank : c_bank, stim.chance(50) ? second_bank : a_bank);
+        more--;
+      end
+    end
+    run_plan(plan, x);
+    egress_attempts++;
+
+    most = no_slack_most(at);
+    excess = egress_excess();
+    latest = recirculated_latest();
+    pair_done = 0;
+    if (latency_of.exists(plan.id0[PLAN_X]) && latency_of.exists(plan.id1[PLAN_X])) begin
+      pair_done = latency_of[plan.id0[PLAN_X]] == 11 && latency_of[plan.id1[PLAN_X]] == 11;
+    end
+    if (pair_done) egress_pairs++;
+    if (latest > egress_recirculated) egress_recirculated = latest;
+    if (excess > egress_excess_max || (excess == egress_excess_max && most > egress_no_slack)) begin
+      egress_best = $sformatf("attempt %0d (A %0d, C %0d, back %0d, second bank %0d), from x - 1:%s", number, a_bank, c_bank,
+                              back, second_bank, request_trace(x - 1, x + 7));
+    end
+    if (excess > egress_excess_max) egress_excess_max = excess;
+    if (most > egress_no_slack) egress_no_slack = most;
+    $display("egress attempt %0d (A %0d, C %0d, back %0d, banks %0d %0d): pair latencies %0d %0d, most with no cycle left %0d, excess %0d, latest recirculated %0d",
+             number, a_bank, c_bank, back, first_bank, second_bank,
+             latency_of.exists(plan.id0[PLAN_X]) ? latency_of[plan.id0[PLAN_X]] : -1,
+             latency_of.exists(plan.id1[PLAN_X]) ? latency_of[plan.id1[PLAN_X]] : -1, most, excess, latest);
+  endtask
+
+  task automatic test_egress();
+    int number;
+    bit ready;
+    plan_start("egress", ready);
+    if (!ready) return;
+
+    phase("a pair with no cycle left on two banks, with a two-pass descriptor behind");
+    number = 0;
+    for (int a_bank = 0; a_bank < 8; a_bank++) begin
+      for (int back = 3; back <= PLAN_X; back++) begin
+        int c_bank;
+        int e_bank;
+        c_bank = (a_bank + 1) % 8;
+        e_bank = (a_bank + 2) % 8;
+        egress_attempt(number, a_bank, (a_bank + 3) % 8, c_bank, (a_bank + 5) % 8, back, a_bank, e_bank, 0);
+        number++;
+        egress_attempt(number, a_bank, (a_bank + 3) % 8, c_bank, (a_bank + 5) % 8, back, e_bank, a_bank, 0);
+        number++;
+      end
+    end
+
+    phase("a pair with no cycle left, random banks and two-pass descriptors");
+    for (int k = 0; k < EGRESS_RANDOM_ATTEMPTS; k++) begin
+      int a_bank;
+      int b_bank;
+      int c_bank;
+      int lead_bank;
+      a_bank = stim.below(8);
+      b_bank = (a_bank + 1 + stim.below(7)) % 8;
+      c_bank = b_bank;
+      while (c_bank == a_bank || c_bank == b_bank) c_bank = stim.below(8);
+      lead_bank = c_bank;
+      while (lead_bank == a_bank || lead_bank == b_bank || lead_bank == c_bank) lead_bank = stim.below(8);
+      egress_attempt(number, a_bank, b_bank, c_bank, lead_bank, 3 + stim.below(PLAN_X - 2), stim.below(8), stim.below(8),
+                     stim.below(4));
+      number++;
+    end
+
+    $display("egress: %0d of %0d attempts gave both passes of the pair 11 cycles; closest: %s", egress_pairs, egress_attempts,
+             egress_best);
+    $display("FIGURE egress_no_slack %0d", egress_no_slack);
+    $display("FIGURE egress_excess %0d", egress_excess_max);
+    $display("FIGURE egress_pairs %0d", egress_pairs);
+    $display("FIGURE egress_recirculated_wait %0d", egress_recirculated);
+    check_counters("egress");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Recirculated-pass bank wait: second passes behind new passes that lost
+  // their first cycle
+  //--------------------------------------------------------------------------
+
+  // The beats of the egress case send a pair of two-pass descriptors at x - 8
+  // whose first passes, on banks A and C, are granted at x - 3 with no cycle
+  // left. Their second passes, due at x + 1, ask for bank D from x + 3. The
+  // decision for beat x does not see them yet, so one-pass pairs on D at
+  // x - 2, x - 1 and x pass admission, and those six new passes are due
+  // before the second passes.
+  localparam int RECIRC_RANDOM_ATTEMPTS = 200;
+
+  int recirc_wait_misses = 0;
+  int recirc_wait_latency = 0;
+  int recirc_wait_latest = -99;
+  int recirc_wait_attempts = 0;
+  string recirc_wait_first_miss = "";
+
+  task automatic recirc_wait_attempt(int number, int a_bank, int b_bank, int c_bank, int d_bank, int lead_bank, int gap,
+                                     int beats, bit split);
+    yield_plan_t plan;
+    longint x;
+    int ids[6];
+    int worst;
+    int latest;
+    string text;
+    yield_plan(plan, a_bank, b_bank, lead_bank, 5);
+    plan.valid[PLAN_X] = 2'b11;
+    plan.lane0[PLAN_X] = burst_two_pass(a_bank, d_bank);
+    plan.lane1[PLAN_X] = burst_two_pass(c_bank, split ? lead_bank : d_bank);
+    wait_idle();
+    repeat (8) @(posedge clk);
+    request_log.delete();
+    yield_log.delete();
+    request_log_on = 1;
+    offer_plan(plan);
+    offers.idle(gap);
+    for (int k = 0; k < beats; k++) offers.pair(burst_one_pass(d_bank), burst_one_pass(d_bank), ids[2 * k], ids[2 * k + 1]);
+    wait_idle();
+    request_log_on = 0;
+    recirc_wait_attempts++;
+
+    x = accepted_of.exists(ids[2 * beats - 2]) ? accepted_of[ids[2 * beats - 2]] : -1;
+    worst = -99;
+    text = "";
+    for (int lane = 0; lane < 2; lane++) begin
+      int id;
+      id = lane ? plan.id1[PLAN_X] : plan.id0[PLAN_X];
+      if (latency_of.exists(id)) begin
+        text = {text, $sformatf(" %0d/%0d", accepted_of[id] - x, latency_of[id])};
+        if (latency_of[id] > recirc_wait_latency) recirc_wait_latency = int'(latency_of[id]);
+        if (plan_over(id, 2) > worst) worst = plan_over(id, 2);
+      end
+    end
+    for (int k = 0; k < 2 * beats; k++) begin
+      if (latency_of.exists(ids[k])) begin
+        text = {text, $sformatf(" %0d/%0d", accepted_of[ids[k]] - x, latency_of[ids[k]])};
+        if (plan_over(ids[k], 1) > worst) worst = plan_over(ids[k], 1);
+      end
+    end
+    latest = recirculated_latest();
+    if (latest > recirc_wait_latest) recirc_wait_latest = latest;
+    if (worst > 0) begin
+      recirc_wait_misses++;
+      if (recirc_wait_first_miss == "") begin
+        recirc_wait_first_miss = $sformatf("attempt %0d (A %0d, C %0d, D %0d, gap %0d), from x - 3:%s", number, a_bank,
+                                           c_bank, d_bank, gap, request_trace(x - 3, x + 8));
+      end
+    end
+    if (split) text = {", one second pass elsewhere): transfer from x/latency", text};
+    else text = {"): transfer from x/latency", text};
+    if (worst > 0) text = {text, " over the bound"};
+    $display("recirculated wait attempt %0d (A %0d, C %0d, D %0d, gap %0d, %0d beats on D%s", number, a_bank, c_bank, d_bank,
+             gap, beats, text);
+  endtask
+
+  task automatic test_recirc_wait();
+    int number;
+    bit ready;
+    plan_start("recirculated wait", ready);
+    if (!ready) return;
+
+    phase("second passes behind new passes on their bank, every bank and gap");
+    number = 0;
+    for (int a_bank = 0; a_bank < 8; a_bank++) begin
+      for (int gap = 3; gap <= 7; gap++) begin
+        recirc_wait_attempt(number, a_bank, (a_bank + 3) % 8, (a_bank + 1) % 8, (a_bank + 2) % 8, (a_bank + 5) % 8, gap, 3, 0);
+        number++;
+      end
+    end
+
+    phase("second passes behind new passes on their bank, random banks");
+    for (int k = 0; k < RECIRC_RANDOM_ATTEMPTS; k++) begin
+      int banks[5];
+      for (int b = 0; b < 5; b++) begin
+        bit taken;
+        do begin
+          banks[b] = stim.below(8);
+          taken = 0;
+          for (int other = 0; other < b; other++) if (banks[other] == banks[b]) taken = 1;
+        end while (taken);
+      end
+      recirc_wait_attempt(number, banks[0], banks[1], banks[2], banks[3], banks[4], 3 + stim.below(5), 1 + stim.below(3),
+                          stim.chance(25));
+      number++;
+    end
+
+    $display("recirculated wait: %0d of %0d attempts took a descriptor past its bound; first: %s", recirc_wait_misses,
+             recirc_wait_attempts, recirc_wait_first_miss == "" ? "none" : recirc_wait_first_miss);
+    $display("FIGURE recirc_wait_latency %0d", recirc_wait_latency);
+    $display("FIGURE recirc_wait_misses %0d", recirc_wait_misses);
+    $display("FIGURE recirc_wait_latest %0d", recirc_wait_latest);
+    check_counters("recirculated wait");
+  endtask
+
+  //--------------------------------------------------------------------------
   // Resets
   //--------------------------------------------------------------------------
 
@@ -3017,6 +3511,9 @@ module lfib_tb;
       "latency": test_latency();
       "collisions": test_collisions();
       "burst": test_burst();
+      "lane_yield": test_lane_yield();
+      "egress": test_egress();
+      "recirc_wait": test_recirc_wait();
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "both_resets": test_both_resets();
@@ -3038,6 +3535,8 @@ module lfib_tb;
                due_order_to_recirculated, due_order_to_new);
       $display("bank grants against the arbitration order: %0d", order_errors);
       $display("cycles with a recirculated pass due first and alone ahead of a new lane's retry pass: %s", ahead_summary());
+      $display("banks left unused by a fresh pass that gave its lane to its retry pass: %0d in new lanes (%0d with another pass asking), %0d in recirculation lanes (%0d)",
+               lane_yields[0], lane_yields_blocking[0], lane_yields[1], lane_yields_blocking[1]);
       if (order_errors > 0) begin
         fail($sformatf("%0d bank grants against the arbitration order", order_errors));
       end
