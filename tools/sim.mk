@@ -32,7 +32,7 @@ VERILATOR_FLAGS := $(VERILATOR_BENCH_FLAGS) $(TB_MONITOR)
 VERILATOR_RUN_FLAGS := +verilator+rand+reset+2 +verilator+seed+$(TB_SEED) +verilator+quiet
 POPPY_FLAGS := --top lfib_tb --threads $(TB_THREADS) --seed $(TB_SEED) $(TB_DEFINES)
 
-.PHONY: bench-verilator bench-sim bench-lanes tb-lanes-one bench-seeds bench-xstate bench-xstate-broken bench-arbiter-broken \
+.PHONY: bench-verilator bench-sim bench-lanes tb-lanes-one bench-waits bench-seeds bench-xstate bench-xstate-broken bench-arbiter-broken \
   bench-due-test-fresh-broken bench-due-test-retry-broken bench-due-first-unreached bench-second-count-broken bench-burst \
   bench-burst-limit-8
 
@@ -92,6 +92,21 @@ bench-sim: $(TB_MACRO_FILES)
 	done; \
 	if [ -s $(TB_BUILD)/sim/failed ]; then echo "failed runs: $$(cat $(TB_BUILD)/sim/failed | tr '\n' ' ')"; exit 1; fi
 
+# $(call tb_lanes,LANE_COUNTS,NAME): the runs of list NAME with the lane parameter set here, on a copy of the top
+define tb_lanes
+@failed=; for lanes in $(1); do \
+  dir=$(TB_BUILD)/$(2)$$lanes; \
+  mkdir -p $$dir/rtl; \
+  sed "s/parameter int RECIRC_LANES = [0-9]*/parameter int RECIRC_LANES = $$lanes/" $(TB_TOP_FILE) > $$dir/rtl/lfib.sv; \
+  [ $$(grep -c "parameter int RECIRC_LANES = $$lanes" $$dir/rtl/lfib.sv) = 1 ] || { echo "RECIRC_LANES not set in $$dir/rtl/lfib.sv"; exit 1; }; \
+  files=$$(echo " $(TB_DESIGN_FILES) " | sed "s# $(TB_TOP_FILE) # $$dir/rtl/lfib.sv #"); \
+  echo "RECIRC_LANES = $$lanes"; \
+  $(MAKE) -f tools/sim.mk --no-print-directory tb-lanes-one TB_LANES_DIR=$$dir TB_LANES_FILES="$$files" TB_LANES_LIST=$(2) \
+    || failed="$$failed $$lanes"; \
+done; \
+if [ -n "$$failed" ]; then echo "failed at RECIRC_LANES =$$failed"; exit 1; fi
+endef
+
 # Workload and contention runs with the lane parameter set here, on a copy of the top: the workload on
 # seed 1, latency and collisions on seeds 1 to 10 (one lane missed collisions on seeds 3, 7 and 8 alone)
 # and the burst on seeds 1 to 3
@@ -99,22 +114,21 @@ LANE_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
 LANE_RUNS = (echo +test=workload; for test in latency collisions; do for seed in $(LANE_SEEDS); do \
   echo "+test=$$test +seed=$$seed"; done; done; for seed in $(BURST_SEEDS); do echo "+test=burst +seed=$$seed"; done)
 bench-lanes: $(TB_MACRO_FILES)
-	@failed=; for lanes in $(LANES); do \
-	  dir=$(TB_BUILD)/lanes$$lanes; \
-	  mkdir -p $$dir/rtl; \
-	  sed "s/parameter int RECIRC_LANES = [0-9]*/parameter int RECIRC_LANES = $$lanes/" $(TB_TOP_FILE) > $$dir/rtl/lfib.sv; \
-	  [ $$(grep -c "parameter int RECIRC_LANES = $$lanes" $$dir/rtl/lfib.sv) = 1 ] || { echo "RECIRC_LANES not set in $$dir/rtl/lfib.sv"; exit 1; }; \
-	  files=$$(echo " $(TB_DESIGN_FILES) " | sed "s# $(TB_TOP_FILE) # $$dir/rtl/lfib.sv #"); \
-	  echo "RECIRC_LANES = $$lanes"; \
-	  $(MAKE) -f tools/sim.mk --no-print-directory tb-lanes-one TB_LANES_DIR=$$dir TB_LANES_FILES="$$files" \
-	    || failed="$$failed $$lanes"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "failed at RECIRC_LANES =$$failed"; exit 1; fi
+	$(call tb_lanes,$(LANES),lanes)
 
 tb-lanes-one:
 	$(call tb_verilate,$(TB_LANES_DIR),$(TB_LANES_FILES))
 	@rm -f $(TB_LANES_DIR)/failed
-	@$(call tb_run_all,$(TB_LANES_DIR),$(LANE_RUNS))
+	@$(call tb_run_all,$(TB_LANES_DIR),$(if $(filter waits,$(TB_LANES_LIST)),$(WAITS_RUNS),$(LANE_RUNS)))
+
+# Cases of the worst-case waits at every lane count: a fresh pass that gives its lane to an older retry pass of
+# the lane, results that reach egress with no cycle left, and second passes behind new passes that lost their
+# first cycle
+WAITS_LANES ?= 1 2 3
+WAITS_SEEDS ?= 1 2 3
+WAITS_RUNS := for test in lane_yield egress recirc_wait; do for seed in $(WAITS_SEEDS); do echo "+test=$$test +seed=$$seed"; done; done
+bench-waits: $(TB_MACRO_FILES)
+	$(call tb_lanes,$(WAITS_LANES),waits)
 
 # Contention and workload runs over more seeds than the bench list holds
 SEED_TESTS ?= workload latency collisions
