@@ -20,6 +20,10 @@ was reviewed in the same way, first in an earlier form (a limit of 6 and a
 stop of admission during context writes) and then as taken. Rows D1 to D5
 are the faults of the first review and rows E1 to E5 those of the second.
 
+Rows F1 and F2 come from directed runs of the worst-case waits that no run
+had reached (``make bench-waits``, tests named in *Sanglier-LFIB testbench*).
+They show the design missing its bounds, and stay open.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 7 28 18 7
@@ -58,11 +62,11 @@ are the faults of the first review and rows E1 to E5 those of the second.
        back, context bursts) and ``collisions`` with seeds 1 and 2 (table
        writes on busy banks); the workload and latency runs at
        ``RECIRC_LANES`` 1 and 3 (``make bench-lanes``).
-     - closed for the runs: after the changes to arbitration and admission
-       (rows A1 to E5) every run and seed meets its bounds at 2 and 3 lanes
-       (runs 021 and 022); the derivation proves two of its terms, and the
-       others rest on the runs (*Sanglier-LFIB pipeline*, "Worst-case
-       waits"); one lane misses its throughput (row C5)
+     - open: after the changes to arbitration and admission (rows A1 to
+       E5) every workload, latency and collisions run meets its bounds at 1,
+       2 and 3 lanes on seeds 1 to 10 (runs 024 and 026), but the directed
+       runs of rows F1 and F2 miss at every lane count; one lane misses its
+       throughput (row C5)
    * - R3
      - A recirculated descriptor read context 37 one cycle after an APB
        write to entry 37 was posted, and used the old label space.
@@ -389,8 +393,12 @@ are the faults of the first review and rows E1 to E5 those of the second.
        egress at t + 9, and one leaves a cycle late.
      - low
      - None yet: the egress term is stated as open with this case.
-     - None: no run reaches it.
-     - open
+     - Bench run ``egress`` (``make bench-waits``), which reaches two such
+       results in one cycle through the lane yield of row F1 but not the
+       third.
+     - open: at most two grants with no cycle left in one cycle and no
+       egress window over two results a cycle on seeds 1 to 3 at 1, 2 and
+       3 lanes
    * - E1
      - The exceptions run sends 200 pairs whose lane-0 stacks allow a second
        pass with label 0 in entry 1, one per cycle, and expects admission at
@@ -448,3 +456,27 @@ are the faults of the first review and rows E1 to E5 those of the second.
      - The assertion checks the count before the reads.
      - ``make bench-second-count-broken``.
      - closed
+   * - F1
+     - A fresh pass first on its bank gives its lane to the lane's older
+       retry pass on another bank, and the arbiter, which works out each
+       bank's grant from the requests alone, leaves the bank unused that
+       cycle. With both lanes sending one-pass lookups on that bank for
+       three beats, which admission allows, the last lookup takes 12
+       cycles.
+     - high
+     - None yet. Leaving a fresh pass out of its bank's order when its
+       lane's retry pass is granted, or counting such a lane head in
+       admission, are the candidates.
+     - Bench run ``lane_yield`` (``make bench-waits``).
+     - open: 12 cycles in 68 to 80 of 240 attempts on seeds 1 to 3, at 1,
+       2 and 3 lanes
+   * - F2
+     - Two second passes whose first passes were granted with no cycle
+       left (through row F1) reach a bank behind six new passes that are
+       due before them, which admission let through because their first
+       passes were not yet read; the second of them takes 21 cycles for two
+       passes.
+     - high
+     - None yet; whether the fix of row F1 removes the case is not known.
+     - Bench run ``recirc_wait`` (``make bench-waits``).
+     - open: 21 cycles on seeds 1 to 3 at 1, 2 and 3 lanes

@@ -351,33 +351,41 @@ Table access
   term.
 
 First-pass bank wait
-  At most 3 cycles, for every ``RECIRC_LANES`` value, proved as follows up
-  to the two cases named at the end. Take a descriptor N transferred at edge
-  t on bank b, so that its cycle 2 is t + 2 and it must be granted by
-  t + 5. The decision that raised ``prs_ready`` for cycle t counted at most
-  2 passes or write charges on b after that cycle's grants, and at most 1
-  of them was a recirculated pass still on its way to a lane. Three older
-  new passes are not counted in that decision: the two transferred at
-  t - 1, which arbitrate from t + 1, and the other lane's descriptor of N's
-  own cycle, which arbitrates with N from t + 2 and may go first. A
-  recirculated pass that becomes known after the decision reaches a lane
-  three cycles later, at t + 3 or after N's first cycle, and goes before N
-  in due order only when it is due by t. That needs earlier waits of 4
-  cycles or more in its descriptor, which the bounds exclude. So at most 5
-  passes or writes go before N. The bank grants one of them in every cycle
-  from t on: at t at least one counted pass is at the bank, because at
-  most one of two is on its way (with only one counted, at most 4 go
-  before N), and from t + 1 the uncounted passes are there. A withdrawn
-  grant leaves no idle cycle, because the write takes it. N is therefore
-  granted by t + 5. The first-cycle yield is inside this count, because a
-  recirculated pass at the bank in cycle t + 2 was known at the decision. A
-  context write holds no pass in a lane off its bank, because a fresh pass
-  or a retry pass on the written context asks in every cycle of the write
-  with the posted word, so the write leaves no idle cycle on the bank
-  either. One case is not covered and
-  rests on the runs below: a fresh pass that yields its lane to an older
-  retry pass of the same lane on another bank, which holds the ingress head
-  behind it.
+  Not bounded, and missed by one cycle at every ``RECIRC_LANES`` value. The
+  count below holds admission's part of the wait. Take a descriptor N
+  transferred at edge t on bank b, so that its cycle 2 is t + 2 and it must
+  be granted by t + 5. The decision that raised ``prs_ready`` for cycle t
+  counted at most 2 passes or write charges on b after that cycle's grants,
+  and at most 1 of them was a recirculated pass still on its way. Three older
+  new passes are not counted in that decision: the two transferred at t - 1,
+  which arbitrate from t + 1, and the other lane's descriptor of N's own
+  cycle, which arbitrates with N from t + 2 and may go first. A recirculated
+  pass that becomes known after the decision reaches a lane three cycles
+  later, at t + 3 or after N's first cycle, and goes before N in due order
+  only when it is due by t. That needs earlier waits of 4 cycles or more in
+  its descriptor, which only the lane yield below gives. So at most 5 passes
+  or writes go before N, and N is granted by t + 5 as long as the bank grants
+  one of them in every cycle from t on. The first-cycle yield is inside this
+  count, because a recirculated pass at the bank in cycle t + 2 was known at
+  the decision. A withdrawn grant leaves no idle cycle, because the write
+  takes it, and a context write holds no pass in a lane off its bank.
+
+  The bank does leave a cycle unused when the pass first on it by the order
+  gives its lane to an older retry pass of the same lane on another bank. The
+  arbiter works out each bank's grant from the requests alone, so no other
+  pass takes that cycle. For example, a two-pass descriptor from t - 9 sends
+  its second pass to bank c at t - 1, where it takes the first cycle of a
+  one-pass lookup on c sent in lane 0 at t - 3. Both lanes send one-pass
+  lookups on b at t - 2, t - 1 and t. At t the lookup on c wins from lane 0's
+  retry register, so lane 0's fresh pass of t - 2, first on b, moves to the
+  retry register with no grant, and b stays unused although lane 1's pass of
+  t - 2 asks for it. The decision for cycle t counted exactly those two
+  passes on b. The six passes on b are granted from t + 1 to t + 6, and lane
+  1's pass of t, which waits in its ingress buffer until t + 3 and gives its
+  lane to its own retry pass at t + 4, takes 12 cycles. The lane yield run
+  (``make bench-waits``) builds this case on every bank and misses the bound
+  in every attempt where the yield occurs, at 1, 2 and 3 lanes. The term is
+  open until the arbiter or admission accounts for the unused cycle.
 
 Recirculated-pass bank wait
   Not proved. A recirculated pass goes before every new pass in its first
@@ -412,17 +420,34 @@ Recirculated-pass bank wait
   passes' banks, in 160 attempts on each of seeds 1 to 3, and checks that no
   attempt transfers all eight in four cycles; with a limit of 8 most did
   (run 021). A limit of 6 takes the workload to 1.435 to 1.469 descriptors
-  per cycle, under the 1.5 asked. The other waits of this term (older
-  recirculated passes, new passes that lost their first cycle, label
-  writes) are not bounded together with this count, so the term rests on
-  the runs below. Third passes are not counted by bank, and their wait
-  rests on the runs as well.
+  per cycle, under the 1.5 asked.
+  The other waits of this term (older recirculated passes, new passes that
+  lost their first cycle, label writes) are not bounded together with this
+  count, and new passes that are due first break the bound. Take a pair of
+  two-pass descriptors from t - 8 whose first passes are granted at t - 3
+  with no cycle left, on two banks through the lane yield of the first-pass
+  term, and whose second passes both go to bank d. Both lanes send one-pass
+  lookups on d at t - 2, t - 1 and t. The decision for cycle t counts the two
+  passes of t - 2 on d and not the second passes, whose first passes are
+  read at t, and the count of second passes by bank holds 2 of them. The six
+  new passes are granted on d from t to t + 5, all due by t. The second
+  passes, due at t + 1, ask for d from t + 3 and are granted at t + 6 and
+  t + 7, so the second of them takes 21 cycles. The recirculated wait run
+  (``make bench-waits``) builds this case at every ``RECIRC_LANES`` value.
+  Third passes are not counted by bank, and their wait rests on the runs as
+  well.
 
   The limit of 7 first laid out 27.1 ps short of setup, on paths that the
   count does not touch, because global placement had taken admission and
   the ingress registers to the far corner of the east column. The flow now
   holds them in a region at the west end of the band and repairs on global
   routes before detailed routing (run 023).
+
+  A recirculation lane's fresh pass can give its lane to its retry pass in
+  the same way, which leaves its bank unused for a cycle. The arbiter monitor
+  counts such cycles, and on seed 1 at 2 lanes the collisions run has one
+  while another pass asks for the bank. No run builds that case, and these
+  waits are not bounded together either.
 
 Context queue wait
   Not proved. With two or three lanes the ports serve two reads per cycle
@@ -448,23 +473,32 @@ Egress
   Zero for a result that arrives with no cycle left, as long as at most two
   such results reach egress in one cycle, because they go first. A result
   arrives with no cycle left only after waiting its full slack. Three such
-  results can meet, because four action units write egress. For example,
-  two descriptors transferred at t whose first passes each wait 3 cycles,
-  on banks 1 and 2, which the first-pass term allows, and a two-pass
-  descriptor from t - 9 that waited its 6 cycles all write egress at t + 9
-  with no cycle left, and one of the three leaves a cycle late. No run
-  reaches this case, so the term is open and the case is listed, and the
-  runs below do not measure this term apart from the other waits.
+  results can meet, because four action units write egress. For example, two
+  descriptors transferred at t whose first passes each wait 3 cycles, on
+  banks 1 and 2, and a two-pass descriptor from t - 9 that waited its 6
+  cycles all write egress at t + 9 with no cycle left, and one of the three
+  leaves a cycle late. The egress run (``make bench-waits``) reaches the
+  first part through the lane yield above. It sends the pair of t to banks A
+  and C behind the beats of the lane yield case, and both passes are granted
+  at t + 5 with no cycle left in about half of its attempts. A recirculated
+  pass granted 5 cycles after its due cycle in the same cycle is not
+  reached. The latest recirculated grant in any attempt comes 3 cycles after
+  its due cycle, and over every window of egress cycles the results that
+  must leave in it never exceed two per cycle. The term stays open, and the
+  case is listed.
 
 Results by ``RECIRC_LANES``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below come from the project testbench on the RTL with the
 count of second passes by bank and its limit of 7 described above (run
-023). At 2 lanes they
+023), with the one-lane limit of 2 waiting reads (run 026). At 2 lanes they
 cover seeds 1 to 10 of the workload, latency and collisions runs (``make
-bench-seeds``); at 1 and 3 lanes they come from one seed of each run
-(``make bench-lanes``). The latency run holds the directed cases: every
+bench-seeds``). At 1 and 3 lanes the workload comes from seed 1 and the
+latency and collisions runs from seeds 1 to 10 (``make bench-lanes``), and
+the 1-lane workload range from seeds 1 to 10 (run 026). The lane yield,
+egress and recirculated wait runs come from seeds 1 to 3 at each lane count
+(``make bench-waits``). The latency run holds the directed cases: every
 label on one bank, one label back to back, bursts of two- and three-pass
 descriptors on one context and on distinct contexts, and a recirculated
 pass in its cycle 8 meeting a new pass in its cycle 2 on every bank. The
@@ -483,11 +517,19 @@ Latency, one pass (11)                   11              11              11
 Latency, per further pass (9)            8.00 to 9.00    8.50 to 9.00    9.00
 Collisions, one pass (11)                11              11              11
 Collisions, per further pass (9)         9.00            9.00            9.00
-Seeds within the latency bounds          10 of 10        10 of 10        1 of 1
+Lane yield, one pass (11)                12              12              12
+Egress, no-slack grants per cycle (2)    2               2               2
+Recirculated wait, per further pass (9)  10.00           10.00           10.00
+Seeds within the latency bounds          10 of 10        10 of 10        10 of 10
 ======================================== =============== =============== ===============
 
-At 2 and 3 lanes every run meets its bounds with more than 1.5 descriptors
-per cycle. One lane meets the latency bounds on seeds 1 to 10 but not the
+At 2 and 3 lanes the workload, latency and collisions runs meet their bounds
+with more than 1.5 descriptors per cycle. The lane yield run takes 12 cycles
+for one pass and the recirculated wait run 21 cycles for two passes at every
+lane count, because both cases use the new lanes and at most two
+recirculated passes at a time, and the egress run meets its bounds with at
+most two grants with no cycle left in one cycle. The row of seeds counts the
+workload, latency and collisions runs. One lane meets the latency bounds on seeds 1 to 10 but not the
 throughput. One lane reads one context per cycle, and admission learns that
 a pass recirculates only in the SEC-DED cycle of the pass before it, so 10
 to 12 descriptors are admitted before the first real second pass is

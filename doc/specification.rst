@@ -81,11 +81,16 @@ Die          231.66 x 190.62 um   44,159.0 um2
 Core         229.50 x 188.46 um   43,251.6 um2
 ============ ==================== ==============
 
-The core sits 1.08 um inside the die on every side. Every run and seed of
-the testbench meets the latency bounds at 1, 2 and 3 lanes. One
-recirculation lane misses the throughput (1.396 to 1.454 descriptors per
-cycle) and stays listed as pending, and a case at egress that reasoning finds but no run reaches is
-listed as open (*Sanglier-LFIB pipeline*, "Worst-case waits").
+The core sits 1.08 um inside the die on every side. Every seed of the
+workload, latency, collisions and burst runs meets the latency bounds at 1,
+2 and 3 lanes. Two directed runs of the worst-case waits miss them at every
+lane count: a fresh pass that gives its lane to its lane's retry pass leaves
+its bank unused, and a one-pass lookup then takes 12 cycles, and two second
+passes behind new passes due before them take 21 cycles for two passes.
+Both stand open, with a case at egress that reasoning finds but no run
+reaches (*Sanglier-LFIB pipeline*, "Worst-case waits"). One recirculation
+lane misses the throughput (1.396 to 1.454 descriptors per cycle). These
+misses are listed as pending.
 
 ``RECIRC_LANES`` is 2. Synthesis of the frozen RTL gives 36,518 cells at 2
 lanes (run 024), and 28,333 and 41,967 cells at 1 and 3 lanes (run 026).
