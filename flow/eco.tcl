@@ -87,7 +87,8 @@ proc split_clock_net {driver cell misses} {
       lappend moved $pin
     }
   }
-  if {![llength $moved] || [llength $moved] == $total} {
+  # Where every load lies nearer the halfway point, the buffer there repeats the driver's signal.
+  if {![llength $moved]} {
     return 0
   }
   set units [$::block getDbUnitsPerMicron]
@@ -362,6 +363,11 @@ proc buffer_hold_cells {} {
 # buffers stand by the port buffer, so that its net stays short and each drives its own wire to its tile.
 set eco(scan_enable_tile) 60.0
 set eco(scan_enable_buffer) BUFx12f_ASAP7_75t_L
+# Pins of one tile share a branch unless eco(scan_enable_loads) sets a limit, in which case they are cut into
+# groups of that many from west to east.
+if {![info exists eco(scan_enable_loads)]} {
+  set eco(scan_enable_loads) 0
+}
 
 proc branch_scan_enable {} {
   if {[$::block findNet scan_enable_branch_0] ne "NULL"} {
@@ -402,7 +408,18 @@ proc branch_scan_enable {} {
   set pins 0
   # A net and a cell of one name left the net without parasitics in sign-off's reading, so the buffers and
   # their nets are named apart.
+  set groups {}
   dict for {key loads} $tiles {
+    if {$::eco(scan_enable_loads) > 0} {
+      set loads [lsort -integer -index 1 $loads]
+      for {set first 0} {$first < [llength $loads]} {incr first $::eco(scan_enable_loads)} {
+        lappend groups [lrange $loads $first [expr {$first + $::eco(scan_enable_loads) - 1}]]
+      }
+    } else {
+      lappend groups $loads
+    }
+  }
+  foreach loads $groups {
     set net [odb::dbNet_create $::block scan_enable_branch_$index]
     set buffer [odb::dbInst_create $::block $master scan_enable_buffer_$index]
     [$buffer findITerm A] connect $trunk_net

@@ -46,4 +46,10 @@ set eco(hold_margin) 5
 if {$outline eq "narrow"} {
   set eco(hold_margin) 10
 }
+# In the narrow refit of run 027, 38 pclk registers in a row along the south edge shared one scan enable
+# branch, whose last buffer drove 52 fF and missed the one-period bound between the clocks by 18 ps. Its
+# branches take at most 12 pins each. The base, signed off in run 027, keeps one branch a tile.
+if {$outline eq "narrow"} {
+  set eco(scan_enable_loads) 12
+}
 set eco(slew_margin) 25
