@@ -125,3 +125,11 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 025-narrow-eco/narrow-skew-at-port-bar,86ba9b6,eco,-25.4,-25.4,10.1,0,0,8225.8,56834
 025-narrow-eco/narrow-landed,86ba9b6,eco,1.5,0.0,10.0,0,0,8225.9,56834
 025-narrow-eco/base-landed,86ba9b6,eco,0.2,0.0,5.2,0,0,8116.4,53348
+027-signoff-stopped/base,36d0ef8,cts,1.6,0.0,10.0,0,,8060.6,52476
+027-signoff-stopped/base,36d0ef8,route,-15.5,-285.2,-4.3,0,0,8101.3,53124
+027-signoff-stopped/base,36d0ef8,eco,0.2,0.0,5.2,0,0,8116.4,53348
+027-signoff-stopped/narrow,36d0ef8,cts,6.1,0.0,10.0,0,,8080.0,55311
+027-signoff-stopped/narrow,36d0ef8,route,-12.6,-58.6,-7.1,0,0,8111.5,55649
+027-signoff-stopped/narrow,36d0ef8,eco,-18.0,-483.4,10.1,0,0,8161.8,56428
+027-signoff-stopped/base,36d0ef8,signoff,4.5,0.0,3.8,0,0,8116.4,53348
+027-signoff-stopped/narrow-eco-of-9476e38,9476e38,eco,0.9,0.0,10.1,0,0,8162.3,56423
