@@ -97,11 +97,15 @@ proc split_clock_net {driver cell misses} {
     set flavour _ASAP7_75t_L
   }
 
-  # The tree's cells are held, so the net's cells are freed for the edit and held again after it
+  # The tree's cells are held, and a macro branch's nets too, so they are freed for the edit and held again
+  # after it
   set held [lmap pin [get_pins -of_objects $net] {sta::sta_to_db_inst [get_cells -of_objects $pin]}]
   foreach inst $held {
     $inst setDoNotTouch 0
   }
+  set db_net [sta::sta_to_db_net $net]
+  set net_held [$db_net isDoNotTouch]
+  $db_net setDoNotTouch 0
   insert_buffer -buffer_cell BUFx16f$flavour -load_pins $moved \
     -location [list [expr {$mid_x / double($units)}] [expr {$mid_y / double($units)}]] \
     -buffer_name clock_split -net_name clock_split
@@ -113,6 +117,7 @@ proc split_clock_net {driver cell misses} {
   foreach inst $held {
     $inst setDoNotTouch 1
   }
+  $db_net setDoNotTouch $net_held
   dict set ::split_nets $net_name 1
   puts [format "eco: %s split, %d of %d loads behind a buffer halfway to %s at (%.1f, %.1f)" $net_name \
     [llength $moved] $total $worst [expr {$mid_x / double($units)}] [expr {$mid_y / double($units)}]]
@@ -184,6 +189,74 @@ proc upsize_clock_drivers {} {
     puts "eco: left over the clock slew limit: [join $stuck {, }]"
   }
   return $sized
+}
+
+# Macro clock branches
+# The tree's branches up the macro channels clock each macro ahead of the registers that launch into it.
+# Repair on global routes buffers their nets like any other, and in the narrow refit of run 029 three such
+# buffers took banks 4 and 5 from 13.5 ps ahead at SS after the tree to 17.6 ps behind. Where a macro's clock
+# arrives after its earliest launching register at either corner, the repair buffers between the macro and
+# its branch's tap are taken out, and the branch nets are held so that no later repair buffers them again.
+proc unbuffer_macro_clocks {} {
+  set removed 0
+  set macros {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  foreach inst $macros {
+    set name [$inst getName]
+    set launching [launching_pins $name]
+    set late 0
+    foreach corner {ss ff} {
+      set earliest [tcl::mathfunc::min {*}[lmap pin $launching {clock_arrival $pin $corner}]]
+      if {[clock_arrival [get_pins $name/clk] $corner] > $earliest} {
+        set late 1
+      }
+    }
+    if {!$late} {
+      continue
+    }
+    set iterm [$inst findITerm clk]
+    while 1 {
+      set net [$iterm getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set buffer [$driver getInst]
+      if {[string match clock_branch_* [$buffer getName]]} {
+        $net setDoNotTouch 1
+        if {[string match *_tap [$buffer getName]] || [string match *_pad* [$buffer getName]]} {
+          break
+        }
+        set iterm [$buffer findITerm A]
+        continue
+      }
+      if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+        break
+      }
+      # The buffer's loads go back on its input net, and the buffer and its output net go.
+      set input [[$buffer findITerm A] getNet]
+      foreach load [$net getITerms] {
+        set cell [$load getInst]
+        if {$cell ne $buffer} {
+          set held [$cell isDoNotTouch]
+          $cell setDoNotTouch 0
+          $load disconnect
+          $load connect $input
+          $cell setDoNotTouch $held
+        }
+      }
+      puts "eco: [$buffer getName] taken out of the clock branch of $name"
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      incr removed
+      set iterm [$inst findITerm clk]
+    }
+  }
+  puts "eco: $removed repair buffers taken out of macro clock branches"
 }
 
 # Useful skew at registers late on their data
@@ -474,6 +547,7 @@ for {set round 1} {$round <= $eco(rounds)} {incr round} {
   # Repair
   remove_fillers
   global_route -start_incremental -congestion_report_file $build/eco_congestion.rpt
+  unbuffer_macro_clocks
   if {[upsize_clock_drivers]} {
     # Port budgets count from the tree's mean arrival, which larger drivers move.
     foreach file $design(sdc) {
