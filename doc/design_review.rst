@@ -445,10 +445,9 @@ They show the design missing its bounds, and stay open.
        transfers all eight descriptors in four cycles, and ``make
        bench-burst-limit-8``, where it fails on the RTL with a limit of 8.
      - closed: no attempt on seeds 1 to 3 transferred all eight and the
-       worst two-pass latency was 18 cycles (runs 023 and 024); the base
-       outline is signed off with the limit of 7, and the narrow refit
-       misses setup by 8.5 ps on two parser inputs (run 024, listed in the
-       README)
+       worst two-pass latency was 18 cycles (runs 023, 024 and 029); both
+       outlines pass the sign-off command with the limit of 7 (runs 029 and
+       030)
    * - E5
      - The assertion checked the count after the reads of its cycle, so a
        cycle where the count reached 9 and one pass was read went unseen.
@@ -464,9 +463,10 @@ They show the design missing its bounds, and stay open.
        three beats, which admission allows, the last lookup takes 12
        cycles.
      - high
-     - None yet. Leaving a fresh pass out of its bank's order when its
-       lane's retry pass is granted, or counting such a lane head in
-       admission, are the candidates.
+     - None in the RTL. A trial arbiter that leaves a fresh pass out of its
+       bank's order when its lane's retry pass is granted meets the run at
+       every lane count and closes both outlines in the flow's reports, but
+       brings one new miss at one lane and is not signed off (run 031).
      - Bench run ``lane_yield`` (``make bench-waits``).
      - open: 12 cycles in 68 to 80 of 240 attempts on seeds 1 to 3, at 1,
        2 and 3 lanes
@@ -477,6 +477,8 @@ They show the design missing its bounds, and stay open.
        passes were not yet read; the second of them takes 21 cycles for two
        passes.
      - high
-     - None yet; whether the fix of row F1 removes the case is not known.
+     - None in the RTL. With the trial arbiter of row F1 two first passes of
+       one beat can no longer both be granted with no cycle left, and the
+       run meets 19 cycles (run 031).
      - Bench run ``recirc_wait`` (``make bench-waits``).
      - open: 21 cycles on seeds 1 to 3 at 1, 2 and 3 lanes

@@ -133,3 +133,17 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 027-signoff-stopped/narrow,36d0ef8,eco,-18.0,-483.4,10.1,0,0,8161.8,56428
 027-signoff-stopped/base,36d0ef8,signoff,4.5,0.0,3.8,0,0,8116.4,53348
 027-signoff-stopped/narrow-eco-of-9476e38,9476e38,eco,0.9,0.0,10.1,0,0,8162.3,56423
+029-signoff-both-outlines/base,9476e38,cts,1.6,0.0,10.0,0,,8060.6,52476
+029-signoff-both-outlines/base,9476e38,route,-15.5,-285.2,-4.3,0,0,8101.3,53124
+029-signoff-both-outlines/base,9476e38,eco,0.2,0.0,5.2,0,0,8116.4,53348
+029-signoff-both-outlines/narrow,9476e38,cts,6.1,0.0,10.0,0,,8080.0,55311
+029-signoff-both-outlines/narrow,9476e38,route,-12.6,-58.6,-7.1,0,0,8111.5,55649
+029-signoff-both-outlines/narrow,9476e38,eco,0.9,0.0,10.1,0,0,8162.3,56423
+029-signoff-both-outlines/base,9476e38,signoff,4.5,0.0,3.8,0,0,8116.4,53348
+029-signoff-both-outlines/narrow,9476e38,signoff,3.9,0.0,6.6,0,0,8162.3,56423
+031-arbiter-lane-yield-trial/base,4ec55aa+patch,cts,8.5,0.0,10.0,0,,8018.3,52731
+031-arbiter-lane-yield-trial/base,4ec55aa+patch,route,-28.2,-266.5,-21.9,0,0,8036.1,52985
+031-arbiter-lane-yield-trial/base,4ec55aa+patch,eco,2.3,0.0,5.1,0,0,8073.3,53542
+031-arbiter-lane-yield-trial/narrow,4ec55aa+patch,cts,20.1,0.0,9.9,0,,8158.5,56132
+031-arbiter-lane-yield-trial/narrow,4ec55aa+patch,route,-24.0,-245.3,-18.4,0,0,8189.8,56457
+031-arbiter-lane-yield-trial/narrow,4ec55aa+patch,eco,0.3,0.0,10.1,0,0,8236.9,57154
