@@ -20,17 +20,16 @@ which gives up a full-height strip of 7.94 um off the east edge.
 ========= ===================== ===================== ==================== ==============
 Outline   Die                   Core                  Utilization          Run, commit
 ========= ===================== ===================== ==================== ==============
-Base      231.66 x 190.62 um    229.50 x 188.46 um    47.89%               024, 86ba9b6
-Narrow    223.72 x 190.62 um    221.56 x 188.46 um    54.73%               024, 86ba9b6
+Base      231.66 x 190.62 um    229.50 x 188.46 um    47.89%               029, 9476e38
+Narrow    223.72 x 190.62 um    221.56 x 188.46 um    54.73%               030, d904329
 ========= ===================== ===================== ==================== ==============
 
 Every west and south pin has exactly the same layer and centre in both
 outlines. The east pins keep their heights, layers and order and move with
 the east edge. The macros may be placed differently in the two outlines, so
 the chip takes the abstract and GDS of the outline that it uses. On the RTL
-of the fourth freeze the base outline has passed sign-off, and the narrow
-outline misses setup by 8.5 ps and the port skew bar (run 024); on the RTL
-of the third freeze both passed (run 022).
+of the fourth freeze both outlines pass the sign-off command and every own
+check of their layouts (runs 029 and 030).
 
 Pins
 ----
@@ -166,7 +165,7 @@ Chains          Clock   Flip-flops   ``scan_out`` against input
 
 Every scan flip-flop drives the next one from its inverted output, so a chain
 of odd length would return its pattern inverted; all eight are even. The
-lengths are those of run 024 (commit 86ba9b6, the RTL of 985d1f4), whose
+lengths are those of run 029 (commit 9476e38, the RTL of the fourth freeze), whose
 scan shift simulation moved every chain on both final netlists without a
 wrong bit. The narrow outline keeps the base's chains in
 the same order, so one set of patterns serves both outlines. The tester gets
@@ -206,13 +205,11 @@ no model, so it is timed flat on the netlist, the SPEF and ``lfib_shift.sdc``.
 Figures and estimates
 ---------------------
 
-The figures come from run 024 (commit 86ba9b6, the RTL of 985d1f4), by the
-sign-off command and the own clock check. The clock table below gives the
-base. The narrow outline of run 024 misses the port skew bar (193.4 ps at SS)
-and the clock slew limit at one gated egress clock, which its ECO chained
-five buffers on, so its clock figures are not given here. Port skew at SS is largest at ``prs_ready``,
-whose clock the ECO delays by two buffers so that the admission logic
-behind it meets setup (run 023).
+The figures come from run 029 for the base (commit 9476e38) and run 030
+for the narrow outline (commit d904329), both on the RTL of the fourth
+freeze, by the sign-off command and the own clock check. The clock table
+below gives the base. The ECO delays the clock of a few registers late on
+their data, ``prs_ready`` among them, within 40 ps of the mean arrival.
 
 The kit's SRAM views are typical only. The constraints derate their delays
 and checks by 10% each way at every corner, so every timing figure on a
@@ -229,22 +226,22 @@ is the largest distance of one port register's arrival from that mean.
 ================================== ================== ================== ==========
 Figure                             SS                 FF                 Source
 ================================== ================== ================== ==========
-``clk`` insertion, port registers  358.7 ps           218.1 ps           sign-off
-``clk`` port skew, bar 44.45 ps    33.5 ps            20.4 ps            sign-off
-``clk`` at every register          365.4 to 424.5 ps  217.8 to 256.0 ps  own check
-``clk`` skew, every register       59.1 ps            38.2 ps            own check
-``clk`` at the macros              189.6 to 370.5 ps  108.8 to 224.9 ps  own check
+``clk`` insertion, port registers  358.8 ps           218.1 ps           sign-off
+``clk`` port skew, bar 44.45 ps    27.8 ps            18.9 ps            sign-off
+``clk`` at every register          365.5 to 417.6 ps  217.9 to 251.7 ps  own check
+``clk`` skew, every register       52.1 ps            33.9 ps            own check
+``clk`` at the macros              189.7 to 370.5 ps  108.8 to 224.9 ps  own check
 ``pclk`` insertion, port registers 85.0 ps            49.2 ps            sign-off
-``pclk`` port skew                 1.1 ps             0.6 ps             sign-off
-Clock slew, tree pins, limit 60 ps 53.8 ps            46.5 ps            own check
+``pclk`` port skew                 1.1 ps             0.7 ps             sign-off
+Clock slew, tree pins, limit 60 ps 53.9 ps            46.5 ps            own check
 ================================== ================== ================== ==========
 
 ================================================= ======================= =======================
 Figure at TT, from sign-off                       Base                    Narrow
 ================================================= ======================= =======================
 Clock slew, register pins, bar 60 ps              28.7 ps                 30.1 ps
-Static drop, VDD                                  9.20 mV, 1.31%          9.62 mV, 1.37%
-Static drop, VSS                                  7.49 mV, 1.07%          7.92 mV, 1.13%
+Static drop, VDD                                  9.20 mV, 1.31%          9.61 mV, 1.37%
+Static drop, VSS                                  7.49 mV, 1.07%          9.14 mV, 1.31%
 Left for the chip's grid, 3% less the larger drop 11.8 mV, 1.69%          11.4 mV, 1.63%
-Power of the workload run                         85.9 mW, macros 75.9 mW 85.6 mW, macros 75.9 mW
+Power of the workload run                         85.9 mW, macros 75.9 mW 85.5 mW, macros 75.9 mW
 ================================================= ======================= =======================

@@ -147,3 +147,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 031-arbiter-lane-yield-trial/narrow,4ec55aa+patch,cts,20.1,0.0,9.9,0,,8158.5,56132
 031-arbiter-lane-yield-trial/narrow,4ec55aa+patch,route,-24.0,-245.3,-18.4,0,0,8189.8,56457
 031-arbiter-lane-yield-trial/narrow,4ec55aa+patch,eco,0.3,0.0,10.1,0,0,8236.9,57154
+030-narrow-signoff/narrow,d904329,eco,0.8,0.0,10.1,0,0,8162.7,56432
+030-narrow-signoff/narrow,d904329,signoff,3.2,0.0,6.6,0,0,8162.7,56432

@@ -18,97 +18,109 @@ layout flow's picture): the eight label banks in facing pairs along the north
 edge, the small tables in the west column, the lanes in the logic band below
 and the east column beside bank 7.*
 
-**State: not signed off.** One `make signoff` on a clean clone (run 024)
-rebuilds both outlines on the RTL of the fourth freeze. The sign-off command
-passes on the base, and every own check on the base layout passes. The
-narrow refit fails two checks of the sign-off command: setup, by 8.5 ps on
-two parser inputs, and port skew, where its ECO chained five buffers on one
-gated egress clock; its frozen check of ports, pin order and logic passes. Every run and seed of the testbench meets the
-latency bounds at the `RECIRC_LANES` value used (2). At `RECIRC_LANES` 1
-the workload gives 1.482 descriptors per cycle, under the 1.5 asked. Both
-misses stand in `signoff/pending` (see "Open items").
+**State: not signed off.** The sign-off command passes on both outlines
+(base in run 029, narrow refit in run 030), and every own check of both
+layouts passes. `make signoff` still fails, on the project's own bench
+checks, which stand in `signoff/pending` (see "Open items"):
 
-**RTL freeze.** The RTL is frozen for the fourth time, at commit 985d1f4,
-after admission's count of second passes by bank took a limit of 7, which
-keeps the burst of review row E4 out (*Sanglier-LFIB specification*, "RTL
-freeze"). The base outline derived from it at 48% is the same as at the
-second and third freezes: a die of 231.66 x 190.62 um (44,159.0 um2) and a
-core of 229.50 x 188.46 um (43,251.6 um2), runs 016, 022 and 024.
+- two directed runs of the worst-case waits miss the latency bounds at
+  every `RECIRC_LANES` value: a fresh pass that gives its lane to its
+  lane's retry pass leaves its bank unused, and a one-pass lookup then
+  takes 12 cycles (bound 11); two second passes behind six new passes due
+  first take 21 cycles (bound 20) (`make bench-waits`, run 028);
+- at `RECIRC_LANES` 1 the workload gives 1.399 descriptors per cycle, under
+  the 1.5 asked (`make bench-lanes`, run 026).
+
+At the value used (2 lanes) every seed of the workload, latency, collisions
+and burst runs meets the bounds.
+
+**RTL freeze.** The RTL is frozen for the fourth time, at commit 985d1f4
+(*Sanglier-LFIB specification*, "RTL freeze"). One later change, at commit
+3bff4cd, set the one-lane limit of waiting context reads to 2 after the
+collisions run missed at one lane on three seeds; synthesis at 2 and 3
+lanes gives byte-identical netlists before and after it (run 026). The base
+outline derived at 48% is unchanged: a die of 231.66 x 190.62 um
+(44,159.0 um2) and a core of 229.50 x 188.46 um (43,251.6 um2), runs 016,
+022 and 024.
 
 Targets and results
 -------------------
 
 Figures name the commit and the run that made them. Runs are recorded in
 `runs/` (table `runs/runs.csv`, sign-off figures in `runs/signoff.csv`);
-"CI" is `make ci` on a clean clone. Run 024 is one `make signoff` on a clean
-clone of commit 86ba9b6, which rebuilt both outlines on the frozen RTL of
-985d1f4, recorded their figures and ran the bench steps at other seeds and
-lane counts.
+"CI" is `make ci` on a clean clone. Run 029 is one `make signoff` on a clean
+clone of commit 9476e38, which rebuilt both outlines, recorded their
+figures and ran the bench steps. Its narrow refit failed the own clock
+check, and run 030 rebuilt the narrow refit from the same base with the ECO
+of commit d904329 and signed it off alone (`make signoff
+SIGNOFF_OUTLINES=narrow:signoff/lfib_narrow.toml SIGNOFF_BENCH_STEPS=`). That
+ECO gives the base a byte-identical result (run 029's record).
 
-| Target | Specification | Base outline | Narrow outline |
+| Target | Specification | Base outline (run 029) | Narrow outline (run 030) |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 27 passed, 7 not applicable (record written) (run 024) | **SIGNOFF FAIL**, 26 passed, failed slack and clocks (frozen: ports, pin order and logic pass), 6 not applicable (record written) (run 024) |
-| Setup, SS 0.63 V 100 C, 5% OCV, `func` | 0 ps or better | +6.5 ps (TT +92.0, FF +127.7); `shift` +4.75 ns | **-8.5 ps** on two parser inputs (TT +88.4, FF +134.1); `shift` +4.76 ns |
-| Hold, FF and SS, both modes | 0 ps or better | +3.7 ps at FF, +7.0 ps at SS | +2.1 ps at FF, +11.9 ps at SS |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 27 passed, 7 not applicable (record written) | SIGNOFF PASS, 28 passed (frozen: ports, pin order and logic pass), 6 not applicable (record written) |
+| Setup, SS 0.63 V 100 C, 5% OCV, `func` | 0 ps or better | +4.5 ps (TT +90.6, FF +128.4); `shift` +4.75 ns | +3.2 ps (TT +89.8, FF +129.3); `shift` +4.77 ns |
+| Hold, FF and SS, both modes | 0 ps or better | +3.8 ps at FF, +5.1 ps at SS | +6.6 ps at FF, +13.6 ps at SS |
 | Starting utilization | 48% base, 55% narrow | 47.89% (own check) | 54.73% (own check: the synthesized netlist over the narrow free area; the refit starts from the base's repaired logic, 65.49%) |
 | Outline, die and core | a rectangle a little wider than tall | die 231.66 x 190.62 um, core 229.50 x 188.46 um | die 223.72 x 190.62 um, core 221.56 x 188.46 um (strip 7.94 um) |
 | West and south pins | identical in both outlines | 293 west, 108 south | identical to the base's (own refit check, 0 faults over 588 pins; east pins in the same order) |
-| Static IR drop | at most 3% per rail | VDD 1.31%, VSS 1.07% | VDD 1.37%, VSS 1.13% |
+| Static IR drop | at most 3% per rail | VDD 1.31%, VSS 1.07% | VDD 1.37%, VSS 1.31% |
 | Routing | M1 to M7, no violation | M2 to M7, 0 router violations, 0 DRC violations in judged rules, 0 opens | 0 router violations, 0 DRC violations in judged rules, 0 opens |
-| SLVT share | at most 35% of cells | 12.8% (own check) | 14.7% (own check) |
-| Clock skew, insertion and slew, `clk` | port skew within 5% of the period; clock-path slew 60 ps | port skew 33.5 ps at SS (limit 44.45), at `prs_ready`, whose clock the ECO delays; registers 365.4 to 424.5 ps at SS; slew 53.8 ps at SS, 46.5 ps at FF (own check); each bank clock 10.1 ps (FF) or more ahead of its launching registers | **miss**: port skew 193.4 ps at SS, where the ECO chained five buffers on one gated egress clock; own check fails on clock slew, 102.6 ps at SS at that clock gate (limit 60); bank clocks 11.2 ps (FF) or more ahead |
+| SLVT share | at most 35% of cells | 12.8% (own check) | 14.4% (own check) |
+| Clock skew, insertion and slew, `clk` | port skew within 5% of the period; clock-path slew 60 ps | port skew 27.8 ps at SS (limit 44.45); registers 365.5 to 417.6 ps at SS; slew 53.9 ps at SS, 46.5 ps at FF (own check); each bank clock 16.1 ps (SS) and 10.1 ps (FF) or more ahead of its launching registers | port skew 33.0 ps at SS; registers 342.0 to 407.7 ps at SS; slew 59.6 ps at SS, 50.3 ps at FF (own check); each bank clock 31.0 ps (SS) and 15.9 ps (FF) or more ahead of its launching registers |
 | Scan | every chain shifts | 8 chains, 9,440 flip-flops, 0 wrong bits on the final netlist | 8 chains, 9,440 flip-flops, 0 wrong bits |
 | Four-state reset run | no control output unknown after reset | passes on the RTL and the final netlist | passes on the final netlist |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin table | 12 views, own agreement check passes | 12 views, own check passes, west and south rows equal the base's |
-| Power, workload at TT | none stated | 85.9 mW (macros 75.9 mW) | 85.6 mW |
-| Cells at `RECIRC_LANES` 2 | about 50,000 | 36,518 after synthesis; 46,109 placed; 53,351 routed (8,116.5 um2) | 57,211 routed (8,255.3 um2), from the base's final netlist without its buffers |
-| Throughput, workload | at least 1.5 descriptors per cycle | 1.585 (sign-off bench); 1.548 to 1.597 over seeds 1 to 10 (`make bench-seeds`, run 024) | same RTL |
-| Latency, every run and seed at 2 lanes | 11 cycles, 9 per further pass | 11 and 9 (9.00) on every run and on seeds 1 to 10 of workload, latency and collisions (`make bench-seeds`, run 024) | same RTL |
-| Throughput and latency at `RECIRC_LANES` 1 | as above | **miss**: 1.482 per cycle; latency and collisions meet 11 and 9.00 (`make bench-lanes`, run 024) | same RTL |
-| Throughput and latency at `RECIRC_LANES` 3 | as above | 1.585 per cycle, every bound met (`make bench-lanes`, run 024) | same RTL |
-| Eight second passes on one bank in four cycles | none admitted (review row E4) | none in 480 attempts on seeds 1 to 3 (`make bench-burst`, run 024); the run fails on the RTL with a limit of 8 (`make bench-burst-limit-8`) | same RTL |
-| Arbiter favors recirculation | per the requirements | 127 workload conflicts with a new pass in its cycle 2 granted to the recirculated pass, 0 to the new pass, 1 to neither (seed 1, run 024) | same RTL |
-| Coverage | 90% of lines and of branches | 100% and 100% (run 024) | same RTL |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30, 18 of 20 (run 024); the four survivors are equivalent, as `tb/README.rst` shows | 28 of 30, 18 of 20 (run 024) |
+| Power, workload at TT | none stated | 85.9 mW (macros 75.9 mW) | 85.5 mW |
+| Cells at `RECIRC_LANES` 2 | about 50,000 | 36,518 after synthesis; 46,109 placed; 53,348 routed (8,116.4 um2) | 56,432 routed (8,162.7 um2), from the base's final netlist without its buffers |
+| Throughput, workload | at least 1.5 descriptors per cycle | 1.585 (sign-off bench); 1.548 to 1.597 over seeds 1 to 10 (`make bench-seeds`, run 029) | same RTL |
+| Latency, workload, latency, collisions and burst runs at 2 lanes | 11 cycles, 9 per further pass | 11 and 9 (9.00) on seeds 1 to 10 of workload, latency and collisions (`make bench-seeds`), and 18 cycles for two passes in the burst run on seeds 1 to 3 (run 029) | same RTL |
+| Latency, directed worst-case waits | 11 cycles, 9 per further pass | **miss** at 1, 2 and 3 lanes: `lane_yield` 12 cycles for one pass, `recirc_wait` 21 for two; `egress` within its bounds (`make bench-waits`, runs 028 and 029) | same RTL |
+| Throughput and latency at `RECIRC_LANES` 1 | as above | **miss**: 1.399 per cycle (1.396 to 1.454 over seeds 1 to 10, run 026); latency and collisions on seeds 1 to 10 and the burst on seeds 1 to 3 meet their bounds (`make bench-lanes`, run 029) | same RTL |
+| Throughput and latency at `RECIRC_LANES` 3 | as above | 1.585 per cycle; latency and collisions on seeds 1 to 10 and the burst meet their bounds (`make bench-lanes`, run 029) | same RTL |
+| Eight second passes on one bank in four cycles | none admitted (review row E4) | none in 480 attempts on seeds 1 to 3 (`make bench-burst`, run 029); the run fails on the RTL with a limit of 8 (`make bench-burst-limit-8`, clean clone of 55b3a48) | same RTL |
+| Arbiter favors recirculation | per the requirements | 127 workload conflicts with a new pass in its cycle 2 granted to the recirculated pass, 0 to the new pass, 1 to neither (seed 1, run 024, same RTL at 2 lanes) | same RTL |
+| Coverage | 90% of lines and of branches | 100% and 100% (run 029) | same RTL |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30, 18 of 20 (run 029); the four survivors are equivalent, as `tb/README.rst` shows | 28 of 30, 18 of 20 (run 030) |
 
 Open items
 ----------
 
-- `RECIRC_LANES` 1 meets the latency bounds but gives 1.482 descriptors per
-  cycle (run 023): the context limits of one lane (one context read per
-  cycle) hold admission back, and relaxing the windows to their 2-lane values
-  gave 1.514 but broke a latency bound (run 021, limit of 8). It stays listed
-  (`bench-lanes`); 2 lanes are used.
-- The worst-case derivation proves the first-pass bank wait and the context
-  write term; the recirculated-pass bank wait, the context queue wait, third
-  passes and egress rest on the runs (*Sanglier-LFIB pipeline*, "Worst-case
-  waits"). The burst of review row E4 can no longer be admitted (limit of 7,
-  checked by the burst run), but a case found by reasoning and not reached by
-  any run stays listed: three results with no cycle left meeting at egress
-  (row D5).
+- Latency misses found by directed runs (review rows F1 and F2, run 028).
+  The arbiter works out each bank's grant from the requests alone, so when
+  the pass first on a bank is a fresh pass that gives its lane to the lane's
+  older retry pass on another bank, the bank goes unused for a cycle, and
+  admission, which counted the passes on that bank, lets a one-pass lookup
+  through that takes 12 cycles. Two second passes whose first passes were
+  granted with no cycle left then take 21 cycles behind new passes due
+  first. A trial arbiter that leaves such a fresh pass out of its bank's
+  order met both runs and every other bench run at 2 and 3 lanes, placed
+  the base at +20.5 ps and closed both outlines in the flow's reports, but
+  it brought one new miss at one lane (collisions seed 2, 21 cycles), and it
+  has not been signed off (run 031). It is not in the RTL.
+- `RECIRC_LANES` 1 gives 1.396 to 1.454 descriptors per cycle (run 026). One
+  lane reads one context per cycle, and admission learns that a pass
+  recirculates only in the SEC-DED cycle of the pass before it, so the
+  limits that keep its bursts within the bounds hold the workload under
+  1.5. It stays listed (`bench-lanes`); 2 lanes are used.
+- The worst-case derivation no longer bounds the first-pass bank wait (the
+  lane yield above); the recirculated-pass bank wait, the context queue
+  wait, third passes and egress rest on the runs (*Sanglier-LFIB pipeline*,
+  "Worst-case waits"). Three results with no cycle left at egress (row D5)
+  are found by reasoning and not reached: the egress run reaches two.
 - Traffic whose stacks share one label in entry 1 is held back by admission
   even when nothing recirculates: 1.209 to 1.235 descriptors per cycle with
   three quarters of the stacks on one bank (run 023), about one per cycle
   with all of them by reasoning (not run)
   (*Sanglier-LFIB integration notes*, "Throughput").
-- The narrow refit misses setup at SS by 8.5 ps on two parser inputs
-  (`prs_lse[75]` into both ingress entries of lane 0), where a weak hold cell
-  drives a 13 fF wire; its ECO read +3.9 ps on that path (run 024). It
-  stands in `signoff/pending`, with the port skew miss below, so that a
-  rerun should print SIGNOFF OPEN for the narrow outline rather than PASS;
-  run 024 ran before the rows were added and printed SIGNOFF FAIL, and no
-  rerun was made. An ECO that kept 10 ps of setup in hand ended at
-  -13.2 ps, its rounds rerouting 400 to 900 nets each (run 023). The narrow
-  outline of the limit of 8 was signed off in run 022.
-- The narrow refit's ECO mends clock slew by splitting a net's far loads
-  behind a new buffer, and in five successive rounds it split the same gated
-  egress clock net again, chaining five buffers: 58 egress pool registers
-  arrive up to 193 ps after the mean clock arrival at SS, against the port
-  skew bar of 44.45 ps (run 024). It stands in `signoff/pending`. The step
-  needs a bound on the buffers that it chains, and the narrow outline then
-  needs a new layout and sign-off.
-- Margins at sign-off are thin: setup +6.5 ps on the base, hold +3.7 ps on
-  the base and +2.1 ps on the narrow outline at FF (run 024).
+- Margins at sign-off are thin: setup +4.5 ps and hold +3.8 ps on the base,
+  setup +3.2 ps, hold +6.6 ps and clock slew 59.6 ps against 60 at SS on the narrow outline (runs 029 and 030). The narrow refit's
+  layout moves by up to 30 ps from small changes in the base's final
+  netlist (run 027), so each base change needs a new narrow layout.
+- The one sign-off of both outlines with the current flow is split over
+  runs 029 and 030; the base of run 029 is the one that the flow of
+  d904329 gives, by its byte-identical ECO result. No `make signoff` has yet
+  compared its figures with `runs/signoff.csv` after a record.
 - The logic band is 16.2 um deep, not the plan's 40, because the synthesized
   cell area (5,732 um2 at the fourth freeze) is below the plan's estimate; at
   placement it holds 68.2% of its area in cells in the base (run 016) and 85.2% in the narrow
@@ -131,8 +143,8 @@ checks, the layout flow through global placement with its floorplan and
 scan checks, the equivalence check of the placed netlist against the RTL, the
 sign-off command's early constraint and tap check on the placed design, and
 the project's own checks of utilization and Vt mix with their bad cases. It
-ends with a line `N passed, M failed`; on a clean clone it took 7.9 minutes
-(commit 02ff7c9, 7 passed, 0 failed).
+ends with a line `N passed, M failed`; on a clean clone it took 10.4 minutes
+(commit 4ec55aa, 7 passed, 0 failed).
 
 Sign-off, outside CI:
 
@@ -147,11 +159,13 @@ slew, scan shift on the final netlist, the four-state reset run on the final
 netlist, the hand-off views and their agreement with the final DEF, and for
 the narrow outline the refit's pin rules against the base. It ends with the
 four-state reset run on the RTL, the workload and contention runs at
-`RECIRC_LANES` 1 and 3, ten seeds of the contention runs (`make
-bench-seeds`), and the burst run with its failing case (`make bench-burst`,
-`make bench-burst-limit-8`). It passes only on SIGNOFF PASS for both outlines with every
-own check passing. Both outlines took 78 minutes with 8 threads, beside
-scratch layouts on the same machine (run 024);
+`RECIRC_LANES` 1 and 3 (`make bench-lanes`), ten seeds of the contention
+runs (`make bench-seeds`), the burst run with its failing case (`make
+bench-burst`, `make bench-burst-limit-8`) and the directed runs of the
+worst-case waits at 1, 2 and 3 lanes (`make bench-waits`). It passes only on SIGNOFF PASS for both outlines with every
+own check passing. Both outlines and the bench steps took 126 minutes with
+8 threads, beside scratch layouts and bench runs on the same machine (run
+029);
 `SIGNOFF_OUTLINES=base:signoff/lfib.toml` runs the base alone.
 
 Other targets: `make place` (synthesis to placed design), `make cts`,
@@ -160,7 +174,7 @@ picture), `make OUTLINE=narrow final` (the refit outline from the base's
 final netlist and pins), `make views OUTLINE=base` or `narrow` (the hand-off views
 in `build/views/OUTLINE/`: GDS, netlist, SPEF per corner, SDC per mode,
 abstract LEF, Liberty at SS, TT and FF for `func`, pin table) and `make
-check-views`, `make own-checks`, `make bench-lanes`, `make bench-burst` (the
+check-views`, `make own-checks`, `make bench-lanes`, `make bench-waits`, `make bench-burst` (the
 burst of review row E4, which admission must keep out), `make
 bench-burst-limit-8`, `make bench-second-count-broken` and the other
 `bench-*-broken` targets (the bench checks seen to fail on planted faults),
