@@ -122,11 +122,11 @@ tb-lanes-one:
 	@$(call tb_run_all,$(TB_LANES_DIR),$(if $(filter waits,$(TB_LANES_LIST)),$(WAITS_RUNS),$(LANE_RUNS)))
 
 # Cases of the worst-case waits at every lane count: a fresh pass that gives its lane to an older retry pass of
-# the lane, results that reach egress with no cycle left, and second passes behind new passes that lost their
-# first cycle
+# the lane, both new lanes doing so at once, results that reach egress with no cycle left, and second passes
+# behind new passes that lost their first cycle
 WAITS_LANES ?= 1 2 3
 WAITS_SEEDS ?= 1 2 3
-WAITS_RUNS := for test in lane_yield egress recirc_wait; do for seed in $(WAITS_SEEDS); do echo "+test=$$test +seed=$$seed"; done; done
+WAITS_RUNS := for test in lane_yield lane_yield_both egress recirc_wait; do for seed in $(WAITS_SEEDS); do echo "+test=$$test +seed=$$seed"; done; done
 bench-waits: $(TB_MACRO_FILES)
 	$(call tb_lanes,$(WAITS_LANES),waits)
 
@@ -259,3 +259,37 @@ bench-second-count-broken: $(TB_MACRO_FILES)
 SECOND_LIMIT_BREAK := tests/cases/admission/second_limit_8.patch
 bench-burst-limit-8: $(TB_MACRO_FILES)
 	$(call tb_broken_rtl,burst_limit_8,$(SECOND_LIMIT_BREAK),burst,^ERROR.*admission let eight second passes on one bank through,the burst run's count of eight transfers in four cycles)
+
+# The lane yield run on a copy of the RTL whose arbiter keeps a fresh pass that gives its lane to its retry pass in
+# its bank's order must fail at the arbiter monitor's order check
+YIELD_BREAK := tests/cases/arbiter/yield_kept_in_order.patch
+bench-yield-broken: $(TB_MACRO_FILES)
+	$(call tb_broken_rtl,yield_broken,$(YIELD_BREAK),lane_yield,^bank grants against the arbitration order: [1-9],the arbiter monitor's order check)
+
+# The arbiter alone: the cases of a bank left unused by a chain of lanes, and invariants on random requests
+# $(call tb_arbiter_alone,BUILD_DIR,RTL_DIR)
+define tb_arbiter_alone
+@mkdir -p $(1)
+$(VERILATOR) --binary --timing --assert -j $(TB_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module lfib_arbiter_case_tb \
+  --Mdir $(1) $(2)/lfib_pkg.sv $(2)/lfib_arbiter.sv tb/lfib_arbiter_case_tb.sv > $(1)/build.log 2>&1 \
+  || { tail -30 $(1)/build.log; exit 1; }
+-$(1)/Vlfib_arbiter_case_tb > $(1)/run.log 2>&1
+endef
+
+bench-arbiter-alone:
+	$(call tb_arbiter_alone,$(TB_BUILD)/arbiter_alone,rtl)
+	@grep -E 'UNUSED|errors' $(TB_BUILD)/arbiter_alone/run.log
+	@grep -q '^ARBITER PASS' $(TB_BUILD)/arbiter_alone/run.log
+
+# The same on the two-step arbiter, which takes a fresh pass out of its bank's order only when its retry pass
+# wins against every request, must fail at the first case of a chain of lanes
+ARBITER_STEPS_BREAK := tests/cases/arbiter/two_steps.patch
+bench-arbiter-alone-broken:
+	@rm -rf $(TB_BUILD)/arbiter_steps && mkdir -p $(TB_BUILD)/arbiter_steps
+	@cp -r rtl $(TB_BUILD)/arbiter_steps/rtl
+	patch -s -p1 -d $(TB_BUILD)/arbiter_steps < $(ARBITER_STEPS_BREAK)
+	$(call tb_arbiter_alone,$(TB_BUILD)/arbiter_steps/obj,$(TB_BUILD)/arbiter_steps/rtl)
+	@if grep -q '^ARBITER PASS' $(TB_BUILD)/arbiter_steps/obj/run.log; then echo "the arbiter cases passed on $(ARBITER_STEPS_BREAK)"; exit 1; fi
+	@grep -m 1 '^case 1: bank 0 UNUSED' $(TB_BUILD)/arbiter_steps/obj/run.log || \
+	  { echo "the arbiter cases failed on $(ARBITER_STEPS_BREAK), but not at case 1"; tail -5 $(TB_BUILD)/arbiter_steps/obj/run.log; exit 1; }
+	@echo "case 1 fails the arbiter cases on $(ARBITER_STEPS_BREAK), as it must"
