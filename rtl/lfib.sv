@@ -141,7 +141,7 @@ module lfib
   logic [LANES-1:0] recirc_valid;
   recirc_t [LANES-1:0] recirc;
   pass_t [LANES-1:0] grant_desc;
-  pass_t [LANES-1:0] grant_now_desc;
+  logic [BANKS-1:0] bank_granted;
   pass_t [LANES-1:0] return_desc;
   logic [LANES-1:0][2:0] return_op;
   logic [2:0] ecc_fixed_events;
@@ -257,8 +257,7 @@ module lfib
     .arrive_count(arrive_count),
     .grant_valid(lane_valid),
     .grant_desc(grant_desc),
-    .grant_now(store),
-    .grant_now_desc(grant_now_desc),
+    .bank_granted(bank_granted),
     .read_valid(return_valid),
     .read_desc(return_desc),
     .read_op(return_op),
@@ -345,9 +344,11 @@ module lfib
       .lane_lookup(lookup[l])
     );
 
-    assign store[l] = fresh_win[l] | retry_win[l];
+    // The crossbar keeps a lane's lookup for the cycle after its grant only,
+    // so it may store it whenever the lane asks, and its clock gate stays off
+    // the grant path
+    assign store[l] = fresh_req[l] | retry_req[l];
     assign grant_desc[l] = lane_carried[l].desc;
-    assign grant_now_desc[l] = lookup[l].carried.desc;
     assign return_desc[l] = return_carried[l].desc;
     assign return_op[l] = return_code[l][31:29];
 
@@ -424,7 +425,8 @@ module lfib
     .retry_due(retry_due),
     .fresh_win(fresh_win),
     .retry_win(retry_win),
-    .table_win(label_grant)
+    .table_win(label_grant),
+    .bank_granted(bank_granted)
   );
 
   lfib_crossbar #(

@@ -30,8 +30,7 @@ module lfib_admission
   input  logic [1:0][2:0]   arrive_count,
   input  logic [LANES-1:0]   grant_valid,
   input  pass_t [LANES-1:0]  grant_desc,
-  input  logic [LANES-1:0]   grant_now,
-  input  pass_t [LANES-1:0]  grant_now_desc,
+  input  logic [BANKS-1:0]   bank_granted,
   input  logic [LANES-1:0]   read_valid,
   input  pass_t [LANES-1:0]  read_desc,
   input  logic [LANES-1:0][2:0] read_op,
@@ -299,29 +298,19 @@ module lfib_admission
     end
   end
 
-  // The counts see a grant one cycle late; the grants of this cycle are
-  // taken off only at the end, so that the arbiter's late outputs meet just
-  // an AND-OR
+  // The counts see a grant one cycle late. A bank that surely grants a pass
+  // in this cycle, as the arbiter knows from the requests alone, is taken off
+  // at once, so that the grants themselves stay off this path.
   always_comb begin
-    logic [BANKS-1:0][1:0] granted;
-    granted = '0;
-    for (int l = 0; l < LANES; l++) begin
-      if (grant_now[l] && legal(grant_now_desc[l].count)
-          && granted[grant_now_desc[l].lse.label[2:0]] != 2'd2) begin
-        granted[grant_now_desc[l].lse.label[2:0]] = granted[grant_now_desc[l].lse.label[2:0]] + 1'b1;
-      end
-    end
     admit_ok_next = !table_waiting && (context_next <= COUNT_BITS'(CONTEXT_LIMIT))
                   && (window_next <= 4'(WINDOW_LIMIT)) && (third_next <= 4'(THIRD_LIMIT)) && (waiting_next <= COUNT_BITS'(WAITING_LIMIT));
     for (int b = 0; b < BANKS; b++) begin
       logic charged;
       charged = label_write_pending && label_write_bank == 3'(b);
       if (charged ? !(bank_next[b] <= COUNT_BITS'(BANK_LIMIT - 1)
-                      || (granted[b] == 2'd1 && bank_next[b] <= COUNT_BITS'(BANK_LIMIT))
-                      || (granted[b] == 2'd2 && bank_next[b] <= COUNT_BITS'(BANK_LIMIT + 1)))
+                      || (bank_granted[b] && bank_next[b] <= COUNT_BITS'(BANK_LIMIT)))
                   : !(bank_next[b] <= COUNT_BITS'(BANK_LIMIT)
-                      || (granted[b] == 2'd1 && bank_next[b] <= COUNT_BITS'(BANK_LIMIT + 1))
-                      || (granted[b] == 2'd2 && bank_next[b] <= COUNT_BITS'(BANK_LIMIT + 2)))) begin
+                      || (bank_granted[b] && bank_next[b] <= COUNT_BITS'(BANK_LIMIT + 1)))) begin
         admit_ok_next = 1'b0;
       end
       if (on_way[b] > COMING_BITS'(COMING_LIMIT)) begin

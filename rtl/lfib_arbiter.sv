@@ -2,11 +2,11 @@
 // before a new pass that is in its first arbitration cycle; otherwise the pass
 // that is due first goes first (admission stamp plus nine cycles per earlier
 // pass), and on equal due cycles a recirculation lane goes before a new lane
-// and a retry pass before a fresh one. The table access gets a bank when no
-// pass asks for it, or ahead of every pass when it is forced. A lane sends
-// one pass a cycle, so its fresh pass goes only when its retry pass does not.
-// A pass that already holds an exception needs no bank and takes only its
-// lane.
+// and a retry pass before a fresh one. A lane sends one pass a cycle, so its
+// fresh pass asks only when its retry pass does not win, and a bank goes to
+// the first pass that still asks. The table access gets a bank when no pass
+// asks for it, or ahead of every pass when it is forced. A pass that already
+// holds an exception needs no bank and takes only its lane.
 module lfib_arbiter
   import lfib_pkg::*;
 #(
@@ -28,7 +28,8 @@ module lfib_arbiter
 
   output logic [LANES-1:0]                  fresh_win,
   output logic [LANES-1:0]                  retry_win,
-  output logic                              table_win
+  output logic                              table_win,
+  output logic [BANKS-1:0]                  bank_granted
 );
 
   localparam int CANDIDATES = 2 * LANES;
@@ -40,6 +41,12 @@ module lfib_arbiter
   logic [CANDIDATES-1:0][STAMP_BITS-1:0] due;
   logic [CANDIDATES-1:0][1:0] group;
   logic [CANDIDATES-1:0] first;
+  logic [CANDIDATES-1:0][CANDIDATES-1:0] ahead;
+  logic [CANDIDATES-1:0] bank_forced;
+  logic [LANES-1:0] retry_blocked;
+  logic [LANES-1:0][LANES-1:0] needs;
+  logic [LANES:0][LANES-1:0] retry_step;
+  logic [CANDIDATES-1:0] asking;
   logic [CANDIDATES-1:0] bank_free;
 
   for (genvar l = 0; l < LANES; l++) begin : gen_candidate
@@ -60,11 +67,10 @@ module lfib_arbiter
     assign first[LANES+l] = NEW_LANE & fresh_first[l];
   end
 
-  // The bank of candidate i is taken when a candidate j that goes first asks
-  // for it, or by a forced table access. Groups 0 and 1 are recirculated.
+  // Candidate j goes before candidate i on i's bank
   always_comb begin
     for (int i = 0; i < CANDIDATES; i++) begin
-      bank_free[i] = !(table_force && bank[i] == table_bank);
+      bank_forced[i] = table_force && bank[i] == table_bank;
       for (int j = 0; j < CANDIDATES; j++) begin
         logic earlier;
         if (first[i] && !group[j][1]) begin
@@ -78,25 +84,78 @@ module lfib_arbiter
         end else begin
           earlier = j < i;
         end
-        if (j != i && request[j] && !lane_only[j] && bank[j] == bank[i] && earlier) begin
-          bank_free[i] = 1'b0;
+        ahead[i][j] = j != i && !lane_only[j] && bank[j] == bank[i] && earlier;
+      end
+    end
+  end
+
+  // A retry pass is blocked by a retry pass ahead, or by a fresh pass ahead
+  // that asks whatever happens: the lane's own, or one whose retry pass does
+  // not ask. It needs lane k to send its retry pass when only lane k's fresh
+  // pass is ahead of it.
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      retry_blocked[l] = bank_forced[l] || (ahead[l][LANES-1:0] & request[LANES-1:0]) != '0
+                         || (ahead[l][LANES+l] && request[LANES+l]);
+      for (int k = 0; k < LANES; k++) begin
+        if (k == l) begin
+          needs[l][k] = 1'b0;
+        end else begin
+          retry_blocked[l] = retry_blocked[l] || (ahead[l][LANES+k] && request[LANES+k] && !request[k]);
+          needs[l][k] = ahead[l][LANES+k] && request[LANES+k] && request[k];
         end
       end
     end
   end
 
+  // Retry passes that win. Step s finds every retry pass whose chain of needs
+  // is shorter than s; a chain has at most LANES - 1 links, and the retry
+  // passes on a loop of needs all lose, so their fresh passes take the banks.
+  assign retry_step[0] = '0;
+  for (genvar s = 0; s < LANES; s++) begin : gen_step
+    for (genvar l = 0; l < LANES; l++) begin : gen_lane
+      assign retry_step[s+1][l] = request[l] & (lane_only[l] | (!retry_blocked[l] && (needs[l] & ~retry_step[s]) == '0));
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : gen_asking
+    assign asking[l] = request[l];
+    assign asking[LANES+l] = request[LANES+l] & ~retry_step[LANES][l];
+  end
+
+  for (genvar i = 0; i < CANDIDATES; i++) begin : gen_free
+    assign bank_free[i] = !bank_forced[i] && (ahead[i] & asking) == '0;
+  end
+
   always_comb begin
     table_win = table_req;
     for (int i = 0; i < CANDIDATES; i++) begin
-      if (request[i] && !lane_only[i] && bank[i] == table_bank && !table_force) begin
+      if (asking[i] && !lane_only[i] && bank[i] == table_bank && !table_force) begin
         table_win = 1'b0;
       end
     end
   end
 
+  // Banks that grant a pass whatever the order: a pass that asks in any case
+  // wants it, and the first pass still asking on a bank always wins
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_granted[b] = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        if (retry_req[l] && !retry_lane_only[l] && retry_bank[l] == 3'(b)
+            || fresh_req[l] && !fresh_lane_only[l] && !retry_req[l] && fresh_bank[l] == 3'(b)) begin
+          bank_granted[b] = 1'b1;
+        end
+      end
+      if (table_force && table_bank == 3'(b)) begin
+        bank_granted[b] = 1'b0;
+      end
+    end
+  end
+
   for (genvar l = 0; l < LANES; l++) begin : gen_win
-    assign retry_win[l] = request[l] & (lane_only[l] | bank_free[l]);
-    assign fresh_win[l] = request[LANES+l] & (lane_only[LANES+l] | bank_free[LANES+l]) & ~retry_win[l];
+    assign retry_win[l] = retry_step[LANES][l];
+    assign fresh_win[l] = asking[LANES+l] & (lane_only[LANES+l] | bank_free[LANES+l]);
   end
 
 endmodule

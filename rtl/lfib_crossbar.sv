@@ -1,8 +1,9 @@
 // Crossbar and label banks. The granted passes and the table access are
 // registered at the end of the arbitration cycle; in the next cycle each bank
 // takes its row straight from those registers through an AND-OR select, and
-// samples it at the closing edge. A lane's lookup is stored on every grant,
-// and a grant withdrawn late for a posted write only leaves it invalid.
+// samples it at the closing edge. A lane's lookup is stored whenever the lane
+// asks, used only after a grant, and a grant withdrawn late for a posted
+// write only leaves it invalid.
 module lfib_crossbar
   import lfib_pkg::*;
 #(

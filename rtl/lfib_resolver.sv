@@ -61,6 +61,7 @@ module lfib_resolver
   logic fresh_clk;
   logic fresh_leave;
   logic fresh_to_retry;
+  logic retry_load;
   logic fresh_win;
 
   logic retry_valid;
@@ -90,6 +91,7 @@ module lfib_resolver
   // register is taken and may not leave
   assign may_stay = fresh_valid & (retry_valid | ~fresh_ready);
   assign fresh_to_retry = fresh_valid & fresh_ready & ~fresh_win & (~retry_valid | retry_win);
+  assign retry_load = fresh_valid & fresh_ready & (~retry_valid | retry_win);
   assign fresh_leave = fresh_valid & (fresh_win | fresh_to_retry);
 
   // Fresh stage
@@ -188,7 +190,9 @@ module lfib_resolver
 
   // Retry register. Its clock opens whenever the fresh pass has data, and
   // the late choice only selects the data, because a gate enable must settle
-  // well before the edge.
+  // well before the edge. It takes the fresh pass whenever it is free or
+  // leaving, whether or not the fresh pass wins, because the pass is valid
+  // there only when it lost; the fresh grant then stays off the select.
   lfib_clock_gate u_retry_gate (
     .clk(clk),
     .enable((fresh_valid & fresh_ready) | retry_match),
@@ -198,7 +202,7 @@ module lfib_resolver
   );
 
   always_ff @(posedge retry_clk) begin
-    if (fresh_to_retry) begin
+    if (retry_load) begin
       retry <= fresh;
     end else if (retry_match) begin
       retry <= refresh;
@@ -218,7 +222,7 @@ module lfib_resolver
   // Context writes
   if (RECIRC) begin : gen_context_write
     always_ff @(posedge retry_clk) begin
-      if (fresh_to_retry) begin
+      if (retry_load) begin
         retry_key <= fresh_key;
       end
     end

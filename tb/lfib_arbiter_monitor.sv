@@ -74,9 +74,61 @@ module lfib_arbiter_monitor
     return (a % LANES) < (b % LANES);
   endfunction
 
+  function automatic bit asks_for(int c, int b);
+    return c < LANES ? (retry_req[c] === 1'b1 && retry_lane_only[c] === 1'b0 && retry_bank[c] === 3'(b))
+                     : (fresh_req[c - LANES] === 1'b1 && fresh_lane_only[c - LANES] === 1'b0
+                        && fresh_bank[c - LANES] === 3'(b));
+  endfunction
+
+  // Retry passes that win, as the least fixed point: a retry pass wins when
+  // no pass that still asks goes before it on its bank, where a fresh pass
+  // asks while its lane's retry pass has not won, and a lane's own fresh pass
+  // ahead of its retry pass keeps the bank
+  bit retry_wins[LANES];
+
+  function automatic bit retry_clear(int l, bit wins[LANES]);
+    if (retry_req[l] !== 1'b1) return 0;
+    if (retry_lane_only[l] === 1'b1) return 1;
+    if (table_force === 1'b1 && table_bank === retry_bank[l]) return 0;
+    for (int c = 0; c < 2 * LANES; c++) begin
+      if (c != l && asks_for(c, int'(retry_bank[l])) && goes_before(c, l)
+          && (c < LANES || c - LANES == l || !wins[c - LANES])) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic void find_retry_wins();
+    bit wins[LANES];
+    bit next[LANES];
+    foreach (wins[l]) wins[l] = 0;
+    repeat (LANES) begin
+      foreach (next[l]) next[l] = retry_clear(l, wins);
+      wins = next;
+    end
+    retry_wins = wins;
+  endfunction
+
+  // A fresh pass left out of its bank's order
+  function automatic bit left_out(int c);
+    return c >= LANES && retry_wins[c - LANES];
+  endfunction
+
   always @(posedge clk) begin
     bit first[NEW_LANES];
     int pass_cycle[NEW_LANES];
+
+    find_retry_wins();
+    for (int l = 0; l < LANES; l++) begin
+      bit fresh_expected;
+      fresh_expected = fresh_req[l] === 1'b1 && fresh_lane_only[l] === 1'b1 && !retry_wins[l];
+      if (retry_win[l] !== retry_wins[l] || fresh_lane_only[l] === 1'b1 && fresh_win[l] !== fresh_expected) begin
+        order_errors++;
+        if (order_errors <= 3) begin
+          $display("arbiter: lane %0d sends retry %b fresh %b, the order gives retry %b at %0t",
+                   l, retry_win[l], fresh_win[l], retry_wins[l], $realtime);
+        end
+      end
+    end
 
     // First requests of new passes and their cycle
     for (int l = 0; l < NEW_LANES; l++) begin
@@ -104,7 +156,7 @@ module lfib_arbiter_monitor
             recirculated_asks = 1;
             if (retry_win[r] === 1'b1) recirculated_won = 1;
           end
-          if (fresh_req[r] === 1'b1 && fresh_lane_only[r] === 1'b0 && fresh_bank[r] === fresh_bank[l]) begin
+          if (fresh_req[r] === 1'b1 && fresh_lane_only[r] === 1'b0 && fresh_bank[r] === fresh_bank[l] && !left_out(LANES + r)) begin
             recirculated_asks = 1;
             if (fresh_win[r] === 1'b1) recirculated_won = 1;
           end
@@ -145,6 +197,7 @@ module lfib_arbiter_monitor
     for (int b = 0; b < BANKS; b++) begin
       int asking[$];
       int first_in_order;
+      int order_first;
       bit due_decides;
       asking.delete();
       for (int c = 0; c < 2 * LANES; c++) begin
@@ -158,13 +211,29 @@ module lfib_arbiter_monitor
       first_in_order = asking[0];
       foreach (asking[k]) if (goes_before(asking[k], first_in_order)) first_in_order = asking[k];
 
-      // The first pass gives its lane to its own retry pass on another bank
-      if (first_in_order >= LANES && retry_win[first_in_order - LANES] === 1'b1) begin
-        lane_yields[recirculated(first_in_order)]++;
-        if (asking.size() > 1) lane_yields_blocking[recirculated(first_in_order)]++;
-        if (request_log_on) yield_log.push_back(cycle);
+      // The bank goes to the first pass that still asks
+      order_first = -1;
+      foreach (asking[k]) begin
+        if (!left_out(asking[k]) && (order_first < 0 || goes_before(asking[k], order_first))) order_first = asking[k];
       end
-      if (asking.size() < 2) continue;
+      if (order_first >= 0 && first_in_order != order_first) begin
+        yields_passed_on[recirculated(first_in_order)]++;
+      end
+
+      // A bank left unused although a pass still asks for it
+      if (order_first >= 0) begin
+        bit used;
+        used = 0;
+        foreach (asking[k]) begin
+          if (asking[k] < LANES ? retry_win[asking[k]] === 1'b1 : fresh_win[asking[k] - LANES] === 1'b1) used = 1;
+        end
+        if (!used) begin
+          lane_yields[recirculated(order_first)]++;
+          if (asking.size() > 1) lane_yields_blocking[recirculated(order_first)]++;
+          if (request_log_on) yield_log.push_back(cycle);
+        end
+      end
+      if (asking.size() < 2 && order_first < 0) continue;
       due_decides = 0;
       foreach (asking[k]) begin
         int c;
@@ -174,16 +243,15 @@ module lfib_arbiter_monitor
         if (c != first_in_order && !in_cycle_2(c) && !in_cycle_2(first_in_order) && due_of(c) !== due_of(first_in_order)) begin
           due_decides = 1;
         end
-        // The first pass loses its bank only to its own lane's retry pass
-        if (won != (c == first_in_order) && !(c == first_in_order && c >= LANES && retry_win[c - LANES] === 1'b1)) begin
+        if (won != (c == order_first)) begin
           order_errors++;
           if (order_errors <= 3) begin
             $display("arbiter: bank %0d %s candidate %0d (due %0d), first by the order is candidate %0d (due %0d), at %0t",
-                     b, won ? "granted to" : "refused to", c, due_of(c), first_in_order, due_of(first_in_order), $realtime);
+                     b, won ? "granted to" : "refused to", c, due_of(c), order_first, due_of(order_first), $realtime);
           end
         end
       end
-      if (due_decides) begin
+      if (due_decides && asking.size() > 1) begin
         if (recirculated(first_in_order)) due_order_to_recirculated++;
         else due_order_to_new++;
       end
@@ -195,7 +263,7 @@ module lfib_arbiter_monitor
         i = asking[k];
         if (i >= NEW_LANES) continue;
         ahead.delete();
-        foreach (asking[m]) if (asking[m] != i && goes_before(asking[m], i)) ahead.push_back(asking[m]);
+        foreach (asking[m]) if (asking[m] != i && !left_out(asking[m]) && goes_before(asking[m], i)) ahead.push_back(asking[m]);
         if (ahead.size() == 1 && recirculated(ahead[0]) && due_before(due_of(ahead[0]), due_of(i))) begin
           recirculated_ahead[ahead[0] < LANES ? PASS_RETRY : PASS_FRESH][ahead[0] % LANES][i]++;
         end

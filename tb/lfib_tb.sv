@@ -494,12 +494,14 @@ package lfib_tb_pkg;
   bit request_log_on = 0;
   bank_request_t request_log[$];
 
-  // A fresh pass that is first on its bank by the order but gives its lane to
-  // the lane's own retry pass leaves the bank unused for a cycle. The monitor
-  // counts such cycles by new and recirculation lanes, and those where another
-  // pass asked for the bank, and logs them with the request log.
+  // A bank left unused in a cycle although a pass that still asks wants it.
+  // The monitor counts such cycles by the lane kind of the first pass that
+  // still asks, and those where more than one pass asked for the bank, and
+  // logs them with the request log. A fresh pass first by the order that
+  // gives its lane to its own retry pass passes its bank on.
   int lane_yields[2] = '{0, 0};
   int lane_yields_blocking[2] = '{0, 0};
+  int yields_passed_on[2] = '{0, 0};
   longint yield_log[$];
 
   // Those cycles as one line of the run's summary
@@ -2187,8 +2189,9 @@ module lfib_tb;
       void'(offers.single(stim.build(IFACE_MAIN, 1, MAIN_ACTION + 6), 1));
       offers.idle(1);
 
-      // The new pass
-      void'(offers.single(stim.build(IFACE_MAIN, 1, MAIN_ACTION + 11), 1));
+      // The new pass, which loses its first cycle to the pass beside it in
+      // lane 0
+      offers.pair(stim.build(IFACE_MAIN, 1, MAIN_ACTION + 19), stim.build(IFACE_MAIN, 1, MAIN_ACTION + 11), first, second);
     end
   endtask
 
@@ -2923,6 +2926,58 @@ module lfib_tb;
     check_counters("lane yield");
   endtask
 
+  // Both new lanes give their lanes to their retry passes on other banks, so
+  // that the passes first on bank A do not ask and A stays unused with no
+  // pass asking for it
+  task automatic test_lane_yield_both();
+    int number;
+    bit ready;
+    int misses;
+    int worst_latency;
+    plan_start("lane yield both", ready);
+    if (!ready) return;
+    misses = 0;
+    worst_latency = 0;
+    number = 0;
+    for (int a_bank = 0; a_bank < 8; a_bank++) begin
+      for (int lead = 4; lead <= 6; lead++) begin
+        yield_plan_t plan;
+        longint x;
+        string text;
+        int b_bank;
+        int c_bank;
+        b_bank = (a_bank + 3) % 8;
+        c_bank = (a_bank + 4) % 8;
+        yield_plan(plan, a_bank, b_bank, (a_bank + 5) % 8, lead);
+        plan.valid[PLAN_X - 4 - lead] = 2'b11;
+        plan.lane1[PLAN_X - 4 - lead] = burst_two_pass((a_bank + 6) % 8, c_bank);
+        plan.valid[PLAN_X - 3] = 2'b11;
+        plan.lane1[PLAN_X - 3] = burst_one_pass(c_bank);
+        plan.valid[PLAN_X] = 2'b11;
+        plan.lane0[PLAN_X] = burst_one_pass(a_bank);
+        plan.lane1[PLAN_X] = burst_one_pass(a_bank);
+        run_plan(plan, x);
+        text = "";
+        for (int k = PLAN_X - 3; k <= PLAN_X; k++) begin
+          for (int lane = 0; lane < 2; lane++) begin
+            int id;
+            id = lane ? plan.id1[k] : plan.id0[k];
+            if (id != 0 && latency_of.exists(id)) begin
+              text = {text, $sformatf(" %0d/%0d", accepted_of[id] - x, latency_of[id])};
+              if (latency_of[id] > worst_latency) worst_latency = int'(latency_of[id]);
+              if (plan_over(id, 1) > 0) misses++;
+            end
+          end
+        end
+        $display("both lanes yield, attempt %0d (A %0d lead %0d):%s trace:%s", number, a_bank, lead, text, request_trace(x - 2, x + 7));
+        number++;
+      end
+    end
+    $display("both lanes yield: %0d descriptors over the bound, worst one-pass latency %0d", misses, worst_latency);
+    $display("FIGURE both_yield_latency %0d", worst_latency);
+    $display("FIGURE both_yield_misses %0d", misses);
+  endtask
+
   //--------------------------------------------------------------------------
   // Egress: results with no cycle left
   //--------------------------------------------------------------------------
@@ -3512,6 +3567,7 @@ module lfib_tb;
       "collisions": test_collisions();
       "burst": test_burst();
       "lane_yield": test_lane_yield();
+      "lane_yield_both": test_lane_yield_both();
       "egress": test_egress();
       "recirc_wait": test_recirc_wait();
       "core_reset": test_core_reset();
@@ -3535,10 +3591,15 @@ module lfib_tb;
                due_order_to_recirculated, due_order_to_new);
       $display("bank grants against the arbitration order: %0d", order_errors);
       $display("cycles with a recirculated pass due first and alone ahead of a new lane's retry pass: %s", ahead_summary());
-      $display("banks left unused by a fresh pass that gave its lane to its retry pass: %0d in new lanes (%0d with another pass asking), %0d in recirculation lanes (%0d)",
+      $display("banks left unused although a pass still asked: %0d first in new lanes (%0d with another pass asking), %0d in recirculation lanes (%0d)",
                lane_yields[0], lane_yields_blocking[0], lane_yields[1], lane_yields_blocking[1]);
+      $display("banks passed on by a fresh pass first by the order that gave its lane to its retry pass: %0d in new lanes, %0d in recirculation lanes",
+               yields_passed_on[0], yields_passed_on[1]);
       if (order_errors > 0) begin
         fail($sformatf("%0d bank grants against the arbitration order", order_errors));
+      end
+      if (lane_yields[0] + lane_yields[1] > 0) begin
+        fail($sformatf("%0d banks left unused although a pass still asked", lane_yields[0] + lane_yields[1]));
       end
     end
     if (print_figures) begin
