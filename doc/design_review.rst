@@ -22,7 +22,11 @@ are the faults of the first review and rows E1 to E5 those of the second.
 
 Rows F1 and F2 come from directed runs of the worst-case waits that no run
 had reached (``make bench-waits``, tests named in *Sanglier-LFIB testbench*).
-They show the design missing its bounds, and stay open.
+
+The change to bank arbitration and admission that answers row F1 was
+reviewed in the same way before its RTL was taken, first as a two-step
+arbiter (rows G1 to G5) and then as the exact arbiter with admission's
+same-cycle count taken from the requests (rows H1 to H3).
 
 .. list-table::
    :header-rows: 1
@@ -463,13 +467,14 @@ They show the design missing its bounds, and stay open.
        three beats, which admission allows, the last lookup takes 12
        cycles.
      - high
-     - None in the RTL. A trial arbiter that leaves a fresh pass out of its
-       bank's order when its lane's retry pass is granted meets the run at
-       every lane count and closes both outlines in the flow's reports, but
-       brings one new miss at one lane and is not signed off (run 031).
-     - Bench run ``lane_yield`` (``make bench-waits``).
-     - open: 12 cycles in 68 to 80 of 240 attempts on seeds 1 to 3, at 1,
-       2 and 3 lanes
+     - A fresh pass asks for its bank only while its lane's retry pass has
+       not won, and the arbiter resolves which retry passes win over every
+       lane (rows G1 and G4).
+     - Bench run ``lane_yield`` (``make bench-waits``); the arbiter
+       monitor fails a run in which a bank is left unused while a pass
+       still asks for it.
+     - closed: 11 cycles, no bank left unused, at 1, 2 and 3 lanes (run
+       032)
    * - F2
      - Two second passes whose first passes were granted with no cycle
        left (through row F1) reach a bank behind six new passes that are
@@ -477,8 +482,84 @@ They show the design missing its bounds, and stay open.
        passes were not yet read; the second of them takes 21 cycles for two
        passes.
      - high
-     - None in the RTL. With the trial arbiter of row F1 two first passes of
-       one beat can no longer both be granted with no cycle left, and the
-       run meets 19 cycles (run 031).
+     - The fix of row F1. Two first passes of one beat can no longer both
+       be granted with no cycle left.
      - Bench run ``recirc_wait`` (``make bench-waits``).
-     - open: 21 cycles on seeds 1 to 3 at 1, 2 and 3 lanes
+     - closed: 19 cycles at 1, 2 and 3 lanes (run 032)
+   * - G1
+     - The two-step arbiter takes a fresh pass out of its bank's order only
+       when its retry pass wins against every request. A retry pass that
+       wins only because another lane's fresh pass left its bank still
+       takes its lane, and its own fresh pass, first on a third bank, is
+       not sent: that bank stays unused. It needs only passes that were
+       never delayed, at every lane count, and gives 12 cycles by hand
+       trace.
+     - high
+     - The retry passes that win are the least fixed point over the lanes,
+       found in as many steps as there are lanes.
+     - ``make bench-arbiter-alone`` (the two cases of the chain, and
+       random requests checked for a bank left unused), which fails on the
+       two-step arbiter (``make bench-arbiter-alone-broken``).
+     - closed (run 032)
+   * - G2
+     - The two-step arbiter brought a new miss at one lane: collisions seed
+       2 takes 21 cycles for two passes.
+     - high
+     - Measured again on the exact arbiter, which resolves the chain that
+       the two-step arbiter left.
+     - ``make bench-lanes``.
+     - closed: collisions meets 11 and 9 on seeds 1 to 10 at one lane
+       (run 032)
+   * - G3
+     - The first-pass derivation said that a recirculated pass due by N's
+       transfer needs earlier waits of 4 cycles or more, which only the
+       lane yield gives. A second pass with 3 cycles of wait on its first
+       pass and 1 for the single recirculation lane, or 2 for a context
+       write, is within its bounds and due in time to go before N.
+     - medium
+     - The derivation lists the case as one that breaks the count.
+     - None: no directed run builds it.
+     - open
+   * - G4
+     - A table access that is not forced is refused a bank whose only
+       request is a fresh pass that left the order, and waits a cycle.
+     - low
+     - The table access is refused only by passes that still ask.
+     - ``make bench-arbiter-alone``, case 3.
+     - closed (run 032)
+   * - G5
+     - The plan said that the remaining case needs three lanes and rests on
+       runs, while it needs two, is reachable with undelayed passes, and no
+       run reached it.
+     - low
+     - Plan rewritten with the exact arbiter.
+     - Reading of *Sanglier-LFIB pipeline*, *Bank arbitration*.
+     - closed
+   * - H1
+     - Both new lanes send one-pass lookups at t - 3 that lose their first
+       cycle to second passes; at t both retry passes win, the passes of t
+       - 2 first on bank b do not ask, and b grants nothing with no pass
+       asking. Admission counted those two passes, so the lookup of t takes
+       12 cycles.
+     - high
+     - None in the RTL yet. Admission would have to charge the cycle that
+       a lane's retry pass takes from its fresh pass.
+     - Bench run ``lane_yield_both`` (``make bench-waits``).
+     - open: 12 cycles at every lane count (run 032)
+   * - H2
+     - The plan said that a bank that surely grants always grants a pass,
+       while a fresh recirculated pass may withdraw its grant for a posted
+       label write.
+     - low
+     - The plan says that the write then takes the bank, and that its
+       charge stands for the pass that stays.
+     - Reading of *Sanglier-LFIB pipeline*, *Admission and credits*.
+     - closed
+   * - H3
+     - The table access now waits for the arbiter's full result, which
+       drives the label issue.
+     - low
+     - None needed if timing is met: the label issue already depended on
+       the fresh grants through a withdrawn grant.
+     - The routed timing of both outlines.
+     - see run 033

@@ -68,10 +68,11 @@ Lanes, retry and re-reads
 A resolver has two registers: the fresh stage, which holds a pass while its
 space entry is on the macro output, and the retry register, which holds a pass
 that lost arbitration together with its row and page. A lane sends at most
-one pass per cycle into the crossbar. The retry pass goes first; the fresh
-pass goes only when the retry pass does not, and when it loses it moves into
-the retry register if that register is free or leaving. A loser therefore
-does not hold the pass behind it on another bank.
+one pass per cycle into the crossbar. The retry pass goes first, and the
+fresh pass asks for its bank only while the retry pass has not won. When the
+fresh pass loses it moves into the retry register if that register is free
+or leaving. A loser therefore does not hold the pass behind it on another
+bank.
 
 When both passes of a lane lose, the fresh pass stays. A macro output is
 valid only in the cycle after its read, so a new lane reads its label space
@@ -129,8 +130,19 @@ that is not in its first cycle.
 Stamps are six bits wide and compared modulo 64, which holds because every
 pass in the lanes is younger than 32 cycles. The bank of a pass is label
 bits [2:0], known from the stack entry itself, so arbitration runs in
-parallel with the row addition. A table access that is not forced takes a
-bank only in a cycle where no pass asks for it.
+parallel with the row addition.
+
+A bank goes to the first pass by this order among the passes that still ask
+for it, and a fresh pass stops asking when its lane's retry pass wins. Which
+retry passes win therefore depends on the other lanes: a retry pass that has
+only another lane's fresh pass ahead of it wins when that lane's retry pass
+wins. The arbiter resolves these chains in as many steps as there are lanes,
+because a chain passes through each lane at most once. Retry passes on a
+loop of such lanes all lose, so that their fresh passes keep their banks, and
+a fresh pass ahead of its own lane's retry pass on one bank keeps the bank.
+No bank is then left unused while a pass that its lane can send asks for it.
+A table access that is not forced takes a bank only in a cycle where no pass
+still asks for it.
 
 Recirculation and the context table
 -----------------------------------
@@ -286,6 +298,17 @@ A limit of 8 in the second-pass window never stops admission, because at
 most eight descriptors arrive in four cycles. We keep the count so that one
 lane can use it.
 
+The counts see a grant from the cycle after it. A grant in the decision's
+own cycle is taken off its bank's count at once only where the bank grants a
+pass whatever the order: the bank is not forced, and a retry pass, or a
+fresh pass whose lane has no retry pass asking, wants it. Such a bank always
+grants, because its first pass that still asks wins. Where that pass is a
+fresh recirculated pass that withdraws its grant late for a posted label
+write, the write takes the bank, and the write's charge, which the decision
+still holds, stands for the pass that stays. The counts therefore
+never fall below the passes that are left, and the grants, which end the
+longest paths of the arbiter, stay off the path to ``prs_ready``.
+
 A decision sees the transfers up to the cycle before its own, because a
 descriptor's stack is registered on its way in, and the transfers of its own
 cycle are not in it. The windows and the context charges therefore bound
@@ -316,15 +339,12 @@ its raw read word are pop, swap, push or 7. These differ from the context op
 in two bits or more, and a word with two flipped bits ends the descriptor
 with an ECC exception, so the raw op is safe a cycle before SEC-DED.
 
-Every input of the ready logic is a register output, except the grants of
-the current cycle, which are taken off the bank counts only in the final AND.
-No path runs from a macro output or the return mux into ``prs_ready``. The
-raw op bits come from the register at the return mux output, and the grants
-are taken before a fresh recirculated pass withdraws its grant late for a
-posted label write. Such a withdrawn grant leaves the bank to the write,
-which the bank count holds as a charge, so the count after the final AND
-is the same either way. A label or label space access that has waited two
-cycles also holds ``prs_ready`` low.
+Every input of the ready logic is a register output, except the banks that
+grant in the current cycle, which come from the requests and are taken off
+the bank counts only in the final AND. No path runs from a macro output, the
+return mux or the grants into ``prs_ready``. The raw op bits come from the
+register at the return mux output. A label or label space access that has
+waited two cycles also holds ``prs_ready`` low.
 
 Twenty-four places cover the credit loop: at 1.6 descriptors per cycle and a
 mean of about ten cycles from transfer to result, about 16 places are in use,
@@ -351,41 +371,48 @@ Table access
   term.
 
 First-pass bank wait
-  Not bounded, and missed by one cycle at every ``RECIRC_LANES`` value. The
-  count below holds admission's part of the wait. Take a descriptor N
-  transferred at edge t on bank b, so that its cycle 2 is t + 2 and it must
-  be granted by t + 5. The decision that raised ``prs_ready`` for cycle t
-  counted at most 2 passes or write charges on b after that cycle's grants,
-  and at most 1 of them was a recirculated pass still on its way. Three older
-  new passes are not counted in that decision: the two transferred at t - 1,
-  which arbitrate from t + 1, and the other lane's descriptor of N's own
-  cycle, which arbitrates with N from t + 2 and may go first. A recirculated
-  pass that becomes known after the decision reaches a lane three cycles
-  later, at t + 3 or after N's first cycle, and goes before N in due order
-  only when it is due by t. That needs earlier waits of 4 cycles or more in
-  its descriptor, which only the lane yield below gives. So at most 5 passes
-  or writes go before N, and N is granted by t + 5 as long as the bank grants
+  Not bounded: two cases below break the count, and one of them misses the
+  bound by one cycle in a directed run at every ``RECIRC_LANES`` value. The
+  count holds admission's part of the wait. Take a descriptor N transferred
+  at edge t on bank b, so that its cycle 2 is t + 2 and it must be granted
+  by t + 5. The decision that raised ``prs_ready`` for cycle t counted at
+  most 2 passes or write charges on b after that cycle's grants, and at most
+  1 of them was a recirculated pass still on its way. Three older new passes
+  are not counted in that decision: the two transferred at t - 1, which
+  arbitrate from t + 1, and the other lane's descriptor of N's own cycle,
+  which arbitrates with N from t + 2 and may go first. A recirculated pass
+  that becomes known after the decision reaches a lane three cycles later,
+  at t + 3 or after N's first cycle, and goes before N in due order only
+  when it is due by t. So, outside the cases below, at most 5 passes or
+  writes go before N, and N is granted by t + 5 as long as the bank grants
   one of them in every cycle from t on. The first-cycle yield is inside this
   count, because a recirculated pass at the bank in cycle t + 2 was known at
-  the decision. A withdrawn grant leaves no idle cycle, because the write
-  takes it, and a context write holds no pass in a lane off its bank.
+  the decision. The arbiter leaves no bank unused while a pass that its
+  lane can send asks for it (see *Bank arbitration*), a withdrawn grant
+  leaves no idle cycle, because the write takes it, and a context write
+  holds no pass in a lane off its bank.
 
-  The bank does leave a cycle unused when the pass first on it by the order
-  gives its lane to an older retry pass of the same lane on another bank. The
-  arbiter works out each bank's grant from the requests alone, so no other
-  pass takes that cycle. For example, a two-pass descriptor from t - 9 sends
-  its second pass to bank c at t - 1, where it takes the first cycle of a
-  one-pass lookup on c sent in lane 0 at t - 3. Both lanes send one-pass
-  lookups on b at t - 2, t - 1 and t. At t the lookup on c wins from lane 0's
-  retry register, so lane 0's fresh pass of t - 2, first on b, moves to the
-  retry register with no grant, and b stays unused although lane 1's pass of
-  t - 2 asks for it. The decision for cycle t counted exactly those two
-  passes on b. The six passes on b are granted from t + 1 to t + 6, and lane
-  1's pass of t, which waits in its ingress buffer until t + 3 and gives its
-  lane to its own retry pass at t + 4, takes 12 cycles. The lane yield run
-  (``make bench-waits``) builds this case on every bank and misses the bound
-  in every attempt where the yield occurs, at 1, 2 and 3 lanes. The term is
-  open until the arbiter or admission accounts for the unused cycle.
+  The count fails in two cases. First, a recirculated pass due by t can
+  become known after the decision: a second pass whose first pass waited 3
+  cycles and which then waited 1 cycle for the single recirculation lane,
+  or 2 for a context write, is due by t and within its own bounds, and goes
+  before N as a sixth pass. No run has been seen to build this case.
+  Second, b stays unused in a cycle where every pass counted on it is a
+  fresh pass whose lane sends its retry pass to another bank, so that no
+  pass asks for b. Both new lanes send one-pass lookups at t - 3 on banks c
+  and d, and each loses its first cycle at t - 1 to a second pass in that
+  pass's own first cycle. At t both retry passes win, the passes of t - 2,
+  first on b, do not ask, and b grants nothing. The five passes ahead of N
+  are granted from t + 1 to t + 5, and N at t + 6, 12 cycles after its
+  transfer. The run ``lane_yield_both`` (``make bench-waits``) builds this
+  case on every bank. The term stays open until admission accounts for
+  such a cycle.
+
+  Before the exact arbiter, a bank was also left unused while a pass asked
+  for it: the pass first on it was a fresh pass whose lane sent its retry
+  pass, and the arbiter worked out each bank's grant from the requests
+  alone. The run ``lane_yield`` builds that case on every bank and now
+  meets 11 cycles.
 
 Recirculated-pass bank wait
   Not proved. A recirculated pass goes before every new pass in its first
