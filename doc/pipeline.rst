@@ -452,15 +452,19 @@ Recirculated-pass bank wait
   lost their first cycle, label writes) are not bounded together with this
   count, and new passes that are due first break the bound. Take a pair of
   two-pass descriptors from t - 8 whose first passes are granted at t - 3
-  with no cycle left, on two banks through the lane yield of the first-pass
-  term, and whose second passes both go to bank d. Both lanes send one-pass
+  with no cycle left, and whose second passes both go to bank d. Both lanes send one-pass
   lookups on d at t - 2, t - 1 and t. The decision for cycle t counts the two
   passes of t - 2 on d and not the second passes, whose first passes are
   read at t, and the count of second passes by bank holds 2 of them. The six
   new passes are granted on d from t to t + 5, all due by t. The second
   passes, due at t + 1, ask for d from t + 3 and are granted at t + 6 and
   t + 7, so the second of them takes 21 cycles. The recirculated wait run
-  (``make bench-waits``) builds this case at every ``RECIRC_LANES`` value.
+  (``make bench-waits``) built this case at every ``RECIRC_LANES`` value
+  through the lane yield of the arbiter of commit 985d1f4 (run 028). With
+  the arbiter that resolves the retry passes over every lane, the pair's
+  first passes are granted earlier and the run meets 19 cycles, but first
+  passes granted with no cycle left by other waits would give the same
+  case.
   Third passes are not counted by bank, and their wait rests on the runs as
   well.
 
@@ -471,10 +475,10 @@ Recirculated-pass bank wait
   routes before detailed routing (run 023).
 
   A recirculation lane's fresh pass can give its lane to its retry pass in
-  the same way, which leaves its bank unused for a cycle. The arbiter monitor
-  counts such cycles, and on seed 1 at 2 lanes the collisions run has one
-  while another pass asks for the bank. No run builds that case, and these
-  waits are not bounded together either.
+  the same way. The arbiter then gives its bank to the next pass that asks,
+  but where no other pass asks, the bank grants nothing in that cycle, as
+  in the first-pass term. No run builds that case, and these waits are not
+  bounded together either.
 
 Context queue wait
   Not proved. With two or three lanes the ports serve two reads per cycle
@@ -504,28 +508,27 @@ Egress
   descriptors transferred at t whose first passes each wait 3 cycles, on
   banks 1 and 2, and a two-pass descriptor from t - 9 that waited its 6
   cycles all write egress at t + 9 with no cycle left, and one of the three
-  leaves a cycle late. The egress run (``make bench-waits``) reaches the
-  first part through the lane yield above. It sends the pair of t to banks A
-  and C behind the beats of the lane yield case, and both passes are granted
-  at t + 5 with no cycle left in about half of its attempts. A recirculated
-  pass granted 5 cycles after its due cycle in the same cycle is not
-  reached. The latest recirculated grant in any attempt comes 3 cycles after
-  its due cycle, and over every window of egress cycles the results that
-  must leave in it never exceed two per cycle. The term stays open, and the
-  case is listed.
+  leaves a cycle late. The egress run (``make bench-waits``) reached the
+  first part through the lane yield of the arbiter of commit 985d1f4: it
+  sends the pair of t to banks A and C behind the beats of the lane yield
+  case, and both passes were granted at t + 5 with no cycle left in about
+  half of its attempts (run 028). With the arbiter that resolves the retry
+  passes over every lane, that yield leaves no bank unused and the run no
+  longer reaches the first part. A recirculated pass granted 5 cycles after
+  its due cycle in the same cycle was never reached. The term stays open,
+  and the case is listed.
 
 Results by ``RECIRC_LANES``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from the project testbench on the RTL with the
-count of second passes by bank and its limit of 7 described above (run
-023), with the one-lane limit of 2 waiting reads (run 026). At 2 lanes they
-cover seeds 1 to 10 of the workload, latency and collisions runs (``make
-bench-seeds``). At 1 and 3 lanes the workload comes from seed 1 and the
-latency and collisions runs from seeds 1 to 10 (``make bench-lanes``), and
-the 1-lane workload range from seeds 1 to 10 (run 026). The lane yield,
-egress and recirculated wait runs come from seeds 1 to 3 at each lane count
-(``make bench-waits``). The latency run holds the directed cases: every
+The figures below come from the project testbench on the RTL of commit
+6aed7df, whose arbiter resolves the retry passes over every lane (run 032).
+At 2 lanes they cover seeds 1 to 10 of the workload, latency and collisions
+runs (``make bench-seeds``). At 1 and 3 lanes the workload comes from seed 1
+and the latency and collisions runs from seeds 1 to 10 (``make
+bench-lanes``). The lane yield, both-lane yield, egress and recirculated
+wait runs come from seeds 1 to 3 at each lane count (``make
+bench-waits``). The latency run holds the directed cases: every
 label on one bank, one label back to back, bursts of two- and three-pass
 descriptors on one context and on distinct contexts, and a recirculated
 pass in its cycle 8 meeting a new pass in its cycle 2 on every bank. The
@@ -537,31 +540,34 @@ pass on their bank.
 ======================================== =============== =============== ===============
 Run (bound)                              1 lane          2 lanes         3 lanes
 ======================================== =============== =============== ===============
-Workload, descriptors per cycle (1.5)    1.396 to 1.454  1.548 to 1.597  1.585
-Workload, one pass (11)                  10 to 11        10 to 11        11
-Workload, per further pass (9)           7.00 to 8.00    7.00 to 8.00    8.00
+Workload, descriptors per cycle (1.5)    1.412           1.540 to 1.615  1.593
+Workload, one pass (11)                  11              10 to 11        10
+Workload, per further pass (9)           7.00            7.00 to 8.00    8.00
 Latency, one pass (11)                   11              11              11
-Latency, per further pass (9)            8.00 to 9.00    8.50 to 9.00    9.00
+Latency, per further pass (9)            8.00 to 9.00    8.50 to 9.00    8.50 to 9.00
 Collisions, one pass (11)                11              11              11
 Collisions, per further pass (9)         9.00            9.00            9.00
-Lane yield, one pass (11)                12              12              12
-Egress, no-slack grants per cycle (2)    2               2               2
-Recirculated wait, per further pass (9)  10.00           10.00           10.00
+Lane yield, one pass (11)                11              11              11
+Both-lane yield, one pass (11)           11              12              12
+Egress, no-slack grants per cycle (2)    1               1               1
+Recirculated wait, per further pass (9)  8.00            8.00            8.00
 Seeds within the latency bounds          10 of 10        10 of 10        10 of 10
 ======================================== =============== =============== ===============
 
 At 2 and 3 lanes the workload, latency and collisions runs meet their bounds
-with more than 1.5 descriptors per cycle. The lane yield run takes 12 cycles
-for one pass and the recirculated wait run 21 cycles for two passes at every
-lane count, because both cases use the new lanes and at most two
-recirculated passes at a time, and the egress run meets its bounds with at
-most two grants with no cycle left in one cycle. The row of seeds counts the
+with more than 1.5 descriptors per cycle. The both-lane yield run takes 12
+cycles for one pass at 2 and 3 lanes; at one lane it does not build its
+case, because one recirculation lane does not send two second passes in
+their first cycle at once. With the arbiter of commit 985d1f4 the lane
+yield run took 12 cycles for one pass and the recirculated wait run 21 for
+two at every lane count, and the 1-lane workload gave 1.396 to 1.454 over
+seeds 1 to 10 (runs 026 and 028). The row of seeds counts the
 workload, latency and collisions runs. One lane meets the latency bounds on seeds 1 to 10 but not the
 throughput. One lane reads one context per cycle, and admission learns that
 a pass recirculates only in the SEC-DED cycle of the pass before it, so 10
 to 12 descriptors are admitted before the first real second pass is
 counted. The limits that keep two- and three-pass bursts within the bounds
-then hold the workload at 1.396 to 1.454 descriptors per cycle, and every
+then hold the workload under 1.5 descriptors per cycle, and every
 relaxation that reached 1.5 let a burst run fail (run 026, where the trials
 are recorded). With three waiting reads the workload gave 1.444 to 1.510,
 but collisions seeds 3, 7 and 8 took 21 cycles for two passes, which the

@@ -51,7 +51,7 @@ level. The outline joins them once the RTL is frozen.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen for the fourth time, at its state of commit 985d1f4. The
+The RTL is frozen for the fifth time, at its state of commit 6aed7df. The
 first freeze, at commit fd491ee, ended because the project's own latency
 checks failed and the bank arbiter gave the usual conflict to the new pass;
 the change that followed (bank arbitration, admission and the context
@@ -61,15 +61,17 @@ review showed that the count of second passes by bank missed passes; the
 count was replaced. The third, at commit 0ce3a95, ended because its review
 found a burst that the count's limit of 8 still let through (row E4); the
 limit became 7, which its review had named as the fix and whose layout the
-flow then had to be made to close (runs 023 and 024). The reasons and
-review findings of these changes stand in *Sanglier-LFIB design review*.
-Since then one change, at commit 3bff4cd, set the limit of waiting context
-reads for one recirculation lane from 3 to 2, because the collisions run
-missed its bound at one lane on three seeds of ten. It acts only where one
-lane is built: synthesis at 2 and 3 lanes gives byte-identical netlists
-before and after it (run 026), so the freeze of the outlines in layout
-stands. A later RTL change needs a reason from a
-report, a review finding or a failing test, and its commit names that
+flow then had to be made to close (runs 023 and 024). The fourth, at commit
+985d1f4 (with the one-lane limit of waiting context reads set to 2 at commit
+3bff4cd, which left the netlists at 2 and 3 lanes byte-identical), ended
+because two directed runs of the worst-case waits missed their bounds (rows
+F1 and F2): a fresh pass whose lane sent its retry pass left its bank
+unused. The arbiter now resolves which retry passes win over every lane, and
+admission takes the banks that grant in its own cycle from the requests, so
+that the deeper grants stay off the path to ``prs_ready``; its reviews gave
+rows G1 to G5 and H1 to H3. The reasons and review findings of these changes
+stand in *Sanglier-LFIB design review*. A later RTL change needs a reason
+from a report, a review finding or a failing test, and its commit names that
 reason. The base outline that the frozen netlist gives at 48%, and that
 joins the limits as the goal on the die area, is the same as at the second
 and third freezes (runs 016, 021 and 024):
@@ -83,17 +85,18 @@ Core         229.50 x 188.46 um   43,251.6 um2
 
 The core sits 1.08 um inside the die on every side. Every seed of the
 workload, latency, collisions and burst runs meets the latency bounds at 1,
-2 and 3 lanes. Two directed runs of the worst-case waits miss them at every
-lane count: a fresh pass that gives its lane to its lane's retry pass leaves
-its bank unused, and a one-pass lookup then takes 12 cycles, and two second
-passes behind new passes due before them take 21 cycles for two passes.
-Both stand open, with a case at egress that reasoning finds but no run
-reaches (*Sanglier-LFIB pipeline*, "Worst-case waits"). One recirculation
-lane misses the throughput (1.396 to 1.454 descriptors per cycle). These
-misses are listed as pending.
+2 and 3 lanes, and so do the directed runs of the worst-case waits but one:
+where both new lanes send their retry passes to other banks, the passes
+that admission counted on a bank do not ask, the bank grants nothing for a
+cycle, and a one-pass lookup takes 12 cycles at 2 and 3 lanes. It stands
+open, with a late recirculated pass and a case at egress that reasoning
+finds but no run reaches (*Sanglier-LFIB pipeline*, "Worst-case waits").
+One recirculation lane misses the throughput (1.412 descriptors per cycle).
+These misses are listed as pending.
 
-``RECIRC_LANES`` is 2. Synthesis of the frozen RTL gives 36,518 cells at 2
-lanes (run 024), and 28,333 and 41,967 cells at 1 and 3 lanes (run 026).
+``RECIRC_LANES`` is 2. Synthesis of the frozen RTL gives 36,663 cells at 2
+lanes (run 032; 36,518 at the fourth freeze, and 28,333 and 41,967 at 1 and
+3 lanes then, run 026).
 With one lane the context limits, set for one read per cycle, hold the
 workload under 1.5 descriptors per cycle, and a third lane
 meets every bound but adds no context reads to the two ports (*Sanglier-LFIB pipeline*, "Results by

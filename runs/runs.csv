@@ -149,3 +149,14 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 031-arbiter-lane-yield-trial/narrow,4ec55aa+patch,eco,0.3,0.0,10.1,0,0,8236.9,57154
 030-narrow-signoff/narrow,d904329,eco,0.8,0.0,10.1,0,0,8162.7,56432
 030-narrow-signoff/narrow,d904329,signoff,3.2,0.0,6.6,0,0,8162.7,56432
+032-arbiter-fixed-point/first-state-base,119725f+patch,place,-10.8,-67.3,11.1,0,,7301.3,46980
+032-arbiter-fixed-point/first-state-base,119725f+patch,route,-56.7,-1819.8,-12.8,0,0,8069.0,52812
+032-arbiter-fixed-point/first-state-base,119725f+patch,eco,-50.0,-1272.6,5.2,0,0,8103.5,53340
+032-arbiter-fixed-point/base,6aed7df,place,7.5,0.0,11.0,0,,7265.6,46339
+032-arbiter-fixed-point/base,6aed7df,cts,6.5,0.0,9.8,0,,8030.9,53022
+032-arbiter-fixed-point/base,6aed7df,route,10.5,0.0,-3.7,0,0,8074.4,53611
+032-arbiter-fixed-point/base,6aed7df,eco,5.9,0.0,5.1,0,0,8091.5,53869
+032-arbiter-fixed-point/narrow,6aed7df,place,50.4,0.0,11.6,0,,7444.6,49846
+032-arbiter-fixed-point/narrow,6aed7df,cts,-17.3,-17.3,10.0,0,,8170.9,56847
+032-arbiter-fixed-point/narrow,6aed7df,route,-15.7,-56.1,-11.8,0,0,8196.0,57065
+032-arbiter-fixed-point/narrow,6aed7df,eco,0.4,0.0,10.0,0,0,8246.5,57850
