@@ -69,6 +69,7 @@
       "+test=latency",
       "+test=collisions",
       "+test=collisions +seed=2",
+      "+test=retry_alone",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=both_resets",

@@ -177,6 +177,19 @@ module lfib_arbiter_monitor
       end
     end
 
+    // A new retry pass granted beside a recirculated fresh pass that is due
+    // no later and asks for another bank
+    for (int l = 0; l < NEW_LANES; l++) begin
+      if (retry_req[l] === 1'b1 && retry_lane_only[l] === 1'b0 && retry_win[l] === 1'b1) begin
+        for (int r = NEW_LANES; r < LANES; r++) begin
+          if (fresh_req[r] === 1'b1 && fresh_lane_only[r] === 1'b0 && fresh_bank[r] !== retry_bank[l]
+              && !due_before(retry_due[l], fresh_due[r]) && retry_win[r] !== 1'b1) begin
+            fresh_beside_retry[r][l]++;
+          end
+        end
+      end
+    end
+
     // Bank requests, logged while a test reads them
     if (request_log_on) begin
       for (int c = 0; c < 2 * LANES; c++) begin

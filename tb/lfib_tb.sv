@@ -481,6 +481,10 @@ package lfib_tb_pkg;
   localparam int PASS_FRESH = 1;
   int arbiter_lanes = 0;
   int recirculated_ahead[2][8][2];
+  // Cycles where a new lane's retry pass is granted while a recirculated
+  // fresh pass, due no later, asks for another bank and its lane sends no
+  // retry pass, by the recirculation lane and the new lane
+  int fresh_beside_retry[8][2];
 
   // Bank requests of passes that take a bank, with the bench cycle in which
   // they were made, logged by the arbiter monitor while request_log_on is set
@@ -2158,6 +2162,25 @@ module lfib_tb;
     return int'($floor((t - next_edge) / period_ns)) + 1;
   endfunction
 
+  // Waits until the engine and APB are idle and then for a pclk edge after
+  // which a write can start. A write issued just after a pclk edge raises its
+  // request at the third edge after it. That edge must fall well inside a clk
+  // cycle, so that the first clk edge after it is known. Returns the number
+  // of clk edges up to that request edge.
+  task automatic wait_write_start(output int edges);
+    realtime request_time;
+    realtime request_phase;
+    wait_idle();
+    wait_apb_idle();
+    do begin
+      @(posedge pclk);
+      request_time = $realtime + 30.0;
+      request_phase = request_time - clk_rise_time - period_ns * clk_edges_until(request_time);
+    end while (request_phase < 0.1 || request_phase > 0.7);
+    #(0.5);
+    edges = clk_edges_until(request_time);
+  endtask
+
   task automatic due_first_traffic(int kind);
     int first;
     int second;
@@ -2214,24 +2237,12 @@ module lfib_tb;
       int counted;
       counted = (kind == DUE_FIRST_FRESH) ? recirculated_ahead[PASS_FRESH][2][0] : recirculated_ahead[PASS_RETRY][3][1];
       for (int lead = 6; lead < 12; lead++) begin
-        realtime request_time;
-        realtime request_phase;
-        wait_idle();
-        wait_apb_idle();
-
-        // A write issued just after a pclk edge raises its request at the
-        // third edge after it. That edge must fall well inside a clk cycle,
-        // so that the first clk edge after it is known.
-        do begin
-          @(posedge pclk);
-          request_time = $realtime + 30.0;
-          request_phase = request_time - clk_rise_time - period_ns * clk_edges_until(request_time);
-        end while (request_phase < 0.1 || request_phase > 0.7);
-        #(0.5);
+        int edges;
+        wait_write_start(edges);
         fork
           write_context(numbers[kind], model.latest(TABLE_CONTEXT, numbers[kind]).value);
           begin
-            repeat (clk_edges_until(request_time) - lead) @(posedge clk);
+            repeat (edges - lead) @(posedge clk);
             due_first_traffic(kind);
           end
         join
@@ -3206,6 +3217,207 @@ module lfib_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Retry passes alone: admission's same-cycle count, and a new retry pass
+  // beside a late recirculated fresh pass
+  //--------------------------------------------------------------------------
+
+  // A decision takes a bank off its count at once only where a pass that
+  // asks whatever the order wants it: a retry pass, or a fresh pass whose lane
+  // has no retry pass. With 3 passes counted on bank b, over the limit of 2,
+  // prs_ready stays high only through that rule. Each case builds one such
+  // decision on b in which a single retry pass, of the lane named, is the only
+  // pass that surely asks for b, and every other decision of the case is
+  // within the limits. Every beat must then be transferred in its own
+  // consecutive cycle, x + k for beat k, so a decision that missed the retry
+  // pass shows as a late beat. No lane buffer may hold two descriptors while
+  // its lane's retry pass waits, or the lane buffers would stop admission
+  // instead, so some beats leave a lane empty.
+  beat_t alone_plan[$];
+  int alone_cases = 0;
+  int alone_late = 0;
+
+  function automatic void alone_beat(bit [1:0] valid, descriptor_t lane0, descriptor_t lane1);
+    alone_plan.push_back(offers.make(valid, lane0, lane1));
+  endfunction
+
+  task automatic alone_case(string name);
+    longint x;
+    string text;
+    bit late;
+    wait_idle();
+    repeat (12) @(posedge clk);
+    foreach (alone_plan[k]) offers.push(alone_plan[k]);
+    wait_idle();
+    alone_cases++;
+    x = -1;
+    late = 0;
+    text = "";
+    foreach (alone_plan[k]) begin
+      int id;
+      if (alone_plan[k].valid == 2'b00) continue;
+      id = alone_plan[k].valid[0] ? alone_plan[k].id0 : alone_plan[k].id1;
+      if (x < 0) x = accepted_of[id] - k;
+      text = {text, $sformatf(" %0d", accepted_of[id] - x)};
+      if (accepted_of[id] != x + k) late = 1;
+    end
+    if (late) begin
+      alone_late++;
+      fail($sformatf("%s: beats transferred at x +%s, not in consecutive cycles", name, text));
+    end
+    alone_plan.delete();
+  endtask
+
+  // New lane 1. The pair of x meets on b at x + 2, where lane 0 wins by lane
+  // order and lane 1's pass R takes its retry register. At x + 3 R asks for b
+  // and wins, lane 1's pass of x + 1 waits behind it in the fresh stage, and
+  // lane 0's pass of x + 1 asks for another bank. The decision at x + 3
+  // counts R, lane 1's pass of x + 1 and lane 0's pass of x + 2 on b, with R
+  // alone sure to ask, so prs_ready stays high at x + 4.
+  task automatic alone_new_lane_1(int bank);
+    descriptor_t none;
+    none = stim.junk();
+    alone_beat(2'b11, burst_one_pass(bank), burst_one_pass(bank));
+    alone_beat(2'b11, burst_one_pass((bank + 1) % 8), burst_one_pass(bank));
+    alone_beat(2'b01, burst_one_pass(bank), none);
+    alone_beat(2'b11, burst_one_pass((bank + 2) % 8), burst_one_pass((bank + 3) % 8));
+    alone_beat(2'b11, burst_one_pass((bank + 4) % 8), burst_one_pass((bank + 5) % 8));
+    alone_case($sformatf("retry pass of new lane 1 alone on bank %0d", bank));
+  endtask
+
+  // New lane 0. Lane 1's pass of x retries at x + 3 and wins b, due before
+  // lane 0's pass P of x + 1 in its first cycle, so P asks from lane 0's
+  // retry register at x + 4. There lane 0's pass of x + 2 waits behind P, lane
+  // 1's pass of x + 1 asks for another bank and lane 1's pass of x + 3 is in
+  // its buffer. The decision at x + 4 counts those three on b, with P alone
+  // sure to ask, so prs_ready stays high at x + 5.
+  task automatic alone_new_lane_0(int bank);
+    descriptor_t none;
+    none = stim.junk();
+    alone_beat(2'b11, burst_one_pass(bank), burst_one_pass(bank));
+    alone_beat(2'b11, burst_one_pass(bank), burst_one_pass((bank + 1) % 8));
+    alone_beat(2'b01, burst_one_pass(bank), none);
+    alone_beat(2'b10, none, burst_one_pass(bank));
+    alone_beat(2'b11, burst_one_pass((bank + 2) % 8), burst_one_pass((bank + 3) % 8));
+    alone_beat(2'b11, burst_one_pass((bank + 4) % 8), burst_one_pass((bank + 5) % 8));
+    alone_case($sformatf("retry pass of new lane 0 alone on bank %0d", bank));
+  endtask
+
+  // Recirculation lane 0 or 1. The second pass S of x, on b, asks from its
+  // recirculation lane at x + 8, due at x + 9. Recirculation lane 1 takes it
+  // when another second pass, on another bank, reads its context beside it.
+  // Lane 1's pass of the pair of x + 5 lost b at x + 7 and retries at x + 8,
+  // due at x + 5, so it goes before S, and S asks from its retry register at
+  // x + 9. The beats of x + 6 and x + 7 are idle, since the decision at x + 6
+  // counts S and the pair while no pass asks for b yet. The decision at x + 9
+  // counts S and the pair of x + 8, with S alone sure to ask, so prs_ready
+  // stays high at x + 10.
+  task automatic alone_recirculation_lane(int lane, int bank);
+    descriptor_t none;
+    none = stim.junk();
+    if (lane == 0) begin
+      alone_beat(2'b01, burst_two_pass((bank + 1) % 8, bank), none);
+    end else begin
+      alone_beat(2'b11, burst_two_pass((bank + 1) % 8, (bank + 6) % 8), burst_two_pass((bank + 7) % 8, bank));
+    end
+    for (int k = 1; k < 5; k++) alone_beat(2'b00, none, none);
+    alone_beat(2'b11, burst_one_pass(bank), burst_one_pass(bank));
+    alone_beat(2'b00, none, none);
+    alone_beat(2'b00, none, none);
+    alone_beat(2'b11, burst_one_pass(bank), burst_one_pass(bank));
+    alone_beat(2'b11, burst_one_pass((bank + 2) % 8), burst_one_pass((bank + 3) % 8));
+    alone_beat(2'b11, burst_one_pass((bank + 4) % 8), burst_one_pass((bank + 5) % 8));
+    alone_case($sformatf("retry pass of recirculation lane %0d alone on bank %0d", lane, bank));
+  endtask
+
+  // A new retry pass N beside recirculated fresh passes that are due in the
+  // same cycle and ask for other banks. A three-pass descriptor of x - 5 has
+  // its third pass on bank 6. Six first passes on bank 1 from x - 2 to x hold
+  // H (lane 1 of x - 1) until x + 3, and X and F (x) until x + 4 and x + 5.
+  // H's second pass reads context 131 for bank 5, X's reads context 130 for
+  // bank 7 and has a third pass after it, and F's reads context 130 for
+  // bank 3. Where the write to context 131 lines the passes up, it holds H's
+  // read, the queue fills with H, that third pass and the second passes of X
+  // and F, and it releases two a cycle. X and F then take recirculation lanes
+  // 0 and 1 at x + 11 and ask at x + 12, in their cycle 12, due at x + 9 like
+  // N, which is sent alone at x + 9 on bank 5. H asks for bank 5 at x + 11
+  // and takes N's first cycle, so N asks from its retry register at x + 12.
+  // X and F go before N by the order only on banks 7 and 3, so N is granted
+  // at x + 12. X recirculates once more, so only F and N reach egress at
+  // x + 18, and N takes 9 cycles. At other write timings N is granted in its
+  // first or second cycle, as only H also asks for bank 5. N must therefore
+  // never take more than 9 cycles.
+  task automatic late_fresh_traffic(int lane, output int id);
+    int first;
+    int second;
+    void'(offers.single(stim.build(IFACE_MAIN, 3, MAIN_CONTEXT + 2, INNER_CONTEXT + 4, INNER_ACTION + 6)));
+    offers.idle(2);
+    offers.pair(stim.build(IFACE_MAIN, 1, MAIN_ACTION + 1), stim.build(IFACE_MAIN, 1, MAIN_ACTION + 9), first, second);
+    offers.pair(stim.build(IFACE_MAIN, 1, MAIN_ACTION + 17), stim.build(IFACE_MAIN, 2, MAIN_CONTEXT + 9, INNER_ACTION + 5),
+                first, second);
+    offers.pair(stim.build(IFACE_MAIN, 3, MAIN_CONTEXT + 1, INNER_CONTEXT + 7, INNER_ACTION),
+                stim.build(IFACE_MAIN, 2, MAIN_CONTEXT + 1, INNER_ACTION + 3), first, second);
+    offers.idle(8);
+    id = offers.single(stim.build(IFACE_MAIN, 1, MAIN_ACTION + 5 + 8 * stim.below(6)), lane);
+  endtask
+
+  task automatic late_fresh_beside_retry();
+    int number;
+    int counted[2][2];
+    number = main_context(9);
+    for (int r = 0; r < 2; r++) begin
+      for (int l = 0; l < 2; l++) counted[r][l] = fresh_beside_retry[2 + r][l];
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int lead = 6; lead < 12; lead++) begin
+        int edges;
+        int id;
+        wait_write_start(edges);
+        fork
+          write_context(number, model.latest(TABLE_CONTEXT, number).value);
+          begin
+            repeat (edges - lead) @(posedge clk);
+            late_fresh_traffic(lane, id);
+          end
+        join
+        wait_idle();
+        if (latency_of[id] > 9) begin
+          fail($sformatf("new pass in lane %0d beside late recirculated fresh passes (lead %0d) took %0d cycles, over 9", lane,
+                         lead, latency_of[id]));
+        end
+      end
+    end
+
+    // The arbiter monitor counts the cycles, at two recirculation lanes
+    $display("new retry passes granted beside a recirculated fresh pass due no later on another bank: %0d, %0d (recirculation lane 0, new lanes 0, 1), %0d, %0d (recirculation lane 1)",
+             fresh_beside_retry[2][0], fresh_beside_retry[2][1], fresh_beside_retry[3][0], fresh_beside_retry[3][1]);
+    if (arbiter_monitor_on && arbiter_lanes == 4) begin
+      for (int r = 0; r < 2; r++) begin
+        for (int l = 0; l < 2; l++) begin
+          if (fresh_beside_retry[2 + r][l] == counted[r][l]) begin
+            fail($sformatf("the late fresh pass case reached no cycle with recirculation lane %0d's fresh pass beside new lane %0d's retry pass",
+                           r, l));
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic test_retry_alone();
+    program_standard_tables();
+    phase("retry passes alone on their bank, every bank and lane");
+    for (int bank = 0; bank < 8; bank++) begin
+      alone_new_lane_0(bank);
+      alone_new_lane_1(bank);
+      alone_recirculation_lane(0, bank);
+      alone_recirculation_lane(1, bank);
+    end
+    $display("retry passes alone: %0d of %0d cases transferred a beat late", alone_late, alone_cases);
+    phase("new retry passes beside late recirculated fresh passes");
+    late_fresh_beside_retry();
+    check_counters("retry passes alone");
+  endtask
+
+  //--------------------------------------------------------------------------
   // Resets
   //--------------------------------------------------------------------------
 
@@ -3570,6 +3782,7 @@ module lfib_tb;
       "lane_yield_both": test_lane_yield_both();
       "egress": test_egress();
       "recirc_wait": test_recirc_wait();
+      "retry_alone": test_retry_alone();
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "both_resets": test_both_resets();
