@@ -160,3 +160,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 032-arbiter-fixed-point/narrow,6aed7df,cts,-17.3,-17.3,10.0,0,,8170.9,56847
 032-arbiter-fixed-point/narrow,6aed7df,route,-15.7,-56.1,-11.8,0,0,8196.0,57065
 032-arbiter-fixed-point/narrow,6aed7df,eco,0.4,0.0,10.0,0,0,8246.5,57850
+033-signoff-fifth-freeze/base,47f8caf,signoff,10.8,0.0,0.5,0,0,8091.5,53869
+033-signoff-fifth-freeze/narrow,47f8caf,signoff,2.9,0.0,5.2,0,0,8246.5,57850
+034-narrow-signoff-port-buffers/narrow,f1fdb97,eco,0.8,0.0,10.1,0,0,8250.2,57902
+034-narrow-signoff-port-buffers/narrow,f1fdb97,signoff,2.3,0.0,5.6,0,0,8250.2,57902

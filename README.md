@@ -18,109 +18,116 @@ layout flow's picture): the eight label banks in facing pairs along the north
 edge, the small tables in the west column, the lanes in the logic band below
 and the east column beside bank 7.*
 
-**State: not signed off.** The sign-off command passes on both outlines
-(base in run 029, narrow refit in run 030), and every own check of both
-layouts passes. `make signoff` still fails, on the project's own bench
-checks, which stand in `signoff/pending` (see "Open items"):
+**State: not signed off.** On the RTL of the fifth freeze the sign-off
+command passes on both outlines (base in run 033, narrow refit in run
+034), and every own check of both layouts passes. `make signoff` still
+fails, on the project's own bench checks, which stand in `signoff/pending`
+(see "Open items"):
 
-- two directed runs of the worst-case waits miss the latency bounds at
-  every `RECIRC_LANES` value: a fresh pass that gives its lane to its
-  lane's retry pass leaves its bank unused, and a one-pass lookup then
-  takes 12 cycles (bound 11); two second passes behind six new passes due
-  first take 21 cycles (bound 20) (`make bench-waits`, run 028);
-- at `RECIRC_LANES` 1 the workload gives 1.399 descriptors per cycle, under
-  the 1.5 asked (`make bench-lanes`, run 026).
+- one directed run of the worst-case waits misses the first-pass bound at
+  2 and 3 lanes: when both new lanes send retry passes to other banks, the
+  passes that admission counted on a bank do not ask, the bank grants
+  nothing for a cycle, and a one-pass lookup takes 12 cycles (bound 11)
+  (`lane_yield_both`, `make bench-waits`, runs 032 and 033);
+- at `RECIRC_LANES` 1 the workload gives 1.412 descriptors per cycle, under
+  the 1.5 asked (`make bench-lanes`, run 033).
 
 At the value used (2 lanes) every seed of the workload, latency, collisions
-and burst runs meets the bounds.
+and burst runs meets the bounds, and so do the other directed runs of the
+worst-case waits.
 
-**RTL freeze.** The RTL is frozen for the fourth time, at commit 985d1f4
-(*Sanglier-LFIB specification*, "RTL freeze"). One later change, at commit
-3bff4cd, set the one-lane limit of waiting context reads to 2 after the
-collisions run missed at one lane on three seeds; synthesis at 2 and 3
-lanes gives byte-identical netlists before and after it (run 026). The base
-outline derived at 48% is unchanged: a die of 231.66 x 190.62 um
-(44,159.0 um2) and a core of 229.50 x 188.46 um (43,251.6 um2), runs 016,
-022 and 024.
+**RTL freeze.** The RTL is frozen for the fifth time, at commit 6aed7df
+(*Sanglier-LFIB specification*, "RTL freeze"). The fourth freeze ended
+because a fresh pass whose lane sent its retry pass left its bank unused
+(review rows F1 and F2); the arbiter now resolves which retry passes win
+over every lane, and admission takes the banks that grant in its own cycle
+from the requests. The change was reviewed twice before its RTL was taken
+(rows G1 to G5 and H1 to H3). The base outline derived at 48% is unchanged:
+a die of 231.66 x 190.62 um (44,159.0 um2) and a core of 229.50 x 188.46 um
+(43,251.6 um2), runs 016, 022 and 024.
 
 Targets and results
 -------------------
 
 Figures name the commit and the run that made them. Runs are recorded in
 `runs/` (table `runs/runs.csv`, sign-off figures in `runs/signoff.csv`);
-"CI" is `make ci` on a clean clone. Run 029 is one `make signoff` on a clean
-clone of commit 9476e38, which rebuilt both outlines, recorded their
-figures and ran the bench steps. Its narrow refit failed the own clock
-check, and run 030 rebuilt the narrow refit from the same base with the ECO
-of commit d904329 and signed it off alone (`make signoff
-SIGNOFF_OUTLINES=narrow:signoff/lfib_narrow.toml SIGNOFF_BENCH_STEPS=`). That
-ECO gives the base a byte-identical result (run 029's record).
+"CI" is `make ci` on a clean clone. Run 033 is one `make signoff` on a clean
+clone of commit 47f8caf (the RTL of 6aed7df), which rebuilt both outlines,
+recorded their figures and ran the bench steps. Its narrow refit failed the
+sign-off command's port buffer check on two scan outputs, and run 034
+rebuilt the narrow refit from the same base with the ECO of commit f1fdb97
+and signed it off alone (`make signoff
+SIGNOFF_OUTLINES=narrow:signoff/lfib_narrow.toml SIGNOFF_BENCH_STEPS=`).
+That ECO gives the base a byte-identical result (run 033's record).
 
-| Target | Specification | Base outline (run 029) | Narrow outline (run 030) |
+| Target | Specification | Base outline (run 033) | Narrow outline (run 034) |
 |---|---|---|---|
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 27 passed, 7 not applicable (record written) | SIGNOFF PASS, 28 passed (frozen: ports, pin order and logic pass), 6 not applicable (record written) |
-| Setup, SS 0.63 V 100 C, 5% OCV, `func` | 0 ps or better | +4.5 ps (TT +90.6, FF +128.4); `shift` +4.75 ns | +3.2 ps (TT +89.8, FF +129.3); `shift` +4.77 ns |
-| Hold, FF and SS, both modes | 0 ps or better | +3.8 ps at FF, +5.1 ps at SS | +6.6 ps at FF, +13.6 ps at SS |
-| Starting utilization | 48% base, 55% narrow | 47.89% (own check) | 54.73% (own check: the synthesized netlist over the narrow free area; the refit starts from the base's repaired logic, 65.49%) |
+| Setup, SS 0.63 V 100 C, 5% OCV, `func` | 0 ps or better | +10.8 ps (TT +88.3, FF +129.4); `shift` +4.74 ns | +2.3 ps (TT +90.9, FF +132.1); `shift` +4.76 ns |
+| Hold, FF and SS, both modes | 0 ps or better | +0.5 ps at FF, +3.9 ps at SS | +5.6 ps at FF, +12.6 ps at SS |
+| Starting utilization | 48% base, 55% narrow | 47.99% (own check) | 54.85% (own check: the synthesized netlist over the narrow free area; the refit starts from the base's repaired logic, 65.75%) |
 | Outline, die and core | a rectangle a little wider than tall | die 231.66 x 190.62 um, core 229.50 x 188.46 um | die 223.72 x 190.62 um, core 221.56 x 188.46 um (strip 7.94 um) |
 | West and south pins | identical in both outlines | 293 west, 108 south | identical to the base's (own refit check, 0 faults over 588 pins; east pins in the same order) |
-| Static IR drop | at most 3% per rail | VDD 1.31%, VSS 1.07% | VDD 1.37%, VSS 1.31% |
+| Static IR drop | at most 3% per rail | VDD 1.32%, VSS 1.07% | VDD 1.38%, VSS 1.45% |
 | Routing | M1 to M7, no violation | M2 to M7, 0 router violations, 0 DRC violations in judged rules, 0 opens | 0 router violations, 0 DRC violations in judged rules, 0 opens |
-| SLVT share | at most 35% of cells | 12.8% (own check) | 14.4% (own check) |
-| Clock skew, insertion and slew, `clk` | port skew within 5% of the period; clock-path slew 60 ps | port skew 27.8 ps at SS (limit 44.45); registers 365.5 to 417.6 ps at SS; slew 53.9 ps at SS, 46.5 ps at FF (own check); each bank clock 16.1 ps (SS) and 10.1 ps (FF) or more ahead of its launching registers | port skew 33.0 ps at SS; registers 342.0 to 407.7 ps at SS; slew 59.6 ps at SS, 50.3 ps at FF (own check); each bank clock 31.0 ps (SS) and 15.9 ps (FF) or more ahead of its launching registers |
+| SLVT share | at most 35% of cells | 15.1% (own check) | 18.3% (own check) |
+| Clock skew, insertion and slew, `clk` | port skew within 5% of the period; clock-path slew 60 ps | port skew 22.2 ps at SS (limit 44.45); registers 345.0 to 388.5 ps at SS; slew 56.7 ps at SS, 48.2 ps at FF (own check); each bank clock 13.4 ps (SS) and 6.0 ps (FF) or more ahead of its launching registers | port skew 41.6 ps at SS; registers 334.8 to 411.6 ps at SS; slew 58.7 ps at SS, 50.0 ps at FF (own check); each bank clock 41.0 ps (SS) and 15.6 ps (FF) or more ahead of its launching registers |
 | Scan | every chain shifts | 8 chains, 9,440 flip-flops, 0 wrong bits on the final netlist | 8 chains, 9,440 flip-flops, 0 wrong bits |
 | Four-state reset run | no control output unknown after reset | passes on the RTL and the final netlist | passes on the final netlist |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin table | 12 views, own agreement check passes | 12 views, own check passes, west and south rows equal the base's |
-| Power, workload at TT | none stated | 85.9 mW (macros 75.9 mW) | 85.5 mW |
-| Cells at `RECIRC_LANES` 2 | about 50,000 | 36,518 after synthesis; 46,109 placed; 53,348 routed (8,116.4 um2) | 56,432 routed (8,162.7 um2), from the base's final netlist without its buffers |
-| Throughput, workload | at least 1.5 descriptors per cycle | 1.585 (sign-off bench); 1.548 to 1.597 over seeds 1 to 10 (`make bench-seeds`, run 029) | same RTL |
-| Latency, workload, latency, collisions and burst runs at 2 lanes | 11 cycles, 9 per further pass | 11 and 9 (9.00) on seeds 1 to 10 of workload, latency and collisions (`make bench-seeds`), and 18 cycles for two passes in the burst run on seeds 1 to 3 (run 029) | same RTL |
-| Latency, directed worst-case waits | 11 cycles, 9 per further pass | **miss** at 1, 2 and 3 lanes: `lane_yield` 12 cycles for one pass, `recirc_wait` 21 for two; `egress` within its bounds (`make bench-waits`, runs 028 and 029) | same RTL |
-| Throughput and latency at `RECIRC_LANES` 1 | as above | **miss**: 1.399 per cycle (1.396 to 1.454 over seeds 1 to 10, run 026); latency and collisions on seeds 1 to 10 and the burst on seeds 1 to 3 meet their bounds (`make bench-lanes`, run 029) | same RTL |
-| Throughput and latency at `RECIRC_LANES` 3 | as above | 1.585 per cycle; latency and collisions on seeds 1 to 10 and the burst meet their bounds (`make bench-lanes`, run 029) | same RTL |
-| Eight second passes on one bank in four cycles | none admitted (review row E4) | none in 480 attempts on seeds 1 to 3 (`make bench-burst`, run 029); the run fails on the RTL with a limit of 8 (`make bench-burst-limit-8`, clean clone of 55b3a48) | same RTL |
-| Arbiter favors recirculation | per the requirements | 127 workload conflicts with a new pass in its cycle 2 granted to the recirculated pass, 0 to the new pass, 1 to neither (seed 1, run 024, same RTL at 2 lanes) | same RTL |
-| Coverage | 90% of lines and of branches | 100% and 100% (run 029) | same RTL |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30, 18 of 20 (run 029); the four survivors are equivalent, as `tb/README.rst` shows | 28 of 30, 18 of 20 (run 030) |
+| Power, workload at TT | none stated | 85.8 mW (macros 75.9 mW) | 85.5 mW |
+| Cells at `RECIRC_LANES` 2 | about 50,000 | 36,663 after synthesis; 46,339 placed; 53,869 routed (8,091.5 um2) | 57,902 routed (8,250.2 um2), from the base's final netlist without its buffers |
+| Throughput, workload | at least 1.5 descriptors per cycle | 1.593 (sign-off bench); 1.540 to 1.615 over seeds 1 to 10 (`make bench-seeds`, run 033) | same RTL |
+| Latency, workload, latency, collisions and burst runs at 2 lanes | 11 cycles, 9 per further pass | 11 and 9 (9.00) on seeds 1 to 10 of workload, latency and collisions (`make bench-seeds`), and 18 cycles for two passes in the burst run on seeds 1 to 3 (run 033) | same RTL |
+| Latency, directed worst-case waits | 11 cycles, 9 per further pass | `lane_yield` 11, `recirc_wait` 19 for two passes and `egress` within its bounds at 1, 2 and 3 lanes; **miss** at 2 and 3 lanes: `lane_yield_both` 12 cycles for one pass (`make bench-waits`, run 033) | same RTL |
+| Throughput and latency at `RECIRC_LANES` 1 | as above | **miss**: 1.412 per cycle; latency and collisions on seeds 1 to 10 and the burst on seeds 1 to 3 meet their bounds (`make bench-lanes`, run 033) | same RTL |
+| Throughput and latency at `RECIRC_LANES` 3 | as above | 1.593 per cycle; latency and collisions on seeds 1 to 10 and the burst meet their bounds (`make bench-lanes`, run 033) | same RTL |
+| Eight second passes on one bank in four cycles | none admitted (review row E4) | none in 480 attempts on seeds 1 to 3 (`make bench-burst`); the run fails on the RTL with a limit of 8 (`make bench-burst-limit-8`, run 033) | same RTL |
+| Arbiter favors recirculation | per the requirements | 136 workload conflicts with a new pass in its cycle 2 granted to the recirculated pass, 0 to the new pass, 1 to neither (seed 1, run 032, same RTL at 2 lanes); the arbiter monitor fails a run with any granted to the new pass | same RTL |
+| No bank left unused while a pass asks | review rows F1 and G1 | the arbiter monitor fails a run that leaves one, and none did; the arbiter alone passes 200,000 random request sets and fails on the two-step arbiter (`make bench-arbiter-alone`, `make bench-arbiter-alone-broken`, run 033) | same RTL |
+| Coverage | 90% of lines and of branches | 99.75% and 99.67% (run 033): one branch of the arbiter's same-cycle count for admission, a forced table access on a bank that a pass surely asks for, is not reached | same RTL |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30, 16 of 20 (run 033); the two new survivors are caught by the directed run `retry_alone` of commit 66e8343, with which the count is 28 of 30 and 18 of 20 (run 035); the four that remain are equivalent or answered, as `tb/README.rst` shows | 28 of 30, 16 of 20 (run 034); the same draw |
 
 Open items
 ----------
 
-- Latency misses found by directed runs (review rows F1 and F2, run 028).
-  The arbiter works out each bank's grant from the requests alone, so when
-  the pass first on a bank is a fresh pass that gives its lane to the lane's
-  older retry pass on another bank, the bank goes unused for a cycle, and
-  admission, which counted the passes on that bank, lets a one-pass lookup
-  through that takes 12 cycles. Two second passes whose first passes were
-  granted with no cycle left then take 21 cycles behind new passes due
-  first. A trial arbiter that leaves such a fresh pass out of its bank's
-  order met both runs and every other bench run at 2 and 3 lanes, placed
-  the base at +20.5 ps and closed both outlines in the flow's reports, but
-  it brought one new miss at one lane (collisions seed 2, 21 cycles), and it
-  has not been signed off (run 031). It is not in the RTL.
-- `RECIRC_LANES` 1 gives 1.396 to 1.454 descriptors per cycle (run 026). One
-  lane reads one context per cycle, and admission learns that a pass
-  recirculates only in the SEC-DED cycle of the pass before it, so the
-  limits that keep its bursts within the bounds hold the workload under
-  1.5. It stays listed (`bench-lanes`); 2 lanes are used.
-- The worst-case derivation no longer bounds the first-pass bank wait (the
-  lane yield above); the recirculated-pass bank wait, the context queue
-  wait, third passes and egress rest on the runs (*Sanglier-LFIB pipeline*,
-  "Worst-case waits"). Three results with no cycle left at egress (row D5)
-  are found by reasoning and not reached: the egress run reaches two.
+- Latency miss found by a directed run (review row H1, runs 032 and 033).
+  At 2 and 3 lanes, when both new lanes send their retry passes to other
+  banks in one cycle, the fresh passes behind them do not ask, and the bank
+  that admission counted them on grants nothing for that cycle; a one-pass
+  lookup then takes 12 cycles. Admission does not account for that cycle.
+  The arbiter change of the fifth freeze closed rows F1 and F2, where a bank
+  was left unused while a pass asked for it.
+- `RECIRC_LANES` 1 gives 1.412 descriptors per cycle (run 033; 1.396 to
+  1.454 over seeds 1 to 10 before the arbiter change, run 026). One lane
+  reads one context per cycle, and admission learns that a pass recirculates
+  only in the SEC-DED cycle of the pass before it, so the limits that keep
+  its bursts within the bounds hold the workload under 1.5. It stays listed
+  (`bench-lanes`); 2 lanes are used.
+- The worst-case derivation does not bound the first-pass bank wait: the
+  case of row H1 and a recirculated pass that becomes known after the
+  decision and is due first (row G3, found by reasoning, not run) break its
+  count. The recirculated-pass bank wait, the context queue wait, third
+  passes and egress rest on the runs (*Sanglier-LFIB pipeline*, "Worst-case
+  waits"). Three results with no cycle left at egress (row D5) are found by
+  reasoning and not reached; with the new arbiter the egress run no longer
+  reaches two.
 - Traffic whose stacks share one label in entry 1 is held back by admission
   even when nothing recirculates: 1.209 to 1.235 descriptors per cycle with
   three quarters of the stacks on one bank (run 023), about one per cycle
   with all of them by reasoning (not run)
   (*Sanglier-LFIB integration notes*, "Throughput").
-- Margins at sign-off are thin: setup +4.5 ps and hold +3.8 ps on the base,
-  setup +3.2 ps, hold +6.6 ps and clock slew 59.6 ps against 60 at SS on the narrow outline (runs 029 and 030). The narrow refit's
-  layout moves by up to 30 ps from small changes in the base's final
-  netlist (run 027), so each base change needs a new narrow layout.
-- The one sign-off of both outlines with the current flow is split over
-  runs 029 and 030; the base of run 029 is the one that the flow of
-  d904329 gives, by its byte-identical ECO result. No `make signoff` has yet
+- Margins at sign-off are thin: hold +0.5 ps at FF on the base, setup +2.3 ps, port skew 41.6 ps against 44.45 and clock slew 58.7 ps against 60 at SS on the narrow outline
+  (runs 033 and 034). The narrow refit's layout moves by up to 30 ps from
+  small changes in the base's final netlist (run 027), so each base change
+  needs a new narrow layout.
+- The one sign-off of both outlines on the RTL of the fifth freeze is split
+  over runs 033 and 034; the base of run 033 is the one that the flow of
+  f1fdb97 gives, by its byte-identical ECO result. No `make signoff` has yet
   compared its figures with `runs/signoff.csv` after a record.
+- Coverage misses one branch: the arbiter's same-cycle count for admission
+  when a forced table access takes a bank that a pass surely asks for. No
+  run forces a label write while another pass asks for that bank (run 033).
 - The logic band is 16.2 um deep, not the plan's 40, because the synthesized
   cell area (5,732 um2 at the fourth freeze) is below the plan's estimate; at
   placement it holds 68.2% of its area in cells in the base (run 016) and 85.2% in the narrow
@@ -161,11 +168,13 @@ the narrow outline the refit's pin rules against the base. It ends with the
 four-state reset run on the RTL, the workload and contention runs at
 `RECIRC_LANES` 1 and 3 (`make bench-lanes`), ten seeds of the contention
 runs (`make bench-seeds`), the burst run with its failing case (`make
-bench-burst`, `make bench-burst-limit-8`) and the directed runs of the
-worst-case waits at 1, 2 and 3 lanes (`make bench-waits`). It passes only on SIGNOFF PASS for both outlines with every
-own check passing. Both outlines and the bench steps took 126 minutes with
-8 threads, beside scratch layouts and bench runs on the same machine (run
-029);
+bench-burst`, `make bench-burst-limit-8`), the directed runs of the
+worst-case waits at 1, 2 and 3 lanes (`make bench-waits`) and the arbiter
+alone with its failing case (`make bench-arbiter-alone`, `make
+bench-arbiter-alone-broken`). It passes only on SIGNOFF PASS for both
+outlines with every own check passing. Both outlines and the bench steps
+take about two and a half hours with 8 threads, beside scratch runs on the
+same machine (run 033);
 `SIGNOFF_OUTLINES=base:signoff/lfib.toml` runs the base alone.
 
 Other targets: `make place` (synthesis to placed design), `make cts`,
