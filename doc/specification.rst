@@ -102,7 +102,7 @@ workload under 1.5 descriptors per cycle, and a third lane
 meets every bound but adds no context reads to the two ports (*Sanglier-LFIB pipeline*, "Results by
 RECIRC_LANES"), so 2 is used. With scan, placement repair, the clock tree
 and port buffers, which the planned figure of about 50,000 includes, 2 lanes
-place at 46,109 cells and route at 53,348 (run 029).
+place at 46,339 cells and route at 53,869 (run 033).
 
 Memories
 --------
