@@ -545,7 +545,8 @@ same-cycle count taken from the requests (rows H1 to H3).
      - None in the RTL yet. Admission would have to charge the cycle that
        a lane's retry pass takes from its fresh pass.
      - Bench run ``lane_yield_both`` (``make bench-waits``).
-     - open: 12 cycles at every lane count (run 032)
+     - open: 12 cycles in 8 of 24 attempts at 2 and 3 lanes; the run does
+       not build the case at one lane (runs 032 and 033)
    * - H2
      - The plan said that a bank that surely grants always grants a pass,
        while a fresh recirculated pass may withdraw its grant for a posted
@@ -562,4 +563,5 @@ same-cycle count taken from the requests (rows H1 to H3).
      - None needed if timing is met: the label issue already depended on
        the fresh grants through a withdrawn grant.
      - The routed timing of both outlines.
-     - see run 033
+     - closed: setup +10.8 ps on the base and +2.3 ps on the narrow refit
+       at sign-off (runs 033 and 034)
