@@ -537,8 +537,8 @@ same-cycle count taken from the requests (rows H1 to H3).
      - closed
    * - H1
      - Both new lanes send one-pass lookups at t - 3 that lose their first
-       cycle to second passes; at t both retry passes win, the passes of t
-       - 2 first on bank b do not ask, and b grants nothing with no pass
+       cycle to second passes; at t both retry passes win, the passes of
+       t - 2 first on bank b do not ask, and b grants nothing with no pass
        asking. Admission counted those two passes, so the lookup of t takes
        12 cycles.
      - high
