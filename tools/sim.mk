@@ -122,11 +122,11 @@ tb-lanes-one:
 	@$(call tb_run_all,$(TB_LANES_DIR),$(if $(filter waits,$(TB_LANES_LIST)),$(WAITS_RUNS),$(LANE_RUNS)))
 
 # Cases of the worst-case waits at every lane count: a fresh pass that gives its lane to an older retry pass of
-# the lane, both new lanes doing so at once, results that reach egress with no cycle left, and second passes
-# behind new passes that lost their first cycle
+# the lane, both new lanes doing so at once, results that reach egress with no cycle left, second passes behind
+# new passes that lost their first cycle, and label writes forced onto a busy bank
 WAITS_LANES ?= 1 2 3
 WAITS_SEEDS ?= 1 2 3
-WAITS_RUNS := for test in lane_yield lane_yield_both egress recirc_wait; do for seed in $(WAITS_SEEDS); do echo "+test=$$test +seed=$$seed"; done; done
+WAITS_RUNS := for test in lane_yield lane_yield_both egress recirc_wait forced_write; do for seed in $(WAITS_SEEDS); do echo "+test=$$test +seed=$$seed"; done; done
 bench-waits: $(TB_MACRO_FILES)
 	$(call tb_lanes,$(WAITS_LANES),waits)
 
