@@ -190,6 +190,16 @@ module lfib_arbiter_monitor
       end
     end
 
+    // A forced table access on a bank that a pass sure to ask wants
+    if (table_force === 1'b1) begin
+      bit asked;
+      asked = 0;
+      for (int l = 0; l < LANES; l++) begin
+        if (asks_for(l, int'(table_bank)) || retry_req[l] !== 1'b1 && asks_for(LANES + l, int'(table_bank))) asked = 1;
+      end
+      if (asked) forced_while_asked++;
+    end
+
     // Bank requests, logged while a test reads them
     if (request_log_on) begin
       for (int c = 0; c < 2 * LANES; c++) begin

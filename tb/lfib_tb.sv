@@ -485,6 +485,9 @@ package lfib_tb_pkg;
   // fresh pass, due no later, asks for another bank and its lane sends no
   // retry pass, by the recirculation lane and the new lane
   int fresh_beside_retry[8][2];
+  // Cycles where a forced table access takes a bank that a retry pass, or a
+  // fresh pass whose lane sends no retry pass, asks for
+  int forced_while_asked = 0;
 
   // Bank requests of passes that take a bank, with the bench cycle in which
   // they were made, logged by the arbiter monitor while request_log_on is set
@@ -1456,6 +1459,10 @@ module lfib_tb;
         int number;
         number = (choice < 7) ? main_context(stim.hot_bank + 8 * stim.below(2)) : CONTEXT_DEEP;
         write_context(number, model.latest(TABLE_CONTEXT, number).value);
+      end else if (background_kind == 4) begin
+        // Entries that the hot bank's later passes read, so that the write can hold a recirculated pass
+        write_label(label_index(11'(choice < 5 ? BASE_A : BASE_B), 20'(INNER_ACTION + stim.hot_bank + 8 * stim.below(2))),
+                    stim.action_word());
       end else if (background_kind == 2) begin
         // Entries that no lookup reads, and register reads
         if (choice < 5) apb_access(1, label_address(15000 + stim.below(1000)), stim.word(), data, error, abandoned);
@@ -2334,6 +2341,30 @@ module lfib_tb;
     background_on = 0;
     wait_apb_idle();
     wait_idle();
+  endtask
+
+  // A label write that holds a recirculated retry pass is forced onto its
+  // bank in the cycle it is posted, while one-bank traffic keeps other passes
+  // asking for that bank. Every result is checked against the old or new
+  // entry and its bound, and every write must complete.
+  task automatic forced_writes_on_busy_bank();
+    int counted;
+    counted = forced_while_asked;
+    busy_bank_writes(4, 6);
+    if (arbiter_monitor_on) begin
+      $display("forced label writes on a bank that a pass asked for: %0d", forced_while_asked - counted);
+      if (arbiter_lanes == 4 && forced_while_asked == counted) begin
+        fail("no label write was forced onto a bank that a pass asked for");
+      end
+    end
+  endtask
+
+  task automatic test_forced_write();
+    program_standard_tables();
+    phase("label writes forced onto a busy bank");
+    for (int round = 0; round < 3; round++) begin
+      forced_writes_on_busy_bank();
+    end
   endtask
 
   task automatic test_collisions();
@@ -3780,6 +3811,7 @@ module lfib_tb;
       "burst": test_burst();
       "lane_yield": test_lane_yield();
       "lane_yield_both": test_lane_yield_both();
+      "forced_write": test_forced_write();
       "egress": test_egress();
       "recirc_wait": test_recirc_wait();
       "retry_alone": test_retry_alone();
