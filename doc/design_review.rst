@@ -20,8 +20,10 @@ was reviewed in the same way, first in an earlier form (a limit of 6 and a
 stop of admission during context writes) and then as taken. Rows D1 to D5
 are the faults of the first review and rows E1 to E5 those of the second.
 
-Rows F1 and F2 come from directed runs of the worst-case waits that no run
+Rows F1 to F3 come from directed runs of the worst-case waits that no run
 had reached (``make bench-waits``, tests named in *Sanglier-LFIB testbench*).
+Row F3 came from a run written to reach the one branch of the arbiter that
+coverage missed.
 
 The change to bank arbitration and admission that answers row F1 was
 reviewed in the same way before its RTL was taken, first as a two-step
@@ -486,6 +488,19 @@ same-cycle count taken from the requests (rows H1 to H3).
        be granted with no cycle left.
      - Bench run ``recirc_wait`` (``make bench-waits``).
      - closed: 19 cycles at 1, 2 and 3 lanes (run 032)
+   * - F3
+     - A label write posted while a recirculated retry pass matches it is
+       forced onto its bank ahead of every pass. With one-bank traffic on
+       that bank and writes to the entries that its second and third
+       passes read, one-pass lookups take 12 cycles and two-pass
+       descriptors 21, one over their bounds, although the write is held as
+       a charge in the bank count from its posting.
+     - high
+     - None in the RTL. The RTL of the fourth freeze misses in the same
+       cycles, so the arbiter change did not cause it.
+     - Bench run ``forced_write`` (``make bench-waits``).
+     - open: 12 cycles for one pass or 21 for two on seeds 2 and 3 at one
+       lane and on seeds 1 to 3 at 2 and 3 lanes (run 036)
    * - G1
      - The two-step arbiter takes a fresh pass out of its bank's order only
        when its retry pass wins against every request. A retry pass that

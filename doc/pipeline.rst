@@ -366,7 +366,12 @@ Table access
   space access takes only a cycle that no lookup wants, except a label write
   that holds a recirculated pass, which takes its bank for one cycle ahead of
   every pass. That cycle is held as a charge in the bank count from the
-  write's posting, so it is part of the first-pass term. A context access
+  write's posting, so it is part of the first-pass term. The run
+  ``forced_write`` (``make bench-waits``), which forces such writes onto a
+  bank that other passes ask for, misses by one cycle, 12 cycles for one
+  pass and 21 for two, at every lane count, and the same on the RTL of the
+  fourth freeze, so the charge does not cover this wait; the term is open
+  (review row F3). A context access
   takes the context ports for one or two cycles, counted in the context
   term.
 
@@ -526,9 +531,9 @@ The figures below come from the project testbench on the RTL of commit
 At 2 lanes they cover seeds 1 to 10 of the workload, latency and collisions
 runs (``make bench-seeds``). At 1 and 3 lanes the workload comes from seed 1
 and the latency and collisions runs from seeds 1 to 10 (``make
-bench-lanes``). The lane yield, both-lane yield, egress and recirculated
-wait runs come from seeds 1 to 3 at each lane count (``make
-bench-waits``). The latency run holds the directed cases: every
+bench-lanes``). The lane yield, both-lane yield, egress, recirculated
+wait and forced label write runs come from seeds 1 to 3 at each lane count
+(``make bench-waits``, runs 032 and 036). The latency run holds the directed cases: every
 label on one bank, one label back to back, bursts of two- and three-pass
 descriptors on one context and on distinct contexts, and a recirculated
 pass in its cycle 8 meeting a new pass in its cycle 2 on every bank. The
@@ -550,6 +555,8 @@ Collisions, per further pass (9)         9.00            9.00            9.00
 Lane yield, one pass (11)                11              11              11
 Both-lane yield, one pass (11)           11              12              12
 Egress, no-slack grants per cycle (2)    1               1               1
+Forced label writes, one pass (11)       12              12              12
+Forced label writes, per further (9)     10.00           10.00           10.00
 Recirculated wait, per further pass (9)  8.00            8.00            8.00
 Seeds within the latency bounds          10 of 10        10 of 10        10 of 10
 ======================================== =============== =============== ===============

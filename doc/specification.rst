@@ -85,12 +85,15 @@ Core         229.50 x 188.46 um   43,251.6 um2
 
 The core sits 1.08 um inside the die on every side. Every seed of the
 workload, latency, collisions and burst runs meets the latency bounds at 1,
-2 and 3 lanes, and so do the directed runs of the worst-case waits but one:
-where both new lanes send their retry passes to other banks, the passes
+2 and 3 lanes, and so do the directed runs of the worst-case waits but two.
+Where both new lanes send their retry passes to other banks, the passes
 that admission counted on a bank do not ask, the bank grants nothing for a
-cycle, and a one-pass lookup takes 12 cycles at 2 and 3 lanes. It stands
-open, with a late recirculated pass and a case at egress that reasoning
-finds but no run reaches (*Sanglier-LFIB pipeline*, "Worst-case waits").
+cycle, and a one-pass lookup takes 12 cycles at 2 and 3 lanes. Where label
+writes that hold a recirculated pass are forced onto a busy bank, lookups
+take one cycle over their bounds at every lane count, as on the RTL of the
+fourth freeze. Both stand open, with a late recirculated pass and a case at
+egress that reasoning finds but no run reaches (*Sanglier-LFIB pipeline*,
+"Worst-case waits").
 One recirculation lane misses the throughput (1.412 descriptors per cycle).
 These misses are listed as pending.
 

@@ -29,6 +29,11 @@ fails, on the project's own bench checks, which stand in `signoff/pending`
   passes that admission counted on a bank do not ask, the bank grants
   nothing for a cycle, and a one-pass lookup takes 12 cycles (bound 11)
   (`lane_yield_both`, `make bench-waits`, runs 032 and 033);
+- a second directed run forces label writes that hold a recirculated pass
+  onto a busy bank, and one-pass lookups take 12 cycles and two-pass
+  descriptors 21 (bounds 11 and 20) at every lane count; the RTL of the
+  fourth freeze misses the same way (`forced_write`, `make bench-waits`,
+  run 036);
 - at `RECIRC_LANES` 1 the workload gives 1.412 descriptors per cycle, under
   the 1.5 asked (`make bench-lanes`, run 033).
 
@@ -79,13 +84,13 @@ That ECO gives the base a byte-identical result (run 033's record).
 | Cells at `RECIRC_LANES` 2 | about 50,000 | 36,663 after synthesis; 46,339 placed; 53,869 routed (8,091.5 um2) | 57,902 routed (8,250.2 um2), from the base's final netlist without its buffers |
 | Throughput, workload | at least 1.5 descriptors per cycle | 1.593 (sign-off bench); 1.540 to 1.615 over seeds 1 to 10 (`make bench-seeds`, run 033) | same RTL |
 | Latency, workload, latency, collisions and burst runs at 2 lanes | 11 cycles, 9 per further pass | 11 and 9 (9.00) on seeds 1 to 10 of workload, latency and collisions (`make bench-seeds`), and 18 cycles for two passes in the burst run on seeds 1 to 3 (run 033) | same RTL |
-| Latency, directed worst-case waits | 11 cycles, 9 per further pass | `lane_yield` 11, `recirc_wait` 19 for two passes and `egress` within its bounds at 1, 2 and 3 lanes; **miss** at 2 and 3 lanes: `lane_yield_both` 12 cycles for one pass (`make bench-waits`, run 033) | same RTL |
+| Latency, directed worst-case waits | 11 cycles, 9 per further pass | `lane_yield` 11, `recirc_wait` 19 for two passes and `egress` within its bounds at 1, 2 and 3 lanes; **miss** at 2 and 3 lanes: `lane_yield_both` 12 cycles for one pass (`make bench-waits`, run 033); **miss** at every lane count: `forced_write` 12 cycles for one pass, 21 for two (run 036) | same RTL |
 | Throughput and latency at `RECIRC_LANES` 1 | as above | **miss**: 1.412 per cycle; latency and collisions on seeds 1 to 10 and the burst on seeds 1 to 3 meet their bounds (`make bench-lanes`, run 033) | same RTL |
 | Throughput and latency at `RECIRC_LANES` 3 | as above | 1.593 per cycle; latency and collisions on seeds 1 to 10 and the burst meet their bounds (`make bench-lanes`, run 033) | same RTL |
 | Eight second passes on one bank in four cycles | none admitted (review row E4) | none in 480 attempts on seeds 1 to 3 (`make bench-burst`); the run fails on the RTL with a limit of 8 (`make bench-burst-limit-8`, run 033) | same RTL |
 | Arbiter favors recirculation | per the requirements | 136 workload conflicts with a new pass in its cycle 2 granted to the recirculated pass, 0 to the new pass, 1 to neither (seed 1, run 032, same RTL at 2 lanes); the arbiter monitor fails a run with any granted to the new pass | same RTL |
 | No bank left unused while a pass asks | review rows F1 and G1 | the arbiter monitor fails a run that leaves one, and none did; the arbiter alone passes 200,000 random request sets and fails on the two-step arbiter (`make bench-arbiter-alone`, `make bench-arbiter-alone-broken`, run 033) | same RTL |
-| Coverage | 90% of lines and of branches | 99.75% and 99.67% (run 033): one branch of the arbiter's same-cycle count for admission, a forced table access on a bank that a pass surely asks for, is not reached | same RTL |
+| Coverage | 90% of lines and of branches | 99.75% and 99.67% (runs 033 and 035): one branch of the arbiter's same-cycle count for admission, a forced table access on a bank that a pass surely asks for, is not reached by the sign-off bench (the run `forced_write` of run 036 reaches it) | same RTL |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30, 16 of 20 (run 033); the two new survivors are caught by the directed run `retry_alone` of commit 66e8343, with which the count is 28 of 30 and 18 of 20 (run 035); the four that remain are equivalent or answered, as `tb/README.rst` shows | 28 of 30, 16 of 20 (run 034); the same draw |
 
 Open items
@@ -98,6 +103,11 @@ Open items
   lookup then takes 12 cycles. Admission does not account for that cycle.
   The arbiter change of the fifth freeze closed rows F1 and F2, where a bank
   was left unused while a pass asked for it.
+- Latency miss under forced label writes (review row F3, run 036). A label
+  write that holds a recirculated retry pass takes its bank ahead of every
+  pass; with one-bank traffic on that bank, a pass that had no cycle left
+  loses one, although the bank count holds the write as a charge. The
+  fourth freeze's RTL misses in the same cycles.
 - `RECIRC_LANES` 1 gives 1.412 descriptors per cycle (run 033; 1.396 to
   1.454 over seeds 1 to 10 before the arbiter change, run 026). One lane
   reads one context per cycle, and admission learns that a pass recirculates
@@ -125,9 +135,14 @@ Open items
   over runs 033 and 034; the base of run 033 is the one that the flow of
   f1fdb97 gives, by its byte-identical ECO result. No `make signoff` has yet
   compared its figures with `runs/signoff.csv` after a record.
-- Coverage misses one branch: the arbiter's same-cycle count for admission
-  when a forced table access takes a bank that a pass surely asks for. No
-  run forces a label write while another pass asks for that bank (run 033).
+- Coverage of the sign-off bench misses one branch: the arbiter's
+  same-cycle count for admission when a forced table access takes a bank
+  that a pass surely asks for (runs 033 and 035). The directed run
+  `forced_write` of `make bench-waits` reaches it (run 036); the sign-off
+  bench already holds its limit of twelve runs.
+- The RTL's assertions fire at time 0 under simulator seeds 2 and 3, before
+  the core reset has reached them; the make targets use seed 7
+  (*Sanglier-LFIB testbench*, "Known misses").
 - The logic band is 16.2 um deep, not the plan's 40, because the synthesized
   cell area (5,732 um2 at the fourth freeze) is below the plan's estimate; at
   placement it holds 68.2% of its area in cells in the base (run 016) and 85.2% in the narrow
