@@ -558,7 +558,9 @@ same-cycle count taken from the requests (rows H1 to H3).
        12 cycles.
      - high
      - None in the RTL yet. Admission would have to charge the cycle that
-       a lane's retry pass takes from its fresh pass.
+       a lane's retry pass takes from its fresh pass. A trial that charges
+       it from the requests meets the run at every lane count and places the
+       base at +25.5 ps, but has no review or sign-off (run 037).
      - Bench run ``lane_yield_both`` (``make bench-waits``).
      - open: 12 cycles in 8 of 24 attempts at 2 and 3 lanes; the run does
        not build the case at one lane (runs 032 and 033)

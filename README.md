@@ -102,7 +102,11 @@ Open items
   that admission counted them on grants nothing for that cycle; a one-pass
   lookup then takes 12 cycles. Admission does not account for that cycle.
   The arbiter change of the fifth freeze closed rows F1 and F2, where a bank
-  was left unused while a pass asked for it.
+  was left unused while a pass asked for it. A trial in which admission
+  charges that cycle, from the requests alone, meets every directed run of
+  its bench at 1, 2 and 3 lanes with the workload at 1.542 to 1.582 and
+  places the base at +25.5 ps; it is kept as a patch, not reviewed or
+  signed off (run 037).
 - Latency miss under forced label writes (review row F3, run 036). A label
   write that holds a recirculated retry pass takes its bank ahead of every
   pass; with one-bank traffic on that bank, a pass that had no cycle left
