@@ -4,8 +4,10 @@
 ``make signoff THREADS=8 SIGNOFF_RECORD=--record`` on a clean clone of
 commit 47f8caf, whose RTL is that of commit 6aed7df. Both layouts came out
 as in run 032. The sign-off command and the own checks of both outlines ran
-in full, and the bench steps as far as ``make bench-lanes``; the session's
-shell was restarted during ``make bench-seeds``, which stopped the target.
+in full, and the bench steps as far as ``make bench-lanes``. A termination
+signal ended the target during ``make bench-seeds``; a stray kill of
+processes on the machine and a restart of the shell that started the target
+both fell in that period, and which of them ended it is not known.
 The remaining bench steps ran afterwards in the same folder, one after
 another as the target runs them.
 

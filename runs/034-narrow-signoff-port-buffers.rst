@@ -14,8 +14,9 @@ run 033's, so run 033's base is the base of this flow.
 SIGNOFF_BENCH_STEPS= SIGNOFF_RECORD=--record`` then ran in a clean clone of
 f1fdb97 with run 033's base folder copied in. It laid the narrow refit out
 again from its floorplan, ran the sign-off command and every own check. The
-session's shell was restarted during its first sign-off run, which stopped
-it; the same command was run again, with the layout already up to date.
+first attempt was ended by a termination signal during its sign-off run,
+in the same period as run 033's; the same command was run again, with the
+layout already up to date.
 
 The sign-off command gave SIGNOFF PASS with 28 checks passed (frozen: ports,
 pin order and logic unchanged), lock, antenna, rebuilt, levels, faults and

@@ -38,9 +38,11 @@ Target                              Result with the change
                                     writes forced onto a busy bank was not
                                     part of this bench)
 ``make bench-seeds``                30 of 30 pass, workload 1.542 to 1.582
+                                    (1.540 to 1.615 without the change)
 ``make bench-burst``                passes
 ``make bench-lanes``                fails at one lane on the throughput,
-                                    1.421 (listed), every other run passes
+                                    1.421 (listed), every other run passes;
+                                    workload 1.574 at three lanes
 Base placement                      +25.5 ps of setup, 36,764 cells after
                                     synthesis (+7.5 ps and 36,663 without
                                     the change, run 032)
@@ -50,10 +52,22 @@ Base placement                      +25.5 ps of setup, 36,764 cells after
                                     bench of commit 8816254
 =================================== ========================================
 
+``lane_yield_held`` passes on the RTL without the change too, so it has
+not been seen to fail. Two other forms were tried at 2 lanes on seeds 1 to
+10: a charge only for a first-cycle loss to a recirculated pass met the
+bound with the workload at 1.529 to 1.605 (1.554 to 1.603 when charged only
+while ``prs_ready`` is high), and a charge for every sure loss, the other
+new lane's included, made the collisions run fail its check that a
+directed case is reached, on every seed. The new inputs of
+``prs_ready``'s logic are rows of the arbiter's order matrix, reduced by
+AND and OR, and registers; no grant reaches it.
+
 The charge rests on a case analysis of the losses that can empty a bank's
 askers, not on a proof. It covers losses to recirculated passes and to
 forced banks, where the other new lane does not take over; the derivation
 would have to show that no other loss leaves a counted bank without a pass
-that asks. Not done: the design review that an admission change needs
+that asks. Not covered by it: losses that depend on the grants, a
+recirculated pass not yet in a lane, yields inside recirculation lanes,
+lost cycles after the decision's next cycle, and row G3. Not done: the design review that an admission change needs
 before its RTL is taken, a layout past placement, sign-off, and the mutant
 and coverage checks.
