@@ -234,11 +234,15 @@ proc unbuffer_macro_clocks {} {
         set iterm [$buffer findITerm A]
         continue
       }
-      if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+      # A held buffer, such as the split of a clock net, stays.
+      if {[$buffer isDoNotTouch] || ![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
         break
       }
-      # The buffer's loads go back on its input net, and the buffer and its output net go.
+      # The buffer's loads go back on its input net, which an earlier walk may hold, and the buffer and its
+      # output net go.
       set input [[$buffer findITerm A] getNet]
+      set input_held [$input isDoNotTouch]
+      $input setDoNotTouch 0
       foreach load [$net getITerms] {
         set cell [$load getInst]
         if {$cell ne $buffer} {
@@ -249,6 +253,7 @@ proc unbuffer_macro_clocks {} {
           $cell setDoNotTouch $held
         }
       }
+      $input setDoNotTouch $input_held
       puts "eco: [$buffer getName] taken out of the clock branch of $name"
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $net
