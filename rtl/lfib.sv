@@ -89,6 +89,8 @@ module lfib
   logic [1:0][2:0] arrive_bank;
   logic [1:0][2:0] arrive_second_bank;
   logic [1:0][2:0] arrive_count;
+  logic [1:0] head_counted;
+  logic [1:0][2:0] head_bank;
   logic [5:0] inflight;
 
   // Resolvers and arbitration
@@ -105,6 +107,10 @@ module lfib
   logic [LANES-1:0] fresh_win;
   logic [LANES-1:0] retry_win;
   logic [LANES-1:0] fresh_withdrawn;
+  logic [LANES-1:0] retry_loses;
+  logic [LANES-1:0] fresh_loses;
+  logic [LANES-1:0] retry_behind_recirc;
+  logic [LANES-1:0] fresh_behind_recirc;
   logic [LANES-1:0] store;
   logic [LANES-1:0] go;
   lookup_t [LANES-1:0] lookup;
@@ -243,7 +249,9 @@ module lfib
     .arrive_valid(arrive_valid),
     .arrive_bank(arrive_bank),
     .arrive_second_bank(arrive_second_bank),
-    .arrive_count(arrive_count)
+    .arrive_count(arrive_count),
+    .head_counted(head_counted),
+    .head_bank(head_bank)
   );
 
   lfib_admission #(
@@ -269,6 +277,15 @@ module lfib
     .label_write_pending(label_write_pending),
     .label_write_bank(ta_index[2:0]),
     .ready(prs_ready),
+    .head_counted(head_counted),
+    .head_bank(head_bank),
+    .retry_req(retry_req),
+    .retry_bank(retry_bank),
+    .fresh_bank(fresh_bank),
+    .retry_loses(retry_loses),
+    .fresh_loses(fresh_loses),
+    .retry_behind_recirc(retry_behind_recirc),
+    .fresh_behind_recirc(fresh_behind_recirc),
     .admit_ok_next(admit_ok_next)
   );
 
@@ -426,7 +443,11 @@ module lfib
     .fresh_win(fresh_win),
     .retry_win(retry_win),
     .table_win(label_grant),
-    .bank_granted(bank_granted)
+    .bank_granted(bank_granted),
+    .retry_loses(retry_loses),
+    .fresh_loses(fresh_loses),
+    .retry_behind_recirc(retry_behind_recirc),
+    .fresh_behind_recirc(fresh_behind_recirc)
   );
 
   lfib_crossbar #(

@@ -16,6 +16,8 @@
 // until it is issued, because it may take the bank ahead of every pass. The
 // bank of a second pass is known from the stack at the transfer, so each
 // bank also counts the second passes whose first pass has not been read yet.
+// A bank whose counted passes may all sit out the next cycle behind retry
+// passes that win other banks is charged that cycle in the decision.
 module lfib_admission
   import lfib_pkg::*;
 #(
@@ -42,6 +44,16 @@ module lfib_admission
   input  logic               label_write_pending,
   input  logic [2:0]         label_write_bank,
   input  logic               ready,
+
+  input  logic [1:0]         head_counted,
+  input  logic [1:0][2:0]    head_bank,
+  input  logic [LANES-1:0]   retry_req,
+  input  logic [LANES-1:0][2:0] retry_bank,
+  input  logic [LANES-1:0][2:0] fresh_bank,
+  input  logic [LANES-1:0]   retry_loses,
+  input  logic [LANES-1:0]   fresh_loses,
+  input  logic [LANES-1:0]   retry_behind_recirc,
+  input  logic [LANES-1:0]   fresh_behind_recirc,
 
   output logic               admit_ok_next
 );
@@ -298,19 +310,63 @@ module lfib_admission
     end
   end
 
+  // A new lane whose pass surely loses to a recirculated pass or a forced
+  // bank in this cycle sends it again in the next, and the pass that the lane
+  // loads behind it sits that cycle out if the retry pass wins another bank.
+  // A fresh pass that stays behind such a retry pass does the same. Both
+  // counted passes of a bank can sit out the cycle after the decision that
+  // way and leave the bank unused, so the decision charges that cycle to the
+  // bank unless a pass on it surely asks then. A sure loss to the other new
+  // lane is not charged, although the pass that the other lane sends next
+  // may be on another bank, because that charge stops traffic that the
+  // bounds allow. A posted label write on the bank takes the idle cycle
+  // itself, so the bank is charged once for both. The charge is needed only
+  // while prs_ready is high: a decision made while it is low admits nothing
+  // in its own cycle, and a pass that waits in the ingress buffer already
+  // holds prs_ready low.
+  logic [BANKS-1:0] left_out;
+  logic [BANKS-1:0] asked_next;
+  logic [BANKS-1:0] lost;
+
+  always_comb begin
+    left_out = '0;
+    asked_next = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (retry_loses[l]) begin
+        asked_next[retry_bank[l]] = 1'b1;
+      end
+      if (fresh_loses[l] && !retry_req[l]) begin
+        asked_next[fresh_bank[l]] = 1'b1;
+      end
+    end
+    for (int d = 0; d < NEW_LANES; d++) begin
+      if (head_counted[d] && (retry_req[d] ? retry_behind_recirc[d] : fresh_behind_recirc[d])) begin
+        left_out[head_bank[d]] = 1'b1;
+      end
+      if (retry_behind_recirc[d] && fresh_loses[d]) begin
+        left_out[fresh_bank[d]] = 1'b1;
+      end
+    end
+    lost = ready ? left_out & ~asked_next : '0;
+  end
+
   // The counts see a grant one cycle late. A bank that surely grants a pass
   // in this cycle, as the arbiter knows from the requests alone, is taken off
-  // at once, so that the grants themselves stay off this path.
+  // at once, so that the grants themselves stay off this path. The late
+  // terms only select among comparisons made on the count.
   always_comb begin
     admit_ok_next = !table_waiting && (context_next <= COUNT_BITS'(CONTEXT_LIMIT))
                   && (window_next <= 4'(WINDOW_LIMIT)) && (third_next <= 4'(THIRD_LIMIT)) && (waiting_next <= COUNT_BITS'(WAITING_LIMIT));
     for (int b = 0; b < BANKS; b++) begin
       logic charged;
+      logic [3:0] fits;
+      logic [1:0] room;
       charged = label_write_pending && label_write_bank == 3'(b);
-      if (charged ? !(bank_next[b] <= COUNT_BITS'(BANK_LIMIT - 1)
-                      || (bank_granted[b] && bank_next[b] <= COUNT_BITS'(BANK_LIMIT)))
-                  : !(bank_next[b] <= COUNT_BITS'(BANK_LIMIT)
-                      || (bank_granted[b] && bank_next[b] <= COUNT_BITS'(BANK_LIMIT + 1)))) begin
+      for (int k = 0; k < 4; k++) begin
+        fits[k] = bank_next[b] <= COUNT_BITS'(k);
+      end
+      room = 2'(BANK_LIMIT) + 2'(bank_granted[b]) - 2'(charged | lost[b]);
+      if (!fits[room]) begin
         admit_ok_next = 1'b0;
       end
       if (on_way[b] > COMING_BITS'(COMING_LIMIT)) begin

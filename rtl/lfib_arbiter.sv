@@ -29,7 +29,11 @@ module lfib_arbiter
   output logic [LANES-1:0]                  fresh_win,
   output logic [LANES-1:0]                  retry_win,
   output logic                              table_win,
-  output logic [BANKS-1:0]                  bank_granted
+  output logic [BANKS-1:0]                  bank_granted,
+  output logic [LANES-1:0]                  retry_loses,
+  output logic [LANES-1:0]                  fresh_loses,
+  output logic [LANES-1:0]                  retry_behind_recirc,
+  output logic [LANES-1:0]                  fresh_behind_recirc
 );
 
   localparam int CANDIDATES = 2 * LANES;
@@ -48,6 +52,10 @@ module lfib_arbiter
   logic [LANES:0][LANES-1:0] retry_step;
   logic [CANDIDATES-1:0] asking;
   logic [CANDIDATES-1:0] bank_free;
+  logic [CANDIDATES-1:0] sure_ask;
+  logic [CANDIDATES-1:0] recirc_ask;
+  logic [CANDIDATES-1:0] sure_lose;
+  logic [CANDIDATES-1:0] recirc_lose;
 
   for (genvar l = 0; l < LANES; l++) begin : gen_candidate
     localparam bit NEW_LANE = l < NEW_LANES;
@@ -152,6 +160,28 @@ module lfib_arbiter
       end
     end
   end
+
+  // Passes that lose whatever the order: a pass that asks in any case is
+  // ahead of them on their bank, or the bank is forced. Admission also takes
+  // the losses to a recirculated pass or a forced bank alone.
+  for (genvar c = 0; c < CANDIDATES; c++) begin : gen_sure_ask
+    if (c < LANES) begin : gen_retry
+      assign sure_ask[c] = request[c] & ~lane_only[c];
+    end else begin : gen_fresh
+      assign sure_ask[c] = request[c] & ~lane_only[c] & ~request[c-LANES];
+    end
+    assign recirc_ask[c] = sure_ask[c] & ~group[c][1];
+  end
+
+  for (genvar i = 0; i < CANDIDATES; i++) begin : gen_sure_lose
+    assign sure_lose[i] = request[i] & ~lane_only[i] & (bank_forced[i] | (ahead[i] & sure_ask) != '0);
+    assign recirc_lose[i] = request[i] & ~lane_only[i] & (bank_forced[i] | (ahead[i] & recirc_ask) != '0);
+  end
+
+  assign retry_loses = sure_lose[LANES-1:0];
+  assign fresh_loses = sure_lose[CANDIDATES-1:LANES];
+  assign retry_behind_recirc = recirc_lose[LANES-1:0];
+  assign fresh_behind_recirc = recirc_lose[CANDIDATES-1:LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : gen_win
     assign retry_win[l] = retry_step[LANES][l];

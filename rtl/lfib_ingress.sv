@@ -47,7 +47,10 @@ module lfib_ingress
   output logic [1:0]                    arrive_valid,
   output logic [1:0][2:0]               arrive_bank,
   output logic [1:0][2:0]               arrive_second_bank,
-  output logic [1:0][2:0]               arrive_count
+  output logic [1:0][2:0]               arrive_count,
+
+  output logic [1:0]                    head_counted,
+  output logic [1:0][2:0]               head_bank
 );
 
   logic [1:0] lane_ok;
@@ -145,6 +148,11 @@ module lfib_ingress
     end
 
     assign head_valid = entry_valid[read_pointer];
+
+    // The head's bank, for admission, where its stack is counted
+    assign head_counted[d] = head_valid && entry[read_pointer].count != 3'd0
+                             && entry[read_pointer].count <= 3'(STACK_DEPTH);
+    assign head_bank[d] = entry[read_pointer].lse.label[2:0];
     assign load_key[d] = entry_iface[read_pointer];
 
     // Label count check of the first pass

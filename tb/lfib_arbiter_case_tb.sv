@@ -20,6 +20,10 @@ module lfib_arbiter_case_tb;
   logic [LANES-1:0] retry_win;
   logic table_win;
   logic [7:0] bank_granted;
+  logic [LANES-1:0] retry_loses;
+  logic [LANES-1:0] fresh_loses;
+  logic [LANES-1:0] retry_behind_recirc;
+  logic [LANES-1:0] fresh_behind_recirc;
   int errors = 0;
 
   lfib_arbiter #(.LANES(LANES)) dut (.*);
@@ -167,6 +171,15 @@ module lfib_arbiter_case_tb;
           $display("  lane %0d retry req %b only %b bank %0d due %0d win %b, fresh req %b only %b first %b bank %0d due %0d win %b", l,
                    retry_req[l], retry_lane_only[l], retry_bank[l], retry_due[l], retry_win[l],
                    fresh_req[l], fresh_lane_only[l], fresh_first[l], fresh_bank[l], fresh_due[l], fresh_win[l]);
+        end
+      end
+      // A pass that admission takes as a sure loser never wins
+      for (int l = 0; l < LANES; l++) begin
+        if (retry_loses[l] && retry_win[l] || fresh_loses[l] && fresh_win[l]) begin
+          errors++; $display("lane %0d: a pass counted as losing whatever the order wins", l);
+        end
+        if (retry_behind_recirc[l] && !retry_loses[l] || fresh_behind_recirc[l] && !fresh_loses[l]) begin
+          errors++; $display("lane %0d: a loss to a recirculated pass not counted as a loss", l);
         end
       end
       for (int l = 0; l < LANES; l++) begin

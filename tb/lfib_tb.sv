@@ -2968,6 +2968,24 @@ module lfib_tb;
     check_counters("lane yield");
   endtask
 
+  // Transfer cycle and latency of the plan's one-pass lookups from beat
+  // first on, with the worst latency and the lookups over the bound
+  task automatic score_plan(yield_plan_t plan, longint x, int first, inout string text, inout int worst_latency,
+                            inout int misses);
+    text = "";
+    for (int k = first; k <= PLAN_X; k++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        int id;
+        id = lane ? plan.id1[k] : plan.id0[k];
+        if (id != 0 && latency_of.exists(id)) begin
+          text = {text, $sformatf(" %0d/%0d", accepted_of[id] - x, latency_of[id])};
+          if (latency_of[id] > worst_latency) worst_latency = int'(latency_of[id]);
+          if (plan_over(id, 1) > 0) misses++;
+        end
+      end
+    end
+  endtask
+
   // Both new lanes give their lanes to their retry passes on other banks, so
   // that the passes first on bank A do not ask and A stays unused with no
   // pass asking for it
@@ -2999,18 +3017,7 @@ module lfib_tb;
         plan.lane0[PLAN_X] = burst_one_pass(a_bank);
         plan.lane1[PLAN_X] = burst_one_pass(a_bank);
         run_plan(plan, x);
-        text = "";
-        for (int k = PLAN_X - 3; k <= PLAN_X; k++) begin
-          for (int lane = 0; lane < 2; lane++) begin
-            int id;
-            id = lane ? plan.id1[k] : plan.id0[k];
-            if (id != 0 && latency_of.exists(id)) begin
-              text = {text, $sformatf(" %0d/%0d", accepted_of[id] - x, latency_of[id])};
-              if (latency_of[id] > worst_latency) worst_latency = int'(latency_of[id]);
-              if (plan_over(id, 1) > 0) misses++;
-            end
-          end
-        end
+        score_plan(plan, x, PLAN_X - 3, text, worst_latency, misses);
         $display("both lanes yield, attempt %0d (A %0d lead %0d):%s trace:%s", number, a_bank, lead, text, request_trace(x - 2, x + 7));
         number++;
       end
@@ -3018,6 +3025,128 @@ module lfib_tb;
     $display("both lanes yield: %0d descriptors over the bound, worst one-pass latency %0d", misses, worst_latency);
     $display("FIGURE both_yield_latency %0d", worst_latency);
     $display("FIGURE both_yield_misses %0d", misses);
+  endtask
+
+  // Two more ways for both passes of x - 2 on bank A to sit out cycle x, each
+  // lined up with 6 idle beats. In the first, lane 1's pass of x - 4 on C
+  // loses its first cycle to a second pass and wins C at x - 1 against lane
+  // 0's pass of x - 3 by due order, so lane 0 sends that pass again at x,
+  // while lane 1's pass of x - 2 waits in the buffer behind the pass of x - 3
+  // that gave its lane to the retry pass. In the second, both new lanes'
+  // passes of x - 4 lose their first cycle to second passes, so that both
+  // passes of x - 2 wait in the buffers. A pass that waits in a buffer holds
+  // prs_ready low, and the lined-up attempts send the pair of x later.
+  task automatic test_lane_yield_held();
+    int number;
+    bit ready;
+    int misses;
+    int worst_latency;
+    plan_start("lane yield held", ready);
+    if (!ready) return;
+    misses = 0;
+    worst_latency = 0;
+    number = 0;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int a_bank = 0; a_bank < 8; a_bank++) begin
+        for (int lead = 5; lead <= 7; lead++) begin
+          yield_plan_t plan;
+          longint x;
+          string text;
+          int c_bank;
+          int d_bank;
+          for (int k = 0; k < PLAN_BEATS; k++) plan.valid[k] = 2'b00;
+          c_bank = (a_bank + 3) % 8;
+          d_bank = (a_bank + 4) % 8;
+          if (kind == 0) begin
+            plan.valid[PLAN_X - 4 - lead] = 2'b01;
+            plan.lane0[PLAN_X - 4 - lead] = burst_two_pass((a_bank + 1) % 8, c_bank);
+            plan.valid[PLAN_X - 4] = 2'b10;
+            plan.lane1[PLAN_X - 4] = burst_one_pass(c_bank);
+            plan.valid[PLAN_X - 3] = 2'b11;
+            plan.lane0[PLAN_X - 3] = burst_one_pass(c_bank);
+            plan.lane1[PLAN_X - 3] = burst_one_pass((a_bank + 5) % 8);
+          end else begin
+            plan.valid[PLAN_X - 4 - lead] = 2'b11;
+            plan.lane0[PLAN_X - 4 - lead] = burst_two_pass((a_bank + 1) % 8, c_bank);
+            plan.lane1[PLAN_X - 4 - lead] = burst_two_pass((a_bank + 2) % 8, d_bank);
+            plan.valid[PLAN_X - 4] = 2'b11;
+            plan.lane0[PLAN_X - 4] = burst_one_pass(c_bank);
+            plan.lane1[PLAN_X - 4] = burst_one_pass(d_bank);
+            plan.valid[PLAN_X - 3] = 2'b11;
+            plan.lane0[PLAN_X - 3] = burst_one_pass((a_bank + 5) % 8);
+            plan.lane1[PLAN_X - 3] = burst_one_pass((a_bank + 6) % 8);
+          end
+          for (int k = PLAN_X - 2; k <= PLAN_X; k++) begin
+            plan.valid[k] = 2'b11;
+            plan.lane0[k] = burst_one_pass(a_bank);
+            plan.lane1[k] = burst_one_pass(a_bank);
+          end
+          run_plan(plan, x);
+          score_plan(plan, x, PLAN_X - 4, text, worst_latency, misses);
+          $display("lane yield %s, attempt %0d (A %0d lead %0d):%s trace:%s", kind ? "both held" : "one held", number,
+                   a_bank, lead, text, request_trace(x - 3, x + 7));
+          number++;
+        end
+      end
+    end
+    $display("lane yield held: %0d descriptors over the bound, worst one-pass latency %0d", misses, worst_latency);
+    $display("FIGURE held_yield_latency %0d", worst_latency);
+    $display("FIGURE held_yield_misses %0d", misses);
+  endtask
+
+  // A pass that surely loses to the other new lane's retry pass, on every
+  // bank A. Lane 1's pass of x - 4 on C loses its first cycle to lane 0's
+  // pass of the same cycle and wins C at x - 1, ahead of lane 0's pass of
+  // x - 3, so lane 0 sends that pass again at x while its pass of x - 2 on A
+  // waits behind it. Lane 1's pass of x - 2 goes to another bank, and a two-pass
+  // descriptor of x - 9 whose first pass waited two cycles brings its second
+  // pass to A, counted there but still in its context read at x. Both passes
+  // counted on A then sit out cycle x.
+  task automatic test_lane_yield_other();
+    bit ready;
+    int misses;
+    int worst_latency;
+    plan_start("lane yield other", ready);
+    if (!ready) return;
+    misses = 0;
+    worst_latency = 0;
+    for (int a_bank = 0; a_bank < 8; a_bank++) begin
+      yield_plan_t plan;
+      longint x;
+      string text;
+      int c_bank;
+      int e_bank;
+      int k_bank;
+      c_bank = (a_bank + 3) % 8;
+      e_bank = (a_bank + 5) % 8;
+      k_bank = (a_bank + 6) % 8;
+      for (int k = 0; k < PLAN_BEATS; k++) plan.valid[k] = 2'b00;
+      plan.valid[PLAN_X - 10] = 2'b11;
+      plan.lane0[PLAN_X - 10] = burst_one_pass(e_bank);
+      plan.lane1[PLAN_X - 10] = burst_one_pass(e_bank);
+      plan.valid[PLAN_X - 9] = 2'b11;
+      plan.lane0[PLAN_X - 9] = burst_one_pass(e_bank);
+      plan.lane1[PLAN_X - 9] = burst_two_pass(e_bank, a_bank);
+      plan.valid[PLAN_X - 4] = 2'b11;
+      plan.lane0[PLAN_X - 4] = burst_one_pass(c_bank);
+      plan.lane1[PLAN_X - 4] = burst_one_pass(c_bank);
+      plan.valid[PLAN_X - 3] = 2'b01;
+      plan.lane0[PLAN_X - 3] = burst_one_pass(c_bank);
+      plan.valid[PLAN_X - 2] = 2'b11;
+      plan.lane0[PLAN_X - 2] = burst_one_pass(a_bank);
+      plan.lane1[PLAN_X - 2] = burst_one_pass(k_bank);
+      for (int k = PLAN_X - 1; k <= PLAN_X; k++) begin
+        plan.valid[k] = 2'b11;
+        plan.lane0[k] = burst_one_pass(a_bank);
+        plan.lane1[k] = burst_one_pass(a_bank);
+      end
+      run_plan(plan, x);
+      score_plan(plan, x, PLAN_X - 2, text, worst_latency, misses);
+      $display("lane yield other, A %0d:%s trace:%s", a_bank, text, request_trace(x - 4, x + 7));
+    end
+    $display("lane yield other: %0d descriptors over the bound, worst one-pass latency %0d", misses, worst_latency);
+    $display("FIGURE other_yield_latency %0d", worst_latency);
+    $display("FIGURE other_yield_misses %0d", misses);
   endtask
 
   //--------------------------------------------------------------------------
@@ -3811,6 +3940,8 @@ module lfib_tb;
       "burst": test_burst();
       "lane_yield": test_lane_yield();
       "lane_yield_both": test_lane_yield_both();
+      "lane_yield_held": test_lane_yield_held();
+      "lane_yield_other": test_lane_yield_other();
       "forced_write": test_forced_write();
       "egress": test_egress();
       "recirc_wait": test_recirc_wait();
