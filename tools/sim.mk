@@ -34,7 +34,7 @@ POPPY_FLAGS := --top lfib_tb --threads $(TB_THREADS) --seed $(TB_SEED) $(TB_DEFI
 
 .PHONY: bench-verilator bench-sim bench-lanes tb-lanes-one bench-waits bench-seeds bench-xstate bench-xstate-broken bench-arbiter-broken \
   bench-due-test-fresh-broken bench-due-test-retry-broken bench-due-first-unreached bench-second-count-broken bench-burst \
-  bench-burst-limit-8
+  bench-burst-limit-8 bench-held-broken
 
 # Memory models
 # The kit's models OR a write into the old word, which sign-off corrects as well, so the copies store the
@@ -122,11 +122,12 @@ tb-lanes-one:
 	@$(call tb_run_all,$(TB_LANES_DIR),$(if $(filter waits,$(TB_LANES_LIST)),$(WAITS_RUNS),$(LANE_RUNS)))
 
 # Cases of the worst-case waits at every lane count: a fresh pass that gives its lane to an older retry pass of
-# the lane, both new lanes doing so at once, results that reach egress with no cycle left, second passes behind
-# new passes that lost their first cycle, and label writes forced onto a busy bank
+# the lane, both new lanes doing so at once, passes held in the ingress buffers meanwhile, a pass behind one that
+# surely loses to the other new lane, results that reach egress with no cycle left, second passes behind new
+# passes that lost their first cycle, and label writes forced onto a busy bank
 WAITS_LANES ?= 1 2 3
 WAITS_SEEDS ?= 1 2 3
-WAITS_RUNS := for test in lane_yield lane_yield_both egress recirc_wait forced_write; do for seed in $(WAITS_SEEDS); do echo "+test=$$test +seed=$$seed"; done; done
+WAITS_RUNS := for test in lane_yield lane_yield_both lane_yield_held lane_yield_other egress recirc_wait forced_write; do for seed in $(WAITS_SEEDS); do echo "+test=$$test +seed=$$seed"; done; done
 bench-waits: $(TB_MACRO_FILES)
 	$(call tb_lanes,$(WAITS_LANES),waits)
 
@@ -265,6 +266,12 @@ bench-burst-limit-8: $(TB_MACRO_FILES)
 YIELD_BREAK := tests/cases/arbiter/yield_kept_in_order.patch
 bench-yield-broken: $(TB_MACRO_FILES)
 	$(call tb_broken_rtl,yield_broken,$(YIELD_BREAK),lane_yield,^bank grants against the arbitration order: [1-9],the arbiter monitor's order check)
+
+# The held lane yield run on a copy of the RTL whose lane buffers leave prs_ready high while they hold a pass must
+# miss the one-pass bound
+HELD_BREAK := tests/cases/ingress/buffer_not_held.patch
+bench-held-broken: $(TB_MACRO_FILES)
+	$(call tb_broken_rtl,held_broken,$(HELD_BREAK),lane_yield_held,^FIGURE held_yield_misses [1-9],the lane yield held run's bound check)
 
 # The arbiter alone: the cases of a bank left unused by a chain of lanes, and invariants on random requests
 # $(call tb_arbiter_alone,BUILD_DIR,RTL_DIR)
