@@ -28,7 +28,11 @@ coverage missed.
 The change to bank arbitration and admission that answers row F1 was
 reviewed in the same way before its RTL was taken, first as a two-step
 arbiter (rows G1 to G5) and then as the exact arbiter with admission's
-same-cycle count taken from the requests (rows H1 to H3).
+same-cycle count taken from the requests (rows H1 to H3). The charge in
+admission that answers row H1 was reviewed as a trial before the sixth
+freeze (rows J1 to J5), and the label write in the slot of the pass that
+reads it, tried for row F3 and not taken, in the same way (rows K1 to
+K4).
 
 .. list-table::
    :header-rows: 1
@@ -496,11 +500,17 @@ same-cycle count taken from the requests (rows H1 to H3).
        descriptors 21, one over their bounds, although the write is held as
        a charge in the bank count from its posting.
      - high
-     - None in the RTL. The RTL of the fourth freeze misses in the same
-       cycles, so the arbiter change did not cause it.
+     - None in the RTL. Admission cannot see a write coming early enough
+       to charge it, because the crossing gives about two cycles of notice
+       and a decision covers about five. A trial never forces the write: a
+       matching recirculated pass asks for its bank as any other, and when
+       it wins, the write is issued in its slot and the pass takes the
+       written word. It meets the run at every lane count, but its narrow
+       refit laid out 25.5 ps short of setup, and its review (rows K1 to
+       K4) had not ended when the RTL was frozen (run 038).
      - Bench run ``forced_write`` (``make bench-waits``).
      - open: 12 cycles for one pass or 21 for two on seeds 2 and 3 at one
-       lane and on seeds 1 to 3 at 2 and 3 lanes (run 036)
+       lane and on seeds 1 to 3 at 2 and 3 lanes (runs 036 and 039)
    * - G1
      - The two-step arbiter takes a fresh pass out of its bank's order only
        when its retry pass wins against every request. A retry pass that
@@ -557,13 +567,15 @@ same-cycle count taken from the requests (rows H1 to H3).
        asking. Admission counted those two passes, so the lookup of t takes
        12 cycles.
      - high
-     - None in the RTL yet. Admission would have to charge the cycle that
-       a lane's retry pass takes from its fresh pass. A trial that charges
-       it from the requests meets the run at every lane count and places the
-       base at +25.5 ps, but has no review or sign-off (run 037).
-     - Bench run ``lane_yield_both`` (``make bench-waits``).
-     - open: 12 cycles in 8 of 24 attempts at 2 and 3 lanes; the run does
-       not build the case at one lane (runs 032 and 033)
+     - Sixth freeze: admission charges the cycle after its decision to the
+       bank of a pass that a new lane loads behind a pass that surely
+       loses to a recirculated pass or a forced bank, from the requests and
+       the arbiter's order matrix (trial in run 037, reviewed as rows J1 to
+       J5).
+     - Bench runs ``lane_yield_both`` and ``lane_yield_held`` (``make
+       bench-waits``); ``make bench-held-broken``.
+     - closed: 11 cycles at 1, 2 and 3 lanes (run 038); 12 cycles in 8 of
+       24 attempts at 2 and 3 lanes before (runs 032 and 033)
    * - H2
      - The plan said that a bank that surely grants always grants a pass,
        while a fresh recirculated pass may withdraw its grant for a posted
@@ -582,3 +594,103 @@ same-cycle count taken from the requests (rows H1 to H3).
      - The routed timing of both outlines.
      - closed: setup +10.8 ps on the base and +2.3 ps on the narrow refit
        at sign-off (runs 033 and 034)
+   * - J1
+     - A new lane's pass that surely loses to the other new lane's retry
+       pass is not charged, but the pass that the other lane sends next can
+       be on another bank. The pass behind the loser, counted on bank b,
+       sits out the next cycle, and a second pass counted on b is still in
+       its context read, so b grants nothing and a one-pass lookup takes 12
+       cycles on every bank at 1, 2 and 3 lanes.
+     - high
+     - None in the RTL. A charge for a sure loss to the other new lane,
+       unless that lane's next pass is on the same bank, met the run at 1,
+       2 and 3 lanes, but ``collisions`` then took 21 and 22 cycles for two
+       passes on seeds 1, 3, 4 and 8 at one lane and no longer reached its
+       case of second passes due first at two lanes, so it was not taken
+       (run 038). That case needs such a sure loss in new lane 1, which the
+       charge turns into a cycle with ``prs_ready`` low, and no timing of
+       its traffic built it with the charge.
+     - Bench run ``lane_yield_other`` (``make bench-waits``).
+     - open: 12 cycles on every bank at 1, 2 and 3 lanes (runs 038 and
+       039)
+   * - J2
+     - A fresh recirculated pass counts as sure to ask only when its lane's
+       retry pass does not ask, so a new pass that loses to it while that
+       retry pass surely loses is not charged. The case found by hand needs
+       a grant withdrawn for a posted label write.
+     - high
+     - None. Counting such a fresh pass as sure to ask would add a level
+       of logic in front of ``prs_ready``. The trial of row F3, which
+       withdraws no grant, would remove the case found.
+     - None: no other form of the case was found, and no run builds one.
+     - open: by reasoning only
+   * - J3
+     - A posted label write and an idle cycle on the same bank were both
+       taken off the room, although the write takes the idle cycle itself,
+       so admission stopped where the schedule meets 11 cycles.
+     - low
+     - Sixth freeze: the bank is charged once for both.
+     - Workload figures of ``make bench-seeds``; no directed run builds
+       the case.
+     - open: no run shows the case
+   * - J4
+     - The stated reasons did not hold as written: a loss to the other new
+       lane can need a charge (row J1), the argument left out a pass that
+       sits out behind a retry pass that lost without a sure loss (row J2),
+       and *Sanglier-LFIB pipeline* still said that only the banks that
+       grant reach ``prs_ready``'s logic besides registers.
+     - text
+     - The RTL comment, *Sanglier-LFIB pipeline*, "Admission and credits"
+       and "Worst-case waits", say what is charged, what is not, and which
+       inputs reach ``prs_ready``.
+     - Reading of the changed sections.
+     - closed
+   * - J5
+     - The idle cycle of row H1 also falls in the window of the
+       descriptors transferred one cycle earlier, whose decision made no
+       charge for it. A miss would need a second pass due by then that is
+       still on its way; no way to admit it together with the passes of
+       the case was found.
+     - high
+     - None.
+     - None.
+     - open: not decided
+   * - K1
+     - In the trial of row F3, a recirculated retry pass that already holds
+       an exception still marks its lane as reading the written entry. It
+       takes only its lane, but the write is issued in a cycle where the
+       bank belongs to another pass, and the bank then writes the row that
+       the other pass reads: the written entry keeps its old word and
+       another entry is overwritten. Seen on seeds 1 and 3 at 2 lanes and
+       seed 1 at 1 and 3 lanes in a directed run of the review.
+     - high
+     - In the trial: only a pass that takes a bank marks its lane. Not in
+       the RTL, because the trial was not taken.
+     - The review's run of a faulting recirculated pass against a posted
+       write to its row; an assertion that no bank is written and read in
+       one cycle.
+     - open: the change was not taken (run 038)
+   * - K2
+     - The trial ties the arbiter's forced input low, so the arbiter's
+       forced terms and the branch that run 036 was written to reach are
+       dead in the block.
+     - low
+     - Remove the input and its terms if the change is taken.
+     - Coverage of the sign-off bench.
+     - open: the change was not taken
+   * - K3
+     - With the trial a posted label write takes no cycle that a pass
+       wanted, so its charge in the bank count is no longer needed, and
+       its comment in the RTL would be wrong.
+     - low
+     - Drop the charge or call it conservative if the change is taken.
+     - Workload figures; the review saw no change in descriptors accepted.
+     - open: the change was not taken
+   * - K4
+     - Text of the trial's patch: *Sanglier-LFIB pipeline* and the headers
+       of the crossbar, arbiter and table access modules still describe
+       the forced write and the withdrawn grant.
+     - text
+     - Rewrite them with the change.
+     - Reading of the changed sections.
+     - open: the change was not taken

@@ -272,7 +272,9 @@ Bank (one per bank)     2      2       first passes that wait for the bank, from
                                        passes that may recirculate to the bank, from
                                        their SEC-DED cycle until their grant or until
                                        they are known to be final; one charge for a
-                                       posted label write to the bank until its issue
+                                       posted label write to the bank until its issue;
+                                       one for a cycle in which every counted pass may
+                                       sit out (below)
 On the way (one per     1      1       passes that may recirculate to the bank, from
 bank)                                  their SEC-DED cycle until the cycle after they
                                        enter a recirculation lane, or until they are
@@ -309,6 +311,27 @@ still holds, stands for the pass that stays. The counts therefore
 never fall below the passes that are left, and the grants, which end the
 longest paths of the arbiter, stay off the path to ``prs_ready``.
 
+A bank can also grant nothing in the cycle after the decision although it
+holds counted passes, when each of them sits out that cycle. A new lane
+sends one pass per cycle, so a pass that loses in the decision's cycle is
+sent again in the next, and the pass that the lane loads behind it from the
+ingress buffer does not ask. The decision therefore charges that cycle to
+the bank of the loaded pass when the lane's pass surely loses, that is,
+when the bank is forced or a pass that asks in any case is ahead of it on
+its bank. A fresh pass that stays behind a retry pass that surely loses to
+a recirculated pass or a forced bank charges its own bank in the same way.
+No charge is made where a pass that surely asks wants the bank in the next
+cycle, or while ``prs_ready`` is low, since a decision made then admits
+nothing in its own cycle and a pass left in the buffer holds ``prs_ready``
+low. A sure loss to the other new lane is not charged either, although the
+pass that the other lane sends next may be on another bank (review row J1).
+A charge for it met that case but stopped traffic that the bounds allow:
+the collisions run then missed at one lane and no longer reached one of its
+directed cases at two (run 038). A posted label write on the bank would take the idle
+cycle itself, so the bank is charged once for both. The charge comes from
+the requests, the rows of the arbiter's order matrix and the banks of the
+buffer heads, not from the grants.
+
 A decision sees the transfers up to the cycle before its own, because a
 descriptor's stack is registered on its way in, and the transfers of its own
 cycle are not in it. The windows and the context charges therefore bound
@@ -339,10 +362,13 @@ its raw read word are pop, swap, push or 7. These differ from the context op
 in two bits or more, and a word with two flipped bits ends the descriptor
 with an ECC exception, so the raw op is safe a cycle before SEC-DED.
 
-Every input of the ready logic is a register output, except the banks that
-grant in the current cycle, which come from the requests and are taken off
-the bank counts only in the final AND. No path runs from a macro output, the
-return mux or the grants into ``prs_ready``. The raw op bits come from the
+The inputs of the ready logic are register outputs, the banks that grant
+in the current cycle, and the charge for an idle cycle above. The last two
+come from the requests, the forced bank and the arbiter's order matrix,
+which start from the resolver and table access registers, and from the
+ingress buffer heads. They only select among comparisons already made on
+the counts. No path runs from a macro output, the return mux or the grants
+into ``prs_ready``. The raw op bits come from the
 register at the return mux output. A label or label space access that has
 waited two cycles also holds ``prs_ready`` low.
 
@@ -371,53 +397,78 @@ Table access
   bank that other passes ask for, misses by one cycle, 12 cycles for one
   pass and 21 for two, at every lane count, and the same on the RTL of the
   fourth freeze, so the charge does not cover this wait; the term is open
-  (review row F3). A context access
-  takes the context ports for one or two cycles, counted in the context
-  term.
+  (review row F3). The write can be posted after the decision that admitted
+  a descriptor on that bank, because the crossing gives about two cycles of
+  notice and a decision covers about five, so no charge in admission covers
+  it. A trial that never forces the write, but issues it in the bank slot of
+  the recirculated pass that reads its entry, which then takes the written
+  word, meets the run at every lane count, and its narrow refit laid out
+  25.5 ps short of setup (run 038). A context access takes the context ports
+  for one or two cycles, counted in the context term.
 
 First-pass bank wait
-  Not bounded: two cases below break the count, and one of them misses the
-  bound by one cycle in a directed run at every ``RECIRC_LANES`` value. The
-  count holds admission's part of the wait. Take a descriptor N transferred
-  at edge t on bank b, so that its cycle 2 is t + 2 and it must be granted
-  by t + 5. The decision that raised ``prs_ready`` for cycle t counted at
-  most 2 passes or write charges on b after that cycle's grants, and at most
-  1 of them was a recirculated pass still on its way. Three older new passes
-  are not counted in that decision: the two transferred at t - 1, which
-  arbitrate from t + 1, and the other lane's descriptor of N's own cycle,
-  which arbitrates with N from t + 2 and may go first. A recirculated pass
-  that becomes known after the decision reaches a lane three cycles later,
-  at t + 3 or after N's first cycle, and goes before N in due order only
-  when it is due by t. So, outside the cases below, at most 5 passes or
-  writes go before N, and N is granted by t + 5 as long as the bank grants
-  one of them in every cycle from t on. The first-cycle yield is inside this
-  count, because a recirculated pass at the bank in cycle t + 2 was known at
-  the decision. The arbiter leaves no bank unused while a pass that its
-  lane can send asks for it (see *Bank arbitration*), a withdrawn grant
-  leaves no idle cycle, because the write takes it, and a context write
-  holds no pass in a lane off its bank.
+  Not bounded: the run ``lane_yield_other`` below misses the bound by one
+  cycle at every ``RECIRC_LANES`` value. The count holds admission's part
+  of the wait. Take a
+  descriptor N transferred at edge t on bank b, so that its cycle 2 is
+  t + 2 and it must be granted by t + 5. The decision that raised
+  ``prs_ready`` for cycle t counted at most 2 passes or charges on b after
+  that cycle's grants, and at most 1 of them was a recirculated pass still
+  on its way. Three older new passes are not counted in that decision: the
+  two transferred at t - 1, which arbitrate from t + 1, and the other lane's
+  descriptor of N's own cycle, which arbitrates with N from t + 2 and may go
+  first. A recirculated pass that becomes known after the decision reaches a
+  lane three cycles later, at t + 3 or after N's first cycle, and goes before
+  N in due order only when it is due by t. So, outside the cases below, at
+  most 5 passes or charges go before N, and N is granted by t + 5 as long as
+  the bank grants one of them in every cycle from t on. The first-cycle
+  yield is inside this count, because a recirculated pass at the bank in
+  cycle t + 2 was known at the decision. The arbiter leaves no bank unused
+  while a pass that its lane can send asks for it (see *Bank arbitration*),
+  a withdrawn grant leaves no idle cycle, because the write takes it, and a
+  context write holds no pass in a lane off its bank.
 
-  The count fails in two cases. First, a recirculated pass due by t can
-  become known after the decision: a second pass whose first pass waited 3
-  cycles and which then waited 1 cycle for the single recirculation lane,
-  or 2 for a context write, is due by t and within its own bounds, and goes
-  before N as a sixth pass. No run has been seen to build this case.
-  Second, b stays unused in a cycle where every pass counted on it is a
-  fresh pass whose lane sends its retry pass to another bank, so that no
-  pass asks for b. Both new lanes send one-pass lookups at t - 3 on banks c
-  and d, and each loses its first cycle at t - 1 to a second pass in that
-  pass's own first cycle. At t both retry passes win, the passes of t - 2,
-  first on b, do not ask, and b grants nothing. The five passes ahead of N
-  are granted from t + 1 to t + 5, and N at t + 6, 12 cycles after its
-  transfer. The run ``lane_yield_both`` (``make bench-waits``) builds this
-  case on every bank. The term stays open until admission accounts for
-  such a cycle.
+  The bank still grants nothing in a cycle where every pass counted on it
+  sits out. A new lane's pass that loses is sent again in the next cycle,
+  and the pass behind it does not ask. Admission charges that cycle where
+  the loss is sure to a recirculated pass or a forced bank (see *Admission
+  and credits*). In ``lane_yield_both`` both new lanes send one-pass
+  lookups at t - 3 on banks c and d, each loses its first cycle at t - 1 to
+  a second pass, and at t both retry passes win while the passes of t - 2,
+  first on b, do not ask. Without the charge a one-pass lookup took 12
+  cycles (runs 032 and 033), and with it the run meets 11 at 1, 2 and 3
+  lanes, as does ``lane_yield_held``, in which the passes of t - 2 wait in
+  the ingress buffers instead (run 038). In ``lane_yield_other`` a pass
+  loses to the other new lane's retry pass, which is not charged, the pass
+  behind it on b waits, and a second pass counted on b is still in its
+  context read. A one-pass lookup then takes 12 cycles on every bank at 1,
+  2 and 3 lanes (review row J1, run 038).
+
+  The count is therefore not a proof, for these reasons and the one above.
+
+  * A recirculated pass due by t can become known after the decision: a
+    second pass whose first pass waited 3 cycles and which then waited 1
+    cycle for the single recirculation lane, or 2 for a context write, is
+    due by t and within its own bounds, and goes before N as a sixth pass
+    (review row G3). No run has been seen to build this case.
+  * The charge covers only sure losses to a recirculated pass or a forced
+    bank in the decision's cycle. A pass that sits out behind a retry pass
+    that lost without a sure loss, a counted recirculated pass not yet in a
+    lane, a yield inside a recirculation lane, and idle cycles later than
+    the decision's next cycle are not charged. The case found by hand for the first needs a grant withdrawn
+    for a posted label write (review row J2).
+  * The idle cycle also falls in the window of the descriptors of t - 1,
+    whose decision made no charge for it. No case that reaches a miss this
+    way was found (review row J5).
+  * A label write forced onto the bank takes a cycle that the decision did
+    not charge when it is posted after the decision (see *Table access*
+    above, review row F3).
 
   Before the exact arbiter, a bank was also left unused while a pass asked
   for it: the pass first on it was a fresh pass whose lane sent its retry
   pass, and the arbiter worked out each bank's grant from the requests
-  alone. The run ``lane_yield`` builds that case on every bank and now
-  meets 11 cycles.
+  alone. The run ``lane_yield`` builds that case on every bank and meets 11
+  cycles.
 
 Recirculated-pass bank wait
   Not proved. A recirculated pass goes before every new pass in its first

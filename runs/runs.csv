@@ -164,3 +164,24 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 033-signoff-fifth-freeze/narrow,47f8caf,signoff,2.9,0.0,5.2,0,0,8246.5,57850
 034-narrow-signoff-port-buffers/narrow,f1fdb97,eco,0.8,0.0,10.1,0,0,8250.2,57902
 034-narrow-signoff-port-buffers/narrow,f1fdb97,signoff,2.3,0.0,5.6,0,0,8250.2,57902
+038-admission-charge-and-label-write-trials/trial-037-base,f654d45+patch,place,25.5,0.0,11.2,0,,7407.9,47746
+038-admission-charge-and-label-write-trials/trial-037-base,f654d45+patch,route,-30.5,-968.5,-2.0,0,0,8246.8,55333
+038-admission-charge-and-label-write-trials/trial-037-base,f654d45+patch,eco,-6.3,-35.1,4.5,0,0,8281.4,55825
+038-admission-charge-and-label-write-trials/other-lane-charge-base,0ecfae6+patch,place,-13.6,-15.6,11.0,0,,7311.7,47202
+038-admission-charge-and-label-write-trials/other-lane-charge-base,0ecfae6+patch,route,3.0,0.0,-6.6,0,0,8126.3,53676
+038-admission-charge-and-label-write-trials/other-lane-charge-base,0ecfae6+patch,eco,0.9,0.0,5.1,0,0,8147.2,53967
+038-admission-charge-and-label-write-trials/other-lane-charge-narrow,0ecfae6+patch,place,-5.2,-5.2,11.2,0,,7389.3,48705
+038-admission-charge-and-label-write-trials/other-lane-charge-narrow,0ecfae6+patch,route,-12.3,-48.9,-18.0,0,0,8255.9,56835
+038-admission-charge-and-label-write-trials/other-lane-charge-narrow,0ecfae6+patch,eco,0.7,0.0,10.1,0,0,8298.0,57454
+038-admission-charge-and-label-write-trials/forwarded-write-base,0ecfae6+patch,place,7.7,0.0,11.0,0,,7418.3,48189
+038-admission-charge-and-label-write-trials/forwarded-write-base,0ecfae6+patch,route,-17.7,-42.6,-0.6,0,0,8145.0,54992
+038-admission-charge-and-label-write-trials/forwarded-write-base,0ecfae6+patch,eco,1.5,0.0,5.2,0,0,8171.1,55346
+038-admission-charge-and-label-write-trials/forwarded-write-narrow,0ecfae6+patch,place,26.1,0.0,14.6,0,,7639.1,52136
+038-admission-charge-and-label-write-trials/forwarded-write-narrow,0ecfae6+patch,route,-28.3,-1004.2,-17.6,0,0,8455.0,59044
+038-admission-charge-and-label-write-trials/forwarded-write-narrow,0ecfae6+patch,eco,-25.5,-688.5,9.9,0,0,8505.5,59795
+038-admission-charge-and-label-write-trials/base,0ecfae6,place,-0.3,-0.3,11.0,0,,7430.0,48162
+038-admission-charge-and-label-write-trials/base,0ecfae6,route,11.6,0.0,-7.8,0,0,8133.3,53952
+038-admission-charge-and-label-write-trials/base,0ecfae6,eco,1.6,0.0,5.2,0,0,8171.2,54454
+038-admission-charge-and-label-write-trials/narrow,0ecfae6,place,56.1,0.0,11.5,0,,7421.7,48722
+038-admission-charge-and-label-write-trials/narrow,0ecfae6,route,-8.9,-23.2,-7.5,0,0,8394.1,57835
+038-admission-charge-and-label-write-trials/narrow,0ecfae6,eco,1.6,0.0,10.1,0,0,8447.4,58628
