@@ -3489,6 +3489,27 @@ module lfib_tb;
     alone_case($sformatf("retry pass of recirculation lane %0d alone on bank %0d", lane, bank));
   endtask
 
+  // A stack fault behind a pass that surely loses. The second pass of x, on
+  // bank b + 3, takes the first cycle of lane 0's pass P of x + 6 at x + 8.
+  // Lane 0 then loads its descriptor of x + 7, a stack fault with a label
+  // count of 5 and its first label on b, while P's count of 1 stays in the
+  // other place of the buffer. The fault takes only its lane, so the decision
+  // at x + 8 charges nothing for it. It counts lane 1's pass of x + 7 and the
+  // second pass of x + 1 on b, which asks at x + 9, within the limit, so
+  // prs_ready stays high at x + 9.
+  task automatic alone_fault_behind_loser(int bank);
+    descriptor_t none;
+    none = stim.junk();
+    alone_beat(2'b01, burst_two_pass((bank + 6) % 8, (bank + 3) % 8), none);
+    alone_beat(2'b10, none, burst_two_pass((bank + 7) % 8, bank));
+    for (int k = 2; k < 6; k++) alone_beat(2'b00, none, none);
+    alone_beat(2'b01, burst_one_pass((bank + 3) % 8), none);
+    alone_beat(2'b11, stim.build(IFACE_MAIN, 5, MAIN_ACTION + bank), burst_one_pass(bank));
+    alone_beat(2'b11, burst_one_pass((bank + 1) % 8), burst_one_pass((bank + 2) % 8));
+    alone_beat(2'b11, burst_one_pass((bank + 4) % 8), burst_one_pass((bank + 5) % 8));
+    alone_case($sformatf("stack fault behind a sure loss, first label on bank %0d", bank));
+  endtask
+
   // A new retry pass N beside recirculated fresh passes that are due in the
   // same cycle and ask for other banks. A three-pass descriptor of x - 5 has
   // its third pass on bank 6. Six first passes on bank 1 from x - 2 to x hold
@@ -3570,6 +3591,7 @@ module lfib_tb;
       alone_new_lane_1(bank);
       alone_recirculation_lane(0, bank);
       alone_recirculation_lane(1, bank);
+      alone_fault_behind_loser(bank);
     end
     $display("retry passes alone: %0d of %0d cases transferred a beat late", alone_late, alone_cases);
     phase("new retry passes beside late recirculated fresh passes");
