@@ -20,16 +20,16 @@ which gives up a full-height strip of 7.94 um off the east edge.
 ========= ===================== ===================== ==================== ==============
 Outline   Die                   Core                  Utilization          Run, commit
 ========= ===================== ===================== ==================== ==============
-Base      231.66 x 190.62 um    229.50 x 188.46 um    47.99%               033, 47f8caf
-Narrow    223.72 x 190.62 um    221.56 x 188.46 um    54.85%               034, f1fdb97
+Base      231.66 x 190.89 um    229.50 x 188.73 um    48.01%               039, 3321bae
+Narrow    223.72 x 190.89 um    221.56 x 188.73 um    54.83%               039, 3321bae
 ========= ===================== ===================== ==================== ==============
 
 Every west and south pin has exactly the same layer and centre in both
 outlines. The east pins keep their heights, layers and order and move with
 the east edge. The macros may be placed differently in the two outlines, so
 the chip takes the abstract and GDS of the outline that it uses. On the RTL
-of the fifth freeze both outlines pass the sign-off command and every own
-check of their layouts (runs 033 and 034).
+of the sixth freeze both outlines pass the sign-off command and every own
+check of their layouts (run 039).
 
 Pins
 ----
@@ -93,8 +93,8 @@ The block takes up to two descriptors per cycle, and its admission logic
 lowers ``prs_ready`` whenever the descriptors in flight could otherwise break
 a latency bound, so the rate depends on the traffic. The specification's
 workload, whose labels are even over the banks in every stack entry, gives
-1.540 to 1.615 descriptors per cycle on the RTL of the fifth freeze (run
-032; 1.548 to 1.597 at the fourth, run 023). Admission counts the bank of
+1.542 to 1.582 descriptors per cycle on the RTL of the sixth freeze (run
+039; 1.540 to 1.615 at the fifth, run 032). Admission counts the bank of
 stack entry 1 for every stack of two entries or more until the first lookup
 ends, because only that lookup tells whether the packet recirculates.
 Traffic whose stacks share one label in entry 1, such as one service label
@@ -170,7 +170,7 @@ Chains          Clock   Flip-flops   ``scan_out`` against input
 
 Every scan flip-flop drives the next one from its inverted output, so a chain
 of odd length would return its pattern inverted; all eight are even. The
-lengths are those of run 033 (commit 47f8caf, the RTL of the fifth freeze), whose
+lengths are those of run 039 (commit 3321bae, the RTL of the sixth freeze), whose
 scan shift simulation moved every chain on both final netlists without a
 wrong bit. The narrow outline keeps the base's chains in
 the same order, so one set of patterns serves both outlines. The tester gets
@@ -210,9 +210,8 @@ no model, so it is timed flat on the netlist, the SPEF and ``lfib_shift.sdc``.
 Figures and estimates
 ---------------------
 
-The figures come from run 033 for the base (commit 47f8caf) and run 034
-for the narrow outline (commit f1fdb97), both on the RTL of the fifth
-freeze, by the sign-off command and the own clock check. The clock table
+The figures come from run 039 (commit 3321bae, the RTL of the sixth
+freeze), by the sign-off command and the own clock check. The clock table
 below gives the base. The ECO delays the clock of a few registers late on
 their data, ``prs_ready`` among them, within 40 ps of the mean arrival.
 
@@ -231,22 +230,22 @@ is the largest distance of one port register's arrival from that mean.
 ================================== ================== ================== ==========
 Figure                             SS                 FF                 Source
 ================================== ================== ================== ==========
-``clk`` insertion, port registers  339.4 ps           205.0 ps           sign-off
-``clk`` port skew, bar 44.45 ps    22.2 ps            17.4 ps            sign-off
-``clk`` at every register          345.0 to 388.5 ps  202.7 to 238.1 ps  own check
-``clk`` skew, every register       43.5 ps            35.4 ps            own check
-``clk`` at the macros              193.4 to 341.2 ps  112.9 to 203.2 ps  own check
-``pclk`` insertion, port registers 89.3 ps            51.5 ps            sign-off
-``pclk`` port skew                 0.5 ps             1.2 ps             sign-off
-Clock slew, tree pins, limit 60 ps 56.7 ps            48.2 ps            own check
+``clk`` insertion, port registers  362.6 ps           217.1 ps           sign-off
+``clk`` port skew, bar 44.45 ps    24.4 ps            17.6 ps            sign-off
+``clk`` at every register          370.0 to 416.0 ps  217.9 to 252.4 ps  own check
+``clk`` skew, every register       46.0 ps            34.5 ps            own check
+``clk`` at the macros              178.6 to 360.2 ps  107.2 to 214.5 ps  own check
+``pclk`` insertion, port registers 79.7 ps            45.3 ps            sign-off
+``pclk`` port skew                 6.5 ps             4.0 ps             sign-off
+Clock slew, tree pins, limit 60 ps 59.3 ps            49.6 ps            own check
 ================================== ================== ================== ==========
 
 ================================================= ======================= =======================
 Figure at TT, from sign-off                       Base                    Narrow
 ================================================= ======================= =======================
-Clock slew, register pins, bar 60 ps              27.3 ps                 31.3 ps
-Static drop, VDD                                  9.26 mV, 1.32%          9.64 mV, 1.38%
-Static drop, VSS                                  7.52 mV, 1.07%          10.1 mV, 1.45%
-Left for the chip's grid, 3% less the larger drop 11.8 mV, 1.68%          10.9 mV, 1.55%
-Power of the workload run                         85.8 mW, macros 75.9 mW 85.5 mW, macros 75.9 mW
+Clock slew, register pins, bar 60 ps              28.8 ps                 28.8 ps
+Static drop, VDD                                  9.26 mV, 1.32%          9.76 mV, 1.39%
+Static drop, VSS                                  7.58 mV, 1.08%          7.66 mV, 1.09%
+Left for the chip's grid, 3% less the larger drop 11.7 mV, 1.68%          11.2 mV, 1.61%
+Power of the workload run                         86.0 mW, macros 75.9 mW 85.8 mW, macros 75.9 mW
 ================================================= ======================= =======================

@@ -578,13 +578,12 @@ Results by ``RECIRC_LANES``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below come from the project testbench on the RTL of commit
-6aed7df, whose arbiter resolves the retry passes over every lane (run 032).
-At 2 lanes they cover seeds 1 to 10 of the workload, latency and collisions
-runs (``make bench-seeds``). At 1 and 3 lanes the workload comes from seed 1
-and the latency and collisions runs from seeds 1 to 10 (``make
-bench-lanes``). The lane yield, both-lane yield, egress, recirculated
-wait and forced label write runs come from seeds 1 to 3 at each lane count
-(``make bench-waits``, runs 032 and 036). The latency run holds the directed cases: every
+0ecfae6, the sixth freeze (run 039). At 2 lanes they cover seeds 1 to 10 of
+the workload, latency and collisions runs (``make bench-seeds``). At 1 and 3
+lanes the workload comes from seed 1 and the latency and collisions runs
+from seeds 1 to 10 (``make bench-lanes``). The directed runs of the
+worst-case waits come from seeds 1 to 3 at each lane count (``make
+bench-waits``). The latency run holds the directed cases: every
 label on one bank, one label back to back, bursts of two- and three-pass
 descriptors on one context and on distinct contexts, and a recirculated
 pass in its cycle 8 meeting a new pass in its cycle 2 on every bank. The
@@ -596,27 +595,32 @@ pass on their bank.
 ======================================== =============== =============== ===============
 Run (bound)                              1 lane          2 lanes         3 lanes
 ======================================== =============== =============== ===============
-Workload, descriptors per cycle (1.5)    1.412           1.540 to 1.615  1.593
-Workload, one pass (11)                  11              10 to 11        10
-Workload, per further pass (9)           7.00            7.00 to 8.00    8.00
+Workload, descriptors per cycle (1.5)    1.421           1.542 to 1.582  1.574
+Workload, one pass (11)                  11              10 to 11        11
+Workload, per further pass (9)           7.00            7.00 to 8.00    7.00
 Latency, one pass (11)                   11              11              11
 Latency, per further pass (9)            8.00 to 9.00    8.50 to 9.00    8.50 to 9.00
 Collisions, one pass (11)                11              11              11
 Collisions, per further pass (9)         9.00            9.00            9.00
 Lane yield, one pass (11)                11              11              11
-Both-lane yield, one pass (11)           11              12              12
+Both-lane yield, one pass (11)           11              11              11
+Held-lane yield, one pass (11)           11              11              11
+Yield to the other new lane, one pass    12              12              12
+(11)
 Egress, no-slack grants per cycle (2)    1               1               1
 Forced label writes, one pass (11)       12              12              12
 Forced label writes, per further (9)     10.00           10.00           10.00
-Recirculated wait, per further pass (9)  8.00            8.00            8.00
+Recirculated wait, per further pass (9)  6.00            6.00            6.00
 Seeds within the latency bounds          10 of 10        10 of 10        10 of 10
 ======================================== =============== =============== ===============
 
 At 2 and 3 lanes the workload, latency and collisions runs meet their bounds
-with more than 1.5 descriptors per cycle. The both-lane yield run takes 12
-cycles for one pass at 2 and 3 lanes; at one lane it does not build its
-case, because one recirculation lane does not send two second passes in
-their first cycle at once. With the arbiter of commit 985d1f4 the lane
+with more than 1.5 descriptors per cycle. The both-lane yield run took 12
+cycles for one pass at 2 and 3 lanes on the RTL of the fifth freeze (run
+033); at one lane it does not build its case, because one recirculation
+lane does not send two second passes in their first cycle at once. The run
+of a yield to the other new lane and the forced label write run miss at
+every lane count (rows J1 and F3). With the arbiter of commit 985d1f4 the lane
 yield run took 12 cycles for one pass and the recirculated wait run 21 for
 two at every lane count, and the 1-lane workload gave 1.396 to 1.454 over
 seeds 1 to 10 (runs 026 and 028). The row of seeds counts the

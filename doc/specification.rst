@@ -51,7 +51,7 @@ level. The outline joins them once the RTL is frozen.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen for the fifth time, at its state of commit 6aed7df. The
+The RTL is frozen for the sixth time, at its state of commit 0ecfae6. The
 first freeze, at commit fd491ee, ended because the project's own latency
 checks failed and the bank arbiter gave the usual conflict to the new pass;
 the change that followed (bank arbitration, admission and the context
@@ -66,46 +66,50 @@ flow then had to be made to close (runs 023 and 024). The fourth, at commit
 3bff4cd, which left the netlists at 2 and 3 lanes byte-identical), ended
 because two directed runs of the worst-case waits missed their bounds (rows
 F1 and F2): a fresh pass whose lane sent its retry pass left its bank
-unused. The arbiter now resolves which retry passes win over every lane, and
-admission takes the banks that grant in its own cycle from the requests, so
-that the deeper grants stay off the path to ``prs_ready``; its reviews gave
-rows G1 to G5 and H1 to H3. The reasons and review findings of these changes
-stand in *Sanglier-LFIB design review*. A later RTL change needs a reason
-from a report, a review finding or a failing test, and its commit names that
-reason. The base outline that the frozen netlist gives at 48%, and that
-joins the limits as the goal on the die area, is the same as at the second
-and third freezes (runs 016, 021 and 024):
+unused. The arbiter then came to resolve which retry passes win over every
+lane, and admission to take the banks that grant in its own cycle from the
+requests; its reviews gave rows G1 to G5 and H1 to H3. The fifth, at commit
+6aed7df, ended because a directed run still missed by one cycle (row H1).
+Admission now charges a cycle in which every pass counted on a bank may sit
+out behind a pass that surely loses to a recirculated pass or a forced
+bank; the change was reviewed as a trial (rows J1 to J5), and the fix of
+row J3 went in. The reasons and
+review findings of these changes stand in *Sanglier-LFIB design review*. A
+later RTL change needs a reason from a report, a review finding or a failing
+test, and its commit names that reason. The base outline that the frozen
+netlist gives at 48%, and that joins the limits as the goal on the die area,
+is 0.27 um taller than at the earlier freezes, because synthesis gives
+more cell area, 5,777.1 um2 against 5,744.4 at the fifth freeze (run 039):
 
 ============ ==================== ==============
 Outline      Width x height       Area
 ============ ==================== ==============
-Die          231.66 x 190.62 um   44,159.0 um2
-Core         229.50 x 188.46 um   43,251.6 um2
+Die          231.66 x 190.89 um   44,221.6 um2
+Core         229.50 x 188.73 um   43,313.5 um2
 ============ ==================== ==============
 
 The core sits 1.08 um inside the die on every side. Every seed of the
 workload, latency, collisions and burst runs meets the latency bounds at 1,
-2 and 3 lanes, and so do the directed runs of the worst-case waits but two.
-Where both new lanes send their retry passes to other banks, the passes
-that admission counted on a bank do not ask, the bank grants nothing for a
-cycle, and a one-pass lookup takes 12 cycles at 2 and 3 lanes. Where label
-writes that hold a recirculated pass are forced onto a busy bank, lookups
-take one cycle over their bounds at every lane count, as on the RTL of the
-fourth freeze. Both stand open, with a late recirculated pass and a case at
-egress that reasoning finds but no run reaches (*Sanglier-LFIB pipeline*,
-"Worst-case waits").
-One recirculation lane misses the throughput (1.412 descriptors per cycle).
-These misses are listed as pending.
+2 and 3 lanes, and so does every directed run of the worst-case waits but
+two (run 039). Where label writes that hold a recirculated pass are forced
+onto a busy bank, lookups take one cycle over their bounds at every lane
+count (row F3), and where a pass surely loses to the other new lane, the
+bank of the pass behind it can stay unused for a cycle, and a one-pass
+lookup takes 12 cycles at every lane count (row J1). The derivation of the bounds is still not a proof: a late
+recirculated pass, idle cycles that admission does not charge and a case at
+egress are found by reasoning but reached by no run (*Sanglier-LFIB
+pipeline*, "Worst-case waits"). One recirculation lane misses the
+throughput. These are listed as pending.
 
-``RECIRC_LANES`` is 2. Synthesis of the frozen RTL gives 36,663 cells at 2
-lanes (run 032; 36,518 at the fourth freeze, and 28,333 and 41,967 at 1 and
-3 lanes then, run 026).
+``RECIRC_LANES`` is 2. Synthesis of the frozen RTL gives 36,959 cells at 2
+lanes (run 039; 36,663 at the fifth freeze, and 28,333 and 41,967 at 1 and
+3 lanes at the fourth, run 026).
 With one lane the context limits, set for one read per cycle, hold the
 workload under 1.5 descriptors per cycle, and a third lane
 meets every bound but adds no context reads to the two ports (*Sanglier-LFIB pipeline*, "Results by
 RECIRC_LANES"), so 2 is used. With scan, placement repair, the clock tree
 and port buffers, which the planned figure of about 50,000 includes, 2 lanes
-place at 46,339 cells and route at 53,869 (run 033).
+place at 48,162 cells and route at 54,454 (run 039).
 
 Memories
 --------

@@ -185,3 +185,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 038-admission-charge-and-label-write-trials/narrow,0ecfae6,place,56.1,0.0,11.5,0,,7421.7,48722
 038-admission-charge-and-label-write-trials/narrow,0ecfae6,route,-8.9,-23.2,-7.5,0,0,8394.1,57835
 038-admission-charge-and-label-write-trials/narrow,0ecfae6,eco,1.6,0.0,10.1,0,0,8447.4,58628
+039-signoff-sixth-freeze/base,3321bae,eco,1.6,0.0,5.2,0,0,8171.2,54454
+039-signoff-sixth-freeze/base,3321bae,signoff,0.2,0.0,2.6,0,0,8171.2,54454
+039-signoff-sixth-freeze/narrow,3321bae,eco,1.6,0.0,10.1,0,0,8447.4,58628
+039-signoff-sixth-freeze/narrow,3321bae,signoff,8.9,0.0,6.5,0,0,8447.4,58628
