@@ -176,8 +176,8 @@ checks, the layout flow through global placement with its floorplan and
 scan checks, the equivalence check of the placed netlist against the RTL, the
 sign-off command's early constraint and tap check on the placed design, and
 the project's own checks of utilization and Vt mix with their bad cases. It
-ends with a line `N passed, M failed`; on a clean clone it took 8.3 minutes
-(commit 7d61fe2, 7 passed, 0 failed).
+ends with a line `N passed, M failed`; on a clean clone it took 8.5 minutes
+(commit 35a0068, 7 passed, 0 failed).
 
 Sign-off, outside CI:
 
