@@ -22,7 +22,7 @@ Module                 Clock   Contents
 ``lfib_control``       both    ``presetn`` synchronizers and the three blocks below
 ``lfib_apb_port``      pclk    APB outputs, held request, request, acknowledge synchronizer
 ``lfib_apb_core``      clk     request synchronizer, request copy, decode, acknowledge,
-                               held response, context staging register, posted table access
+                               held response, posted table access
 ``lfib_registers``     clk     ID, STATUS, injection masks, LABEL_CHECK, CONTROL, counters
 ``lfib_event_counter`` clk     one 32-bit wrapping counter behind its own clock gate
 ``lfib_sync``          any     two-flop synchronizer without reset, one chain per bit
@@ -70,10 +70,9 @@ that samples the setup phase, so the access phase starts at A0.
 2. The request reaches the ``clk`` side after 2 ``clk`` edges, or 3 when the
    first stage misses. At the next edge the held registers are copied, and at
    the edge after that the copy is decoded (the decode cycle).
-3. In the decode cycle a register access, a write to the staging register, an
-   error, or a table write that is posted, loads the response and raises the
-   acknowledge. A table read starts the table access and the response waits for
-   ``ta_done``.
+3. In the decode cycle a register access, an error, or a table write that is
+   posted, loads the response and raises the acknowledge. A table read starts
+   the table access and the response waits for ``ta_done``.
 4. The acknowledge reaches the ``pclk`` side after 2 ``pclk`` edges, or 3. At
    the next edge ``apb_pready`` rises with the response on ``apb_prdata`` and
    ``apb_pslverr``, and the request falls. The master ends the transfer at the
@@ -90,33 +89,60 @@ Latency
 ~~~~~~~
 
 With ``T_c`` = 0.889 ns and ``T_p`` = 10 ns, the acknowledge rises at most
-``(5 + D + W) * T_c`` after A1. Here ``D`` is the number of ``clk`` cycles from
-``ta_valid`` rising to ``ta_done`` (0 for anything that is not a table read),
-and ``W`` is the time spent waiting for an earlier posted access to be done.
-The access phase then lasts at most ``5 + ceil((5 + D + W) * T_c / T_p)``
+``(5 + D + W) * T_c`` after A1. Here ``D`` is the number of ``clk`` cycles for
+which ``ta_valid`` is 1 for a table read (0 for anything else), and ``W`` is the
+number of cycles that the decode cycle waits for an earlier posted access to be
+done. The access phase then lasts at most ``5 + ceil((5 + D + W) * T_c / T_p)``
 ``pclk`` cycles, of which 1 is step 1, up to 3 are the acknowledge
-synchronizer and 1 is the completing cycle.
+synchronizer and 1 is the completing cycle. The table gives the figures for
+``W`` = 0.
 
 =============================== ======================= =======================
-Transfer                        Request to acknowledge  Access phase
+Transfer                        Request to acknowledge  Access phase, at most
                                 (``clk`` edges)         (``pclk`` cycles)
 =============================== ======================= =======================
-Register access, staging, error 4 to 5                  5 to 6
-Table write (posted)            4 to 5                  5 to 6
-Table read, ``D`` up to 6       4 + D to 5 + D          5 to 6
-Table read, ``D`` from 7 to 17  4 + D to 5 + D          6 to 7
-First transfer after presetn    as above                at most 1 more
+Register access or error        4 to 5                  6
+Table write (posted)            4 to 5                  6
+Table read, ``D`` from 4 to 6   4 + D to 5 + D          6
+Table read, ``D`` from 7 to 17  4 + D to 5 + D          7
+Table read, ``D`` from 18 to 28 4 + D to 5 + D          8
+Table read, ``D`` of 29 or 30   4 + D to 5 + D          9
+First transfer after presetn    as above                1 more
 =============================== ======================= =======================
 
-In steady traffic ``W`` is 0. The next request reaches its decode cycle at
-least 4 ``pclk`` cycles (45 ``clk`` cycles) after the previous write was posted,
-and the core serves the port ahead of every lookup, so the write is done by
-then. ``W`` matters after a core reset, when the posted access is performed only
-once the core has left reset. Counting ``D`` over the cycles in which
-``core_reset`` is 0, ``W`` is never more than ``D``. The interface's bound of 12
-``pclk`` cycles needs ``5 + D + W`` of 78 or less (67 after ``presetn``, which
-can cost one more cycle), so it holds whenever the core serves the table
-access port within 30 ``clk`` cycles.
+The core issues a table access only in a cycle that the lookups leave free
+(*Sanglier-LFIB pipeline*, "Table access"). A context access is issued at
+once, and so is a label write that holds a recirculated pass. Any other label
+access waits for a cycle in which no pass asks for its bank, and a label space
+access for a cycle in which neither new lane reads its copy. Once an access
+has waited two cycles, admission stops until it is issued.
+
+Take ``ta_valid`` rising at edge P. The access waits in cycles P + 1 and
+P + 2, and ``prs_ready`` falls at edge P + 3, so the last descriptor that can
+still ask for a bank is transferred at P + 3. Within the latency bounds, pass
+``k`` of a descriptor transferred at edge ``t`` is granted by
+``t + 5 + 9 * (k - 1)``, because its result is transferred at least 6 cycles
+after its grant, and no grant depends on ``res_ready``. No pass therefore asks
+for a bank after edge P + 26. The access is issued by cycle P + 27, a write is
+in its table by edge P + 28, and ``ta_valid`` falls by edge P + 30, so ``D`` is
+at most 30 (4 when the access is issued at once). A label space access waits
+less, because the new lanes stop reading once the first passes of those
+descriptors are granted, by P + 8. These figures rest on the latency bounds,
+which are not proved for every wait (*Sanglier-LFIB pipeline*, "Worst-case
+waits").
+
+The write's transfer ends more than 3 ``pclk`` cycles (33 ``clk`` cycles)
+after P, so a table write is performed before its transfer ends unless a core
+reset holds it. The next request reaches its decode cycle more than 5 ``pclk``
+cycles (56 ``clk`` cycles) after P, so in steady traffic ``W`` is 0. ``W``
+matters after a core reset, when the posted access is performed only once the
+core has left reset. In the first cycle after the reset no pass asks for a
+bank and no lane reads, so the access is issued then and ``W`` is at most 4.
+
+``5 + D + W`` is therefore at most 39, and the access phase lasts at most 9
+``pclk`` cycles, or 10 for the first transfer after ``presetn``. The
+interface's bound of 12 ``pclk`` cycles holds as long as ``5 + D + W`` is 78
+or less (67 after ``presetn``).
 
 Back-to-back transfers cost nothing extra. The master's setup phase after a
 completed transfer takes the cycle in which the acknowledge falls.
@@ -142,19 +168,21 @@ written value, writes are performed in order, and a read of the injection masks
 after a label write sees them cleared. A mask write also never meets the
 clearing of the masks by a pending label write.
 
-======================== ===================================================================
-Access                   Buffer contents
-======================== ===================================================================
-LABEL write              ``ta_wdata[38:0]`` = ``secded_encode`` of the data, XOR the check
-                         mask in [38:32] and the data mask in [31:0]; upper bits 0. Both
-                         masks clear to 0 in the cycle of its ``ta_done``
-SPACE write              ``ta_wdata[31:0]`` = the data, index ``apb_paddr[9:2]``
-CONTEXT upper word write ``ta_wdata`` = {data, staging register}, index ``apb_paddr[11:3]``
-CONTEXT lower word write no table access; the data go to the staging register
-Table read               ``ta_write`` = 0; the response takes ``ta_rdata[31:0]``, or
-                         ``ta_rdata[63:32]`` for a context upper word. A LABEL read also
-                         loads ``ta_rdata[38:32]`` into LABEL_CHECK
-======================== ===================================================================
+=============== ============================================================================
+Access          Buffer contents
+=============== ============================================================================
+LABEL write     ``ta_wdata`` = ``secded_encode`` of the data, XOR the check mask in [38:32]
+                and the data mask in [31:0], index ``apb_paddr[15:2]``. Both masks clear
+                to 0 in the cycle of its ``ta_done``
+SPACE write     ``ta_wdata[31:0]`` = the data and [38:32] = 0, index ``apb_paddr[9:2]``.
+                The core writes both copies
+CONTEXT write   ``ta_wdata[31:0]`` = the data and [38:32] = 0, index ``apb_paddr[10:2]``,
+                one entry per transfer. The core reads the entry's row from copy 0, merges
+                the entry into it and writes the row to both copies
+Table read      ``ta_write`` = 0, and the response takes ``ta_rdata[31:0]``. SPACE and
+                CONTEXT reads return the entry from copy 0. A LABEL read also loads
+                ``ta_rdata[38:32]`` into LABEL_CHECK
+=============== ============================================================================
 
 Register block
 --------------
@@ -185,9 +213,8 @@ held request (pclk)                   49    start of a transfer                 
 request copy                          49    rising edge of the synchronized      none
                                             request
 held response                         33    response                             none
-staging register                      32    lower word write                     none
 buffer index, table, direction        17    access posted                        none
-buffer write data                     64    write posted                         none
+buffer write data                     39    write posted                         none
 INJECT_DATA                           32    write or clear                       core reset
 9 counters                            32    event or clear                       core reset
 ===================================== ===== ==================================== ==========
@@ -210,14 +237,13 @@ alone          running. A request whose decode cycle falls while ``core_reset`` 
                once with the error bit set and 0 data, so the access ends with
                ``PSLVERR`` and no effect. The posted access stays in the buffer and the
                core performs it after the reset. A read answered this way is still
-               performed then, and its data and check bits are dropped. The staging
-               register keeps its value
+               performed then, and its data and check bits are dropped
 ``presetn``    The ``pclk`` side drops the request and ``apb_pready``; ``apb_prdata`` is 0
 alone          one edge later. The ``clk`` side drops the acknowledge and forgets the
                request that it was serving, so that transfer may or may not take effect.
                A posted access stays in the buffer and is performed, and a read in the
-               buffer is performed with its data dropped. The register block, the
-               masks and the staging register are unchanged. Lookups go on
+               buffer is performed with its data dropped. The register block and the
+               masks are unchanged. Lookups go on
 Both           Each as above, and the buffer empties: a posted access that the core has
                not yet performed is dropped, which is allowed because the core is in
                reset too
