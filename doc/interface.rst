@@ -23,6 +23,9 @@ Port        Dir   Width Description
 ``presetn`` in    1     APB reset, active low, asynchronous to ``pclk`` at the pin
 =========== ===== ===== ================================================================
 
+``pclk`` may stop between APB transfers. It runs during a transfer and while
+``presetn`` is low.
+
 Parser interface (west edge)
 ----------------------------
 
@@ -40,7 +43,8 @@ Port             Dir   Width Description
                              ``prs_lse[(4*d+e)*32 +: 32]``; entry 0 is the top of stack
 ``prs_count``    in    6     Number of valid entries, 3 bits each (legal 1 to 4)
 ``prs_iface``    in    16    Incoming interface, 8 bits each
-``prs_slot``     in    12    Slot tag, 6 bits each, returned with the result
+``prs_slot``     in    12    Slot tag, 6 bits each, returned with the result and not
+                             interpreted; tags may repeat among descriptors in flight
 ================ ===== ===== ============================================================
 
 A label stack entry (LSE) has the usual MPLS layout: label ``[31:12]``, traffic
@@ -215,8 +219,8 @@ Cause Name         Condition
 1     stack        The entry is a context entry and stack entry p does not exist
                    (p is not below ``prs_count``)
 6     context      The context table entry named by a context entry has limit 0
-                   (found at the start of pass p + 1, in place of the range
-                   cause that the limit would also raise)
+                   (found at the start of pass p + 1, before every other
+                   cause of that pass)
 ===== ============ ================================================================
 
 A single-bit error in any of the 39 stored bits of a label entry is corrected
@@ -242,7 +246,10 @@ reads (label, label space or context table)     write's transfer has ended reads
                                                 is posted reads the new entry, even when it read
                                                 its context before the write was posted. A write
                                                 is posted by the sixth ``clk`` edge after the
-                                                first ``pclk`` edge of its access phase
+                                                first ``pclk`` edge of its access phase. Pass
+                                                ``k`` of a descriptor transferred at edge ``t``
+                                                arbitrates at edge ``t + 2 + 6 * (k - 1)`` or
+                                                later
 Two APB writes                                  Performed in the order of their transfers
 An APB read after an APB write                  Returns the written value
 APB against a core reset                        See below: the transfer ends with ``PSLVERR`` and
@@ -254,18 +261,20 @@ Latency and throughput
 
 Latency is counted in ``clk`` cycles from the edge where the descriptor is
 transferred to the edge where its result is transferred. With ``res_ready``
-held at 1, a descriptor that makes ``n`` passes has a latency of at most
-``11 + 9 * (n - 1)`` cycles, whatever the traffic. Uncontended, one pass takes 8
-cycles and each further pass 6 more. With labels spread evenly over the banks
-and a quarter of descriptors taking a second pass, the block accepts at least
-1.5 descriptors per cycle when the parser offers two in every cycle.
+at 1 from the descriptor's transfer to its result, a descriptor that makes
+``n`` passes has a latency of at most ``11 + 9 * (n - 1)`` cycles, whatever the
+traffic. Uncontended, one pass takes 8 cycles and each further pass 6 more.
+With labels spread evenly over the banks and a quarter of descriptors taking a
+second pass, the block accepts at least 1.5 descriptors per cycle when the
+parser offers two in every cycle.
 
 Register map
 ------------
 
-Addresses are byte addresses on ``apb_paddr``. Every register is 32 bits. An
-access to an address that the map does not list ends with ``PSLVERR`` and has
-no effect. A write to a read-only register and a read of the write-only
+Addresses are byte addresses on ``apb_paddr``. Every register is 32 bits.
+Bits that a register does not list read as 0, and writes to them are ignored.
+An access to an address that the map does not list ends with ``PSLVERR`` and
+has no effect. A write to a read-only register and a read of the write-only
 CONTROL register end with ``PSLVERR`` too.
 
 =================== ============ ======= ==================================================
@@ -278,7 +287,8 @@ Address             Name         Access  Description
                                          to both copies, a read comes from copy 0
 0x11000 to 0x117FC  CONTEXT[c]   RW      Context entry ``c = paddr[10:2]``
 0x12000             ID           RO      0x4C464942
-0x12004             STATUS       RO      [5:0] descriptors in flight
+0x12004             STATUS       RO      [5:0] descriptors transferred whose results have
+                                         not been transferred
 0x12008             INJECT_DATA  RW      Data bits to flip on the next label write
 0x1200C             INJECT_CHECK RW      [6:0] check bits to flip on the next label write
 0x12010             LABEL_CHECK  RO      [6:0] check bits of the last LABEL read
@@ -323,7 +333,9 @@ Reset                     Effect
                           write whose transfer had ended is performed, unless the core
                           is in reset too. The first transfer after the reset works
                           normally
-Both                      Each as above
+Both                      Each as above. A table write is performed before its
+                          transfer ends, unless the core is in reset, so only a
+                          write that waits for a core reset to end can be dropped
 ========================= ============================================================
 
 Minimum reset lengths: ``rst_n`` must be held low for at least 4 ``clk``
