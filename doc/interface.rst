@@ -61,9 +61,9 @@ Result interface (east edge)
 
 Result ``r`` (0 or 1) is transferred at a rising edge of ``clk`` where
 ``res_valid[r]`` and ``res_ready`` are both 1. ``res_ready`` applies to both
-results of the cycle. Results leave in any order and are identified by their
-slot tag. A result that is offered stays offered, with the same contents, until
-it is transferred.
+results of the cycle. Results leave in any order, each with the slot tag of
+its descriptor. A result that is offered stays offered, with the same
+contents, until it is transferred.
 
 ==================== ===== ===== =======================================================
 Port                 Dir   Width Description
@@ -246,7 +246,9 @@ reads (label, label space or context table)     write's transfer has ended reads
                                                 is posted reads the new entry, even when it read
                                                 its context before the write was posted. A write
                                                 is posted by the sixth ``clk`` edge after the
-                                                first ``pclk`` edge of its access phase. Pass
+                                                first ``pclk`` edge of its access phase, or up to
+                                                four edges later while an access posted before a
+                                                core reset is still waiting. Pass
                                                 ``k`` of a descriptor transferred at edge ``t``
                                                 arbitrates at edge ``t + 2 + 6 * (k - 1)`` or
                                                 later
