@@ -41,6 +41,8 @@ package lfib_tb_pkg;
   localparam int PAGE_NARROW = 'h06;
   localparam int PAGE_OTHER = 'h07;
   localparam int PAGE_BURST = 'h08;
+  localparam int IFACE_POP = 'h03;
+  localparam int POP_BASE = 40;
 
   // Main space labels: 16..63 actions, 64..79 the contexts below, 80..87 an
   // invalid context, 88..95 invalid and reserved ops. Context spaces A and B:
@@ -85,6 +87,8 @@ package lfib_tb_pkg;
   localparam int GEN_DEEP_SPREAD = 11;
   localparam int GEN_SPREAD_ONE_BANK = 12;
   localparam int GEN_LATE_SECOND = 13;
+  localparam int GEN_POP_SPREAD = 14;
+  localparam int GEN_SECOND_30 = 15;
 
   function automatic int main_context(int k);
     return (k < 8) ? CONTEXTS_A[k % 4] : CONTEXTS_B[k % 4];
@@ -409,6 +413,11 @@ package lfib_tb_pkg;
         GEN_LATE_SECOND: begin
           if (below(5) < 3) return build(IFACE_MAIN, 2, MAIN_CONTEXT + below(16), INNER_ACTION + hot_bank + 8 * below(2));
           return build(IFACE_MAIN, 1, MAIN_ACTION + hot_bank + 8 * below(6));
+        end
+        GEN_POP_SPREAD: return build(IFACE_POP, 1, below(64), 0, 0, 64);
+        GEN_SECOND_30: begin
+          if (below(10) < 3) return two_pass_main();
+          return build(IFACE_POP, 1, below(64), 0, 0, 64);
         end
         default: return build(IFACE_MAIN, 4, MAIN_CONTEXT + below(16), INNER_CONTEXT + below(8), INNER_ACTION + below(16));
       endcase
@@ -869,14 +878,44 @@ module lfib_tb;
   result_t held_result[2];
   logic [5:0] held_slot[2];
 
+  // res_ready is sampled low at the next ready_low_edges edges, whatever the mode
+  int ready_low_edges = 0;
+
   always @(posedge clk) begin : ready_driver
-    case (ready_mode)
+    if (ready_low_edges > 0) begin
+      res_ready <= 1'b0;
+      ready_low_edges <= ready_low_edges - 1;
+    end else case (ready_mode)
       READY_HIGH: res_ready <= 1'b1;
       READY_RANDOM: res_ready <= stim.chance(ready_percent);
       READY_LOW: res_ready <= 1'b0;
       default: res_ready <= ~res_ready;
     endcase
   end
+
+  // Results that pass a result waiting in egress. A result is passed by
+  // another when the other is transferred at an edge after its deadline (its
+  // transfer edge plus 11 + 9 (n - 1) cycles) and before its own transfer.
+  // From its deadline on, every pass is done and the result waits in egress.
+  int bound_misses = 0;
+  int passed_most = 0;
+  string passed_worst = "";
+
+  function automatic void note_passed(int slot, int passes);
+    longint deadline;
+    int passed;
+    deadline = flight_accepted[slot] + 11 + 9 * (passes - 1);
+    passed = 0;
+    for (longint c = deadline + 1; c < cycle; c++) begin
+      if (transfers_at.exists(c)) passed += transfers_at[c];
+    end
+    if (passed > passed_most) begin
+      passed_most = passed;
+      passed_worst = $sformatf("slot %0d (%s), %0d passes, accepted at cycle %0d, %0d cycles in flight", slot,
+                               describe_descriptor(flight_descriptor[slot]), passes, flight_accepted[slot],
+                               cycle - flight_accepted[slot]);
+    end
+  endfunction
 
   function automatic result_t port_result(int r);
     result_t result;
@@ -936,6 +975,7 @@ module lfib_tb;
     if (last_ready_low < flight_accepted[slot]) begin
       bound = 11 + 9 * (passes - 1);
       if (latency > bound) begin
+        bound_misses++;
         fail($sformatf("slot %0d (%s): %0d passes took %0d cycles, over the bound of %0d", slot,
                        describe_descriptor(flight_descriptor[slot]), passes, latency, bound));
       end
@@ -950,6 +990,7 @@ module lfib_tb;
       end
     end
     if (cycle >= window_start && cycle < window_end) window_results++;
+    note_passed(slot, passes);
 
     result_of[id] = seen;
     latency_of[id] = latency;
@@ -3600,6 +3641,126 @@ module lfib_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Results held in egress by res_ready stalls
+  //--------------------------------------------------------------------------
+
+  localparam int EGRESS_PLACES = 24;
+  localparam int PASSED_BOUND = EGRESS_PLACES + 4;
+
+  // Interface 3 has base 40, so labels 0 to 63 read entries 320 to 383,
+  // which pop on every bank
+  task automatic program_pop_tables();
+    write_space(IFACE_POP, POP_BASE, 64, 1);
+    for (int label = 0; label < 64; label++) begin
+      write_label(label_index(11'(POP_BASE), 20'(label)), label_word(OP_POP, 20'(stim.word()), 9'(stim.word())));
+    end
+  endtask
+
+  // res_ready sampled low at the given number of edges, then high again
+  task automatic stall_results(int edges);
+    ready_low_edges = edges;
+    wait (ready_low_edges == 0);
+  endtask
+
+  // Descriptors transferred after a stall must keep their bound, because
+  // prs_ready is the block's own control. take_result counts every result
+  // over its bound among those that saw res_ready high from their transfer.
+  task automatic test_stall_latency();
+    int misses;
+    program_pop_tables();
+    phase("a stall of 1 to 8 edges in pop traffic on every bank");
+    for (int edges = 1; edges <= 8; edges++) begin
+      misses = bound_misses;
+      generator = GEN_POP_SPREAD;
+      repeat (60) @(posedge clk);
+      stall_results(edges);
+      repeat (40) @(posedge clk);
+      generator = GEN_NONE;
+      wait_idle();
+      $display("stall of %0d edges: %0d results over their bound", edges, bound_misses - misses);
+    end
+
+    program_standard_tables();
+    phase("random stalls of 1 to 8 edges, 30% of descriptors on a second pass");
+    misses = bound_misses;
+    generator = GEN_SECOND_30;
+    for (int stall = 0; stall < 150; stall++) begin
+      repeat (10 + stim.below(30)) @(posedge clk);
+      stall_results(1 + stim.below(8));
+    end
+    generator = GEN_NONE;
+    wait_idle();
+    $display("random stalls: %0d results over their bound", bound_misses - misses);
+    $display("FIGURE stall_bound_misses %0d", bound_misses);
+    check_counters("stalls");
+  endtask
+
+  // Every descriptor owns its egress place until its result is transferred,
+  // so a long stall holds at most 24 in flight, and STATUS shows that count
+  task automatic test_stall_status();
+    logic [31:0] status;
+    int most;
+    program_pop_tables();
+    most = 0;
+    for (int stall = 0; stall < 3; stall++) begin
+      phase($sformatf("stall %0d of 100 edges in pop traffic", stall));
+      generator = GEN_POP_SPREAD;
+      repeat (60 + stim.below(8)) @(posedge clk);
+      ready_mode = READY_LOW;
+      repeat (100) begin
+        @(posedge clk);
+        if (in_flight_count > most) most = in_flight_count;
+      end
+      wait_apb_idle();
+      apb_read(ADDR_STATUS, status);
+      if (in_flight_count > most) most = in_flight_count;
+      $display("stall %0d: %0d in flight, STATUS %0d", stall, in_flight_count, status[5:0]);
+      if (status[5:0] !== 6'(in_flight_count)) begin
+        fail($sformatf("STATUS shows %0d in flight while %0d are held by the stall", status[5:0], in_flight_count));
+      end
+      if (int'(status[5:0]) > EGRESS_PLACES) begin
+        fail($sformatf("STATUS shows %0d in flight, over the %0d egress places", status[5:0], EGRESS_PLACES));
+      end
+      ready_mode = READY_HIGH;
+      generator = GEN_NONE;
+      wait_idle();
+    end
+    $display("FIGURE stall_in_flight %0d", most);
+    if (most > EGRESS_PLACES) begin
+      fail($sformatf("%0d descriptors in flight with no result transferred, over the %0d egress places", most,
+                     EGRESS_PLACES));
+    end
+    check_counters("long stalls");
+  endtask
+
+  // Under sustained backpressure each result must leave after a bounded
+  // number of others. A result waiting in egress can be passed only by
+  // results that reached egress before it became due, and those hold at most
+  // the egress places and the output and skid registers.
+  task automatic test_stall_order();
+    program_standard_tables();
+    program_pop_tables();
+    passed_most = 0;
+    phase("res_ready in 10% of cycles");
+    ready_mode = READY_RANDOM;
+    ready_percent = 10;
+    generator = GEN_SECOND_30;
+    repeat (3000) @(posedge clk);
+    phase("res_ready in 30% of cycles");
+    ready_percent = 30;
+    repeat (3000) @(posedge clk);
+    generator = GEN_NONE;
+    ready_mode = READY_HIGH;
+    wait_idle();
+    $display("most results passing one waiting result: %0d, %s", passed_most, passed_worst);
+    $display("FIGURE stall_passed_most %0d", passed_most);
+    if (passed_most > PASSED_BOUND) begin
+      fail($sformatf("a result waiting in egress was passed by %0d results, over %0d", passed_most, PASSED_BOUND));
+    end
+    check_counters("sustained backpressure");
+  endtask
+
+  //--------------------------------------------------------------------------
   // Resets
   //--------------------------------------------------------------------------
 
@@ -3968,6 +4129,15 @@ module lfib_tb;
       "egress": test_egress();
       "recirc_wait": test_recirc_wait();
       "retry_alone": test_retry_alone();
+      "stall_latency": test_stall_latency();
+      "stall_status": begin
+        print_figures = 0;
+        test_stall_status();
+      end
+      "stall_order": begin
+        print_figures = 0;
+        test_stall_order();
+      end
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "both_resets": test_both_resets();
