@@ -34,7 +34,7 @@ POPPY_FLAGS := --top lfib_tb --threads $(TB_THREADS) --seed $(TB_SEED) $(TB_DEFI
 
 .PHONY: bench-verilator bench-sim bench-lanes tb-lanes-one bench-waits bench-seeds bench-xstate bench-xstate-broken bench-arbiter-broken \
   bench-due-test-fresh-broken bench-due-test-retry-broken bench-due-first-unreached bench-second-count-broken bench-burst \
-  bench-burst-limit-8 bench-held-broken
+  bench-burst-limit-8 bench-held-broken bench-stalls
 
 # Memory models
 # The kit's models OR a write into the old word, which sign-off corrects as well, so the copies store the
@@ -119,7 +119,7 @@ bench-lanes: $(TB_MACRO_FILES)
 tb-lanes-one:
 	$(call tb_verilate,$(TB_LANES_DIR),$(TB_LANES_FILES))
 	@rm -f $(TB_LANES_DIR)/failed
-	@$(call tb_run_all,$(TB_LANES_DIR),$(if $(filter waits,$(TB_LANES_LIST)),$(WAITS_RUNS),$(LANE_RUNS)))
+	@$(call tb_run_all,$(TB_LANES_DIR),$(if $(filter waits,$(TB_LANES_LIST)),$(WAITS_RUNS),$(if $(filter stalls,$(TB_LANES_LIST)),$(STALL_RUNS),$(LANE_RUNS))))
 
 # Cases of the worst-case waits at every lane count: a fresh pass that gives its lane to an older retry pass of
 # the lane, both new lanes doing so at once, passes held in the ingress buffers meanwhile, a pass behind one that
@@ -130,6 +130,15 @@ WAITS_SEEDS ?= 1 2 3
 WAITS_RUNS := for test in lane_yield lane_yield_both lane_yield_held lane_yield_other egress recirc_wait forced_write; do for seed in $(WAITS_SEEDS); do echo "+test=$$test +seed=$$seed"; done; done
 bench-waits: $(TB_MACRO_FILES)
 	$(call tb_lanes,$(WAITS_LANES),waits)
+
+# Results held in egress by res_ready stalls at every lane count: latency of descriptors transferred after a
+# stall, descriptors in flight and STATUS after a long stall, and results passing a waiting result under
+# sustained backpressure
+STALL_LANES ?= 1 2 3
+STALL_SEEDS ?= 1 2 3
+STALL_RUNS := for test in stall_latency stall_status stall_order; do for seed in $(STALL_SEEDS); do echo "+test=$$test +seed=$$seed"; done; done
+bench-stalls: $(TB_MACRO_FILES)
+	$(call tb_lanes,$(STALL_LANES),stalls)
 
 # Contention and workload runs over more seeds than the bench list holds
 SEED_TESTS ?= workload latency collisions
