@@ -242,22 +242,45 @@ its place in cycle 6 and a result never waits in a lane. Each place holds the
 result and the number of cycles left before its deadline (admission plus 11
 plus 9 per further pass, less the two cycles that egress needs), saturating
 at 15 and counting down. In each cycle the two valid places with the fewest
-cycles left, lower place first on a tie, move to the output registers; seven
-cycles or more compare as seven, which keeps the comparators short without
-changing the order of any result closer to its deadline. When
-``res_ready`` was low and the output registers still hold results, the two
-chosen results go to the skid register instead, and no result is chosen while
-the skid register is full. ``res_ready`` only enables the output and skid
-registers; it does not reach the selection.
+cycles left move to the output registers; seven cycles or more compare as
+seven, which keeps the comparators short without changing the order of any
+result closer to its deadline. When ``res_ready`` was low and the output
+registers still hold results, the two chosen results go to the skid register
+instead, and no result is chosen while the skid register is full.
+``res_ready`` enables the output and skid registers, returns the places of
+the results it transfers, and is registered for admission; it does not reach
+the selection.
+
+The output and skid registers keep the place of each result they hold, and
+the place returns to the free list at the edge that transfers its result. A
+place that came back as soon as its result left the pool would let four
+more descriptors in during a long stall, 28 in all, while the four results
+in the output and skid registers owned no place.
+
+Equal counts go to the result that was written into the pool first. Each
+pair of places has a registered order bit, set when either place is
+written, and two places written in one cycle count the lower one as older.
+The order bit selects between "fewer or equal" and "fewer" in the registered
+comparison of the two counts, so the choice still starts from flip-flops.
+The write order matters under backpressure. The counts stop at 0, so every
+result that has waited past its deadline compares equal, and with ties to
+the lower place the free list, which hands out the lowest free places first,
+kept refilling low places with newer due results while a result in a high
+place waited for thousands of cycles. With the write order, a result whose
+count has reached 0 is passed only by results that were written before it
+and still hold their places, at most 23, whatever the traffic. The run
+``stall_order`` (``make bench-stalls``) checks this under sustained
+backpressure.
 
 Admission and credits
 ---------------------
 
 ``prs_ready`` is a flip-flop. It rises for the next cycle when both lane
 buffers can take a descriptor whatever their heads do, when two free egress
-places are already picked (the credits), and when the admission counts below
-are within their limits. A cycle where a descriptor was offered but not sent
-returns its picked place one cycle later.
+places are already picked (the credits), when egress is not held back by
+``res_ready`` (below), and when the admission counts below are within their
+limits. A cycle where a descriptor was offered but not sent returns its
+picked place one cycle later.
 
 The context limits are set for the reads that the context table serves per
 cycle, which is min(2, ``RECIRC_LANES``). The bank limits are the same for
@@ -374,9 +397,41 @@ waited two cycles also holds ``prs_ready`` low.
 
 Twenty-four places cover the credit loop: at 1.6 descriptors per cycle and a
 mean of about ten cycles from transfer to result, about 16 places are in use,
-and the rest absorbs the variation. With ``res_ready`` low for long, admission
-stops once all places are taken, and STATUS reports up to 24 descriptors in
-flight.
+and the rest absorbs the variation.
+
+The latency bound covers every descriptor transferred while ``res_ready`` is
+high, up to its result, even one transferred just after a stall, because
+``prs_ready`` is the block's own control. A stall leaves results waiting in
+egress, and they leave two per cycle ahead of the results that follow, so
+admission must stop until egress has caught up. Take a descriptor
+transferred at edge t. Its decision is made in the cycle that ends at
+edge t - 1 and sees registers written at edge t - 2. Two registered terms
+stop admission.
+
+* ``res_ready`` was low at edge t - 2. Every low edge delays each waiting
+  result by one cycle, and the results behind them too.
+* Egress holds more than 8 results (valid pool places, skid and output
+  registers) after edge t - 3, the count registered at edge t - 2. With
+  ``res_ready`` high egress holds the two output registers, the results
+  written in the last cycle and a few that wait behind results due first.
+  In the workload that is at most 9, and more than 8 in at most 5 of about
+  2400 cycles with traffic (seeds 1 to 3, 2 lanes), so the limit stops
+  admission only while results of a stall still wait.
+
+A low ``res_ready`` at edge t - 1 is not seen. It delays the descriptor's
+result by one cycle at most, which its 3 cycles of slack cover unless it
+also waits its full slack at its bank, so this term rests on runs. Without
+the first term, a limit of 8 or 12 let a one-pass descriptor transferred
+just after a stall of 4 edges take 12 cycles, because the count is three
+edges old. A limit of 6 alone met ``stall_latency`` at 2 lanes but cost up
+to 0.031 descriptors per cycle in the workload. The run ``stall_latency``
+(``make bench-stalls``) covers stalls of 1 to 8 edges in pop traffic on
+every bank and random stalls in traffic with 30% second passes.
+
+With ``res_ready`` low for long, admission therefore stops within three
+cycles, and STATUS reports the descriptors that were in flight by then,
+never more than 24, since each owns its place until its result is
+transferred.
 
 Worst-case waits
 ----------------

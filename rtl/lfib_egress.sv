@@ -1,9 +1,10 @@
 // Egress. Every admitted descriptor owns one place of the result pool from
-// admission on, so a finished pass is written straight into its place and
-// results never wait in the lanes. In every cycle the two results with the
-// fewest cycles left before their deadlines move to the output registers;
-// a skid register takes them when res_ready was low, and no result is chosen
-// while it is full.
+// admission until its result is transferred, so a finished pass is written
+// straight into its place and results never wait in the lanes. In every
+// cycle the two results with the fewest cycles left before their deadlines
+// move to the output registers, the one written first on a tie; a skid
+// register takes them when res_ready was low, and no result is chosen while
+// it is full.
 module lfib_egress
   import lfib_pkg::*;
 #(
@@ -40,12 +41,20 @@ module lfib_egress
   logic [CREDITS-1:0][LEFT_BITS-1:0] pool_left;
   logic [CREDITS-1:0][2:0] urgency_next;
   logic ahead [CREDITS][CREDITS];
+  logic older [CREDITS][CREDITS];
+  logic older_next [CREDITS][CREDITS];
   logic [CREDITS-1:0] pool_write;
   logic [CREDITS-1:0] choose_first;
   logic [CREDITS-1:0] choose_second;
   logic [CREDITS-1:0] chosen;
-  logic [CREDITS-1:0] released;
+  logic [CREDITS-1:0] transferred;
   logic choose;
+  logic [1:0][CREDIT_BITS-1:0] new_place;
+  logic [1:0][CREDIT_BITS-1:0] skid_place;
+  logic [1:0][CREDIT_BITS-1:0] next_place;
+  logic [1:0][CREDIT_BITS-1:0] output_place;
+  logic backlog;
+  logic ready_seen;
 
   logic [CREDITS-1:0] free;
   logic [1:0] pick_valid;
@@ -128,16 +137,38 @@ module lfib_egress
   end
 
   // Earliest deadline first: an entry goes when fewer than two valid
-  // entries have less time left, ties to the lower place. The order of every
-  // pair is registered from the next cycle's counts, so that the choice
-  // starts from flip-flops; seven cycles or more compare as seven, which
-  // keeps the order of every result closer to its deadline exact.
+  // entries have less time left, ties to the result written first. The
+  // order of every pair is registered from the next cycle's counts, so that
+  // the choice starts from flip-flops; seven cycles or more compare as
+  // seven, which keeps the order of every result closer to its deadline
+  // exact.
   assign choose = skid_valid == '0;
+
+  // Write order of every pair of places. Counts stop at 0, so under
+  // backpressure every waiting result is due, and the write order keeps a
+  // result from being passed by later results without limit.
+  always_comb begin
+    for (int i = 0; i < CREDITS; i++) begin
+      for (int j = 0; j < i; j++) begin
+        older_next[j][i] = older[j][i];
+        if (pool_write[i]) begin
+          older_next[j][i] = 1'b1;
+        end else if (pool_write[j]) begin
+          older_next[j][i] = 1'b0;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < CREDITS; i++) begin
       for (int j = 0; j < i; j++) begin
-        ahead[j][i] <= urgency_next[j] <= urgency_next[i];
+        older[j][i] <= older_next[j][i];
+        if (older_next[j][i]) begin
+          ahead[j][i] <= urgency_next[j] <= urgency_next[i];
+        end else begin
+          ahead[j][i] <= urgency_next[j] < urgency_next[i];
+        end
       end
     end
   end
@@ -163,18 +194,22 @@ module lfib_egress
 
   always_comb begin
     new_result = '0;
+    new_place = '0;
     for (int i = 0; i < CREDITS; i++) begin
       new_result[0] = new_result[0] | (choose_first[i] ? pool[i] : '0);
       new_result[1] = new_result[1] | (choose_second[i] ? pool[i] : '0);
+      new_place[0] = new_place[0] | (choose_first[i] ? CREDIT_BITS'(i) : '0);
+      new_place[1] = new_place[1] | (choose_second[i] ? CREDIT_BITS'(i) : '0);
     end
     new_valid[0] = choose_first != '0;
     new_valid[1] = choose_second != '0;
   end
 
-  // Output registers and their skid register
+  // Output registers and their skid register, with the place of each result
   assign load_output = res_ready | (res_valid == '0);
   assign next_output = (skid_valid != '0) ? skid : new_result;
   assign next_valid = (skid_valid != '0) ? skid_valid : new_valid;
+  assign next_place = (skid_valid != '0) ? skid_place : new_place;
 
   lfib_clock_gate u_skid_gate (
     .clk(clk),
@@ -186,6 +221,7 @@ module lfib_egress
 
   always_ff @(posedge skid_clk) begin
     skid <= new_result;
+    skid_place <= new_place;
   end
 
   always_ff @(posedge clk) begin
@@ -208,6 +244,10 @@ module lfib_egress
     .gated_clk(output_clk)
   );
 
+  always_ff @(posedge output_clk) begin
+    output_place <= next_place;
+  end
+
   for (genvar r = 0; r < 2; r++) begin : gen_output
     result_t out;
     logic [31:0] top_lse;
@@ -229,11 +269,13 @@ module lfib_egress
   end
 
   // Egress places: two are picked ahead for the next parser transfer; a
-  // place comes back one cycle after its result moved to the output, or
-  // when the parser did not use it
+  // place comes back at the edge that transfers its result, or one cycle
+  // after the parser did not use it
   for (genvar e = 0; e < CREDITS; e++) begin : gen_return
     assign returned[e] = (credit_return[0] && last_pick[0] == CREDIT_BITS'(e))
                        | (credit_return[1] && last_pick[1] == CREDIT_BITS'(e));
+    assign transferred[e] = res_ready & ((res_valid[0] && output_place[0] == CREDIT_BITS'(e))
+                                       | (res_valid[1] && output_place[1] == CREDIT_BITS'(e)));
   end
 
   // Picks come from the registered free places only, so that a returned
@@ -261,7 +303,7 @@ module lfib_egress
       pick_next[0] = pick_next[0] | (first_free[e] ? CREDIT_BITS'(e) : '0);
       pick_next[1] = pick_next[1] | (second_free[e] ? CREDIT_BITS'(e) : '0);
     end
-    free_next = free | returned | released;
+    free_next = free | returned | transferred;
     if (repick) begin
       free_next = free_next & ~first_free & ~second_free;
       for (int d = 0; d < 2; d++) begin
@@ -281,7 +323,6 @@ module lfib_egress
       pick_valid <= '0;
       credit_pick <= '0;
       last_pick <= '0;
-      released <= '0;
     end else begin
       free <= free_next;
       pick_valid <= pick_valid_next;
@@ -289,11 +330,26 @@ module lfib_egress
       if (credit_take) begin
         last_pick <= credit_pick;
       end
-      released <= chosen;
     end
   end
 
-  assign credit_ok_next = pick_valid_next == 2'b11;
+  // Results held in egress after a stall. Admission stops while res_ready
+  // was low at the last edge or while more results are held than egress
+  // holds with res_ready high, so that a descriptor is taken only when its
+  // result can leave in time. Both come from registers.
+  localparam int HELD_LIMIT = 8;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      backlog <= 1'b0;
+      ready_seen <= 1'b0;
+    end else begin
+      backlog <= $countones({pool_valid, skid_valid, res_valid}) > HELD_LIMIT;
+      ready_seen <= res_ready;
+    end
+  end
+
+  assign credit_ok_next = (pick_valid_next == 2'b11) & ~backlog & ready_seen;
 
   // Descriptors in flight
   always_ff @(posedge clk) begin

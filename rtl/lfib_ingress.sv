@@ -4,7 +4,8 @@
 // fresh stage while its copy of the label space table reads its interface.
 // prs_ready is a flop: it is set only when every lane can take a descriptor
 // whatever the lane does in the next cycle, when two egress places are
-// reserved and when admission allows.
+// reserved and egress has caught up with res_ready, and when admission
+// allows.
 module lfib_ingress
   import lfib_pkg::*;
 (
