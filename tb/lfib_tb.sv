@@ -89,6 +89,7 @@ package lfib_tb_pkg;
   localparam int GEN_LATE_SECOND = 13;
   localparam int GEN_POP_SPREAD = 14;
   localparam int GEN_SECOND_30 = 15;
+  localparam int GEN_HEAVY_RECIRC = 16;
 
   function automatic int main_context(int k);
     return (k < 8) ? CONTEXTS_A[k % 4] : CONTEXTS_B[k % 4];
@@ -227,10 +228,15 @@ package lfib_tb_pkg;
   class stimulus;
     int unsigned state;
     int hot_bank;
+    int heavy_context_percent;
+    int heavy_third_percent;
+    int heavy_banks[$];
 
     function new(int unsigned seed);
       state = (seed == 0) ? 32'h2545f491 : seed;
       hot_bank = 0;
+      heavy_context_percent = 100;
+      heavy_third_percent = 50;
     endfunction
 
     // Random numbers
@@ -392,6 +398,44 @@ package lfib_tb_pkg;
       endcase
     endfunction
 
+    // Heavy recirculation on a few banks, with the mix drawn by heavy_mix
+    function void heavy_mix();
+      int count;
+      int start;
+      heavy_context_percent = 60 + below(41);
+      heavy_third_percent = 30 + below(41);
+      count = 2 + below(7);
+      start = below(8);
+      heavy_banks = {};
+      for (int k = 0; k < count; k++) heavy_banks.push_back((start + 3 * k) % 8);
+    endfunction
+
+    function int heavy_bank();
+      return heavy_banks[below(heavy_banks.size())];
+    endfunction
+
+    // Stacks hold as many entries as the lookups use, so that admission sees
+    // no later pass that will not be made
+    function descriptor_t heavy_recirc();
+      int kind;
+      descriptor_t descriptor;
+      kind = below(100);
+      if (kind < 2) return build(IFACE_MAIN, 1, MAIN_ACTION + heavy_bank() + 8 * below(6), 0, 0, below(2));
+      if (kind < 4) return build(IFACE_MAIN, 1, 4096 + heavy_bank() + 8 * below(4000));
+      if (kind < 6) begin
+        descriptor = build(IFACE_MAIN, 2, MAIN_CONTEXT + heavy_bank(), INNER_ACTION + heavy_bank());
+        descriptor.count = below(2) ? 3'd0 : 3'(5 + below(3));
+        return descriptor;
+      end
+      if (kind < 8) return build(IFACE_MAIN, 2, MAIN_INVALID_CONTEXT + heavy_bank(), INNER_ACTION + heavy_bank());
+      if (below(100) >= heavy_context_percent) return build(IFACE_MAIN, 1, MAIN_ACTION + heavy_bank() + 8 * below(6));
+      if (below(100) >= heavy_third_percent) begin
+        return build(IFACE_MAIN, 2, MAIN_CONTEXT + heavy_bank(), INNER_ACTION + heavy_bank() + 8 * below(2));
+      end
+      return build(IFACE_MAIN, 3, MAIN_CONTEXT + heavy_bank(), INNER_CONTEXT + heavy_bank(),
+                   INNER_ACTION + heavy_bank() + 8 * below(2));
+    endfunction
+
     function descriptor_t generated(int kind);
       case (kind)
         GEN_WORKLOAD: return workload();
@@ -410,6 +454,7 @@ package lfib_tb_pkg;
           if (below(2)) return build(IFACE_SPREAD, 2, 16 + below(16), INNER_ACTION + hot_bank + 8 * below(2));
           return build(IFACE_MAIN, 1, MAIN_ACTION + hot_bank + 8 * below(6));
         end
+        GEN_HEAVY_RECIRC: return heavy_recirc();
         GEN_LATE_SECOND: begin
           if (below(5) < 3) return build(IFACE_MAIN, 2, MAIN_CONTEXT + below(16), INNER_ACTION + hot_bank + 8 * below(2));
           return build(IFACE_MAIN, 1, MAIN_ACTION + hot_bank + 8 * below(6));
@@ -737,6 +782,7 @@ module lfib_tb;
   result_t result_of[int];
   longint latency_of[int];
   longint accepted_of[int];
+  int passes_of[int];
 
   // Results transferred in each cycle
   int transfers_at[longint];
@@ -994,6 +1040,7 @@ module lfib_tb;
 
     result_of[id] = seen;
     latency_of[id] = latency;
+    passes_of[id] = passes;
     in_flight[slot] = 0;
     slot_reserved[slot] = 0;
     in_flight_count--;
@@ -3761,6 +3808,45 @@ module lfib_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Heavy recirculation
+  //--------------------------------------------------------------------------
+
+  // Both lanes offered in every cycle, most descriptors naming a context in
+  // entry 0 and many again in entry 1, on a few banks. Traffic restarts from
+  // an idle engine in every round, because admission knows least about the
+  // descriptors it takes before the first of them is read.
+  task automatic test_heavy_recirc();
+    int worst[4];
+    int results[4];
+    string banks;
+    program_standard_tables();
+    stim.heavy_mix();
+    banks = "";
+    foreach (stim.heavy_banks[k]) banks = {banks, $sformatf(" %0d", stim.heavy_banks[k])};
+    $display("mix: %0d%% with a context in entry 0, %0d%% of those again in entry 1, banks%s",
+             stim.heavy_context_percent, stim.heavy_third_percent, banks);
+    for (int round = 0; round < 10; round++) begin
+      phase($sformatf("round %0d", round));
+      run_traffic(GEN_HEAVY_RECIRC, 100 + stim.below(150));
+      wait_idle();
+    end
+    worst = '{0, 0, 0, 0};
+    results = '{0, 0, 0, 0};
+    foreach (latency_of[id]) begin
+      if (passes_of.exists(id) && passes_of[id] >= 1 && passes_of[id] <= 3) begin
+        results[passes_of[id]]++;
+        if (latency_of[id] > worst[passes_of[id]]) worst[passes_of[id]] = int'(latency_of[id]);
+      end
+    end
+    for (int passes = 1; passes <= 3; passes++) begin
+      $display("%0d-pass results: %0d, largest latency %0d (bound %0d)", passes, results[passes], worst[passes],
+               11 + 9 * (passes - 1));
+    end
+    if (results[3] == 0) fail("no three-pass descriptor finished");
+    check_counters("heavy recirculation");
+  endtask
+
+  //--------------------------------------------------------------------------
   // Resets
   //--------------------------------------------------------------------------
 
@@ -4138,6 +4224,7 @@ module lfib_tb;
         print_figures = 0;
         test_stall_order();
       end
+      "heavy_recirc": test_heavy_recirc();
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "both_resets": test_both_resets();
