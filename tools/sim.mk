@@ -32,7 +32,7 @@ VERILATOR_FLAGS := $(VERILATOR_BENCH_FLAGS) $(TB_MONITOR)
 VERILATOR_RUN_FLAGS := +verilator+rand+reset+2 +verilator+seed+$(TB_SEED) +verilator+quiet
 POPPY_FLAGS := --top lfib_tb --threads $(TB_THREADS) --seed $(TB_SEED) $(TB_DEFINES)
 
-.PHONY: bench-verilator bench-sim bench-lanes tb-lanes-one bench-waits bench-seeds bench-xstate bench-xstate-broken bench-arbiter-broken \
+.PHONY: bench-verilator bench-sim bench-lanes tb-lanes-one bench-waits bench-heavy bench-seeds bench-xstate bench-xstate-broken bench-arbiter-broken \
   bench-due-test-fresh-broken bench-due-test-retry-broken bench-due-first-unreached bench-second-count-broken bench-burst \
   bench-burst-limit-8 bench-held-broken bench-stalls
 
@@ -119,7 +119,7 @@ bench-lanes: $(TB_MACRO_FILES)
 tb-lanes-one:
 	$(call tb_verilate,$(TB_LANES_DIR),$(TB_LANES_FILES))
 	@rm -f $(TB_LANES_DIR)/failed
-	@$(call tb_run_all,$(TB_LANES_DIR),$(if $(filter waits,$(TB_LANES_LIST)),$(WAITS_RUNS),$(if $(filter stalls,$(TB_LANES_LIST)),$(STALL_RUNS),$(LANE_RUNS))))
+	@$(call tb_run_all,$(TB_LANES_DIR),$(if $(filter waits,$(TB_LANES_LIST)),$(WAITS_RUNS),$(if $(filter stalls,$(TB_LANES_LIST)),$(STALL_RUNS),$(if $(filter heavy,$(TB_LANES_LIST)),$(HEAVY_RUNS),$(LANE_RUNS)))))
 
 # Cases of the worst-case waits at every lane count: a fresh pass that gives its lane to an older retry pass of
 # the lane, both new lanes doing so at once, passes held in the ingress buffers meanwhile, a pass behind one that
@@ -139,6 +139,14 @@ STALL_SEEDS ?= 1 2 3
 STALL_RUNS := for test in stall_latency stall_status stall_order; do for seed in $(STALL_SEEDS); do echo "+test=$$test +seed=$$seed"; done; done
 bench-stalls: $(TB_MACRO_FILES)
 	$(call tb_lanes,$(STALL_LANES),stalls)
+
+# Heavy recirculation at every lane count: both lanes offered in every cycle, most descriptors on a second
+# pass and many on a third, on a few banks, with the mix drawn from the seed
+HEAVY_LANES ?= 1 2 3
+HEAVY_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
+HEAVY_RUNS := for seed in $(HEAVY_SEEDS); do echo "+test=heavy_recirc +seed=$$seed"; done
+bench-heavy: $(TB_MACRO_FILES)
+	$(call tb_lanes,$(HEAVY_LANES),heavy)
 
 # Contention and workload runs over more seeds than the bench list holds
 SEED_TESTS ?= workload latency collisions
