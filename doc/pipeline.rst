@@ -317,11 +317,49 @@ Third-pass window       5      6       descriptors of the last four cycles whose
                                        stack allows a third pass
 Waiting context reads   2      4       passes known to recirculate that have not
                                        read their context yet
+Lane passes             5      none    every pass that may still take the single
+                                       recirculation lane (below)
 ======================= ====== ======= ===================================================
 
 A limit of 8 in the second-pass window never stops admission, because at
 most eight descriptors arrive in four cycles. We keep the count so that one
 lane can use it.
+
+With one lane the queue drains one pass per cycle, while up to three passes
+join it in a cycle, two from the new lanes' action units and one from the
+recirculation lane's. The windows and context charges above let about 1.75
+possibly recirculating descriptors through per cycle, the waiting count
+sees a pass only from the SEC-DED cycle of the pass before it, and a third
+pass is not counted between its second pass's context read and that pass's
+SEC-DED cycle. One lane therefore also counts the lane passes: a possible
+second pass from the cycle after the transfer, and a possible third pass
+from the cycle after its second pass reads its context, each until the pass
+before it is read, and a pass known to recirculate until it reads its
+context. A read only turns a possible pass into a known one or drops it, and
+a second pass that reads its context hands its place to its third pass, so
+only transfers raise the count, by at most two per cycle. Like the count of
+second passes by bank, it stops admission above the limit less 4 while
+``prs_ready`` is high and less 2 while it is low, so it never exceeds its
+limit L, which the RTL asserts.
+
+Every pass in the queue is in the count, so a pass that joins the queue has
+at most L - 1 passes ahead of it or still to come. At most three join in a
+cycle and the lane takes one per cycle, so the worst case is all L joining
+in the fewest cycles (three, three, then the rest), and the last of them
+waits L - 1 - floor((L - 1) / 3) cycles: 2 for L = 4, 3 for L = 5, 4 for
+L = 6, 5 for L = 8 and 6 for L = 10. A recirculated pass has 3 cycles of
+slack of its own once the passes before it have used theirs, so L = 5 is
+the largest limit that keeps the queue wait within them. This assumes that
+the lane takes a pass in every cycle, so the recirculated-pass bank wait and
+the context write term still have to fit in what the queue leaves, and rest
+on runs.
+
+The count holds a possible second pass for about five cycles whether or not
+it is made, so it costs one lane its throughput: three quarters of the
+workload's stacks allow a second pass, and the workload gives 0.673
+descriptors per cycle at L = 5. Limits of 8 and 10 give 1.105 and 1.276 and
+meet the bounds in the heavy recirculation run (see the testbench notes), but
+allow queue waits of 5 and 6 cycles, so they are not used.
 
 The counts see a grant from the cycle after it. A grant in the decision's
 own cycle is taken off its bank's count at once only where the bank grants a
@@ -595,12 +633,14 @@ Context queue wait
   Not proved. With two or three lanes the ports serve two reads per cycle
   for any mix of contexts, and the waiting limit of 4 stops admission while
   4 known passes wait, so the queue ahead of a pass drains in about two
-  cycles when lanes are free. With one lane one pass leaves per cycle. At
-  a waiting limit of 3 the lane's backlog never drained on collisions seeds
-  3, 7 and 8, where first passes queued on one bank and arrivals matched
-  the lane's one pass per cycle, and two passes took 21 cycles. The limit
-  is 2, which meets every bound on seeds 1 to 10 but holds the workload
-  under 1.5 descriptors per cycle (run 026).
+  cycles when lanes are free. With one lane one pass leaves per cycle, and
+  the count of lane passes bounds the wait at 3 cycles while the lane takes
+  a pass in every cycle (see *Admission and credits*). Without that count,
+  the waiting limit of 2 and the windows met collisions seeds 1 to 10, but
+  under heavy recirculation a second pass reached the queue behind six
+  passes, two of them third passes from the lane itself, and two passes
+  took 21 cycles on seeds 4, 8, 9 and 10 of the heavy recirculation run
+  (``make bench-heavy``).
 
 Context write
   A pass waiting for its context read loses at most 2 cycles, W1 on port 0
@@ -633,28 +673,30 @@ Results by ``RECIRC_LANES``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below come from the project testbench on the RTL of commit
-0ecfae6, the sixth freeze (run 039). At 2 lanes they cover seeds 1 to 10 of
-the workload, latency and collisions runs (``make bench-seeds``). At 1 and 3
-lanes the workload comes from seed 1 and the latency and collisions runs
-from seeds 1 to 10 (``make bench-lanes``). The directed runs of the
-worst-case waits come from seeds 1 to 3 at each lane count (``make
-bench-waits``). The latency run holds the directed cases: every
-label on one bank, one label back to back, bursts of two- and three-pass
-descriptors on one context and on distinct contexts, and a recirculated
-pass in its cycle 8 meeting a new pass in its cycle 2 on every bank. The
-collisions run adds four-way collisions with label and context table
-writes, context writes at 28 clk offsets of one-bank traffic in three mixes
-of descriptors, and second passes that are due before a new pass's retry
-pass on their bank.
+0ecfae6, the sixth freeze (run 039), except for the 1-lane column, which
+comes from the RTL with the count of lane passes. At 2 lanes they cover
+seeds 1 to 10 of the workload, latency and collisions runs (``make
+bench-seeds``). At 1 and 3 lanes the workload comes from seed 1 and the
+latency and collisions runs from seeds 1 to 10 (``make bench-lanes``). The
+directed runs of the worst-case waits come from seeds 1 to 3 at each lane
+count (``make bench-waits``), and the heavy recirculation run from seeds 1
+to 10 at each lane count (``make bench-heavy``). The latency run holds the
+directed cases: every label on one bank, one label back to back, bursts of
+two- and three-pass descriptors on one context and on distinct contexts, and
+a recirculated pass in its cycle 8 meeting a new pass in its cycle 2 on
+every bank. The collisions run adds four-way collisions with label and
+context table writes, context writes at 28 clk offsets of one-bank traffic
+in three mixes of descriptors, and second passes that are due before a new
+pass's retry pass on their bank.
 
 ======================================== =============== =============== ===============
 Run (bound)                              1 lane          2 lanes         3 lanes
 ======================================== =============== =============== ===============
-Workload, descriptors per cycle (1.5)    1.421           1.542 to 1.582  1.574
-Workload, one pass (11)                  11              10 to 11        11
-Workload, per further pass (9)           7.00            7.00 to 8.00    7.00
-Latency, one pass (11)                   11              11              11
-Latency, per further pass (9)            8.00 to 9.00    8.50 to 9.00    8.50 to 9.00
+Workload, descriptors per cycle (1.5)    0.673           1.542 to 1.582  1.574
+Workload, one pass (11)                  10              10 to 11        11
+Workload, per further pass (9)           6.00            7.00 to 8.00    7.00
+Latency, one pass (11)                   10 to 11        11              11
+Latency, per further pass (9)            6.00 to 7.00    8.50 to 9.00    8.50 to 9.00
 Collisions, one pass (11)                11              11              11
 Collisions, per further pass (9)         9.00            9.00            9.00
 Lane yield, one pass (11)                11              11              11
@@ -663,39 +705,49 @@ Held-lane yield, one pass (11)           11              11              11
 Yield to the other new lane, one pass    12              12              12
 (11)
 Egress, no-slack grants per cycle (2)    1               1               1
-Forced label writes, one pass (11)       12              12              12
-Forced label writes, per further (9)     10.00           10.00           10.00
-Recirculated wait, per further pass (9)  6.00            6.00            6.00
+Forced label writes, one pass (11)       11              12              12
+Forced label writes, per further (9)     7.00 to 8.00    10.00           10.00
+Recirculated wait, per further pass (9)  5.00            6.00            6.00
+Heavy recirculation, one pass (11)       9 to 10         10 to 11        10 to 11
+Heavy recirculation, per further (9)     6.00 to 6.50    6.50 to 7.50    6.50 to 8.00
 Seeds within the latency bounds          10 of 10        10 of 10        10 of 10
 ======================================== =============== =============== ===============
 
 At 2 and 3 lanes the workload, latency and collisions runs meet their bounds
 with more than 1.5 descriptors per cycle. The both-lane yield run took 12
 cycles for one pass at 2 and 3 lanes on the RTL of the fifth freeze (run
-033); at one lane it does not build its case, because one recirculation
-lane does not send two second passes in their first cycle at once. The run
-of a yield to the other new lane and the forced label write run miss at
-every lane count (rows J1 and F3). With the arbiter of commit 985d1f4 the lane
+033); at one lane it does not build its case, because one recirculation lane
+does not send two second passes in their first cycle at once. The run of a
+yield to the other new lane misses at every lane count (row J1), and the
+forced label write run at 2 and 3 lanes (row F3). At one lane the forced
+label write run meets both bounds only because the lower admission rate
+forces fewer writes onto a bank that a pass asks for, 1 or 2 on each of
+seeds 1 to 3 against 4 to 7 before the count of lane passes, so that term
+stays open at one lane too. With the arbiter of commit 985d1f4 the lane
 yield run took 12 cycles for one pass and the recirculated wait run 21 for
 two at every lane count, and the 1-lane workload gave 1.396 to 1.454 over
-seeds 1 to 10 (runs 026 and 028). The row of seeds counts the
-workload, latency and collisions runs. One lane meets the latency bounds on seeds 1 to 10 but not the
-throughput. One lane reads one context per cycle, and admission learns that
-a pass recirculates only in the SEC-DED cycle of the pass before it, so 10
-to 12 descriptors are admitted before the first real second pass is
-counted. The limits that keep two- and three-pass bursts within the bounds
-then hold the workload under 1.5 descriptors per cycle, and every
+seeds 1 to 10 (runs 026 and 028). The row of seeds counts the workload,
+latency and collisions runs. One lane meets the latency bounds in these runs
+and the heavy recirculation run on every seed, but gives 0.673 descriptors
+per cycle, because the count of lane passes holds every possible second pass
+until its first pass is read (see *Admission and credits*). Before that
+count one lane gave 1.421 and met the latency, collisions and burst runs,
+but took 21 cycles for two passes on seeds 4, 8, 9 and 10 of the heavy
+recirculation run. One lane reads one context per cycle, and admission
+learns that a pass recirculates only in the SEC-DED cycle of the pass before
+it, so 10 to 12 descriptors are admitted before the first real second pass
+is counted. The limits that keep two- and three-pass bursts within the
+bounds then hold the workload under 1.5 descriptors per cycle, and every
 relaxation that reached 1.5 let a burst run fail (run 026, where the trials
 are recorded). With three waiting reads the workload gave 1.444 to 1.510,
 but collisions seeds 3, 7 and 8 took 21 cycles for two passes, which the
 runs of seed 1 alone had not shown. Earlier, with the limit of 8 on second
-passes by bank, admission stopped in 441 of the run's 2000
-cycles, on the context charges (161 cycles), the count of passes on their
-way (141), the third-pass window (139), the second-pass window (101) and
-the waiting reads (54), often several at once, and with the two windows at
-their 2-lane limits one lane gave 1.514, but the latency run then took 21
-cycles for two passes, so the windows stay (run 021). ``RECIRC_LANES`` = 2
-is used.
+passes by bank, admission stopped in 441 of the run's 2000 cycles, on the
+context charges (161 cycles), the count of passes on their way (141), the
+third-pass window (139), the second-pass window (101) and the waiting reads
+(54), often several at once, and with the two windows at their 2-lane limits
+one lane gave 1.514, but the latency run then took 21 cycles for two passes,
+so the windows stay (run 021). ``RECIRC_LANES`` = 2 is used.
 
 Before this count, with the window of the last four cycles and a limit of
 7, collisions seed 3 took 21 cycles for two passes on the bench of that time

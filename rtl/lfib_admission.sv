@@ -18,6 +18,8 @@
 // bank also counts the second passes whose first pass has not been read yet.
 // A bank whose counted passes may all sit out the next cycle behind retry
 // passes that win other banks is charged that cycle in the decision.
+// With one recirculation lane a sixth count holds every pass that may still
+// take the lane, which bounds what can wait in its queue.
 module lfib_admission
   import lfib_pkg::*;
 #(
@@ -70,6 +72,9 @@ module lfib_admission
   // drained on collisions seeds 3, 7 and 8 and two passes took 21 cycles.
   localparam int WAITING_LIMIT = (READS == 2) ? 4 : 2;
   localparam int SECOND_BANK_LIMIT = 7;
+  // One lane: at most five passes that may still take the lane, so that a
+  // pass finds at most three ahead of it in the queue
+  localparam int LANE_LIMIT = 5;
 
   localparam int COUNT_BITS = 7;
   localparam int COMING_BITS = 4;
@@ -350,12 +355,77 @@ module lfib_admission
     lost = ready ? left_out & ~asked_next : '0;
   end
 
+  // One lane: every pass that may still take the recirculation lane. A
+  // possible next pass is counted from the transfer, or from the dispatch of
+  // a recirculated pass, until the pass before it is read; a pass known to
+  // recirculate stays counted until it reads its context. Only transfers
+  // raise this count, because a third pass is counted from the dispatch of
+  // the second pass that it replaces.
+  logic lane_ok;
+
+  if (READS == 1) begin : gen_one_lane
+    logic [COUNT_BITS-1:0] lane_count;
+    logic [COUNT_BITS-1:0] lane_next;
+    logic [1:0] handed;
+    logic [1:0] handed_q;
+
+    always_comb begin
+      handed = '0;
+      for (int r = 0; r < LANES - NEW_LANES; r++) begin
+        if (dispatch[r] && allowed_after(dispatch_desc[r].count, dispatch_desc[r].pass) != 2'd0) begin
+          handed = handed + 1'b1;
+        end
+      end
+    end
+
+    always_comb begin
+      lane_next = lane_count;
+      for (int d = 0; d < 2; d++) begin
+        if (arrive_valid[d] && allowed_after(arrive_count[d], 2'd1) != 2'd0) begin
+          lane_next = lane_next + 1'b1;
+        end
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (read_valid[l] && later[l] != 2'd0) begin
+          lane_next = lane_next - 1'b1;
+        end
+        if (likely[l]) begin
+          lane_next = lane_next + 1'b1;
+        end
+        if (late_q[l] != 2'd0) begin
+          lane_next = lane_next - 1'b1;
+        end
+      end
+      lane_next = lane_next + COUNT_BITS'(handed_q) - COUNT_BITS'(dispatched_q);
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        lane_count <= '0;
+        handed_q <= '0;
+      end else begin
+        lane_count <= lane_next;
+        handed_q <= handed;
+      end
+    end
+
+    // The decision does not see the transfers of its own cycle, so while
+    // prs_ready is high it leaves room for two more in that cycle as well as
+    // for the two of the next
+    assign lane_ok = lane_next <= (ready ? COUNT_BITS'(LANE_LIMIT - 4) : COUNT_BITS'(LANE_LIMIT - 2));
+
+    assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      lane_count <= COUNT_BITS'(LANE_LIMIT));
+  end else begin : gen_lanes
+    assign lane_ok = 1'b1;
+  end
+
   // The counts see a grant one cycle late. A bank that surely grants a pass
   // in this cycle, as the arbiter knows from the requests alone, is taken off
   // at once, so that the grants themselves stay off this path. The late
   // terms only select among comparisons made on the count.
   always_comb begin
-    admit_ok_next = !table_waiting && (context_next <= COUNT_BITS'(CONTEXT_LIMIT))
+    admit_ok_next = !table_waiting && lane_ok && (context_next <= COUNT_BITS'(CONTEXT_LIMIT))
                   && (window_next <= 4'(WINDOW_LIMIT)) && (third_next <= 4'(THIRD_LIMIT)) && (waiting_next <= COUNT_BITS'(WAITING_LIMIT));
     for (int b = 0; b < BANKS; b++) begin
       logic charged;
