@@ -191,8 +191,8 @@ SIGNOFF_OUTLINES := base:signoff/lfib.toml narrow:signoff/lfib_narrow.toml
 SIGNOFF_RECORD ?=
 SIGNOFF_LAYOUT_STEPS := check-utilization check-vt check-clock check-scan check-xstate views check-views
 SIGNOFF_NARROW_STEPS := check-refit check-views-cases
-SIGNOFF_BENCH_STEPS := bench-xstate bench-lanes bench-seeds bench-burst bench-burst-limit-8 bench-waits bench-arbiter-alone \
-  bench-arbiter-alone-broken
+SIGNOFF_BENCH_STEPS := bench-xstate bench-lanes bench-seeds bench-burst bench-burst-limit-8 bench-waits bench-stalls bench-heavy \
+  bench-arbiter-alone bench-arbiter-alone-broken
 
 .PHONY: signoff
 signoff:
