@@ -53,8 +53,10 @@ read the bottom-of-stack bit. It uses ``prs_count`` to know how many entries are
 valid, and it ignores entries at or above the count.
 
 ``prs_ready`` is 0 while the core is in reset and for at least one cycle after
-the synchronized core reset is released. The block never requires
-``prs_valid`` to be held, and ``prs_valid`` may fall without a transfer.
+the synchronized core reset is released. It is also 0 at the second edge
+after an edge where ``res_ready`` is 0, and no more than 24 descriptors are
+ever in flight. The block never requires ``prs_valid`` to be held, and
+``prs_valid`` may fall without a transfer.
 
 Result interface (east edge)
 ----------------------------

@@ -177,8 +177,11 @@ Path                             Budget
 ``prs_*`` input to capture flop  889 - 578 - 27 = 284 ps, less OCV and setup; the
                                  pins land directly in flip-flops
 ``prs_ready`` flop to pin        284 ps likewise
-``res_*`` both ways              889 - 400 - 27 = 462 ps; ``res_ready`` lands in a
-                                 skid register, not in a wide select
+``res_*`` both ways              889 - 400 - 27 = 462 ps; ``res_ready`` enables the
+                                 output and skid registers, returns the places of
+                                 the results it transfers to the free list and is
+                                 registered for admission, and reaches no wide
+                                 select
 Crossbar (cycle 3)               registered grant and row, the crossbar mux and
                                  about 250 um of wire up the channel, plus 55 ps of
                                  macro setup, in about 530 ps after uncertainty
