@@ -947,19 +947,79 @@ module lfib_tb;
   int passed_most = 0;
   string passed_worst = "";
 
+  // Write order in egress. A result is written into its place no earlier
+  // than 6 cycles per pass after its transfer edge (the uncontended pass) and
+  // no later than its deadline less the 2 cycles of egress. A passing result
+  // whose earliest write is after the waiting result's latest write was
+  // written later and has a later deadline, so it can never go first.
+  typedef struct {
+    int slot;
+    longint accepted;
+    int passes;
+  } transfer_t;
+
+  transfer_t transfer_log[longint][$];
+  int write_order_misses = 0;
+  string write_order_first = "";
+
+  function automatic longint earliest_write(longint accepted, int passes);
+    return accepted + 6 * passes;
+  endfunction
+
+  function automatic longint latest_write(longint accepted, int passes);
+    return accepted + 11 + 9 * (passes - 1) - 2;
+  endfunction
+
   function automatic void note_passed(int slot, int passes);
     longint deadline;
+    longint written_by;
     int passed;
     deadline = flight_accepted[slot] + 11 + 9 * (passes - 1);
+    written_by = latest_write(flight_accepted[slot], passes);
     passed = 0;
     for (longint c = deadline + 1; c < cycle; c++) begin
       if (transfers_at.exists(c)) passed += transfers_at[c];
+      if (transfer_log.exists(c)) begin
+        foreach (transfer_log[c][k]) begin
+          transfer_t other;
+          other = transfer_log[c][k];
+          if (earliest_write(other.accepted, other.passes) > written_by) begin
+            write_order_misses++;
+            if (write_order_first == "") begin
+              write_order_first = {$sformatf("slot %0d (%0d passes, accepted at cycle %0d, written by cycle %0d)", slot,
+                                             passes, flight_accepted[slot], written_by),
+                                   $sformatf(" at cycle %0d by slot %0d (%0d passes, accepted at cycle %0d, written from %0d)",
+                                             c, other.slot, other.passes, other.accepted,
+                                             earliest_write(other.accepted, other.passes))};
+            end
+          end
+        end
+      end
     end
     if (passed > passed_most) begin
       passed_most = passed;
       passed_worst = $sformatf("slot %0d (%s), %0d passes, accepted at cycle %0d, %0d cycles in flight", slot,
                                describe_descriptor(flight_descriptor[slot]), passes, flight_accepted[slot],
                                cycle - flight_accepted[slot]);
+    end
+    transfer_log[cycle].push_back('{slot: slot, accepted: flight_accepted[slot], passes: passes});
+  endfunction
+
+  // A waiting result is passed only by results written before it, which
+  // hold at most the other egress places and the output and skid registers
+  localparam int EGRESS_PLACES = 24;
+  localparam int PASSED_BOUND = EGRESS_PLACES + 4;
+
+  function automatic void check_egress_order(string where);
+    $display("%s: most results passing one waiting result: %0d, %s", where, passed_most, passed_worst);
+    $display("%s: results passed by a result written after them: %0d", where, write_order_misses);
+    if (passed_most > PASSED_BOUND) begin
+      fail($sformatf("%s: a result waiting in egress was passed by %0d results, over %0d", where, passed_most,
+                     PASSED_BOUND));
+    end
+    if (write_order_misses > 0) begin
+      fail($sformatf("%s: %0d results were passed by a result written after them, first %s", where,
+                     write_order_misses, write_order_first));
     end
   endfunction
 
@@ -1615,7 +1675,26 @@ module lfib_tb;
     withdraw_percent = 30;
     run_traffic(GEN_MIXED, 600);
     withdraw_percent = 0;
+
+    // Sustained backpressure after full-rate traffic. Each round fills the
+    // egress pool, stalls until every result is due and then lets results
+    // out in a random 60% of cycles while descriptors keep arriving, so that
+    // due results of different ages wait side by side in low and high places.
+    phase("sustained backpressure");
+    for (int round = 0; round < 10; round++) begin
+      ready_mode = READY_HIGH;
+      generator = GEN_WORKLOAD;
+      repeat (80) @(posedge clk);
+      ready_mode = READY_LOW;
+      repeat (60) @(posedge clk);
+      ready_mode = READY_RANDOM;
+      ready_percent = 60;
+      repeat (150) @(posedge clk);
+    end
+    generator = GEN_NONE;
     ready_mode = READY_HIGH;
+    wait_idle();
+    check_egress_order("backpressure");
     check_counters("after backpressure");
     check_idle_status("after backpressure");
   endtask
@@ -3691,9 +3770,6 @@ module lfib_tb;
   // Results held in egress by res_ready stalls
   //--------------------------------------------------------------------------
 
-  localparam int EGRESS_PLACES = 24;
-  localparam int PASSED_BOUND = EGRESS_PLACES + 4;
-
   // Interface 3 has base 40, so labels 0 to 63 read entries 320 to 383,
   // which pop on every bank
   task automatic program_pop_tables();
@@ -3799,11 +3875,8 @@ module lfib_tb;
     generator = GEN_NONE;
     ready_mode = READY_HIGH;
     wait_idle();
-    $display("most results passing one waiting result: %0d, %s", passed_most, passed_worst);
     $display("FIGURE stall_passed_most %0d", passed_most);
-    if (passed_most > PASSED_BOUND) begin
-      fail($sformatf("a result waiting in egress was passed by %0d results, over %0d", passed_most, PASSED_BOUND));
-    end
+    check_egress_order("sustained backpressure");
     check_counters("sustained backpressure");
   endtask
 
