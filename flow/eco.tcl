@@ -355,6 +355,110 @@ proc skew_late_registers {} {
   puts "eco: $moved clock buffers put ahead of registers late on their data"
 }
 
+# Skew buffers placed in one round are judged on estimated wires. Routed, the wire of a skew buffer placed
+# away from its register can take the register well past the bar (u_crossbar.table_select[2] 107 ps after
+# the mean in the base after the seventh freeze), and a later round only judged the buffers it added. So
+# every round first takes the last buffer off any register that its extracted wires put past
+# eco(port_skew), and the last round adds none, since nothing after it judges them.
+proc unskew_past_bar {} {
+  set means {}
+  foreach corner {ss ff} {
+    dict set means $corner [mean_clock_arrival clk $corner]
+  }
+  set removed 0
+  foreach inst [$::block getInsts] {
+    if {![string match clock_skew* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set loads [$output getITerms]
+    set registers [lsearch -all -inline -not -exact [lmap iterm $loads {expr {[$iterm isOutputSignal] ? "" : $iterm}}] ""]
+    if {[llength $registers] != 1} {
+      continue
+    }
+    set load [lindex $registers 0]
+    if {[string match clock_skew* [[$load getInst] getName]]} {
+      continue
+    }
+    set clock_pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    set off 0.0
+    foreach corner {ss ff} {
+      set off [expr {max($off, [clock_arrival $clock_pin $corner] - [dict get $means $corner])}]
+    }
+    if {$off <= $::eco(port_skew)} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set held [$input isDoNotTouch]
+    $input setDoNotTouch 0
+    $load disconnect
+    $load connect $input
+    $input setDoNotTouch $held
+    if {[$output getWire] ne "NULL"} {
+      odb::dbWire_destroy [$output getWire]
+    }
+    puts [format "eco: %s taken off %s, which arrived %.1f ps after the mean" [$inst getName] [[$load getInst] getName] $off]
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  puts "eco: $removed skew buffers taken off registers past the bar"
+}
+
+# Faster flip-flops on the last failing paths
+# Repair never resizes the scan flip-flops, which the platform's list of cells that repair may not use names,
+# so a path that still misses after repair and starts or ends on a low-Vt flip-flop gets the super-low-Vt
+# twin of that flip-flop, in the same footprint and with the same pins, which routing does not see. The twin
+# stays only where the path gains, and where the flip-flop's own paths keep eco(hold_margin) ps of hold at
+# either corner. Each round takes the failing paths, and the routed result also those within
+# eco(swap_margin) ps of failing, since sign-off's extraction read the base's setup 1.4 ps worse than the
+# layout flow's (run 039).
+proc swap_late_flops {margin} {
+  set swapped 0
+  set hold_margin [expr {$::eco(hold_margin) * 1e-12}]
+  foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+    set slack [$end slack]
+    if {$slack >= $margin * 1e-12} {
+      break
+    }
+    set endpoint [$end endpoint]
+    foreach pin [list [$end startpoint] $endpoint] {
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set master [$inst getMaster]
+      if {![regexp {^(SDF[HL]x[1-4]_ASAP7_75t)_L$} [$master getName] -> stem]} {
+        continue
+      }
+      set twin [[ord::get_db] findMaster ${stem}_SL]
+      if {$twin eq "NULL"} {
+        continue
+      }
+      set before [$end slack]
+      $inst swapMaster $twin
+      set after [[lindex [find_timing_paths -path_delay max -to $endpoint -group_path_count 1] 0] slack]
+      set name [$inst getName]
+      set hold 1e9
+      foreach path [concat [find_timing_paths -path_delay min -from [get_pins $name/CLK] -group_path_count 1] \
+        [find_timing_paths -path_delay min -to [get_pins $name/D] -group_path_count 1]] {
+        set hold [expr {min($hold, [$path slack])}]
+      }
+      if {$after <= $before || $hold < $hold_margin} {
+        $inst swapMaster $master
+        continue
+      }
+      puts [format "eco: %s to %s, %.1f ps to %.1f ps at %s" $name [$twin getName] [expr {$before * 1e12}] \
+        [expr {$after * 1e12}] [get_full_name $endpoint]]
+      incr swapped
+      set end [lindex [find_timing_paths -path_delay max -to $endpoint -group_path_count 1] 0]
+    }
+  }
+  puts "eco: $swapped flip-flops on failing paths taken to super-low Vt"
+}
+
+set eco(swap_margin) 3.0
 set eco(skew_limit) 30
 set eco(skew_margin) 5
 set eco(skew_buffers) 3
@@ -509,6 +613,7 @@ proc branch_scan_enable {} {
     }
     $buffer setLocation $trunk_x $trunk_y
     $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     incr index
     incr pins [llength $loads]
   }
@@ -562,9 +667,13 @@ for {set round 1} {$round <= $eco(rounds)} {incr round} {
   }
   branch_scan_enable
   release_hold_cells
-  skew_late_registers
+  unskew_past_bar
+  if {$round < $eco(rounds)} {
+    skew_late_registers
+  }
   repair_design -slew_margin $eco(slew_margin)
   repair_timing -setup -setup_margin $eco(setup_margin)
+  swap_late_flops 0.0
   unset_dont_use $route(hold_cells)
   repair_timing -hold -hold_margin $eco(hold_margin) {*}$route(hold_options)
   set_dont_use $route(hold_cells)
@@ -613,6 +722,17 @@ for {set round 1} {$round <= $eco(rounds)} {incr round} {
     break
   }
 }
+
+# Last swaps on the final wires
+# The wires of the last round are not judged by another round, and a swap needs no new wires.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$route(extract_options)
+write_spef $build/eco.spef
+read_spef $build/eco.spef
+foreach file $design(sdc) {
+  read_sdc $file
+}
+set_propagated_clock [all_clocks]
+swap_late_flops $eco(swap_margin)
 
 write_db $build/eco.odb
 
