@@ -189,3 +189,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 039-signoff-sixth-freeze/base,3321bae,signoff,0.2,0.0,2.6,0,0,8171.2,54454
 039-signoff-sixth-freeze/narrow,3321bae,eco,1.6,0.0,10.1,0,0,8447.4,58628
 039-signoff-sixth-freeze/narrow,3321bae,signoff,8.9,0.0,6.5,0,0,8447.4,58628
+042-seventh-freeze-layouts/base,36ebc2b,eco,-25.2,-313.3,4.5,0,0,8643.0,58950
+042-seventh-freeze-layouts/narrow,36ebc2b,eco,-20.7,-116.2,7.1,0,0,8672.2,60935
+042-seventh-freeze-layouts/base,2c5a291,eco,1.1,0.0,5.3,0,0,8640.4,58900
+042-seventh-freeze-layouts/narrow,2c5a291,eco,4.2,0.0,10.1,0,0,8685.7,61332
