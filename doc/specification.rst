@@ -51,7 +51,7 @@ level. The outline joins them once the RTL is frozen.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen for the sixth time, at its state of commit 0ecfae6. The
+The RTL is frozen for the seventh time, at its state of commit 69240f6. The
 first freeze, at commit fd491ee, ended because the project's own latency
 checks failed and the bank arbiter gave the usual conflict to the new pass;
 the change that followed (bank arbitration, admission and the context
@@ -70,46 +70,56 @@ unused. The arbiter then came to resolve which retry passes win over every
 lane, and admission to take the banks that grant in its own cycle from the
 requests; its reviews gave rows G1 to G5 and H1 to H3. The fifth, at commit
 6aed7df, ended because a directed run still missed by one cycle (row H1).
-Admission now charges a cycle in which every pass counted on a bank may sit
-out behind a pass that surely loses to a recirculated pass or a forced
-bank; the change was reviewed as a trial (rows J1 to J5), and the fix of
-row J3 went in. The reasons and
-review findings of these changes stand in *Sanglier-LFIB design review*. A
+Admission then came to charge a cycle in which every pass counted on a bank
+may sit out behind a pass that surely loses to a recirculated pass or a
+forced bank; the change was reviewed as a trial (rows J1 to J5), and the
+fix of row J3 went in. The sixth, at commit 0ecfae6, ended because four
+faults were seen at the ports: descriptors transferred just after a
+``res_ready`` stall took 12 and 13 cycles for one pass, a long stall let 28
+descriptors in, a result could wait without bound under sustained
+backpressure, and with one recirculation lane two passes took 21 cycles
+under heavy recirculation (run 041). Egress now holds each place until its
+result is transferred and orders results that are due by the order in
+which they were written, admission stops after a stall, and with one lane
+it counts every pass that may still take the lane. The reasons and review
+findings of the earlier changes stand in *Sanglier-LFIB design review*. A
 later RTL change needs a reason from a report, a review finding or a failing
 test, and its commit names that reason. The base outline that the frozen
-netlist gives at 48%, and that joins the limits as the goal on the die area,
-is 0.27 um taller than at the earlier freezes, because synthesis gives
-more cell area, 5,777.1 um2 against 5,744.4 at the fifth freeze (run 039):
+netlist gives at 48% is 2.70 um taller than at the sixth freeze, because
+synthesis gives more cell area, 6,054.1 um2 against 5,777.1 (run 042):
 
 ============ ==================== ==============
 Outline      Width x height       Area
 ============ ==================== ==============
-Die          231.66 x 190.89 um   44,221.6 um2
-Core         229.50 x 188.73 um   43,313.5 um2
+Die          231.66 x 193.59 um   44,847.1 um2
+Core         229.50 x 191.43 um   43,933.2 um2
 ============ ==================== ==============
 
 The core sits 1.08 um inside the die on every side. Every seed of the
-workload, latency, collisions and burst runs meets the latency bounds at 1,
-2 and 3 lanes, and so does every directed run of the worst-case waits but
-two (run 039). Where label writes that hold a recirculated pass are forced
-onto a busy bank, lookups take one cycle over their bounds at every lane
-count (row F3), and where a pass surely loses to the other new lane, the
-bank of the pass behind it can stay unused for a cycle, and a one-pass
-lookup takes 12 cycles at every lane count (row J1). The derivation of the bounds is still not a proof: a late
-recirculated pass, idle cycles that admission does not charge and a case at
-egress are found by reasoning but reached by no run (*Sanglier-LFIB
-pipeline*, "Worst-case waits"). One recirculation lane misses the
-throughput. These are listed as pending.
+workload, latency, collisions, burst, stall and heavy recirculation runs
+meets the latency bounds at 1, 2 and 3 lanes, and so does every directed run
+of the worst-case waits but two (run 043). Where label writes that hold a
+recirculated pass are forced onto a busy bank, lookups take one cycle over
+their bounds at 2 and 3 lanes (row F3), and where a pass surely loses to the
+other new lane, the bank of the pass behind it can stay unused for a cycle,
+and a one-pass lookup takes 12 cycles at every lane count (row J1). The
+derivation of the bounds is still not a proof: a late recirculated pass,
+idle cycles that admission does not charge and a case at egress are found by
+reasoning but reached by no run, and the stop after a stall does not see a
+low ``res_ready`` at the edge just before a transfer (*Sanglier-LFIB
+pipeline*, "Worst-case waits" and "Admission and credits"). One
+recirculation lane misses the throughput. These are listed as pending.
 
-``RECIRC_LANES`` is 2. Synthesis of the frozen RTL gives 36,959 cells at 2
-lanes (run 039; 36,663 at the fifth freeze, and 28,333 and 41,967 at 1 and
-3 lanes at the fourth, run 026).
-With one lane the context limits, set for one read per cycle, hold the
-workload under 1.5 descriptors per cycle, and a third lane
-meets every bound but adds no context reads to the two ports (*Sanglier-LFIB pipeline*, "Results by
-RECIRC_LANES"), so 2 is used. With scan, placement repair, the clock tree
-and port buffers, which the planned figure of about 50,000 includes, 2 lanes
-place at 48,162 cells and route at 54,454 (run 039).
+``RECIRC_LANES`` is 2. Synthesis of the frozen RTL gives 39,034 cells at 2
+lanes (run 042; 36,959 at the sixth freeze, and 28,333 and 41,967 at 1 and
+3 lanes at the fourth, run 026). With one lane, admission holds every pass
+that may still take the lane in one count, which keeps the lane's queue
+within a pass's slack but holds the workload at 0.673 descriptors per cycle
+(run 041), and a third lane meets every bound but adds no context reads to
+the two ports (*Sanglier-LFIB pipeline*, "Results by RECIRC_LANES"), so 2 is
+used. With scan, placement repair, the clock tree and port buffers, which
+the planned figure of about 50,000 includes, 2 lanes place at 50,594 cells
+and route at 58,900 (run 042).
 
 Memories
 --------
