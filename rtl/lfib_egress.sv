@@ -40,9 +40,11 @@ module lfib_egress
   result_t [CREDITS-1:0] pool;
   logic [CREDITS-1:0][LEFT_BITS-1:0] pool_left;
   logic [CREDITS-1:0][2:0] urgency_next;
-  logic ahead [CREDITS][CREDITS];
-  logic older [CREDITS][CREDITS];
-  logic older_next [CREDITS][CREDITS];
+  // Packed, so that every reading of the RTL maps these flip-flops as
+  // registers under one name each, never as a memory
+  logic [CREDITS-1:0][CREDITS-1:0] ahead;
+  logic [CREDITS-1:0][CREDITS-1:0] older;
+  logic [CREDITS-1:0][CREDITS-1:0] older_next;
   logic [CREDITS-1:0] pool_write;
   logic [CREDITS-1:0] choose_first;
   logic [CREDITS-1:0] choose_second;
