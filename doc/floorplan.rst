@@ -201,7 +201,7 @@ its east column 8.07 um. With the RTL of the sixth freeze (5,777.1 um\ :sup:`2` 
 039) the base core is 229.50 x 188.73 um and its free area 12,033.8
 um\ :sup:`2`, so the strip is (12,033.8 / 8) / 188.73 = 7.97 um, which the
 site grid makes 7.94 um, and the narrow core is 221.56 x 188.73 um. With the
-RTL of the seventh freeze (6,054.1 um\ :sup:`2` of cells, run 042) the base
+RTL of the seventh freeze (6,045.9 um\ :sup:`2` of cells, run 044) the base
 core is 229.50 x 191.43 um and its free area 12,658.6 um\ :sup:`2`, so the
 strip is (12,658.6 / 8) / 191.43 = 8.27 um, which the site grid makes 8.26
 um, and the narrow core is 221.24 x 191.43 um.

@@ -15,21 +15,22 @@ Outlines
 The block is delivered in two outlines of the same height. The base outline
 is used as long as the next-hop block keeps its present size. If the
 customer approves that block's growth, the chip takes the narrow outline,
-which gives up a full-height strip of 7.94 um off the east edge.
+which gives up a full-height strip of 8.26 um off the east edge.
 
 ========= ===================== ===================== ==================== ==============
 Outline   Die                   Core                  Utilization          Run, commit
 ========= ===================== ===================== ==================== ==============
-Base      231.66 x 190.89 um    229.50 x 188.73 um    48.01%               039, 3321bae
-Narrow    223.72 x 190.89 um    221.56 x 188.73 um    54.83%               039, 3321bae
+Base      231.66 x 193.59 um    229.50 x 191.43 um    47.79%               044, 0d80a33
+Narrow    223.40 x 193.59 um    221.24 x 191.43 um    54.61%               044, 0d80a33
 ========= ===================== ===================== ==================== ==============
 
 Every west and south pin has exactly the same layer and centre in both
 outlines. The east pins keep their heights, layers and order and move with
 the east edge. The macros may be placed differently in the two outlines, so
 the chip takes the abstract and GDS of the outline that it uses. On the RTL
-of the sixth freeze both outlines pass the sign-off command and every own
-check of their layouts (run 039).
+of the seventh freeze the base passes the sign-off command and every own
+check of its layout, and the narrow refit misses one path by 3.7 ps (run
+044).
 
 Pins
 ----
@@ -93,8 +94,10 @@ The block takes up to two descriptors per cycle, and its admission logic
 lowers ``prs_ready`` whenever the descriptors in flight could otherwise break
 a latency bound, so the rate depends on the traffic. The specification's
 workload, whose labels are even over the banks in every stack entry, gives
-1.542 to 1.582 descriptors per cycle on the RTL of the sixth freeze (run
-039; 1.540 to 1.615 at the fifth, run 032). Admission counts the bank of
+1.560 to 1.582 descriptors per cycle on the RTL of the seventh freeze (run
+044; 1.542 to 1.582 at the sixth, run 039). ``prs_ready`` also falls two
+edges after ``res_ready`` is low, so a stall of the next-hop block stops
+admission within three cycles. Admission counts the bank of
 stack entry 1 for every stack of two entries or more until the first lookup
 ends, because only that lookup tells whether the packet recirculates.
 Traffic whose stacks share one label in entry 1, such as one service label
@@ -164,13 +167,14 @@ both clocks run at 100 MHz, and chain 7 needs ``pclk`` pulsing as well.
 =============== ======= ============ ============================
 Chains          Clock   Flip-flops   ``scan_out`` against input
 =============== ======= ============ ============================
-0 to 6          clk     1,336 each   as shifted in
+0 to 5          clk     1,375 each   inverted
+6               clk     1,376        as shifted in
 7               pclk    88           as shifted in
 =============== ======= ============ ============================
 
 Every scan flip-flop drives the next one from its inverted output, so a chain
-of odd length would return its pattern inverted; all eight are even. The
-lengths are those of run 039 (commit 3321bae, the RTL of the sixth freeze), whose
+of odd length returns its pattern inverted, as chains 0 to 5 do. The
+lengths are those of run 044 (commit 0d80a33, the RTL of the seventh freeze), whose
 scan shift simulation moved every chain on both final netlists without a
 wrong bit. The narrow outline keeps the base's chains in
 the same order, so one set of patterns serves both outlines. The tester gets
@@ -210,7 +214,7 @@ no model, so it is timed flat on the netlist, the SPEF and ``lfib_shift.sdc``.
 Figures and estimates
 ---------------------
 
-The figures come from run 039 (commit 3321bae, the RTL of the sixth
+The figures come from run 044 (commit 0d80a33, the RTL of the seventh
 freeze), by the sign-off command and the own clock check. The clock table
 below gives the base. The ECO delays the clock of a few registers late on
 their data, ``prs_ready`` among them, within 40 ps of the mean arrival.
@@ -230,22 +234,22 @@ is the largest distance of one port register's arrival from that mean.
 ================================== ================== ================== ==========
 Figure                             SS                 FF                 Source
 ================================== ================== ================== ==========
-``clk`` insertion, port registers  362.6 ps           217.1 ps           sign-off
-``clk`` port skew, bar 44.45 ps    24.4 ps            17.6 ps            sign-off
-``clk`` at every register          370.0 to 416.0 ps  217.9 to 252.4 ps  own check
-``clk`` skew, every register       46.0 ps            34.5 ps            own check
-``clk`` at the macros              178.6 to 360.2 ps  107.2 to 214.5 ps  own check
-``pclk`` insertion, port registers 79.7 ps            45.3 ps            sign-off
-``pclk`` port skew                 6.5 ps             4.0 ps             sign-off
-Clock slew, tree pins, limit 60 ps 59.3 ps            49.6 ps            own check
+``clk`` insertion, port registers  358.7 ps           220.1 ps           sign-off
+``clk`` port skew, bar 44.45 ps    30.4 ps            23.9 ps            sign-off
+``clk`` at every register          355.4 to 414.0 ps  214.9 to 259.1 ps  own check
+``clk`` skew, every register       58.6 ps            44.2 ps            own check
+``clk`` at the macros              182.0 to 349.4 ps  109.9 to 208.6 ps  own check
+``pclk`` insertion, port registers 84.5 ps            49.0 ps            sign-off
+``pclk`` port skew                 1.0 ps             1.1 ps             sign-off
+Clock slew, tree pins, limit 60 ps 57.7 ps            49.7 ps            own check
 ================================== ================== ================== ==========
 
 ================================================= ======================= =======================
 Figure at TT, from sign-off                       Base                    Narrow
 ================================================= ======================= =======================
-Clock slew, register pins, bar 60 ps              28.8 ps                 28.8 ps
-Static drop, VDD                                  9.26 mV, 1.32%          9.76 mV, 1.39%
-Static drop, VSS                                  7.58 mV, 1.08%          7.66 mV, 1.09%
-Left for the chip's grid, 3% less the larger drop 11.7 mV, 1.68%          11.2 mV, 1.61%
-Power of the workload run                         86.0 mW, macros 75.9 mW 85.8 mW, macros 75.9 mW
+Clock slew, register pins, bar 60 ps              26.2 ps                 33.8 ps
+Static drop, VDD                                  8.30 mV, 1.19%          8.63 mV, 1.23%
+Static drop, VSS                                  7.73 mV, 1.10%          7.40 mV, 1.06%
+Left for the chip's grid, 3% less the larger drop 12.7 mV, 1.81%          12.4 mV, 1.77%
+Power of the workload run                         86.8 mW, macros 75.9 mW 86.4 mW, macros 75.9 mW
 ================================================= ======================= =======================

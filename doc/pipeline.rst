@@ -673,8 +673,7 @@ Results by ``RECIRC_LANES``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below come from the project testbench on the RTL of commit
-0ecfae6, the sixth freeze (run 039), except for the 1-lane column, which
-comes from the RTL with the count of lane passes. At 2 lanes they cover
+0d80a33, the seventh freeze (run 044). At 2 lanes they cover
 seeds 1 to 10 of the workload, latency and collisions runs (``make
 bench-seeds``). At 1 and 3 lanes the workload comes from seed 1 and the
 latency and collisions runs from seeds 1 to 10 (``make bench-lanes``). The
@@ -692,7 +691,7 @@ pass's retry pass on their bank.
 ======================================== =============== =============== ===============
 Run (bound)                              1 lane          2 lanes         3 lanes
 ======================================== =============== =============== ===============
-Workload, descriptors per cycle (1.5)    0.673           1.542 to 1.582  1.574
+Workload, descriptors per cycle (1.5)    0.673           1.560 to 1.582  1.574
 Workload, one pass (11)                  10              10 to 11        11
 Workload, per further pass (9)           6.00            7.00 to 8.00    7.00
 Latency, one pass (11)                   10 to 11        11              11

@@ -51,7 +51,7 @@ level. The outline joins them once the RTL is frozen.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen for the seventh time, at its state of commit 69240f6. The
+The RTL is frozen for the seventh time, at its state of commit 0d80a33. The
 first freeze, at commit fd491ee, ended because the project's own latency
 checks failed and the bank arbiter gave the usual conflict to the new pass;
 the change that followed (bank arbitration, admission and the context
@@ -81,12 +81,16 @@ backpressure, and with one recirculation lane two passes took 21 cycles
 under heavy recirculation (run 041). Egress now holds each place until its
 result is transferred and orders results that are due by the order in
 which they were written, admission stops after a stall, and with one lane
-it counts every pass that may still take the lane. The reasons and review
+it counts every pass that may still take the lane. The pair and write
+orders of egress are packed arrays, because the sign-off command's reading
+of the RTL mapped them as memories, named their flip-flops apart from
+synthesis and failed its RTL check on the first layouts (run 043). The
+reasons and review
 findings of the earlier changes stand in *Sanglier-LFIB design review*. A
 later RTL change needs a reason from a report, a review finding or a failing
 test, and its commit names that reason. The base outline that the frozen
 netlist gives at 48% is 2.70 um taller than at the sixth freeze, because
-synthesis gives more cell area, 6,054.1 um2 against 5,777.1 (run 042):
+synthesis gives more cell area, 6,045.9 um2 against 5,777.1 (run 044):
 
 ============ ==================== ==============
 Outline      Width x height       Area
@@ -98,7 +102,7 @@ Core         229.50 x 191.43 um   43,933.2 um2
 The core sits 1.08 um inside the die on every side. Every seed of the
 workload, latency, collisions, burst, stall and heavy recirculation runs
 meets the latency bounds at 1, 2 and 3 lanes, and so does every directed run
-of the worst-case waits but two (run 043). Where label writes that hold a
+of the worst-case waits but two (run 044). Where label writes that hold a
 recirculated pass are forced onto a busy bank, lookups take one cycle over
 their bounds at 2 and 3 lanes (row F3), and where a pass surely loses to the
 other new lane, the bank of the pass behind it can stay unused for a cycle,
@@ -110,16 +114,16 @@ low ``res_ready`` at the edge just before a transfer (*Sanglier-LFIB
 pipeline*, "Worst-case waits" and "Admission and credits"). One
 recirculation lane misses the throughput. These are listed as pending.
 
-``RECIRC_LANES`` is 2. Synthesis of the frozen RTL gives 39,034 cells at 2
-lanes (run 042; 36,959 at the sixth freeze, and 28,333 and 41,967 at 1 and
+``RECIRC_LANES`` is 2. Synthesis of the frozen RTL gives 38,875 cells at 2
+lanes (run 044; 36,959 at the sixth freeze, and 28,333 and 41,967 at 1 and
 3 lanes at the fourth, run 026). With one lane, admission holds every pass
 that may still take the lane in one count, which keeps the lane's queue
 within a pass's slack but holds the workload at 0.673 descriptors per cycle
 (run 041), and a third lane meets every bound but adds no context reads to
 the two ports (*Sanglier-LFIB pipeline*, "Results by RECIRC_LANES"), so 2 is
 used. With scan, placement repair, the clock tree and port buffers, which
-the planned figure of about 50,000 includes, 2 lanes place at 50,594 cells
-and route at 58,900 (run 042).
+the planned figure of about 50,000 includes, 2 lanes place at 50,160 cells
+and route at 57,264 (run 044).
 
 Memories
 --------

@@ -193,3 +193,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 042-seventh-freeze-layouts/narrow,36ebc2b,eco,-20.7,-116.2,7.1,0,0,8672.2,60935
 042-seventh-freeze-layouts/base,2c5a291,eco,1.1,0.0,5.3,0,0,8640.4,58900
 042-seventh-freeze-layouts/narrow,2c5a291,eco,4.2,0.0,10.1,0,0,8685.7,61332
+044-signoff-seventh-freeze/base,0d80a33,eco,4.3,0.0,5.2,0,0,8485.8,57264
+044-signoff-seventh-freeze/base,0d80a33,signoff,3.5,0.0,2.2,0,0,8485.8,57264
+044-signoff-seventh-freeze/narrow,0d80a33,eco,-3.3,-9.1,10.0,0,0,8620.4,60467
+044-signoff-seventh-freeze/narrow,0d80a33,signoff,-3.7,-3.7,6.8,0,0,8620.4,60467
