@@ -1,5 +1,5 @@
 042 Layouts of the seventh freeze and the ECO's last fixes
-=========================================================
+==========================================================
 
 ``make final THREADS=8``, then ``make final OUTLINE=narrow THREADS=8``, on
 the RTL of the seventh freeze (commit 36ebc2b for egress; the one-lane count

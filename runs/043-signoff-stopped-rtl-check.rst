@@ -1,5 +1,5 @@
 043 Sign-off of commit 2c5a291, stopped on the RTL check
-=======================================================
+========================================================
 
 ``make signoff THREADS=8 SIGNOFF_RECORD=--record`` on a clean clone of
 commit 2c5a291, whose build folder held the layouts of run 042 (the make
