@@ -620,6 +620,204 @@ proc branch_scan_enable {} {
   puts "eco: $pins scan enables of clock gates and pclk registers on $index branches"
 }
 
+# Clock gate enables far from their logic
+# A clock gate's enable is timed against the gate's own clock, which comes before the registers' (166 ps at
+# SS in the narrow refit). In run 044's narrow refit res_ready missed egress's skid clock gate enable by 3.7 ps:
+# the enable's OA21 and its inverter stood 65 um off by the other loads of the inverter and the drivers of the
+# OA21's other inputs, which have 93 ps and more in hand, and res_ready came to it through a chain of six
+# inverters that repair had laid up the column of egress's place decode; 350 um of wire for 126 um between
+# the port buffer and the gate. Eight rounds of repair, which keeps the logic, left it there.
+# When setup still fails after eco(rounds) rounds, up to eco(copy_rounds) more rounds first copy the logic gate
+# that drives each failing enable (through buffers and inverters alone) to the clock gate, with an inverter
+# copied behind it where those invert. Its other inputs have to have eco(copy_slack) ps in hand. The input on
+# the path takes the signal from the earliest net of equal polarity along its chain of buffers and inverters,
+# back to a port's buffer, through a new buffer beside that net's driver, so that the net's other loads see
+# one more pin and no more wire (a buffer halfway to the clock gate added 8 fF to res_ready's port buffer, and
+# its path into egress's count of results in flight lost 6 ps). The buffers and inverters that then drive
+# nothing are taken out. Sign-off's frozen logic allows such copies, buffers and inverter pairs.
+set eco(copy_rounds) 1
+set eco(copy_slack) 50.0
+set eco(copy_buffer) BUFx2_ASAP7_75t_SL
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc repeater {inst} {
+  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+proc input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc copy_enable_gates {} {
+  set db [ord::get_db]
+  set copies 0
+  foreach end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+    if {[$end slack] >= 0} {
+      break
+    }
+    set endpoint [$end endpoint]
+    if {[get_property $endpoint is_port]} {
+      continue
+    }
+    set gate [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
+    set enable [$gate findITerm ENA]
+    if {![string match ICG* [[$gate getMaster] getName]] || [get_full_name $endpoint] ne "[$gate getName]/ENA"} {
+      continue
+    }
+    # Back from the enable through buffers and inverters to the logic gate
+    set net [$enable getNet]
+    set inverted 0
+    set inverter {}
+    set logic {}
+    while {1} {
+      set driver [driver_iterm $net]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {![repeater $inst]} {
+        set logic $inst
+        break
+      }
+      if {[string match INV* [[$inst getMaster] getName]]} {
+        set inverted [expr {!$inverted}]
+        if {$inverter eq {}} {
+          set inverter [$inst getMaster]
+        }
+      }
+      set net [[input_iterm $inst] getNet]
+    }
+    if {$logic eq {} || [$logic isDoNotTouch] || [regexp {^(SDF|DFF|DHL|DLL|ICG|TIE)} [[$logic getMaster] getName]]} {
+      continue
+    }
+    # The logic gate's input on the path, and time in hand on the others
+    set path_pins [lmap pin [[$end path] pins] {get_full_name $pin}]
+    set on_path NULL
+    set others_ok 1
+    foreach iterm [$logic getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set name [$logic getName]/[[$iterm getMTerm] getName]
+      if {$name in $path_pins} {
+        set on_path $iterm
+        continue
+      }
+      set slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
+      if {[string is double -strict $slack] && $slack < $::eco(copy_slack)} {
+        set others_ok 0
+      }
+    }
+    if {$on_path eq "NULL" || !$others_ok} {
+      puts "eco: [$logic getName] ahead of [$gate getName] left, its other inputs short of $::eco(copy_slack) ps"
+      continue
+    }
+    # The earliest net of the same polarity along the input's chain, stopping at a port's buffer
+    set source [$on_path getNet]
+    set net $source
+    set polarity 0
+    while {1} {
+      set driver [driver_iterm $net]
+      if {$driver eq "NULL" || ![repeater [$driver getInst]] || [[$driver getInst] isDoNotTouch]} {
+        break
+      }
+      set input_net [[input_iterm [$driver getInst]] getNet]
+      if {$input_net eq "NULL" || [llength [$input_net getBTerms]]} {
+        break
+      }
+      if {[string match INV* [[[$driver getInst] getMaster] getName]]} {
+        set polarity [expr {!$polarity}]
+      }
+      set net $input_net
+      if {!$polarity} {
+        set source $net
+      }
+    }
+
+    # The copies by the clock gate
+    lassign [$gate getLocation] gate_x gate_y
+    set units [$::block getDbUnitsPerMicron]
+    set copy [odb::dbInst_create $::block [$logic getMaster] enable_copy_$copies]
+    foreach iterm [$logic getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && $iterm ne $on_path} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set input [$copy findITerm [[$on_path getMTerm] getName]]
+    if {$source eq [$on_path getNet]} {
+      $input connect $source
+    } else {
+      set feed [odb::dbNet_create $::block enable_feed_$copies]
+      set buffer [odb::dbInst_create $::block [$db findMaster $::eco(copy_buffer)] enable_feed_buffer_$copies]
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $feed
+      $input connect $feed
+      lassign [[[driver_iterm $source] getInst] getLocation] source_x source_y
+      $buffer setLocation $source_x $source_y
+      $buffer setPlacementStatus PLACED
+    }
+    set out [odb::dbNet_create $::block enable_copy_$copies]
+    [output_iterm $copy] connect $out
+    $copy setLocation [expr {$gate_x - 3 * $units}] $gate_y
+    $copy setPlacementStatus PLACED
+    if {$inverted} {
+      set flip [odb::dbInst_create $::block $inverter enable_copy_inverter_$copies]
+      [input_iterm $flip] connect $out
+      set out [odb::dbNet_create $::block enable_copy_out_$copies]
+      [output_iterm $flip] connect $out
+      $flip setLocation [expr {$gate_x - 1 * $units}] $gate_y
+      $flip setPlacementStatus PLACED
+    }
+    set old [$enable getNet]
+    $enable disconnect
+    $enable connect $out
+
+    # Buffers and inverters left without loads
+    set removed 0
+    while {[llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
+      set driver [driver_iterm $old]
+      if {$driver eq "NULL" || ![repeater [$driver getInst]]} {
+        break
+      }
+      set inst [$driver getInst]
+      set next [[input_iterm $inst] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $old
+      incr removed
+      set old $next
+    }
+    puts [format "eco: %s copied to %s by %s%s, its input %s fed from %s, %d buffers and inverters taken out" \
+      [$logic getName] [$copy getName] [$gate getName] [expr {$inverted ? " with an inverter" : ""}] \
+      [[$on_path getMTerm] getName] [$source getName] $removed]
+    incr copies
+  }
+  puts "eco: $copies gates ahead of failing clock gate enables copied"
+  return $copies
+}
+
 # Rounds
 # The first round works on the parasitics extracted after routing. The new wires of one round can break
 # limits again where they detour, so each later round extracts what the one before routed, until a round
@@ -627,8 +825,8 @@ proc branch_scan_enable {} {
 read_spef $build/route.spef
 file delete $build/eco_drc.rpt
 set violations [drc_markers $build/route_drc.rpt]
-for {set round 1} {$round <= $eco(rounds)} {incr round} {
-  set rounds $round
+set rounds 0
+for {set round 1} {$round <= $eco(rounds) + $eco(copy_rounds)} {incr round} {
   if {$round > 1} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$route(extract_options)
     write_spef $build/eco.spef
@@ -642,6 +840,11 @@ for {set round 1} {$round <= $eco(rounds)} {incr round} {
     read_sdc $file
   }
   set_propagated_clock [all_clocks]
+  # Rounds past eco(rounds) are taken only while setup fails, and copy gates ahead of failing enables first.
+  if {$round > $eco(rounds) && [[lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0] slack] >= 0} {
+    break
+  }
+  set rounds $round
   puts "eco: round $round starts at [slack_summary max ss]"
 
   # Cells and connections as routed
@@ -657,6 +860,9 @@ for {set round 1} {$round <= $eco(rounds)} {incr round} {
   # Repair
   remove_fillers
   global_route -start_incremental -congestion_report_file $build/eco_congestion.rpt
+  if {$round > $eco(rounds)} {
+    copy_enable_gates
+  }
   unbuffer_macro_clocks
   if {[upsize_clock_drivers]} {
     # Port budgets count from the tree's mean arrival, which larger drivers move.
