@@ -634,7 +634,8 @@ proc branch_scan_enable {} {
 # back to a port's buffer, through a new buffer beside that net's driver, so that the net's other loads see
 # one more pin and no more wire (a buffer halfway to the clock gate added 8 fF to res_ready's port buffer, and
 # its path into egress's count of results in flight lost 6 ps). The buffers and inverters that then drive
-# nothing are taken out. Sign-off's frozen logic allows such copies, buffers and inverter pairs.
+# nothing are taken out. Sign-off's frozen logic allows such copies, buffers and inverter pairs. Cells and
+# nets get names apart: sign-off's netlist reader refuses a cell named as a net (run 045).
 set eco(copy_rounds) 1
 set eco(copy_slack) 50.0
 set eco(copy_buffer) BUFx2_ASAP7_75t_SL
@@ -779,7 +780,7 @@ proc copy_enable_gates {} {
       $buffer setLocation $source_x $source_y
       $buffer setPlacementStatus PLACED
     }
-    set out [odb::dbNet_create $::block enable_copy_$copies]
+    set out [odb::dbNet_create $::block enable_copy_net_$copies]
     [output_iterm $copy] connect $out
     $copy setLocation [expr {$gate_x - 3 * $units}] $gate_y
     $copy setPlacementStatus PLACED
