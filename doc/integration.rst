@@ -20,17 +20,16 @@ which gives up a full-height strip of 8.26 um off the east edge.
 ========= ===================== ===================== ==================== ==============
 Outline   Die                   Core                  Utilization          Run, commit
 ========= ===================== ===================== ==================== ==============
-Base      231.66 x 193.59 um    229.50 x 191.43 um    47.79%               044, 0d80a33
-Narrow    223.40 x 193.59 um    221.24 x 191.43 um    54.61%               044, 0d80a33
+Base      231.66 x 193.59 um    229.50 x 191.43 um    47.79%               045, 8f48311
+Narrow    223.40 x 193.59 um    221.24 x 191.43 um    54.61%               046, b7da033
 ========= ===================== ===================== ==================== ==============
 
 Every west and south pin has exactly the same layer and centre in both
 outlines. The east pins keep their heights, layers and order and move with
 the east edge. The macros may be placed differently in the two outlines, so
 the chip takes the abstract and GDS of the outline that it uses. On the RTL
-of the seventh freeze the base passes the sign-off command and every own
-check of its layout, and the narrow refit misses one path by 3.7 ps (run
-044).
+of the seventh freeze both outlines pass the sign-off command and every own
+check of their layouts (runs 045 and 046).
 
 Pins
 ----

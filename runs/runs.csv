@@ -197,3 +197,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 044-signoff-seventh-freeze/base,0d80a33,signoff,3.5,0.0,2.2,0,0,8485.8,57264
 044-signoff-seventh-freeze/narrow,0d80a33,eco,-3.3,-9.1,10.0,0,0,8620.4,60467
 044-signoff-seventh-freeze/narrow,0d80a33,signoff,-3.7,-3.7,6.8,0,0,8620.4,60467
+045-signoff-narrow-enable-copy/base,41e0235,signoff,3.5,0.0,2.2,0,0,8485.8,57264
+045-signoff-narrow-enable-copy/narrow,41e0235,eco,-3.4,-7.7,9.9,0,0,8620.5,60470
+046-narrow-signoff-enable-copy/narrow,b7da033,eco,-3.4,-7.7,9.9,0,0,8620.5,60470
+046-narrow-signoff-enable-copy/narrow,b7da033,signoff,0.9,0.0,6.6,0,0,8620.5,60470

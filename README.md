@@ -19,14 +19,15 @@ edge, the small tables in the west column, the lanes in the logic band below
 and the east column beside bank 7.*
 
 **State: not signed off.** On the RTL of the seventh freeze (commit
-0d80a33) the sign-off command passes on the base outline and fails on
-the narrow refit on one path, `res_ready` into the enable of egress's skid
-clock gate, 3.7 ps short at SS (run 044). Every own check of both layouts
-passes. `make signoff` was not run as one target on this commit: the two
-outlines' sign-off runs and their own checks ran side by side on one clean
-clone, and the bench steps in other clones of the same commit (run 044).
-Besides the narrow path, the project's own bench checks
-fail on the items that stand in `signoff/pending` (see "Open items"):
+0d80a33) the sign-off command passes on both outlines: the base in `make
+signoff` run as one target on a clean clone of commit 8f48311 (run 045),
+and the narrow refit on commit b7da033 (run 046), whose layout ECO copies
+the OA21 ahead of egress's skid clock gate enable to the gate and feeds it
+from `res_ready`'s port buffer. In run 045 the narrow sign-off could not
+read its netlist (cell and net of one name); run 046 signed off the
+renamed layout with the same settings. Every own check of both layouts
+passes. The project's own bench checks fail on the items that stand in
+`signoff/pending` (see "Open items"):
 
 - a directed run of the worst-case waits misses the first-pass bound at 1,
   2 and 3 lanes: a new lane's pass surely loses to the other new lane's
@@ -81,18 +82,17 @@ Targets and results
 
 Figures name the commit and the run that made them. Runs are recorded in
 `runs/` (table `runs/runs.csv`, sign-off figures in `runs/signoff.csv`);
-"CI" is `make ci` on a clean clone. Run 044 is the sign-off of commit
-0d80a33 on one clean clone: the sign-off command in full on each outline
-with `--record`, side by side, then the own checks of each final layout, on
-the layouts that the layout flow builds from that commit (run 042 describes
-the ECO that closes them), and the bench steps of `make signoff` in other
-clones of that commit.
+"CI" is `make ci` on a clean clone. Run 045 is `make signoff` of commit
+8f48311 (41e0235 from the narrow sign-off on) as one target on a clean
+clone; its base layout and figures equal run 044's, on the same RTL. Run
+046 is the narrow refit's sign-off and own checks on commit b7da033.
+Figures marked run 044 come from that run on the same RTL and layouts.
 
-| Target | Specification | Base outline (run 044) | Narrow outline (run 044) |
+| Target | Specification | Base outline (runs 044, 045) | Narrow outline (run 046; 044 where marked) |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 27 passed, 7 not applicable (record written) | **SIGNOFF FAIL**, 27 passed, failed: slack (frozen: ports, pin order and logic pass), 6 not applicable (record written); the row was listed in `signoff/pending` after the run |
-| Setup, SS 0.63 V 100 C, 5% OCV, `func` | 0 ps or better | +3.5 ps (TT +72.5, FF +107.3); `shift` +4.76 ns | **-3.7 ps** on one path, `res_ready` into egress's skid clock gate (TT +73.8, FF +113.0); `shift` +4.75 ns |
-| Hold, FF and SS, both modes | 0 ps or better | +2.2 ps at FF, +7.2 ps at SS | +6.8 ps at FF, +18.1 ps at SS |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 27 passed, 7 not applicable (record written) | SIGNOFF PASS, 28 passed (frozen: ports, pin order and logic pass), 6 not applicable (record written) |
+| Setup, SS 0.63 V 100 C, 5% OCV, `func` | 0 ps or better | +3.5 ps (TT +72.5, FF +107.3); `shift` +4.76 ns | +0.9 ps, `res_ready` into egress's output clock gate enable (TT +72.6, FF +112.6); `shift` +4.75 ns |
+| Hold, FF and SS, both modes | 0 ps or better | +2.2 ps at FF, +7.2 ps at SS | +6.6 ps at FF, +15.6 ps at SS |
 | Starting utilization | 48% base, 55% narrow | 47.79% (own check) | 54.61% (own check: the synthesized netlist over the narrow free area) |
 | Outline, die and core | a rectangle a little wider than tall | die 231.66 x 193.59 um (44,847.1 um2), core 229.50 x 191.43 um (43,933.2 um2) | die 223.40 x 193.59 um, core 221.24 x 191.43 um (strip 8.26 um) |
 | West and south pins | identical in both outlines | 293 west, 108 south | identical to the base's (own refit check, 0 faults over 588 pins; east pins in the same order) |
@@ -104,7 +104,7 @@ clones of that commit.
 | Four-state reset run | no control output unknown after reset | passes on the RTL and the final netlist | passes on the final netlist |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin table | 12 views, own agreement check passes | 12 views, own check passes, west and south rows equal the base's |
 | Power, workload at TT | none stated | 86.8 mW (macros 75.9 mW) | 86.4 mW |
-| Cells at `RECIRC_LANES` 2 | about 50,000 | 38,875 after synthesis; 50,160 placed; 57,264 routed (8,485.8 um2) | 60,467 routed (8,620.4 um2), from the base's final netlist without its buffers |
+| Cells at `RECIRC_LANES` 2 | about 50,000 | 38,875 after synthesis; 50,160 placed; 57,264 routed (8,485.8 um2) | 60,470 routed (8,620.5 um2), from the base's final netlist without its buffers |
 | Throughput, workload | at least 1.5 descriptors per cycle | 1.574 (sign-off bench); 1.560 to 1.582 over seeds 1 to 10 (`make bench-seeds`, run 044) | same RTL |
 | Latency, workload, latency, collisions and burst runs at 2 lanes | 11 cycles, 9 per further pass | 11 and 9 (9.00) on seeds 1 to 10 of workload, latency and collisions (`make bench-seeds`), and 18 cycles for two passes in the burst run on seeds 1 to 3 (run 044) | same RTL |
 | Latency after `res_ready` stalls, places and order under backpressure | 11 cycles, 9 per further pass, from transfer to result with `res_ready` at 1; at most 24 in flight; no result held back without limit | 0 results over their bound after stalls of 1 to 8 edges and 150 random stalls (one pass 10 cycles at most), at most 20 in flight and STATUS equal after 100 cycles of stall, and at most 12 results passing a waiting one (bound 28), at 1, 2 and 3 lanes on seeds 1 to 3 (`make bench-stalls`, run 044); all three runs fail on the sixth freeze (run 041) | same RTL |
@@ -121,14 +121,11 @@ clones of that commit.
 Open items
 ----------
 
-- The narrow refit misses setup on one path at SS, `res_ready` into the
-  enable of egress's skid clock gate, by 3.7 ps (run 044; -3.3 ps on the
-  layout flow's wires, where the return mux into `prs_ready` and a retry
-  register into the crossbar missed too). `res_ready` now also returns
-  egress places to the free list, which gave its net 24 more loads, and the
-  refit's repair built a chain of inverters along it. The base meets the
-  same path. A new narrow layout is needed; it is listed in
-  `signoff/pending`.
+- Thin margins: the narrow refit meets setup by 0.9 ps at SS (`res_ready`
+  into egress's output clock gate enable) and its clock slew is 59.8 ps of
+  60; the base meets hold by 2.2 ps at FF (runs 045 and 046). The layout
+  flow's own extraction reads the narrow refit 3.4 ps short on three ends
+  that sign-off reads as met.
 - Latency miss found by the design review of the sixth freeze's admission
   change (review row J1, runs 038 and 044). A new lane's pass that surely
   loses to the other new lane's retry pass is sent again in the next cycle,
@@ -176,9 +173,9 @@ Open items
   three quarters of the stacks on one bank (run 023), about one per cycle
   with all of them by reasoning (not run)
   (*Sanglier-LFIB integration notes*, "Throughput").
-- Margins at sign-off are thin (run 044): setup +3.5 ps and hold +2.2 ps at
-  FF on the base. Each RTL change moves both layouts by 10 to 30 ps, and the
-  ECO's last rounds by up to 10 ps between trials (run 042).
+- Each RTL change moves both layouts by 10 to 30 ps, and the ECO's last
+  rounds by up to 10 ps between trials (run 042), against the thin margins
+  above (base setup +3.5 ps, run 045).
 - Coverage of the sign-off bench misses two branches (run 044): the
   arbiter's same-cycle count for admission when a forced table access takes
   a bank that a pass surely asks for, which the directed run `forced_write`
@@ -186,9 +183,12 @@ Open items
   fresh pass that stays behind a retry pass that surely loses, which no run
   is seen to need (run 038). The sign-off bench already holds its limit of
   twelve runs.
-- `make signoff` did not run as one target on the final RTL: its steps ran
-  side by side on one clean clone (run 044), after the target on commit
-  2c5a291 was stopped at the RTL check (run 043).
+- `make signoff` ran as one target on commit 8f48311 (run 045) and ended
+  with 3 failed: the narrow sign-off, whose netlist reader refused a cell
+  and a net of one name, and the listed `bench-lanes` and `bench-waits`.
+  The narrow refit was signed off on commit b7da033 with its own checks
+  (run 046) on a build that took run 045's layouts, not in a second whole
+  `make signoff`.
 - The RTL's assertions fire at time 0 under simulator seeds 2 and 3, before
   the core reset has reached them; the make targets use seed 7
   (*Sanglier-LFIB testbench*, "Known misses").
