@@ -201,3 +201,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 045-signoff-narrow-enable-copy/narrow,41e0235,eco,-3.4,-7.7,9.9,0,0,8620.5,60470
 046-narrow-signoff-enable-copy/narrow,b7da033,eco,-3.4,-7.7,9.9,0,0,8620.5,60470
 046-narrow-signoff-enable-copy/narrow,b7da033,signoff,0.9,0.0,6.6,0,0,8620.5,60470
+047-waits-trial/synth-registered,0d80a33+patch,synth,,,,,,6274.9,41013

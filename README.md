@@ -136,6 +136,12 @@ Open items
   pass or a forced bank. A charge for this loss too met the run but made
   `collisions` miss at one lane and no longer reach its case of second
   passes due first at two (run 038).
+- A trial for `lane_yield_other` (run 047, patch not applied) charges the
+  lost cycle behind a sure loss to the other new lane unless the pass on its
+  way to that bank is due after the next cycle: the run meets 10 cycles at
+  1, 2 and 3 lanes and the 2-lane workload stays at 1.556 to 1.595, but its
+  synthesis gives 41,013 cells and -139.2 ps before repair, it is not
+  reviewed or laid out, and `forced_write` still misses.
 - Latency miss under forced label writes (review row F3, runs 036 and 044).
   A label write that holds a recirculated retry pass takes its bank ahead of
   every pass; with one-bank traffic on that bank, a pass that had no cycle
