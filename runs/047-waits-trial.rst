@@ -1,5 +1,5 @@
 047 Trial: the lost cycle behind a loss to the other new lane, and forced label writes
-=====================================================================================
+======================================================================================
 
 ``make bench-waits`` misses two bounds on the RTL of the seventh freeze,
 commit 0d80a33: ``lane_yield_other`` (review row J1) and ``forced_write``
