@@ -222,8 +222,8 @@ checks, the layout flow through global placement with its floorplan and
 scan checks, the equivalence check of the placed netlist against the RTL, the
 sign-off command's early constraint and tap check on the placed design, and
 the project's own checks of utilization and Vt mix with their bad cases. It
-ends with a line `N passed, M failed`; on a clean clone it took 13.3 minutes
-(commit 3033195, 7 passed, 0 failed).
+ends with a line `N passed, M failed`; on a clean clone it took 11.5 minutes
+(commit da66c1d, 7 passed, 0 failed).
 
 Sign-off, outside CI:
 
