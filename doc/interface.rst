@@ -344,5 +344,6 @@ Both                      Each as above. A table write is performed before its
 
 Minimum reset lengths: ``rst_n`` must be held low for at least 4 ``clk``
 cycles, and ``presetn`` for at least 4 ``pclk`` cycles. After ``rst_n`` rises,
-``prs_ready`` rises within 8 ``clk`` cycles. After ``presetn`` rises, an APB
+``prs_ready`` rises within 8 ``clk`` cycles of the later of ``rst_n`` rising
+and the last ``clk`` edge where ``res_ready`` is 0. After ``presetn`` rises, an APB
 transfer may start in the next ``pclk`` cycle; it completes normally.

@@ -766,8 +766,8 @@ Resets
 
 A core reset clears every valid bit, count, pointer and the egress free list,
 and holds ``prs_ready`` and ``res_valid`` low; wide data registers are not
-reset. ``prs_ready`` rises at the first edge after the synchronized reset
-ends, which is the third ``clk`` edge after ``rst_n`` rises (the fourth when
-the synchronizer's first stage misses). The table access port is not served
+reset. ``prs_ready`` rises at the second edge after the synchronized reset
+ends, the fourth ``clk`` edge after ``rst_n`` rises (the fifth when the
+synchronizer's first stage misses), where ``res_ready`` is 1. The table access port is not served
 during a core reset; an access issued before the reset and not done is issued
 again afterwards.
