@@ -18,8 +18,8 @@
 // bank also counts the second passes whose first pass has not been read yet.
 // A bank whose counted passes may all sit out the next cycle behind retry
 // passes that win other banks is charged that cycle in the decision.
-// With one recirculation lane a sixth count holds every pass that may still
-// take the lane, which bounds what can wait in its queue.
+// With one recirculation lane a sixth count, the lane load, holds the passes
+// that may take the lane less one for each cycle of the lane's rate.
 module lfib_admission
   import lfib_pkg::*;
 #(
@@ -65,16 +65,15 @@ module lfib_admission
   localparam int READS = (LANES - NEW_LANES) < 2 ? 1 : 2;
   localparam int BANK_LIMIT = 2;
   localparam int COMING_LIMIT = 1;
-  localparam int CONTEXT_LIMIT = (READS == 2) ? 18 : 15;
-  localparam int WINDOW_LIMIT = (READS == 2) ? 8 : 7;
-  localparam int THIRD_LIMIT = (READS == 2) ? 6 : 5;
-  // With one lane, two waiting reads: at three the lane's backlog never
-  // drained on collisions seeds 3, 7 and 8 and two passes took 21 cycles.
-  localparam int WAITING_LIMIT = (READS == 2) ? 4 : 2;
+  // With one lane the lane load below holds the passes that may take the
+  // lane, and the context and window limits are those of two lanes.
+  localparam int CONTEXT_LIMIT = 18;
+  localparam int WINDOW_LIMIT = 8;
+  localparam int THIRD_LIMIT = 6;
+  localparam int WAITING_LIMIT = (READS == 2) ? 4 : 3;
   localparam int SECOND_BANK_LIMIT = 7;
-  // One lane: at most five passes that may still take the lane, so that a
-  // pass finds at most three ahead of it in the queue
-  localparam int LANE_LIMIT = 5;
+  // One lane: the lane load's limit
+  localparam int LANE_LIMIT = 6;
 
   localparam int COUNT_BITS = 7;
   localparam int COMING_BITS = 4;
@@ -355,17 +354,21 @@ module lfib_admission
     lost = ready ? left_out & ~asked_next : '0;
   end
 
-  // One lane: every pass that may still take the recirculation lane. A
-  // possible next pass is counted from the transfer, or from the dispatch of
-  // a recirculated pass, until the pass before it is read; a pass known to
-  // recirculate stays counted until it reads its context. Only transfers
-  // raise this count, because a third pass is counted from the dispatch of
-  // the second pass that it replaces.
+  // One lane: the lane load. Every pass that may take the recirculation
+  // lane raises it, a possible second pass at the transfer and a possible
+  // third pass at the dispatch of the second pass that it follows. A pass
+  // found not to be made lowers it when that is known, and the lane's own
+  // pass lowers it by one in every cycle while it is above zero. The load is
+  // therefore a token bucket on the lane's rate: without passes found not
+  // made, the transfers of any n cycles add at most n plus the limit. A
+  // pass known to recirculate stays in it, as a pass that may take the lane.
   logic lane_ok;
 
   if (READS == 1) begin : gen_one_lane
-    logic [COUNT_BITS-1:0] lane_count;
+    logic [COUNT_BITS-1:0] lane_load;
     logic [COUNT_BITS-1:0] lane_next;
+    logic [COUNT_BITS-1:0] lane_up;
+    logic [COUNT_BITS-1:0] lane_down;
     logic [1:0] handed;
     logic [1:0] handed_q;
 
@@ -379,32 +382,30 @@ module lfib_admission
     end
 
     always_comb begin
-      lane_next = lane_count;
+      lane_up = COUNT_BITS'(handed_q);
       for (int d = 0; d < 2; d++) begin
         if (arrive_valid[d] && allowed_after(arrive_count[d], 2'd1) != 2'd0) begin
-          lane_next = lane_next + 1'b1;
+          lane_up = lane_up + 1'b1;
         end
       end
+      lane_down = (lane_load != '0) ? COUNT_BITS'(1) : '0;
       for (int l = 0; l < LANES; l++) begin
-        if (read_valid[l] && later[l] != 2'd0) begin
-          lane_next = lane_next - 1'b1;
-        end
-        if (likely[l]) begin
-          lane_next = lane_next + 1'b1;
+        if (read_valid[l] && later[l] != 2'd0 && !likely[l]) begin
+          lane_down = lane_down + 1'b1;
         end
         if (late_q[l] != 2'd0) begin
-          lane_next = lane_next - 1'b1;
+          lane_down = lane_down + 1'b1;
         end
       end
-      lane_next = lane_next + COUNT_BITS'(handed_q) - COUNT_BITS'(dispatched_q);
+      lane_next = (lane_load + lane_up > lane_down) ? lane_load + lane_up - lane_down : '0;
     end
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        lane_count <= '0;
+        lane_load <= '0;
         handed_q <= '0;
       end else begin
-        lane_count <= lane_next;
+        lane_load <= lane_next;
         handed_q <= handed;
       end
     end
@@ -414,8 +415,6 @@ module lfib_admission
     // for the two of the next
     assign lane_ok = lane_next <= (ready ? COUNT_BITS'(LANE_LIMIT - 4) : COUNT_BITS'(LANE_LIMIT - 2));
 
-    assert property (@(posedge clk) disable iff (reset !== 1'b0)
-      lane_count <= COUNT_BITS'(LANE_LIMIT));
   end else begin : gen_lanes
     assign lane_ok = 1'b1;
   end

@@ -90,6 +90,7 @@ package lfib_tb_pkg;
   localparam int GEN_POP_SPREAD = 14;
   localparam int GEN_SECOND_30 = 15;
   localparam int GEN_HEAVY_RECIRC = 16;
+  localparam int GEN_FINAL_FLOOD = 17;
 
   function automatic int main_context(int k);
     return (k < 8) ? CONTEXTS_A[k % 4] : CONTEXTS_B[k % 4];
@@ -231,12 +232,14 @@ package lfib_tb_pkg;
     int heavy_context_percent;
     int heavy_third_percent;
     int heavy_banks[$];
+    int shared_label;
 
     function new(int unsigned seed);
       state = (seed == 0) ? 32'h2545f491 : seed;
       hot_bank = 0;
       heavy_context_percent = 100;
       heavy_third_percent = 50;
+      shared_label = -1;
     endfunction
 
     // Random numbers
@@ -336,6 +339,26 @@ package lfib_tb_pkg;
       for (int e = passes; e < 4; e++) begin
         if (e < descriptor.count) descriptor.lse[e][31:12] = 20'(word());
       end
+      // With a shared label set, every one-pass stack of two entries or more carries it in entry 1
+      if (shared_label >= 0 && passes == 1 && descriptor.count >= 2) descriptor.lse[1][31:12] = 20'(shared_label);
+      return descriptor;
+    endfunction
+
+    // Descriptors that end in pass 1 without a later pass: a label count of 5 to 7, TTL 0 or 1, a label out of
+    // range or a disabled interface, each with stack entry 1 on the hot bank
+    function descriptor_t final_flood();
+      descriptor_t descriptor;
+      int label1;
+      label1 = hot_bank + 8 * below(4096);
+      case (below(4))
+        0: begin
+          descriptor = build(IFACE_MAIN, 2, MAIN_ACTION + below(48), label1);
+          descriptor.count = 3'(5 + below(3));
+        end
+        1: descriptor = build(IFACE_MAIN, count_at_least(2), MAIN_ACTION + below(48), label1, 0, below(2));
+        2: descriptor = build(IFACE_MAIN, count_at_least(2), 4096 + below(1 << 19), label1);
+        default: descriptor = build(IFACE_DISABLED, count_at_least(2), below(4096), label1);
+      endcase
       return descriptor;
     endfunction
 
@@ -455,6 +478,7 @@ package lfib_tb_pkg;
           return build(IFACE_MAIN, 1, MAIN_ACTION + hot_bank + 8 * below(6));
         end
         GEN_HEAVY_RECIRC: return heavy_recirc();
+        GEN_FINAL_FLOOD: return final_flood();
         GEN_LATE_SECOND: begin
           if (below(5) < 3) return build(IFACE_MAIN, 2, MAIN_CONTEXT + below(16), INNER_ACTION + hot_bank + 8 * below(2));
           return build(IFACE_MAIN, 1, MAIN_ACTION + hot_bank + 8 * below(6));
@@ -1581,6 +1605,58 @@ module lfib_tb;
     if (rate < 1.5) fail($sformatf("throughput %0.3f descriptors per cycle, under 1.5", rate));
     check_counters("after the workload");
     check_idle_status("after the workload");
+  endtask
+
+  // The workload's rate with both lanes offered in every cycle and an APB read of STATUS or ECC_FIXED about
+  // every 500 cycles, over a start and a measured window; fails under the specification's 1.5
+  task automatic measure_workload(string figure, int start, int measured);
+    real rate;
+    bit reading;
+    window_results = 0;
+    window_start = cycle + start;
+    window_end = window_start + measured;
+    generator = GEN_WORKLOAD;
+    reading = 1;
+    fork
+      while (reading) begin
+        logic [31:0] data;
+        repeat (400 + stim.below(200)) @(posedge clk);
+        if (reading) apb_read(stim.below(2) ? ADDR_STATUS : ADDR_ECC_FIXED, data);
+      end
+      begin
+        wait (cycle >= window_end);
+        reading = 0;
+      end
+    join
+    generator = GEN_NONE;
+    wait_idle();
+    rate = real'(window_results) / real'(window_end - window_start);
+    $display("FIGURE %s %0.3f", figure, rate);
+    if (rate < 1.5) fail($sformatf("%s: throughput %0.3f descriptors per cycle, under 1.5", figure, rate));
+  endtask
+
+  // The workload in which entry 1 of every one-pass stack of two entries or more holds one shared label, so that
+  // every second pass that such a stack allows but does not make falls on one bank
+  task automatic test_shared_entry1();
+    program_standard_tables();
+    stim.shared_label = INNER_ACTION + 8 * stim.below(2) + stim.below(8);
+    $display("shared label %0d in entry 1, bank %0d", stim.shared_label, stim.shared_label % 8);
+    measure_workload("shared_entry1_per_cycle", 500, 12000);
+    check_counters("after the shared entry 1 workload");
+    check_idle_status("after the shared entry 1 workload");
+  endtask
+
+  // 4,000 cycles of descriptors that end in pass 1 with stack entry 1 on one bank, then the workload
+  task automatic test_final_flood();
+    program_standard_tables();
+    write_space(IFACE_DISABLED, 0, 0, 'h13);
+    stim.hot_bank = stim.below(8);
+    $display("flood with entry 1 on bank %0d", stim.hot_bank);
+    generator = GEN_FINAL_FLOOD;
+    repeat (4000) @(posedge clk);
+    measure_workload("after_flood_per_cycle", 500, 12000);
+    check_counters("after the flood and the workload");
+    check_idle_status("after the flood and the workload");
   endtask
 
   //--------------------------------------------------------------------------
@@ -4298,6 +4374,8 @@ module lfib_tb;
         test_stall_order();
       end
       "heavy_recirc": test_heavy_recirc();
+      "shared_entry1": test_shared_entry1();
+      "final_flood": test_final_flood();
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "both_resets": test_both_resets();
