@@ -108,10 +108,11 @@ if [ -n "$$failed" ]; then echo "failed at RECIRC_LANES =$$failed"; exit 1; fi
 endef
 
 # Workload and contention runs with the lane parameter set here, on a copy of the top: the workload on
-# seed 1, latency and collisions on seeds 1 to 10 (one lane missed collisions on seeds 3, 7 and 8 alone)
-# and the burst on seeds 1 to 3
+# seed 1, the workload with one shared label in entry 1 of the one-pass stacks and the workload after a flood
+# of descriptors that end in pass 1, latency and collisions on seeds 1 to 10 (one lane missed collisions on
+# seeds 3, 7 and 8 alone) and the burst on seeds 1 to 3
 LANE_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
-LANE_RUNS = (echo +test=workload; for test in latency collisions; do for seed in $(LANE_SEEDS); do \
+LANE_RUNS = (echo +test=workload; echo +test=shared_entry1; echo +test=final_flood; for test in latency collisions; do for seed in $(LANE_SEEDS); do \
   echo "+test=$$test +seed=$$seed"; done; done; for seed in $(BURST_SEEDS); do echo "+test=burst +seed=$$seed"; done)
 bench-lanes: $(TB_MACRO_FILES)
 	$(call tb_lanes,$(LANES),lanes)
