@@ -93,24 +93,25 @@ The block takes up to two descriptors per cycle, and its admission logic
 lowers ``prs_ready`` whenever the descriptors in flight could otherwise break
 a latency bound, so the rate depends on the traffic. The specification's
 workload, whose labels are even over the banks in every stack entry, gives
-1.560 to 1.582 descriptors per cycle on the RTL of the seventh freeze (run
-044; 1.542 to 1.582 at the sixth, run 039). ``prs_ready`` also falls two
+1.560 to 1.582 descriptors per cycle on the RTL of the eighth freeze, whose
+2-lane logic is that of the seventh (runs 044 and 048). ``prs_ready`` also falls two
 edges after ``res_ready`` is low, so a stall of the next-hop block stops
 admission within three cycles. Admission counts the bank of
 stack entry 1 for every stack of two entries or more until the first lookup
 ends, because only that lookup tells whether the packet recirculates.
 Traffic whose stacks share one label in entry 1, such as one service label
 or an explicit null under many top labels, is therefore held back even when
-no packet recirculates. With about three quarters of the stacks counting on
-one bank the workload gave 1.209 to 1.235 descriptors per cycle (run 023),
-and with every stack counting on one bank the count lets about one
-descriptor through per cycle, by reasoning; that case was not run. Every
-random and contention run of the testbench meets the latency bounds. One
-directed run misses the first-pass bound by a cycle at 2 and 3 lanes, where
-both new lanes send retry passes to other banks and a bank that admission
-counted grants nothing for a cycle; it and the other cases that the
-derivation of the bounds leaves open are listed in *Sanglier-LFIB
-pipeline*, "Worst-case waits".
+no packet recirculates: with that label in entry 1 of every one-pass stack of
+two entries or more the workload gives 1.221 descriptors per cycle at 2
+lanes (1.203 at 1 lane, run 048). Traffic that ends in the first lookup
+leaves nothing behind: after 4,000 cycles of such descriptors the workload
+gives 1.578 (run 048). With one recirculation lane the workload gives 1.506
+to 1.540 descriptors per cycle (run 048). Every random and contention run
+of the testbench meets the latency bounds. Two directed runs miss a bound
+by a cycle at every lane count: a pass behind one that surely loses to the
+other new lane, and label writes forced onto a busy bank; they and the
+other cases that the derivation of the bounds leaves open are listed in
+*Sanglier-LFIB pipeline*, "Worst-case waits".
 
 Clocks
 ------

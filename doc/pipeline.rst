@@ -282,9 +282,9 @@ places are already picked (the credits), when egress is not held back by
 limits. A cycle where a descriptor was offered but not sent returns its
 picked place one cycle later.
 
-The context limits are set for the reads that the context table serves per
-cycle, which is min(2, ``RECIRC_LANES``). The bank limits are the same for
-every lane count.
+With one lane the lane load (below) stands for the lane's single context
+read per cycle, and the context and window limits are those of two lanes.
+The bank limits are the same for every lane count.
 
 ======================= ====== ======= ===================================================
 Count                   Limit  Limit   What it holds
@@ -302,64 +302,58 @@ On the way (one per     1      1       passes that may recirculate to the bank, 
 bank)                                  their SEC-DED cycle until the cycle after they
                                        enter a recirculation lane, or until they are
                                        known to be final
-Context charges         15     18      one charge for every later pass that a stack
+Context charges         18     18      one charge for every later pass that a stack
                                        allows, from the cycle after the transfer
                                        until the pass reads its context or the pass
                                        before it is known to be final
-Second-pass window      7      8       descriptors of the last four cycles whose
+Second-pass window      8      8       descriptors of the last four cycles whose
                                        stack allows a second pass
 Second passes by bank   7      7       second passes that a stack allows, counted by
 (one per bank)                         the bank of stack entry 1 (label bits [2:0]),
                                        from the cycle after the transfer until the
                                        first pass is read and the bank count takes
                                        them over or they are known to be final
-Third-pass window       5      6       descriptors of the last four cycles whose
+Third-pass window       6      6       descriptors of the last four cycles whose
                                        stack allows a third pass
-Waiting context reads   2      4       passes known to recirculate that have not
+Waiting context reads   3      4       passes known to recirculate that have not
                                        read their context yet
-Lane passes             5      none    every pass that may still take the single
-                                       recirculation lane (below)
+Lane load               6      none    every pass that may take the single
+                                       recirculation lane, less one for each cycle
+                                       of the lane's rate (below)
 ======================= ====== ======= ===================================================
 
 A limit of 8 in the second-pass window never stops admission, because at
-most eight descriptors arrive in four cycles. We keep the count so that one
-lane can use it.
+most eight descriptors arrive in four cycles.
 
 With one lane the queue drains one pass per cycle, while up to three passes
 join it in a cycle, two from the new lanes' action units and one from the
-recirculation lane's. The windows and context charges above let about 1.75
-possibly recirculating descriptors through per cycle, the waiting count
-sees a pass only from the SEC-DED cycle of the pass before it, and a third
-pass is not counted between its second pass's context read and that pass's
-SEC-DED cycle. One lane therefore also counts the lane passes: a possible
-second pass from the cycle after the transfer, and a possible third pass
-from the cycle after its second pass reads its context, each until the pass
-before it is read, and a pass known to recirculate until it reads its
-context. A read only turns a possible pass into a known one or drops it, and
-a second pass that reads its context hands its place to its third pass, so
-only transfers raise the count, by at most two per cycle. Like the count of
-second passes by bank, it stops admission above the limit less 4 while
-``prs_ready`` is high and less 2 while it is low, so it never exceeds its
-limit L, which the RTL asserts.
+recirculation lane's. Admission learns that a pass recirculates only in the
+SEC-DED cycle of the pass before it, about five cycles after the transfer,
+and three quarters of the workload's stacks allow a second pass that only a
+quarter make. One lane therefore holds a token bucket on the lane's rate,
+the lane load. A possible second pass raises it in the cycle after the
+transfer, and a possible third pass in the cycle after its second pass reads
+its context. A pass found not to be made lowers it when that is known, at
+the read of the pass before it or one cycle later, and the pass that the lane
+takes lowers it by one in every cycle while it is above zero. A pass known to
+recirculate stays in it as a pass that may take the lane. Like the count of
+second passes by bank, the load stops admission above the limit less 4 while
+``prs_ready`` is high and less 2 while it is low. Without passes found not
+made, the transfers of any n cycles therefore add at most n + 6 possible
+passes, fewer while third passes fill the load, so an all-recirculating burst into an idle lane
+builds a queue of a few passes, while traffic that makes few later passes
+keeps the load near zero.
 
-Every pass in the queue is in the count, so a pass that joins the queue has
-at most L - 1 passes ahead of it or still to come. At most three join in a
-cycle and the lane takes one per cycle, so the worst case is all L joining
-in the fewest cycles (three, three, then the rest), and the last of them
-waits L - 1 - floor((L - 1) / 3) cycles: 2 for L = 4, 3 for L = 5, 4 for
-L = 6, 5 for L = 8 and 6 for L = 10. A recirculated pass has 3 cycles of
-slack of its own once the passes before it have used theirs, so L = 5 is
-the largest limit that keeps the queue wait within them. This assumes that
-the lane takes a pass in every cycle, so the recirculated-pass bank wait and
-the context write term still have to fit in what the queue leaves, and rest
-on runs.
-
-The count holds a possible second pass for about five cycles whether or not
-it is made, so it costs one lane its throughput: three quarters of the
-workload's stacks allow a second pass, and the workload gives 0.673
-descriptors per cycle at L = 5. Limits of 8 and 10 give 1.105 and 1.276 and
-meet the bounds in the heavy recirculation run (see the testbench notes), but
-allow queue waits of 5 and 6 cycles, so they are not used.
+The load bounds the lane's arrivals, not each pass's wait: a pass found not
+made gives its room back, so passes that do recirculate may follow sooner,
+and third passes raise the load without a transfer. The queue wait, the
+recirculated-pass bank wait and the context write term therefore rest on
+runs: the heavy recirculation, latency, collisions, burst and stall runs at
+1, 2 and 3 lanes (see *Results by* ``RECIRC_LANES``). A limit of 6 met the
+heavy recirculation run on every seed, and 8 did not: two passes took 21
+cycles (run 048). The load holds a pass that is not made only until the read
+of the pass before it, and one lane's workload gives 1.506 to 1.540
+descriptors per cycle on seeds 1 to 4 (run 048).
 
 The counts see a grant from the cycle after it. A grant in the decision's
 own cycle is taken off its bank's count at once only where the bank grants a
@@ -634,13 +628,10 @@ Context queue wait
   for any mix of contexts, and the waiting limit of 4 stops admission while
   4 known passes wait, so the queue ahead of a pass drains in about two
   cycles when lanes are free. With one lane one pass leaves per cycle, and
-  the count of lane passes bounds the wait at 3 cycles while the lane takes
-  a pass in every cycle (see *Admission and credits*). Without that count,
-  the waiting limit of 2 and the windows met collisions seeds 1 to 10, but
-  under heavy recirculation a second pass reached the queue behind six
-  passes, two of them third passes from the lane itself, and two passes
-  took 21 cycles on seeds 4, 8, 9 and 10 of the heavy recirculation run
-  (``make bench-heavy``).
+  the lane load and the waiting limit of 3 keep the queue short (see
+  *Admission and credits*); the heavy recirculation, latency and collisions
+  runs meet both bounds at one lane (``make bench-heavy``, ``make
+  bench-lanes``), but no bound on the wait is derived.
 
 Context write
   A pass waiting for its context read loses at most 2 cycles, W1 on port 0
@@ -673,10 +664,13 @@ Results by ``RECIRC_LANES``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below come from the project testbench on the RTL of commit
-0d80a33, the seventh freeze (run 044). At 2 lanes they cover
+fd4c956, the eighth freeze (run 048). At 2 lanes they cover
 seeds 1 to 10 of the workload, latency and collisions runs (``make
-bench-seeds``). At 1 and 3 lanes the workload comes from seed 1 and the
-latency and collisions runs from seeds 1 to 10 (``make bench-lanes``). The
+bench-seeds``). At 1 and 3 lanes the workload, the workload with one label
+shared by entry 1 of the one-pass stacks and the workload after a flood of
+descriptors that end in pass 1 come from seed 1, and the latency and
+collisions runs from seeds 1 to 10 (``make bench-lanes``); the two
+workload variants at 2 lanes come from seed 1 as well. The
 directed runs of the worst-case waits come from seeds 1 to 3 at each lane
 count (``make bench-waits``), and the heavy recirculation run from seeds 1
 to 10 at each lane count (``make bench-heavy``). The latency run holds the
@@ -691,11 +685,13 @@ pass's retry pass on their bank.
 ======================================== =============== =============== ===============
 Run (bound)                              1 lane          2 lanes         3 lanes
 ======================================== =============== =============== ===============
-Workload, descriptors per cycle (1.5)    0.673           1.560 to 1.582  1.574
+Workload, descriptors per cycle (1.5)    1.538           1.560 to 1.582  1.574
+Shared entry-1 label, per cycle (1.5)    1.203           1.221           1.221
+After a flood ending in pass 1 (1.5)     1.521           1.578           1.578
 Workload, one pass (11)                  10              10 to 11        11
-Workload, per further pass (9)           6.00            7.00 to 8.00    7.00
-Latency, one pass (11)                   10 to 11        11              11
-Latency, per further pass (9)            6.00 to 7.00    8.50 to 9.00    8.50 to 9.00
+Workload, per further pass (9)           7.00            7.00 to 8.00    7.00
+Latency, one pass (11)                   11              11              11
+Latency, per further pass (9)            8.50 to 9.00    8.50 to 9.00    8.50 to 9.00
 Collisions, one pass (11)                11              11              11
 Collisions, per further pass (9)         9.00            9.00            9.00
 Lane yield, one pass (11)                11              11              11
@@ -704,62 +700,27 @@ Held-lane yield, one pass (11)           11              11              11
 Yield to the other new lane, one pass    12              12              12
 (11)
 Egress, no-slack grants per cycle (2)    1               1               1
-Forced label writes, one pass (11)       11              12              12
-Forced label writes, per further (9)     7.00 to 8.00    10.00           10.00
-Recirculated wait, per further pass (9)  5.00            6.00            6.00
-Heavy recirculation, one pass (11)       9 to 10         10 to 11        10 to 11
-Heavy recirculation, per further (9)     6.00 to 6.50    6.50 to 7.50    6.50 to 8.00
+Forced label writes, one pass (11)       12              11 to 12        11 to 12
+Forced label writes, per further (9)     9.00 to 10.00   9.00 to 10.00   9.00 to 10.00
+Recirculated wait, per further pass (9)  6.00            6.00            6.00
+Heavy recirculation, one pass (11)       9 to 11         10 to 11        10 to 11
+Heavy recirculation, per further (9)     8.00 to 9.00    6.50 to 7.50    6.50 to 8.00
 Seeds within the latency bounds          10 of 10        10 of 10        10 of 10
 ======================================== =============== =============== ===============
 
-At 2 and 3 lanes the workload, latency and collisions runs meet their bounds
-with more than 1.5 descriptors per cycle. The both-lane yield run took 12
-cycles for one pass at 2 and 3 lanes on the RTL of the fifth freeze (run
-033); at one lane it does not build its case, because one recirculation lane
-does not send two second passes in their first cycle at once. The run of a
-yield to the other new lane misses at every lane count (row J1), and the
-forced label write run at 2 and 3 lanes (row F3). At one lane the forced
-label write run meets both bounds only because the lower admission rate
-forces fewer writes onto a bank that a pass asks for, 1 or 2 on each of
-seeds 1 to 3 against 4 to 7 before the count of lane passes, so that term
-stays open at one lane too. With the arbiter of commit 985d1f4 the lane
-yield run took 12 cycles for one pass and the recirculated wait run 21 for
-two at every lane count, and the 1-lane workload gave 1.396 to 1.454 over
-seeds 1 to 10 (runs 026 and 028). The row of seeds counts the workload,
-latency and collisions runs. One lane meets the latency bounds in these runs
-and the heavy recirculation run on every seed, but gives 0.673 descriptors
-per cycle, because the count of lane passes holds every possible second pass
-until its first pass is read (see *Admission and credits*). Before that
-count one lane gave 1.421 and met the latency, collisions and burst runs,
-but took 21 cycles for two passes on seeds 4, 8, 9 and 10 of the heavy
-recirculation run. One lane reads one context per cycle, and admission
-learns that a pass recirculates only in the SEC-DED cycle of the pass before
-it, so 10 to 12 descriptors are admitted before the first real second pass
-is counted. The limits that keep two- and three-pass bursts within the
-bounds then hold the workload under 1.5 descriptors per cycle, and every
-relaxation that reached 1.5 let a burst run fail (run 026, where the trials
-are recorded). With three waiting reads the workload gave 1.444 to 1.510,
-but collisions seeds 3, 7 and 8 took 21 cycles for two passes, which the
-runs of seed 1 alone had not shown. Earlier, with the limit of 8 on second
-passes by bank, admission stopped in 441 of the run's 2000 cycles, on the
-context charges (161 cycles), the count of passes on their way (141), the
-third-pass window (139), the second-pass window (101) and the waiting reads
-(54), often several at once, and with the two windows at their 2-lane limits
-one lane gave 1.514, but the latency run then took 21 cycles for two passes,
-so the windows stay (run 021). ``RECIRC_LANES`` = 2 is used.
-
-Before this count, with the window of the last four cycles and a limit of
-7, collisions seed 3 took 21 cycles for two passes on the bench of that time
-(runs 019 and 020), and 1 lane took 11.00 cycles per further pass and 3
-lanes 10.00. The workload change of the bench moved the collisions run's
-random traffic, and on the new bench that RTL meets every seed too, while
-the count taken here meets every seed on both benches (run 021). The trials on
-the way to this count are recorded in run 021. A limit of 6 on the old
-window met every seed only together with a stop of admission during context
-writes, and without the stop seed 2 took 21 cycles. An exact four-cycle
-window, stop included, missed on 8 seeds of 10. In a trace of that case one
-bank took 12 second passes in seven cycles, because a pass left the window
-before its first pass was read, which the count above does not allow.
+At 1, 2 and 3 lanes the workload, latency and collisions runs meet their
+bounds with more than 1.5 descriptors per cycle. The both-lane yield run
+does not build its case at one lane, because one recirculation lane does
+not send two second passes in their first cycle at once. The run of a yield
+to the other new lane misses at every lane count (row J1), and so does the
+forced label write run (row F3). The workload with one shared label in
+entry 1 misses 1.5 at every lane count, because the count of second passes
+by bank holds the second passes that those stacks allow on one bank until
+their first passes are read. The row of seeds counts the workload, latency
+and collisions runs. One lane reads one context per cycle and meets the
+heavy recirculation run with no cycle to spare, 20 cycles for two passes
+and 29 for three (see *Admission and credits*).
+``RECIRC_LANES`` = 2 is used.
 
 Resets
 ------

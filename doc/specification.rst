@@ -51,7 +51,7 @@ level. The outline joins them once the RTL is frozen.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen for the seventh time, at its state of commit 0d80a33. The
+The RTL is frozen for the eighth time, at its state of commit fd4c956. The
 first freeze, at commit fd491ee, ended because the project's own latency
 checks failed and the bank arbiter gave the usual conflict to the new pass;
 the change that followed (bank arbitration, admission and the context
@@ -81,10 +81,15 @@ backpressure, and with one recirculation lane two passes took 21 cycles
 under heavy recirculation (run 041). Egress now holds each place until its
 result is transferred and orders results that are due by the order in
 which they were written, admission stops after a stall, and with one lane
-it counts every pass that may still take the lane. The pair and write
+it counted every pass that might still take the lane. The pair and write
 orders of egress are packed arrays, because the sign-off command's reading
 of the RTL mapped them as memories, named their flip-flops apart from
 synthesis and failed its RTL check on the first layouts (run 043). The
+seventh, at commit 0d80a33, ended because that count held one lane's
+workload at 0.673 descriptors per cycle (run 041). With one lane admission
+now holds the passes that may take the lane in a token bucket on the lane's
+rate, the lane load, and the 2-lane netlist is byte-identical to the
+seventh freeze's (run 048). The
 reasons and review
 findings of the earlier changes stand in *Sanglier-LFIB design review*. A
 later RTL change needs a reason from a report, a review finding or a failing
@@ -102,24 +107,26 @@ Core         229.50 x 191.43 um   43,933.2 um2
 The core sits 1.08 um inside the die on every side. Every seed of the
 workload, latency, collisions, burst, stall and heavy recirculation runs
 meets the latency bounds at 1, 2 and 3 lanes, and so does every directed run
-of the worst-case waits but two (run 044). Where label writes that hold a
+of the worst-case waits but two (runs 044 and 048). Where label writes that hold a
 recirculated pass are forced onto a busy bank, lookups take one cycle over
-their bounds at 2 and 3 lanes (row F3), and where a pass surely loses to the
+their bounds at 1, 2 and 3 lanes (row F3), and where a pass surely loses to the
 other new lane, the bank of the pass behind it can stay unused for a cycle,
 and a one-pass lookup takes 12 cycles at every lane count (row J1). The
 derivation of the bounds is still not a proof: a late recirculated pass,
 idle cycles that admission does not charge and a case at egress are found by
 reasoning but reached by no run, and the stop after a stall does not see a
 low ``res_ready`` at the edge just before a transfer (*Sanglier-LFIB
-pipeline*, "Worst-case waits" and "Admission and credits"). One
-recirculation lane misses the throughput. These are listed as pending.
+pipeline*, "Worst-case waits" and "Admission and credits"). Where one label
+is shared by entry 1 of the one-pass stacks, the count of second passes by
+bank holds the workload at about 1.2 descriptors per cycle at every lane
+count. These are listed as pending.
 
 ``RECIRC_LANES`` is 2. Synthesis of the frozen RTL gives 38,875 cells at 2
 lanes (run 044; 36,959 at the sixth freeze, and 28,333 and 41,967 at 1 and
-3 lanes at the fourth, run 026). With one lane, admission holds every pass
-that may still take the lane in one count, which keeps the lane's queue
-within a pass's slack but holds the workload at 0.673 descriptors per cycle
-(run 041), and a third lane meets every bound but adds no context reads to
+3 lanes at the fourth, run 026). With one lane, admission's lane load lets
+the workload through at 1.538 descriptors per cycle and the latency runs
+meet their bounds, though the lane's queue wait is not derived (run 048),
+and a third lane meets every bound but adds no context reads to
 the two ports (*Sanglier-LFIB pipeline*, "Results by RECIRC_LANES"), so 2 is
 used. With scan, placement repair, the clock tree and port buffers, which
 the planned figure of about 50,000 includes, 2 lanes place at 50,160 cells

@@ -37,19 +37,34 @@ passes. The project's own bench checks fail on the items that stand in
   row J1);
 - a second directed run forces label writes that hold a recirculated pass
   onto a busy bank, and one-pass lookups take 12 cycles and two-pass
-  descriptors 21 (bounds 11 and 20) at 2 and 3 lanes (`forced_write`,
+  descriptors 21 (bounds 11 and 20) at 1, 2 and 3 lanes (`forced_write`,
   review row F3);
-- at `RECIRC_LANES` 1 the workload gives 0.673 descriptors per cycle, under
-  the 1.5 asked (`make bench-lanes`, runs 041 and 044).
+- the workload in which one label is shared by entry 1 of every one-pass
+  stack of two entries or more gives 1.203, 1.221 and 1.221 descriptors per
+  cycle at 1, 2 and 3 lanes, under 1.5, because the count of second passes
+  by bank holds the passes that those stacks allow and never make on one
+  bank (`shared_entry1`, `make bench-lanes`, run 048).
 
-At the value used (2 lanes) every seed of the workload, latency, collisions,
-burst, stall and heavy recirculation runs meets the bounds, and so do the
-other directed runs of the worst-case waits. One lane now meets every
-latency run, the heavy recirculation run included, where two passes took
-21 cycles before.
+At every lane count from 1 to 3 the workload meets 1.5 descriptors per cycle
+and every seed of the workload, latency, collisions, burst, stall and heavy
+recirculation runs meets the bounds, and so do the other directed runs of
+the worst-case waits (run 048).
 
-**RTL freeze.** The RTL is frozen for the seventh time, at commit 0d80a33
-(*Sanglier-LFIB specification*, "RTL freeze"). The sixth freeze ended on
+**One recirculation lane.** With one lane, admission now holds the passes
+that may take the lane in a token bucket on the lane's rate, the lane load
+(commit fd4c956, *Sanglier-LFIB pipeline*, "Admission and credits"): a
+possible pass raises it, a pass found not made lowers it, and the lane's
+own pass lowers it by one in every cycle. The count of lane passes that it
+replaces held one lane's workload at 0.673 descriptors per cycle; the
+workload now gives 1.506 to 1.540 at one lane on seeds 1 to 4, and the
+workload after 4,000 cycles of descriptors that end in pass 1 gives 1.521
+(`final_flood`), where the RTL before gave 0.675 (run 048). Synthesis at
+`RECIRC_LANES` 2 gives a netlist byte-identical to that of runs 045 and 046
+(run 048), so the layouts stand.
+
+**RTL freeze.** The RTL is frozen for the eighth time, at commit fd4c956
+(*Sanglier-LFIB specification*, "RTL freeze"); the seventh ended on the
+one-lane throughput above. The sixth freeze ended on
 four faults seen at the ports, each now a run of `make bench-stalls` or
 `make bench-heavy` that fails on the sixth freeze (run 041):
 
@@ -66,8 +81,8 @@ four faults seen at the ports, each now a run of `make bench-stalls` or
   go by the order in which results were written (`stall_order`, and the
   sign-off bench's `backpressure` run);
 - with one recirculation lane two passes took 21 cycles under heavy
-  recirculation; admission now counts every pass that may still take the
-  lane (`heavy_recirc`).
+  recirculation (`heavy_recirc`); the lane load now bounds the lane's
+  arrivals.
 
 The egress change adds about 1,900 cells, so the base outline derived at
 48% is now a die of 231.66 x 193.59 um (44,847.1 um2) and a core of 229.50 x
@@ -105,14 +120,14 @@ Figures marked run 044 come from that run on the same RTL and layouts.
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin table | 12 views, own agreement check passes | 12 views, own check passes, west and south rows equal the base's |
 | Power, workload at TT | none stated | 86.8 mW (macros 75.9 mW) | 86.4 mW |
 | Cells at `RECIRC_LANES` 2 | about 50,000 | 38,875 after synthesis; 50,160 placed; 57,264 routed (8,485.8 um2) | 60,470 routed (8,620.5 um2), from the base's final netlist without its buffers |
-| Throughput, workload | at least 1.5 descriptors per cycle | 1.574 (sign-off bench); 1.560 to 1.582 over seeds 1 to 10 (`make bench-seeds`, run 044) | same RTL |
-| Latency, workload, latency, collisions and burst runs at 2 lanes | 11 cycles, 9 per further pass | 11 and 9 (9.00) on seeds 1 to 10 of workload, latency and collisions (`make bench-seeds`), and 18 cycles for two passes in the burst run on seeds 1 to 3 (run 044) | same RTL |
-| Latency after `res_ready` stalls, places and order under backpressure | 11 cycles, 9 per further pass, from transfer to result with `res_ready` at 1; at most 24 in flight; no result held back without limit | 0 results over their bound after stalls of 1 to 8 edges and 150 random stalls (one pass 10 cycles at most), at most 20 in flight and STATUS equal after 100 cycles of stall, and at most 12 results passing a waiting one (bound 28), at 1, 2 and 3 lanes on seeds 1 to 3 (`make bench-stalls`, run 044); all three runs fail on the sixth freeze (run 041) | same RTL |
-| Latency, heavy recirculation | 11 cycles, 9 per further pass | one pass at most 10, 11 and 11 cycles and each further pass at most 6.50, 7.50 and 8.00 at 1, 2 and 3 lanes on seeds 1 to 10 (`make bench-heavy`, run 044); at one lane two passes took 21 cycles on the sixth freeze (run 041) | same RTL |
-| Latency, directed worst-case waits | 11 cycles, 9 per further pass | `lane_yield`, `lane_yield_both` and `lane_yield_held` 11, `recirc_wait` 17 for two passes and `egress` within its bounds at 1, 2 and 3 lanes; **miss** at every lane count: `lane_yield_other` 12 cycles for one pass (review row J1); **miss** at 2 and 3 lanes: `forced_write` 12 cycles for one pass and 10.00 per further pass (row F3), which one lane meets only through its lower rate (`make bench-waits`, run 044) | same RTL |
-| Throughput and latency at `RECIRC_LANES` 1 | as above | **miss**: 0.673 per cycle; latency and collisions on seeds 1 to 10, the burst on seeds 1 to 3 and heavy recirculation on seeds 1 to 10 meet their bounds (`make bench-lanes`, `make bench-heavy`, run 044) | same RTL |
-| Throughput and latency at `RECIRC_LANES` 3 | as above | 1.574 per cycle; latency and collisions on seeds 1 to 10 and the burst meet their bounds (`make bench-lanes`, run 044) | same RTL |
-| Eight second passes on one bank in four cycles | none admitted (review row E4) | none in 480 attempts on seeds 1 to 3 (`make bench-burst`); the run fails on the RTL with a limit of 8 in 120 of 160 attempts (`make bench-burst-limit-8`, run 044) | same RTL |
+| Throughput, workload | at least 1.5 descriptors per cycle | 1.574 (sign-off bench); 1.560 to 1.582 over seeds 1 to 10 (`make bench-seeds`, runs 044 and 048) | same RTL |
+| Latency, workload, latency, collisions and burst runs at 2 lanes | 11 cycles, 9 per further pass | 11 and 9 (9.00) on seeds 1 to 10 of workload, latency and collisions (`make bench-seeds`), and 18 cycles for two passes in the burst run on seeds 1 to 3 (runs 044 and 048) | same RTL |
+| Latency after `res_ready` stalls, places and order under backpressure | 11 cycles, 9 per further pass, from transfer to result with `res_ready` at 1; at most 24 in flight; no result held back without limit | 0 results over their bound after stalls of 1 to 8 edges and 150 random stalls (one pass 10 cycles at most), at most 20 in flight and STATUS equal after 100 cycles of stall, and at most 14 results passing a waiting one (bound 28), at 1, 2 and 3 lanes on seeds 1 to 3 (`make bench-stalls`, run 048); all three runs fail on the sixth freeze (run 041) | same RTL |
+| Latency, heavy recirculation | 11 cycles, 9 per further pass | one pass at most 11 cycles at 1, 2 and 3 lanes, two passes at most 20, 18 and 19 (bound 20) and three at most 29, 26 and 26 (bound 29), on seeds 1 to 10 (`make bench-heavy`, run 048): one lane meets both bounds with no cycle to spare | same RTL |
+| Latency, directed worst-case waits | 11 cycles, 9 per further pass | `lane_yield`, `lane_yield_both` and `lane_yield_held` 11, `recirc_wait` 17 for two passes and `egress` within its bounds at 1, 2 and 3 lanes; **miss** at every lane count: `lane_yield_other` 12 cycles for one pass (review row J1) and `forced_write` 12 cycles for one pass or 21 for two (row F3) (`make bench-waits`, run 048) | same RTL |
+| Throughput and latency at `RECIRC_LANES` 1 | as above | 1.538 per cycle on seed 1 (1.506 to 1.540 on seeds 1 to 4; 0.673 on the seventh freeze), 1.521 after a flood of descriptors that end in pass 1 (0.675 on the seventh freeze); **miss**: 1.203 with one label shared by entry 1 of the one-pass stacks; latency and collisions on seeds 1 to 10 and the burst on seeds 1 to 3 meet their bounds (`make bench-lanes`, run 048) | same RTL |
+| Throughput and latency at `RECIRC_LANES` 3 | as above | 1.574 per cycle, 1.578 after the flood; **miss**: 1.221 with the shared entry-1 label (1.221 at 2 lanes too); latency and collisions on seeds 1 to 10 and the burst meet their bounds (`make bench-lanes`, run 048) | same RTL |
+| Eight second passes on one bank in four cycles | none admitted (review row E4) | none in 480 attempts on seeds 1 to 3 (`make bench-burst`); the run fails on the RTL with a limit of 8 in 120 of 160 attempts (`make bench-burst-limit-8`, run 048) | same RTL |
 | Arbiter favors recirculation | per the requirements | 128 workload conflicts with a new pass in its cycle 2 granted to the recirculated pass, 0 to the new pass, 3 to neither (seed 1 at 2 lanes, run 044); the arbiter monitor fails a run with any granted to the new pass | same RTL |
 | No bank left unused while a pass asks | review rows F1 and G1 | the arbiter monitor fails a run that leaves one, and none did in the 30 runs of `make bench-seeds`; the arbiter alone passes its cases and random request sets with 0 errors and fails on the two-step arbiter (`make bench-arbiter-alone`, `make bench-arbiter-alone-broken`, run 044) | same RTL |
 | Coverage | 90% of lines and of branches | 99.53% and 99.38% (run 044): the sign-off bench reaches neither the charge for a fresh pass that stays behind its retry pass (`lfib_admission.sv`, 351) nor the forced-bank branch of the arbiter's same-cycle count (`lfib_arbiter.sv`, 158) | same RTL |
@@ -146,19 +161,18 @@ Open items
   A label write that holds a recirculated retry pass takes its bank ahead of
   every pass; with one-bank traffic on that bank, a pass that had no cycle
   left loses one, because the write can be posted after the decision that
-  admitted it. At one lane the run now meets its bounds only because the
-  count of lane passes forces fewer writes onto an asked bank. A trial that
+  admitted it. This holds at 1, 2 and 3 lanes (run 048). A trial that
   issues the write in the bank slot of the recirculated pass that reads it
   meets the run, but its narrow refit laid out 25.5 ps short and its review
   found a write that can land in the wrong row (row K1); it is kept as a
   patch (run 038).
-- `RECIRC_LANES` 1 gives 0.673 descriptors per cycle (runs 041 and 044;
-  1.421 before the count of lane passes). With one lane, admission holds
-  every pass that may still take the lane from the transfer until the pass
-  before it is read, and stops above 5, which keeps the lane's queue wait
-  within a pass's slack; limits of 8 and 10 gave 1.105 and 1.276 but queue
-  waits beyond that slack (run 041). It stays listed (`bench-lanes`); 2
-  lanes are used.
+- With one lane the queue wait is not derived. The lane load bounds the
+  lane's arrivals only where no pass is found not made, and third passes
+  raise it without a transfer, so the wait rests on runs; the heavy
+  recirculation run meets its bounds at one lane with no cycle to spare (20
+  of 20 for two passes, 29 of 29 for three, run 048). Its limit of 6 comes
+  from trials: 8 let two passes take 21 cycles, and the trials of the count
+  of lane passes that it replaces are in run 048.
 - The stop of admission after a stall rests on runs: a low `res_ready` at
   the edge just before a transfer is not seen, and the limit of 8 results
   held in egress comes from the workload, which holds at most 9 with
@@ -175,10 +189,14 @@ Open items
   waits"). Three results with no cycle left at egress (row D5) are found by
   reasoning and not reached.
 - Traffic whose stacks share one label in entry 1 is held back by admission
-  even when nothing recirculates: 1.209 to 1.235 descriptors per cycle with
-  three quarters of the stacks on one bank (run 023), about one per cycle
-  with all of them by reasoning (not run)
-  (*Sanglier-LFIB integration notes*, "Throughput").
+  even when nothing recirculates: with one label in entry 1 of every
+  one-pass stack of two entries or more the workload gives 1.203, 1.221 and
+  1.221 descriptors per cycle at 1, 2 and 3 lanes (`shared_entry1`, run 048;
+  listed in `bench-lanes`). The count of second passes by bank holds every
+  second pass that a stack allows on the bank of its entry 1 until the first
+  pass is read, and its limit of 7 is set by the burst of eight second
+  passes on one bank, which a limit of 8 lets through (*Sanglier-LFIB
+  integration notes*, "Throughput").
 - Each RTL change moves both layouts by 10 to 30 ps, and the ECO's last
   rounds by up to 10 ps between trials (run 042), against the thin margins
   above (base setup +3.5 ps, run 045).
