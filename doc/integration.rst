@@ -28,8 +28,9 @@ Every west and south pin has exactly the same layer and centre in both
 outlines. The east pins keep their heights, layers and order and move with
 the east edge. The macros may be placed differently in the two outlines, so
 the chip takes the abstract and GDS of the outline that it uses. On the RTL
-of the seventh freeze both outlines pass the sign-off command and every own
-check of their layouts (runs 045 and 046).
+of the eighth freeze, whose 2-lane netlist is that of the seventh, both
+outlines pass the sign-off command and every own check of their layouts
+(run 048, on the layouts of runs 045 and 046).
 
 Pins
 ----

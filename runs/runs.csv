@@ -202,3 +202,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 046-narrow-signoff-enable-copy/narrow,b7da033,eco,-3.4,-7.7,9.9,0,0,8620.5,60470
 046-narrow-signoff-enable-copy/narrow,b7da033,signoff,0.9,0.0,6.6,0,0,8620.5,60470
 047-waits-trial/synth-registered,0d80a33+patch,synth,,,,,,6274.9,41013
+048-one-lane-lane-load/synth-2-lanes,fd4c956,synth,,,,,,6045.9,38875
+048-one-lane-lane-load/base,82b7f0a,signoff,3.5,0.0,2.2,0,0,8485.8,57264
+048-one-lane-lane-load/narrow,82b7f0a,signoff,0.9,0.0,6.6,0,0,8620.5,60470

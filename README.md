@@ -18,15 +18,14 @@ layout flow's picture): the eight label banks in facing pairs along the north
 edge, the small tables in the west column, the lanes in the logic band below
 and the east column beside bank 7.*
 
-**State: not signed off.** On the RTL of the seventh freeze (commit
-0d80a33) the sign-off command passes on both outlines: the base in `make
-signoff` run as one target on a clean clone of commit 8f48311 (run 045),
-and the narrow refit on commit b7da033 (run 046), whose layout ECO copies
-the OA21 ahead of egress's skid clock gate enable to the gate and feeds it
-from `res_ready`'s port buffer. In run 045 the narrow sign-off could not
-read its netlist (cell and net of one name); run 046 signed off the
-renamed layout with the same settings. Every own check of both layouts
-passes. The project's own bench checks fail on the items that stand in
+**State: not signed off.** On the RTL of the eighth freeze (commit
+fd4c956) the sign-off command passes on both outlines in `make signoff` of
+commit 82b7f0a on a clean clone whose build folder took the layouts of runs
+045 and 046 (run 048): base SIGNOFF PASS, 28 passed, and narrow refit
+SIGNOFF PASS, 29 passed, each with its figures equal to the record. The
+2-lane netlist of the eighth freeze is byte-identical to the seventh's, so
+no layout stage was redone. Every own check of both layouts passes. The
+project's own bench checks fail on the items that stand in
 `signoff/pending` (see "Open items"):
 
 - a directed run of the worst-case waits misses the first-pass bound at 1,
@@ -97,15 +96,16 @@ Targets and results
 
 Figures name the commit and the run that made them. Runs are recorded in
 `runs/` (table `runs/runs.csv`, sign-off figures in `runs/signoff.csv`);
-"CI" is `make ci` on a clean clone. Run 045 is `make signoff` of commit
-8f48311 (41e0235 from the narrow sign-off on) as one target on a clean
-clone; its base layout and figures equal run 044's, on the same RTL. Run
-046 is the narrow refit's sign-off and own checks on commit b7da033.
-Figures marked run 044 come from that run on the same RTL and layouts.
+"CI" is `make ci` on a clean clone. Run 048 is `make signoff` of commit
+82b7f0a (the RTL of the eighth freeze) as one target, with the bench steps
+run beside it on another clone; its layouts are those of runs 045 (base,
+commit 8f48311) and 046 (narrow refit, commit b7da033), and every sign-off
+figure equals theirs. Figures marked run 044 come from that run on the same
+2-lane logic and layouts.
 
-| Target | Specification | Base outline (runs 044, 045) | Narrow outline (run 046; 044 where marked) |
+| Target | Specification | Base outline (runs 044, 045, 048) | Narrow outline (runs 046, 048; 044 where marked) |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 27 passed, 7 not applicable (record written) | SIGNOFF PASS, 28 passed (frozen: ports, pin order and logic pass), 6 not applicable (record written) |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 passed (record compared), 6 not applicable (run 048) | SIGNOFF PASS, 29 passed (frozen: ports, pin order and logic pass; record compared), 5 not applicable (run 048) |
 | Setup, SS 0.63 V 100 C, 5% OCV, `func` | 0 ps or better | +3.5 ps (TT +72.5, FF +107.3); `shift` +4.76 ns | +0.9 ps, `res_ready` into egress's output clock gate enable (TT +72.6, FF +112.6); `shift` +4.75 ns |
 | Hold, FF and SS, both modes | 0 ps or better | +2.2 ps at FF, +7.2 ps at SS | +6.6 ps at FF, +15.6 ps at SS |
 | Starting utilization | 48% base, 55% narrow | 47.79% (own check) | 54.61% (own check: the synthesized netlist over the narrow free area) |
@@ -130,8 +130,8 @@ Figures marked run 044 come from that run on the same RTL and layouts.
 | Eight second passes on one bank in four cycles | none admitted (review row E4) | none in 480 attempts on seeds 1 to 3 (`make bench-burst`); the run fails on the RTL with a limit of 8 in 120 of 160 attempts (`make bench-burst-limit-8`, run 048) | same RTL |
 | Arbiter favors recirculation | per the requirements | 128 workload conflicts with a new pass in its cycle 2 granted to the recirculated pass, 0 to the new pass, 3 to neither (seed 1 at 2 lanes, run 044); the arbiter monitor fails a run with any granted to the new pass | same RTL |
 | No bank left unused while a pass asks | review rows F1 and G1 | the arbiter monitor fails a run that leaves one, and none did in the 30 runs of `make bench-seeds`; the arbiter alone passes its cases and random request sets with 0 errors and fails on the two-step arbiter (`make bench-arbiter-alone`, `make bench-arbiter-alone-broken`, run 044) | same RTL |
-| Coverage | 90% of lines and of branches | 99.53% and 99.38% (run 044): the sign-off bench reaches neither the charge for a fresh pass that stays behind its retry pass (`lfib_admission.sv`, 351) nor the forced-bank branch of the arbiter's same-cycle count (`lfib_arbiter.sv`, 158) | same RTL |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30 (1 set aside) and 18 of 20 (run 044); the four survivors are equivalent, as `tb/README.rst` shows | 28 of 30 (1 set aside) and 18 of 20 (run 044); the same draw |
+| Coverage | 90% of lines and of branches | 99.53% and 99.38% (runs 044 and 048): the sign-off bench reaches neither the charge for a fresh pass that stays behind its retry pass (`lfib_admission.sv`, 351) nor the forced-bank branch of the arbiter's same-cycle count (`lfib_arbiter.sv`, 158) | same RTL |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30 and 18 of 20 (run 048; 1 set aside in run 044); the four survivors are equivalent, as `tb/README.rst` shows | 28 of 30 and 18 of 20 (run 048) |
 
 Open items
 ----------
@@ -196,7 +196,12 @@ Open items
   second pass that a stack allows on the bank of its entry 1 until the first
   pass is read, and its limit of 7 is set by the burst of eight second
   passes on one bank, which a limit of 8 lets through (*Sanglier-LFIB
-  integration notes*, "Throughput").
+  integration notes*, "Throughput"). A simulation trial that adds a token
+  bucket per bank, like the lane load, and raises the count's limit to 11
+  gave 1.524 at 2 lanes and 1.495 at 1 lane and met the burst, latency and
+  collisions runs it was given (run 048); it changes the 2-lane netlist and
+  the count that the first-pass derivation rests on, and is not reviewed,
+  synthesized or laid out.
 - Each RTL change moves both layouts by 10 to 30 ps, and the ECO's last
   rounds by up to 10 ps between trials (run 042), against the thin margins
   above (base setup +3.5 ps, run 045).
@@ -207,12 +212,11 @@ Open items
   fresh pass that stays behind a retry pass that surely loses, which no run
   is seen to need (run 038). The sign-off bench already holds its limit of
   twelve runs.
-- `make signoff` ran as one target on commit 8f48311 (run 045) and ended
-  with 3 failed: the narrow sign-off, whose netlist reader refused a cell
-  and a net of one name, and the listed `bench-lanes` and `bench-waits`.
-  The narrow refit was signed off on commit b7da033 with its own checks
-  (run 046) on a build that took run 045's layouts, not in a second whole
-  `make signoff`.
+- `make signoff` of commit 82b7f0a (run 048) reused the layouts of runs 045
+  and 046, since the 2-lane netlist did not change, and ran its bench steps
+  on a second clone beside it rather than in the target; the narrow refit
+  has not been laid out from an empty build in one whole `make signoff`
+  since commit b7da033.
 - The RTL's assertions fire at time 0 under simulator seeds 2 and 3, before
   the core reset has reached them; the make targets use seed 7
   (*Sanglier-LFIB testbench*, "Known misses").
@@ -240,8 +244,8 @@ checks, the layout flow through global placement with its floorplan and
 scan checks, the equivalence check of the placed netlist against the RTL, the
 sign-off command's early constraint and tap check on the placed design, and
 the project's own checks of utilization and Vt mix with their bad cases. It
-ends with a line `N passed, M failed`; on a clean clone it took 11.5 minutes
-(commit da66c1d, 7 passed, 0 failed).
+ends with a line `N passed, M failed`; on a clean clone its steps took 12.5
+minutes (commit ded0ca9, 7 passed, 0 failed).
 
 Sign-off, outside CI:
 
@@ -256,7 +260,8 @@ slew, scan shift on the final netlist, the four-state reset run on the final
 netlist, the hand-off views and their agreement with the final DEF, and for
 the narrow outline the refit's pin rules against the base. It ends with the
 four-state reset run on the RTL, the workload and contention runs at
-`RECIRC_LANES` 1 and 3 (`make bench-lanes`), ten seeds of the contention
+`RECIRC_LANES` 1 and 3, with the shared entry-1 label and after a flood
+of descriptors that end in pass 1 (`make bench-lanes`), ten seeds of the contention
 runs (`make bench-seeds`), the burst run with its failing case (`make
 bench-burst`, `make bench-burst-limit-8`), the directed runs of the
 worst-case waits at 1, 2 and 3 lanes (`make bench-waits`), the stall runs
