@@ -47,15 +47,15 @@ count out of reach; 15, 6, 5, 2                         1.367, 1.358   20       
 count out of reach; 18, 7, 6, 2                         1.454, 1.463   21             4
 count 5 only while a known pass waits; 15, 7, 5, 2      0.996, 1.008   19             0
 count 8 only while a known pass waits; 18, 8, 6, 2      1.194, 1.183   21             3
-count less the passes found not made in the last 8      1.551, 1.528   19             0
-cycles, 8; 18, 8, 6, 3
+count less passes found not made in 8 cycles; 18,8,6,3  1.551, 1.528   19             0
 lane load 6; 18, 8, 6, 3 (taken)                        1.538, 1.540   20             0
 lane load 8; 18, 8, 6, 3                                1.575, 1.562   22, 30 (3 p.)  7
 ======================================================= ============== ============== ============
 
 The count less the recent passes found not made met the heavy run but the
-latency run took 21 cycles for two passes on 5 of 10 seeds (3 of 10 with
-waiting reads 2), and it leans on the recent past, so it was not taken. The
+latency run took 21 cycles for two passes on 5 of 10 seeds (with waiting
+reads 2, on 7 of 10 and collisions seed 3), and it leans on the recent
+past, so it was not taken. The
 lane load with a limit of 6 met the latency and collisions runs on seeds 1 to
 10; with waiting reads 2 the latency run missed on seed 2.
 
