@@ -15,8 +15,8 @@
 // while a bank has more than one. A posted label write charges its bank
 // until it is issued, because it may take the bank ahead of every pass. The
 // bank of a second pass is known from the stack at the transfer, so each
-// bank also holds a second-pass load, a token bucket on the bank's rate for
-// the second passes that stacks allow on it.
+// bank also counts the second passes whose first pass has not been read yet,
+// and holds them in a token bucket on the bank's rate, the second-pass load.
 // A bank whose counted passes may all sit out the next cycle behind retry
 // passes that win other banks is charged that cycle in the decision.
 // With one recirculation lane a sixth count, the lane load, holds the passes
@@ -72,6 +72,7 @@ module lfib_admission
   localparam int WINDOW_LIMIT = 8;
   localparam int THIRD_LIMIT = 6;
   localparam int WAITING_LIMIT = (READS == 2) ? 4 : 3;
+  localparam int SECOND_BANK_LIMIT = 11;
   localparam int SECOND_LOAD_LIMIT = 7;
   // One lane: the lane load's limit
   localparam int LANE_LIMIT = 6;
@@ -104,8 +105,11 @@ module lfib_admission
   logic [3:0] third_next;
   logic [1:0] second_in;
   logic [BANKS-1:0][3:0] second_load;
-  logic [BANKS-1:0][3:0] second_on;
+  logic [BANKS-1:0][3:0] load_on;
   logic [BANKS-1:0][3:0] second_load_next;
+  logic [BANKS-1:0][3:0] second_on;
+  logic [BANKS-1:0][3:0] second_kept;
+  logic [BANKS-1:0][3:0] second_kept_next;
   logic [COUNT_BITS-1:0] waiting;
   logic [COUNT_BITS-1:0] waiting_next;
 
@@ -252,23 +256,48 @@ module lfib_admission
     end
   end
 
-  // The second-pass load: every second pass that a stack allows raises the
-  // load of the bank of its stack entry 1 in the cycle after its transfer,
-  // and the bank's own grant rate lowers it by one in every cycle while it
-  // is above zero. Admission stops while a load is above the limit less 4
-  // and prs_ready is high, which leaves room for two transfers in the
-  // decision's own cycle and two in the next. The transfers of any n cycles
-  // then allow at most n + 3 second passes on one bank, and the load never
-  // exceeds 5, by exhaustive search of the load's states.
+  // A second pass is counted on its bank from the transfer until its first
+  // pass is read, where the bank count takes it over or it is known to be
+  // final. The decision does not see the transfers of its own cycle, so
+  // while prs_ready is high it leaves room for two more in that cycle as well
+  // as for the two of the next.
+  always_comb begin
+    second_on = second_kept;
+    for (int d = 0; d < 2; d++) begin
+      if (second_in[d]) begin
+        second_on[arrive_second_bank[d]] = second_on[arrive_second_bank[d]] + 1'b1;
+      end
+    end
+    second_kept_next = second_on;
+    for (int l = 0; l < LANES; l++) begin
+      if (read_valid[l] && read_desc[l].pass == 2'd1 && legal(read_desc[l].count) && read_desc[l].count >= 3'd2) begin
+        second_kept_next[next_bank[l]] = second_kept_next[next_bank[l]] - 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      second_kept <= '0;
+    end else begin
+      second_kept <= second_kept_next;
+    end
+  end
+
+  // The second-pass load: a token bucket on the bank's rate. A possible
+  // second pass raises it with the count above, and it falls by one in
+  // every cycle while above zero. It stops admission only while prs_ready
+  // is high. The transfers of any n cycles then allow at most n + 3 second
+  // passes on one bank, and the load never exceeds 5 (model/second_load.py).
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      second_on[b] = second_load[b];
+      load_on[b] = second_load[b];
       for (int d = 0; d < 2; d++) begin
         if (second_in[d] && arrive_second_bank[d] == 3'(b)) begin
-          second_on[b] = second_on[b] + 1'b1;
+          load_on[b] = load_on[b] + 1'b1;
         end
       end
-      second_load_next[b] = second_on[b] - ((second_load[b] != '0) ? 4'd1 : 4'd0);
+      second_load_next[b] = load_on[b] - ((second_load[b] != '0) ? 4'd1 : 4'd0);
     end
   end
 
@@ -282,7 +311,7 @@ module lfib_admission
 
   for (genvar b = 0; b < BANKS; b++) begin : gen_second_check
     assert property (@(posedge clk) disable iff (reset !== 1'b0)
-      second_on[b] <= 4'd5);
+      second_on[b] <= 4'(SECOND_BANK_LIMIT) && load_on[b] <= 4'd5);
   end
 
   always_ff @(posedge clk) begin
@@ -441,7 +470,10 @@ module lfib_admission
       if (on_way[b] > COMING_BITS'(COMING_LIMIT)) begin
         admit_ok_next = 1'b0;
       end
-      if (ready && second_on[b] > 4'(SECOND_LOAD_LIMIT - 4)) begin
+      if (second_on[b] > (ready ? 4'(SECOND_BANK_LIMIT - 4) : 4'(SECOND_BANK_LIMIT - 2))) begin
+        admit_ok_next = 1'b0;
+      end
+      if (ready && load_on[b] > 4'(SECOND_LOAD_LIMIT - 4)) begin
         admit_ok_next = 1'b0;
       end
     end

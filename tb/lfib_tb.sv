@@ -962,7 +962,7 @@ module lfib_tb;
   always @(posedge clk) begin : second_window_monitor
     int arrived[8];
     foreach (arrived[b]) arrived[b] = 0;
-    if (rst_n !== 1'b1) begin
+    if (rst_n !== 1'b1 || !checks_on) begin
       foreach (second_excess[b]) second_excess[b] = 0;
     end else begin
       if (prs_ready === 1'b1) begin
