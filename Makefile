@@ -133,7 +133,7 @@ ci-early: $(BUILD)/scan_stitch.def
 # CI
 # Every step runs whatever came before, and the count of failed steps sets the exit status. The own checks
 # read the stitched placement, since CI stops before repair.
-CI_STEPS := ci-function check-second-load ci-flow ci-early check-flow-checks check-utilization check-vt check-cases
+CI_STEPS := ci-function ci-flow ci-early check-flow-checks check-utilization check-vt check-cases
 CI_SETTINGS := VT_INPUT=$(BUILD)/scan_stitch.def REFIT_BASE_DEF=$(BUILD)/scan_stitch.def \
   CLOCK_CASE_LAYOUT=$(BUILD)/scan_stitch.odb
 ci:

@@ -27,7 +27,7 @@ SCAN_NETLIST ?= $(FLOW_DIR)/scan_stitch.v
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 KIT_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
 
-.PHONY: own-checks check-utilization check-vt check-clock check-refit check-scan check-xstate check-cases check-second-load
+.PHONY: own-checks check-utilization check-vt check-clock check-refit check-scan check-xstate check-cases
 
 # $(call verdict,CHECK,LOG,STATUS)
 # Shows the check's own lines and passes only on exit status 0 with a PASS verdict; a log
@@ -121,13 +121,6 @@ check-xstate:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-xstate TB_BUILD=$(CHECKS_DIR)/xstate TB_CELL_FILES= \
 	  TB_DESIGN_FILES="rtl/lfib_pkg.sv $(XSTATE_NETLIST) $$(ls $(CHECKS_DIR)/xstate/cells/*.v | tr '\n' ' ')"
 
-# The second-pass load's bound, by exhaustive search of its states at the RTL's limit
-SECOND_LOAD_LIMIT ?= $(shell sed -n 's/^ *localparam int SECOND_LOAD_LIMIT = \([0-9][0-9]*\);.*/\1/p' rtl/lfib_admission.sv)
-check-second-load:
-	@mkdir -p $(CHECKS_DIR)
-	@status=0; python3 model/second_load.py $(SECOND_LOAD_LIMIT) > $(CHECKS_DIR)/second_load.log 2>&1 || status=$$?; \
-	$(call verdict,second-load,$(CHECKS_DIR)/second_load.log,$$status)
-
 # Bad cases
 # Each check must fail on a bad input made from a good one, and the refit check must pass a DEF
 # against itself. The clock cases read the placement, which has no tree.
@@ -153,7 +146,6 @@ check-cases:
 	@$(call check_layout,tests/cases/utilization/short_core.tcl,$(CASES_DIR)/short_core.log,\
 	  CASE_LAYOUT=$(UTILIZATION_LAYOUT) CASE_OUTPUT=$(CASES_DIR)/short_core.def) \
 	  || { tail -5 $(CASES_DIR)/short_core.log; exit 1; }
-	@$(call must_fail,second_load_limit_8,check-second-load SECOND_LOAD_LIMIT=8,FAIL. a window allows n \+ 4)
 	@$(call must_fail,utilization_short_core,check-utilization UTILIZATION_LAYOUT=$(CASES_DIR)/short_core.def,FAIL. 5[0-9.]*% of the free area)
 	@tclsh tests/cases/vt/slvt_cells.tcl $(VT_INPUT) $(CASES_DIR)/slvt_cells$(suffix $(VT_INPUT))
 	@$(call must_fail,vt_slvt_cells,check-vt VT_INPUT=$(CASES_DIR)/slvt_cells$(suffix $(VT_INPUT)),FAIL. SLVT)

@@ -15,8 +15,7 @@
 // while a bank has more than one. A posted label write charges its bank
 // until it is issued, because it may take the bank ahead of every pass. The
 // bank of a second pass is known from the stack at the transfer, so each
-// bank also counts the second passes whose first pass has not been read yet,
-// and holds them in a token bucket on the bank's rate, the second-pass load.
+// bank also counts the second passes whose first pass has not been read yet.
 // A bank whose counted passes may all sit out the next cycle behind retry
 // passes that win other banks is charged that cycle in the decision.
 // With one recirculation lane a sixth count, the lane load, holds the passes
@@ -72,8 +71,7 @@ module lfib_admission
   localparam int WINDOW_LIMIT = 8;
   localparam int THIRD_LIMIT = 6;
   localparam int WAITING_LIMIT = (READS == 2) ? 4 : 3;
-  localparam int SECOND_BANK_LIMIT = 11;
-  localparam int SECOND_LOAD_LIMIT = 7;
+  localparam int SECOND_BANK_LIMIT = 7;
   // One lane: the lane load's limit
   localparam int LANE_LIMIT = 6;
 
@@ -104,9 +102,6 @@ module lfib_admission
   logic [1:0] third_in;
   logic [3:0] third_next;
   logic [1:0] second_in;
-  logic [BANKS-1:0][3:0] second_load;
-  logic [BANKS-1:0][3:0] load_on;
-  logic [BANKS-1:0][3:0] second_load_next;
   logic [BANKS-1:0][3:0] second_on;
   logic [BANKS-1:0][3:0] second_kept;
   logic [BANKS-1:0][3:0] second_kept_next;
@@ -284,34 +279,10 @@ module lfib_admission
     end
   end
 
-  // The second-pass load: a token bucket on the bank's rate. A possible
-  // second pass raises it with the count above, and it falls by one in
-  // every cycle while above zero. It stops admission only while prs_ready
-  // is high. The transfers of any n cycles then allow at most n + 3 second
-  // passes on one bank, and the load never exceeds 5 (model/second_load.py).
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      load_on[b] = second_load[b];
-      for (int d = 0; d < 2; d++) begin
-        if (second_in[d] && arrive_second_bank[d] == 3'(b)) begin
-          load_on[b] = load_on[b] + 1'b1;
-        end
-      end
-      second_load_next[b] = load_on[b] - ((second_load[b] != '0) ? 4'd1 : 4'd0);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      second_load <= '0;
-    end else begin
-      second_load <= second_load_next;
-    end
-  end
-
+  // No bank holds more unread second passes than the limit
   for (genvar b = 0; b < BANKS; b++) begin : gen_second_check
     assert property (@(posedge clk) disable iff (reset !== 1'b0)
-      second_on[b] <= 4'(SECOND_BANK_LIMIT) && load_on[b] <= 4'd5);
+      second_on[b] <= 4'(SECOND_BANK_LIMIT));
   end
 
   always_ff @(posedge clk) begin
@@ -471,9 +442,6 @@ module lfib_admission
         admit_ok_next = 1'b0;
       end
       if (second_on[b] > (ready ? 4'(SECOND_BANK_LIMIT - 4) : 4'(SECOND_BANK_LIMIT - 2))) begin
-        admit_ok_next = 1'b0;
-      end
-      if (ready && load_on[b] > 4'(SECOND_LOAD_LIMIT - 4)) begin
         admit_ok_next = 1'b0;
       end
     end

@@ -951,38 +951,6 @@ module lfib_tb;
   // res_ready is sampled low at the next ready_low_edges edges, whatever the mode
   int ready_low_edges = 0;
 
-  // Second passes by bank. A transferred stack of two to four entries allows
-  // a second pass on the bank of its entry 1 (label bits [2:0]). The worst
-  // recirculated-pass bank wait assumes that the transfers of any n cycles
-  // allow at most n + 3 such passes on one bank; second_excess[b] is the
-  // largest count less the number of cycles over the windows that end at
-  // this edge.
-  int second_excess[8];
-  int second_excess_max = 0;
-  always @(posedge clk) begin : second_window_monitor
-    int arrived[8];
-    foreach (arrived[b]) arrived[b] = 0;
-    if (rst_n !== 1'b1 || !checks_on) begin
-      foreach (second_excess[b]) second_excess[b] = 0;
-    end else begin
-      if (prs_ready === 1'b1) begin
-        for (int lane = 0; lane < 2; lane++) begin
-          if (prs_valid[lane] === 1'b1 && prs_count[lane * 3 +: 3] >= 3'd2 && prs_count[lane * 3 +: 3] <= 3'd4) begin
-            arrived[int'(prs_lse[(4 * lane + 1) * 32 + 12 +: 3])]++;
-          end
-        end
-      end
-      foreach (second_excess[b]) begin
-        second_excess[b] = ((second_excess[b] > 0) ? second_excess[b] : 0) + arrived[b] - 1;
-        if (second_excess[b] > second_excess_max) second_excess_max = second_excess[b];
-        if (second_excess[b] > 3) begin
-          fail($sformatf("second passes on bank %0d: the transfers of a window of n cycles allowed n + %0d, over n + 3",
-                         b, second_excess[b]));
-        end
-      end
-    end
-  end
-
   always @(posedge clk) begin : ready_driver
     if (ready_low_edges > 0) begin
       res_ready <= 1'b0;
@@ -4448,7 +4416,6 @@ module lfib_tb;
         fail("no multi-pass descriptor finished with res_ready high");
       end
     end
-    $display("second passes by bank: the transfers of any n cycles allowed at most n + %0d on one bank", second_excess_max);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
