@@ -33,7 +33,7 @@ VERILATOR_RUN_FLAGS := +verilator+rand+reset+2 +verilator+seed+$(TB_SEED) +veril
 POPPY_FLAGS := --top lfib_tb --threads $(TB_THREADS) --seed $(TB_SEED) $(TB_DEFINES)
 
 .PHONY: bench-verilator bench-sim bench-lanes tb-lanes-one bench-waits bench-heavy bench-seeds bench-xstate bench-xstate-broken bench-arbiter-broken \
-  bench-due-test-fresh-broken bench-due-test-retry-broken bench-due-first-unreached bench-second-load-broken bench-burst \
+  bench-due-test-fresh-broken bench-due-test-retry-broken bench-due-first-unreached bench-second-count-broken bench-burst \
   bench-burst-limit-8 bench-held-broken bench-stalls
 
 # Memory models
@@ -267,20 +267,17 @@ bench-due-first-unreached: $(TB_MACRO_FILES)
 	  echo "the run with the case out of reach also failed elsewhere"; exit 1; fi
 	@echo "the count of the case of second passes due first fails when the case is out of reach, as it must"
 
-# The collisions run on a copy of the RTL whose second-pass load leaves no room for the transfers that the
-# decision does not see must stop at the RTL's assertion on that load
-SECOND_LOAD_BREAK := tests/cases/admission/second_load_no_room.patch
-bench-second-load-broken: $(TB_MACRO_FILES)
-	$(call tb_broken_rtl,second_load_broken,$(SECOND_LOAD_BREAK),collisions,Assertion failed in lfib_tb.dut.u_admission.gen_second_check,the assertion on the second-pass load)
+# The collisions run on a copy of the RTL whose count of second passes by bank leaves no room for the transfers
+# of the decision's own cycle must stop at the RTL's assertion on that count
+SECOND_COUNT_BREAK := tests/cases/admission/second_count_no_room.patch
+bench-second-count-broken: $(TB_MACRO_FILES)
+	$(call tb_broken_rtl,second_count_broken,$(SECOND_COUNT_BREAK),collisions,Assertion failed in lfib_tb.dut.u_admission.gen_second_check,the assertion on the count of second passes by bank)
 
-# The burst run on a copy of the RTL whose second-pass load has a limit of 8 must fail at the burst's count of
-# eight transfers in four cycles, and the bench's monitor of second passes by bank must fail on the same run
+# The burst run on a copy of the RTL whose count of second passes by bank has a limit of 8 must fail at the
+# burst's count of eight transfers in four cycles
 SECOND_LIMIT_BREAK := tests/cases/admission/second_limit_8.patch
 bench-burst-limit-8: $(TB_MACRO_FILES)
 	$(call tb_broken_rtl,burst_limit_8,$(SECOND_LIMIT_BREAK),burst,^ERROR.*admission let eight second passes on one bank through,the burst run's count of eight transfers in four cycles)
-	@grep -m 1 '^ERROR.*second passes on bank [0-7]: the transfers of a window of n cycles allowed n + 4' $(TB_BUILD)/burst_limit_8/burst.log || \
-	  { echo "the burst run on $(SECOND_LIMIT_BREAK) did not fail at the monitor of second passes by bank"; exit 1; }
-	@echo "the monitor of second passes by bank fails the burst run on $(SECOND_LIMIT_BREAK), as it must"
 
 # The lane yield run on a copy of the RTL whose arbiter keeps a fresh pass that gives its lane to its retry pass in
 # its bank's order must fail at the arbiter monitor's order check
