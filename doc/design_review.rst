@@ -34,6 +34,13 @@ freeze (rows J1 to J5), and the label write in the slot of the pass that
 reads it, tried for row F3 and not taken, in the same way (rows K1 to
 K4).
 
+The second-pass load, a token bucket on each bank's rate tried after the
+eighth freeze for traffic whose one-pass stacks share one label in entry 1,
+was reviewed in the same way, alone (rows L1, L3 and L4) and beside the
+count of second passes by bank with a limit of 11 (row L2). Row L5 comes from
+the trial's own search of the load's states. The trial was not taken (run
+049).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 7 28 18 7
@@ -693,4 +700,60 @@ K4).
      - text
      - Rewrite them with the change.
      - Reading of the changed sections.
+     - open: the change was not taken
+   * - L1
+     - The load alone lets a possible second pass go after a cycle of the
+       bank's rate, before its first pass is read, so the decision counts
+       it nowhere. Transfers of 1, 1, 1, 1, 1, 2, 2 and 2 descriptors in
+       cycles x to x + 7 with entry 1 on bank b, whose first passes wait 3,
+       3, 2 and 1 cycles, bring eleven second passes due from x + 14 to
+       x + 21. The decision at x + 8, made with ``prs_ready`` low, admits a
+       one-pass lookup on b at x + 9, and the last second pass takes 21
+       cycles for two passes.
+     - high
+     - Keep the count of second passes by bank beside the load (row L2).
+     - Worked by hand and on the review's model of one bank; no run builds
+       it.
+     - open: the change was not taken (run 049)
+   * - L2
+     - With the count beside the load at a limit of 11, transfers of 1, 1,
+       1, 2, 2 and 2 descriptors in x to x + 5 on bank b, whose first
+       passes wait 3, 3, 2, 1, 1, 0, 0, 0 and 0 cycles, leave 9 unread
+       second passes at the decision of x + 8, within the limit of 9 while
+       ``prs_ready`` is low. A one-pass lookup on b at x + 9 makes ten
+       passes for the nine grants from x + 11 to x + 19, and a second pass
+       takes 21 cycles. The count at 7 refuses the transfers of x + 5.
+     - high
+     - None that keeps the gain: every limit of the count that gives the
+       shared entry-1 workload 1.421 descriptors per cycle or more at one
+       lane (10 or 11) admits with 6 or more unread second passes on one
+       bank. The count stays at 7.
+     - Worked on the review's model of one bank; no run builds it.
+     - open: the change was not taken (run 049)
+   * - L3
+     - The trial's exhaustive search (at most n + 3 second passes on a bank
+       in any n cycles) checks only the load's rate, so it passed both
+       rules that miss (rows L1 and L2).
+     - medium
+     - A model of the bank's whole demand: the count, the load, the bank
+       count, the passes on their way and new passes on the bank.
+     - None.
+     - open: the change was not taken
+   * - L4
+     - The bench's monitor of second passes by bank also counted the
+       transfers of the scrambled state before the first reset.
+     - low
+     - Start the monitor with the other checks, after the first reset.
+     - A reset run printing the monitor's largest excess.
+     - open: the change was not taken
+   * - L5
+     - Room given back for a pass found not made lets a switch from
+       traffic that ends in pass 1 to traffic that recirculates reach at
+       least n + 7 second passes on a bank in n cycles. A refund is exact
+       only while the bucket has not emptied since the pass's transfer.
+     - medium
+     - No refund. A floor at the count of unread second passes keeps n + 3
+       but is as strict as the count.
+     - Search of the bucket with refunds at 4 and 8 cycles after the
+       transfer (run 049).
      - open: the change was not taken

@@ -104,7 +104,10 @@ Traffic whose stacks share one label in entry 1, such as one service label
 or an explicit null under many top labels, is therefore held back even when
 no packet recirculates: with that label in entry 1 of every one-pass stack of
 two entries or more the workload gives 1.221 descriptors per cycle at 2
-lanes (1.203 at 1 lane, run 048). Traffic that ends in the first lookup
+lanes (1.203 at 1 lane, run 048). The count cannot be relaxed for it,
+because it also keeps new lookups off a bank whose coming second passes
+already fill it up to their deadlines (*Sanglier-LFIB pipeline*, "Worst-case
+waits", run 049). Traffic that ends in the first lookup
 leaves nothing behind: after 4,000 cycles of such descriptors the workload
 gives 1.578 (run 048). With one recirculation lane the workload gives 1.506
 to 1.540 descriptors per cycle (run 048). Every random and contention run

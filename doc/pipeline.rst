@@ -410,7 +410,12 @@ descriptors through in about 7 cycles (by reasoning, not run), and the workload 
 every entry below the one looked up, which counts about three quarters of
 its stacks on bank 0, gives 1.209 to 1.235 descriptors per cycle on seeds 1
 to 5 (run 023; 1.335 to 1.369 with the limit of 8, and 1.581 to 1.597 with
-the old window).
+the old window). With one label in entry 1 of every one-pass stack of two
+entries or more it gives 1.203 at one lane (run 048). A higher limit with a
+token bucket on each bank's rate beside the count reaches 1.442 at one
+lane with a limit of 10 and 1.452 with 11, but then a single new pass on the bank can break the
+bound of its second passes (see *Worst-case waits*, review rows L1 and L2,
+run 049), so the limit stays at 7.
 
 A pass is known to be final when it holds an exception or when the op bits of
 its raw read word are pop, swap, push or 7. These differ from the context op
@@ -591,6 +596,20 @@ Recirculated-pass bank wait
   attempt transfers all eight in four cycles; with a limit of 8 most did
   (run 021). A limit of 6 takes the workload to 1.435 to 1.469 descriptors
   per cycle, under the 1.5 asked.
+
+  The count also keeps new passes off a bank whose coming second passes
+  already fill its grants up to their deadlines, because it stops admission
+  while more than 3 of them are unread with ``prs_ready`` high and more than
+  5 with it low. A token bucket that holds each bank to n + 3 second passes
+  in any n cycles keeps the second passes alone within their bound, but
+  beside the count at a limit of 11 it lets one more pass in. Take
+  transfers of 1, 1, 1, 2, 2 and 2 descriptors in cycles x to x + 5, all
+  with entry 1 on bank b, whose first passes wait 3, 3, 2, 1, 1, 0, 0, 0
+  and 0 cycles. The decision of x + 8 is made with ``prs_ready`` low and 9
+  second passes unread, so a one-pass lookup on b is transferred at x + 9.
+  Ten passes then need the nine grants from x + 11 to x + 19, and a second
+  pass takes 21 cycles (review row L2, by reasoning, run 049). The count at
+  7 stops admission at the decision of x + 4.
   The other waits of this term (older recirculated passes, new passes that
   lost their first cycle, label writes) are not bounded together with this
   count, and new passes that are due first break the bound. Take a pair of
@@ -716,7 +735,9 @@ to the other new lane misses at every lane count (row J1), and so does the
 forced label write run (row F3). The workload with one shared label in
 entry 1 misses 1.5 at every lane count, because the count of second passes
 by bank holds the second passes that those stacks allow on one bank until
-their first passes are read. The row of seeds counts the workload, latency
+their first passes are read, and a limit that lifts it to 1.421 at one lane
+lets a single new pass on that bank break the bound of its second passes
+(review rows L1 and L2). The row of seeds counts the workload, latency
 and collisions runs. One lane reads one context per cycle and meets the
 heavy recirculation run with no cycle to spare, 20 cycles for two passes
 and 29 for three (see *Admission and credits*).

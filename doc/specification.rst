@@ -119,7 +119,9 @@ low ``res_ready`` at the edge just before a transfer (*Sanglier-LFIB
 pipeline*, "Worst-case waits" and "Admission and credits"). Where one label
 is shared by entry 1 of the one-pass stacks, the count of second passes by
 bank holds the workload at about 1.2 descriptors per cycle at every lane
-count. These are listed as pending.
+count, and a higher limit would let a single new lookup on the shared bank
+break the two-pass bound (rows L1 and L2, run 049). These are listed as
+pending.
 
 ``RECIRC_LANES`` is 2. Synthesis of the frozen RTL gives 38,875 cells at 2
 lanes (run 044; 36,959 at the sixth freeze, and 28,333 and 41,967 at 1 and

@@ -205,3 +205,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 048-one-lane-lane-load/synth-2-lanes,fd4c956,synth,,,,,,6045.9,38875
 048-one-lane-lane-load/base,82b7f0a,signoff,3.5,0.0,2.2,0,0,8485.8,57264
 048-one-lane-lane-load/narrow,82b7f0a,signoff,0.9,0.0,6.6,0,0,8620.5,60470
+049-second-pass-load-trial/synth-load,09ad1ef,synth,,,,,,6024.7,38670
+049-second-pass-load-trial/base-load,09ad1ef,eco,1.2,0.0,5.1,0,0,8628.2,56723
+049-second-pass-load-trial/synth-load-count-11,91ddb26,synth,,,,,,6067.5,39197
+049-second-pass-load-trial/base-load-count-11,91ddb26,eco,11.6,0.0,5.1,0,0,8723.0,57431

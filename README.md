@@ -26,7 +26,9 @@ SIGNOFF PASS, 29 passed, each with its figures equal to the record. The
 2-lane netlist of the eighth freeze is byte-identical to the seventh's, so
 no layout stage was redone. Every own check of both layouts passes. The
 project's own bench checks fail on the items that stand in
-`signoff/pending` (see "Open items"):
+`signoff/pending` (see "Open items"). The trial of run 049 was reverted, and
+the RTL, bench, constraints and flow of the last commit equal those of
+commit 98a36f9:
 
 - a directed run of the worst-case waits misses the first-pass bound at 1,
   2 and 3 lanes: a new lane's pass surely loses to the other new lane's
@@ -40,9 +42,15 @@ project's own bench checks fail on the items that stand in
   review row F3);
 - the workload in which one label is shared by entry 1 of every one-pass
   stack of two entries or more gives 1.203, 1.221 and 1.221 descriptors per
-  cycle at 1, 2 and 3 lanes, under 1.5, because the count of second passes
-  by bank holds the passes that those stacks allow and never make on one
-  bank (`shared_entry1`, `make bench-lanes`, run 048).
+  cycle at 1, 2 and 3 lanes, under 1.5 and, at one lane, under the 1.421
+  listed for the workload before the count of lane passes, because the
+  count of second passes by bank holds the passes that those stacks allow
+  and never make on one bank (`shared_entry1`, `make bench-lanes`, run
+  048). A trial that raised the
+  count's limit beside a token bucket on each bank's rate reached 1.452 at
+  one lane, but its review found that a single new pass on the bank then
+  breaks the two-pass bound, so it was not taken (review rows L1 and L2,
+  run 049).
 
 At every lane count from 1 to 3 the workload meets 1.5 descriptors per cycle
 and every seed of the workload, latency, collisions, burst, stall and heavy
@@ -196,12 +204,19 @@ Open items
   second pass that a stack allows on the bank of its entry 1 until the first
   pass is read, and its limit of 7 is set by the burst of eight second
   passes on one bank, which a limit of 8 lets through (*Sanglier-LFIB
-  integration notes*, "Throughput"). A simulation trial that adds a token
-  bucket per bank, like the lane load, and raises the count's limit to 11
-  gave 1.524 at 2 lanes and 1.495 at 1 lane and met the burst, latency and
-  collisions runs it was given (run 048); it changes the 2-lane netlist and
-  the count that the first-pass derivation rests on, and is not reviewed,
-  synthesized or laid out.
+  integration notes*, "Throughput"). The count also keeps new passes off a
+  bank whose coming second passes fill its grants up to their deadlines. A
+  trial of a token bucket on each bank's rate (run 049) gave 1.452 at one
+  lane and 1.481 at two, alone or beside the count at a limit of 11, and its
+  base layout met setup by 11.6 ps; its reviews found that alone it lets a
+  one-pass lookup onto a bank with eleven second passes on their way, and
+  beside the count a lookup onto one with nine, and in both cases a second
+  pass takes 21 cycles (review rows L1 and L2, by reasoning). Every limit of
+  the count that reaches 1.421 at one lane admits with 6 or more unread
+  second passes on the bank, and the earlier trial that gave passes found
+  not made their room back (1.495 at one lane, run 048) breaks the bucket's
+  own bound (row L5). No rule is known that meets both the bound and
+  1.421.
 - Each RTL change moves both layouts by 10 to 30 ps, and the ECO's last
   rounds by up to 10 ps between trials (run 042), against the thin margins
   above (base setup +3.5 ps, run 045).
