@@ -728,7 +728,10 @@ the trial's own search of the load's states. The trial was not taken (run
        shared entry-1 workload 1.421 descriptors per cycle or more at one
        lane (10 or 11) admits with 6 or more unread second passes on one
        bank. The count stays at 7.
-     - Worked on the review's model of one bank; no run builds it.
+     - Worked on the review's model of one bank. The bench on the trial
+       (commit 91ddb26) misses at one lane: ``collisions`` takes 10 or 11
+       cycles per further pass on 9 of 10 seeds and ``heavy_recirc`` 10 on
+       seeds 4 and 10, runs that pass on the eighth freeze.
      - open: the change was not taken (run 049)
    * - L3
      - The trial's exhaustive search (at most n + 3 second passes on a bank

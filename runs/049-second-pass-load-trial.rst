@@ -71,10 +71,36 @@ in pass 1 gave 1.546 at one lane and 1.605 at two, and the burst run on seed
 1 transferred none of its 160 bursts in four cycles at either lane count.
 On 91ddb26 the heavy recirculation run at one lane took at most 19 cycles
 for two passes on seeds 1 and 3. The bench's own monitor of second passes
-by bank (at most n + 3 in any n cycles) saw n + 3 at most. The
-make targets of the bench were started on 91ddb26 and stopped when the
-second review came in, so no full bench ran on either form. The workload at
+by bank (at most n + 3 in any n cycles) saw n + 3 at most. The workload at
 2 lanes for the eighth freeze is the range over seeds 1 to 10.
+
+After the revert the bench targets ran on a clone of 91ddb26 (``TB_THREADS=2``,
+six targets side by side). At one lane the trial misses the bound of 9 cycles
+per further pass in runs that pass on the eighth freeze:
+
+================================================= ==========================================
+Target (91ddb26)                                  Result
+================================================= ==========================================
+``make bench-lanes``, one lane                    ``collisions`` fails on seeds 1, 2, 3, 4, 6,
+                                                  7, 8, 9 and 10 (10.00 or 11.00 cycles per
+                                                  further pass, bound 9); ``shared_entry1``
+                                                  1.452
+``make bench-lanes``, three lanes                 only ``shared_entry1`` fails (1.481)
+``make bench-heavy``                              one lane: seeds 4 and 10 fail (10.00 per
+                                                  further pass); 2 and 3 lanes pass
+``make bench-seeds`` (2 lanes, seeds 1 to 10)     pass
+``make bench-stalls``                             pass at 1, 2 and 3 lanes
+``make bench-waits``                              ``lane_yield_other`` seeds 1 to 3 and
+                                                  ``forced_write`` seeds 2 and 3 fail at 1,
+                                                  2 and 3 lanes, as listed for the freeze
+``make bench-burst``                              pass
+``make bench-burst-limit-8``                      fails as a target: the RTL assertion on
+                                                  the load fired before the burst's count
+``make bench-second-load-broken``                 the load's assertion fires, as it must
+================================================= ==========================================
+
+So the trial's loss of the count's hold on new passes is seen in runs at one
+lane, not only in the reviewed cases.
 
 Reviews
 -------
@@ -145,8 +171,8 @@ ingress buffer register::
 Not run or not checked
 ----------------------
 
-No sign-off, narrow refit, full bench or equivalence check ran on either
-form. The reviews' models leave out the idle-cycle charge, label writes,
+No sign-off, narrow refit or equivalence check ran on either form, and the
+bench targets ran on 91ddb26 only. The reviews' models leave out the idle-cycle charge, label writes,
 the lanes' retry structure, context queue waits and the other banks, and
 their cases were not built through the ports; they rest on reasoning. The
 RTL after the revert equals that of commit 98a36f9, so the layouts and

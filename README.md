@@ -49,8 +49,9 @@ commit 98a36f9:
   048). A trial that raised the
   count's limit beside a token bucket on each bank's rate reached 1.452 at
   one lane, but its review found that a single new pass on the bank then
-  breaks the two-pass bound, so it was not taken (review rows L1 and L2,
-  run 049).
+  breaks the two-pass bound, and the trial misses that bound at one lane in
+  the collisions and heavy recirculation runs, so it was not taken (review
+  rows L1 and L2, run 049).
 
 At every lane count from 1 to 3 the workload meets 1.5 descriptors per cycle
 and every seed of the workload, latency, collisions, burst, stall and heavy
@@ -211,7 +212,10 @@ Open items
   base layout met setup by 11.6 ps; its reviews found that alone it lets a
   one-pass lookup onto a bank with eleven second passes on their way, and
   beside the count a lookup onto one with nine, and in both cases a second
-  pass takes 21 cycles (review rows L1 and L2, by reasoning). Every limit of
+  pass takes 21 cycles (review rows L1 and L2, by reasoning), and the
+  bench on the trial with the count at 11 misses the bound of 9 cycles per
+  further pass at one lane in `collisions` on 9 of 10 seeds and in
+  `heavy_recirc` on 2. Every limit of
   the count that reaches 1.421 at one lane admits with 6 or more unread
   second passes on the bank, and the earlier trial that gave passes found
   not made their room back (1.495 at one lane, run 048) breaks the bucket's
