@@ -34,7 +34,7 @@ POPPY_FLAGS := --top lfib_tb --threads $(TB_THREADS) --seed $(TB_SEED) $(TB_DEFI
 
 .PHONY: bench-verilator bench-sim bench-lanes tb-lanes-one bench-waits bench-heavy bench-seeds bench-xstate bench-xstate-broken bench-arbiter-broken \
   bench-due-test-fresh-broken bench-due-test-retry-broken bench-due-first-unreached bench-second-count-broken bench-burst \
-  bench-burst-limit-8 bench-held-broken bench-stalls
+  bench-burst-limit-8 bench-held-broken bench-stalls bench-recirc
 
 # Memory models
 # The kit's models OR a write into the old word, which sign-off corrects as well, so the copies store the
@@ -120,7 +120,7 @@ bench-lanes: $(TB_MACRO_FILES)
 tb-lanes-one:
 	$(call tb_verilate,$(TB_LANES_DIR),$(TB_LANES_FILES))
 	@rm -f $(TB_LANES_DIR)/failed
-	@$(call tb_run_all,$(TB_LANES_DIR),$(if $(filter waits,$(TB_LANES_LIST)),$(WAITS_RUNS),$(if $(filter stalls,$(TB_LANES_LIST)),$(STALL_RUNS),$(if $(filter heavy,$(TB_LANES_LIST)),$(HEAVY_RUNS),$(LANE_RUNS)))))
+	@$(call tb_run_all,$(TB_LANES_DIR),$(if $(filter waits,$(TB_LANES_LIST)),$(WAITS_RUNS),$(if $(filter stalls,$(TB_LANES_LIST)),$(STALL_RUNS),$(if $(filter heavy,$(TB_LANES_LIST)),$(HEAVY_RUNS),$(if $(filter recirc,$(TB_LANES_LIST)),$(RECIRC_RUNS),$(LANE_RUNS))))))
 
 # Cases of the worst-case waits at every lane count: a fresh pass that gives its lane to an older retry pass of
 # the lane, both new lanes doing so at once, passes held in the ingress buffers meanwhile, a pass behind one that
@@ -148,6 +148,16 @@ HEAVY_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
 HEAVY_RUNS := for seed in $(HEAVY_SEEDS); do echo "+test=heavy_recirc +seed=$$seed"; done
 bench-heavy: $(TB_MACRO_FILES)
 	$(call tb_lanes,$(HEAVY_LANES),heavy)
+
+# Recirculation lane cases at every lane count: a switch from pops to 16 second passes once, then on seeds 1 to 4
+# random switches, rounds of pops and later passes, bursts that all recirculate, and mixes with context writes
+# in pairs and single-bit errors
+RECIRC_BENCH_LANES ?= 1 2 3
+RECIRC_SEEDS ?= 1 2 3 4
+RECIRC_RUNS := (echo +test=lane_switch; for test in lane_switch_random lane_rounds recirc_bursts lane_mixes; do \
+  for seed in $(RECIRC_SEEDS); do echo "+test=$$test +seed=$$seed"; done; done)
+bench-recirc: $(TB_MACRO_FILES)
+	$(call tb_lanes,$(RECIRC_BENCH_LANES),recirc)
 
 # Contention and workload runs over more seeds than the bench list holds
 SEED_TESTS ?= workload latency collisions
