@@ -44,6 +44,20 @@ package lfib_tb_pkg;
   localparam int IFACE_POP = 'h03;
   localparam int POP_BASE = 40;
 
+  // Recirculation lane runs. Interface 3 pops on labels 0..31 and names
+  // context 9 on 32..63. Context 9 swaps on 0..31 and names context 10 on
+  // 32..63, and context 10 swaps on 0..63. Interface 'h34 pops on 0..31 and
+  // names one of contexts 64 to 95 on 32..63, each with the space of
+  // context 9. Every space has a limit of 64, so label 8k + j is row k of
+  // the space in bank j.
+  localparam int LANE_CONTEXT = 9;
+  localparam int LANE_CONTEXT_BASE = 48;
+  localparam int LANE_DEEP_CONTEXT = 10;
+  localparam int LANE_DEEP_BASE = 56;
+  localparam int IFACE_LANE_SPREAD = 'h34;
+  localparam int LANE_SPREAD_BASE = 32;
+  localparam int LANE_SPREAD_CONTEXT = 64;
+
   // Main space labels: 16..63 actions, 64..79 the contexts below, 80..87 an
   // invalid context, 88..95 invalid and reserved ops. Context spaces A and B:
   // 16..31 actions, 32..39 the deep context, whose pass-3 lookups fault on
@@ -233,6 +247,7 @@ package lfib_tb_pkg;
     int heavy_third_percent;
     int heavy_banks[$];
     int shared_label;
+    int lane_number;
 
     function new(int unsigned seed);
       state = (seed == 0) ? 32'h2545f491 : seed;
@@ -240,6 +255,7 @@ package lfib_tb_pkg;
       heavy_context_percent = 100;
       heavy_third_percent = 50;
       shared_label = -1;
+      lane_number = 0;
     endfunction
 
     // Random numbers
@@ -457,6 +473,53 @@ package lfib_tb_pkg;
       end
       return build(IFACE_MAIN, 3, MAIN_CONTEXT + heavy_bank(), INNER_CONTEXT + heavy_bank(),
                    INNER_ACTION + heavy_bank() + 8 * below(2));
+    endfunction
+
+    // Stacks of the recirculation lane runs, with TTL 64 in every entry. Entry 0, the top of the stack, is looked
+    // up in pass 1, entry 1 in pass 2 and entry 2 in pass 3. lane_number counts the stacks built.
+    function descriptor_t lane_stack(int iface, int count, int label0, int label1, int label2);
+      descriptor_t descriptor;
+      descriptor.iface = 8'(iface);
+      descriptor.count = 3'(count);
+      descriptor.slot = '0;
+      descriptor.lse[0] = stack_entry(label0, 64);
+      descriptor.lse[1] = stack_entry(label1, 64);
+      descriptor.lse[2] = stack_entry(label2, 64);
+      descriptor.lse[3] = stack_entry(below(64), 64);
+      lane_number++;
+      return descriptor;
+    endfunction
+
+    // Stack n pops in row n mod 4 and bank n mod 8 of interface 3. Its count of 2 allows a second pass, which
+    // admission counts on the bank of entry 1.
+    function descriptor_t lane_pop();
+      int n;
+      n = lane_number;
+      return lane_stack(IFACE_POP, 2, 8 * (n % 4) + n % 8, 8 * (n % 4) + (n + 3) % 8, below(64));
+    endfunction
+
+    function int lane_bank(int bank);
+      return (bank < 0) ? below(8) : bank;
+    endfunction
+
+    // Two or three passes, with every label on the given bank, or on any bank for -1. Entry 0 names context 9,
+    // or one of contexts 64 to 95 when spread; entry 1 swaps there or names context 10, where entry 2 swaps.
+    function descriptor_t lane_recirculated(int passes, int bank, bit spread);
+      int label0;
+      int label1;
+      int label2;
+      label0 = 32 + 8 * below(4) + lane_bank(bank);
+      label1 = ((passes == 3) ? 32 : 0) + 8 * below(4) + lane_bank(bank);
+      label2 = 8 * below(8) + lane_bank(bank);
+      return lane_stack(spread ? IFACE_LANE_SPREAD : IFACE_POP, passes, label0, label1, label2);
+    endfunction
+
+    // A later pass in second_percent of stacks, and a third in third_percent of those
+    function descriptor_t lane_mixed(int second_percent, int third_percent);
+      int passes;
+      if (!chance(second_percent)) return lane_pop();
+      passes = chance(third_percent) ? 3 : 2;
+      return lane_recirculated(passes, -1, 0);
     endfunction
 
     function descriptor_t generated(int kind);
@@ -3996,6 +4059,391 @@ module lfib_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Recirculation lane runs
+  //--------------------------------------------------------------------------
+
+  task automatic program_lane_tables(bit spread);
+    write_space(IFACE_POP, POP_BASE, 64, 'h11);
+    write_context(LANE_CONTEXT, context_word(LANE_CONTEXT_BASE, 64, 'h12, 1));
+    write_context(LANE_DEEP_CONTEXT, context_word(LANE_DEEP_BASE, 64, 'h13, 1));
+    for (int label = 0; label < 64; label++) begin
+      if (label < 32) begin
+        write_label(label_index(11'(POP_BASE), 20'(label)), label_word(OP_POP, 20'(stim.word()), 9'(stim.word())));
+        write_label(label_index(11'(LANE_CONTEXT_BASE), 20'(label)), label_word(OP_SWAP, 20'(stim.word()), 9'(stim.word())));
+      end else begin
+        write_label(label_index(11'(POP_BASE), 20'(label)), stim.context_entry_word(LANE_CONTEXT));
+        write_label(label_index(11'(LANE_CONTEXT_BASE), 20'(label)), stim.context_entry_word(LANE_DEEP_CONTEXT));
+      end
+      write_label(label_index(11'(LANE_DEEP_BASE), 20'(label)), label_word(OP_SWAP, 20'(stim.word()), 9'(stim.word())));
+    end
+    if (spread) begin
+      write_space(IFACE_LANE_SPREAD, LANE_SPREAD_BASE, 64, 'h14);
+      for (int k = 0; k < 32; k++) begin
+        write_context(LANE_SPREAD_CONTEXT + k, context_word(LANE_CONTEXT_BASE, 64, 'h20 + k, 1));
+        write_label(label_index(11'(LANE_SPREAD_BASE), 20'(k)), label_word(OP_POP, 20'(stim.word()), 9'(stim.word())));
+        write_label(label_index(11'(LANE_SPREAD_BASE), 20'(32 + k)), stim.context_entry_word(LANE_SPREAD_CONTEXT + k));
+      end
+    end
+  endtask
+
+  // Offered cycles and transfers, counted while lane_counting is set
+  bit lane_counting = 0;
+  longint lane_offered = 0;
+  longint lane_taken = 0;
+
+  always @(posedge clk) begin : lane_offer_count
+    if (lane_counting && checks_on && prs_valid != 2'b00) begin
+      lane_offered++;
+      if (prs_ready === 1'b1) lane_taken += $countones(prs_valid);
+    end
+  end
+
+  function automatic void lane_count_start();
+    lane_offered = 0;
+    lane_taken = 0;
+    lane_counting = 1;
+  endfunction
+
+  function automatic real lane_rate();
+    return (lane_offered > 0) ? real'(lane_taken) / real'(lane_offered) : 0.0;
+  endfunction
+
+  // Beats of two, behind the beats already queued
+  task automatic offer_pops(int beats);
+    descriptor_t first;
+    descriptor_t second;
+    int first_id;
+    int second_id;
+    for (int k = 0; k < beats; k++) begin
+      first = stim.lane_pop();
+      second = stim.lane_pop();
+      offers.pair(first, second, first_id, second_id);
+    end
+  endtask
+
+  // count stacks of two passes, or three in third_percent of them; an odd count ends beside a pop
+  task automatic offer_recirculated(int count, int third_percent, int bank, bit spread);
+    descriptor_t first;
+    descriptor_t second;
+    int first_id;
+    int second_id;
+    for (int k = 0; k < count; k += 2) begin
+      first = stim.lane_recirculated(stim.chance(third_percent) ? 3 : 2, bank, spread);
+      if (k + 1 < count) second = stim.lane_recirculated(stim.chance(third_percent) ? 3 : 2, bank, spread);
+      else second = stim.lane_pop();
+      offers.pair(first, second, first_id, second_id);
+    end
+  endtask
+
+  task automatic offer_mixed(int beats, int second_percent, int third_percent);
+    descriptor_t first;
+    descriptor_t second;
+    int first_id;
+    int second_id;
+    for (int k = 0; k < beats; k++) begin
+      first = stim.lane_mixed(second_percent, third_percent);
+      second = stim.lane_mixed(second_percent, third_percent);
+      offers.pair(first, second, first_id, second_id);
+    end
+  endtask
+
+  task automatic wait_offers_low();
+    while (offers.size() >= 4) @(posedge clk);
+  endtask
+
+  // Worst latency by passes over ids first_id to last_id - 1, as FIGURE lines or as a plain line. A switch is a
+  // stack that recirculates right after a pop, transferred while an earlier pop is still in flight.
+  function automatic int lane_summary(string name, int first_id, int last_id, bit figures, bit three_expected,
+                                      bit switch_expected);
+    int worst[4];
+    int results[4];
+    longint pops_done;
+    int switches;
+    int previous_passes;
+    worst = '{0, 0, 0, 0};
+    results = '{0, 0, 0, 0};
+    pops_done = -1;
+    switches = 0;
+    previous_passes = 0;
+    for (int id = first_id; id < last_id; id++) begin
+      if (!passes_of.exists(id)) begin
+        fail($sformatf("%s: descriptor %0d has no result", name, id));
+      end else begin
+        int passes;
+        passes = passes_of[id];
+        if (result_of[id].exception !== 1'b0) fail($sformatf("%s: descriptor %0d ended with %s", name, id, describe(result_of[id])));
+        if (passes >= 1 && passes <= 3) begin
+          results[passes]++;
+          if (latency_of[id] > worst[passes]) worst[passes] = int'(latency_of[id]);
+        end
+        if (passes == 1) begin
+          if (accepted_of[id] + latency_of[id] > pops_done) pops_done = accepted_of[id] + latency_of[id];
+        end else if (previous_passes == 1 && accepted_of[id] < pops_done) begin
+          switches++;
+        end
+        previous_passes = passes;
+      end
+    end
+    if (figures) begin
+      $display("FIGURE %s_one_pass_worst %0d", name, worst[1]);
+      $display("FIGURE %s_two_pass_worst %0d", name, worst[2]);
+      if (three_expected) $display("FIGURE %s_three_pass_worst %0d", name, worst[3]);
+    end
+    $display("%s: %0d, %0d and %0d results of one, two and three passes, largest latencies %0d, %0d and %0d (bounds 11, 20 and 29), %0d switches",
+             name, results[1], results[2], results[3], worst[1], worst[2], worst[3], switches);
+    if (results[2] == 0) fail($sformatf("%s: no two-pass result", name));
+    if (three_expected && results[3] == 0) fail($sformatf("%s: no three-pass result", name));
+    if (switch_expected && switches == 0) fail($sformatf("%s: no stack recirculated while pops were in flight", name));
+    return switches;
+  endfunction
+
+  // From an idle block, 60 beats of pops, then 16 stacks whose entry 0 names
+  // context 9 and whose entry 1 swaps there, then pops. The first pops'
+  // count of 2 lets admission expect a second pass that is never made, and
+  // the 16 all make it.
+  task automatic test_lane_switch();
+    int first_id;
+    int switch_ids[$];
+    string text;
+    descriptor_t pair[2];
+    int ids[2];
+    program_lane_tables(0);
+    wait_idle();
+    repeat (20) @(posedge clk);
+    first_id = offers.next_id;
+    stim.lane_number = 0;
+    lane_count_start();
+    offer_pops(60);
+    for (int beat = 0; beat < 8; beat++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        int n;
+        n = stim.lane_number;
+        pair[lane] = stim.lane_stack(IFACE_POP, 2, 8 * (4 + n % 4) + n % 8, 8 * (n % 4) + (n + 3) % 8, stim.below(64));
+      end
+      offers.pair(pair[0], pair[1], ids[0], ids[1]);
+      switch_ids.push_back(ids[0]);
+      switch_ids.push_back(ids[1]);
+    end
+    offer_pops(40);
+    wait_idle();
+    lane_counting = 0;
+
+    text = "";
+    foreach (switch_ids[k]) begin
+      int id;
+      id = switch_ids[k];
+      text = {text, (k > 0) ? "," : "", latency_of.exists(id) ? $sformatf("%0d", latency_of[id]) : "none"};
+      if (!passes_of.exists(id) || passes_of[id] != 2) fail($sformatf("stack %0d of the switch made no second pass", k));
+    end
+    $display("two-pass latencies in transfer order: %s", text);
+    $display("FIGURE lane_switch_latencies %s", text);
+    void'(lane_summary("lane_switch", first_id, offers.next_id, 1, 0, 1));
+    $display("FIGURE lane_switch_per_cycle %0.3f", lane_rate());
+    check_counters("lane switch");
+  endtask
+
+  // Rounds of 60 beats of pops, 2 to 24 stacks of two or three passes with
+  // labels on any bank, and pops again, half of them from an idle block
+  task automatic test_lane_switch_random();
+    int first_id;
+    program_lane_tables(0);
+    first_id = offers.next_id;
+    lane_count_start();
+    for (int round = 0; round < 40; round++) begin
+      int count;
+      int third_percent;
+      if (stim.chance(50)) wait_idle();
+      else wait_offers_low();
+      count = 2 + stim.below(23);
+      third_percent = 50 * stim.below(3);
+      phase($sformatf("round %0d: %0d stacks, %0d%% of them on three passes", round, count, third_percent));
+      offer_pops(60);
+      offer_recirculated(count, third_percent, -1, 0);
+      offer_pops(20 + stim.below(41));
+    end
+    wait_idle();
+    lane_counting = 0;
+    void'(lane_summary("lane_switch_random", first_id, offers.next_id, 1, 1, 1));
+    $display("FIGURE lane_switch_random_per_cycle %0.3f", lane_rate());
+    check_counters("lane switch rounds");
+  endtask
+
+  // Rounds of 40 to 100 beats of pops and 4 to 34 beats of stacks that all
+  // make two passes, or all three
+  task automatic test_lane_rounds();
+    int first_id;
+    program_lane_tables(0);
+    first_id = offers.next_id;
+    lane_count_start();
+    for (int round = 0; round < 30; round++) begin
+      int pops;
+      int beats;
+      int passes;
+      wait_offers_low();
+      pops = 40 + stim.below(61);
+      beats = 4 + stim.below(31);
+      passes = 2 + stim.below(2);
+      phase($sformatf("round %0d: %0d beats of pops, %0d beats of %0d passes", round, pops, beats, passes));
+      offer_pops(pops);
+      offer_recirculated(2 * beats, (passes == 3) ? 100 : 0, -1, 0);
+    end
+    offer_pops(40);
+    wait_idle();
+    lane_counting = 0;
+    void'(lane_summary("lane_rounds", first_id, offers.next_id, 1, 1, 1));
+    $display("FIGURE lane_rounds_per_cycle %0.3f", lane_rate());
+    check_counters("lane rounds");
+  endtask
+
+  // Bursts of 16 to 64 stacks that all recirculate, on context 9 or on
+  // contexts 64 to 95, on one bank or every bank, after an idle gap or pops
+  task automatic test_recirc_bursts();
+    int first_id;
+    program_lane_tables(1);
+    first_id = offers.next_id;
+    lane_count_start();
+    for (int burst = 0; burst < 30; burst++) begin
+      int count;
+      int third_percent;
+      int bank;
+      bit spread;
+      wait_offers_low();
+      count = 16 + stim.below(49);
+      third_percent = 50 * stim.below(3);
+      bank = stim.chance(50) ? stim.below(8) : -1;
+      spread = stim.chance(50);
+      if (stim.chance(50)) begin
+        wait_idle();
+        offers.idle(stim.below(40));
+      end else begin
+        offer_pops(20 + stim.below(61));
+      end
+      phase($sformatf("burst %0d: %0d stacks, %0d%% on three passes, %s, %s", burst, count, third_percent,
+                      (bank < 0) ? "every bank" : $sformatf("bank %0d", bank), spread ? "contexts 64 to 95" : "context 9"));
+      offer_recirculated(count, third_percent, bank, spread);
+    end
+    wait_idle();
+    lane_counting = 0;
+    void'(lane_summary("recirc_bursts", first_id, offers.next_id, 1, 1, 0));
+    $display("FIGURE recirc_bursts_per_cycle %0.3f", lane_rate());
+    check_counters("recirculation bursts");
+  endtask
+
+  // Two context writes back to back: both are queued before the first starts
+  task automatic context_write_pair(int first, int second);
+    int ids[2];
+    int numbers[2];
+    logic [31:0] rdata;
+    bit error;
+    bit abandoned;
+    numbers = '{first, second};
+    for (int k = 0; k < 2; k++) begin
+      ids[k] = apb.submit(1, context_address(numbers[k]), model.latest(TABLE_CONTEXT, numbers[k]).value);
+    end
+    apb_issued = ids[1];
+    wait (apb_completed >= ids[1]);
+    for (int k = 0; k < 2; k++) begin
+      apb.take(ids[k], rdata, error, abandoned);
+      if (error || abandoned) fail($sformatf("context write to %0d failed", numbers[k]));
+    end
+  endtask
+
+  // One flipped bit, of the 39 stored, in the entry's own word
+  task automatic flip_one_bit(int index);
+    int flip;
+    flip = stim.below(39);
+    if (flip < 32) apb_write(ADDR_INJECT_DATA, 32'd1 << flip);
+    else apb_write(ADDR_INJECT_CHECK, 32'd1 << (flip - 32));
+    write_label(index, model.latest(TABLE_LABEL, index).value);
+  endtask
+
+  // Random mixes of second and third passes, then context writes in pairs
+  // under second passes, then a single-bit error in every label entry read
+  int context_pairs = 0;
+  bit context_writing = 0;
+  bit context_writer_done = 0;
+
+  task automatic test_lane_mixes();
+    int first_id;
+    int part_id;
+    program_lane_tables(0);
+    first_id = offers.next_id;
+
+    phase("random mixes");
+    lane_count_start();
+    for (int mix = 0; mix < 12; mix++) begin
+      int second_percent;
+      int third_percent;
+      int beats;
+      wait_offers_low();
+      if (stim.chance(25)) wait_idle();
+      second_percent = stim.below(101);
+      third_percent = stim.below(101);
+      beats = 60 + stim.below(141);
+      phase($sformatf("mix %0d: %0d beats, %0d%% later passes, %0d%% of them third passes", mix, beats,
+                      second_percent, third_percent));
+      offer_mixed(beats, second_percent, third_percent);
+    end
+    wait_idle();
+    lane_counting = 0;
+    void'(lane_summary("random mixes", first_id, offers.next_id, 0, 1, 0));
+    $display("FIGURE lane_mixes_random_per_cycle %0.3f", lane_rate());
+
+    // Contexts 9 and 10 rewritten unchanged, so that results stay predictable
+    phase("context writes in pairs, 80% second passes");
+    part_id = offers.next_id;
+    context_pairs = 0;
+    context_writing = 1;
+    context_writer_done = 0;
+    lane_count_start();
+    fork
+      begin
+        while (context_writing) begin
+          int first;
+          first = stim.chance(50) ? LANE_CONTEXT : LANE_DEEP_CONTEXT;
+          context_write_pair(first, stim.chance(50) ? LANE_CONTEXT : LANE_DEEP_CONTEXT);
+          context_pairs++;
+          repeat (stim.below(40)) @(posedge clk);
+        end
+        context_writer_done = 1;
+      end
+    join_none
+    offer_mixed(1500, 80, 15);
+    while (offers.size() > 0) @(posedge clk);
+    context_writing = 0;
+    wait (context_writer_done);
+    wait_idle();
+    lane_counting = 0;
+    $display("context write pairs: %0d", context_pairs);
+    if (context_pairs == 0) fail("no context write pair during the traffic");
+    void'(lane_summary("context writes in pairs", part_id, offers.next_id, 0, 1, 0));
+    $display("FIGURE lane_mixes_writes_per_cycle %0.3f", lane_rate());
+
+    // Every entry that a lookup reads holds one flipped bit, which is corrected and counted
+    phase("single-bit errors in every label entry read");
+    for (int label = 0; label < 64; label++) begin
+      flip_one_bit(label_index(11'(POP_BASE), 20'(label)));
+      flip_one_bit(label_index(11'(LANE_CONTEXT_BASE), 20'(label)));
+      flip_one_bit(label_index(11'(LANE_DEEP_BASE), 20'(label)));
+    end
+    part_id = offers.next_id;
+    lane_count_start();
+    for (int mix = 0; mix < 4; mix++) begin
+      wait_offers_low();
+      offer_mixed(150, 40 + 20 * mix, 50);
+    end
+    wait_idle();
+    lane_counting = 0;
+    void'(lane_summary("single-bit errors", part_id, offers.next_id, 0, 1, 0));
+    $display("FIGURE lane_mixes_ecc_per_cycle %0.3f", lane_rate());
+    $display("FIGURE lane_mixes_ecc_fixed %0d", model.ecc_fixed);
+    if (model.ecc_fixed == 0) fail("no single-bit error was corrected");
+
+    void'(lane_summary("lane_mixes", first_id, offers.next_id, 1, 1, 0));
+    check_counters("lane mixes");
+  endtask
+
+  //--------------------------------------------------------------------------
   // Resets
   //--------------------------------------------------------------------------
 
@@ -4374,6 +4822,11 @@ module lfib_tb;
         test_stall_order();
       end
       "heavy_recirc": test_heavy_recirc();
+      "lane_switch": test_lane_switch();
+      "lane_switch_random": test_lane_switch_random();
+      "lane_rounds": test_lane_rounds();
+      "recirc_bursts": test_recirc_bursts();
+      "lane_mixes": test_lane_mixes();
       "shared_entry1": test_shared_entry1();
       "final_flood": test_final_flood();
       "core_reset": test_core_reset();
