@@ -192,7 +192,7 @@ SIGNOFF_RECORD ?=
 SIGNOFF_LAYOUT_STEPS := check-utilization check-vt check-clock check-scan check-xstate views check-views
 SIGNOFF_NARROW_STEPS := check-refit check-views-cases
 SIGNOFF_BENCH_STEPS := bench-xstate bench-lanes bench-seeds bench-burst bench-burst-limit-8 bench-waits bench-stalls bench-heavy \
-  bench-arbiter-alone bench-arbiter-alone-broken
+  bench-recirc bench-arbiter-alone bench-arbiter-alone-broken
 
 .PHONY: signoff
 signoff:

@@ -41,6 +41,10 @@ count of second passes by bank with a limit of 11 (row L2). Row L5 comes from
 the trial's own search of the load's states. The trial was not taken (run
 049).
 
+Rows M1 and M2 come from the recirculation lane runs, which one lane's
+lane load fails, and from the forms of one-lane admission tried against
+them (run 050).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 7 28 18 7
@@ -760,3 +764,32 @@ the trial's own search of the load's states. The trial was not taken (run
      - Search of the bucket with refunds at 4 and 8 cycles after the
        transfer (run 049).
      - open: the change was not taken
+   * - M1
+     - One lane's lane load falls in every cycle and again for each pass
+       found not made, so after pops whose possible second passes are all
+       found not made it sits at zero and admits two descriptors per cycle
+       for about seven cycles. When they all recirculate the single lane
+       takes one of their second passes per cycle, and the 14th of 16 takes
+       21 cycles. Third passes join the load only at the dispatch of their
+       second pass.
+     - high
+     - A one-lane rule that keeps the recirculation lane runs within their
+       bounds and the workload at 1.5.
+     - ``lane_switch`` and the other recirculation lane runs at one lane
+       (``make bench-recirc``, run 050).
+     - open: no rule tried meets both (row M2)
+   * - M2
+     - Windows of possible passes with exact refunds, a count of the passes
+       that may still take the lane, and that count beside a pace on
+       possible second passes each meet the recirculation lane and heavy
+       runs only at limits that give the workload 1.448 descriptors per
+       cycle or less at one lane. Admission learns of a second pass about
+       seven cycles after the decision that admitted it, and at 1.5 the
+       workload brings as many possible second passes in that time as a
+       burst of real ones that the lane can absorb.
+     - high
+     - None found with what admission sees. The trial forms are kept as a
+       patch.
+     - Simulation copies with the limits from plusargs, at one lane (run
+       050).
+     - open

@@ -344,9 +344,23 @@ passes, fewer while third passes fill the load, so an all-recirculating burst in
 builds a queue of a few passes, while traffic that makes few later passes
 keeps the load near zero.
 
-The load bounds the lane's arrivals, not each pass's wait: a pass found not
-made gives its room back, so passes that do recirculate may follow sooner,
-and third passes raise the load without a transfer. The queue wait, the
+The load bounds the lane's arrivals only where every possible pass is made,
+and it does not bound each pass's wait. It falls in every cycle, while the
+passes it counts are still in their first pass, and a pass found not made
+gives its room back again, so after traffic whose possible passes are all
+found not made the load sits at zero and admission takes two descriptors
+per cycle for about seven cycles. When those all recirculate, their second
+passes reach the lane at two per cycle and the lane takes one. Third passes
+raise the load only at the dispatch of their second pass. At one lane the
+recirculation lane runs therefore take 21 or 22 cycles for two passes and
+up to 31 for three (``make bench-recirc``, run 050). Windows of possible
+passes with exact refunds, a count of the passes that may still take the
+lane, and that count beside a pace on possible second passes met those runs
+only at limits that gave the workload 1.448 descriptors per cycle or less,
+because admission learns of a second pass about seven cycles after the
+decision that admitted it, and in that time the workload brings about as
+many possible second passes as a burst of real ones that the lane can
+absorb (run 050). The queue wait, the
 recirculated-pass bank wait and the context write term therefore rest on
 runs: the heavy recirculation, latency, collisions, burst and stall runs at
 1, 2 and 3 lanes (see *Results by* ``RECIRC_LANES``). A limit of 6 met the
@@ -647,10 +661,11 @@ Context queue wait
   for any mix of contexts, and the waiting limit of 4 stops admission while
   4 known passes wait, so the queue ahead of a pass drains in about two
   cycles when lanes are free. With one lane one pass leaves per cycle, and
-  the lane load and the waiting limit of 3 keep the queue short (see
-  *Admission and credits*); the heavy recirculation, latency and collisions
-  runs meet both bounds at one lane (``make bench-heavy``, ``make
-  bench-lanes``), but no bound on the wait is derived.
+  the lane load and the waiting limit of 3 do not keep the queue within the
+  bounds: the heavy recirculation, latency and collisions runs meet both
+  bounds at one lane (``make bench-heavy``, ``make bench-lanes``), but the
+  recirculation lane runs miss them by up to two cycles (``make
+  bench-recirc``, run 050; see *Admission and credits*).
 
 Context write
   A pass waiting for its context read loses at most 2 cycles, W1 on port 0
@@ -725,6 +740,8 @@ Recirculated wait, per further pass (9)  6.00            6.00            6.00
 Heavy recirculation, one pass (11)       9 to 11         10 to 11        10 to 11
 Heavy recirculation, per further (9)     8.00 to 9.00    6.50 to 7.50    6.50 to 8.00
 Seeds within the latency bounds          10 of 10        10 of 10        10 of 10
+Recirculation lane runs, two passes (20) 21 to 22        18 to 19        18 to 19
+Recirculation lane runs, three (29)      29 to 31        27 to 29        26 to 28
 ======================================== =============== =============== ===============
 
 At 1, 2 and 3 lanes the workload, latency and collisions runs meet their
@@ -738,7 +755,9 @@ by bank holds the second passes that those stacks allow on one bank until
 their first passes are read, and a limit that lifts it to 1.421 at one lane
 lets a single new pass on that bank break the bound of its second passes
 (review rows L1 and L2). The row of seeds counts the workload, latency
-and collisions runs. One lane reads one context per cycle and meets the
+and collisions runs. The recirculation lane runs (``make bench-recirc``,
+run 050, on the same RTL) pass at 2 and 3 lanes and miss at one lane (see
+*Admission and credits*). One lane reads one context per cycle and meets the
 heavy recirculation run with no cycle to spare, 20 cycles for two passes
 and 29 for three (see *Admission and credits*).
 ``RECIRC_LANES`` = 2 is used.

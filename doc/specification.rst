@@ -107,7 +107,10 @@ Core         229.50 x 191.43 um   43,933.2 um2
 The core sits 1.08 um inside the die on every side. Every seed of the
 workload, latency, collisions, burst, stall and heavy recirculation runs
 meets the latency bounds at 1, 2 and 3 lanes, and so does every directed run
-of the worst-case waits but two (runs 044 and 048). Where label writes that hold a
+of the worst-case waits but two (runs 044 and 048). At one lane the
+recirculation lane runs miss them, 21 or 22 cycles for two passes and up to
+31 for three, after traffic whose possible second passes are all found not
+made (run 050). Where label writes that hold a
 recirculated pass are forced onto a busy bank, lookups take one cycle over
 their bounds at 1, 2 and 3 lanes (row F3), and where a pass surely loses to the
 other new lane, the bank of the pass behind it can stay unused for a cycle,
@@ -127,7 +130,8 @@ pending.
 lanes (run 044; 36,959 at the sixth freeze, and 28,333 and 41,967 at 1 and
 3 lanes at the fourth, run 026). With one lane, admission's lane load lets
 the workload through at 1.538 descriptors per cycle and the latency runs
-meet their bounds, though the lane's queue wait is not derived (run 048),
+meet their bounds, though the lane's queue wait is not derived (run 048) and
+the recirculation lane runs miss them (run 050),
 and a third lane meets every bound but adds no context reads to
 the two ports (*Sanglier-LFIB pipeline*, "Results by RECIRC_LANES"), so 2 is
 used. With scan, placement repair, the clock tree and port buffers, which

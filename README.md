@@ -40,6 +40,15 @@ commit 98a36f9:
   onto a busy bank, and one-pass lookups take 12 cycles and two-pass
   descriptors 21 (bounds 11 and 20) at 1, 2 and 3 lanes (`forced_write`,
   review row F3);
+- at one recirculation lane the recirculation lane runs miss the latency
+  bounds: after pops whose possible second passes are all found not made,
+  the lane load lets two descriptors per cycle through for about seven
+  cycles, and when those all recirculate two passes take 21 or 22 cycles
+  and three up to 31 (bounds 20 and 29) in `lane_switch`,
+  `lane_switch_random`, `lane_rounds`, `recirc_bursts` and `lane_mixes`
+  (`make bench-recirc`, run 050). Three other forms of one-lane admission
+  met these runs only at limits that gave the workload 1.448 descriptors
+  per cycle or less, so none was taken (run 050); 2 and 3 lanes pass;
 - the workload in which one label is shared by entry 1 of every one-pass
   stack of two entries or more gives 1.203, 1.221 and 1.221 descriptors per
   cycle at 1, 2 and 3 lanes, under 1.5 and, at one lane, under the 1.421
@@ -56,7 +65,8 @@ commit 98a36f9:
 At every lane count from 1 to 3 the workload meets 1.5 descriptors per cycle
 and every seed of the workload, latency, collisions, burst, stall and heavy
 recirculation runs meets the bounds, and so do the other directed runs of
-the worst-case waits (run 048).
+the worst-case waits (run 048). The recirculation lane runs meet the bounds
+at 2 and 3 lanes and miss them at one lane (run 050).
 
 **One recirculation lane.** With one lane, admission now holds the passes
 that may take the lane in a token bucket on the lane's rate, the lane load
@@ -134,7 +144,7 @@ figure equals theirs. Figures marked run 044 come from that run on the same
 | Latency after `res_ready` stalls, places and order under backpressure | 11 cycles, 9 per further pass, from transfer to result with `res_ready` at 1; at most 24 in flight; no result held back without limit | 0 results over their bound after stalls of 1 to 8 edges and 150 random stalls (one pass 10 cycles at most), at most 20 in flight and STATUS equal after 100 cycles of stall, and at most 14 results passing a waiting one (bound 28), at 1, 2 and 3 lanes on seeds 1 to 3 (`make bench-stalls`, run 048); all three runs fail on the sixth freeze (run 041) | same RTL |
 | Latency, heavy recirculation | 11 cycles, 9 per further pass | one pass at most 11 cycles at 1, 2 and 3 lanes, two passes at most 20, 18 and 19 (bound 20) and three at most 29, 26 and 26 (bound 29), on seeds 1 to 10 (`make bench-heavy`, run 048): one lane meets both bounds with no cycle to spare | same RTL |
 | Latency, directed worst-case waits | 11 cycles, 9 per further pass | `lane_yield`, `lane_yield_both` and `lane_yield_held` 11, `recirc_wait` 17 for two passes and `egress` within its bounds at 1, 2 and 3 lanes; **miss** at every lane count: `lane_yield_other` 12 cycles for one pass (review row J1) and `forced_write` 12 cycles for one pass or 21 for two (row F3) (`make bench-waits`, run 048) | same RTL |
-| Throughput and latency at `RECIRC_LANES` 1 | as above | 1.538 per cycle on seed 1 (1.506 to 1.540 on seeds 1 to 4; 0.673 on the seventh freeze), 1.521 after a flood of descriptors that end in pass 1 (0.675 on the seventh freeze); **miss**: 1.203 with one label shared by entry 1 of the one-pass stacks; latency and collisions on seeds 1 to 10 and the burst on seeds 1 to 3 meet their bounds (`make bench-lanes`, run 048) | same RTL |
+| Throughput and latency at `RECIRC_LANES` 1 | as above | 1.538 per cycle on seed 1 (1.506 to 1.540 on seeds 1 to 4; 0.673 on the seventh freeze), 1.521 after a flood of descriptors that end in pass 1 (0.675 on the seventh freeze); **miss**: 1.203 with one label shared by entry 1 of the one-pass stacks; latency and collisions on seeds 1 to 10 and the burst on seeds 1 to 3 meet their bounds (`make bench-lanes`, run 048); **miss**: the recirculation lane runs take 21 to 22 cycles for two passes and up to 31 for three (`make bench-recirc`, run 050) | same RTL |
 | Throughput and latency at `RECIRC_LANES` 3 | as above | 1.574 per cycle, 1.578 after the flood; **miss**: 1.221 with the shared entry-1 label (1.221 at 2 lanes too); latency and collisions on seeds 1 to 10 and the burst meet their bounds (`make bench-lanes`, run 048) | same RTL |
 | Eight second passes on one bank in four cycles | none admitted (review row E4) | none in 480 attempts on seeds 1 to 3 (`make bench-burst`); the run fails on the RTL with a limit of 8 in 120 of 160 attempts (`make bench-burst-limit-8`, run 048) | same RTL |
 | Arbiter favors recirculation | per the requirements | 128 workload conflicts with a new pass in its cycle 2 granted to the recirculated pass, 0 to the new pass, 3 to neither (seed 1 at 2 lanes, run 044); the arbiter monitor fails a run with any granted to the new pass | same RTL |
@@ -175,11 +185,12 @@ Open items
   meets the run, but its narrow refit laid out 25.5 ps short and its review
   found a write that can land in the wrong row (row K1); it is kept as a
   patch (run 038).
-- With one lane the queue wait is not derived. The lane load bounds the
-  lane's arrivals only where no pass is found not made, and third passes
-  raise it without a transfer, so the wait rests on runs; the heavy
-  recirculation run meets its bounds at one lane with no cycle to spare (20
-  of 20 for two passes, 29 of 29 for three, run 048). Its limit of 6 comes
+- With one lane the queue wait is not derived and is not met. The lane load
+  bounds the lane's arrivals only where no pass is found not made, and
+  third passes raise it without a transfer; the heavy recirculation run
+  meets its bounds at one lane with no cycle to spare (20 of 20 for two
+  passes, 29 of 29 for three, run 048), and the recirculation lane runs
+  miss them (run 050). Its limit of 6 comes
   from trials: 8 let two passes take 21 cycles, and the trials of the count
   of lane passes that it replaces are in run 048.
 - The stop of admission after a stall rests on runs: a low `res_ready` at
@@ -285,7 +296,8 @@ runs (`make bench-seeds`), the burst run with its failing case (`make
 bench-burst`, `make bench-burst-limit-8`), the directed runs of the
 worst-case waits at 1, 2 and 3 lanes (`make bench-waits`), the stall runs
 and the heavy recirculation run at 1, 2 and 3 lanes (`make bench-stalls`,
-`make bench-heavy`) and the arbiter alone with its failing case (`make
+`make bench-heavy`), the recirculation lane runs at 1, 2 and 3 lanes (`make
+bench-recirc`, added after run 048) and the arbiter alone with its failing case (`make
 bench-arbiter-alone`, `make bench-arbiter-alone-broken`). It passes only on SIGNOFF PASS for both
 outlines with every own check passing. Both outlines and the bench steps
 took 2 hours 28 minutes with 8 threads, beside scratch runs on the same
