@@ -27,8 +27,10 @@ SIGNOFF PASS, 29 passed, each with its figures equal to the record. The
 no layout stage was redone. Every own check of both layouts passes. The
 project's own bench checks fail on the items that stand in
 `signoff/pending` (see "Open items"). The trial of run 049 was reverted, and
-the RTL, bench, constraints and flow of the last commit equal those of
-commit 98a36f9:
+the RTL, constraints and flow of the last commit equal those of commit
+98a36f9. The bench adds the recirculation lane runs (`make bench-recirc`,
+commit 9775e01, run 050), which joined the bench steps of `make signoff`
+after run 048 and were run on their own:
 
 - a directed run of the worst-case waits misses the first-pass bound at 1,
   2 and 3 lanes: a new lane's pass surely loses to the other new lane's
