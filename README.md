@@ -276,8 +276,8 @@ checks, the layout flow through global placement with its floorplan and
 scan checks, the equivalence check of the placed netlist against the RTL, the
 sign-off command's early constraint and tap check on the placed design, and
 the project's own checks of utilization and Vt mix with their bad cases. It
-ends with a line `N passed, M failed`; on a clean clone its steps took 11.0
-minutes (commit b568f54, 7 passed, 0 failed).
+ends with a line `N passed, M failed`; on a clean clone its steps took 11.1
+minutes (commit 3021d5e, 7 passed, 0 failed).
 
 Sign-off, outside CI:
 
