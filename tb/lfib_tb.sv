@@ -105,6 +105,7 @@ package lfib_tb_pkg;
   localparam int GEN_SECOND_30 = 15;
   localparam int GEN_HEAVY_RECIRC = 16;
   localparam int GEN_FINAL_FLOOD = 17;
+  localparam int GEN_ROTATE = 18;
 
   function automatic int main_context(int k);
     return (k < 8) ? CONTEXTS_A[k % 4] : CONTEXTS_B[k % 4];
@@ -243,6 +244,8 @@ package lfib_tb_pkg;
   class stimulus;
     int unsigned state;
     int hot_bank;
+    // Label of the last one-pass lookup on rotating banks
+    int rotation;
     int heavy_context_percent;
     int heavy_third_percent;
     int heavy_banks[$];
@@ -252,6 +255,7 @@ package lfib_tb_pkg;
     function new(int unsigned seed);
       state = (seed == 0) ? 32'h2545f491 : seed;
       hot_bank = 0;
+      rotation = 0;
       heavy_context_percent = 100;
       heavy_third_percent = 50;
       shared_label = -1;
@@ -547,6 +551,11 @@ package lfib_tb_pkg;
           return build(IFACE_MAIN, 1, MAIN_ACTION + hot_bank + 8 * below(6));
         end
         GEN_POP_SPREAD: return build(IFACE_POP, 1, below(64), 0, 0, 64);
+        // One-pass lookups whose labels step through the banks, so that no bank holds back admission
+        GEN_ROTATE: begin
+          rotation = (rotation + 1) % 64;
+          return build(IFACE_POP, 1, rotation, 0, 0, 64);
+        end
         GEN_SECOND_30: begin
           if (below(10) < 3) return two_pass_main();
           return build(IFACE_POP, 1, below(64), 0, 0, 64);
@@ -1289,6 +1298,8 @@ module lfib_tb;
   longint apb_setup_cycle = 0;
   longint apb_done_cycle = 0;
   longint apb_access_cycle = 0;
+  // pclk cycles of the access phase of the last transfer that completed
+  int apb_phase_cycles = 0;
   int presetn_recent = 0;
 
   // Completer outputs, checked at every pclk edge once reset has acted
@@ -1384,6 +1395,7 @@ module lfib_tb;
             end
             if (access_cycles >= 64) stop_run($sformatf("APB access to %h never ended", request.address));
           end
+          if (!outcome.abandoned) apb_phase_cycles = access_cycles;
           if (!outcome.abandoned && access_cycles > 12) begin
             fail($sformatf("APB access to %h took %0d pclk cycles in its access phase", request.address, access_cycles));
           end
@@ -2671,6 +2683,59 @@ module lfib_tb;
     for (int round = 0; round < 3; round++) begin
       forced_writes_on_busy_bank();
     end
+  endtask
+
+  // Table accesses among one-pass lookups at the full rate. A label access
+  // waits for a cycle in which no pass asks for its bank, and a label space
+  // access for one in which neither new lane reads its copy, so each is
+  // issued only because admission stops once it has waited two cycles. The
+  // access phase is held to the bound that the crossing document derives
+  // from that stop (*Sanglier-LFIB APB crossing and resets*, "Latency": at
+  // most 9 pclk cycles). Lookups on banks in turn leave admission nothing
+  // else to stop for, so the new lanes read the space copy in every cycle;
+  // lookups of one label keep one bank asked for.
+  task automatic table_access_phase(string what, inout int longest);
+    longest = (apb_phase_cycles > longest) ? apb_phase_cycles : longest;
+    if (apb_phase_cycles > 9) begin
+      fail($sformatf("%s: access phase of %0d pclk cycles, over the bound of 9", what, apb_phase_cycles));
+    end
+  endtask
+
+  task automatic table_accesses_in_traffic(int kind, int accesses, inout int longest);
+    int row;
+    logic [31:0] word;
+    generator = kind;
+    repeat (40) @(posedge clk);
+    for (int k = 0; k < accesses; k++) begin
+      // A row of the drawn bank that no lookup reads: a write, then a read of it
+      row = (1900 + stim.below(140)) * 8 + stim.hot_bank;
+      word = stim.word();
+      write_label(row, word);
+      table_access_phase($sformatf("label write on bank %0d", stim.hot_bank), longest);
+      read_table_expect(label_address(row), "label read among lookups");
+      table_access_phase($sformatf("label read on bank %0d", stim.hot_bank), longest);
+      // The space word of an interface that the lookups do not use, rewritten unchanged, then read
+      write_space(IFACE_OTHER, OTHER_BASE, 4096, PAGE_OTHER);
+      table_access_phase("label space write", longest);
+      read_table_expect(space_address(IFACE_OTHER), "label space read among lookups");
+      table_access_phase("label space read", longest);
+    end
+    generator = GEN_NONE;
+    wait_idle();
+  endtask
+
+  task automatic test_table_wait();
+    int longest;
+    program_standard_tables();
+    program_pop_tables();
+    longest = 0;
+    stim.hot_bank = stim.below(8);
+    phase($sformatf("table accesses among one-pass lookups on banks in turn, label rows on bank %0d", stim.hot_bank));
+    table_accesses_in_traffic(GEN_ROTATE, 6, longest);
+    stim.hot_bank = stim.below(8);
+    phase($sformatf("table accesses among lookups of one label on bank %0d", stim.hot_bank));
+    table_accesses_in_traffic(GEN_ONE_LABEL, 6, longest);
+    $display("table accesses among one-pass lookups: longest access phase %0d pclk cycles (bound 9)", longest);
   endtask
 
   task automatic test_collisions();
@@ -4809,6 +4874,10 @@ module lfib_tb;
       "lane_yield_held": test_lane_yield_held();
       "lane_yield_other": test_lane_yield_other();
       "forced_write": test_forced_write();
+      "table_wait": begin
+        print_figures = 0;
+        test_table_wait();
+      end
       "egress": test_egress();
       "recirc_wait": test_recirc_wait();
       "retry_alone": test_retry_alone();
