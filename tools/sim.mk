@@ -34,7 +34,7 @@ POPPY_FLAGS := --top lfib_tb --threads $(TB_THREADS) --seed $(TB_SEED) $(TB_DEFI
 
 .PHONY: bench-verilator bench-sim bench-lanes tb-lanes-one bench-waits bench-heavy bench-seeds bench-xstate bench-xstate-broken bench-arbiter-broken \
   bench-due-test-fresh-broken bench-due-test-retry-broken bench-due-first-unreached bench-second-count-broken bench-burst \
-  bench-burst-limit-8 bench-held-broken bench-stalls bench-recirc
+  bench-burst-limit-8 bench-held-broken bench-stalls bench-recirc bench-table-wait bench-table-wait-broken
 
 # Memory models
 # The kit's models OR a write into the old word, which sign-off corrects as well, so the copies store the
@@ -328,3 +328,18 @@ bench-arbiter-alone-broken:
 	@grep -m 1 '^case 1: bank 0 UNUSED' $(TB_BUILD)/arbiter_steps/obj/run.log || \
 	  { echo "the arbiter cases failed on $(ARBITER_STEPS_BREAK), but not at case 1"; tail -5 $(TB_BUILD)/arbiter_steps/obj/run.log; exit 1; }
 	@echo "case 1 fails the arbiter cases on $(ARBITER_STEPS_BREAK), as it must"
+
+# Table accesses among one-pass lookups at the full rate on one bank, with the access phase held to the bound that
+# the crossing document derives, on seeds 1 to 3
+TABLE_WAIT_SEEDS ?= 1 2 3
+TABLE_WAIT_RUNS := for seed in $(TABLE_WAIT_SEEDS); do echo "+test=table_wait +seed=$$seed"; done
+bench-table-wait: $(TB_MACRO_FILES)
+	$(call tb_verilate,$(TB_BUILD)/table_wait,$(TB_DESIGN_FILES))
+	@rm -f $(TB_BUILD)/table_wait/failed
+	@$(call tb_run_all,$(TB_BUILD)/table_wait,$(TABLE_WAIT_RUNS))
+
+# The same run on a copy of the RTL whose admission goes on while a table access waits, as long as few passes wait
+# for a context read, must fail on an access phase over its bound
+TABLE_WAIT_BREAK := tests/cases/admission/table_wait_or.patch
+bench-table-wait-broken: $(TB_MACRO_FILES)
+	$(call tb_broken_rtl,table_wait_broken,$(TABLE_WAIT_BREAK),table_wait,access phase of [0-9]* pclk cycles\|APB access to [0-9a-f]* never ended,the table wait run's access phase bound)
