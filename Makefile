@@ -132,10 +132,12 @@ ci-early: $(BUILD)/scan_stitch.def
 
 # CI
 # Every step runs whatever came before, and the count of failed steps sets the exit status. The own checks
-# read the stitched placement, since CI stops before repair.
-CI_STEPS := ci-function ci-flow ci-early check-flow-checks check-utilization check-vt check-cases
+# read the stitched placement, since CI stops before repair. The table access run of the testbench runs on the
+# RTL and on its broken copy, since the sign-off bench already holds its limit of twelve runs.
+CI_STEPS := ci-function ci-flow ci-early check-flow-checks check-utilization check-vt check-cases bench-table-wait \
+  bench-table-wait-broken
 CI_SETTINGS := VT_INPUT=$(BUILD)/scan_stitch.def REFIT_BASE_DEF=$(BUILD)/scan_stitch.def \
-  CLOCK_CASE_LAYOUT=$(BUILD)/scan_stitch.odb
+  CLOCK_CASE_LAYOUT=$(BUILD)/scan_stitch.odb TB_THREADS=$(THREADS)
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -192,7 +194,7 @@ SIGNOFF_RECORD ?=
 SIGNOFF_LAYOUT_STEPS := check-utilization check-vt check-clock check-scan check-xstate views check-views
 SIGNOFF_NARROW_STEPS := check-refit check-views-cases
 SIGNOFF_BENCH_STEPS := bench-xstate bench-lanes bench-seeds bench-burst bench-burst-limit-8 bench-waits bench-stalls bench-heavy \
-  bench-recirc bench-arbiter-alone bench-arbiter-alone-broken
+  bench-recirc bench-table-wait bench-table-wait-broken bench-arbiter-alone bench-arbiter-alone-broken
 
 .PHONY: signoff
 signoff:
