@@ -184,6 +184,8 @@ include tools/views.mk
 # Both outlines are rebuilt to GDS, the base first, since the narrow outline is a refit of the base's final
 # layout. For each, the sign-off command runs in full on its own configuration, and the project's own checks
 # run on its final layout and netlist, and its hand-off views are built and checked against the final DEF.
+# The clock check reads the sign-off command's parasitics of the layout, since the clock path slew limit of the
+# constraints is not among the command's own slew items.
 # The refit's pin rules compare the two final DEFs, and the bench checks
 # run once, on the RTL that both share. Only SIGNOFF PASS on both outlines with every own check passing signs
 # the level off. An OPEN verdict (every miss listed in signoff/pending) still ends this target with a failure.
@@ -220,6 +222,7 @@ signoff:
 	    echo "== $$outline: $$step"; \
 	    $(MAKE) --no-print-directory $$step OUTLINE=$$outline VT_INPUT=$$final/lfib.def CLOCK_LAYOUT=$$final/lfib.odb \
 	      SCAN_NETLIST=$$final/lfib.v XSTATE_NETLIST=$$final/lfib.v REFIT_BASE_DEF=build/flow/base/final/lfib.def REFIT_NARROW_DEF=$$final/lfib.def \
+	      CLOCK_SPEF_DIR=$$out/parasitics \
 	      || { failed=$$((failed + 1)); echo "== $$outline: $$step FAILED"; }; \
 	  done; \
 	done; \

@@ -21,6 +21,8 @@ VT_INPUT ?= $(FLOW_DIR)/place.def
 CLOCK_LAYOUT ?= $(FLOW_DIR)/cts.odb
 CLOCK_CORNERS ?= SS FF
 CLOCK_MODES ?= func shift
+# A folder of CORNER.spef files, such as the sign-off command's parasitics, read in place of the router's extraction
+CLOCK_SPEF_DIR ?=
 REFIT_BASE_DEF ?= build/flow/base/final/lfib.def
 REFIT_NARROW_DEF ?= build/flow/narrow/final/lfib.def
 SCAN_NETLIST ?= $(FLOW_DIR)/scan_stitch.v
@@ -75,7 +77,8 @@ check-clock:
 	  for mode in $(CLOCK_MODES); do \
 	    log=$(CHECKS_DIR)/clock_$${corner}_$$mode.log; \
 	    $(call check_layout,scripts/clock_tree.tcl,$$log,\
-	      CHECK_LAYOUT=$(CLOCK_LAYOUT) CHECK_CORNER=$$corner CHECK_MODE=$$mode $(if $(CLOCK_SDC),CHECK_SDC="$(CLOCK_SDC)")); \
+	      CHECK_LAYOUT=$(CLOCK_LAYOUT) CHECK_CORNER=$$corner CHECK_MODE=$$mode $(if $(CLOCK_SDC),CHECK_SDC="$(CLOCK_SDC)") \
+	      $(if $(CLOCK_SPEF_DIR),CHECK_SPEF=$(CLOCK_SPEF_DIR)/$$corner.spef)); \
 	    $(call verdict,clock,$$log,$$?) || status=1; \
 	  done; \
 	done; \

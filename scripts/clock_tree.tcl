@@ -46,7 +46,9 @@ rename set_max_transition {}
 rename constraints_set_max_transition set_max_transition
 set_propagated_clock [all_clocks]
 
-# Parasitics: extracted once routed, estimated from placement before
+# Parasitics: those of CHECK_SPEF where it is given, else extracted once routed and estimated from placement
+# before. The router's own extraction read the narrow refit's clkbuf_leaf_12__10219_/A at 59.4 ps where sign-off's
+# read 65.2 ps (run 051), so on a final layout the check reads the sign-off command's parasitics of it.
 source $platform/setRC.tcl
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
@@ -57,7 +59,13 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-if {$routed} {
+if {[info exists ::env(CHECK_SPEF)]} {
+  if {![file readable $::env(CHECK_SPEF)]} {
+    verdict $check 0 "$scene: no parasitics file $::env(CHECK_SPEF)"
+  }
+  puts "$check: $scene: parasitics read from $::env(CHECK_SPEF)"
+  read_spef $::env(CHECK_SPEF)
+} elseif {$routed} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   set spef_file [file tempfile spef_path lfib_clock.spef]
   close $spef_file
