@@ -209,3 +209,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 049-second-pass-load-trial/base-load,09ad1ef,eco,1.2,0.0,5.1,0,0,8628.2,56723
 049-second-pass-load-trial/synth-load-count-11,91ddb26,synth,,,,,,6067.5,39197
 049-second-pass-load-trial/base-load-count-11,91ddb26,eco,11.6,0.0,5.1,0,0,8723.0,57431
+051-table-wait-and-clock-slew/narrow-clock-slew-aim,039214c,eco,-7.3,-11.1,9.7,0,0,8624.8,60525

@@ -24,7 +24,9 @@ commit 82b7f0a on a clean clone whose build folder took the layouts of runs
 045 and 046 (run 048): base SIGNOFF PASS, 28 passed, and narrow refit
 SIGNOFF PASS, 29 passed, each with its figures equal to the record. The
 2-lane netlist of the eighth freeze is byte-identical to the seventh's, so
-no layout stage was redone. Every own check of both layouts passes. The
+no layout stage was redone. Every own check of both layouts passed in run
+048, when the clock check read the router's extraction; it now reads the
+sign-off command's parasitics and fails on the narrow refit (run 051). The
 project's own bench checks fail on the items that stand in
 `signoff/pending` (see "Open items"). The trial of run 049 was reverted, and
 the RTL, constraints and flow of the last commit equal those of commit
@@ -63,6 +65,15 @@ after run 048 and were run on their own:
   breaks the two-pass bound, and the trial misses that bound at one lane in
   the collisions and heavy recirculation runs, so it was not taken (review
   rows L1 and L2, run 049).
+
+The sign-off command does not judge the constraints' clock path slew limit:
+its slew items hold pins to Liberty's limit alone. The project's clock
+check, which reads the command's parasitics, finds one clock pin
+of the narrow refit at 65.2 ps against the constraints' clock path limit of
+60 ps (see "Known issues", run 051). `make signoff` therefore fails on the
+narrow refit's clock check. A test in CI, `make bench-table-wait`, now fails
+on an admission decision that goes on while a table access waits, which
+every earlier CI test passed (run 051).
 
 At every lane count from 1 to 3 the workload meets 1.5 descriptors per cycle
 and every seed of the workload, latency, collisions, burst, stall and heavy
@@ -135,7 +146,7 @@ figure equals theirs. Figures marked run 044 come from that run on the same
 | Static IR drop | at most 3% per rail | VDD 1.19%, VSS 1.10% | VDD 1.23%, VSS 1.06% |
 | Routing | M1 to M7, no violation | M2 to M7, 0 router violations, 0 DRC violations in judged rules, 0 opens | 0 router violations, 0 DRC violations in judged rules, 0 opens |
 | SLVT share | at most 35% of cells | 13.8% (own check) | 16.5% (own check) |
-| Clock skew, insertion and slew, `clk` | port skew within 5% of the period; clock-path slew 60 ps | port skew 30.4 ps at SS (limit 44.45); registers 355.4 to 414.0 ps at SS; slew 57.7 ps at SS, 49.7 ps at FF (own check); each bank clock 14.1 ps (SS) and 13.4 ps (FF) or more ahead of its launching registers | port skew 38.4 ps at SS; registers 332.6 to 406.5 ps at SS; slew 59.8 ps at SS, 50.5 ps at FF (own check); each bank clock 25.3 ps (SS) and 10.9 ps (FF) or more ahead of its launching registers |
+| Clock skew, insertion and slew, `clk` | port skew within 5% of the period; clock-path slew 60 ps | port skew 30.4 ps at SS (limit 44.45); registers 355.4 to 414.0 ps at SS; slew 57.7 ps at SS, 49.7 ps at FF (own check, router's extraction), 59.2 ps at SS and 50.9 ps at FF (own check with the sign-off command's parasitics, run 051); each bank clock 14.1 ps (SS) and 13.4 ps (FF) or more ahead of its launching registers | port skew 38.4 ps at SS; registers 332.6 to 406.5 ps at SS; **miss**: slew 65.2 ps at SS at `clkbuf_leaf_12__10219_/A`, 53.3 ps at FF (own check with the sign-off command's parasitics, run 051; 59.8 ps at SS on the router's extraction); each bank clock 25.3 ps (SS) and 10.9 ps (FF) or more ahead of its launching registers |
 | Scan | every chain shifts | 8 chains, 9,714 flip-flops, 0 wrong bits on the final netlist | 8 chains, 9,714 flip-flops, 0 wrong bits |
 | Four-state reset run | no control output unknown after reset | passes on the RTL and the final netlist | passes on the final netlist |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin table | 12 views, own agreement check passes | 12 views, own check passes, west and south rows equal the base's |
@@ -143,6 +154,7 @@ figure equals theirs. Figures marked run 044 come from that run on the same
 | Cells at `RECIRC_LANES` 2 | about 50,000 | 38,875 after synthesis; 50,160 placed; 57,264 routed (8,485.8 um2) | 60,470 routed (8,620.5 um2), from the base's final netlist without its buffers |
 | Throughput, workload | at least 1.5 descriptors per cycle | 1.574 (sign-off bench); 1.560 to 1.582 over seeds 1 to 10 (`make bench-seeds`, runs 044 and 048) | same RTL |
 | Latency, workload, latency, collisions and burst runs at 2 lanes | 11 cycles, 9 per further pass | 11 and 9 (9.00) on seeds 1 to 10 of workload, latency and collisions (`make bench-seeds`), and 18 cycles for two passes in the burst run on seeds 1 to 3 (runs 044 and 048) | same RTL |
+| Table accesses among lookups | access phase at most 9 `pclk` cycles, as the crossing document derives | 6 `pclk` cycles at most among one-pass lookups at the full rate, on seeds 1 to 3 at 2 lanes (`make bench-table-wait`, run 051); the run fails on a copy of the RTL whose admission goes on while an access waits (`make bench-table-wait-broken`) | same RTL |
 | Latency after `res_ready` stalls, places and order under backpressure | 11 cycles, 9 per further pass, from transfer to result with `res_ready` at 1; at most 24 in flight; no result held back without limit | 0 results over their bound after stalls of 1 to 8 edges and 150 random stalls (one pass 10 cycles at most), at most 20 in flight and STATUS equal after 100 cycles of stall, and at most 14 results passing a waiting one (bound 28), at 1, 2 and 3 lanes on seeds 1 to 3 (`make bench-stalls`, run 048); all three runs fail on the sixth freeze (run 041) | same RTL |
 | Latency, heavy recirculation | 11 cycles, 9 per further pass | one pass at most 11 cycles at 1, 2 and 3 lanes, two passes at most 20, 18 and 19 (bound 20) and three at most 29, 26 and 26 (bound 29), on seeds 1 to 10 (`make bench-heavy`, run 048): one lane meets both bounds with no cycle to spare | same RTL |
 | Latency, directed worst-case waits | 11 cycles, 9 per further pass | `lane_yield`, `lane_yield_both` and `lane_yield_held` 11, `recirc_wait` 17 for two passes and `egress` within its bounds at 1, 2 and 3 lanes; **miss** at every lane count: `lane_yield_other` 12 cycles for one pass (review row J1) and `forced_write` 12 cycles for one pass or 21 for two (row F3) (`make bench-waits`, run 048) | same RTL |
@@ -154,14 +166,32 @@ figure equals theirs. Figures marked run 044 come from that run on the same
 | Coverage | 90% of lines and of branches | 99.53% and 99.38% (runs 044 and 048): the sign-off bench reaches neither the charge for a fresh pass that stays behind its retry pass (`lfib_admission.sv`, 351) nor the forced-bank branch of the arbiter's same-cycle count (`lfib_arbiter.sv`, 158) | same RTL |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30 and 18 of 20 (run 048; 1 set aside in run 044); the four survivors are equivalent, as `tb/README.rst` shows | 28 of 30 and 18 of 20 (run 048) |
 
+Known issues
+------------
+
+Faults that break the kit's rules or the project's own limits although the
+sign-off command does not show them:
+
+- `lfib_narrow:electrical:slew/func/SS` and
+  `lfib_narrow:electrical:slew/shift/SS`: one clock pin of the narrow refit,
+  `clkbuf_leaf_12__10219_/A`, is over the constraints' clock path slew limit
+  of 60 ps at SS, 65.11 ps as reported for commit 544f640 and 65.2 ps in the
+  project's clock check with the sign-off command's parasitics (run 051). The
+  command's slew items hold pins to Liberty's 320 ps alone and pass; the
+  router's own extraction reads the pin at 59.4 ps, so the layout ECO, which
+  repairs clock slew on that extraction, left it. `make signoff` fails on the
+  narrow refit's clock check for it. A trial that took the refit's clock
+  drivers a size up above 54 ps met the limit (59.3 ps) but missed setup at
+  SS by 0.077 ps on one end, and was not taken (run 051).
+
 Open items
 ----------
 
 - Thin margins: the narrow refit meets setup by 0.9 ps at SS (`res_ready`
-  into egress's output clock gate enable) and its clock slew is 59.8 ps of
-  60; the base meets hold by 2.2 ps at FF (runs 045 and 046). The layout
-  flow's own extraction reads the narrow refit 3.4 ps short on three ends
-  that sign-off reads as met.
+  into egress's output clock gate enable); the base meets hold by 2.2 ps at
+  FF and its clock slew reads 59.2 ps of 60 with the sign-off command's
+  parasitics (runs 045, 046 and 051). The layout flow's own extraction reads
+  the narrow refit 3.4 ps short on three ends that sign-off reads as met.
 - Latency miss found by the design review of the sixth freeze's admission
   change (review row J1, runs 038 and 044). A new lane's pass that surely
   loses to the other new lane's retry pass is sent again in the next cycle,
@@ -275,7 +305,8 @@ It runs the sign-off command's lock, design, testbench, coverage and mutant
 checks, the layout flow through global placement with its floorplan and
 scan checks, the equivalence check of the placed netlist against the RTL, the
 sign-off command's early constraint and tap check on the placed design, and
-the project's own checks of utilization and Vt mix with their bad cases. It
+the project's own checks of utilization and Vt mix with their bad cases, and
+the table access run of the testbench on the RTL and on its broken copy. It
 ends with a line `N passed, M failed`; on a clean clone its steps took 11.1
 minutes (commit 3021d5e, 7 passed, 0 failed).
 
@@ -288,7 +319,7 @@ outline from the base's final netlist and pins, runs the sign-off command in
 full on each, comparing its main figures with `runs/signoff.csv` (with
 `SIGNOFF_RECORD=--record` it writes them there instead), and then the project's own
 checks on each final layout: utilization, Vt mix, clock skew, insertion and
-slew, scan shift on the final netlist, the four-state reset run on the final
+slew (on the sign-off command's parasitics of the layout), scan shift on the final netlist, the four-state reset run on the final
 netlist, the hand-off views and their agreement with the final DEF, and for
 the narrow outline the refit's pin rules against the base. It ends with the
 four-state reset run on the RTL, the workload and contention runs at
@@ -299,7 +330,9 @@ bench-burst`, `make bench-burst-limit-8`), the directed runs of the
 worst-case waits at 1, 2 and 3 lanes (`make bench-waits`), the stall runs
 and the heavy recirculation run at 1, 2 and 3 lanes (`make bench-stalls`,
 `make bench-heavy`), the recirculation lane runs at 1, 2 and 3 lanes (`make
-bench-recirc`, added after run 048) and the arbiter alone with its failing case (`make
+bench-recirc`, added after run 048), the table access run with its failing
+case (`make bench-table-wait`, `make bench-table-wait-broken`, added after
+run 048) and the arbiter alone with its failing case (`make
 bench-arbiter-alone`, `make bench-arbiter-alone-broken`). It passes only on SIGNOFF PASS for both
 outlines with every own check passing. Both outlines and the bench steps
 took 2 hours 28 minutes with 8 threads, beside scratch runs on the same
