@@ -307,8 +307,10 @@ scan checks, the equivalence check of the placed netlist against the RTL, the
 sign-off command's early constraint and tap check on the placed design, and
 the project's own checks of utilization and Vt mix with their bad cases, and
 the table access run of the testbench on the RTL and on its broken copy. It
-ends with a line `N passed, M failed`; on a clean clone its steps took 11.1
-minutes (commit 3021d5e, 7 passed, 0 failed).
+ends with a line `N passed, M failed`; on a clean clone its steps took 28.0
+minutes (commit 039214c, 9 passed, 0 failed; the two table access steps
+each build the bench, 11.3 and 7.7 minutes, beside layout runs on the same
+machine).
 
 Sign-off, outside CI:
 
