@@ -27,9 +27,21 @@ proc placing {inst} {
 # ahead of a tree's root was in the narrow refit's run 024, the size is taken back and the net is split instead.
 set clock_buffers {BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
 set eco(clock_move) 2.0
+# Sign-off's extraction read the narrow refit's clock net clknet_3_2__f__10219_ slower than the router's:
+# 65.2 ps at clkbuf_leaf_12__10219_/A against 59.4 ps, 9.7% more, where no other clock pin read more than
+# 4.4 ps slower (run 051). Both give the net the same resistance and capacitance within 1%, but sign-off's
+# lumps more of the capacitance toward the far pins (an Elmore delay of 16.3 ps to that pin against 14.6 ps,
+# run 052). The refit's clock drivers are therefore taken a size up where a pin reads over an aim of
+# eco(clock_slew_aim) ps, 10% under the limit; the constraints' limit is read again after each round's repair.
+# Only a pin over the limit itself gets its net split: splitting the three nets at the aim whose drivers could
+# not grow, in the first try of run 051, left the next round 16 ps further from setup. The base, whose clock
+# pins all read within the limit with sign-off's parasitics, keeps the limit.
+if {$outline eq "narrow"} {
+  set eco(clock_slew_aim) 54
+}
 
-# Clock pins over the slew limit, as {pin limit} pairs
-proc clock_slew_misses {} {
+# Clock pins over the slew limit of the timer as it stands, as {pin limit} pairs
+proc slew_violators {} {
   with_output_to_variable report {report_check_types -max_slew -violators -no_line_splits}
   set misses [regexp -all -inline -line {^(\S+)\s+(\S+)\s+\S+\s+\S+ \(VIOLATED\)$} $report]
   if {[llength $misses] / 3 != [regexp -all {\(VIOLATED\)} $report]} {
@@ -47,6 +59,18 @@ proc clock_slew_misses {} {
   }
   return $found
 }
+
+# Clock pins over the slew limit, or over the aim where one is set. Those over the limit itself are kept in
+# over_limit.
+proc clock_slew_misses {} {
+  set ::over_limit [slew_violators]
+  if {![info exists ::eco(clock_slew_aim)]} {
+    return $::over_limit
+  }
+  set_max_transition -clock_path $::eco(clock_slew_aim) [all_clocks]
+  return [slew_violators]
+}
+set over_limit {}
 
 proc pin_centre {pin} {
   set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
@@ -178,7 +202,13 @@ proc upsize_clock_drivers {} {
         continue
       }
     }
-    if {[split_clock_net $inst $cell $pins]} {
+    set beyond 0
+    foreach pin $pins {
+      if {[dict exists $::over_limit $pin]} {
+        set beyond 1
+      }
+    }
+    if {$beyond && [split_clock_net $inst $cell $pins]} {
       incr sized
     } else {
       lappend stuck "$name ($master)"
@@ -186,7 +216,7 @@ proc upsize_clock_drivers {} {
   }
   puts "eco: [dict size $drivers] clock nets over the slew limit, $sized of their drivers taken a size up or split"
   if {[llength $stuck]} {
-    puts "eco: left over the clock slew limit: [join $stuck {, }]"
+    puts "eco: left over the clock slew limit or aim: [join $stuck {, }]"
   }
   return $sized
 }
@@ -499,6 +529,67 @@ proc release_hold_cells {} {
     }
   }
   puts "eco: $released delay cells on failing paths taken to buffers"
+  if {$::eco(remove_hold_buffers) && $::round >= $::eco(rounds)} {
+    remove_hold_buffers $keep
+  }
+}
+
+# Buffers that hold repair put on a failing path, and the delay cells taken to buffers above, can also outlive
+# their cause. On the narrow refit two such buffers ahead of u_crossbar.gen_lane[1].stored[104] gave 41 ps at
+# SS to a path that the ECO left 7.3 ps short and sign-off read 0.077 ps short, where the register had 42 ps of
+# hold in hand at FF (run 052). Where eco(remove_hold_buffers) is set, the hold buffers on each failing path
+# are taken out while the hold slack through them, less the fast delays of those taken out, keeps the margin.
+# A hold path through any of them loses at most the sum of those delays. This is done from round eco(rounds)
+# on, once repair has settled: taken out from the first round on, the buffers of five registers went and the
+# later rounds ended 27.5 ps short on another path (run 052).
+set eco(remove_hold_buffers) 0
+if {$outline eq "narrow"} {
+  set eco(remove_hold_buffers) 1
+}
+
+proc remove_hold_buffers {keep} {
+  set removed {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
+    if {[$end slack] >= 0} {
+      continue
+    }
+    set found {}
+    set least 1e9
+    foreach pin [[$end path] pins] {
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set name [$inst getName]
+      if {![string match hold* $name] || ![string match BUF* [[$inst getMaster] getName]] || $name in $removed} {
+        continue
+      }
+      set input [get_pins $name/A]
+      set delay 0.0
+      foreach edge {rise fall} {
+        set delay [expr {max($delay, [get_property $pin arrival_min_$edge] - [get_property $input arrival_min_$edge])}]
+      }
+      set least [expr {min($least, [get_property $pin slack_min])}]
+      lappend found [list $name $delay]
+    }
+    set spent 0.0
+    set taken {}
+    foreach item $found {
+      lassign $item name delay
+      if {$least - $spent - $delay < $keep} {
+        continue
+      }
+      set spent [expr {$spent + $delay}]
+      lappend taken $name
+    }
+    if {[llength $taken]} {
+      remove_buffers {*}$taken
+      lappend removed {*}$taken
+      puts [format "eco: hold buffers %s taken off the path to %s, %.1f ps of %.1f ps of hold" [join $taken {, }] \
+        [get_full_name [$end endpoint]] $spent $least]
+    }
+  }
+  puts "eco: [llength $removed] hold buffers on failing paths taken out"
 }
 
 # Hold cells on long wires
@@ -865,8 +956,9 @@ for {set round 1} {$round <= $eco(rounds) + $eco(copy_rounds)} {incr round} {
     copy_enable_gates
   }
   unbuffer_macro_clocks
-  if {[upsize_clock_drivers]} {
-    # Port budgets count from the tree's mean arrival, which larger drivers move.
+  if {[upsize_clock_drivers] || [info exists eco(clock_slew_aim)]} {
+    # Port budgets count from the tree's mean arrival, which larger drivers move, and the clock slew aim gives
+    # way to the constraints' limit again.
     foreach file $design(sdc) {
       read_sdc $file
     }
