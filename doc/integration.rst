@@ -219,8 +219,10 @@ Figures and estimates
 ---------------------
 
 The figures come from run 044 (commit 0d80a33, the RTL of the seventh
-freeze), by the sign-off command and the own clock check. The clock table
-below gives the base. The ECO delays the clock of a few registers late on
+freeze), by the sign-off command and the own clock check, except the clock
+slews at tree pins, which the own check read with the sign-off command's
+parasitics in run 052, and the narrow refit's figures, which come from run
+052 (commit 522b69c). The clock table below gives the base. The ECO delays the clock of a few registers late on
 their data, ``prs_ready`` among them, within 40 ps of the mean arrival.
 
 The kit's SRAM views are typical only. The constraints derate their delays
@@ -245,13 +247,13 @@ Figure                             SS                 FF                 Source
 ``clk`` at the macros              182.0 to 349.4 ps  109.9 to 208.6 ps  own check
 ``pclk`` insertion, port registers 84.5 ps            49.0 ps            sign-off
 ``pclk`` port skew                 1.0 ps             1.1 ps             sign-off
-Clock slew, tree pins, limit 60 ps 57.7 ps            49.7 ps            own check
+Clock slew, tree pins, limit 60 ps 59.2 ps            50.9 ps            own check
 ================================== ================== ================== ==========
 
 ================================================= ======================= =======================
 Figure at TT, from sign-off                       Base                    Narrow
 ================================================= ======================= =======================
-Clock slew, register pins, bar 60 ps              26.2 ps                 33.8 ps
+Clock slew, register pins, bar 60 ps              26.2 ps                 27.2 ps
 Static drop, VDD                                  8.30 mV, 1.19%          8.63 mV, 1.23%
 Static drop, VSS                                  7.73 mV, 1.10%          7.40 mV, 1.06%
 Left for the chip's grid, 3% less the larger drop 12.7 mV, 1.81%          12.4 mV, 1.77%

@@ -210,3 +210,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 049-second-pass-load-trial/synth-load-count-11,91ddb26,synth,,,,,,6067.5,39197
 049-second-pass-load-trial/base-load-count-11,91ddb26,eco,11.6,0.0,5.1,0,0,8723.0,57431
 051-table-wait-and-clock-slew/narrow-clock-slew-aim,039214c,eco,-7.3,-11.1,9.7,0,0,8624.8,60525
+052-narrow-clock-slew-and-one-lane-trials/narrow-aim-swap-margin-8,df1f260,eco,-7.3,-11.1,9.7,0,0,8624.8,60525
+052-narrow-clock-slew-and-one-lane-trials/narrow-hold-buffers-from-round-1,df1f260,eco,-27.5,-43.7,9.7,0,0,8625.3,60522
+052-narrow-clock-slew-and-one-lane-trials/narrow-hold-buffers-from-round-8-swap-margin-8,df1f260,eco,-2.5,-5.5,9.7,0,0,8624.6,60522
+052-narrow-clock-slew-and-one-lane-trials/narrow,522b69c,eco,-2.5,-5.6,9.7,0,0,8624.6,60522

@@ -19,20 +19,18 @@ edge, the small tables in the west column, the lanes in the logic band below
 and the east column beside bank 7.*
 
 **State: not signed off.** On the RTL of the eighth freeze (commit
-fd4c956) the sign-off command passes on both outlines in `make signoff` of
-commit 82b7f0a on a clean clone whose build folder took the layouts of runs
-045 and 046 (run 048): base SIGNOFF PASS, 28 passed, and narrow refit
-SIGNOFF PASS, 29 passed, each with its figures equal to the record. The
-2-lane netlist of the eighth freeze is byte-identical to the seventh's, so
-no layout stage was redone. Every own check of both layouts passed in run
-048, when the clock check read the router's extraction; it now reads the
-sign-off command's parasitics and fails on the narrow refit (run 051). The
-project's own bench checks fail on the items that stand in
-`signoff/pending` (see "Open items"). The trial of run 049 was reverted, and
-the RTL, constraints and flow of the last commit equal those of commit
-98a36f9. The bench adds the recirculation lane runs (`make bench-recirc`,
-commit 9775e01, run 050), which joined the bench steps of `make signoff`
-after run 048 and were run on their own:
+fd4c956) and the layout flow of commit 522b69c, `make signoff` without its
+bench steps (run 052) gives base SIGNOFF PASS, 29 passed, and narrow refit
+SIGNOFF PASS, 30 passed, with every own check of both layouts passing.
+The base layout is byte-identical to that of run 045 (final DEF `dae7b7c2...`). The narrow refit was laid out
+again by its ECO, which now holds its clock drivers to a slew aim of 54 ps
+and takes out hold buffers that no longer serve a failing path (commit
+522b69c): with the sign-off command's parasitics its worst clock pin reads
+59.5 ps at SS against the constraints' clock path limit of 60 ps, where run
+046's layout read 65.2 ps (run 052). The project's own bench checks fail on
+the items that stand in `signoff/pending` (see "Open items"); the RTL and
+bench are unchanged since runs 048, 050 and 051, whose bench results stand,
+and the bench steps were not run again in run 052:
 
 - a directed run of the worst-case waits misses the first-pass bound at 1,
   2 and 3 lanes: a new lane's pass surely loses to the other new lane's
@@ -52,7 +50,9 @@ after run 048 and were run on their own:
   `lane_switch_random`, `lane_rounds`, `recirc_bursts` and `lane_mixes`
   (`make bench-recirc`, run 050). Three other forms of one-lane admission
   met these runs only at limits that gave the workload 1.448 descriptors
-  per cycle or less, so none was taken (run 050); 2 and 3 lanes pass;
+  per cycle or less (run 050), and four more, with context writes among
+  the passes, each missed some run by one or two cycles with the workload
+  at 1.41 to 1.50 (run 052), so none was taken; 2 and 3 lanes pass;
 - the workload in which one label is shared by entry 1 of every one-pass
   stack of two entries or more gives 1.203, 1.221 and 1.221 descriptors per
   cycle at 1, 2 and 3 lanes, under 1.5 and, at one lane, under the 1.421
@@ -67,19 +67,24 @@ after run 048 and were run on their own:
   rows L1 and L2, run 049).
 
 The sign-off command does not judge the constraints' clock path slew limit:
-its slew items hold pins to Liberty's limit alone. The project's clock
-check, which reads the command's parasitics, finds one clock pin
-of the narrow refit at 65.2 ps against the constraints' clock path limit of
-60 ps (see "Known issues", run 051). `make signoff` therefore fails on the
-narrow refit's clock check. A test in CI, `make bench-table-wait`, now fails
-on an admission decision that goes on while a table access waits, which
-every earlier CI test passed (run 051).
+its slew items hold pins to Liberty's limit alone, so the project's clock
+check reads the command's parasitics of each final layout (commit 039214c).
+The router's extraction reads clock pins up to 5.8 ps faster than those
+parasitics, since the command's extraction lumps more of a net's
+capacitance toward its far pins; the narrow refit's ECO therefore aims 10%
+under the limit (run 052). A test in CI, `make bench-table-wait`, fails on
+an admission decision that goes on while a table access waits (run 051).
 
 At every lane count from 1 to 3 the workload meets 1.5 descriptors per cycle
 and every seed of the workload, latency, collisions, burst, stall and heavy
 recirculation runs meets the bounds, and so do the other directed runs of
 the worst-case waits (run 048). The recirculation lane runs meet the bounds
-at 2 and 3 lanes and miss them at one lane (run 050).
+at 2 and 3 lanes and miss them at one lane (run 050); the one-lane
+admission forms tried in run 052 (a count of the passes that may still take
+the lane, a pace on possible second passes, a stop around context writes, a
+count of the cycles that the lane loses) each missed some of them by one or
+two cycles, none met all 49 one-lane runs tried with the workload at 1.421
+or more, and none was taken.
 
 **One recirculation lane.** With one lane, admission now holds the passes
 that may take the lane in a token bucket on the lane's rate, the lane load
@@ -128,30 +133,30 @@ Targets and results
 
 Figures name the commit and the run that made them. Runs are recorded in
 `runs/` (table `runs/runs.csv`, sign-off figures in `runs/signoff.csv`);
-"CI" is `make ci` on a clean clone. Run 048 is `make signoff` of commit
-82b7f0a (the RTL of the eighth freeze) as one target, with the bench steps
-run beside it on another clone; its layouts are those of runs 045 (base,
-commit 8f48311) and 046 (narrow refit, commit b7da033), and every sign-off
-figure equals theirs. Figures marked run 044 come from that run on the same
-2-lane logic and layouts.
+"CI" is `make ci` on a clean clone. Run 052 is `make signoff` of commit
+522b69c (the RTL of the eighth freeze) without its bench steps, on the main
+build folder: the base was brought up to date to a final DEF byte-identical
+to run 045's and the narrow refit was laid out again from its routed stage.
+Bench figures come from runs 044, 048, 050 and 051 on the same RTL and
+bench. Figures marked run 044 come from that run on the same 2-lane logic.
 
-| Target | Specification | Base outline (runs 044, 045, 048) | Narrow outline (runs 046, 048; 044 where marked) |
+| Target | Specification | Base outline (runs 044, 045, 048, 052) | Narrow outline (run 052; 044 where marked) |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 passed (record compared), 6 not applicable (run 048) | SIGNOFF PASS, 29 passed (frozen: ports, pin order and logic pass; record compared), 5 not applicable (run 048) |
-| Setup, SS 0.63 V 100 C, 5% OCV, `func` | 0 ps or better | +3.5 ps (TT +72.5, FF +107.3); `shift` +4.76 ns | +0.9 ps, `res_ready` into egress's output clock gate enable (TT +72.6, FF +112.6); `shift` +4.75 ns |
-| Hold, FF and SS, both modes | 0 ps or better | +2.2 ps at FF, +7.2 ps at SS | +6.6 ps at FF, +15.6 ps at SS |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 passed (record compared), 5 not applicable (run 052) | SIGNOFF PASS, 30 passed (frozen: ports, pin order and logic pass; record compared, then written again with the new figures), 4 not applicable (run 052) |
+| Setup, SS 0.63 V 100 C, 5% OCV, `func` | 0 ps or better | +3.5 ps (TT +72.5, FF +107.3); `shift` +4.76 ns | +2.5 ps, `res_ready` into egress's output clock gate enable (TT +73.4, FF +112.6); `shift` +4.75 ns |
+| Hold, FF and SS, both modes | 0 ps or better | +2.2 ps at FF, +7.2 ps at SS | +7.1 ps at FF, +16.6 ps at SS |
 | Starting utilization | 48% base, 55% narrow | 47.79% (own check) | 54.61% (own check: the synthesized netlist over the narrow free area) |
 | Outline, die and core | a rectangle a little wider than tall | die 231.66 x 193.59 um (44,847.1 um2), core 229.50 x 191.43 um (43,933.2 um2) | die 223.40 x 193.59 um, core 221.24 x 191.43 um (strip 8.26 um) |
 | West and south pins | identical in both outlines | 293 west, 108 south | identical to the base's (own refit check, 0 faults over 588 pins; east pins in the same order) |
 | Static IR drop | at most 3% per rail | VDD 1.19%, VSS 1.10% | VDD 1.23%, VSS 1.06% |
 | Routing | M1 to M7, no violation | M2 to M7, 0 router violations, 0 DRC violations in judged rules, 0 opens | 0 router violations, 0 DRC violations in judged rules, 0 opens |
-| SLVT share | at most 35% of cells | 13.8% (own check) | 16.5% (own check) |
-| Clock skew, insertion and slew, `clk` | port skew within 5% of the period; clock-path slew 60 ps | port skew 30.4 ps at SS (limit 44.45); registers 355.4 to 414.0 ps at SS; slew 57.7 ps at SS, 49.7 ps at FF (own check, router's extraction), 59.2 ps at SS and 50.9 ps at FF (own check with the sign-off command's parasitics, run 051); each bank clock 14.1 ps (SS) and 13.4 ps (FF) or more ahead of its launching registers | port skew 38.4 ps at SS; registers 332.6 to 406.5 ps at SS; **miss**: slew 65.2 ps at SS at `clkbuf_leaf_12__10219_/A`, 53.3 ps at FF (own check with the sign-off command's parasitics, run 051; 59.8 ps at SS on the router's extraction); each bank clock 25.3 ps (SS) and 10.9 ps (FF) or more ahead of its launching registers |
+| SLVT share | at most 35% of cells | 13.8% (own check) | 16.5% (own check, run 052) |
+| Clock skew, insertion and slew, `clk` | port skew within 5% of the period; clock-path slew 60 ps | port skew 30.4 ps at SS (limit 44.45); registers 353.3 to 414.5 ps at SS, slew 59.2 ps at SS and 50.9 ps at FF, each bank clock 10.1 ps (SS) and 9.9 ps (FF) or more ahead of its launching registers (own check with the sign-off command's parasitics, run 052) | port skew 38.4 ps at SS; registers 327.9 to 403.7 ps at SS, slew 59.5 ps at SS and 56.0 ps at FF (65.2 ps at SS on run 046's layout), each bank clock 23.8 ps (SS) and 11.6 ps (FF) or more ahead of its launching registers (own check with the sign-off command's parasitics, run 052) |
 | Scan | every chain shifts | 8 chains, 9,714 flip-flops, 0 wrong bits on the final netlist | 8 chains, 9,714 flip-flops, 0 wrong bits |
 | Four-state reset run | no control output unknown after reset | passes on the RTL and the final netlist | passes on the final netlist |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin table | 12 views, own agreement check passes | 12 views, own check passes, west and south rows equal the base's |
-| Power, workload at TT | none stated | 86.8 mW (macros 75.9 mW) | 86.4 mW |
-| Cells at `RECIRC_LANES` 2 | about 50,000 | 38,875 after synthesis; 50,160 placed; 57,264 routed (8,485.8 um2) | 60,470 routed (8,620.5 um2), from the base's final netlist without its buffers |
+| Power, workload at TT | none stated | 86.8 mW (macros 75.9 mW) | 86.4 mW (run 052) |
+| Cells at `RECIRC_LANES` 2 | about 50,000 | 38,875 after synthesis; 50,160 placed; 57,264 routed (8,485.8 um2) | 60,522 routed (8,624.6 um2, run 052), from the base's final netlist without its buffers |
 | Throughput, workload | at least 1.5 descriptors per cycle | 1.574 (sign-off bench); 1.560 to 1.582 over seeds 1 to 10 (`make bench-seeds`, runs 044 and 048) | same RTL |
 | Latency, workload, latency, collisions and burst runs at 2 lanes | 11 cycles, 9 per further pass | 11 and 9 (9.00) on seeds 1 to 10 of workload, latency and collisions (`make bench-seeds`), and 18 cycles for two passes in the burst run on seeds 1 to 3 (runs 044 and 048) | same RTL |
 | Table accesses among lookups | access phase at most 9 `pclk` cycles, as the crossing document derives | 6 `pclk` cycles at most among one-pass lookups at the full rate, on seeds 1 to 3 at 2 lanes (`make bench-table-wait`, run 051); the run fails on a copy of the RTL whose admission goes on while an access waits (`make bench-table-wait-broken`) | same RTL |
@@ -169,29 +174,24 @@ figure equals theirs. Figures marked run 044 come from that run on the same
 Known issues
 ------------
 
-Faults that break the kit's rules or the project's own limits although the
-sign-off command does not show them:
-
-- `lfib_narrow:electrical:slew/func/SS` and
-  `lfib_narrow:electrical:slew/shift/SS`: one clock pin of the narrow refit,
-  `clkbuf_leaf_12__10219_/A`, is over the constraints' clock path slew limit
-  of 60 ps at SS, 65.11 ps as reported for commit 544f640 and 65.2 ps in the
-  project's clock check with the sign-off command's parasitics (run 051). The
-  command's slew items hold pins to Liberty's 320 ps alone and pass; the
-  router's own extraction reads the pin at 59.4 ps, so the layout ECO, which
-  repairs clock slew on that extraction, left it. `make signoff` fails on the
-  narrow refit's clock check for it. A trial that took the refit's clock
-  drivers a size up above 54 ps met the limit (59.3 ps) but missed setup at
-  SS by 0.077 ps on one end, and was not taken (run 051).
+Beyond the bench misses that `signoff/pending` lists and "Open items"
+describes, among them one recirculation lane's latency misses, no fault is
+known that breaks the kit's rules or the project's own limits while the
+sign-off command passes. The narrow refit's clock pin that stood
+here over the clock path slew limit (65.2 ps with the command's parasitics,
+run 051) reads 59.5 ps on the layout of run 052.
 
 Open items
 ----------
 
-- Thin margins: the narrow refit meets setup by 0.9 ps at SS (`res_ready`
-  into egress's output clock gate enable); the base meets hold by 2.2 ps at
-  FF and its clock slew reads 59.2 ps of 60 with the sign-off command's
-  parasitics (runs 045, 046 and 051). The layout flow's own extraction reads
-  the narrow refit 3.4 ps short on three ends that sign-off reads as met.
+- Thin margins: the narrow refit meets setup by 2.5 ps at SS (`res_ready`
+  into egress's output clock gate enable) and its clock slew reads 59.5 ps
+  of 60 with the sign-off command's parasitics; the base meets hold by
+  2.2 ps at FF and its clock slew reads 59.2 ps of 60 (runs 045, 051 and
+  052). The layout flow's own extraction reads the narrow refit 2.5 ps short
+  on four ends that sign-off reads as met, and reads clock pins up to 5.8 ps
+  faster than the sign-off command's extraction, which the narrow refit's
+  ECO covers with an aim of 54 ps and the base's does not (run 052).
 - Latency miss found by the design review of the sixth freeze's admission
   change (review row J1, runs 038 and 044). A new lane's pass that surely
   loses to the other new lane's retry pass is sent again in the next cycle,
@@ -224,7 +224,15 @@ Open items
   passes, 29 of 29 for three, run 048), and the recirculation lane runs
   miss them (run 050). Its limit of 6 comes
   from trials: 8 let two passes take 21 cycles, and the trials of the count
-  of lane passes that it replaces are in run 048.
+  of lane passes that it replaces are in run 048. Run 052 tried a count of
+  the passes that may still take the lane beside a pace on possible second
+  passes, a stop around context writes and a count of the lane's lost
+  cycles: the context writes of `lane_mixes` and `collisions` cost the lane
+  cycles that no form counted well enough, and every form missed one or
+  more of 49 one-lane runs by one or two cycles. The forms stand as a
+  simulation patch for commit df1f260,
+  `runs/052-narrow-clock-slew-and-one-lane-trials/one_lane_trials.patch`,
+  outside the build and CI.
 - The stop of admission after a stall rests on runs: a low `res_ready` at
   the edge just before a transfer is not seen, and the limit of 8 results
   held in egress comes from the workload, which holds at most 9 with
@@ -274,10 +282,11 @@ Open items
   fresh pass that stays behind a retry pass that surely loses, which no run
   is seen to need (run 038). The sign-off bench already holds its limit of
   twelve runs.
-- `make signoff` of commit 82b7f0a (run 048) reused the layouts of runs 045
-  and 046, since the 2-lane netlist did not change, and ran its bench steps
-  on a second clone beside it rather than in the target; the narrow refit
-  has not been laid out from an empty build in one whole `make signoff`
+- `make signoff` of commit 522b69c (run 052) ran without its bench steps,
+  which take hours as one target; the RTL and bench have not changed since
+  their runs (048, 050 and 051). It ran on the main build folder, whose
+  stages were up to date or redone from the routed stage on; neither
+  outline has been laid out from an empty build in one whole `make signoff`
   since commit b7da033.
 - The RTL's assertions fire at time 0 under simulator seeds 2 and 3, before
   the core reset has reached them; the make targets use seed 7
@@ -307,10 +316,9 @@ scan checks, the equivalence check of the placed netlist against the RTL, the
 sign-off command's early constraint and tap check on the placed design, and
 the project's own checks of utilization and Vt mix with their bad cases, and
 the table access run of the testbench on the RTL and on its broken copy. It
-ends with a line `N passed, M failed`; on a clean clone its steps took 28.0
-minutes (commit 039214c, 9 passed, 0 failed; the two table access steps
-each build the bench, 11.3 and 7.7 minutes, beside layout runs on the same
-machine).
+ends with a line `N passed, M failed`; on a clean clone of commit 522b69c,
+run as `.ci/run` with an empty `HOME` and `THREADS=4` beside a sign-off run
+on the same machine, it gave 9 passed, 0 failed in 24.2 minutes (run 052).
 
 Sign-off, outside CI:
 
