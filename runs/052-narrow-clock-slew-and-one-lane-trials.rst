@@ -110,7 +110,10 @@ The bench steps were left out: they build the bench at 1, 2 and 3 lanes for
 each list, which takes hours in one target, and the RTL and bench are those
 of runs 048, 050 and 051. The narrow figures moved from the record (setup
 +0.9 to +2.5 ps, hold +6.6 to +7.1 ps, cell area 8,620.5 to 8,624.6 um2)
-within the command's tolerance, so its record check passed; RECORD_RUN
+within the command's tolerance, so its record check passed. The narrow
+refit's sign-off was then run once more alone with ``--record`` on the same
+layout (SIGNOFF PASS, 29 passed, the record check not applicable as it
+writes), which wrote its figures to ``runs/signoff.csv``.
 
 ``runs/pictures/052-narrow-route.png`` is the layout flow's picture of the
 narrow refit's final layout.
@@ -161,6 +164,9 @@ work 13, pace 1.3, write hold 2             1.462     1.451  7 runs
 work 12, pace 1.3, debt                     1.413     1.423  rounds s4 (30 cycles, three passes); mixes s2
                                                              (21, two passes)
 work 12, pace 1.4, debt                     1.417     1.442  9 runs
+work 12, pace 1.3, burst 5, debt            1.401     1.395  heavy s6; mixes s1; collisions s4
+work 11, pace 1.4, debt                     1.395     1.385  mixes s1, 4
+work 12, pace 1.3, debt, write hold 2       1.413     1.423  rounds s4; mixes s1 to 4
 work 13, pace 1.3, debt, write hold 4       1.462     1.456  10 runs
 work 13, pace 1.4, debt                     1.504     1.482  11 runs
 work 14, pace 1.4, debt                     1.499     1.509  24 runs
@@ -172,8 +178,8 @@ or 31 for three (bound 29). The ``lane_mixes`` misses fall in its part with
 context writes in pairs under 80% second passes, and the ``collisions``
 misses in its context writes at every offset of one-bank traffic: there
 the lane loses cycles to the writes, which no form counted well enough.
-The forms that met every run but one or two held the workload near 1.41 to
-1.44, and none met all 49.
+The forms that missed only one to three runs held the workload at 1.395 to
+1.436, and none met all 49.
 
 Not done: no form was synthesized or run at 2 or 3 lanes, since each changes
 only the one-lane branch; the stall, waits and burst runs were not run on

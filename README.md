@@ -50,9 +50,10 @@ and the bench steps were not run again in run 052:
   `lane_switch_random`, `lane_rounds`, `recirc_bursts` and `lane_mixes`
   (`make bench-recirc`, run 050). Three other forms of one-lane admission
   met these runs only at limits that gave the workload 1.448 descriptors
-  per cycle or less (run 050), and four more, with context writes among
-  the passes, each missed some run by one or two cycles with the workload
-  at 1.41 to 1.50 (run 052), so none was taken; 2 and 3 lanes pass;
+  per cycle or less (run 050), and eighteen settings of further forms each
+  missed some run by one or two cycles, most where context writes take the
+  lane's cycles, with the workload at 1.276 to 1.504 (run 052), so none was
+  taken; 2 and 3 lanes pass;
 - the workload in which one label is shared by entry 1 of every one-pass
   stack of two entries or more gives 1.203, 1.221 and 1.221 descriptors per
   cycle at 1, 2 and 3 lanes, under 1.5 and, at one lane, under the 1.421
